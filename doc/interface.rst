@@ -41,15 +41,19 @@ Clocks
      - 100 MHz
      - shift mode only
 
-``axi_clk`` rises on a ``core_clk`` rising edge in which ``axi_phase`` was
-low in the preceding cycle, and falls on the next. ``axi_phase`` is the
-divider's state, so a bus master on ``core_clk`` presents AXI signals in the
-cycle where ``axi_phase`` is 0 and samples the slave's outputs at the end of
-the cycle where ``axi_phase`` is 1. The divider runs during a core reset. At
-the release of a core reset it is cleared for exactly one ``core_clk`` cycle,
-so ``axi_phase`` is 0 in the first cycle after the release and a low phase of
-``axi_clk`` can be stretched to two ``core_clk`` cycles at that point. A high
-phase is never shortened.
+``axi_clk`` rises on a ``core_clk`` rising edge that ends a cycle in which
+``axi_phase`` is 0, and falls on the next. ``axi_phase`` is the divider's
+state. A bus master on ``core_clk`` therefore updates its AXI outputs, and
+samples the block's, only at ``core_clk`` edges that end a cycle in which
+``axi_phase`` is 0. Those are the rising edges of ``axi_clk``.
+
+The divider runs at all times, also during a core reset. At the release of a
+core reset it is cleared for exactly one ``core_clk`` cycle, so ``axi_phase``
+is 0 in the cycle after edge 4 of the release (see `Resets`_) and a low phase
+of ``axi_clk`` can be stretched to two ``core_clk`` cycles at that point. A
+high phase is never shortened. The phase is unknown from power-up until the
+first core reset has ended, so at power-up you must release ``core_rst_n``
+first and ``axi_rst_n`` at least 4 ``axi_clk`` cycles later.
 
 Top ports
 ---------
@@ -194,12 +198,13 @@ closes it by clearing the bit.
 1. The carrier is armed when its window opens while ``EN`` is set and the core
    side is out of reset. A window that was already open when ``EN`` was set or
    when a core reset ended does not arm the carrier, and the lane waits for the
-   next window.
+   next window. Closing the window, clearing ``EN`` and a core reset disarm the
+   carrier.
 2. The first strobe on an armed carrier starts a burst and disarms the carrier.
    The burst configuration (``BURST<k>``, ``AGC<k>``, ``LOOPS<k>``,
    ``CINIT<k>_0`` to ``_3``, all active copies) and the held power word are
    latched at that strobe.
-3. The burst receives ``SYMS`` symbols (1 to 4, a value of 0 counts as 1).
+3. The burst receives ``SYMS`` symbols (1 to 4; 0 counts as 1 and 5 to 7 as 4).
    Every symbol starts with its own strobe. Strobes after the last symbol of a
    burst are ignored until the next window.
 4. The burst is abandoned if, before its last symbol has been received, the
@@ -208,7 +213,12 @@ closes it by clearing the bit.
    leaves the loop states unchanged, and increments ``STAT_BURSTS<k>`` field
    ``ABANDONED``. Metric operations already requested are completed and their
    results dropped.
-5. Once its symbols are received, a burst completes whatever the window does.
+   A strobe in the same cycle as a symbol's 819th RE does not abandon it, and
+   an RE transferred in the cycle of a strobe belongs to the previous symbol.
+   A strobe on an armed carrier while the lane is still finishing its previous
+   burst (``lane_active`` high) starts nothing and disarms the carrier.
+5. Once its symbols are received, a burst completes whatever the window does,
+   also when the window closes in the cycle of the last RE.
    It sends its metric operations, its binning request, then its DFE word, and
    increments ``STAT_BURSTS<k>`` field ``COMPLETED``.
 
@@ -231,7 +241,7 @@ bits from below bit 0). Then
 
    g  = GAIN_TABLE[(e & 1) * 8 + m]                  (10 bits)
    sh = (e >> 1) + NORM_SHIFT                        (0 to 26)
-   y  = sat_s8((x * g + (sh > 0 ? 1 << (sh - 1) : 0)) >>> sh)
+   y  = clip((x * g + (sh > 0 ? 1 << (sh - 1) : 0)) >>> sh, -127, 127)
 
 for each 11-bit component ``x`` of an RE. ``GAIN_TABLE[i] =
 round(1023 / sqrt((1 + m / 8) * 2^o))`` for ``i = 8 * o + m``:
@@ -241,7 +251,9 @@ round(1023 / sqrt((1 + m / 8) * 2^o))`` for ``i = 8 * o + m``:
    o = 0:  1023  964  915  872  835  803  773  747
    o = 1:   723  682  647  617  591  567  547  528
 
-An RE is saturated when any of its four components clips. ``STAT_SAT<k>``
+The bound is symmetric, so that a descrambled component always fits 8 bits.
+An RE is saturated when any of its four components clips, that is when the
+shifted value lies outside -127 to 127. ``STAT_SAT<k>``
 shows the number of saturated REs of the last completed burst.
 
 Descrambling
@@ -277,7 +289,7 @@ For each symbol ``s`` of the burst the lane accumulates, over the 819 REs,
 where ``p0`` and ``p1`` are the descrambled REs of symbol ``s - 1`` of the same
 burst, read back from the TRS store. Symbol 0 is the reference symbol and has
 no ``T``. Every sum is exact (28-bit signed accumulators cannot overflow).
-``CORR_LAGS`` is 4 in this release, so ``d`` is 1, 2, 4 and 8.
+``CORR_LAGS`` is 3 in this release, so ``d`` is 1, 2 and 4.
 
 Metric operations
 ~~~~~~~~~~~~~~~~~
@@ -362,8 +374,9 @@ Each carrier has one pending slot. A carrier whose slot is pending is served
 by reading word ``index`` of table 0 and then of table 1, and sending them as
 two beats with ``coef_set`` 0 and 1 and ``coef_carrier`` set to the carrier.
 Pending slots are served in round-robin order starting after the last carrier
-served. A new index for a carrier replaces a pending index whose reads have
-not started, and is kept as a new pending index if the reads of the old one
+served (carrier 0 first after a reset). The reads of an index have started
+once its table 0 read has been issued. A new index for a carrier replaces a
+pending index whose reads have not started, and is kept as a new pending index if the reads of the old one
 have started. ``coef_valid`` follows AXI-Stream rules: once high it stays high
 with stable data until ``coef_ready`` is high at a rising edge. Every beat
 leaves exactly once, and each carrier's two beats leave in order, table 0
@@ -378,7 +391,9 @@ Metric engine
 -------------
 
 The engine serves requests from the eight lanes, one per cycle, in round-robin
-order starting after the last lane served. Requests of one lane are served and
+order starting after the last lane served (lane 0 first after a reset). It
+accepts at most one request of a given lane every second cycle, and answers
+every request exactly 22 cycles after the cycle in which it was accepted. Requests of one lane are served and
 answered in order. A request of tag 0 to 7 carries a complex value
 ``(re, im)`` of two 32-bit signed numbers and is answered with a level and an
 angle, computed as follows.
@@ -532,7 +547,9 @@ ignore writes. Per-carrier registers of carrier ``k`` are at ``0x0100 +
      - bits 23:0 held power word
      - 0
 
-A read of a shadow register returns the shadow value. The active group, which
+The unused halves of ``TH_DS67``, ``TH_DOP67`` and ``TH_SNR23`` read 0. A
+write of ``CTRL<k>`` that sets ``EN`` and ``WINDOW`` together arms the
+carrier. A read of a shadow register returns the shadow value. The active group, which
 the lane latches at a burst's first strobe, changes only at a write of 1 to
 ``COMMIT<k>`` bit 0, and then all of ``BURST``, ``AGC``, ``LOOPS`` and
 ``CINIT`` change together in one ``axi_clk`` cycle. A commit in the middle of a
@@ -551,14 +568,21 @@ the acceptance of one until the write response has been accepted.
 data have been accepted. If a read and a write to the same register are
 performed in the same cycle, the read returns the value from before the write.
 
-A write with ``s_axi_wstrb`` other than 0xF changes nothing and is answered
-with SLVERR. An address that maps to no register is answered with DECERR
-(reads return 0). The responses are OKAY (0), SLVERR (2) and DECERR (3).
+A write is performed in the ``axi_clk`` cycle after both its address and its
+data are held. A read samples its register in the second ``axi_clk`` cycle
+after its address is accepted, and ``s_axi_rvalid`` rises in the next cycle.
 
-While the core side is in reset (``STATUS.CORE_RESET``), a read of a core-side
-status register, and a write to ``TBL_CTRL`` with ``START`` set, are answered
-with SLVERR and have no effect (reads return 0). All other registers work as
-usual during a core reset.
+Address bits 1:0 are ignored. An address that maps to no register is answered
+with DECERR (reads return 0). Otherwise a write with ``s_axi_wstrb`` other
+than 0xF changes nothing and is answered with SLVERR. A write to a read-only
+register is ignored and answered with OKAY, and ``COMMIT<k>`` reads 0. The
+responses are OKAY (0), SLVERR (2) and DECERR (3).
+
+``STATUS.CORE_RESET`` is set from the third ``core_clk`` cycle before the core
+logic enters reset until the core logic has left it (see `Resets`_). While it
+is set, a read of a core-side status register, and a write to ``TBL_CTRL``
+with ``START`` set, are answered with SLVERR and have no effect (reads return
+0). All other registers work as usual during a core reset.
 
 Table access
 ~~~~~~~~~~~~
@@ -569,10 +593,18 @@ word is written to the SRAM in a single write. For a read, ``WRITE`` is 0 and
 the word read is placed in ``TBL_DATA0`` to ``TBL_DATA7``. ``STATUS.TBL_BUSY``
 is set from the write to ``TBL_CTRL`` until the access is complete, at most 40
 ``axi_clk`` cycles later, whatever the coefficient stream and the gates do. A
-``START`` while ``TBL_BUSY`` is set is answered with SLVERR and ignored. Writes
+``START`` while ``TBL_BUSY`` is set is answered with SLVERR and ignored. A
+write of ``TBL_CTRL`` without ``START`` only updates its fields, also while
+``TBL_BUSY`` is set, because the running access uses its own copy. Writes
 to ``TBL_DATA`` while ``TBL_BUSY`` is set are answered with SLVERR and ignored.
 Coefficient reads have priority at the table, and a table access waits for at
 most 16 ``core_clk`` cycles.
+
+The core side copies ``TBL_CTRL`` and, for a write, the whole staged word when
+it accepts a ``START``, so an AXI reset during the access does not change what
+is written, and the access completes. A core reset during an access writes the
+word whole or not at all, clears ``TBL_BUSY`` within 3 ``axi_clk`` cycles,
+and leaves ``TBL_DATA`` unchanged.
 
 Resets
 ------
@@ -618,10 +650,10 @@ input falls (or rises), taking the first edge at least 100 ps after the change.
      - can rise from edge 6
    * - ``axi_phase`` 0 for one cycle
      -
-     - edge 3
-   * - ``STATUS.CORE_RESET``
-     - within 3 ``axi_clk`` cycles of edge 5
-     - within 3 ``axi_clk`` cycles of edge 6
+     - edge 4
+   * - ``STATUS.CORE_RESET`` (read in the ``axi_clk`` cycle that contains the edge)
+     - edge 2
+     - edge 6
    * - lane ``smp_clk`` logic in reset
      - within 3 ``smp_clk`` edges of edge 5
      - 3 ``smp_clk`` edges after edge 6
@@ -746,6 +778,8 @@ A strobe is taken in the cycle in which the lane's clock edge sees ``re_sos``
 high, and a burst starts if ``cfg_start_ok`` is high in the same cycle. The
 lane then latches ``cfg_lane`` and ``smp_power_held`` and raises
 ``lane_active`` at that edge, so the gate stays open from the next edge on.
-The metric engine answers each request a fixed number of cycles after it is
-accepted. The lane never lowers ``mt_req_valid`` before acceptance and never
+``mt_req_ready`` is a registered grant, computed from the previous cycle's
+requests, so a request first raised in cycle v is accepted in cycle v + 1 at
+the earliest. The metric engine answers each request 22 cycles after its
+acceptance. The lane never lowers ``mt_req_valid`` before acceptance and never
 makes it depend on ``mt_req_ready`` in the same cycle.

@@ -3,7 +3,8 @@
 package agc_pkg;
 
   // Lane sizing
-  localparam int CORR_LAGS = 4;
+  // Three lags bring the lane nearest its planned size (runs/lane_size.rst).
+  localparam int CORR_LAGS = 3;
   localparam int CARRIERS = 8;
 
   // TRS symbol geometry

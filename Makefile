@@ -1,0 +1,43 @@
+# Columnar-AGC build
+
+SHELL := /bin/bash
+export TMPDIR := /tmp
+
+include flow/lane.mk
+include flow/top.mk
+
+.DEFAULT_GOAL := help
+
+SIGNOFF ?= signoff
+PYTHON ?= python3
+
+.PHONY: help
+help:
+	@echo "make ci        checks run on every landing (README)"
+	@echo "make lane      lane partition through placement and trial clock tree"
+	@echo "make top       top level through placement"
+	@echo "make cases     regenerate tests/cases from the reference model"
+	@echo "make signoff   full rebuild of every level and sign-off"
+
+# Test cases from the reference model
+.PHONY: cases
+cases:
+	$(PYTHON) model/make_cases.py --out tests/cases
+
+# Function checks of the top (bench on RTL; mutants once the bench passes)
+.PHONY: ci-function
+ci-function:
+	$(SIGNOFF) run signoff/columnar_agc.toml --only lock,design,bench
+
+# Lane through placement, its floorplan targets and early sign-off
+.PHONY: ci-lane
+ci-lane: lane-detail lane-check-floorplan
+	$(SIGNOFF) run signoff/agc_lane.toml --early $(LANE_BUILD)/detail.odb
+
+# Top constraints on its synthesized netlist
+.PHONY: ci-top
+ci-top: top-synth
+	$(SIGNOFF) run signoff/columnar_agc.toml --early $(TOP_BUILD)/synth.v
+
+.PHONY: ci
+ci: ci-function ci-lane ci-top

@@ -1,0 +1,261 @@
+Columnar-AGC integration notes
+==============================
+
+Columnar-AGC is delivered as one hard macro, ``columnar_agc``, of about
+677.8 x 271.1 um (estimate, the outline follows the measured lane) in ASAP7.
+It contains eight hardened lanes and ten SRAMs, routes up to M7 and leaves M8
+and M9 to the chip. The ports and registers are specified in
+``doc/interface.rst``, and the floorplan, clocks and budgets are derived in
+``doc/plan.rst``. These notes cover what you need to place, supply, clock,
+reset and test the block in the chip.
+
+Views
+-----
+
+The Makefile builds every view from the routed databases of the lane and the
+top. Until the design is signed off, the README says so, and the views come
+from the best routed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Scope
+     - Notes
+   * - GDS
+     - the top, with the lanes and SRAMs merged
+     - layers up to M7
+   * - LEF
+     - the top
+     - pins as listed below, obstructions on M1 to M7
+   * - Liberty
+     - slow (SS, 0.63 V, 100 C), typical (TT, 0.7 V, 25 C), fast (FF,
+       0.77 V, 0 C)
+     - one corner per session, from constraints without a driving cell
+   * - netlist
+     - the top and the lane
+     - final Verilog after routing
+   * - SPEF
+     - slow with maximum RC, fast with minimum RC, typical
+     - the top, and the lane for each of its eight instances
+   * - SDC
+     - func and shift
+     - ``constraints/columnar_agc.func.sdc`` and
+       ``constraints/columnar_agc.shift.sdc``
+
+The SRAMs have typical views only and carry a 10% derate at every corner, so
+any timing figure that passes through an SRAM is an estimate. The block is
+signed off with a BUFx4 (RVT) driving every input and a 5 fF load on every
+output, 10 fF on the DFE words. The Liberty views leave the driving cell out,
+so their arcs do not include it.
+
+Pins
+----
+
+Pins are 0.024 um wide and 0.192 um deep, at a pitch of 0.384 um. The LEF
+gives each position.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports, in order
+   * - north
+     - M5
+     - carrier 0 to 7 from west to east, each over its own lane:
+       ``smp_data<k>``, ``smp_clk<k>``, ``re_sos<k>``, ``re_valid<k>``,
+       ``re_data<k>``. Then ``coef_ready`` at the east end.
+   * - east
+     - M4
+     - from the north-east corner down: ``re_ready0`` to ``re_ready7``,
+       ``dfe_valid<k>`` and ``dfe_word<k>`` for carrier 0 to 7,
+       ``coef_valid``, ``coef_set``, ``coef_carrier``, ``coef_data``
+   * - south
+     - M5
+     - from the south-west corner east: ``core_clk``, ``core_rst_n``,
+       ``scan_clk``, ``scan_mode``, ``scan_en``, ``axi_phase``,
+       ``axi_rst_n``, then the AXI write address, write data, write response,
+       read address and read data channels
+   * - west
+     - M4
+     - from the south-west corner north: ``scan_in[0]`` to ``scan_in[17]``,
+       ``scan_out[0]`` to ``scan_out[17]``
+
+Supplies
+--------
+
+The supply nets are ``VDD`` and ``VSS``. The block's supply pins are its M7
+straps, 0.544 um wide, one pair every 10.8 um across the whole die. Your M8
+straps must cross the block east to west every 20 um, alternating ``VDD`` and
+``VSS``, so that each net meets every M7 strap of its own net every 40 um,
+with a via stack at each such crossing. The block's static IR drop is
+estimated and checked with those crossings as its feed points, and it must
+stay within 1% in the lanes and 2% in the top. The drop in your grid down to the M8
+straps comes on top and is the chip's own budget.
+
+Clocks
+------
+
+Every budget at the block's ports counts from the mean clock arrival at the
+block's registers. Balance your registers on each interface to the same
+insertion delays, at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Insertion at the block's sinks
+   * - ``core_clk``, 1228.8 MHz
+     - ``core_clk``, south-west corner
+     - 595 ps
+   * - ``smp_clk0`` to ``smp_clk7``, up to 122.88 MHz, asynchronous
+     - north edge, beside each carrier's samples
+     - 595 ps
+   * - ``axi_clk``, core_clk divided by two inside the block
+     - none, the phase leaves on ``axi_phase``
+     - 714 ps
+   * - ``scan_clk``, 100 MHz, shift only
+     - south-west corner
+     - not balanced
+
+Using axi_phase
+~~~~~~~~~~~~~~~
+
+The AXI4-Lite slave runs on axi_clk, which the block divides from core_clk.
+``axi_phase`` is the divider's state on core_clk, and axi_clk rises at the
+core_clk edge that ends a cycle in which ``axi_phase`` is 0. A master on
+core_clk therefore updates its AXI outputs and samples the block's AXI
+outputs only at those edges. In practice its AXI registers take the enable
+``axi_phase == 0`` in the cycle before the edge, so each AXI signal is held
+for a whole axi_clk period, which is what the 650 ps budgets assume.
+
+The AXI budgets count from the block's axi_clk registers at 714 ps, 119 ps
+after its core_clk registers. Clock the master's AXI registers at 714 ps as
+well, and the budgets apply as given. If they stay at 595 ps, their outputs
+need at least 119 ps of minimum delay to the block's pins for hold, and the
+path from the block's AXI outputs to them has 119 ps less than 650 ps.
+
+``axi_phase`` itself is an output on core_clk with a budget of 407 ps. After
+every core reset it is 0 in the first cycle after the release
+(``doc/interface.rst``, Clocks). Before the first core reset its phase is
+arbitrary, and in a four-state simulation it is unknown.
+
+Resets at power-up
+------------------
+
+Follow this order:
+
+1. Start core_clk, and the sample clocks of the carriers that are in use,
+   with ``core_rst_n`` and ``axi_rst_n`` both low.
+2. Hold ``core_rst_n`` low for at least 4 core_clk cycles, then release it.
+   The release sets the divider's phase.
+3. Keep ``axi_rst_n`` low for at least 11 core_clk cycles after that
+   release, then release it. The divider has no reset of its own, and its
+   phase is set 3 cycles after the core reset's release. The AXI reset then
+   still covers 4 axi_clk cycles of a known phase, which a four-state
+   simulation of the chip needs, and in silicon the order does no harm.
+4. Start AXI traffic once the AXI ready outputs can rise, from the fourth
+   axi_clk edge after the AXI reset's release.
+5. Write every filter-table word that the coefficient stream will use before
+   you enable a carrier. No reset clears the SRAMs. The TRS stores need no
+   initial contents, because the first symbol of every burst is a reference
+   symbol.
+
+A carrier whose smp_clk is stopped keeps its power meter in reset until the
+clock runs, and its power word reads 0 until the first 2,048 samples have
+been measured. The effect of each reset alone, and the latencies of every
+port, are given in ``doc/interface.rst`` under Resets.
+
+Test
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Other pins
+   * - func
+     - 0
+     - 0
+     - ``scan_clk`` low
+   * - shift
+     - 1
+     - 1
+     - ``core_clk`` and every ``smp_clk`` low, ``core_rst_n`` and
+       ``axi_rst_n`` high, ``scan_clk`` at 100 MHz or less
+
+In shift mode scan_clk replaces the functional clock at every clock root, and
+every clock gate is held open. Chains ``2k`` and ``2k + 1`` belong to lane k,
+on its core_clk and its smp_clk. Chain 16 holds the top's core_clk flops, and
+chain 17 its axi_clk flops followed by the sample registers of each smp_clk,
+each group behind a lockup latch. ``doc/plan.rst`` gives the estimated
+chain lengths, the longest about 5,200 flops. The shift budgets are 5,000 ps
+at ``scan_in`` and at ``scan_out`` against the scan_clk mean arrival.
+
+The block is timed in func and shift only. A capture cycle on scan_clk
+(``scan_mode`` 1, ``scan_en`` 0) is not one of those modes, and this release
+does not time it.
+
+Timing at the boundary
+----------------------
+
+Every maximum delay below counts from the mean arrival of the named clock at
+the block's registers, and every minimum delay is 0 ps. Budgets marked
+*project* are not set by the specification and are derived in
+``doc/plan.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input (ps)
+     - Output (ps)
+   * - ``re_valid<k>``, ``re_sos<k>``, ``re_data<k>``
+     - core_clk
+     - 366
+     -
+   * - ``re_ready<k>``
+     - core_clk
+     -
+     - 366
+   * - ``smp_data<k>``
+     - smp_clk<k>
+     - 4,070
+     -
+   * - ``dfe_valid<k>``, ``dfe_word<k>``
+     - core_clk
+     -
+     - 448
+   * - ``coef_valid``, ``coef_data``, ``coef_carrier``, ``coef_set``
+     - core_clk
+     -
+     - 407
+   * - ``coef_ready``
+     - core_clk
+     - 407
+     -
+   * - ``s_axi_*`` inputs and outputs
+     - axi_clk
+     - 650
+     - 650
+   * - ``axi_phase``
+     - core_clk
+     -
+     - 407 (project)
+   * - ``scan_in``, ``scan_out`` in shift mode
+     - scan_clk
+     - 5,000 (project)
+     - 5,000 (project)
+   * - ``core_rst_n``, ``axi_rst_n``
+     - asynchronous
+     - bounded at 813.8 and 1627.6 (project)
+     -
+
+``re_sos<k>`` opens its lane's clock gate in the same cycle, so its 366 ps
+is the budget that the block can least afford to lose. Keep the strobe's
+driver close to the north edge, above lane k.

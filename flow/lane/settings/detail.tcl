@@ -1,0 +1,3 @@
+# Lane detailed placement settings
+
+set cell_padding 1

@@ -1,0 +1,3 @@
+# Lane pin settings
+
+set pin_length 0.192

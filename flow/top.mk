@@ -1,0 +1,72 @@
+# Top flow
+
+top_previous_goal := $(.DEFAULT_GOAL)
+top_makefile := $(lastword $(MAKEFILE_LIST))
+include $(dir $(top_makefile))common/flow.mk
+
+TOP_BUILD ?= build/top
+TOP_THREADS ?= 4
+TOP_RTL_DEFAULT := rtl/agc_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/lane/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+TOP_RTL ?= $(shell tclsh $(FLOW_COMMON)/rtl_files.tcl columnar_agc $(TOP_RTL_DEFAULT))
+
+# Lane views, from the lane's build
+TOP_LANE_VIEWS ?= build/lane/views
+export TOP_LANE_LEF ?= $(abspath $(TOP_LANE_VIEWS)/agc_lane.lef)
+export TOP_LANE_LIB_SLOW ?= $(abspath $(TOP_LANE_VIEWS)/agc_lane_slow.lib)
+export TOP_LANE_LIB_FAST ?= $(abspath $(TOP_LANE_VIEWS)/agc_lane_fast.lib)
+
+top_DESIGN := columnar_agc
+top_BUILD = $(TOP_BUILD)
+top_RTL = $(TOP_RTL)
+top_THREADS = $(TOP_THREADS)
+top_CONFIG := flow/top/config.mk
+top_SETTINGS := flow/top/settings.tcl
+top_SDC := constraints/columnar_agc.func.sdc
+top_DONT_USE := $(FLOW_DONT_USE)
+
+# Stages in flow order
+top_STAGES := floorplan pins pdn tapcell gates place repair detail
+top_CLOCKED_STAGES :=
+top_SCRIPT_floorplan := flow/top/floorplan.tcl
+top_SCRIPT_pins := flow/top/pins.tcl
+top_SCRIPT_pdn := flow/top/pdn.tcl
+top_SCRIPT_tapcell := $(FLOW_COMMON)/tapcell.tcl
+top_SCRIPT_gates := flow/top/gates.tcl
+top_SCRIPT_place := $(FLOW_COMMON)/global_place.tcl
+top_SCRIPT_repair := flow/top/repair.tcl
+top_SCRIPT_detail := $(FLOW_COMMON)/detail_place.tcl
+
+$(eval $(call flow_level,top))
+
+# Shared queries and the lane views
+$(TOP_BUILD)/floorplan.odb $(TOP_BUILD)/pins.odb $(TOP_BUILD)/gates.odb: flow/top/query.tcl
+$(TOP_BUILD)/synth.odb: $(TOP_LANE_LEF) $(TOP_LANE_LIB_SLOW)
+
+top_check = FLOW_HOME=$(FLOW_HOME) FLOW_SETTINGS=$(top_SETTINGS) FLOW_SDC=$(top_SDC) DESIGN_NAME=$(top_DESIGN) \
+  INPUT_DB=$(1) OUTPUT_DB=none REPORT_DIR=$(TOP_BUILD)/reports CLOCK_TREE_BUILT=$(2) CLOCK_PLAN=flow/clock_plan.csv \
+  $(OPENROAD) -exit -no_init -threads $(TOP_THREADS)
+
+# Clock plan against the placed design
+.PHONY: top-check-plan
+top-check-plan: $(TOP_BUILD)/detail.odb flow/clock_plan.csv flow/top/clock_plan.tcl flow/top/check_clock_plan.tcl
+	$(call top_check,$<,0) flow/top/check_clock_plan.tcl | tee $(TOP_BUILD)/logs/check_plan.log
+
+# Slack, the strobe to gate paths and cell mix of the placed design
+.PHONY: top-report
+top-report: $(TOP_BUILD)/detail.odb flow/top/report.tcl
+	$(call top_check,$<,0) flow/top/report.tcl | tee $(TOP_BUILD)/logs/report.log
+
+# Picture of the placed top
+.PHONY: top-image
+top-image: $(TOP_BUILD)/top.png
+$(TOP_BUILD)/top.png: $(TOP_BUILD)/detail.odb $(FLOW_COMMON)/image.tcl
+	INPUT_DB=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads $(TOP_THREADS) $(FLOW_COMMON)/image.tcl > $(TOP_BUILD)/logs/image.log 2>&1
+
+.PHONY: top
+top: top-detail top-report top-check-plan top-image
+
+ifeq ($(firstword $(MAKEFILE_LIST)),$(top_makefile))
+.DEFAULT_GOAL := top
+else
+.DEFAULT_GOAL := $(top_previous_goal)
+endif

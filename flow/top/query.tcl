@@ -1,0 +1,66 @@
+# Design queries shared by the top stages
+
+proc instance {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        error "query: no instance $name"
+    }
+    return $inst
+}
+
+proc instances_of {master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+proc compare_names {a b} {
+    return [string compare -nocase [$a getName] [$b getName]]
+}
+
+# The clock gate that drives a clock pin, through buffers and inverters
+proc gate_of {inst pin} {
+    set iterm [$inst findITerm $pin]
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} break
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver $other
+            }
+        }
+        if {$driver eq ""} break
+        set owner [$driver getInst]
+        set master [$owner getMaster]
+        if {[string match ICG* [$master getName]]} {
+            return $owner
+        }
+        set inputs [lmap term [$owner getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+        if {[llength $inputs] != 1} break
+        set iterm [lindex $inputs 0]
+    }
+    error "query: no clock gate drives [$inst getName]/$pin"
+}
+
+# Centre of a pin of a placed instance, in um
+proc pin_centre {inst pin} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set box [[$inst findITerm $pin] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# The store clocked by the same regional gate as a lane
+proc store_of {lane} {
+    set gate [gate_of $lane core_clk]
+    foreach store [instances_of fakeram_256x128] {
+        if {[gate_of $store clk] eq $gate} {
+            return $store
+        }
+    }
+    error "query: no store behind the gate of [$lane getName]"
+}

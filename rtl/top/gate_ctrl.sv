@@ -1,0 +1,84 @@
+// Regional clock gate control
+
+module gate_ctrl (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       core_sync_rst_n,
+  input  logic       scan_en,
+  input  logic [7:0] ctrl_en,
+  input  logic [7:0] ctrl_window,
+  input  logic [8:0] gate_force,
+  input  logic [7:0] re_sos,
+  input  logic [7:0] lane_active,
+  input  logic       engine_busy,
+  input  logic       stream_busy,
+  output logic [7:0] carrier_en,
+  output logic [7:0] window_open,
+  output logic [7:0] armed,
+  output logic [7:0] lane_clk,
+  output logic       engine_clk
+);
+
+  logic [7:0] window_q;
+  logic [7:0] window_prev;
+  logic [8:0] force_q;
+  logic [7:0] armed_next;
+  logic [7:0] lane_enable;
+  logic       engine_enable;
+  logic       reset_open;
+
+  // Register the controls beside the gates
+  always_ff @(posedge clk) begin
+    carrier_en <= ctrl_en;
+    window_q <= ctrl_window;
+    window_prev <= window_q;
+    window_open <= ctrl_en & ctrl_window;
+    force_q <= gate_force;
+  end
+
+  // Arm on an opening window, disarm on a strobe or a closing window
+  // window_prev runs through a core reset, so a window left open across the
+  // release shows no opening edge and does not arm the carrier.
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      if (armed[k]) begin
+        armed_next[k] = carrier_en[k] & window_q[k] & !re_sos[k];
+      end else begin
+        armed_next[k] = carrier_en[k] & window_q[k] & !window_prev[k];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      armed <= '0;
+    end else begin
+      armed <= armed_next;
+    end
+  end
+
+  // Form the gate enables
+  // The strobe term comes straight from the re_sos port, because a registered
+  // strobe would open the lane's gate one cycle late.
+  assign reset_open = !core_sync_rst_n;
+  assign lane_enable = (armed & re_sos) | lane_active | force_q[7:0] | {8{reset_open}};
+  assign engine_enable = engine_busy | stream_busy | force_q[8] | reset_open;
+
+  // Gate each region, held open in scan shift
+  for (genvar k = 0; k < 8; k++) begin : gen_lane_gate
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (lane_enable[k]),
+      .test_enable (scan_en),
+      .gated_clk   (lane_clk[k])
+    );
+  end
+
+  clock_gate u_engine_gate (
+    .clk         (clk),
+    .enable      (engine_enable),
+    .test_enable (scan_en),
+    .gated_clk   (engine_clk)
+  );
+
+endmodule
