@@ -313,7 +313,7 @@ With ``N`` symbols in the burst, ``R(1) = 256``, ``R(2) = 128``, ``R(3) = 85``,
    err_g = sat_s17(TARGET - p_avg)
    err_t = (sum_s AF_0(s)) * R(N) >>> 8
    err_f = N == 1 ? 0 : (sum_{s>=1} (AT(s) * SR(SPACING_{s-1}) >>> 8)) * R(N-1) >>> 8
-   ds    = sat_u16((sum_s max(0, LF_0(s) - LF_K(s))) * R(N) >> 8)
+   ds    = sat_u16(min(2^18 - 1, sum_s sum_{k=1..K} max(0, LF_0(s) - LF_k(s))) * R(N) >> 8)
    dop   = N == 1 ? 0 : sat_u16((sum_{s>=1} max(0, LP(s) - LT(s))) * R(N-1) >> 8)
    snr   = sat_u16((sum_s max(0, LP(s) - LF_0(s))) * R(N) >> 8)
 
@@ -326,7 +326,9 @@ the burst, from ``BURST<k>``, and ``SR(d) = round(256 / d)`` for ``d`` = 1 to
    256 128 85 64 51 43 37 32 28 26 23 21 20 18 17
 
 Correlations of different spacings are therefore
-scaled before they are combined.
+scaled before they are combined. The delay-spread metric ``ds`` adds the decay
+of every lag against lag 0, and its sum is clipped to 18 bits before it is
+scaled.
 
 Loops and DFE word
 ~~~~~~~~~~~~~~~~~~

@@ -3,9 +3,9 @@ include = "signoff/agc_lane.limits.toml"
 design = "designs/agc_lane.json"
 
 [files]
-synth = "build/lane/synth/1_synth.v"
-odb = "build/lane/final/final.odb"
-gds = "build/lane/final/final.gds"
+synth = "build/lane/synth.v"
+odb = "build/lane/final.odb"
+gds = "build/lane/final.gds"
 
 [[mode]]
 name = "func"

@@ -4,9 +4,9 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/top/synth/1_synth.v"
-odb = "build/top/final/final.odb"
-gds = "build/top/final/final.gds"
+synth = "build/top/synth.v"
+odb = "build/top/final.odb"
+gds = "build/top/final.gds"
 
 [[mode]]
 name = "func"
@@ -16,11 +16,18 @@ sdc = ["constraints/columnar_agc.func.sdc"]
 name = "shift"
 sdc = ["constraints/columnar_agc.shift.sdc"]
 
+# Kit SRAMs: TRS stores and filter tables
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x256"
+
 # Hardened lane, placed eight times
 [[macro]]
 name = "agc_lane"
 lef = "build/lane/views/agc_lane.lef"
-gds = "build/lane/final/final.gds"
+gds = "build/lane/final.gds"
 lib = { slow = "build/lane/views/agc_lane_slow.lib", fast = "build/lane/views/agc_lane_fast.lib", typical = "build/lane/views/agc_lane_typical.lib" }
 
 # Scan is stitched by the flow

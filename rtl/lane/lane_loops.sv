@@ -67,6 +67,7 @@ module lane_loops
   logic [2:0]             responded;
   logic [17:0]            sum_power;
   logic [17:0]            sum_ds;
+  logic [18:0]            sum_ds_next;
   logic [17:0]            sum_dop;
   logic [17:0]            sum_snr;
   logic signed [17:0]     sum_angle_f0;
@@ -74,6 +75,7 @@ module lane_loops
   logic [15:0]            gap_ds;
   logic signed [15:0]     term_angle_f0;
   logic [15:0]            term_ds;
+  logic                   lag_decay;
   logic [15:0]            term_power;
   logic [15:0]            term_snr;
   logic [15:0]            term_dop;
@@ -105,6 +107,7 @@ module lane_loops
   logic [1:0][27:0]       product_rows_q;
   logic signed [27:0]     product_q;
   logic signed [15:0]     product_shift8_low;
+  logic [15:0]            product_ds;
   logic signed [19:0]     product_shift8;
   logic signed [21:0]     product_shift6;
 
@@ -250,6 +253,7 @@ module lane_loops
   assign gap_ds = positive_gap(level_f0, rsp_level_q);
   assign gap_dop = positive_gap(rsp_level_q, level_t);
   assign gap_snr = positive_gap(rsp_level_q, level_f0);
+  assign lag_decay = (rsp_tag_q != 4'd0) & (rsp_tag_q <= TAG_LAST_LAG);
 
   always_ff @(posedge clk) begin
     if (take & (rsp_tag_q == 4'd0)) begin
@@ -264,13 +268,17 @@ module lane_loops
 
   always_ff @(posedge clk) begin
     term_angle_f0 <= (take & (rsp_tag_q == 4'd0)) ? rsp_angle_signed : 16'sd0;
-    term_ds <= (take & (rsp_tag_q == TAG_LAST_LAG)) ? gap_ds : 16'd0;
+    term_ds <= (take & lag_decay) ? gap_ds : 16'd0;
     term_power <= (take & (rsp_tag_q == TAG_POWER)) ? rsp_level_q : 16'd0;
     term_snr <= (take & (rsp_tag_q == TAG_POWER)) ? gap_snr : 16'd0;
     term_dop <= (take & (rsp_tag_q == TAG_POWER) & (responded != 3'd0)) ? gap_dop : 16'd0;
   end
 
   // Add the terms to the burst sums a cycle later
+  // The delay-spread sum takes CORR_LAGS - 1 terms per symbol, so it can pass
+  // 18 bits and is held at its maximum instead of wrapping.
+  assign sum_ds_next = {1'b0, sum_ds} + {3'd0, term_ds};
+
   always_ff @(posedge clk) begin
     if (burst_start) begin
       sum_power <= '0;
@@ -280,7 +288,7 @@ module lane_loops
       sum_angle_f0 <= '0;
     end else begin
       sum_power <= sum_power + {2'd0, term_power};
-      sum_ds <= sum_ds + {2'd0, term_ds};
+      sum_ds <= sum_ds_next[18] ? 18'h3ffff : sum_ds_next[17:0];
       sum_dop <= sum_dop + {2'd0, term_dop};
       sum_snr <= sum_snr + {2'd0, term_snr};
       sum_angle_f0 <= sum_angle_f0 + term_angle_f0;
@@ -433,11 +441,13 @@ module lane_loops
     end
   end
 
-  // Apply each step's result. Because N R(N) <= 256, every level sum scaled by
-  // R(N) >> 8 fits 16 bits unsigned and every angle sum 16 bits signed, so the
-  // saturations to 16 and 17 bits never act and are left out.
+  // Apply each step's result. Because N R(N) <= 256, every level sum but the
+  // delay spread scaled by R(N) >> 8 fits 16 bits unsigned and every angle sum
+  // 16 bits signed, so the saturations to 16 and 17 bits never act and are left
+  // out. The scaled delay spread can reach 18 bits and is clipped to 16.
   assign product_shift8_low = product_q[23:8];
   assign product_shift8 = product_q[27:8];
+  assign product_ds = (product_q[25:24] != 2'd0) ? 16'hffff : product_q[23:8];
   assign product_shift6 = product_q[27:6];
   assign gain_i_sum = int_g + product_shift6;
   assign gain_p_sum = product_shift8 + int_g;
@@ -451,7 +461,7 @@ module lane_loops
     end else if (busy & (phase == RESULT_PHASE)) begin
       case (op)
         OP_TIME_ANGLE: sum_angle_t <= sum_angle_t + product_shift8_low;
-        OP_DS:         bin_ds <= product_q[23:8];
+        OP_DS:         bin_ds <= product_ds;
         OP_DOP:        bin_dop <= product_q[23:8];
         OP_SNR:        bin_snr <= product_q[23:8];
         OP_POWER:      err_g <= {1'b0, cfg.target} - {1'b0, product_q[23:8]};
