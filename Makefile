@@ -5,6 +5,7 @@ export TMPDIR := /tmp
 
 include flow/lane.mk
 include flow/top.mk
+include scripts/checks.mk
 
 .DEFAULT_GOAL := help
 

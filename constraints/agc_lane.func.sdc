@@ -16,9 +16,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Port electrical environment
-# Input slews stand for the top's port buffers. A driving cell is left out
-# because write_timing_model would add its delay to every arc of the view.
-set_input_transition 30 [all_inputs]
+# Inputs are driven by the top's port buffers. The timing views are written
+# with a plain input slew instead, because write_timing_model would add the
+# driving cell's delay to every arc of the view.
+if {[info exists ::timing_model_view] && $::timing_model_view} {
+    set_input_transition 30 [all_inputs]
+} else {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # On-chip variation
@@ -44,9 +49,17 @@ set_input_delay {*}$core_reference -min 0 $re_inputs
 # the two levels. st_rdata (SRAM clock-to-output 240 ps with the typical
 # view's 10% derate, 45 ps early clock, about 50 ps of wire and buffer,
 # so about 245 ps) fits within that half.
-set core_inputs [get_ports {core_rst_n smp_power_held[*] st_rdata[*] mt_req_ready mt_rsp_* cfg_* scan_en scan_in[0]}]
+set core_inputs [get_ports {core_rst_n smp_power_held[*] st_rdata[*] mt_req_ready mt_rsp_* cfg_* scan_in[0]}]
 set_input_delay {*}$core_reference -max 407 $core_inputs
 set_input_delay {*}$core_reference -min 0 $core_inputs
+
+# Shift enable
+# scan_en changes only between modes, with the clocks stopped, and is held
+# low in func mode. Its paths stay timed with a nominal delay of 20 ps, so
+# the flow leaves the enable free and repairs hold on the shift paths,
+# without a same-cycle budget for its fanout to every flop.
+set_input_delay {*}$core_reference -max 20 [get_ports scan_en]
+set_input_delay {*}$core_reference -min 0 [get_ports scan_en]
 
 # Lane to top registers, core_clk
 # The store takes about 230 ps of the top's half (setup 55 ps, clock

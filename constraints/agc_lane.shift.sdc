@@ -17,9 +17,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 1 [get_ports scan_en]
 
 # Port electrical environment
-# Input slews stand for the top's port buffers. A driving cell is left out
-# because write_timing_model would add its delay to every arc of the view.
-set_input_transition 30 [all_inputs]
+# Inputs are driven by the top's port buffers. The timing views are written
+# with a plain input slew instead, because write_timing_model would add the
+# driving cell's delay to every arc of the view.
+if {[info exists ::timing_model_view] && $::timing_model_view} {
+    set_input_transition 30 [all_inputs]
+} else {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # On-chip variation

@@ -647,7 +647,7 @@ input falls (or rises), taking the first edge at least 100 ps after the change.
    * - core logic in reset (lanes, their ``smp_clk`` logic excepted, metric engine, coefficient stream, gate control, power-word receivers, output bank)
      - edge 5
      - edge 6
-   * - ``re_ready<k>``, ``dfe_valid<k>``, ``coef_valid`` low, ``dfe_word<k>`` 0
+   * - ``re_ready<k>``, ``dfe_valid<k>``, ``coef_valid`` low, ``dfe_word<k>``, ``coef_carrier`` and ``coef_set`` 0
      - edge 5
      - can rise from edge 6
    * - ``axi_phase`` 0 for one cycle

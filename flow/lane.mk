@@ -19,33 +19,96 @@ lane_SDC := constraints/agc_lane.func.sdc
 lane_DONT_USE := $(FLOW_DONT_USE)
 
 # Stages in flow order
-lane_STAGES := floorplan pins pdn tapcell place repair detail cts
-lane_CLOCKED_STAGES :=
+lane_STAGES := floorplan scan pins pdn tapcell place stitch repair detail cts groute route fill final
+lane_CLOCKED_STAGES := groute route fill final
 lane_SCRIPT_floorplan := $(FLOW_COMMON)/floorplan.tcl
+lane_SCRIPT_scan := $(FLOW_COMMON)/scan_swap.tcl
 lane_SCRIPT_pins := flow/lane/pins.tcl
 lane_SCRIPT_pdn := flow/lane/pdn.tcl
 lane_SCRIPT_tapcell := $(FLOW_COMMON)/tapcell.tcl
 lane_SCRIPT_place := $(FLOW_COMMON)/global_place.tcl
+lane_SCRIPT_stitch := $(FLOW_COMMON)/scan_stitch.tcl
 lane_SCRIPT_repair := $(FLOW_COMMON)/repair.tcl
 lane_SCRIPT_detail := $(FLOW_COMMON)/detail_place.tcl
 lane_SCRIPT_cts := $(FLOW_COMMON)/cts.tcl
+lane_SCRIPT_groute := $(FLOW_COMMON)/global_route.tcl
+lane_SCRIPT_route := $(FLOW_COMMON)/detail_route.tcl
+lane_SCRIPT_fill := $(FLOW_COMMON)/fill.tcl
+lane_SCRIPT_final := $(FLOW_COMMON)/final.tcl
 
 $(eval $(call flow_level,lane))
 
-# Floorplan targets of the placed lane
+# Floorplan and scan targets of the placed lane
 .PHONY: lane-check-floorplan
 lane-check-floorplan: $(LANE_BUILD)/detail.odb
 	FLOW_HOME=$(FLOW_HOME) FLOW_SETTINGS="$(lane_SETTINGS) flow/lane/settings/floorplan.tcl" INPUT_DB=$< \
 	  $(OPENROAD) -exit -no_init -threads $(LANE_THREADS) scripts/check_floorplan.tcl
 
-# Picture of the placed lane
+# Picture of the placed or routed lane
+LANE_IMAGE_STAGE ?= final
+$(eval $(call content_stamp,$(LANE_BUILD)/stamps/image.sha1,$(FLOW_COMMON)/image.tcl,image $(LANE_IMAGE_STAGE)))
+
 .PHONY: lane-image
 lane-image: $(LANE_BUILD)/lane.png
-$(LANE_BUILD)/lane.png: $(LANE_BUILD)/detail.odb $(FLOW_COMMON)/image.tcl
+$(LANE_BUILD)/lane.png: $(LANE_BUILD)/$(LANE_IMAGE_STAGE).odb $(LANE_BUILD)/stamps/image.sha1
 	INPUT_DB=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads $(LANE_THREADS) $(FLOW_COMMON)/image.tcl > $(LANE_BUILD)/logs/image.log 2>&1
 
+# Layout stream
+# The cells' views are referred to from the DEF's folder, so the KLayout
+# technology is written beside the DEF. A lost view or via shows only as a
+# warning, so any warning fails the stream but the DEF's unit, which the
+# reader scales to the technology's.
+LANE_PLATFORM := $(FLOW_HOME)/platforms/asap7
+LANE_VTS := L R SL
+LANE_CELL_LEFS := $(LANE_PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(LANE_VTS),$(LANE_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+LANE_CELL_GDS := $(foreach vt,$(LANE_VTS),$(LANE_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(eval $(call content_stamp,$(LANE_BUILD)/stamps/gds.sha1,$(LANE_PLATFORM)/KLayout/asap7.lyt $(LANE_CELL_LEFS) $(LANE_CELL_GDS) $(FLOW_HOME)/util/def2stream.py,gds))
+
+.PHONY: lane-gds
+lane-gds: $(LANE_BUILD)/final.gds
+$(LANE_BUILD)/final.gds: $(LANE_BUILD)/final.odb $(LANE_BUILD)/stamps/gds.sha1
+	@echo "lane: stream $@, log $(LANE_BUILD)/logs/gds.log"
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(LANE_PLATFORM)/KLayout/asap7.lyt \
+	  --output $(LANE_BUILD)/klayout.lyt --lef-files $(LANE_CELL_LEFS) --reference-dir $(abspath $(LANE_BUILD)) \
+	  > $(LANE_BUILD)/logs/gds.log 2>&1
+	@klayout -zz -rd design_name=$(lane_DESIGN) -rd in_def=$(LANE_BUILD)/final.def -rd in_files="$(LANE_CELL_GDS)" \
+	  -rd seal_file="" -rd out_file=$(LANE_BUILD)/final.new.gds -rd tech_file=$(LANE_BUILD)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py >> $(LANE_BUILD)/logs/gds.log 2>&1 \
+	  || { tail -20 $(LANE_BUILD)/logs/gds.log; echo "lane: stream failed"; rm -f $(LANE_BUILD)/final.new.gds; exit 1; }
+	@if grep -a -i -E 'warning|error' $(LANE_BUILD)/logs/gds.log | grep -v 'DEF UNITS does not match reader DBU'; then \
+	  echo "lane: stream reported the lines above"; rm -f $(LANE_BUILD)/final.new.gds; exit 1; fi
+	@mv $(LANE_BUILD)/final.new.gds $@
+
+# Views for the top
+# Each corner's Liberty comes from a session of its own. The views follow
+# the routed lane; LANE_VIEW_STAGE=cts gives early ones from the tree.
+LANE_VIEW_STAGE ?= final
+LANE_VIEWS := $(LANE_BUILD)/views
+LANE_VIEW_CORNERS := slow fast typical
+LANE_VIEW_SPEF := $(if $(filter final,$(LANE_VIEW_STAGE)),$(LANE_BUILD)/final.spef)
+LANE_VIEW_SETTINGS := $(lane_SETTINGS) flow/lane/settings/cts.tcl
+$(eval $(call content_stamp,$(LANE_BUILD)/stamps/views.sha1,$(FLOW_COMMON)/abstract.tcl $(FLOW_COMMON)/timing_model.tcl $(FLOW_COMMON)/asap7.tcl $(LANE_VIEW_SETTINGS) $(lane_SDC),views $(LANE_VIEW_STAGE)))
+
+.PHONY: lane-views
+lane-views: $(LANE_VIEWS)/agc_lane.lef $(foreach corner,$(LANE_VIEW_CORNERS),$(LANE_VIEWS)/agc_lane_$(corner).lib)
+
+$(LANE_VIEWS)/agc_lane.lef: $(LANE_BUILD)/$(LANE_VIEW_STAGE).odb $(LANE_BUILD)/stamps/views.sha1
+	@mkdir -p $(LANE_VIEWS) $(LANE_BUILD)/logs
+	@FLOW_HOME=$(FLOW_HOME) INPUT_DB=$< VIEW_FILE=$@ $(OPENROAD) -exit -no_init -threads $(LANE_THREADS) \
+	  $(FLOW_COMMON)/abstract.tcl > $(LANE_BUILD)/logs/views_lef.log 2>&1 \
+	  || { tail -20 $(LANE_BUILD)/logs/views_lef.log; rm -f $@; exit 1; }
+	@grep -a '^abstract: ' $(LANE_BUILD)/logs/views_lef.log
+
+$(LANE_VIEWS)/agc_lane_%.lib: $(LANE_BUILD)/$(LANE_VIEW_STAGE).odb $(LANE_BUILD)/stamps/views.sha1
+	@mkdir -p $(LANE_VIEWS) $(LANE_BUILD)/logs
+	@FLOW_HOME=$(FLOW_HOME) FLOW_SETTINGS="$(LANE_VIEW_SETTINGS)" FLOW_SDC=$(lane_SDC) INPUT_DB=$< \
+	  VIEW_CORNER=$* DESIGN_NAME=$(lane_DESIGN) VIEW_FILE=$@ SPEF_FILE=$(LANE_VIEW_SPEF) \
+	  $(OPENROAD) -exit -no_init -threads 2 $(FLOW_COMMON)/timing_model.tcl > $(LANE_BUILD)/logs/views_$*.log 2>&1 \
+	  || { tail -20 $(LANE_BUILD)/logs/views_$*.log; rm -f $@; exit 1; }
+	@grep -a '^timing_model: ' $(LANE_BUILD)/logs/views_$*.log
+
 .PHONY: lane
-lane: lane-cts lane-check-floorplan lane-image
+lane: lane-gds lane-views lane-check-floorplan lane-image
 
 ifeq ($(firstword $(MAKEFILE_LIST)),$(lane_makefile))
 .DEFAULT_GOAL := lane

@@ -9,6 +9,8 @@
 #   orient PATTERN ORIENTATIONS      orientation of matching macros
 #   halo PATTERN MICRONS             no standard cell this close to a macro
 #   layer LAYER                      highest layer of pins, supplies and wires
+#   chain CLOCK INPUT OUTPUT         scan chain from INPUT to OUTPUT, every flop on CLOCK
+#   scanned EXCLUDED                 every flop in a chain but those of EXCLUDED modules
 # FLOORPLAN_ROWS adds rows, separated by semicolons.
 set targets {
     {agc_lane utilization 58 3}
@@ -31,6 +33,9 @@ set targets {
     {agc_lane order smp_data north}
     {agc_lane macros 0}
     {agc_lane layer M5}
+    {agc_lane chain core_clk scan_in[0] scan_out[0]}
+    {agc_lane chain smp_clk scan_in[1] scan_out[1]}
+    {agc_lane scanned reset_sync}
     {columnar_agc aspect 2.5 0.02}
     {columnar_agc side re_valid* north *}
     {columnar_agc side re_sos* north *}
@@ -164,6 +169,48 @@ proc routing_level {name} {
     return [$layer getRoutingLevel]
 }
 
+
+# Driver of a net, through buffers and inverters: a port name or an
+# instance with its output pin
+proc trace_driver {net} {
+    while {$net ne "NULL"} {
+        foreach term [$net getBTerms] {
+            if {[$term getIoType] eq "INPUT"} {
+                return [list port [$term getName]]
+            }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            return [list none [$net getName]]
+        }
+        set inst [$driver getInst]
+        set master [$inst getMaster]
+        set inputs {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend inputs $iterm
+            }
+        }
+        if {[$master isSequential] || [llength $inputs] != 1} {
+            return [list inst $inst]
+        }
+        set net [[lindex $inputs 0] getNet]
+    }
+    return [list none ""]
+}
+
+# Clock port of a flop
+proc flop_clock {inst} {
+    lassign [trace_driver [[$inst findITerm CLK] getNet]] kind name
+    return [expr {$kind eq "port" ? $name : ""}]
+}
+
+set chained [dict create]
 foreach row $rows {
     set item [lindex $row 1]
     switch $item {
@@ -336,6 +383,70 @@ foreach row $rows {
                 set value [dict get $settings max_routing_layer]
                 report_item [expr {$value eq [lindex $row 2]}] "flow setting max routing layer $value, target [lindex $row 2]"
             }
+        }
+        chain {
+            lassign $row - - clock input output
+            set port [$block findBTerm $output]
+            if {$port eq "NULL"} {
+                report_item 0 "chain $input to $output: no port $output"
+                continue
+            }
+            set flops 0
+            set problems {}
+            set trace [trace_driver [$port getNet]]
+            set last ""
+            while {[lindex $trace 0] eq "inst"} {
+                set inst [lindex $trace 1]
+                set master [[$inst getMaster] getName]
+                if {![string match SDF* $master]} {
+                    lappend problems "[$inst getName] ($master) drives the chain"
+                    break
+                }
+                if {[dict exists $chained [$inst getName]]} {
+                    lappend problems "[$inst getName] is reached twice"
+                    break
+                }
+                dict set chained [$inst getName] 1
+                if {[flop_clock $inst] ne $clock} {
+                    lappend problems "[$inst getName] is clocked from [flop_clock $inst]"
+                }
+                if {$last eq ""} {
+                    set last $inst
+                }
+                incr flops
+                set trace [trace_driver [[$inst findITerm SI] getNet]]
+            }
+            if {![llength $problems] && $trace ne [list port $input]} {
+                lappend problems "the chain starts at [lindex $trace 1], not $input"
+            }
+
+            # The last flop must not be the first stage of a crossing
+            if {$last ne ""} {
+                lassign [trace_driver [[$last findITerm D] getNet]] kind name
+                if {$kind eq "port" || ($kind eq "inst" && [[$name getMaster] isSequential] && [flop_clock $name] ne $clock)} {
+                    lappend problems "it ends on [$last getName], whose data comes from another clock or a port"
+                }
+            }
+            report_item [expr {$flops > 0 && ![llength $problems]}] \
+                "chain $input to $output: $flops scan flops on $clock[expr {[llength $problems] ? ", [join [lrange $problems 0 2] {, }]" : ""}]"
+        }
+        scanned {
+            set excluded [lindex $row 2]
+            set plain {}
+            set excluded_flops 0
+            foreach inst [$block getInsts] {
+                if {![[$inst getMaster] isSequential]} continue
+                set module [$inst getModule]
+                if {$module ne "NULL" && [string match ${excluded}* [$module getName]]} {
+                    incr excluded_flops
+                    continue
+                }
+                if {![dict exists $chained [$inst getName]]} {
+                    lappend plain [$inst getName]
+                }
+            }
+            report_item [expr {![llength $plain] && $excluded_flops > 0}] \
+                "scanned: [dict size $chained] flops in chains, $excluded_flops in $excluded left out, [llength $plain] others outside every chain[expr {[llength $plain] ? ": [lrange $plain 0 4]" : ""}]"
         }
         default {
             fail "unknown item in row: $row"

@@ -7,6 +7,13 @@ synth = "build/lane/synth.v"
 odb = "build/lane/final.odb"
 gds = "build/lane/final.gds"
 
+# Kit SRAMs of the top, which the lane's bench runs around it
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x256"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/agc_lane.func.sdc"]
@@ -21,3 +28,45 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis; functional mode holds scan_en low"
+
+# Port budgets at the lane boundary, derived in doc/plan.rst
+[[timing.port]]
+name = ["re_*"]
+modes = ["func"]
+input_ns = [0.0, 0.406]
+
+[[timing.port]]
+name = ["smp_data*"]
+modes = ["func"]
+input_ns = [0.0, 4.069]
+
+[[timing.port]]
+name = ["smp_power*", "smp_toggle"]
+modes = ["func"]
+output_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = ["lane_active"]
+modes = ["func"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["scan_en"]
+modes = ["func"]
+input_ns = [0.0, 0.02]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.407]
+output_ns = [0.0, 0.407]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10

@@ -43,3 +43,47 @@ scheme = "reset"
 from = ["core_rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "asserted asynchronously, caught by an asynchronously cleared flop and released through two flops of the destination clock"
+
+# Port environment and the budgets that the requirements leave to the project
+# axi_phase takes the AXI outputs' budget (doc/plan.rst). The DFE words go to
+# a distant neighbour, so they see the larger load.
+[[timing.port]]
+name = ["axi_phase"]
+modes = ["func"]
+output_ns = [0.0, 0.65]
+
+# The odd chains shift on the sample clocks, so in functional mode their
+# ports take the sample budget.
+[[timing.port]]
+name = ["scan_in[1]", "scan_in[3]", "scan_in[5]", "scan_in[7]", "scan_in[9]", "scan_in[11]", "scan_in[13]", "scan_in[15]"]
+modes = ["func"]
+input_ns = [0.0, 4.069]
+
+[[timing.port]]
+name = ["scan_out[1]", "scan_out[3]", "scan_out[5]", "scan_out[7]", "scan_out[9]", "scan_out[11]", "scan_out[13]", "scan_out[15]", "scan_out[17]"]
+modes = ["func"]
+output_ns = [0.0, 4.069]
+
+[[timing.port]]
+name = ["scan_in[17]"]
+modes = ["func"]
+input_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = ["dfe_*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5

@@ -6,7 +6,7 @@ set liberty_dir $platform_dir/lib/NLDM
 # Liberty by corner and threshold flavor
 # The releases are the platform's. The RVT SIMPLE library at FF is a link
 # to a later release, so a wildcard would read it twice.
-set corner_process {slow SS fast FF}
+set corner_process {slow SS fast FF typical TT}
 set liberty_releases {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib}
 proc kit_liberty_files {corner vts} {
     global liberty_dir corner_process liberty_releases

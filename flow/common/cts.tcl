@@ -24,6 +24,19 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
+report_stage_timing cts_before_repair
+puts [format "timing: cts_before_repair fast hold WNS %.1f ps" [sta::worst_slack -min -scene fast]]
+
+# Repair setup and hold with the built tree at both corners
+set_max_fanout $max_fanout [current_design]
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+
+# Legalize the repairs
+detailed_placement
+check_placement
+estimate_parasitics -placement
 
 # Measure insertion at every register of each clock
 set buffers 0

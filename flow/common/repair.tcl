@@ -10,6 +10,10 @@ report_stage_timing before_repair
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
 # Repair slew, capacitance and fanout
+# The fanout limit is the flow's own. It makes repair build a tree for the
+# scan enable, which otherwise gets a string of buffers that fails once
+# routed.
+set_max_fanout $max_fanout [current_design]
 repair_design
 
 # Repair setup at ideal clocks

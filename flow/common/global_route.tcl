@@ -1,0 +1,41 @@
+# Global routing
+
+source [file join [file dirname [info script]] open.tcl]
+
+# Route on the level's layers
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+
+# Route without overflow
+# global_route stops on overflow, and its congestion report then shows
+# where.
+global_route -congestion_report_file $report_dir/groute.congestion.rpt -verbose
+puts "groute: routed without overflow"
+
+# Time on the global routes
+estimate_parasitics -global_routing
+report_stage_timing groute_before_repair
+puts [format "timing: groute_before_repair fast hold WNS %.1f ps" [sta::worst_slack -min -scene fast]]
+
+# Repair what the routes show, then route the moved nets again
+set_max_fanout $max_fanout [current_design]
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/groute.design.congestion.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+global_route -start_incremental
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $report_dir/groute.timing.congestion.rpt
+
+estimate_parasitics -global_routing
+report_stage_timing groute
+puts [format "timing: groute fast hold WNS %.1f ps" [sta::worst_slack -min -scene fast]]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/groute.electrical.rpt
+report_vt_share groute
+
+write_stage

@@ -1,0 +1,7 @@
+# Lane global routing settings
+
+set routing_adjustment 0.25
+set min_clock_routing_layer M4
+set setup_margin 5
+set hold_margin 10
+set max_fanout 30

@@ -1,0 +1,3 @@
+# Lane scan swap settings
+
+set scan_excluded_module reset_sync

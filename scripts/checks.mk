@@ -1,0 +1,61 @@
+# Project checks of the targets that sign-off does not measure
+
+FLOW_HOME ?= /opt/orfs/flow
+OPENROAD ?= openroad
+STA ?= sta
+VERILATOR ?= verilator
+CHECKS_BUILD ?= build/checks
+CHECKS_THREADS ?= 3
+
+# Databases and netlists of each level
+CHECK_LANE_NETLIST ?= build/lane/synth.v
+CHECK_TOP_NETLIST ?= build/top/synth.v
+CHECK_LANE_DB ?= build/lane/final.odb
+CHECK_TOP_DB ?= build/top/final.odb
+CHECK_LANE_CTS_DB ?= build/lane/cts.odb
+CHECK_TOP_CTS_DB ?= build/top/cts.odb
+CHECK_TOP_LANE_LIB_SLOW ?= $(abspath build/lane/views/agc_lane_slow.lib)
+CHECK_TOP_LANE_LIB_FAST ?= $(abspath build/lane/views/agc_lane_fast.lib)
+
+checks_env = FLOW_HOME=$(FLOW_HOME) TOP_LANE_LIB_SLOW=$(CHECK_TOP_LANE_LIB_SLOW) TOP_LANE_LIB_FAST=$(CHECK_TOP_LANE_LIB_FAST)
+
+.PHONY: checks check-four-state check-gated-share check-slvt check-idle-power check-clock-slew check-insertion
+checks: check-four-state check-gated-share check-slvt check-idle-power check-clock-slew check-insertion
+
+# No control output unknown after reset
+check-four-state:
+	FLOW_HOME=$(FLOW_HOME) FOUR_STATE_BUILD=$(CHECKS_BUILD)/four_state tclsh scripts/check_four_state.tcl
+
+# core_clk flops behind the nine regional gates
+check-gated-share:
+	FLOW_HOME=$(FLOW_HOME) GATED_TOP_NETLIST=$(CHECK_TOP_NETLIST) GATED_LANE_NETLIST=$(CHECK_LANE_NETLIST) \
+	  $(STA) -no_init -exit scripts/check_gated_share.tcl
+
+# SLVT share of each level and of the whole block
+check-slvt:
+	SLVT_LANE_DB=$(CHECK_LANE_DB) SLVT_TOP_DB=$(CHECK_TOP_DB) \
+	  $(OPENROAD) -exit -no_init -threads 1 scripts/check_slvt.tcl
+
+# Idle standard-cell power against full load
+check-idle-power:
+	$(checks_env) IDLE_BUILD=$(CHECKS_BUILD)/idle_power IDLE_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+	  IDLE_LANE_NETLIST=$(CHECK_LANE_NETLIST) IDLE_THREADS=$(CHECKS_THREADS) tclsh scripts/check_idle_power.tcl
+
+# Clock-path slew on the final layouts, where the SDC limits it
+check-clock-slew:
+	@status=0; \
+	$(checks_env) CLOCK_SLEW_LEVEL=lane CLOCK_SLEW_DB=$(CHECK_LANE_DB) \
+	  $(OPENROAD) -exit -no_init -threads 1 scripts/check_clock_slew.tcl || status=1; \
+	$(checks_env) CLOCK_SLEW_LEVEL=top CLOCK_SLEW_DB=$(CHECK_TOP_DB) \
+	  $(OPENROAD) -exit -no_init -threads 1 scripts/check_clock_slew.tcl || status=1; \
+	exit $$status
+
+# Insertion delay and skew at the slow corner, the lane first
+# The top runs even when the lane misses, since it reads the lane's figures.
+check-insertion:
+	@status=0; \
+	$(checks_env) INSERTION_LEVEL=lane INSERTION_DB=$(CHECK_LANE_CTS_DB) INSERTION_LANE_RESULT=$(CHECKS_BUILD)/insertion_lane.txt \
+	  $(OPENROAD) -exit -no_init -threads $(CHECKS_THREADS) scripts/check_insertion.tcl || status=1; \
+	$(checks_env) INSERTION_LEVEL=top INSERTION_DB=$(CHECK_TOP_CTS_DB) INSERTION_LANE_RESULT=$(CHECKS_BUILD)/insertion_lane.txt \
+	  $(OPENROAD) -exit -no_init -threads $(CHECKS_THREADS) scripts/check_insertion.tcl || status=1; \
+	exit $$status
