@@ -634,6 +634,8 @@ its clock, and the logic behind it sees only that synchronized reset.
 Latencies are counted in rising edges of the reset's clock after the reset
 input falls (or rises), taking the first edge at least 100 ps after the change.
 "Edge 5" means that the signal has its new value in the cycle after edge 5.
+A reset that is held low from power-up has no falling edge, so its assertion
+latencies count from power-up and can be one edge longer.
 
 .. list-table::
    :header-rows: 1

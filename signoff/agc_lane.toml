@@ -70,3 +70,24 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_power_meter.u_reset_sync.catch_n"]
+modes = ["func"]
+reason = "the lane's core reset enters the smp_clk domain through an asynchronously cleared catch flop and two plain flops"
+
+[[crossing]]
+scheme = "other"
+from = ["u_power_meter.smp_toggle", "u_power_meter.smp_power"]
+modes = ["func"]
+reason = "the power word and its toggle leave the lane at its ports; the top synchronizes the toggle in two flops of core_clk and captures the word, which stays unchanged for 2,048 samples, one cycle after the toggle's edge"
+
+# Saturated REs of a burst fit 12 bits (4 x 819 = 3,276), so the top bits of
+# the 16-bit status field stay 0.
+[[allow]]
+what = "constant_output"
+names = ["sts_saturated[12]", "sts_saturated[13]", "sts_saturated[14]", "sts_saturated[15]"]
+reason = "a burst has at most 3,276 REs, so the saturation count never reaches bit 12"

@@ -27,9 +27,12 @@
   bit  ar_pending = 1'b0;
   int unsigned axi_rises = 0;
 
+  bit  axi_power_up = 1'b1;
+
   always @(negedge axi_rst_n) begin
     axi_fall_time = $realtime;
     axi_fall_edges = 0;
+    axi_power_up = 1'b0;
   end
 
   always @(posedge axi_rst_n) begin
@@ -109,7 +112,9 @@
       if (axi_rise_time > axi_fall_time && edge_time >= axi_rise_time + 0.1 && axi_rise_edges < 1000000) begin
         axi_rise_edges = axi_rise_edges + 1;
       end
-      if (axi_fall_edges == 2) begin
+      // Allow one edge more for the reset held from power-up, which has no
+      // falling edge, so its synchronizer clears only at the first edge.
+      if (axi_fall_edges == (axi_power_up ? 3 : 2)) begin
         axi_out_low = 1'b1;
         aw_pending = 1'b0;
         w_pending = 1'b0;
@@ -118,7 +123,7 @@
       if (axi_rise_time > axi_fall_time && axi_rise_edges == 4) begin
         axi_out_low = 1'b0;
       end
-      axi_zone = axi_rst_n !== 1'b1 || axi_out_low || axi_fall_edges < 2;
+      axi_zone = axi_rst_n !== 1'b1 || axi_out_low || axi_fall_edges < (axi_power_up ? 3 : 2);
 
       // Check the handshake rules at this axi_clk edge
       if (!axi_zone) begin

@@ -9,10 +9,12 @@
   bit  core_acted = 1'b0;
   bit  phase_clear = 1'b0;
   bit  phase_known = 1'b0;
+  bit  power_up = 1'b1;
 
   always @(negedge core_rst_n) begin
     core_fall_time = $realtime;
     core_fall_edges = 0;
+    power_up = 1'b0;
   end
 
   always @(posedge core_rst_n) begin
@@ -28,7 +30,9 @@
     if (core_rise_time > core_fall_time && $realtime >= core_rise_time + 0.1 && core_rise_edges < 1000000) begin
       core_rise_edges = core_rise_edges + 1;
     end
-    if (core_fall_edges == 5) begin
+    // Allow one edge more for the reset held from power-up, which has no falling
+    // edge, so a synchronizer that starts released clears only at the first edge.
+    if (core_fall_edges == (power_up ? 6 : 5)) begin
       lane_rst <= 1'b1;
       core_acted <= 1'b1;
     end

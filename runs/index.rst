@@ -1,0 +1,91 @@
+Runs
+====
+
+Every run that decided something has a row here, and a record beside this
+file. Slack is at the slow corner for setup and the fast corner for hold, in
+ps, with 5% OCV. "Placed" figures use placement parasitics, "routed" figures
+extracted ones. Area is the synthesized cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - lane run 6
+     - lane, 4 lags
+     - trial tree
+     - +14.6 placed
+     - 0
+     - -15.7 after the tree, no repair
+     -
+     -
+     - 5,377
+     - lane_size.rst, lane_route.rst
+   * - lane run 7
+     - lane, 3 lags
+     - trial tree
+     - +12.6 placed
+     - 0
+     -
+     -
+     -
+     - 4,724
+     - lane_size.rst, lane_route.rst
+   * - lane run 8
+     - lane
+     - routed
+     - -201 on scan_en
+     -
+     -
+     - none
+     -
+     - 4,719
+     - lane_route.rst
+   * - lane run 9
+     - lane
+     - GDS and views
+     - +9.5 sign-off
+     - 0
+     - +4.9 sign-off
+     - none
+     - 0 router violations, deck not run
+     - 4,719
+     - lane_route.rst
+   * - top run A
+     - top
+     - detailed placement
+     - -280.8 placed, ideal clocks
+     -
+     -
+     -
+     -
+     -
+     - top_place.rst
+   * - top run C
+     - top
+     - detailed placement
+     - -487.0 placed
+     - -1,624,000
+     -
+     -
+     -
+     -
+     - top_place.rst
+   * - top run D
+     - top
+     - detailed placement
+     - -90.9 placed
+     - -34,700
+     -
+     -
+     -
+     -
+     - top_place.rst
