@@ -25,10 +25,10 @@ help:
 cases:
 	$(PYTHON) model/make_cases.py --out tests/cases
 
-# Function checks of the top (bench on RTL; mutants once the bench passes)
+# Function checks of the top: bench, coverage and mutants on RTL
 .PHONY: ci-function
 ci-function:
-	$(SIGNOFF) run signoff/columnar_agc.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/columnar_agc.toml --only lock,design,bench,coverage,mutants -j 4
 
 # Lane through placement, its floorplan targets and early sign-off
 .PHONY: ci-lane

@@ -25,6 +25,20 @@ for {set k 0} {$k < 8} {incr k} {
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
+} else {
+    # Planned arrivals before the tree
+    # Ideal clocks would hide the regional gates' early clock from placement
+    # and repair, and with it the strobe budget, so the gates, lane clock
+    # pins and SRAM clock pins take their arrivals from the clock plan. A
+    # latency on a gate's clock pin would also reach the registers behind
+    # it, so every register pin gets its own first, and the gates, lanes
+    # and SRAMs then override it.
+    set_clock_latency 595 [get_clocks {core_clk smp_clk*}]
+    set_clock_latency 714 [get_clocks axi_clk]
+    set_clock_latency 595 [all_registers -clock core_clk -clock_pins]
+    set_clock_latency 410 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "name == CLK"]
+    set_clock_latency 445 [get_pins u_lane*/core_clk]
+    set_clock_latency 550 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram*"] -filter "name == clk"]
 }
 
 # Functional mode
@@ -104,13 +118,39 @@ for {set k 0} {$k < 8} {incr k} {
     set_input_delay {*}$sample_reference -min 0 [get_ports smp_data$k*]
 }
 
-# Scan ports, south-west corner
-# In functional mode the chains still join the ports to the lanes' and the
-# top's registers, so each level keeps half of the core_clk period.
-set_input_delay {*}$core_reference -max 407 [get_ports scan_in*]
-set_input_delay {*}$core_reference -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_reference -max 407 [get_ports scan_out*]
-set_output_delay {*}$core_reference -min 0 [get_ports scan_out*]
+# Scan chain ports, north-west and south-east
+# Chain 2k of lane k runs on core_clk and chain 2k + 1 on smp_clk k, so
+# each port counts from its chain's clock, with half of that clock's period.
+set core_chain_inputs {}
+set core_chain_outputs {}
+for {set k 0} {$k < 9} {incr k} {
+    lappend core_chain_inputs "scan_in\[[expr {2 * $k}]\]"
+    lappend core_chain_outputs "scan_out\[[expr {2 * $k}]\]"
+}
+set_input_delay {*}$core_reference -max 407 [get_ports $core_chain_inputs]
+set_input_delay {*}$core_reference -min 0 [get_ports $core_chain_inputs]
+set_output_delay {*}$core_reference -max 407 [get_ports $core_chain_outputs]
+set_output_delay {*}$core_reference -min 0 [get_ports $core_chain_outputs]
+for {set k 0} {$k < 8} {incr k} {
+    set sample_reference [at_mean_arrival smp_clk$k]
+    set bit [expr {2 * $k + 1}]
+    set_input_delay {*}$sample_reference -max 4069 [get_ports "scan_in\[$bit\]"]
+    set_input_delay {*}$sample_reference -min 0 [get_ports "scan_in\[$bit\]"]
+    set_output_delay {*}$sample_reference -max 4069 [get_ports "scan_out\[$bit\]"]
+    set_output_delay {*}$sample_reference -min 0 [get_ports "scan_out\[$bit\]"]
+}
+# The top's second chain starts on axi_clk and ends on the sample
+# registers of smp_clk7.
+set_input_delay {*}$axi_reference -max 650 [get_ports {scan_in[17]}]
+set_input_delay {*}$axi_reference -min 0 [get_ports {scan_in[17]}]
+set_output_delay {*}$sample_reference -max 4069 [get_ports {scan_out[17]}]
+set_output_delay {*}$sample_reference -min 0 [get_ports {scan_out[17]}]
+# The core_clk chains carry data only in shift mode, where scan_clk times
+# them. Here scan_en is low, so no flop takes scan_in and nothing samples
+# scan_out, and the paths across the die between a chain end and its port
+# are false in this mode.
+set_false_path -from [get_ports $core_chain_inputs]
+set_false_path -to [get_ports $core_chain_outputs]
 
 # Resets, south-west corner
 set_input_delay {*}$core_reference 0 [get_ports core_rst_n]

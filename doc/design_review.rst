@@ -6,13 +6,14 @@ it: area and pin counts against the floorplan, timing budgets across the
 boundaries and corners, the clock and power plans, and the design's own
 hazards. Findings R1 to R17 came from the first plan. S1 to S5 came from a
 second review of the changes that followed, and their fixes changed the
-architecture as stated below. Every fix is now part of ``doc/interface.rst``
-or ``doc/plan.rst``.
+architecture as stated below. I1 and I2 were met during implementation.
+Every fix is now part of the interface specification (``doc/interface.rst``)
+or the plan (``doc/plan.rst``).
 
-The tests and runs in the last column are being written. Bench runs are named
-by their ``+test=`` plusarg and scripts by their path, and both names are to be
-confirmed. Every entry stays *planned* until a run of it exists, and the
-column must be confirmed before release.
+Bench runs are named by their ``+test=`` plusarg of ``tb/columnar_agc_tb.sv``
+and checks by their script or by the sign-off check. All ten bench runs pass
+on the current RTL. A check that needs a layout that does not yet exist is
+marked *not yet run*, and a lane figure names the lane run that made it.
 
 .. list-table::
    :header-rows: 1
@@ -31,8 +32,8 @@ column must be confirmed before release.
      - serious
      - Synchronizer, edge detector and held copy stand in the top on ungated
        core_clk beside the lane's gate.
-     - ``+test=power_gap``, two bursts with a 10 dB step in the gap, with an
-       even and an odd number of updates (planned)
+     - ``+test=power``, a 10 dB step in gaps with an even and an odd number
+       of meter updates (passes)
    * - R2
      - The gate enable was qualified by ``carrier_en``, so clearing it
        mid-burst froze the lane with a metric request pending. The arbiter
@@ -40,8 +41,8 @@ column must be confirmed before release.
      - serious
      - ``lane_active`` holds the gate open unqualified. A disabled carrier
        abandons its burst cleanly and then drops ``lane_active``.
-     - ``+test=carrier_disable``, EN cleared and ``axi_rst_n`` pulsed in
-       every phase of a burst (planned)
+     - ``+test=abandon``, ``EN`` and the window cleared in each phase of a
+       burst and ``axi_rst_n`` in the middle of every burst (passes)
    * - R3
      - The tables were clocked only through the ninth gate, so a table access
        with every lane idle was lost or hung the bus. A 32-bit write to a
@@ -50,8 +51,9 @@ column must be confirmed before release.
      - Table-access term in the ninth gate's enable, whole word staged in
        ``TBL_DATA`` and written in one SRAM write, coefficient reads first
        with a bounded AXI wait.
-     - ``+test=table_idle`` and ``+test=table_rewrite``, every beat wholly
-       old or wholly new (planned)
+     - ``+test=tables``, every word of both tables written and read back
+       with every lane idle, and the streamed words rewritten while eight
+       carriers burst (passes)
    * - R4
      - The first symbol of a burst was time-correlated against the last
        symbol of the previous burst, 19.86 ms older, which pulls the
@@ -59,8 +61,8 @@ column must be confirmed before release.
      - serious
      - The first symbol is a reference symbol. Later correlations are tagged
        and scaled by their spacing and never summed across spacings.
-     - ``+test=freq_offset``, 120 Hz offset over four or more bursts
-       (planned)
+     - ``+test=frequency``, a constant 120 Hz offset over several bursts
+       (passes)
    * - R5
      - Configuration was sampled at every symbol start, so a write between
        symbols gave a DFE word that matched neither setting, and a smaller
@@ -68,8 +70,8 @@ column must be confirmed before release.
      - serious
      - Burst configuration is latched at the burst's first strobe, and the
        register groups change together at ``COMMIT<k>``.
-     - ``+test=commit_in_burst``, each field written at each symbol boundary
-       (planned)
+     - ``+test=config``, burst-level registers written at each symbol
+       boundary and shadow writes before and after ``COMMIT<k>`` (passes)
    * - R6
      - axi_clk was divided inside with no phase at the boundary, so a master
        on core_clk could not tell the slave's edges, and the divider stayed
@@ -77,23 +79,26 @@ column must be confirmed before release.
      - serious
      - ``axi_phase`` leaves at the south-west corner. The divider's reset is
        now as in S1.
-     - ``+test=axi_phase``, a master aligned by ``axi_phase`` from both
-       phases, and ``scripts/sim_four_state.sh`` (planned)
+     - ``+test=axi``, the master starting in both axi_clk phases and core
+       resets at every phase (passes). ``scripts/check_four_state.tcl`` for
+       the four-state part (its last run failed and it is not yet rerun on
+       the current RTL)
    * - R7
      - ``re_ready`` is registered again in the output bank, so the port stayed
        high for one or two cycles of the lane's reset and those REs were lost.
      - serious
      - The output bank's ``re_ready`` is cleared from an earlier stage of the
        reset pipeline.
-     - ``+test=reset_streaming``, core reset at eight phases of a burst, no
-       handshake during the lane's reset (planned)
+     - ``+test=ready``, core resets across eight phases of a streaming
+       burst, no handshake during the lane's reset (passes)
    * - R8
      - A core reset alone let table and core-side status accesses reach logic
        in reset, so a read hung and a write was dropped.
      - serious
      - Such accesses are answered with SLVERR and have no effect while the
        core side is in reset, as in S2.
-     - ``+test=core_reset_axi`` (planned)
+     - ``+test=tables``, table accesses through a core reset, and
+       ``+test=resets`` (passes)
    * - R9
      - A two-entry skid buffer behind a one-cycle read lost a beat when
        ``coef_ready`` fell after a read, and a long ``coef_ready`` stall held
@@ -101,66 +106,70 @@ column must be confirmed before release.
      - serious
      - Reads are issued only against free output entries, counting the read
        in flight. The engine is decoupled from the stream as in S4.
-     - ``+test=coef_backpressure``, ``coef_ready`` dropped 0 to 3 cycles after
-       each read (planned)
+     - ``+test=coef``, ``coef_ready`` dropped 0 to 3 cycles after each beat
+       (passes)
    * - R10
      - SRAM clocks taken straight from their gates arrived about 140 ps
        before the flops, outside the 100 ps window.
      - serious
      - SRAM clock pins are balanced sinks planned 40 to 50 ps early, with
        about 2,500 hold cells budgeted in the top.
-     - ``scripts/flat_timing.tcl`` at both corners with every core_clk sink,
-       and ``signoff timing: slack hold/func/fast`` (planned)
+     - flat timing across the levels at both corners, and
+       ``scripts/check_insertion.tcl`` (not yet run on the top)
    * - R11
      - Strobe to gate enable in one cycle had about -38 ps with RVT cells.
      - serious
      - SLVT input buffer, AND-OR and ICG, the gate within a few micrometres
        of ``re_sos<k>``, lane tree at 150 ps, and a named check of at least
-       30 ps. Recomputed in the plan at about 33 ps.
-     - ``signoff timing: slack setup/func/slow`` and the group
-       ``strobe_to_gate`` in ``scripts/flat_timing.tcl`` (planned)
+       30 ps. Recomputed in the plan at about 48 ps (estimate), with the
+       gates planned at 410 ps.
+     - the strobe check of ``flow/top/report.tcl`` on every top run, and
+       sign-off timing with the group ``strobe_to_gate`` (sign-off not yet
+       run on the top)
    * - R12
      - Every smp_clk register sat in a lane, so the top's mean arrival was
        0 and the 0 ps minimum sample delay gave hold misses of about 600 ps.
      - serious
      - Samples are registered in the top on smp_clk at the end of its delay
        line.
-     - ``signoff timing: slack hold/func/fast`` on ``smp_data``, and the
-       smp_clk mean arrival near 595 ps (planned)
+     - sign-off timing, hold items on ``smp_data`` (not yet run on the
+       top)
    * - R13
      - Trunk and a lane tree of 200 to 235 ps put the far lane 15 to 50 ps
        over 595 ps (estimate).
      - serious (estimate)
      - Lane tree budgeted at 150 ps and measured first, trunk at its
        Manhattan length, near lanes padded.
-     - ``signoff timing: clocks`` at ``agc_lane`` after its first tree, then
-       ``scripts/check_clock_plan.tcl`` on routed arrivals (planned)
+     - flat timing across the levels and ``scripts/check_insertion.tcl``
+       (not yet run on the top). The lane tree is 121 to 135 ps at the slow
+       corner in lane run 9
    * - R14
      - Lane skew of 80 ps and top skew of 100 ps allowed port registers
        outside sign-off's 40.7 ps about the mean.
      - serious
      - Port registers planned within 30 ps of the mean and listed in
        ``flow/clock_plan.csv``.
-     - ``signoff timing: clocks`` at both levels, and
-       ``scripts/check_clock_plan.tcl`` after the tree (planned)
+     - sign-off clocks, port skew. The lane passes with 8.5 ps against
+       40.7 ps in lane run 9 (not yet run on the top).
    * - R15
      - OpenSTA passes no edge through an ICG whose test enable is held, so
        the flow's shift analysis left the gated flops untimed.
      - minor
      - The shift constraints hold ``scan_en`` at the flops and lanes only.
-     - The flow's shift hold report against
-       ``signoff timing: slack hold/shift/fast`` (planned)
+     - the flow's shift-mode constraints, which hold ``scan_en`` at the
+       flops and lanes, and sign-off shift hold. The lane passes in lane
+       run 9 (not yet run on the top).
    * - R16
      - The top's supply grid reached M8 and M9, which belong to the chip.
      - minor
      - The top grid ends at M7, fed where the chip's M8 straps cross it.
-     - ``signoff routing`` and ``signoff ir`` with those feed points
-       (planned)
+     - sign-off routing, layers (not yet run on the top)
    * - R17
      - ``coef_ready``, an input, stood on the east edge.
      - minor
      - It stands at the east end of the north edge.
-     - ``scripts/check_floorplan.tcl``, pin sides (planned)
+     - ``scripts/check_floorplan.tcl``, pin sides (not yet run on the
+       top)
    * - S1
      - The divider was cleared asynchronously by the core reset. A reset
        asserted while axi_clk was high cut that high phase short at every
@@ -170,8 +179,8 @@ column must be confirmed before release.
        synchronously for exactly one core_clk cycle at the release of the
        synchronized core reset. It has no asynchronous clear and is not
        scanned. Only a low phase can stretch, to two core_clk cycles.
-     - ``+test=axi_divider``, core reset started and ended in each phase of
-       axi_clk, and ``scripts/sim_four_state.sh`` (planned)
+     - ``+test=resets`` and ``+test=axi``, core resets started and ended in
+       each axi_clk phase (passes)
    * - S2
      - With axi_clk stopped by a core reset, the AXI outputs froze. A ready
        that was high stayed high, so a master completed a handshake that the
@@ -180,8 +189,8 @@ column must be confirmed before release.
      - axi_clk runs through a core reset, so the register file keeps
        working. Table accesses and core-side status reads are answered with
        SLVERR and have no effect while the core side is in reset.
-     - ``+test=core_reset_axi``, AXI traffic in every cycle of a core reset
-       alone and in the first cycle after it (planned)
+     - ``+test=axi`` and ``+test=tables``, AXI traffic and table accesses
+       through a core reset and in the first cycle after it (passes)
    * - S3
      - The synchronized reset asserted asynchronously into synchronous-reset
        flops and gate enables. Flops could leave their state in different
@@ -192,9 +201,9 @@ column must be confirmed before release.
        catches short pulses, and two plain flops of its clock. Logic and
        gate enables use only that output. Minimum lengths are 4 core_clk
        cycles and 4 axi_clk cycles.
-     - ``+test=reset_min``, each reset at its minimum length, alone and
-       together, from a random state and in each cycle of a transfer between
-       clocks, and ``signoff logic: crossings`` (planned)
+     - ``+test=tables``, ``axi_rst_n`` in each cycle around a table commit,
+       with ``+test=resets`` for each reset at its minimum length, alone and
+       together (passes)
    * - S4
      - With ``coef_ready`` held low across a second burst of every carrier,
        16 indexes met an eight-entry queue, so the metric engine stopped and
@@ -203,9 +212,8 @@ column must be confirmed before release.
      - One pending slot per carrier, overwritten by a newer index whose reads
        have not started, served round-robin as two beats (table 0, then
        table 1). The engine never waits for ``coef_ready``.
-     - ``+test=coef_stall``, ``coef_ready`` low for 3,000 cycles over two
-       bursts of every carrier, DFE words within 2,500 cycles and every beat
-       once (planned)
+     - ``+test=coef``, ``coef_ready`` held low across two bursts of every
+       carrier, DFE words in time and every beat once (passes)
    * - S5
      - A burst was any strobe inside an open window. A carrier enabled or
        released from reset mid-window took a later symbol as the start of a
@@ -216,8 +224,24 @@ column must be confirmed before release.
      - A per-carrier armed flag is set when the window opens with the
        carrier enabled and the core out of reset. Only an armed strobe
        starts a burst, and a closing window abandons an incomplete one.
-     - ``+test=burst_window``, enable and reset release inside an open
-       window, and the window closed in each symbol (planned)
+     - ``+test=abandon``, a core reset between symbols 2 and 3, and a
+       carrier enabled inside an open window (passes)
+   * - I1
+     - The normalizer clipped to -128 to 127, so a descrambled component
+       could reach +128 and overflow its 8 bits.
+     - serious
+     - The normalizer clips to -127 to 127, so every descrambled component
+       fits 8 bits.
+     - ``+test=workload``, whose hot carrier saturates and moves its
+       saturation count, checked against the model (passes)
+   * - I2
+     - With three lags, the middle correlator lag fed no output, so its
+       cells served no function.
+     - serious
+     - The delay-spread metric adds the decay of every lag against lag 0.
+     - ``+test=workload``, with thresholds spread so that every bin field
+       varies, compares the coefficient beats with the reference model,
+       which sums every lag's decay (passes)
 
 Checked without a finding
 -------------------------
@@ -226,5 +250,6 @@ The reviews also worked through the store port at half occupancy, the metric
 engine's queue with all carriers ending together, the DFE route from lane 0
 without a relay stage, the pin counts on each edge, the ungated share of
 core_clk flops, the idle-power estimate and the IR split. Each closed by
-arithmetic on planned figures, so each stays an estimate until a run
-measures it.
+arithmetic on planned figures. Of these, only the lane's IR drop has been
+measured (0.106% against 1%, lane run 9), and the rest stay estimates until a
+run measures them.

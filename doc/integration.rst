@@ -1,13 +1,14 @@
 Columnar-AGC integration notes
 ==============================
 
-Columnar-AGC is delivered as one hard macro, ``columnar_agc``, of about
-677.8 x 271.1 um (estimate, the outline follows the measured lane) in ASAP7.
+Columnar-AGC is delivered as one hard macro, ``columnar_agc``, of
+762.48 x 305.10 um in ASAP7. That is the top's floorplan on the outline of
+lane run 9, and it follows the lane's outline if the lane changes.
 It contains eight hardened lanes and ten SRAMs, routes up to M7 and leaves M8
 and M9 to the chip. The ports and registers are specified in
 ``doc/interface.rst``, and the floorplan, clocks and budgets are derived in
-``doc/plan.rst``. These notes cover what you need to place, supply, clock,
-reset and test the block in the chip.
+``doc/plan.rst``. These notes cover what you need to place,
+supply, clock, reset and test the block in the chip.
 
 Views
 -----
@@ -52,8 +53,9 @@ so their arcs do not include it.
 Pins
 ----
 
-Pins are 0.024 um wide and 0.192 um deep, at a pitch of 0.384 um. The LEF
-gives each position.
+Pins are 0.024 um wide and 0.192 um deep, at least 0.384 um apart. Each
+carrier's inputs stand over the lane pins that they feed, so their spacing
+varies. The LEF gives each position. The west edge has no pins.
 
 .. list-table::
    :header-rows: 1
@@ -63,24 +65,22 @@ gives each position.
      - Ports, in order
    * - north
      - M5
-     - carrier 0 to 7 from west to east, each over its own lane:
-       ``smp_data<k>``, ``smp_clk<k>``, ``re_sos<k>``, ``re_valid<k>``,
-       ``re_data<k>``. Then ``coef_ready`` at the east end.
+     - from the north-west corner east: ``scan_en``, ``scan_mode``,
+       ``scan_in[0]`` to ``scan_in[17]``, then carrier 0 to 7, each over its
+       own lane: ``smp_data<k>``, ``smp_clk<k>``, ``re_sos<k>``,
+       ``re_valid<k>``, ``re_data<k>``. Then ``coef_ready`` at the east end.
    * - east
      - M4
      - from the north-east corner down: ``re_ready0`` to ``re_ready7``,
        ``dfe_valid<k>`` and ``dfe_word<k>`` for carrier 0 to 7,
-       ``coef_valid``, ``coef_set``, ``coef_carrier``, ``coef_data``
+       ``coef_valid``, ``coef_set``, ``coef_carrier``, ``coef_data``. From
+       the south-east corner up: ``scan_out[0]`` to ``scan_out[17]``.
    * - south
      - M5
-     - from the south-west corner east: ``core_clk``, ``core_rst_n``,
-       ``scan_clk``, ``scan_mode``, ``scan_en``, ``axi_phase``,
-       ``axi_rst_n``, then the AXI write address, write data, write response,
-       read address and read data channels
-   * - west
-     - M4
-     - from the south-west corner north: ``scan_in[0]`` to ``scan_in[17]``,
-       ``scan_out[0]`` to ``scan_out[17]``
+     - from the south-west corner east: ``core_clk``, ``scan_clk``,
+       ``core_rst_n``, ``axi_rst_n``, ``axi_phase``, then the AXI write
+       address, write data, write response, read address and read data
+       channels
 
 Supplies
 --------
@@ -89,10 +89,12 @@ The supply nets are ``VDD`` and ``VSS``. The block's supply pins are its M7
 straps, 0.544 um wide, one pair every 10.8 um across the whole die. Your M8
 straps must cross the block east to west every 20 um, alternating ``VDD`` and
 ``VSS``, so that each net meets every M7 strap of its own net every 40 um,
-with a via stack at each such crossing. The block's static IR drop is
-estimated and checked with those crossings as its feed points, and it must
-stay within 1% in the lanes and 2% in the top. The drop in your grid down to the M8
-straps comes on top and is the chip's own budget.
+with a via stack at each such crossing. Those crossings are the feed points
+on M7 with which the block's static IR drop is checked. The drop must stay
+within 1% in the lanes and 2% in the top. The lane measures 0.106% in lane
+run 9, and the top's figure is an estimate until its layout is routed. The
+drop in your grid down to the M8 straps comes on top and is the chip's own
+budget.
 
 Clocks
 ------
@@ -137,7 +139,9 @@ well, and the budgets apply as given. If they stay at 595 ps, their outputs
 need at least 119 ps of minimum delay to the block's pins for hold, and the
 path from the block's AXI outputs to them has 119 ps less than 650 ps.
 
-``axi_phase`` itself is an output on core_clk with a budget of 407 ps. After
+``axi_phase`` itself is an output on core_clk with a budget of 650 ps, the
+same as the AXI outputs, because your AXI registers need it only as an
+enable one cycle ahead of the axi_clk edge. After
 every core reset it is 0 in the first cycle after the release
 (``doc/interface.rst``, Clocks). Before the first core reset its phase is
 arbitrary, and in a four-state simulation it is unknown.
@@ -192,9 +196,11 @@ In shift mode scan_clk replaces the functional clock at every clock root, and
 every clock gate is held open. Chains ``2k`` and ``2k + 1`` belong to lane k,
 on its core_clk and its smp_clk. Chain 16 holds the top's core_clk flops, and
 chain 17 its axi_clk flops followed by the sample registers of each smp_clk,
-each group behind a lockup latch. ``doc/plan.rst`` gives the estimated
-chain lengths, the longest about 5,200 flops. The shift budgets are 5,000 ps
-at ``scan_in`` and at ``scan_out`` against the scan_clk mean arrival.
+each group behind a lockup latch. The plan gives the chain lengths, the
+longest about 4,200 flops (estimate). ``scan_en``, ``scan_mode`` and
+``scan_in`` stand at the west end of the north edge and ``scan_out`` at the
+south end of the east edge. The shift budgets are 5,000 ps at ``scan_in``,
+``scan_en`` and ``scan_out`` against the scan_clk mean arrival.
 
 The block is timed in func and shift only. A capture cycle on scan_clk
 (``scan_mode`` 1, ``scan_en`` 0) is not one of those modes, and this release
@@ -205,8 +211,7 @@ Timing at the boundary
 
 Every maximum delay below counts from the mean arrival of the named clock at
 the block's registers, and every minimum delay is 0 ps. Budgets marked
-*project* are not set by the specification and are derived in
-``doc/plan.rst``.
+*project* are not set by the specification and are derived in the plan.
 
 .. list-table::
    :header-rows: 1
@@ -246,8 +251,8 @@ the block's registers, and every minimum delay is 0 ps. Budgets marked
    * - ``axi_phase``
      - core_clk
      -
-     - 407 (project)
-   * - ``scan_in``, ``scan_out`` in shift mode
+     - 650 (project)
+   * - ``scan_in``, ``scan_en``, ``scan_out`` in shift mode
      - scan_clk
      - 5,000 (project)
      - 5,000 (project)

@@ -365,7 +365,8 @@ with ``ds``, ``dop`` and ``snr``. The metric engine forms
    snr_bin = number of i in 0..2 with snr >= TH_SNR[i]
    index   = {ds_bin[2:0], dop_bin[2:0], snr_bin[1:0]}
 
-from the threshold registers as they are when the request is served, and
+from the threshold registers as they were one ``core_clk`` cycle before the
+request is served, and
 writes the index into the carrier's pending slot. The lane's DFE word leaves
 after the binning response.
 

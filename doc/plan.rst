@@ -10,12 +10,12 @@ stores, the shared metric engine, the two filter tables, the AXI4-Lite
 registers and the regional clock gates.
 
 What you see at the ports and registers, resets included, is specified in
-``doc/interface.rst``. This plan gives the floorplan, the clocks, the timing
-budgets, the power grid and the test structure, and derives each size and
-margin from the planned figures. A figure marked *estimate* rests on a planned
-cell count, on an assumed wire or cell delay, or on the SRAMs' typical-only
-views. You replace it with the measured figure once the run that measures it
-exists, and the run record names that run.
+the interface specification (``doc/interface.rst``). This plan gives the
+floorplan, the clocks, the timing budgets, the power grid and the test
+structure, and derives each size and margin. A measured figure names the run
+that made it. A figure marked *estimate* rests on a planned cell count, on an
+assumed wire or cell delay, or on the SRAMs' typical-only views, and is
+replaced once a run measures it.
 
 Levels
 ------
@@ -26,30 +26,33 @@ Levels
    * - Level
      - Module
      - Instances
-     - Planned cells
+     - Planned cells (estimate)
+     - Measured cells
      - Limits
    * - lane
      - ``agc_lane``
      - ``u_lane0`` to ``u_lane7``
-     - 26,000 (estimate)
+     - 26,000
+     - 36,810, 4,719 um2 (lane run 9, synthesis)
      - ``signoff/agc_lane.limits.toml``
    * - top
      - ``columnar_agc``
      - one
-     - 16,000 of its own (estimate)
+     - 16,000 of its own
+     - 41,238 logic cells, 46,918 with buffers (top synthesis of the
+       placement in ``runs/top_place.rst``)
      - ``signoff/columnar_agc.limits.toml``
 
 The lane's size is set mostly by ``CORR_LAGS`` in ``agc_pkg``, the number of
-frequency-correlator lags. It is 4 in this release and may be set from 3 to 6
-after trial synthesis. A lag costs about 2,400 cells, so a lane spans about
-23,600 to 30,800 cells over that range.
+frequency-correlator lags. It is 3, so the correlator works at RE distances
+1, 2 and 4. Trial synthesis showed that no value from 3 to 6 reaches the
+planned 26,000 cells, and 3 comes nearest (``runs/lane_size.rst``).
 
-The register map in ``doc/interface.rst`` holds a shadow and an active copy of
-191 configuration bits for each carrier, the threshold registers and the
-256-bit table staging word, about 3,700 flops in all. ``agc_regs`` will
-therefore grow past its planned 4,500 cells, and the top past 16,000. The top's
-outline does not depend on its cell count (see `Top outline`_), so only the
-estimates of area and power change.
+The top's own logic is well over its plan, mostly because ``agc_regs``
+holds about 3,800 flops of shadow and active configuration. The limits plan
+32,000 cells for the top, and the size check allows 1.5 times that, 48,000
+cells with buffers and ties set aside. The top's outline does not depend on
+its cell count (see `Top outline`_).
 
 Targets
 -------
@@ -91,7 +94,7 @@ These are the specification's targets. The slow corner is SS at 0.63 V and
      - at most 3% per rail, shared as 1% in the lane and 2% in the top, with
        3 mW for each 256x128 SRAM and 6 mW for each 256x256 SRAM
 
-The port budgets are listed in ``doc/integration.rst`` under Timing at the
+The port budgets are listed in the integration notes under Timing at the
 boundary.
 
 Floorplan
@@ -100,34 +103,45 @@ Floorplan
 Lane outline
 ~~~~~~~~~~~~
 
-The lane is sized from its planned cell count as follows.
+The flow sizes the lane from its synthesized netlist. It takes the cell area
+with every flop at the size of its scan twin (SDFHx1), adds 15% for the clock
+tree and repair, divides by the 58% target and makes the core 1.6 times as
+tall as it is wide, on whole sites and row pairs. The die adds a margin of
+1.08 um (four rows) on every side.
 
 .. list-table::
    :header-rows: 1
 
-   * - Step
-     - Figure
-   * - 5,500 flops at the size of their scan twin (SDFHx1, 0.3645 um2)
-     - 2,005 um2
-   * - 20,500 other cells at an average of 0.085 um2
-     - 1,745 um2
-   * - Cell area after synthesis
-     - 3,750 um2 (estimate)
-   * - Growth of 15% for the clock tree and repair
-     - 4,310 um2
-   * - Core at 58% utilization
-     - 7,430 um2
-   * - Core width, the square root of 7,430 / 1.6, rounded up to 4 sites
-     - 68.26 um
-   * - Core height, 1.6 times the width, rounded up to a pair of rows
-     - 109.62 um
-   * - Die, with a margin of 1.08 um (4 rows) on every side
+   * - Item
+     - Plan (estimate)
+     - Lane run 9
+   * - cells after synthesis
+     - 26,000
+     - 36,810
+   * - cell area after synthesis
+     - 3,750 um2
+     - 4,719 um2
+   * - growth from synthesis to the routed lane
+     - 15%
+     - about 3%
+   * - core
+     - 68.26 x 109.62 um
+     - 78.84 x 126.36 um
+   * - die
      - 70.42 x 111.78 um
+     - 81.00 x 128.52 um
+   * - core aspect
+     - 1.6
+     - 1.603
+   * - utilization
+     - 58%
+     - 52.0% (routed)
 
-The flow sizes the core in the same way from the synthesized netlist, so the
-outline follows the measured cell area. One lag more or less moves the core
-by about 690 um2, or about 3 um of width, and 6 lags would widen the top by
-about 47 um.
+The routed lane misses the 58% target because the outline assumes 15% of
+growth after synthesis and the lane grows by only about 3%. This miss is
+open. Sizing with the measured growth would shrink the lane core by about
+10% in area, or about 4 um in width, and the top by about 34 um in width
+(estimate).
 
 Lane pins
 ~~~~~~~~~
@@ -144,33 +158,39 @@ bank.
    * - Edge
      - Ports
      - Pins
-     - Edge used
-   * - north (70.4 um, M5)
-     - ``core_clk`` and the RE stream at the centre, beside the regional gate,
-       and west of them ``core_rst_n``, the power word and its held copy,
-       ``smp_clk`` and ``smp_data``
+     - Edge used (estimate)
+   * - north (81.0 um, M5)
+     - ``core_clk`` at the centre with the RE stream east of it, beside the
+       regional gate, and west of it ``smp_data``, ``smp_clk``, the power
+       word and its held copy, and ``core_rst_n``
      - 146
      - about 46 um
-   * - south (70.4 um, M5)
+   * - south (81.0 um, M5)
      - ``st_*``, starting east of the store's 16.72 um width
      - 266
      - about 39 um
-   * - east (111.8 um, M4)
+   * - east (128.5 um, M4)
      - ``dfe_*``, ``mt_req_*``, ``mt_rsp_*``, low on the edge
      - 148
      - about 30 um
-   * - west (111.8 um, M4)
+   * - west (128.5 um, M4)
      - ``lane_active``, ``cfg_start_ok`` and ``cfg_window`` at the north end,
        then ``cfg_lane``, scan, and ``sts_*`` at the south end
      - 247
      - about 53 um
 
-Every edge keeps more than a quarter of its length free.
+Every edge keeps more than a third of its length free.
 
 Top outline
 ~~~~~~~~~~~
 
 The lane row sets the top's width, and the 2.5:1 ratio then sets its height.
+The flow asks for 12 um strips and channels. It places lane and macro origins
+on the 0.432 um grid that keeps lane pins on the top's tracks, and on whole
+row pairs, rounding each origin towards the strip or channel it bounds, so no
+strip or channel exceeds 12 um. The figures below are those of the top's
+floorplan stage (``flow/top/floorplan.tcl``) on lane run 9's outline, the
+floorplan of the placement in ``runs/top_place.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -180,56 +200,73 @@ The lane row sets the top's width, and the 2.5:1 ratio then sets its height.
    * - core margin
      - 1.08
    * - west column (trunk and west side of lane 0)
-     - 12
-   * - eight lanes of 70.42
-     - 563.36
-   * - seven channels of 12
-     - 84
-   * - output bank column
-     - 16
+     - 11.88
+   * - eight lanes of 81.00
+     - 648.00
+   * - seven channels of 11.88
+     - 83.16
+   * - east output bank
+     - 17.28
    * - core margin
      - 1.08
-   * - total, on the 0.432 um grid that keeps lane pins on the top's tracks
-     - 677.8
+   * - die width
+     - 762.48
 
-The height is 677.8 / 2.5 = 271.1 um. From north to south it holds the north
-strip (12 um), the lane row (111.8 um), the channel under the lanes (12 um),
-the macro row (84 um, the SRAMs' height) and the two margins, 222 um in all.
-The remaining 49 um form the south band. The outline is therefore about
-677.8 x 271.1 um (estimate, it follows the lane's measured outline).
+.. list-table::
+   :header-rows: 1
 
-The die is about 183,700 um2. The lanes take 63,000 um2 and the SRAMs
-16,800 um2, while the top's own cells, hold cells and port buffers need only
-about 3,000 um2 (estimate). Utilization as sign-off counts it (cells, taps and
-macros over the core) is therefore about 45%, and the top's cells fill only a
-few percent of the free area. You use that room for decap and for the hold
-cells at the SRAM inputs.
+   * - Height, north to south
+     - um
+   * - core margin
+     - 1.08
+   * - north strip
+     - 11.34
+   * - lane row
+     - 128.52
+   * - channel under the lanes
+     - 11.04
+   * - macro row (the SRAMs' height)
+     - 84.00
+   * - south band
+     - 68.04
+   * - core margin
+     - 1.08
+   * - die height, 762.48 / 2.5 rounded to a row pair
+     - 305.10
+
+The die is 762.48 x 305.10 um (2.499:1), about 232,600 um2. The lanes take
+83,300 um2 and the SRAMs 16,800 um2. The top's own cells need about
+5,300 um2 (estimate, at the lane's average cell area), plus the hold cells at
+the SRAM inputs. Utilization as sign-off counts it (cells, taps and macros
+over the core) is therefore about 46% (estimate). A lane that is 1 um
+narrower makes the die about 8 um narrower and 3 um lower.
 
 Regions
 ~~~~~~~
 
-North strip (12 um)
+North strip (11.34 um)
   Above lane k it holds carrier k's input buffers, its 48 sample registers on
   smp_clk k, the smp_clk k delay line, the power-word receiver (about 25
   flops), the gate-control registers, the regional gate and its AND-OR. That
-  is about 350 um2 of cells over 8,100 um2 (estimate). The height serves the
-  core_clk trunk on M6 and M7 at double width and spacing, and the 761 input
-  wires that cross the strip on M5. The gate for lane k stands above the
+  is about 350 um2 of cells in the strip's 8,600 um2 (estimate). The height
+  serves the core_clk trunk on M6 and M7 at double width and spacing, and the
+  781 input wires that cross the strip on M5. The gate for lane k stands above the
   lane's ``core_clk`` pin, a few micrometres from the ``re_sos<k>`` pin.
 
-Channels between lanes (12 um)
+Channels between lanes (11.88 um)
   Each carries the east-edge wires of the lane to its west (148) and the
   west-edge wires of the lane to its east (247), 395 in all. The channel has
-  about 250 M5 tracks, 187 M7 tracks and the M3 tracks between cells, about
-  730 vertical tracks after the supply straps, so it is about 55% full.
+  about 245 M5 tracks, 185 M7 tracks and the M3 tracks between cells, about
+  720 vertical tracks after the supply straps, so it is about 55% full
+  (estimate).
 
-Channel under the lanes (12 um)
+Channel under the lanes (11.04 um)
   The DFE words of all lanes run east here to the output bank, and lanes 0,
   1, 6 and 7 send their metric wires to the engine. Under lanes 6 and 7 that
-  is up to 328 DFE wires and 214 metric wires, against about 420 horizontal
-  tracks on M4 and M6. The DFE bundle therefore also runs on M6 over the southern part
-  of the lanes, which the top may use. The store ports cross this channel
-  vertically and do not share it with the trunk.
+  is up to 328 DFE wires and 214 metric wires, against about 385 horizontal
+  tracks on M4 and M6 (estimate). The DFE bundle therefore also runs on M6
+  over the southern part of the lanes, which the top may use. The store
+  ports cross this channel vertically and do not share it with the trunk.
 
 Macro row (84 um)
   Store k stands at the west end of lane k's column, mirrored so that its
@@ -239,53 +276,61 @@ Macro row (84 um)
   stands under lanes 2 to 5, the coefficient stream beside the tables, and
   the ninth gate in the channel above them, midway over lanes 2 to 7.
 
-South band (about 49 um)
+South band (68.04 um)
   The register file, the reset synchronizers and the head of the reset
   pipeline, the axi_clk divider and the clock root with its scan mux stand at
   the south-west corner, next to the AXI, clock and reset pins. The rest of
   the band is free because of the outline ratio.
 
-Output bank column (16 um)
+East output bank (17.28 um)
   It holds the registers of ``re_ready``, the DFE words and the coefficient
   stream with their port buffers, about 600 flops and 330 um2 (estimate) in
-  4,300 um2. The width serves routing. The 336 DFE and ready wires and the
-  261 coefficient wires turn in it to pins that spread over 229 um of the
-  east edge, and 16 um gives about 330 M5 tracks for that turn.
+  about 5,200 um2. The width serves routing. The 336 DFE and ready wires and
+  the 261 coefficient wires turn in it to pins that spread over about 229 um
+  of the east edge, and 17.28 um gives about 360 M5 tracks for that turn.
 
 Top pins
 ~~~~~~~~
 
 The top's pins are on M5 on the north and south edges and on M4 on the east
-and west edges, at a pitch of 0.384 um (eight tracks). Inputs stand on the
-north edge in carrier order, each carrier over its own lane, and outputs on
-the east edge. Clock, reset, AXI and test pins stand at the south-west
-corner. The assignment is listed in ``doc/integration.rst``.
+and west edges, at a pitch of 0.384 um (eight tracks). The pin script
+(``flow/top/pins.tcl``) places them as follows, and the integration notes
+give the order.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
+     - Ports
      - Pins
      - Length at 0.384 um
      - Edge
-   * - north, carrier inputs and ``coef_ready``
-     - 761 (95 for each carrier)
-     - at least 292 um (36.5 um for each carrier)
-     - 677.8 um (70.4 um over each lane)
-   * - east, outputs
-     - 597
-     - 229 um
-     - 271.1 um
-   * - south, clocks, resets, AXI, ``axi_phase``, scan controls
-     - 121
+   * - north
+     - ``scan_en``, ``scan_mode`` and ``scan_in`` at the west end, then the
+       inputs of carriers 0 to 7 in carrier order, each over the lane pins
+       that it feeds, and ``coef_ready`` at the east end
+     - 781 (95 for each carrier)
+     - at least 300 um (36.5 um for each carrier)
+     - 762.48 um (81.0 um over each lane)
+   * - east
+     - ``re_ready``, DFE words and the coefficient stream from the north end
+       down, ``scan_out`` at the south end
+     - 615
+     - 236 um
+     - 305.10 um
+   * - south
+     - ``core_clk``, ``scan_clk``, ``core_rst_n``, ``axi_rst_n``,
+       ``axi_phase`` and ``s_axi_*``, from the south-west corner east
+     - 119
      - 46 um
-     - 677.8 um
-   * - west, scan chains
-     - 36
-     - 14 um
-     - 271.1 um
+     - 762.48 um
+   * - west
+     - none
+     - 0
+     -
+     - 305.10 um
 
-The east edge is the fullest at 85%. If the outputs do not fit there at
+The east edge is the fullest at 77%. If the outputs do not fit there at
 0.384 um, you can halve the pitch, because M4 allows pins every 0.096 um.
 
 Routing layers
@@ -301,52 +346,95 @@ Clocks
 Clock plan
 ~~~~~~~~~~
 
-The planned arrival at every gate, lane clock pin, SRAM clock pin and port
-register is written before placement in ``flow/clock_plan.csv``, at the slow
-corner, and the routed arrivals are compared with it. The table below is the
-basis of that file.
+The planned arrival of the rising edge at every gate, lane clock pin, SRAM
+clock pin, delay-line end and group of port registers is written before
+placement in ``flow/clock_plan.csv``, in ps from the clock port at the slow
+corner, with the window that the routed arrival must stay in. The top flow
+reads it for the arrivals before the tree, and ``flow/top/check_clock_plan.tcl``
+compares the routed arrivals with it. The figures are derived below.
 
 .. list-table::
    :header-rows: 1
 
    * - Point
      - Planned arrival (ps)
-     - Allowed
+     - Window (ps)
    * - regional gate clock pins, all nine
-     - 395
-     - 0 to +15 ps of the plan (see `Strobe to gate`_)
+     - 410
+     - 385 to 435
    * - lane ``core_clk`` pins
      - 445
-     - within 25 ps of the plan
+     - 420 to 470
    * - lane core_clk flops
-     - 595 (lane tree 150)
+     - 595 (lane tree budget 150)
      - 80 ps skew within a lane
    * - SRAM clock pins
      - 550
-     - 545 to 555, that is 40 to 50 ps ahead of the flops that feed them
+     - 545 to 555
    * - top core_clk flops, behind a gate or not
      - 595
      - 100 ps skew across the block
-   * - core_clk port registers, the divider included
+   * - core_clk port registers
      - 595
-     - within 30 ps of the mean
-   * - axi_clk flops
+     - 565 to 625
+   * - axi_clk divider (drives ``axi_phase``)
+     - 570
+     - 565 to 625
+   * - axi_clk flops and port registers
      - 714
-     - 100 ps skew, port registers within 30 ps of the mean
-   * - lane ``smp_clk`` pins
+     - 684 to 744, 100 ps skew
+   * - lane ``smp_clk`` pins (delay-line ends)
      - 495
-     - within 25 ps of the plan
+     - 470 to 520
    * - smp_clk flops, in the lane and the top's sample registers
-     - 595 (lane tree 100)
+     - 595 (lane tree budget 100)
      - 80 ps skew for each smp_clk
    * - scan_clk
      - not balanced
      -
 
-Sign-off holds every register on a port path within 40.7 ps (5% of the
-period) of its clock's mean arrival at both corners. The plan keeps port
-registers within 30 ps, which leaves 10 ps for the difference between
-corners.
+Every core_clk register, in the top and inside the lanes, is planned at the
+specification's 595 ps, and every axi_clk register at 714 ps.
+
+Lane clock pins
+  The lane's tree is budgeted at 150 ps from its ``core_clk`` pin to its
+  flops, so the top brings core_clk to each lane pin at 595 - 150 = 445 ps,
+  with the specification's 25 ps about the plan.
+
+Regional gates
+  The planned figure is the arrival at the ICG's clock pin. An SLVT ICGx2 to
+  ICGx4 driving the lane pin, the store branch and a few micrometres of wire
+  takes about 32 ps at the slow corner (estimate), so the clock pin is
+  planned at 445 - 32 - 3 = 410 ps. The ninth gate drives the metric engine,
+  the coefficient stream and the tables through a tree of the lane's depth,
+  so it is planned like the lane gates. All nine gates get the same arrival,
+  and the near ones are padded to the far ones.
+
+SRAM clock pins
+  Each store's inputs are launched by its lane's flops at 595 ps, and the
+  tables' inputs by flops behind the ninth gate. The pins are planned 40 to
+  50 ps ahead of those flops (see `SRAM clocks`_).
+
+Delay-line ends
+  The delay line of carrier k ends at the lane's ``smp_clk`` pin. The lane's
+  smp_clk tree is budgeted at 100 ps, so the pin is planned at 495 ps.
+
+Port registers
+  Sign-off holds every register on a port path within 5% of the period
+  (40.7 ps on core_clk) of its clock's mean arrival at both corners. The plan
+  gives port registers 30 ps about the mean, which leaves 10 ps for the
+  difference between corners. The groups are the output bank (``re_ready``,
+  DFE words, coefficients), the ``coef_ready`` input register, the reset
+  synchronizers, the AXI input and output registers, and the sample
+  registers of each carrier. The sample registers sit at 595 ps rather than
+  at the lane pin's 495 ps, because the lane's smp_clk flops at 595 ps
+  capture them and would otherwise need hold buffers on all 384 sample bits.
+
+Lane run 9 measures the lane's core_clk tree at 121 to 135 ps at the slow
+corner, inside its 150 ps budget. The clock plan still counts 150 ps, so
+with the lane pin at 445 ps the lane's flops arrive at about 566 to 580 ps,
+inside the block's 100 ps skew. Moving the lane pin and gate rows later by the
+difference is open until the top's tree is built.
 
 Core clock trunk
 ~~~~~~~~~~~~~~~~
@@ -361,24 +449,21 @@ tree itself. The ninth gate takes its own branch, padded to the same arrival.
    :header-rows: 1
 
    * - Far lane (lane 7)
-     - ps
+     - ps (estimate)
    * - port buffer and scan mux
-     - 65 (estimate)
-   * - trunk, about 263 um up the west column and 625 um east, 888 um at
-       about 0.35 ps/um on M6 and M7
-     - 311 (estimate)
-   * - arrival at gate 7's clock pin, before padding
-     - 376
+     - 65
+   * - trunk, about 300 um up the west column and 700 um east to the centre
+       of lane 7, 1,000 um at about 0.35 ps/um on double-width M6 and M7
+     - 350
+   * - arrival at gate 7's clock pin
+     - 415
    * - plan
-     - 395
-   * - margin
-     - 19
+     - 410, window 385 to 435
 
-The lane pin then sees 445 ps (the ICG adds about 50 ps), and the lane tree
-has 150 ps to the flops. The far lane keeps 595 ps as long as the lane tree
-stays at or below about 169 ps. The lane tree is therefore measured on the
-first lane layout (the lane's ``clock_latency_ns`` at the slow corner) before
-this plan is fixed, and the trunk is kept at its Manhattan length.
+On the measured outline the far gate is about 5 ps later than planned, inside
+its window. With the ICG and lane pin at about 35 ps and the lane tree at
+its measured 135 ps at most, lane 7's flops still arrive before 595 ps. The
+trunk is kept at its Manhattan length, and the routed arrivals decide.
 
 Strobe to gate
 ~~~~~~~~~~~~~~
@@ -387,8 +472,7 @@ Strobe to gate
 lane k's gate for the next edge, so the path from the port through an input
 buffer and the AND-OR to the ICG's enable has one cycle minus the gate's
 early clock. Design review R11 found it negative with RVT cells and the gate
-clock 233 ps ahead of the mean. With the lane tree at 150 ps the gate clock
-is 200 ps ahead, and the budget is recomputed below.
+clock 233 ps ahead of the mean. With the gate at 410 ps it is 185 ps ahead.
 
 .. list-table::
    :header-rows: 1
@@ -399,43 +483,43 @@ is 200 ps ahead, and the budget is recomputed below.
      - 813.8
    * - input delay, from the core_clk mean at 595 ps
      - -366
-   * - gate clock ahead of the mean (595 - 395)
-     - -200
+   * - gate clock ahead of the mean (595 - 410)
+     - -185
    * - setup uncertainty
      - -25
    * - ICG setup, the RVT figure kept (an SLVT ICG needs less)
      - -70
-   * - OCV, 5% late on the 595 ps reference and 5% early on the 395 ps gate
+   * - OCV, 5% late on the 595 ps reference and 5% early on the 410 ps gate
        clock
-     - -49.5
+     - -50.3
    * - left for the path
-     - 103.3
+     - 117.5
    * - input buffer, AND-OR and wire in SLVT, about 0.6 of the 111 ps RVT
        figure, with 5% derate
      - -70 (estimate)
    * - slack
-     - about 33
+     - about 48 (estimate)
 
-The named check asks for at least 30 ps, so about 3 ps remain. Every
-picosecond that a gate's clock arrives ahead of the plan comes off this slack,
-and every picosecond after it moves the lane's flops later and widens the
-block's skew. You therefore aim each gate at 0 to +15 ps of the plan, inside
-the specification's 25 ps, and place the gate within a few micrometres of the
-``re_sos<k>`` pin. The SDC reports these paths as the group
-``strobe_to_gate``.
+The named check asks for at least 30 ps. Every picosecond that a gate's
+clock arrives ahead of the plan comes off this slack, and every picosecond
+after it moves the lane's flops later. You therefore place the gate within a
+few micrometres of the ``re_sos<k>`` pin. The SDC reports these paths as the
+group ``strobe_to_gate``, and ``flow/top/report.tcl`` reports each lane's
+strobe slack, before the tree at the planned gate arrivals.
 
 SRAM clocks
 ~~~~~~~~~~~
 
 Each store is clocked from its lane's gate and the tables from the ninth
-gate. Their clock pins are balanced sinks of the tree, planned 45 ps ahead of
-the flops that feed them. The early clock gives the read path its time
-(clock-to-output 218 ps, 240 ps with the 10% derate of a typical-only view)
-and keeps the SRAMs inside the 100 ps window. At the fast corner the offset
-shrinks to about half, and the SRAMs' 50 ps hold then needs delay cells on
-their 1,636 inputs, about 2,500 hold cells in the top (estimate). A branch
-from a lane gate crosses the lane on M7 to the store's clock pin at the top of
-its pin edge, about 125 um, and is padded from 445 ps to 550 ps.
+gate. Their clock pins are balanced sinks of the tree, planned at 550 ps, 45
+ps ahead of the flops that feed them. The early clock gives the read path its
+time (clock-to-output 218 ps, 240 ps with the 10% derate of a typical-only
+view) and keeps the SRAMs inside the 100 ps window. At the fast corner the
+offset shrinks to about half, and the SRAMs' 50 ps hold then needs delay
+cells on their 1,636 inputs, about 2,500 hold cells in the top (estimate). A
+branch leaves the gate output at about 445 ps, crosses the lane on M7 to the
+store's clock pin at the top of its pin edge, about 145 um, and is padded to
+550 ps.
 
 Sample clocks
 ~~~~~~~~~~~~~
@@ -443,21 +527,26 @@ Sample clocks
 smp_clk k enters on the north edge above lane k, passes its scan mux and a
 delay line in the strip, and reaches the lane's ``smp_clk`` pin at 495 ps and
 the top's 48 sample registers at 595 ps. The lane's smp_clk tree serves about
-300 flops (estimate) and is budgeted at 100 ps. Because the top has registers
-on every smp_clk at 595 ps, the sample budget counts from a real mean
-arrival (design review R12).
+100 flops and is budgeted at 100 ps. Because the top has registers on every
+smp_clk at 595 ps, the sample budget counts from a real mean arrival (design
+review R12).
 
 AXI clock
 ~~~~~~~~~
 
-The divider flop is an ungated core_clk sink at 595 ps, and it also drives
-``axi_phase``. Its clock-to-output, the axi_clk scan mux and the axi_clk tree
-to the register file take the remaining 119 ps to 714 ps. The register file
-stands at the south-west corner, so the tree stays local. A path from
-core_clk to axi_clk sees the capture 119 ps late, so with the 8 ps
-uncertainty it needs at least 127 ps of path delay for hold. A path from
-axi_clk to core_clk has 813.8 - 119 = 694.8 ps for setup. The divider's reset behaviour is given in
-``doc/interface.rst``.
+The divider flop is an ungated core_clk sink, and its output is
+``axi_phase``, so it is also a port register. Its clock pin is planned at
+570 ps, near the early edge of the port window. Its clock-to-output and the
+axi_clk scan mux take about 70 ps (estimate), which leaves about 74 ps for
+the axi_clk tree to reach 714 ps at the register file. The register file
+stands at the south-west corner, so the tree stays local. If it needs more,
+``axi_phase`` must come from a register of its own beside the port, because
+the divider cannot move earlier than 565 ps.
+
+A path from core_clk to axi_clk sees the capture 119 ps late, so with the
+8 ps uncertainty it needs at least 127 ps of path delay for hold. A path from
+axi_clk to core_clk has 813.8 - 119 = 694.8 ps for setup. The divider's
+reset behaviour is given in the interface specification under Clocks.
 
 Timing budgets
 --------------
@@ -469,37 +558,42 @@ Every port budget counts from the mean clock arrival at the top's registers,
 and every minimum delay is 0 ps. The specification gives budgets for the RE,
 sample, DFE, coefficient and AXI ports. ``re_ready`` and the AXI outputs take
 their interface's input figure, and ``coef_ready`` takes the coefficient
-figure. The table is in ``doc/integration.rst``. The project sets three
+figure. The table is in the integration notes. The project sets these
 budgets of its own.
 
 ``axi_phase``
-  The divider flop stands beside the pin, so the block needs its
-  clock-to-output and port buffer (about 75 ps, estimate), 25 ps of
-  uncertainty and about 60 ps of OCV (5% of the 595 ps launch, late, and of
-  the 595 ps reference, early), about 160 ps of the 813.8 ps period. The
-  outside gets 407 ps, half the period, because the AXI master stands at the
-  same corner and needs the phase only to enable its AXI registers. The block
-  then keeps about 245 ps of margin.
+  The AXI master beside the south-west corner reads ``axi_phase`` on
+  core_clk. It gets the same time outside the block as the AXI outputs,
+  650 ps, which leaves 813.8 - 650 - 25 = 138.8 ps of the period for the
+  divider's clock-to-output, the port buffer and the wire.
 
 Scan ports
   In shift mode the tester and the block each take half of the 10 ns period,
-  so ``scan_in`` and ``scan_out`` have 5,000 ps against the scan_clk mean.
+  so ``scan_in``, ``scan_en`` and ``scan_out`` have 5,000 ps against the
+  scan_clk mean. In func mode each chain port counts from its chain's clock
+  with half of that clock's period.
 
 Resets
   ``core_rst_n`` and ``axi_rst_n`` only clear the first stage of their
-  synchronizer, so each has a bound of one period of its clock (813.8 ps and
-  1627.6 ps) and no hold relation.
+  synchronizer, whose release two more flops resample, so each has a bound
+  of one period of its clock (813.8 ps and 1627.6 ps) and no hold relation.
+
+Power words
+  The held copy takes ``smp_power`` two core_clk cycles after the
+  synchronized toggle changes, and the word stays for 2,048 samples, so the
+  word and the toggle are bounded at one core_clk period (813.8 ps) with no
+  hold relation.
 
 Lane boundary
 ~~~~~~~~~~~~~
 
 The lane is signed off alone, with budgets at its pins that count from the
-mean arrival at its own registers. The top's share of a boundary path is
-what it adds outside the lane, including the OCV on the 445 ps of clock path
-in front of the lane's pin, which the lane's own analysis does not see
-(about 5% of 445 ps on each side). On a path between registers of the two
-levels each level takes about half of the period, 407 ps, except where the
-table gives a reason.
+mean arrival at its own registers (``constraints/agc_lane.func.sdc``). The
+top's share of a boundary path is what it adds outside the lane, including
+the OCV on the 445 ps of clock path in front of the lane's pin, which the
+lane's own analysis does not see (about 5% of 445 ps on each side). On a path
+between registers of the two levels each level takes about half of the
+period, 407 ps, except where the table gives a reason.
 
 .. list-table::
    :header-rows: 1
@@ -512,51 +606,38 @@ table gives a reason.
    * - ``re_valid``, ``re_sos``, ``re_data``
      - in
      - core_clk
-     - 436
-     - 366 at the top's pin, plus about 30 ps of port buffer and strip and
-       about 40 ps of the trunk's OCV
-   * - ``core_rst_n``, ``smp_power_held``, ``mt_rsp_*``, ``cfg_start_ok``,
-       ``cfg_window``, ``st_rdata``
+     - 406
+     - 366 at the top's pin, plus about 40 ps of port buffer and strip
+   * - ``core_rst_n``, ``smp_power_held``, ``st_rdata``, ``mt_req_ready``,
+       ``mt_rsp_*``, ``cfg_*``, ``scan_in[0]``
      - in
      - core_clk
      - 407
      - half the period. ``st_rdata`` needs about 245 of it (clock 45 ps
-       early, 240 ps clock-to-output, 20 ps of wire, 27 ps of OCV)
-   * - ``cfg_lane``
+       early, 240 ps clock-to-output, about 50 ps of wire and buffer)
+   * - ``scan_en``
      - in
      - core_clk
-     - 600
-     - launched on axi_clk at the south-west corner, 119 ps after core_clk,
-       and wired up to about 750 um to lane 7. The lane only latches it
-       through one enable, so 188.8 ps are enough inside.
-   * - ``mt_req_ready``
-     - in
-     - core_clk
-     - 600
-     - combinational from the arbiter. With the request driven at 138.8 ps
-       (below), the top has 461 ps for the round trip of up to 600 um and
-       the arbiter.
-   * - ``mt_req_valid``, ``mt_req_tag``, ``mt_req_re``, ``mt_req_im``
-     - out
-     - core_clk
-     - 650
-     - driven from the request register at the lane's east edge, so that
-       ``mt_req_ready`` returns in the same cycle
-   * - ``lane_active``
-     - out
-     - core_clk
-     - 450
-     - reaches gate k's enable. The gate clock is 200 ps early, the ICG
-       setup 70 ps, AND-OR and wire 50 ps and OCV 50 ps, 370 ps in all.
-   * - ``dfe_*``, ``st_*``, ``sts_*``
+     - 20
+     - changes only between modes with the clocks stopped, and is held low
+       in func. The nominal delay keeps its paths timed.
+   * - ``dfe_*``, ``st_*``, ``mt_req_valid``, ``mt_req_tag``, ``mt_req_re``,
+       ``mt_req_im``, ``sts_*``, ``scan_out[0]``
      - out
      - core_clk
      - 407
      - half the period. The store needs about 230 ps of it (setup 55, clock
        45 early, hold cells 75, wire 30), and the DFE word from lane 0 to the
        east bank about 300 ps.
-   * - ``smp_data``
-     - in
+   * - ``lane_active``
+     - out
+     - core_clk
+     - 450
+     - reaches gate k's enable, whose clock is about 150 ps ahead of the
+       lane's flops. With ICG setup 70 ps and AND-OR and wire 50 ps, the top
+       needs about 270 ps.
+   * - ``smp_data``, ``scan_in[1]``, ``scan_out[1]``
+     - in, in, out
      - smp_clk
      - 4,069
      - half the period
@@ -565,12 +646,14 @@ table gives a reason.
      - smp_clk to core_clk
      - 407, no hold
      - the top takes the word at least two core_clk cycles after the
-       synchronized toggle changes, so a bound is enough
-   * - ``scan_in``, ``scan_out``
-     - in, out
-     - chain 0 on core_clk, chain 1 on smp_clk
-     - 407, 4,069
-     - half the period of the chain's clock
+       synchronized toggle changes, so the lane's half of the one-period
+       bound is enough
+   * - ``core_rst_n`` into the smp_clk synchronizer
+     - in
+     - smp_clk
+     - 813.8, no hold
+     - clears the first stage only, and two smp_clk flops resample the
+       release
 
 Hold at the boundary is repaired on the top's side, so every minimum delay at
 a lane pin is 0 ps.
@@ -593,7 +676,8 @@ supply pins.
 
 The chip grid's M8 straps run east to west over the block every 20 um,
 alternating VDD and VSS, so each net is fed every 40 um along every M7 strap.
-The flow writes these crossings as the feed points of the ir check.
+The flow writes the points on M7 where these straps cross the M7 straps of
+the same net as the feed points of the ir check.
 
 IR drop
 ~~~~~~~
@@ -602,29 +686,31 @@ The 3% per rail is shared as 1% in the lane and 2% in the top, 7 mV and
 14 mV at the 0.7 V of the typical corner. The SRAMs are taken at 3 mW for
 each store and 6 mW for each table, 36 mW in all.
 
-The estimate below assumes about 150 mW of standard-cell power at full load
-(estimate, to be replaced by the workload's figure), of which a lane takes
-about 15 mW. That is 2.0 W/mm2 over a lane, or 2.9 uA/um2 at 0.7 V, and the
-SRAMs have about the same density.
+The top's estimate below assumes a standard-cell density of 2.0 W/mm2, or
+2.9 uA/um2 at 0.7 V, which the SRAMs reach (3 mW over 1,404 um2 is
+2.1 W/mm2). The lanes stay well below it, because lane run 9 draws 4.92 mW
+over 10,410 um2 (0.47 W/mm2), so the estimate is pessimistic over the lane
+row.
 
 .. list-table::
    :header-rows: 1
 
    * - Segment
-     - Drop (estimate)
+     - Drop
    * - M7 strap between feed points 40 um apart, collecting 10.8 um of width
        at 0.74 ohm/um
-     - 4.6 mV
+     - 4.6 mV (estimate)
    * - M6 strap between M7 straps 10.8 um apart, collecting 5.4 um at
        1.3 ohm/um
-     - 0.3 mV
+     - 0.3 mV (estimate)
    * - top total with vias
-     - about 6 mV, against 14 mV
-   * - lane rails between M5 straps 5.4 um apart
-     - well under 1 mV, against 7 mV
+     - about 6 mV against 14 mV (estimate)
+   * - lane, measured with its M5 straps as supplies
+     - 0.741 mV, 0.106% against 1% (lane run 9)
 
-The wire resistances are taken from the platform's RC figures, while the ir
-check uses the kit's own, so these figures are estimates.
+The top's wire resistances are taken from the platform's RC figures, while
+the ir check uses the kit's own, so the top's figures are estimates until its
+ir check runs.
 
 Idle power
 ~~~~~~~~~~
@@ -642,7 +728,7 @@ as a share of full-load standard-cell power.
    * - ungated core_clk flops (gate control, power-word receivers, output
        bank, reset pipeline)
      - 1.5%
-   * - register file on axi_clk, about 3,700 flops at 614.4 MHz, and its tree
+   * - register file on axi_clk, about 3,800 flops at 614.4 MHz, and its tree
      - 2%
    * - power meters and sample registers on smp_clk
      - 1%
@@ -651,11 +737,14 @@ as a share of full-load standard-cell power.
    * - total
      - 9.5 to 11.5%, against 15%
 
-If the measured figure comes out high, the first remedy is to gate the
-register file's write groups, because they change only on a register write.
+In lane run 9, leakage is 0.134 mW of the lane's 4.92 mW on the workload,
+about 3%. ``scripts/check_idle_power.tcl`` measures the block's idle share.
+If it comes out high, the first remedy is to gate the register file's write
+groups, because they change only on a register write.
 
 The ungated core_clk flops are about 2% of the core_clk flops (estimate),
 well inside the 5% that the specification allows.
+``scripts/check_gated_share.tcl`` counts them on the netlists.
 
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~
@@ -663,8 +752,8 @@ Threshold voltages
 Synthesis maps LVT first, with RVT and SLVT allowed, and the first flavour
 gives the flops and clock buffers. SLVT is used on the strobe path, in the
 lane's clock buffers where the 150 ps tree needs it, and by timing repair.
-The share is expected at 15 to 25% of cells (estimate), against the limit of
-35%.
+Lane run 9 has 23.0% SLVT cells, against the limit of 35%. The top's share is
+counted by ``scripts/check_slvt.tcl`` once its layout is routed.
 
 Test
 ----
@@ -691,9 +780,9 @@ Modes
 
 In shift mode every regional gate and every ICG is held open through its test
 enable, which ``scan_en`` drives. OpenSTA passes no clock edge through an ICG
-whose test enable is constant, so the flow's shift constraints hold
-``scan_en`` at the flops and the lanes only, and the shift paths behind the
-gates are timed and get hold repair (design review R15).
+whose test enable is constant, so the shift constraints hold ``scan_en`` high
+at the flops and the lanes only, and the shift paths behind the gates are
+timed and get hold repair (design review R15).
 
 Scan chains
 ~~~~~~~~~~~
@@ -704,38 +793,109 @@ Scan chains
    * - Bits of ``scan_in`` and ``scan_out``
      - Level
      - Clock root
-     - Flops (estimate)
+     - Flops
    * - 2k
      - lane k
      - core_clk
-     - 5,200
+     - about 3,790 (lane run 9's tree reaches 3,893 clock pins, about 100
+       of them on smp_clk)
    * - 2k + 1
      - lane k
      - smp_clk
-     - 300
+     - about 100
    * - 16
      - top
      - core_clk, all nine gates and the ungated flops
-     - 3,200
+     - 3,200 (estimate)
    * - 17
      - top
      - axi_clk, then the sample registers of smp_clk0 to 7
-     - 3,700 and 384
+     - about 3,800 and 384 (estimate)
 
 Each lane chain stays in one clock root. The top has ten roots and two
 chains, so chain 17 passes from axi_clk to each smp_clk group through a
 lockup latch. The reset synchronizers and the axi_clk divider are not
-scanned, and no chain ends on a synchronizer's first stage. The longest chain
-sets the shift length, about 5,200 cycles or 52 us at 100 MHz.
+scanned, and no chain ends on a synchronizer's first stage. The longest
+chain, chain 17, sets the shift length, about 4,200 cycles or 42 us at
+100 MHz (estimate).
 
-Measurement
------------
+Results
+-------
 
-Each estimate above is replaced by the figure of a run. The targets that
-sign-off measures (timing, insertion and skew of the top's own registers,
-port skew, IR drop and power) are read from its report. The rest are the
-project's own checks: the placed-design check of utilization, pin sides,
-macro orientation, chains and layers, the comparison of routed arrivals with
-``flow/clock_plan.csv``, flat timing across the levels, the idle-power run
-and the SLVT count. ``doc/design_review.rst`` lists which check covers each
-finding of the design review.
+Sign-off measures timing, insertion and skew of each level's own registers,
+port skew, slew, routing, IR drop and power. The project's own checks cover
+the rest: ``scripts/check_floorplan.tcl`` (utilization, keep-outs, pin sides,
+macro orientation, chains and layers), ``flow/top/check_clock_plan.tcl``
+(routed arrivals against ``flow/clock_plan.csv``),
+``scripts/check_insertion.tcl``, ``scripts/check_clock_slew.tcl``,
+``scripts/check_idle_power.tcl``, ``scripts/check_gated_share.tcl`` and
+``scripts/check_slvt.tcl``, and flat timing across the levels. The design
+review lists which check covers each of its findings.
+
+Lane
+~~~~
+
+The lane figures come from lane run 9, routed, in sign-off's timing, clock,
+routing and placement checks. Power and IR drop come from a trial sign-off
+run of the power and ir checks on the same database, with the activity of
+the testbench's ``+test=workload`` run at the typical corner. That activity
+comes from a simulation without cell delays, so glitch power is not
+included. The lane is not yet signed off in a full run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Lane run 9
+     - Limit
+   * - setup slack, func, slow corner
+     - +9.5 ps
+     - 0
+   * - hold slack, func, fast corner
+     - +4.9 ps
+     - 0
+   * - core_clk insertion at the slow corner
+     - 121 to 135 ps
+     - 150 ps (plan)
+   * - port register skew, core_clk, slow corner
+     - 8.5 ps
+     - 40.7 ps
+   * - clock slew
+     - 35.8 ps
+     - 60 ps
+   * - router violations
+     - 0
+     - 0
+   * - utilization, routed
+     - 52.0%
+     - 58% (target, missed, see `Lane outline`_)
+   * - power, ``+test=workload``, typical corner
+     - 4.92 mW
+     -
+   * - static IR drop
+     - 0.106%
+     - 1%
+   * - SLVT cells
+     - 23.0%
+     - 35%
+
+Top
+~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - die
+     - 762.48 x 305.10 um, 2.499:1 (top floorplan on lane run 9)
+   * - own logic
+     - 41,238 logic cells, 46,918 with buffers, against 48,000 (top
+       synthesis)
+   * - setup WNS after placement, slow corner
+     - **measured in** ``runs/top_place.rst``
+   * - routed timing, insertion, skew, IR drop, idle power, SLVT share
+     - not yet run
+
+Placement timing of the top is being closed. Its WNS, and the paths that set
+it, are recorded in ``runs/top_place.rst`` and are not repeated here.

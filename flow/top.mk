@@ -32,7 +32,7 @@ top_SCRIPT_pins := flow/top/pins.tcl
 top_SCRIPT_pdn := flow/top/pdn.tcl
 top_SCRIPT_tapcell := $(FLOW_COMMON)/tapcell.tcl
 top_SCRIPT_gates := flow/top/gates.tcl
-top_SCRIPT_place := $(FLOW_COMMON)/global_place.tcl
+top_SCRIPT_place := flow/top/place.tcl
 top_SCRIPT_repair := flow/top/repair.tcl
 top_SCRIPT_detail := $(FLOW_COMMON)/detail_place.tcl
 
@@ -59,8 +59,8 @@ top-report: $(TOP_BUILD)/detail.odb flow/top/report.tcl
 # Picture of the placed top
 .PHONY: top-image
 top-image: $(TOP_BUILD)/top.png
-$(TOP_BUILD)/top.png: $(TOP_BUILD)/detail.odb $(FLOW_COMMON)/image.tcl
-	INPUT_DB=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads $(TOP_THREADS) $(FLOW_COMMON)/image.tcl > $(TOP_BUILD)/logs/image.log 2>&1
+$(TOP_BUILD)/top.png: $(TOP_BUILD)/detail.odb flow/top/image.tcl
+	INPUT_DB=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads $(TOP_THREADS) flow/top/image.tcl > $(TOP_BUILD)/logs/image.log 2>&1
 
 .PHONY: top
 top: top-detail top-report top-check-plan top-image

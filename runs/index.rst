@@ -89,3 +89,23 @@ extracted ones. Area is the synthesized cell area.
      -
      -
      - top_place.rst
+   * - top run 2
+     - top
+     - detailed placement
+     - -1.5 placed
+     - -1.5
+     -
+     -
+     -
+     -
+     - top_place.rst
+   * - top run 3
+     - top
+     - detailed placement
+     - +3.6 placed
+     - 0
+     -
+     -
+     -
+     - 107,155 design area
+     - top_place.rst

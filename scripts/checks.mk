@@ -12,7 +12,8 @@ CHECK_LANE_NETLIST ?= build/lane/synth.v
 CHECK_TOP_NETLIST ?= build/top/synth.v
 CHECK_LANE_DB ?= build/lane/final.odb
 CHECK_TOP_DB ?= build/top/final.odb
-CHECK_LANE_CTS_DB ?= build/lane/cts.odb
+CHECK_LANE_CTS_DB ?= build/lane/final.odb
+CHECK_LANE_SPEF ?= build/lane/final.spef
 CHECK_TOP_CTS_DB ?= build/top/cts.odb
 CHECK_TOP_LANE_LIB_SLOW ?= $(abspath build/lane/views/agc_lane_slow.lib)
 CHECK_TOP_LANE_LIB_FAST ?= $(abspath build/lane/views/agc_lane_fast.lib)
@@ -54,7 +55,7 @@ check-clock-slew:
 # The top runs even when the lane misses, since it reads the lane's figures.
 check-insertion:
 	@status=0; \
-	$(checks_env) INSERTION_LEVEL=lane INSERTION_DB=$(CHECK_LANE_CTS_DB) INSERTION_LANE_RESULT=$(CHECKS_BUILD)/insertion_lane.txt \
+	$(checks_env) INSERTION_LEVEL=lane INSERTION_DB=$(CHECK_LANE_CTS_DB) INSERTION_SPEF=$(CHECK_LANE_SPEF) INSERTION_LANE_RESULT=$(CHECKS_BUILD)/insertion_lane.txt \
 	  $(OPENROAD) -exit -no_init -threads $(CHECKS_THREADS) scripts/check_insertion.tcl || status=1; \
 	$(checks_env) INSERTION_LEVEL=top INSERTION_DB=$(CHECK_TOP_CTS_DB) INSERTION_LANE_RESULT=$(CHECKS_BUILD)/insertion_lane.txt \
 	  $(OPENROAD) -exit -no_init -threads $(CHECKS_THREADS) scripts/check_insertion.tcl || status=1; \

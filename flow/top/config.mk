@@ -28,5 +28,7 @@ export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 
 # Hierarchy
-# The top is flattened; its wrappers' instances keep their paths in their names.
-export SYNTH_HIERARCHICAL = 0
+# Every module is kept, because a flat top let ABC turn the CORDIC's prefix
+# adders into a ripple of MAJ and OA211 cells.
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0

@@ -54,18 +54,17 @@ foreach tie [list TIELOx1_ASAP7_75t_$primary_suffix/L TIEHIx1_ASAP7_75t_$primary
 
 # Place the lanes under the north strip, west to east
 # Origins on a 0.432 um grid keep the lanes' M4 and M5 pins on the top's
-# tracks; heights on 2.16 um also keep them on whole rows.
-set lane_y [expr {floor(($core_top - $strip_height - $lane_height) / 2.16) * 2.16}]
-# Rounding the pitch down keeps every channel at 12 um or less.
+# tracks; heights on 2.16 um also keep them on whole rows. Each origin is
+# rounded towards the strip or column that it bounds, so that no strip,
+# column or channel grows past its planned width.
+set lane_y [expr {ceil(($core_top - $strip_height - $lane_height) / 2.16) * 2.16}]
 set lane_pitch [expr {floor(($lane_width + $lane_channel) / 0.432) * 0.432}]
 set lane_x {}
 for {set k 0} {$k < 8} {incr k} {
-    set x [expr {ceil(($core_margin + $west_channel) / 0.432) * 0.432 + $k * $lane_pitch}]
+    set x [expr {floor(($core_margin + $west_channel) / 0.432) * 0.432 + $k * $lane_pitch}]
     lappend lane_x $x
     place_macro -macro_name [[lindex $lanes $k] getName] -location [list $x $lane_y] -orientation R0
 }
-puts [format "floorplan: lane row at y %.2f to %.2f um, north strip %.2f um, channels %.2f um" \
-    $lane_y [expr {$lane_y + $lane_height}] [expr {$core_top - $lane_y - $lane_height}] [expr {$lane_pitch - $lane_width}]]
 
 # Place each store under its lane, mirrored so its pins face east into the column
 set sram_y [expr {ceil(($lane_y - $macro_channel - $sram_height) / 2.16) * 2.16}]
@@ -86,6 +85,44 @@ for {set t 0} {$t < 2} {incr t} {
 }
 puts [format "floorplan: macro row at y %.2f to %.2f um, channel above it %.2f um, south band %.2f um" \
     $sram_y [expr {$sram_y + $sram_height}] [expr {$lane_y - $sram_y - $sram_height}] [expr {$sram_y - $core_margin}]]
+
+# Report the strips and channels as placed
+# place_macro can move a macro by a few nm to put its pins on tracks, so the
+# widths are measured on the placed boxes.
+proc box_um {inst} {
+    global dbu
+    set box [$inst getBBox]
+    return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
+}
+set widths [dict create]
+lassign [box_um [lindex $lanes 0]] west_x
+dict set widths "west column" [expr {$west_x - $core_margin}]
+lassign [box_um [lindex $lanes 0]] - lane_bottom - lane_top
+dict set widths "north strip" [expr {$core_top - $lane_top}]
+for {set k 1} {$k < 8} {incr k} {
+    lassign [box_um [lindex $lanes [expr {$k - 1}]]] - - previous_east
+    lassign [box_um [lindex $lanes $k]] this_west - - this_top
+    dict set widths "channel [expr {$k - 1}]-$k" [expr {$this_west - $previous_east}]
+    set lane_top [expr {min($lane_top, $this_top)}]
+}
+set macro_top 0
+foreach inst [concat $stores $tables] {
+    lassign [box_um $inst] - - - top
+    set macro_top [expr {max($macro_top, $top)}]
+}
+dict set widths "channel under the lanes" [expr {$lane_bottom - $macro_top}]
+lassign [box_um [lindex $lanes 7]] - - east_x
+puts [format "floorplan: east output bank %.3f um wide" [expr {$core_right - $east_x}]]
+set too_wide {}
+dict for {name width} $widths {
+    puts [format "floorplan: %s %.3f um" $name $width]
+    if {$width > $lane_channel + 1e-3} {
+        lappend too_wide $name
+    }
+}
+if {[llength $too_wide]} {
+    error "floorplan: wider than $lane_channel um: [join $too_wide {, }]"
+}
 
 # Fix the macros and clear rows around them
 foreach inst [concat $lanes $stores $tables] {

@@ -24,12 +24,19 @@ proc place_in_row {inst x y} {
     }
     set box [$best getBBox]
     set site [[$best getSite] getWidth]
+    if {![info exists ::placed_boxes]} {
+        set ::placed_boxes {}
+        foreach other [$block getInsts] {
+            if {![$other isPlaced]} continue
+            set other_box [$other getBBox]
+            lappend ::placed_boxes [list [$other_box xMin] [$other_box xMax] [$other_box yMin] [$other_box yMax]]
+        }
+    }
     set taken {}
-    foreach other [$block getInsts] {
-        if {![$other isPlaced]} continue
-        set other_box [$other getBBox]
-        if {[$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
-            lappend taken [list [$other_box xMin] [$other_box xMax]]
+    foreach other_box $::placed_boxes {
+        lassign $other_box other_left other_right other_bottom other_top
+        if {$other_bottom < [$box yMax] && $other_top > [$box yMin]} {
+            lappend taken [list $other_left $other_right]
         }
     }
     set wanted [expr {round(($x * $dbu - $width / 2.0 - [$box xMin]) / $site) * $site + [$box xMin]}]
@@ -52,6 +59,7 @@ proc place_in_row {inst x y} {
             $inst setOrient [$best getOrient]
             $inst setLocation $left [$box yMin]
             $inst setPlacementStatus FIRM
+            lappend ::placed_boxes [list $left $right [$box yMin] [expr {[$box yMin] + $height}]]
             return
         }
     }
@@ -102,6 +110,106 @@ for {set k 0} {$k < 9} {incr k} {
     }
 }
 
+# Place each gate's reset copy beside the gate
+# The copy is found behind the enable pin, through the enable's OR tree.
+proc reset_copy_of {gate} {
+    set frontier [list [$gate findITerm ENA]]
+    for {set depth 0} {$depth < 4} {incr depth} {
+        set next {}
+        foreach iterm $frontier {
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} continue
+            set owner [$driver getInst]
+            if {[[$owner getMaster] isSequential]} {
+                if {[string match *reset_open* [$owner getName]]} {
+                    return $owner
+                }
+                continue
+            }
+            foreach term [$owner getITerms] {
+                if {[$term isInputSignal]} {
+                    lappend next $term
+                }
+            }
+        }
+        set frontier $next
+    }
+    error "gates: no reset copy behind [$gate getName]/ENA"
+}
+
+for {set k 0} {$k < 9} {incr k} {
+    set gate [lindex $gates $k]
+    set copy [reset_copy_of $gate]
+    set box [$gate getBBox]
+    place_in_row $copy [expr {[$box xMax] / double($dbu) + 1.0}] [expr {[$box yMin] / double($dbu)}]
+    set copy_box [$copy getBBox]
+    puts [format "gates: reset copy %s at (%.2f, %.2f) um beside gate %d" [$copy getName] \
+        [expr {[$copy_box xMin] / double($dbu)}] [expr {[$copy_box yMin] / double($dbu)}] $k]
+}
+
+# Place the DFE output registers at their east pins
+# Placed freely, the bank sat about 300 um inside the east edge, and the
+# output budget does not cover that wire.
+set east_x [expr {[[$block getCoreArea] xMax] / double($dbu) - 2.0}]
+set bank_count 0
+foreach bterm [$block getBTerms] {
+    if {![string match dfe_* [$bterm getName]]} continue
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu - $row_height}]
+    # Take the register and the inverter behind its QN along
+    set net [$bterm getNet]
+    set register ""
+    for {set depth 0} {$depth < 3 && $net ne "NULL"} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set owner [$driver getInst]
+        place_in_row $owner $east_x $pin_y
+        if {[[$owner getMaster] isSequential]} {
+            set register $owner
+            break
+        }
+        set inputs [lmap term [$owner getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+        if {[llength $inputs] != 1} break
+        set net [[lindex $inputs 0] getNet]
+    }
+    if {$register eq ""} {
+        error "gates: port [$bterm getName] is not driven by a register"
+    }
+    incr bank_count
+}
+puts "gates: $bank_count DFE output registers placed at the east edge"
+
+# Place each lane's reset register at the lane's core_rst_n pin
+# Left free, the register of lane 7 stayed with the reset pipeline in the
+# middle of the die, about 320 um from its pin.
+for {set k 0} {$k < 8} {incr k} {
+    set lane [instance u_lane$k]
+    set net [[$lane findITerm core_rst_n] getNet]
+    set register ""
+    for {set depth 0} {$depth < 3 && $net ne "NULL"} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set owner [$driver getInst]
+        if {[[$owner getMaster] isSequential]} {
+            set register $owner
+            break
+        }
+        set inputs [lmap term [$owner getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+        if {[llength $inputs] != 1} break
+        set net [[lindex $inputs 0] getNet]
+    }
+    if {$register eq ""} {
+        error "gates: no reset register behind u_lane$k/core_rst_n"
+    }
+    lassign [pin_centre $lane core_rst_n] x y
+    place_in_row $register $x [expr {$y + $macro_halo}]
+    set box [$register getBBox]
+    puts [format "gates: lane %d reset register %s at (%.2f, %.2f) um" $k [$register getName] \
+        [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+}
+
 # Keep the divider's output out of repair
 # Timing-driven placement aborts in OpenROAD's rebuffering (RequiredCmp
 # assertion) on the nets that carry the source of the generated axi_clk, so
@@ -117,7 +225,13 @@ foreach iterm [$mux getITerms] {
         if {$driver eq "NULL"} break
         set owner [$driver getInst]
         if {[[$owner getMaster] isSequential]} {
+            set divider $owner
             foreach kept $chain {
+                # axi_phase has a flop of its own, so a kept net on a port
+                # would only take that port's buffer away.
+                if {[llength [$kept getBTerms]]} {
+                    error "gates: kept net [$kept getName] reaches a port"
+                }
                 $kept setDoNotTouch 1
                 puts "gates: [$kept getName] from divider [$owner getName] kept out of repair"
             }
@@ -127,6 +241,62 @@ foreach iterm [$mux getITerms] {
         if {[llength $inputs] != 1} break
         set net [[lindex $inputs 0] getNet]
     }
+}
+if {![info exists divider]} {
+    error "gates: no divider flop behind the axi_clk mux [$mux getName]"
+}
+
+# Find the register behind the axi_phase port
+set net [[$block findBTerm axi_phase] getNet]
+set phase_register ""
+for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set owner [$driver getInst]
+    if {[[$owner getMaster] isSequential]} {
+        set phase_register $owner
+        break
+    }
+    set inputs [lmap term [$owner getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+    if {[llength $inputs] != 1} break
+    set net [[lindex $inputs 0] getNet]
+}
+if {$phase_register eq ""} {
+    error "gates: no register behind the axi_phase port"
+}
+
+# Place the phase register and the divider at the axi_phase pin
+# The port leaves about 139 ps for the register, its inverter and the port
+# buffer, and the reset logic that feeds both flops would otherwise pull
+# them to the middle of the die.
+set pin_box [[lindex [[$block findBTerm axi_phase] getBPins] 0] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+set row_y [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+place_in_row $phase_register $pin_x $row_y
+place_in_row $divider $pin_x [expr {$row_y + $row_height}]
+
+# Place the core reset synchronizer in the channel under the lanes
+# Its output reaches all nine gate enables and the register file in one
+# cycle, so it stands midway along the lane row. The two flops at the
+# axi_phase pin would otherwise pull it into the south-west corner.
+set synchronizer [lsort -command compare_names [lmap inst [$block getInsts] {
+    expr {[string match {u_clock_reset[./]u_core_reset_sync[./]*} [$inst getName]] && [[$inst getMaster] isSequential] ? $inst : [continue]}
+}]]
+if {[llength $synchronizer] != 3} {
+    error "gates: [llength $synchronizer] flops in the core reset synchronizer, expected 3"
+}
+set die_box [$block getDieArea]
+set middle_x [expr {([$die_box xMin] + [$die_box xMax]) / 2.0 / $dbu}]
+set channel_y [expr {[[[instance u_lane0] getBBox] yMin] / double($dbu) - $macro_channel / 2.0}]
+foreach inst $synchronizer {
+    place_in_row $inst $middle_x $channel_y
+    set channel_y [expr {$channel_y + $row_height}]
+}
+
+foreach inst [concat [list $phase_register $divider] $synchronizer] {
+    set box [$inst getBBox]
+    puts [format "gates: %s at (%.2f, %.2f) um" \
+        [$inst getName] [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
 }
 
 write_stage

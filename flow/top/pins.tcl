@@ -65,8 +65,9 @@ proc place_row {edge names start step} {
 
 # Place a carrier's inputs over the lane pins that they feed
 # A port takes the x of its lane pin, through the sample register for the
-# samples, and ports keep the lane's pin order at least one pitch apart.
-proc place_over_lane {k} {
+# samples, and ports keep the lane's pin order at least one pitch apart
+# and east of any pin already on the edge.
+proc place_over_lane {k start} {
     global pin_pitch
     set lane [instance u_lane$k]
     set wanted {}
@@ -78,8 +79,7 @@ proc place_over_lane {k} {
             lappend wanted [list $x $name]
         }
     }
-    set next -1e9
-    set names {}
+    set next $start
     foreach entry [lsort -real -index 0 $wanted] {
         lassign $entry x name
         set x [place_row north [list $name] [expr {max($x, $next)}] 0]
@@ -87,11 +87,16 @@ proc place_over_lane {k} {
     }
     puts [format "pins: carrier %d, %d inputs over u_lane%d from x %.2f to %.2f um" \
         $k [llength $wanted] $k [lindex [lsort -real -index 0 $wanted] 0 0] [expr {$next - $pin_pitch}]]
+    return $next
 }
+
+# Scan inputs at the west end of the north edge, over the west column
+set position [place_row north [concat [ports scan_en] [ports scan_mode] [ports scan_in*]] 2.0 $pin_pitch]
+puts [format "pins: north edge scan inputs from x 2.00 to %.2f um" [expr {$position - $pin_pitch}]]
 
 # North edge, carrier inputs in carrier order
 for {set k 0} {$k < 8} {incr k} {
-    place_over_lane $k
+    set position [place_over_lane $k $position]
 }
 
 # coef_ready at the east end of the north edge, over the output bank
@@ -110,9 +115,9 @@ for {set k 0} {$k < 8} {incr k} {
 set position [place_row east [concat [ports coef_valid] [ports coef_set] [ports coef_carrier*] [ports coef_data*]] $position -$pin_pitch]
 puts [format "pins: east edge outputs from y %.2f down to %.2f um" [expr {$die_height - 4.0}] [expr {$position + $pin_pitch}]]
 
-# South edge from the south-west corner, clock and reset first, then AXI
+# South edge from the south-west corner, clocks and resets first, then AXI
 set position 2.0
-foreach pattern {core_clk core_rst_n scan_clk scan_mode scan_en axi_phase axi_rst_n} {
+foreach pattern {core_clk scan_clk core_rst_n axi_rst_n axi_phase} {
     set position [place_row south [ports $pattern] $position $pin_pitch]
 }
 foreach channel {aw w b ar r} {
@@ -122,11 +127,11 @@ foreach channel {aw w b ar r} {
         }
     }
 }
-puts [format "pins: south edge clock, reset and AXI from x 2.00 to %.2f um" [expr {$position - $pin_pitch}]]
+puts [format "pins: south edge clocks, resets and AXI from x 2.00 to %.2f um" [expr {$position - $pin_pitch}]]
 
-# West edge from the south-west corner, scan chains
-set position [place_row west [concat [ports scan_in*] [ports scan_out*]] 2.0 $pin_pitch]
-puts [format "pins: west edge scan from y 2.00 to %.2f um" [expr {$position - $pin_pitch}]]
+# Scan outputs at the south end of the east edge
+set position [place_row east [ports scan_out*] 2.0 $pin_pitch]
+puts [format "pins: east edge scan outputs from y 2.00 to %.2f um" [expr {$position - $pin_pitch}]]
 
 # Every port has its place
 foreach term [$block getBTerms] {

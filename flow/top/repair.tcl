@@ -1,6 +1,7 @@
 # Top electrical and timing repair after placement
 
 source [file join [file dirname [info script]] .. common open.tcl]
+source [file join [file dirname [info script]] query.tcl]
 
 set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
@@ -19,13 +20,73 @@ foreach name {scan_mode scan_en scan_clk} {
     puts "repair: buffered port $name"
 }
 
+# Check that axi_phase has its port buffer
+set phase_driver [[[[$block findBTerm axi_phase] getNet] getFirstOutput] getInst]
+if {![string match BUF* [[$phase_driver getMaster] getName]]} {
+    error "repair: axi_phase is driven by [$phase_driver getName], not by a port buffer"
+}
+puts "repair: axi_phase driven by port buffer [$phase_driver getName]"
+
 # Repair slew, capacitance and fanout
 repair_design
 
-# Repair setup at ideal clocks
+# Repair setup at the planned arrivals
+# The gate clocks are taken 70 ps earlier during repair. Sign-off derates the
+# early gate clock by 5% and the strobe's late launch by 5%, which costs the
+# strobe about 50 ps against the plan, and the strobe is to keep 30 ps.
 estimate_parasitics -placement
+set gate_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "name == CLK"]
+set_clock_latency [expr {410 - 70}] $gate_clock_pins
+sta::arrivals_invalid
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+set_clock_latency 410 $gate_clock_pins
+sta::arrivals_invalid
+
+# Move the strobe to gate paths to SLVT
+# Lane 7's strobe missed by about 30 ps against the gate's early clock with
+# LVT and RVT cells on the path, so every cell between re_sos<k> and gate k's
+# enable takes the SLVT master of the same size.
+set swapped 0
+for {set k 0} {$k < 8} {incr k} {
+    set enable "[[gate_of [instance u_lane$k] core_clk] getName]/ENA"
+    set path_end [lindex [find_timing_paths -from [get_ports re_sos$k] -to [get_pins $enable] -path_delay max -scenes slow] 0]
+    if {$path_end eq ""} {
+        error "repair: no path from re_sos$k to $enable"
+    }
+    set cells [dict create]
+    foreach pin [[$path_end path] pins] {
+        if {[string first / [get_full_name $pin]] < 0} continue
+        dict set cells [get_full_name [get_cells -of_objects $pin]] [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    }
+    foreach inst [dict values $cells] {
+        set master [$inst getMaster]
+        if {[$master isSequential] || [string match ICG* [$master getName]]} continue
+        if {![regsub {_ASAP7_75t_(R|L)$} [$master getName] {_ASAP7_75t_SL} fast_name]} continue
+        set fast_master [[ord::get_db] findMaster $fast_name]
+        if {$fast_master eq "NULL"} {
+            error "repair: no SLVT master $fast_name for [$inst getName]"
+        }
+        $inst swapMaster $fast_master
+        puts "repair: re_sos$k path [$inst getName] [$master getName] -> $fast_name"
+        incr swapped
+    }
+}
+puts "repair: $swapped strobe path cells moved to SLVT"
+estimate_parasitics -placement
 report_stage_timing repair
 puts "repair: [llength [$block getInsts]] instances"
+
+# Hand the registers placed by query to the legalizer
+# Repair resizes fixed cells in place, so they can overlap their neighbours.
+# Left PLACED, they move only by the overlap. The gates stay fixed.
+set released 0
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "FIRM"} continue
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]] || [string match ICG* [$master getName]]} continue
+    $inst setPlacementStatus PLACED
+    incr released
+}
+puts "repair: $released fixed cells released to the legalizer"
 
 write_stage

@@ -102,6 +102,7 @@ module agc_regs
   logic [1:0]        b_resp;
   logic              write_perform;
   logic              write_ok;
+  logic              write_allowed;
   logic [1:0]        write_resp;
 
   read_state_t       read_state;
@@ -212,8 +213,12 @@ module agc_regs
   end
 
   // Check the write
+  // Registers outside the table access never see the table state, so their
+  // write enables use write_allowed and do not wait for tbl_done from the
+  // core side.
   assign write_perform = aw_held && w_held && !b_pending;
   assign tbl_busy = tbl_req || tbl_done;
+  assign write_allowed = write_mapped && write_strobe_ok;
 
   always_comb begin
     write_ok = 1'b1;
@@ -240,7 +245,7 @@ module agc_regs
       th_ds <= '1;
       th_dop <= '1;
       th_snr <= '1;
-    end else if (write_perform && write_ok && write_global) begin
+    end else if (write_perform && write_allowed && write_global) begin
       if (write_word == WORD_GATE_FORCE) begin
         gate_force <= write_data[8:0];
       end
@@ -332,7 +337,7 @@ module agc_regs
   for (genvar k = 0; k < 8; k++) begin : gen_carrier
     logic carrier_write;
 
-    assign carrier_write = write_perform && write_ok && write_carrier && write_lane == 3'(k);
+    assign carrier_write = write_perform && write_allowed && write_carrier && write_lane == 3'(k);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin

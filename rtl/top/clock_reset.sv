@@ -92,17 +92,29 @@ module clock_reset (
     core_stage_rst_n <= core_sync_rst_n;
   end
 
+  // Give each lane a reset flop of its own
+  // The keep attribute stops synthesis from merging the eight equal flops
+  // into one that would have to reach every lane.
+  for (genvar k = 0; k < 8; k++) begin : gen_lane_reset
+    (* keep *)
+    always_ff @(posedge core_clk_root) begin
+      lane_rst_n[k] <= core_stage_rst_n;
+    end
+  end
+
   always_ff @(posedge core_clk_root) begin
-    lane_rst_n <= {8{core_stage_rst_n}};
     core_logic_rst_n <= core_stage_rst_n;
   end
 
   // Flag the core reset from the synchronizer until the logic has left it
+  // The pipeline terms and the cycle after the release are registered
+  // together one stage early, so only the synchronizer output stays
+  // combinational.
   always_ff @(posedge core_clk_root) begin
-    core_reset_tail <= !core_logic_rst_n;
+    core_reset_tail <= !core_sync_rst_n || !core_stage_rst_n || !core_logic_rst_n;
   end
 
-  assign core_in_reset = !core_sync_rst_n || !core_stage_rst_n || !core_logic_rst_n || core_reset_tail;
+  assign core_in_reset = !core_sync_rst_n || core_reset_tail;
 
   // Synchronize the AXI reset
   reset_sync u_axi_reset_sync (

@@ -187,7 +187,29 @@ module coef_stream (
     end
   end
 
-  assign tbl_done = access_state == ACCESS_DONE;
+  // Flag the finished access from a register of its own
+  // tbl_done crosses to the axi_clk register file, so it is set together with
+  // the DONE state instead of being decoded from the state.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tbl_done <= 1'b0;
+    end else begin
+      case (access_state)
+        ACCESS_WAIT: begin
+          tbl_done <= access_go && access_write;
+        end
+        ACCESS_CAPTURE: begin
+          tbl_done <= 1'b1;
+        end
+        ACCESS_DONE: begin
+          tbl_done <= tbl_req;
+        end
+        default: begin
+          tbl_done <= 1'b0;
+        end
+      endcase
+    end
+  end
 
   // Drive the table ports
   assign table_ce[0] = (read_issue && !second_due) || (access_go && !access_table);

@@ -25,7 +25,7 @@ module gate_ctrl (
   logic [7:0] armed_next;
   logic [7:0] lane_enable;
   logic       engine_enable;
-  logic       reset_open;
+  logic [8:0] reset_open;
 
   // Register the controls beside the gates
   always_ff @(posedge clk) begin
@@ -57,12 +57,23 @@ module gate_ctrl (
     end
   end
 
+  // Copy the synchronized core reset beside each gate
+  // The copies load on the falling edge. A gate takes its enable in the low
+  // phase, so each gate still opens and closes on the same rising edges as
+  // with core_sync_rst_n itself, and the run across the die gets half a
+  // cycle. The keep attribute stops synthesis from merging the nine flops.
+  for (genvar j = 0; j < 9; j++) begin : gen_reset_open
+    (* keep *)
+    always_ff @(negedge clk) begin
+      reset_open[j] <= !core_sync_rst_n;
+    end
+  end
+
   // Form the gate enables
   // The strobe term comes straight from the re_sos port, because a registered
   // strobe would open the lane's gate one cycle late.
-  assign reset_open = !core_sync_rst_n;
-  assign lane_enable = (armed & re_sos) | lane_active | force_q[7:0] | {8{reset_open}};
-  assign engine_enable = engine_busy | stream_busy | force_q[8] | reset_open;
+  assign lane_enable = (armed & re_sos) | lane_active | force_q[7:0] | reset_open[7:0];
+  assign engine_enable = engine_busy | stream_busy | force_q[8] | reset_open[8];
 
   // Gate each region, held open in scan shift
   for (genvar k = 0; k < 8; k++) begin : gen_lane_gate

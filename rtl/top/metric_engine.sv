@@ -71,6 +71,9 @@ module metric_engine
   logic [31:0]           pick_re;
   logic [31:0]           pick_im;
   logic signed [31:0]    capture_re;
+  logic [6:0][15:0]      th_ds_copy;
+  logic [6:0][15:0]      th_dop_copy;
+  logic [2:0][15:0]      th_snr_copy;
   logic signed [31:0]    capture_im;
   logic                  flip;
   logic [34:0]           start_x;
@@ -177,14 +180,23 @@ module metric_engine
     cordic_z[0] <= {flip, 15'd0};
   end
 
+  // Copy the thresholds onto core_clk beside the compare
+  // Binning uses a copy one core_clk cycle old, so the compare starts from a
+  // core_clk register instead of an axi_clk register across the die.
+  always_ff @(posedge free_clk) begin
+    th_ds_copy <= th_ds;
+    th_dop_copy <= th_dop;
+    th_snr_copy <= th_snr;
+  end
+
   // Compare the binning request with the thresholds
   always_ff @(posedge clk) begin
     for (int i = 0; i < 7; i++) begin
-      ds_above[i] <= capture_re[15:0] >= th_ds[i];
-      dop_above[i] <= capture_re[31:16] >= th_dop[i];
+      ds_above[i] <= capture_re[15:0] >= th_ds_copy[i];
+      dop_above[i] <= capture_re[31:16] >= th_dop_copy[i];
     end
     for (int i = 0; i < 3; i++) begin
-      snr_above[i] <= capture_im[15:0] >= th_snr[i];
+      snr_above[i] <= capture_im[15:0] >= th_snr_copy[i];
     end
   end
 

@@ -71,6 +71,15 @@ module out_bank (
   always_ff @(posedge coef_clk) begin
     if (beat_valid) begin
       coef_data <= beat_data;
+    end
+  end
+
+  // Clear the beat's carrier and set, which are control outputs
+  always_ff @(posedge coef_clk) begin
+    if (!rst_n) begin
+      coef_carrier <= 3'd0;
+      coef_set <= 1'b0;
+    end else if (beat_valid) begin
       coef_carrier <= beat_carrier;
       coef_set <= beat_set;
     end

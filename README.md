@@ -1,0 +1,83 @@
+# Columnar-AGC
+
+Columnar-AGC is the TRS measurement and AGC pre-settler of an eight-carrier
+5G NR aggregation modem. For each carrier it measures the tracking reference
+signal bursts and presets gain, timing, frequency and the channel estimator's
+filter before data arrives. It is built in ASAP7 at 1228.8 MHz as eight
+identical lane partitions (`agc_lane`, hardened once) and a top
+(`columnar_agc`) with eight 256x128 TRS stores and two 256x256 filter tables.
+
+![Placed top](runs/top_place.png)
+
+The design is **not signed off**. The lane partition is routed to GDS and
+passes most of sign-off. The top is placed but not yet routed. The table
+below gives every target against its latest measured figure.
+
+## Targets and results
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Bench, ten runs on RTL | all pass | all pass | `make ci`, commit of this README |
+| Update latency, all carriers bursting | 2,500 cycles | 166 cycles | bench `+test=workload` |
+| RE stall cycles | 0 | 0 | bench `+test=workload` |
+| Line and branch coverage (top) | 90% | 97.9% and 93.9% | sign-off coverage, bench run of 18:35 |
+| Mutants (top) | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 | sign-off mutants, bench run of 18:35 |
+| Lane cells | 52,000 (plan 26,000) | 36,810 | lane run 9 ([runs/lane_size.rst](runs/lane_size.rst)) |
+| Top cells, own logic | 48,000 (1.5 x 32,000) | 46,438 | top run 3 synthesis, sign-off size |
+| Lane setup / hold slack, sign-off | 0 / 0 | +9.5 / +4.9 ps | lane run 9 ([runs/lane_route.rst](runs/lane_route.rst)) |
+| Top setup slack at placement | -41 ps (5% of the period) | +3.6 ps, TNS 0 | top run 3 ([runs/top_place.rst](runs/top_place.rst)) |
+| Strobe to gate slack | 30 ps | 61.9 ps (lane 7, planned arrivals, 5% early derate) | top run 3 |
+| Lane clock tree insertion | 150 ps budget | 121 to 135 ps | lane run 9 |
+| Clock slew at registers (lane) | 60 ps | 35.8 ps | lane run 9 |
+| Lane utilization | 58% | 52.0% (open) | lane run 9 |
+| Lane aspect ratio | 1.6:1 | 1.603:1 | lane run 9 |
+| Top aspect ratio | 2.5:1 | 2.499:1 (762.48 x 305.10 um) | top placement |
+| Channels | at most 12 um | 11.04 to 11.88 um | top placement |
+| Lane static IR drop | 1% | 0.106% | lane run 9, sign-off ir |
+| core_clk flops behind the nine gates | 95% | 98.1% (synthesized netlists) | `make check-gated-share` |
+| SLVT share | 35% of cells | 23.0% (lane), 20.8% (top's own cells) | lane run 9, top run 3 |
+| No control output unknown after reset | none | none | `make check-four-state` |
+| Insertion 595 ps, axi_clk 714 ps, skew | see doc/plan.rst | not measured: the top has no tree yet | |
+| Routed arrival within 25 ps of the clock plan | 25 ps | not measured: the top has no tree yet | |
+| Idle power at most 15% of full load | 15% | not measured (the script stops on an implausible figure) | `make check-idle-power` |
+| Top static IR drop | 2% | not measured | |
+
+## What is closed and what is open
+
+Closed: the specification and reference model, the full RTL at both levels,
+the self-checking bench with the test of every serious review finding, the
+lane flow from synthesis to GDS with scan, and the top floorplan, power grid
+and placement. `CORR_LAGS` is 3 (the lane is still above its planned size;
+see [runs/lane_size.rst](runs/lane_size.rst)).
+
+Open, each with a row in [signoff/pending](signoff/pending): the top's clock
+tree, routing, GDS and sign-off; flat timing across the hierarchy; the scan
+shift simulation; the lane's utilization (52% against 58%); the lane's
+branch coverage and mutants when judged at the lane level; idle power; and
+the top's IR drop.
+
+## Building and testing
+
+The tools are those installed on the build machine: the `signoff` command
+(the project's sign-off, needed for every check), OpenROAD-flow-scripts with
+the ASAP7 platform, Yosys with `read_slang`, OpenROAD, Verilator, Icarus
+Verilog, Python 3 with NumPy, and Tcl.
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: bench, coverage and mutants on RTL, the lane through placement with its floorplan check, and the early sign-off of both levels |
+| `make lane` | the lane through GDS and its views |
+| `make top` | the top through detailed placement, with its reports and picture |
+| `make checks` | the project's own checks of targets that sign-off does not measure |
+| `make cases` | regenerates `tests/cases` from the reference model |
+
+`build/` is a link to a folder outside the checkout, so a rebuild starts from
+committed files. Stages rebuild when the content of their inputs changes.
+
+## Documents
+
+- [doc/interface.rst](doc/interface.rst): ports, registers, bursts, arithmetic and resets
+- [doc/plan.rst](doc/plan.rst): floorplan, clocking, budgets, power and test
+- [doc/design_review.rst](doc/design_review.rst): review findings and the runs that cover them
+- [doc/integration.rst](doc/integration.rst): notes for chip integration
+- [runs/index.rst](runs/index.rst): the runs and their records
