@@ -3,6 +3,11 @@
 SHELL := /bin/bash
 export TMPDIR := /tmp
 
+# Take the lane's views from its clock tree in CI, which stops short of routing
+ifneq ($(filter ci ci-top,$(MAKECMDGOALS)),)
+LANE_VIEW_STAGE ?= cts
+endif
+
 include flow/lane.mk
 include flow/top.mk
 include scripts/checks.mk

@@ -40,7 +40,7 @@ $(eval $(call flow_level,top))
 
 # Shared queries and the lane views
 $(TOP_BUILD)/floorplan.odb $(TOP_BUILD)/pins.odb $(TOP_BUILD)/gates.odb: flow/top/query.tcl
-$(TOP_BUILD)/synth.odb: $(TOP_LANE_LEF) $(TOP_LANE_LIB_SLOW)
+$(TOP_BUILD)/synth.odb: $(TOP_LANE_VIEWS)/agc_lane.lef $(TOP_LANE_VIEWS)/agc_lane_slow.lib
 
 top_check = FLOW_HOME=$(FLOW_HOME) FLOW_SETTINGS=$(top_SETTINGS) FLOW_SDC=$(top_SDC) DESIGN_NAME=$(top_DESIGN) \
   INPUT_DB=$(1) OUTPUT_DB=none REPORT_DIR=$(TOP_BUILD)/reports CLOCK_TREE_BUILT=$(2) CLOCK_PLAN=flow/clock_plan.csv \
