@@ -166,9 +166,10 @@ set_false_path -hold -from [get_ports {core_rst_n axi_rst_n}]
 # The held copy takes smp_power two core_clk cycles after the synchronized
 # toggle changes, and the lane keeps the word for 2,048 samples, so the
 # toggle and the word need only a bound of one core_clk period.
+# The power word and its toggle are the only paths from each sample clock to
+# core_clk, so the bound is stated between the two clocks.
 for {set k 0} {$k < 8} {incr k} {
-    set power_pins [get_pins "u_lane$k/smp_toggle u_lane$k/smp_power*"]
-    set_max_delay -ignore_clock_latency 813.8 -from [get_clocks smp_clk$k] -through $power_pins -to [get_clocks core_clk]
+    set_max_delay -ignore_clock_latency 813.8 -from [get_clocks smp_clk$k] -to [get_clocks core_clk]
     # smp_clk is asynchronous to core_clk, so no hold relation exists.
-    set_false_path -hold -from [get_clocks smp_clk$k] -through $power_pins -to [get_clocks core_clk]
+    set_false_path -hold -from [get_clocks smp_clk$k] -to [get_clocks core_clk]
 }

@@ -65,7 +65,7 @@ Verilog, Python 3 with NumPy, and Tcl.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants on RTL, the lane through placement with its floorplan check, and the early sign-off of both levels |
+| `make -j3 ci` | the test command (what `.ci/run` calls): bench, coverage and mutants on RTL; the lane through its clock tree, with its floorplan check and early sign-off on the placed lane; the top synthesized on those lane views, with its early sign-off |
 | `make lane` | the lane through GDS and its views |
 | `make top` | the top through detailed placement, with its reports and picture |
 | `make checks` | the project's own checks of targets that sign-off does not measure |
