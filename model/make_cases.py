@@ -2,6 +2,7 @@
 # Testbench case generator
 
 import argparse
+import math
 import os
 import re
 import sys
@@ -168,9 +169,201 @@ def case_workload(library):
             case.mark(start - 400, c.MARK_IDLE_START)
             case.mark(start + 3600, c.MARK_IDLE_END)
             start += 4400
-    case.max_cycles = start + 2000
+    end = lane_corners(plan, start, power)
+    case.max_cycles = end + 2000
     return case
 
+
+
+# Lane corners after the workload: symbol counts, spacings, abandons, saturation and the loop limits
+
+LOOP_BURSTS = 20
+LOOP_PERIOD = 2100
+SMALL_POWER = 9
+CORNER_RADII = [[1, 3, None, None, 7, 9, 15, 21], [None, None, 23, 33, None, 47, None, None]]
+
+
+def clear_time(plan, carriers, cycle, step=150):
+    """Moves a first strobe away from the power-word updates of the given carriers."""
+    for _ in range(400):
+        try:
+            for k in carriers:
+                plan.power_at(k, cycle)
+            return cycle
+        except p.ScheduleError:
+            cycle += step
+    raise p.ScheduleError("no strobe time clear of the power updates near %d" % cycle)
+
+
+def rotating_symbols(n_sym, turn_re, turn_symbol, amplitude=85):
+    """Descrambled REs whose phase advances by turn_re per RE and turn_symbol per symbol."""
+    n = np.arange(m.SYMBOL_RES)
+    targets = []
+    for s in range(n_sym):
+        phase = 2 * np.pi * (turn_re * n + turn_symbol * s)
+        x = np.round(amplitude * np.cos(phase)) + 1j * np.round(amplitude * np.sin(phase))
+        targets.append((x, x.copy()))
+    return targets
+
+
+def decay_symbols(n_sym, amplitude=127):
+    """REs in pairs every six, so lags 2 and 4 correlate to exactly 0 and lag 1 stays large."""
+    n = np.arange(m.SYMBOL_RES)
+    x = np.where(n % 6 < 2, amplitude, 0) + 0j
+    return [(x, x.copy()) for _ in range(n_sym)]
+
+
+def lane_corners(plan, start, power):
+    case = plan.case
+    rng = np.random.default_rng(12)
+    case.note("workload: lane corners")
+    # Shifts of 10 to 12 let designed symbols reach every normalized value
+    shift = [max(0, 10 - (pw.bit_length() - 1) // 2) for pw in power]
+    configs = {
+        0: carrier_config(rng, 0, power[0], 5, (1, 2, 3)),
+        1: carrier_config(rng, 1, power[1], 6, (5, 6, 7)),
+        5: carrier_config(rng, 5, power[5], 3, (15, 10, 0)),
+        6: carrier_config(rng, 6, power[6], 0, (0, 0, 0)),
+        7: carrier_config(rng, 7, power[7], 7, (8, 9, 11)),
+    }
+    # Carrier 6 takes the largest NORM_SHIFT, so every normalized value is 0, and carrier 7 runs 12 dB hot
+    configs[6].burst = (configs[6].burst & ~(0xF << 16)) | (15 << 16)
+    hot = max(0, configs[7].norm_shift - 2)
+    configs[7].burst = (configs[7].burst & ~(0xF << 16)) | (hot << 16)
+    for k, target in ((2, 0xFFFF), (3, 0x0000)):
+        burst = 2 | (1 << 4) | (shift[k] << 16)
+        configs[k] = m.BurstConfig(burst, target | (0xFF << 16) | (0xFF << 24), 0xFFFF, random_cinits(rng))
+    configs[4] = m.BurstConfig(4 | (12 << 4) | (13 << 8) | (14 << 12) | (shift[4] << 16), configs[1].agc,
+                               configs[1].loops, random_cinits(rng))
+
+    # Burst contents
+    records = {}
+    for k in (0, 1, 5, 6):
+        records[k] = make_records(plan, k, carrier_profile(plan.rng, k), configs[k], power[k], 1, tag="corner")[0]
+    records[7] = make_records(plan, 7, carrier_profile(plan.rng, 7), configs[7], power[7], 1, tag="corner",
+                              level=136.0)[0]
+    records[4] = (("corner", 4, "decay"), p.designed_symbols(power[4], configs[4], decay_symbols(4)))
+    records[2] = (("corner", 2, "up"), p.designed_symbols(power[2], configs[2], rotating_symbols(2, 0.45, 0.45)))
+    records[3] = (("corner", 3, "down"), p.designed_symbols(power[3], configs[3],
+                                                            rotating_symbols(2, -0.45, -0.45)))
+    aborted = {k: make_records(plan, k, carrier_profile(plan.rng, k), plan.active[k], power[k], 1,
+                               tag="aborted")[0] for k in (4, 5, 6)}
+    # Carrier 0 ends on a held word of 9, whose exponent of 3 takes its mantissa from bits 2:0
+    small = carrier_config(rng, 0, SMALL_POWER, 1)
+    records["small"] = make_records(plan, 0, carrier_profile(plan.rng, 0), small, SMALL_POWER, 1, tag="small")[0]
+    indexes = {plan.metrics(records[k][1], configs[k], power[k])["index"] for k in records if k != "small"}
+    indexes.add(plan.metrics(records["small"][1], small, SMALL_POWER)["index"])
+    plan.fill_tables(indexes)
+    for k in range(8):
+        if k not in (4, 5, 6):
+            plan.configure(k, configs[k])
+
+    # Strobes inside symbol 1, a few cycles after symbol 0, abandon carriers 4 to 6 with requests in flight
+    t = clear_time(plan, range(8), case.axi_time + 600)
+    open_windows(plan, range(8), t - 300)
+    case.note("workload: abandons with metric requests in flight, five to seven symbols, spacings 1 to 15")
+    for k, count in ((4, 2), (5, 4), (6, 7)):
+        key, symbols = aborted[k]
+        first = t + 37 * k
+        second = c.symbol_last_cycle(first) + 1
+        plan.abandoned_burst(k, [first, second], key, symbols, [m.SYMBOL_RES, count])
+        case.strobe(k, second + count + 1)
+    ends = []
+    for k in (0, 1, 7):
+        strobes = p.strobe_times(t + 53 * k, SYMBOL_CYCLES, 4)
+        ends.append(plan.burst(k, strobes, records[k][0], records[k][1])[0])
+
+    # Loop carriers: the integrators run into their limits, up on carrier 2 and down on carrier 3
+    events = []
+    loop_start = t
+    for b in range(LOOP_BURSTS):
+        loop_start = clear_time(plan, (2, 3), loop_start)
+        for k in (2, 3):
+            first = loop_start + 29 * (k - 2)
+            strobes = [first, c.symbol_last_cycle(first) + 1]
+            end, _ = plan.burst(k, strobes, records[k][0], records[k][1])
+            events.append((end + 20, "rearm", k))
+        loop_start += LOOP_PERIOD
+
+    # Carriers 4 to 6 run their own bursts after the abandoned ones
+    later = clear_time(plan, (4, 5, 6), max(ends) + 600)
+    events.append((later - 1400, "configure", None))
+    events.append((later - 300, "open", None))
+    for k in (4, 5, 6):
+        strobes = p.strobe_times(later + 41 * (k - 4), SYMBOL_CYCLES, configs[k].symbols)
+        events.append((strobes[0], "burst", (k, strobes)))
+
+    # Sample power steps, so the held words of idle lanes reach every gain table entry. The forced
+    # gates keep those lanes clocked, because a gated lane takes the held word only at its own edges.
+    steps = max(ends) + 1000
+    # A second step on one lane waits two windows, so that the first one is published whole
+    second = max(steps + int(2.1 * m.POWER_WINDOW * p.SMP_RATIO[7]), loop_start + 400)
+    events.append((steps - 100, "gates", 0xF3))
+    events.append((second - 100, "gates", 0xFF))
+
+    # Strobes on forced-open lanes that are no longer armed start nothing and abandon nothing
+    for k in (1, 7):
+        case.strobe(k, steps + 200)
+    for batch, radii in enumerate(CORNER_RADII):
+        for k, r in enumerate(radii):
+            if r is not None:
+                events.append(([steps, second][batch], "sample", (k, r)))
+
+    # Radius 1 for about 778 samples of one window gives 9 (738 to 819 samples do)
+    window = m.POWER_WINDOW * p.SMP_RATIO[0]
+    origin = plan.releases[-1] + p.POWER_START
+    boundary = origin + window * math.ceil((second - origin) / window)
+    events.append((int(boundary - 3000), "sample", (0, 0)))
+    events.append((int(boundary + 3000), "sample", (0, 1)))
+    events.append((int(boundary + 3000 + 778 * p.SMP_RATIO[0]), "sample", (0, 0)))
+    small_strobe = int(boundary + window + 300)
+    events.append((small_strobe - 400, "small", None))
+    events.append((small_strobe, "burst", (0, [small_strobe])))
+
+    last = max(ends)
+    for when, kind, data in sorted(events, key=lambda event: event[0]):
+        if kind == "sample":
+            plan.sample_radius(data[0], when, data[1])
+        elif kind == "burst":
+            k, strobes = data
+            if k == 0:
+                end, _ = plan.burst(0, strobes, records["small"][0], records["small"][1], power=SMALL_POWER)
+            else:
+                end, _ = plan.burst(k, strobes, records[k][0], records[k][1])
+            last = max(last, end)
+        else:
+            case.axi_wait(max(when, case.axi_time))
+            if kind == "rearm":
+                plan.set_ctrl(data, True, False)
+                plan.set_ctrl(data, True, True)
+            elif kind == "configure":
+                for k in (4, 5, 6):
+                    plan.set_ctrl(k, True, False)
+                for k in (4, 5, 6):
+                    plan.configure(k, configs[k])
+            elif kind == "small":
+                plan.set_ctrl(0, True, False)
+                plan.configure(0, small)
+                plan.set_ctrl(0, True, True)
+            elif kind == "gates":
+                plan.write(m.REG_GATE_FORCE, data)
+            elif kind == "open":
+                for k in (4, 5, 6):
+                    plan.set_ctrl(k, True, True)
+            if case.axi_time > when + 600:
+                raise p.ScheduleError("AXI work of the lane corners runs late at %d" % when)
+    close_windows(plan, range(8), max(case.axi_time + 10, last + SETTLE))
+    for k in range(8):
+        plan.read_status(k)
+
+    # Wait for the last sample step to reach the held words, then read them
+    settle = max(second + int(2.2 * m.POWER_WINDOW * p.SMP_RATIO[7]), int(boundary + 2 * window + 200))
+    settle = clear_time(plan, range(8), max(settle, case.axi_time + 100), step=40)
+    case.axi_wait(settle)
+    for k in range(8):
+        case.read(m.carrier_reg(k, m.OFS_STAT_POWER), plan.power_at(k, settle))
+    plan.write(m.REG_GATE_FORCE, 0)
+    return case.axi_time
 
 
 # Shared carriers at zero sample power, so the held power word stays 0 across resets

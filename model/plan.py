@@ -273,3 +273,35 @@ def strobe_times(start, spacing_cycles, n_sym, gap=0):
         earliest = c.symbol_last_cycle(times[-1], gap=gap) + 2
         times.append(max(earliest, times[-1] + spacing_cycles))
     return times
+
+
+# Symbols built backwards from the descrambled REs that a test needs
+
+def inverse_normalizer(power, norm_shift):
+    g, sh = m.norm_gain(power, norm_shift)
+    raw = np.arange(-1023, 1024)
+    out, _ = m.normalize(raw, power, norm_shift)
+    table = {}
+    for x, y in zip(raw, out):
+        table.setdefault(int(y), int(x))
+    if any(y not in table for y in range(-127, 128)):
+        raise ScheduleError("gain %d and shift %d do not reach every normalized value" % (g, sh))
+    return table
+
+
+def designed_symbols(power, cfg, targets):
+    """targets: per symbol, two complex arrays (antennas 0 and 1) of descrambled REs."""
+    table = inverse_normalizer(power, cfg.norm_shift)
+    symbols = []
+    for s, antennas in enumerate(targets):
+        a, b = m.pilot_signs(cfg.cinit[s])
+        columns = []
+        for x in antennas:
+            u = np.real(x).astype(np.int64)
+            v = np.imag(x).astype(np.int64)
+            if np.any(np.abs(u) + np.abs(v) > 127):
+                raise ScheduleError("descrambled RE out of range")
+            columns.append([table[int(i)] for i in a * u - b * v])
+            columns.append([table[int(q)] for q in b * u + a * v])
+        symbols.append(np.array(columns, dtype=np.int64).T)
+    return symbols

@@ -20,8 +20,8 @@ below gives every target against its latest measured figure.
 | Bench, ten runs on RTL | all pass | all pass | `make ci`, commit of this README |
 | Update latency, all carriers bursting | 2,500 cycles | 166 cycles | bench `+test=workload` |
 | RE stall cycles | 0 | 0 | bench `+test=workload` |
-| Line and branch coverage (top) | 90% | 97.9% and 93.9% | sign-off coverage, bench run of 18:35 |
-| Mutants (top) | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 | sign-off mutants, bench run of 18:35 |
+| Line and branch coverage | 90% | top 99.5% and 98.1%, lane 99.5% and 98.2% | sign-off coverage, `build/signoff/top-function` and `lane-function` |
+| Mutants | 26 of 30, 14 of 20 control | top 27 of 30 and 17 of 20 (before the lane cases), lane 26 of 30 and 17 of 20 | sign-off mutants, `build/signoff/lane-function` |
 | Lane cells | 52,000 (plan 26,000) | 36,810 | lane run 9 ([runs/lane_size.rst](runs/lane_size.rst)) |
 | Top cells, own logic | 48,000 (1.5 x 32,000) | 46,438 | top run 3 synthesis, sign-off size |
 | Lane setup / hold slack, sign-off | 0 / 0 | +9.5 / +4.9 ps | lane run 9 ([runs/lane_route.rst](runs/lane_route.rst)) |
