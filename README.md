@@ -52,9 +52,8 @@ see [runs/lane_size.rst](runs/lane_size.rst)).
 
 Open, each with a row in [signoff/pending](signoff/pending): the top's clock
 tree, routing, GDS and sign-off; flat timing across the hierarchy; the scan
-shift simulation; the lane's utilization (52% against 58%); the lane's
-branch coverage and mutants when judged at the lane level; idle power; and
-the top's IR drop.
+shift simulation; the lane's utilization (52% against 58%); idle power; and the top's IR
+drop.
 
 ## Building and testing
 
