@@ -42,7 +42,7 @@ ci-lane: lane-detail lane-check-floorplan
 
 # Top constraints on its synthesized netlist
 .PHONY: ci-top
-ci-top: top-synth
+ci-top: top-synth lane-views
 	$(SIGNOFF) run signoff/columnar_agc.toml --early $(TOP_BUILD)/synth.v
 
 .PHONY: ci
