@@ -115,7 +115,8 @@ def case_workload(library):
     plan = p.Plan(case, library, seed=11)
     carriers = range(8)
     # Radii chosen so that every bit of the power word is 0 for one carrier and 1 for another
-    radius = [52, 80, 88, 150, 250, 273, 311, 409]
+    # Carrier 1 at radius 81 gives a word with bit 3 set, so its own receiver sees that bit too.
+    radius = [52, 81, 88, 150, 250, 273, 311, 409]
     release = 20
     plan.releases = [release]
     for k in carriers:
