@@ -21,7 +21,7 @@ below gives every target against its latest measured figure.
 | Update latency, all carriers bursting | 2,500 cycles | 166 cycles | bench `+test=workload` |
 | RE stall cycles | 0 | 0 | bench `+test=workload` |
 | Line and branch coverage | 90% | top 99.5% and 98.1%, lane 99.5% and 98.2% | sign-off coverage, `build/signoff/top-function` and `lane-function` |
-| Mutants | 26 of 30, 14 of 20 control | top 27 of 30 and 17 of 20 (before the lane cases), lane 26 of 30 and 17 of 20 | sign-off mutants, `build/signoff/lane-function` |
+| Mutants | 26 of 30, 14 of 20 control | top 26 of 30 and 17 of 20, lane 26 of 30 and 17 of 20 | sign-off mutants, `build/signoff/top-function2` and `lane-function` (lane before the last case change) |
 | Lane cells | 52,000 (plan 26,000) | 36,810 | lane run 9 ([runs/lane_size.rst](runs/lane_size.rst)) |
 | Top cells, own logic | 48,000 (1.5 x 32,000) | 46,438 | top run 3 synthesis, sign-off size |
 | Lane setup / hold slack, sign-off | 0 / 0 | +9.5 / +4.9 ps | lane run 9 ([runs/lane_route.rst](runs/lane_route.rst)) |
