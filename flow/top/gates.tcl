@@ -186,20 +186,7 @@ puts "gates: $bank_count DFE output registers placed at the east edge"
 # middle of the die, about 320 um from its pin.
 for {set k 0} {$k < 8} {incr k} {
     set lane [instance u_lane$k]
-    set net [[$lane findITerm core_rst_n] getNet]
-    set register ""
-    for {set depth 0} {$depth < 3 && $net ne "NULL"} {incr depth} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} break
-        set owner [$driver getInst]
-        if {[[$owner getMaster] isSequential]} {
-            set register $owner
-            break
-        }
-        set inputs [lmap term [$owner getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
-        if {[llength $inputs] != 1} break
-        set net [[lindex $inputs 0] getNet]
-    }
+    set register [lindex [register_behind [[$lane findITerm core_rst_n] getNet] 3] 0]
     if {$register eq ""} {
         error "gates: no reset register behind u_lane$k/core_rst_n"
     }
@@ -217,29 +204,17 @@ for {set k 0} {$k < 8} {incr k} {
 set mux [[[$block findNet axi_clk] getFirstOutput] getInst]
 foreach iterm [$mux getITerms] {
     if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-    set net [$iterm getNet]
-    set chain {}
-    for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
-        lappend chain $net
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} break
-        set owner [$driver getInst]
-        if {[[$owner getMaster] isSequential]} {
-            set divider $owner
-            foreach kept $chain {
-                # axi_phase has a flop of its own, so a kept net on a port
-                # would only take that port's buffer away.
-                if {[llength [$kept getBTerms]]} {
-                    error "gates: kept net [$kept getName] reaches a port"
-                }
-                $kept setDoNotTouch 1
-                puts "gates: [$kept getName] from divider [$owner getName] kept out of repair"
-            }
-            break
+    lassign [register_behind [$iterm getNet] 4] owner chain
+    if {$owner eq ""} continue
+    set divider $owner
+    foreach kept $chain {
+        # axi_phase has a flop of its own, so a kept net on a port
+        # would only take that port's buffer away.
+        if {[llength [$kept getBTerms]]} {
+            error "gates: kept net [$kept getName] reaches a port"
         }
-        set inputs [lmap term [$owner getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
-        if {[llength $inputs] != 1} break
-        set net [[lindex $inputs 0] getNet]
+        $kept setDoNotTouch 1
+        puts "gates: [$kept getName] from divider [$owner getName] kept out of repair"
     }
 }
 if {![info exists divider]} {
@@ -247,20 +222,7 @@ if {![info exists divider]} {
 }
 
 # Find the register behind the axi_phase port
-set net [[$block findBTerm axi_phase] getNet]
-set phase_register ""
-for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} break
-    set owner [$driver getInst]
-    if {[[$owner getMaster] isSequential]} {
-        set phase_register $owner
-        break
-    }
-    set inputs [lmap term [$owner getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
-    if {[llength $inputs] != 1} break
-    set net [[lindex $inputs 0] getNet]
-}
+set phase_register [lindex [register_behind [[$block findBTerm axi_phase] getNet] 4] 0]
 if {$phase_register eq ""} {
     error "gates: no register behind the axi_phase port"
 }

@@ -47,6 +47,26 @@ proc gate_of {inst pin} {
     error "query: no clock gate drives [$inst getName]/$pin"
 }
 
+# The register that drives a net, through single-input cells
+# Returns the register, or "" where none lies within depth cells, and the
+# nets passed on the way, the first one included.
+proc register_behind {net depth} {
+    set chain {}
+    for {set step 0} {$step < $depth && $net ne "NULL"} {incr step} {
+        lappend chain $net
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set owner [$driver getInst]
+        if {[[$owner getMaster] isSequential]} {
+            return [list $owner $chain]
+        }
+        set inputs [lmap term [$owner getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+        if {[llength $inputs] != 1} break
+        set net [[lindex $inputs 0] getNet]
+    }
+    return [list "" $chain]
+}
+
 # Centre of a pin of a placed instance, in um
 proc pin_centre {inst pin} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
