@@ -2,9 +2,15 @@
 
 # Targets by design, one row each
 #   utilization PERCENT TOLERANCE    share of the core, in points
-#   aspect RATIO TOLERANCE           core height over width
+#   aspect RATIO TOLERANCE SHAPE BOX height over width (tall) or width over
+#                                    height (wide) of the core or the die
 #   side PATTERN EDGE LAYER          edge and layer of every matching port
+#   listed                           every signal port matches a side row
 #   order BUS EDGE                   bits in order along the edge
+#   end GROUPS EDGE END LAYER REACH  groups of ports in order from one end of
+#                                    the edge, with no other port among them
+#                                    and the first group within REACH um of
+#                                    the end. A group is a list of patterns.
 #   macros COUNT                     macro instances
 #   orient PATTERN ORIENTATIONS      orientation of matching macros
 #   halo PATTERN MICRONS             no standard cell this close to a macro
@@ -14,7 +20,7 @@
 # FLOORPLAN_ROWS adds rows, separated by semicolons.
 set targets {
     {agc_lane utilization 58 3}
-    {agc_lane aspect 1.6 0.02}
+    {agc_lane aspect 1.6 0.02 tall core}
     {agc_lane side core_clk north M5}
     {agc_lane side smp_clk north M5}
     {agc_lane side core_rst_n north M5}
@@ -36,24 +42,52 @@ set targets {
     {agc_lane chain core_clk scan_in[0] scan_out[0]}
     {agc_lane chain smp_clk scan_in[1] scan_out[1]}
     {agc_lane scanned reset_sync}
-    {columnar_agc aspect 2.5 0.02}
-    {columnar_agc side re_valid* north *}
-    {columnar_agc side re_sos* north *}
-    {columnar_agc side re_data* north *}
-    {columnar_agc side smp_clk* north *}
-    {columnar_agc side smp_data* north *}
-    {columnar_agc side coef_ready north *}
-    {columnar_agc side re_ready* east *}
-    {columnar_agc side dfe_* east *}
-    {columnar_agc side coef_valid east *}
-    {columnar_agc side coef_data* east *}
-    {columnar_agc side coef_carrier* east *}
-    {columnar_agc side coef_set east *}
+    {columnar_agc aspect 2.5 0.02 wide die}
+    {columnar_agc side scan_en north M5}
+    {columnar_agc side scan_mode north M5}
+    {columnar_agc side scan_in* north M5}
+    {columnar_agc side re_valid* north M5}
+    {columnar_agc side re_sos* north M5}
+    {columnar_agc side re_data* north M5}
+    {columnar_agc side smp_clk* north M5}
+    {columnar_agc side smp_data* north M5}
+    {columnar_agc side coef_ready north M5}
+    {columnar_agc side re_ready* east M4}
+    {columnar_agc side dfe_* east M4}
+    {columnar_agc side coef_valid east M4}
+    {columnar_agc side coef_data* east M4}
+    {columnar_agc side coef_carrier* east M4}
+    {columnar_agc side coef_set east M4}
+    {columnar_agc side scan_out* east M4}
+    {columnar_agc side core_clk south M5}
+    {columnar_agc side scan_clk south M5}
+    {columnar_agc side core_rst_n south M5}
+    {columnar_agc side axi_rst_n south M5}
+    {columnar_agc side axi_phase south M5}
+    {columnar_agc side s_axi_* south M5}
+    {columnar_agc listed}
+    {columnar_agc order scan_in north}
+    {columnar_agc order scan_out east}
     {columnar_agc macros 18}
     {columnar_agc orient fakeram_256x128 {MY}}
     {columnar_agc halo fakeram* 2}
     {columnar_agc layer M7}
 }
+
+# Top edges from their corners
+# Each first group must start within the column, strip or band that meets
+# the corner: the west column with the core margin (12.96 um) at both west
+# corners, the north strip (12.42 um) at the north-east and the south band
+# (69.12 um) at the south-east corner.
+set north_groups {scan_en scan_mode scan_in*}
+for {set k 0} {$k < 8} {incr k} {
+    lappend north_groups [list smp_data$k* smp_clk$k re_sos$k re_valid$k re_data$k*]
+}
+lappend north_groups coef_ready
+lappend targets [list columnar_agc end $north_groups north west M5 12.96]
+lappend targets {columnar_agc end {core_clk scan_clk core_rst_n axi_rst_n axi_phase s_axi_aw* s_axi_w* s_axi_b* s_axi_ar* s_axi_r*} south west M5 12.96}
+lappend targets {columnar_agc end {re_ready* dfe_* coef_valid coef_set coef_carrier* coef_data*} east north M4 12.42}
+lappend targets {columnar_agc end scan_out* east south M4 69.12}
 
 set misses 0
 set checked 0
@@ -256,10 +290,19 @@ foreach row $rows {
             }
         }
         aspect {
-            lassign $row - - target tolerance
-            set ratio [expr {$core_height / $core_width}]
+            lassign $row - - target tolerance shape box
+            switch $box {
+                core { set width $core_width; set height $core_height }
+                die { set width [expr {[$die dx] / $dbu}]; set height [expr {[$die dy] / $dbu}] }
+                default { fail "aspect row needs core or die: $row" }
+            }
+            switch $shape {
+                tall { set ratio [expr {$height / $width}] }
+                wide { set ratio [expr {$width / $height}] }
+                default { fail "aspect row needs tall or wide: $row" }
+            }
             report_item [expr {abs($ratio - $target) <= $tolerance}] \
-                [format "aspect %.3f (core %.2f x %.2f um), target %s +/- %s" $ratio $core_width $core_height $target $tolerance]
+                [format "aspect %.3f, %s, %s %.2f x %.2f um, target %s +/- %s" $ratio $shape $box $width $height $target $tolerance]
             if {[dict exists $settings aspect_ratio]} {
                 set value [dict get $settings aspect_ratio]
                 report_item [expr {abs($value - $target) < 1e-6}] "flow setting aspect ratio $value, target $target"
@@ -284,6 +327,125 @@ foreach row $rows {
                 report_item [expr {![llength $wrong]}] \
                     "side $pattern: $count ports on the $edge edge on $layer[expr {[llength $wrong] ? ", not: [lrange $wrong 0 4]" : ""}]"
             }
+        }
+        listed {
+            set patterns [lmap entry [lsearch -all -inline -index 1 $rows side] {lindex $entry 2}]
+            set count 0
+            set unlisted {}
+            foreach term [$block getBTerms] {
+                if {[$term getSigType] in {POWER GROUND}} continue
+                incr count
+                set name [$term getName]
+                set found 0
+                foreach pattern $patterns {
+                    if {[string match $pattern $name]} {
+                        set found 1
+                        break
+                    }
+                }
+                if {!$found} {
+                    lappend unlisted $name
+                }
+            }
+            report_item [expr {$count && ![llength $unlisted]}] \
+                "listed: $count signal ports, [llength $unlisted] in no side row[expr {[llength $unlisted] ? ": [lrange $unlisted 0 4]" : ""}]"
+        }
+        end {
+            lassign $row - - groups edge end layer reach
+            set ends {north {west east} south {west east} east {south north} west {south north}}
+            if {![dict exists $ends $edge] || $end ni [dict get $ends $edge] || ![string is double -strict $reach]} {
+                fail "bad end row: $row"
+            }
+            lassign $die_box x0 y0 x1 y1
+            set origin [dict get [list west $x0 east $x1 south $y0 north $y1] $end]
+
+            # Distance from the end of each port on the edge, by group
+            set near [lrepeat [llength $groups] ""]
+            set far [lrepeat [llength $groups] ""]
+            set counts [lrepeat [llength $groups] 0]
+            set others {}
+            set wrong {}
+            foreach term [$block getBTerms] {
+                set name [$term getName]
+                set group -1
+                for {set index 0} {$index < [llength $groups]} {incr index} {
+                    foreach pattern [lindex $groups $index] {
+                        if {[string match $pattern $name]} {
+                            set group $index
+                        }
+                    }
+                    if {$group >= 0} break
+                }
+                set places [lsearch -all -inline -index 0 [pin_place $term] $edge]
+                if {$group < 0} {
+                    foreach place $places {
+                        lappend others [expr {abs([lindex $place 2] - $origin) / $dbu}]
+                    }
+                    continue
+                }
+                lset counts $group [expr {[lindex $counts $group] + 1}]
+                set places [lsearch -all -inline -index 1 $places $layer]
+                if {![llength $places]} {
+                    lappend wrong $name
+                    continue
+                }
+                foreach place $places {
+                    set distance [expr {abs([lindex $place 2] - $origin) / $dbu}]
+                    if {[lindex $near $group] eq "" || $distance < [lindex $near $group]} {
+                        lset near $group $distance
+                    }
+                    if {[lindex $far $group] eq "" || $distance > [lindex $far $group]} {
+                        lset far $group $distance
+                    }
+                }
+            }
+
+            # Groups in order, then every other port beyond them
+            set problems {}
+            for {set index 0} {$index < [llength $groups]} {incr index} {
+                if {![lindex $counts $index]} {
+                    lappend problems "no port matches [lindex $groups $index]"
+                }
+            }
+            if {[llength $wrong]} {
+                lappend problems "not on the $edge edge on $layer: [lrange $wrong 0 4]"
+            }
+            set total [tcl::mathop::+ {*}$counts]
+            set first ""
+            set last ""
+            if {![llength $problems]} {
+                for {set index 1} {$index < [llength $groups]} {incr index} {
+                    if {[lindex $near $index] <= [lindex $far [expr {$index - 1}]]} {
+                        lappend problems [format "%s starts at %.2f um, before %s ends at %.2f um" \
+                            [lindex $groups $index] [lindex $near $index] [lindex $groups [expr {$index - 1}]] [lindex $far [expr {$index - 1}]]]
+                    }
+                }
+                set first [tcl::mathfunc::min {*}$near]
+                set last [tcl::mathfunc::max {*}$far]
+                if {[lindex $near 0] > $reach} {
+                    lappend problems [format "%s starts at %.2f um" [lindex $groups 0] [lindex $near 0]]
+                }
+                set inside 0
+                set next ""
+                foreach distance $others {
+                    if {$distance <= $last} {
+                        incr inside
+                    } elseif {$next eq "" || $distance < $next} {
+                        set next $distance
+                    }
+                }
+                if {$inside} {
+                    lappend problems "$inside other ports among them"
+                }
+            }
+            set names [lmap group $groups {expr {[llength $group] > 1 ? "[lindex $group 0]..." : $group}}]
+            set summary "end [join $names {, }]: $total ports on $layer from the $end end of the $edge edge"
+            if {$first ne ""} {
+                append summary [format ", %.2f to %.2f um, reach %s um" $first $last $reach]
+                append summary [expr {$next ne "" ? [format ", next port at %.2f um" $next] : ", no other port on the edge"}]
+            }
+            report_item [expr {![llength $problems]}] \
+                "$summary[expr {[llength $problems] ? ", [join [lrange $problems 0 2] {, }]" : ""}]"
         }
         order {
             lassign $row - - bus edge
