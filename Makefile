@@ -20,8 +20,8 @@ PYTHON ?= python3
 .PHONY: help
 help:
 	@echo "make ci        checks run on every landing (README)"
-	@echo "make lane      lane partition through placement and trial clock tree"
-	@echo "make top       top level through placement"
+	@echo "make lane      lane partition to GDS and views"
+	@echo "make top       top level to GDS, with its floorplan and clock plan checks"
 	@echo "make cases     regenerate tests/cases from the reference model"
 	@echo "make signoff   full rebuild of every level and sign-off"
 
@@ -47,3 +47,15 @@ ci-top: top-synth lane-views
 
 .PHONY: ci
 ci: ci-function ci-lane ci-top
+
+# Every level from its sources, sign-off of each and the project's own checks
+# Every step runs, so that one miss does not hide another.
+.PHONY: signoff
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory lane || status=1; \
+	$(MAKE) --no-print-directory top || status=1; \
+	$(SIGNOFF) run signoff/agc_lane.toml -j 4 || status=1; \
+	$(SIGNOFF) run signoff/columnar_agc.toml -j 4 || status=1; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
+	exit $$status

@@ -151,10 +151,21 @@ set_output_delay {*}$sample_reference -min 0 [get_ports {scan_out[17]}]
 # are false in this mode.
 set_false_path -from [get_ports $core_chain_inputs]
 set_false_path -to [get_ports $core_chain_outputs]
+# Chain 17's lockup latches join axi_clk to each sample clock and the sample
+# clocks to each other. They drive only the next segment's scan input,
+# which no flop takes with scan_en low, and these clocks have no other path
+# between them.
+set lockup_latches [get_cells -quiet scan_lockup_*]
+if {[llength $lockup_latches]} {
+    set_false_path -from $lockup_latches
+}
 
 # Resets, south-west corner
-set_input_delay {*}$core_reference 0 [get_ports core_rst_n]
-set_input_delay {*}$axi_reference 0 [get_ports axi_rst_n]
+# The resets are asynchronous, so their input delays take no reference
+# register. A reference pin's clock arrival would count into the bound
+# below, which ignores clock latency only.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock axi_clk 0 [get_ports axi_rst_n]
 # Each reset only clears its synchronizer's first stage, whose release two
 # more flops resample, so it needs a bounded delay of one period of its clock.
 set_max_delay -ignore_clock_latency 813.8 -from [get_ports core_rst_n]

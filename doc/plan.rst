@@ -377,9 +377,9 @@ compares the routed arrivals with it. The figures are derived below.
    * - core_clk port registers
      - 595
      - 565 to 625
-   * - axi_clk divider (drives ``axi_phase``)
-     - 570
-     - 565 to 625
+   * - axi_clk divider
+     - about 320, set by the AXI registers' mean
+     -
    * - axi_clk flops and port registers
      - 714
      - 684 to 744, 100 ps skew
@@ -460,10 +460,40 @@ tree itself. The ninth gate takes its own branch, padded to the same arrival.
    * - plan
      - 410, window 385 to 435
 
-On the measured outline the far gate is about 5 ps later than planned, inside
-its window. With the ICG and lane pin at about 35 ps and the lane tree at
-its measured 135 ps at most, lane 7's flops still arrive before 595 ps. The
-trunk is kept at its Manhattan length, and the routed arrivals decide.
+How the tree is built
+~~~~~~~~~~~~~~~~~~~~~
+
+``flow/top/cts.tcl`` builds the top's tree itself rather than with the tree
+builder, because the plan asks for different arrivals behind one gate (the
+lane pin, the store and the registers) and the builder balances every sink
+of a net alike. The steps are these:
+
+#. A buffer at the root mux starts the trunk, and others start the divider's
+   branch. The trunk's repeaters stand at equal steps of at most 180 um up
+   the west column and along the north strip to the strip's centre, where a
+   binary tree of repeaters reaches each lane gate. A branch from the centre
+   runs down the channel between lanes 3 and 4 to the ninth gate.
+#. Behind each lane gate, the lane's ``core_clk`` pin hangs on the gate's
+   output, and a branch runs down the channel east of the lane to the store's
+   clock pin. The ninth gate drives a branch to each table and the engine's
+   register tree.
+#. The register trees (the engine, the ungated flops from the trunk's centre,
+   the AXI registers from the axi_clk mux and each carrier's sample
+   registers) split their sinks into four columns by x and four parts by y
+   at every level, so every leaf is at the same depth. A leaf buffer drives
+   at most 30 sinks, and a sink more than 40 um from its leaf gets a buffer
+   of its own.
+#. Inner nets of the trunk, branches and trees are routed at double width
+   and spacing, and every clock net is routed on M6 and M7.
+#. Chains of BUFx2 pad each group to its planned arrival: the trunk to the
+   gates' 410 ps, then each gate, each store and table branch, the register
+   trees and the sample delay lines. The divider is padded last, so that
+   the AXI registers' mean lands on 714 ps.
+#. After legalization the groups are measured again, and a group that
+   legalization moved out of its window gains or loses pad buffers.
+
+Wire delay is estimated on double-width M6 (5.9 ohm/um, 0.20 fF/um). The
+estimate and the routed arrivals are compared in ``runs/top_route.rst``.
 
 Strobe to gate
 ~~~~~~~~~~~~~~
@@ -534,14 +564,12 @@ review R12).
 AXI clock
 ~~~~~~~~~
 
-The divider flop is an ungated core_clk sink, and its output is
-``axi_phase``, so it is also a port register. Its clock pin is planned at
-570 ps, near the early edge of the port window. Its clock-to-output and the
-axi_clk scan mux take about 70 ps (estimate), which leaves about 74 ps for
-the axi_clk tree to reach 714 ps at the register file. The register file
-stands at the south-west corner, so the tree stays local. If it needs more,
-``axi_phase`` must come from a register of its own beside the port, because
-the divider cannot move earlier than 565 ps.
+``axi_phase`` comes from a flop of its own beside the port, which toggles
+with the divider, so the divider is no port register. The divider's clock
+pin takes whatever arrival brings the AXI registers' mean to 714 ps. The
+register file is spread over the south band, and its tree with the
+divider's clock-to-output and the axi_clk mux takes about 400 ps, so the
+divider's branch is padded to about 320 ps.
 
 A path from core_clk to axi_clk sees the capture 119 ps late, so with the
 8 ps uncertainty it needs at least 127 ps of path delay for hold. A path from

@@ -54,30 +54,7 @@ $(LANE_BUILD)/lane.png: $(LANE_BUILD)/$(LANE_IMAGE_STAGE).odb $(LANE_BUILD)/stam
 	INPUT_DB=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads $(LANE_THREADS) $(FLOW_COMMON)/image.tcl > $(LANE_BUILD)/logs/image.log 2>&1
 
 # Layout stream
-# The cells' views are referred to from the DEF's folder, so the KLayout
-# technology is written beside the DEF. A lost view or via shows only as a
-# warning, so any warning fails the stream but the DEF's unit, which the
-# reader scales to the technology's.
-LANE_PLATFORM := $(FLOW_HOME)/platforms/asap7
-LANE_VTS := L R SL
-LANE_CELL_LEFS := $(LANE_PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(LANE_VTS),$(LANE_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-LANE_CELL_GDS := $(foreach vt,$(LANE_VTS),$(LANE_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-$(eval $(call content_stamp,$(LANE_BUILD)/stamps/gds.sha1,$(LANE_PLATFORM)/KLayout/asap7.lyt $(LANE_CELL_LEFS) $(LANE_CELL_GDS) $(FLOW_HOME)/util/def2stream.py,gds))
-
-.PHONY: lane-gds
-lane-gds: $(LANE_BUILD)/final.gds
-$(LANE_BUILD)/final.gds: $(LANE_BUILD)/final.odb $(LANE_BUILD)/stamps/gds.sha1
-	@echo "lane: stream $@, log $(LANE_BUILD)/logs/gds.log"
-	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(LANE_PLATFORM)/KLayout/asap7.lyt \
-	  --output $(LANE_BUILD)/klayout.lyt --lef-files $(LANE_CELL_LEFS) --reference-dir $(abspath $(LANE_BUILD)) \
-	  > $(LANE_BUILD)/logs/gds.log 2>&1
-	@klayout -zz -rd design_name=$(lane_DESIGN) -rd in_def=$(LANE_BUILD)/final.def -rd in_files="$(LANE_CELL_GDS)" \
-	  -rd seal_file="" -rd out_file=$(LANE_BUILD)/final.new.gds -rd tech_file=$(LANE_BUILD)/klayout.lyt -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py >> $(LANE_BUILD)/logs/gds.log 2>&1 \
-	  || { tail -20 $(LANE_BUILD)/logs/gds.log; echo "lane: stream failed"; rm -f $(LANE_BUILD)/final.new.gds; exit 1; }
-	@if grep -a -i -E 'warning|error' $(LANE_BUILD)/logs/gds.log | grep -v 'DEF UNITS does not match reader DBU'; then \
-	  echo "lane: stream reported the lines above"; rm -f $(LANE_BUILD)/final.new.gds; exit 1; fi
-	@mv $(LANE_BUILD)/final.new.gds $@
+$(eval $(call flow_stream,lane,,,))
 
 # Views for the top
 # Each corner's Liberty comes from a session of its own. The views follow

@@ -25,16 +25,24 @@ top_SDC := constraints/columnar_agc.func.sdc
 top_DONT_USE := $(FLOW_DONT_USE)
 
 # Stages in flow order
-top_STAGES := floorplan pins pdn tapcell gates place repair detail
-top_CLOCKED_STAGES :=
+top_STAGES := floorplan pins pdn tapcell gates scan place stitch repair detail cts groute route fill final
+top_CLOCKED_STAGES := groute route fill final
 top_SCRIPT_floorplan := flow/top/floorplan.tcl
 top_SCRIPT_pins := flow/top/pins.tcl
 top_SCRIPT_pdn := flow/top/pdn.tcl
 top_SCRIPT_tapcell := $(FLOW_COMMON)/tapcell.tcl
 top_SCRIPT_gates := flow/top/gates.tcl
+top_SCRIPT_scan := flow/top/scan_swap.tcl
 top_SCRIPT_place := flow/top/place.tcl
+top_SCRIPT_stitch := flow/top/scan_stitch.tcl
 top_SCRIPT_repair := flow/top/repair.tcl
 top_SCRIPT_detail := $(FLOW_COMMON)/detail_place.tcl
+top_SCRIPT_cts := flow/top/cts.tcl
+top_SCRIPT_groute := $(FLOW_COMMON)/global_route.tcl
+top_SCRIPT_route := $(FLOW_COMMON)/detail_route.tcl
+top_SCRIPT_fill := $(FLOW_COMMON)/fill.tcl
+top_SCRIPT_final := $(FLOW_COMMON)/final.tcl
+top_EXTRA_cts := flow/top/query.tcl
 
 $(eval $(call flow_level,top))
 
@@ -44,17 +52,30 @@ $(TOP_BUILD)/synth.odb: $(TOP_LANE_VIEWS)/agc_lane.lef $(TOP_LANE_VIEWS)/agc_lan
 
 top_check = FLOW_HOME=$(FLOW_HOME) FLOW_SETTINGS=$(top_SETTINGS) FLOW_SDC=$(top_SDC) DESIGN_NAME=$(top_DESIGN) \
   INPUT_DB=$(1) OUTPUT_DB=none REPORT_DIR=$(TOP_BUILD)/reports CLOCK_TREE_BUILT=$(2) CLOCK_PLAN=flow/clock_plan.csv \
-  $(OPENROAD) -exit -no_init -threads $(TOP_THREADS)
+  SPEF_FILE=$(3) $(OPENROAD) -exit -no_init -threads $(TOP_THREADS)
 
 # Clock plan against the placed design
 .PHONY: top-check-plan
 top-check-plan: $(TOP_BUILD)/detail.odb flow/clock_plan.csv flow/top/clock_plan.tcl flow/top/check_clock_plan.tcl
-	$(call top_check,$<,0) flow/top/check_clock_plan.tcl | tee $(TOP_BUILD)/logs/check_plan.log
+	set -o pipefail; $(call top_check,$<,0) flow/top/check_clock_plan.tcl | tee $(TOP_BUILD)/logs/check_plan.log
+
+# Floorplan, pin sides and layers of the placed top
+# The top's settings refer to the kit's folder, so the kit settings come
+# first.
+.PHONY: top-check-floorplan
+top-check-floorplan: $(TOP_BUILD)/detail.odb
+	FLOW_HOME=$(FLOW_HOME) FLOW_SETTINGS="$(FLOW_COMMON)/asap7.tcl $(top_SETTINGS)" INPUT_DB=$< \
+	  $(OPENROAD) -exit -no_init -threads $(TOP_THREADS) scripts/check_floorplan.tcl
+
+# Routed arrivals against the clock plan
+.PHONY: top-check-plan-routed
+top-check-plan-routed: $(TOP_BUILD)/final.odb flow/clock_plan.csv flow/top/clock_plan.tcl flow/top/check_clock_plan.tcl
+	set -o pipefail; $(call top_check,$<,1,$(TOP_BUILD)/final.spef) flow/top/check_clock_plan.tcl | tee $(TOP_BUILD)/logs/check_plan_routed.log
 
 # Slack, the strobe to gate paths and cell mix of the placed design
 .PHONY: top-report
 top-report: $(TOP_BUILD)/detail.odb flow/top/report.tcl
-	$(call top_check,$<,0) flow/top/report.tcl | tee $(TOP_BUILD)/logs/report.log
+	set -o pipefail; $(call top_check,$<,0) flow/top/report.tcl | tee $(TOP_BUILD)/logs/report.log
 
 # Picture of the placed top
 .PHONY: top-image
@@ -62,8 +83,14 @@ top-image: $(TOP_BUILD)/top.png
 $(TOP_BUILD)/top.png: $(TOP_BUILD)/detail.odb flow/top/image.tcl
 	INPUT_DB=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads $(TOP_THREADS) flow/top/image.tcl > $(TOP_BUILD)/logs/image.log 2>&1
 
+# Layout stream with the lanes' layout
+# The kit's SRAMs have views but no layout, so they stay empty cells.
+$(TOP_BUILD)/final.gds: build/lane/final.gds
+$(TOP_BUILD)/stamps/gds.sha1: | build/lane/final.gds
+$(eval $(call flow_stream,top,$(FLOW_PLATFORM)/lef/fakeram_256x128.lef $(FLOW_PLATFORM)/lef/fakeram7_256x256.lef $(TOP_LANE_LEF),$(abspath build/lane/final.gds),fakeram.*))
+
 .PHONY: top
-top: top-detail top-report top-check-plan top-image
+top: top-gds top-report top-check-plan top-check-plan-routed top-check-floorplan top-image
 
 ifeq ($(firstword $(MAKEFILE_LIST)),$(top_makefile))
 .DEFAULT_GOAL := top

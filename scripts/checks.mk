@@ -14,14 +14,17 @@ CHECK_LANE_DB ?= build/lane/final.odb
 CHECK_TOP_DB ?= build/top/final.odb
 CHECK_LANE_CTS_DB ?= build/lane/final.odb
 CHECK_LANE_SPEF ?= build/lane/final.spef
-CHECK_TOP_CTS_DB ?= build/top/cts.odb
+CHECK_TOP_CTS_DB ?= build/top/final.odb
+CHECK_LANE_FINAL_NETLIST ?= build/lane/final.v
+CHECK_TOP_FINAL_NETLIST ?= build/top/final.v
+CHECK_TOP_SPEF ?= build/top/final.spef
 CHECK_TOP_LANE_LIB_SLOW ?= $(abspath build/lane/views/agc_lane_slow.lib)
 CHECK_TOP_LANE_LIB_FAST ?= $(abspath build/lane/views/agc_lane_fast.lib)
 
 checks_env = FLOW_HOME=$(FLOW_HOME) TOP_LANE_LIB_SLOW=$(CHECK_TOP_LANE_LIB_SLOW) TOP_LANE_LIB_FAST=$(CHECK_TOP_LANE_LIB_FAST)
 
-.PHONY: checks check-four-state check-gated-share check-slvt check-idle-power check-clock-slew check-insertion
-checks: check-four-state check-gated-share check-slvt check-idle-power check-clock-slew check-insertion
+.PHONY: checks check-four-state check-gated-share check-slvt check-idle-power check-clock-slew check-insertion check-scan-shift check-flat-timing
+checks: check-four-state check-gated-share check-slvt check-idle-power check-clock-slew check-insertion check-scan-shift check-flat-timing
 
 # No control output unknown after reset
 check-four-state:
@@ -57,6 +60,30 @@ check-insertion:
 	@status=0; \
 	$(checks_env) INSERTION_LEVEL=lane INSERTION_DB=$(CHECK_LANE_CTS_DB) INSERTION_SPEF=$(CHECK_LANE_SPEF) INSERTION_LANE_RESULT=$(CHECKS_BUILD)/insertion_lane.txt \
 	  $(OPENROAD) -exit -no_init -threads $(CHECKS_THREADS) scripts/check_insertion.tcl || status=1; \
-	$(checks_env) INSERTION_LEVEL=top INSERTION_DB=$(CHECK_TOP_CTS_DB) INSERTION_LANE_RESULT=$(CHECKS_BUILD)/insertion_lane.txt \
+	$(checks_env) INSERTION_LEVEL=top INSERTION_DB=$(CHECK_TOP_CTS_DB) INSERTION_SPEF=$(CHECK_TOP_SPEF) INSERTION_LANE_RESULT=$(CHECKS_BUILD)/insertion_lane.txt \
 	  $(OPENROAD) -exit -no_init -threads $(CHECKS_THREADS) scripts/check_insertion.tcl || status=1; \
+	exit $$status
+
+# Shift through every scan chain of the routed netlists, the lane first
+check-scan-shift:
+	@status=0; \
+	FLOW_HOME=$(FLOW_HOME) SCAN_LEVEL=lane SCAN_LANE_NETLIST=$(CHECK_LANE_FINAL_NETLIST) \
+	  SCAN_BUILD=$(CHECKS_BUILD)/scan_shift_lane SCAN_THREADS=$(CHECKS_THREADS) tclsh scripts/check_scan_shift.tcl || status=1; \
+	FLOW_HOME=$(FLOW_HOME) SCAN_LEVEL=top SCAN_LANE_NETLIST=$(CHECK_LANE_FINAL_NETLIST) SCAN_TOP_NETLIST=$(CHECK_TOP_FINAL_NETLIST) \
+	  SCAN_BUILD=$(CHECKS_BUILD)/scan_shift_top SCAN_THREADS=$(CHECKS_THREADS) tclsh scripts/check_scan_shift.tcl || status=1; \
+	exit $$status
+
+# Flat setup and hold of the top with its lanes, one session a mode and corner
+# Every session runs, so that one miss does not hide another.
+check-flat-timing:
+	@status=0; \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    FLOW_HOME=$(FLOW_HOME) FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+	      FLAT_TOP_NETLIST=$(CHECK_TOP_FINAL_NETLIST) FLAT_TOP_SPEF=$(CHECK_TOP_SPEF) \
+	      FLAT_LANE_NETLIST=$(CHECK_LANE_FINAL_NETLIST) FLAT_LANE_SPEF=$(CHECK_LANE_SPEF) \
+	      FLAT_REPORT=$(CHECKS_BUILD)/flat_timing/$$mode.$$corner.rpt \
+	      $(STA) -no_init -exit -threads $(CHECKS_THREADS) scripts/flat_timing.tcl || status=1; \
+	  done; \
+	done; \
 	exit $$status

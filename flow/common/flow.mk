@@ -97,4 +97,35 @@ $(1)-clean:
 	rm -rf $$($(1)_BUILD)/*
 endef
 
+# Layout stream of a level: $(1) level prefix, $(2) macro LEFs, $(3) macro
+# layouts, $(4) pattern of macros that have no layout
+# The cells' views are referred to from the DEF's folder, so the KLayout
+# technology is written beside the DEF. A lost view or via shows only as a
+# warning, so any warning fails the stream but the DEF's unit, which the
+# reader scales to the technology's, and the macros that are allowed to
+# stay empty.
+FLOW_PLATFORM := $(FLOW_HOME)/platforms/asap7
+FLOW_VTS := L R SL
+FLOW_CELL_LEFS := $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(FLOW_VTS),$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+FLOW_CELL_GDS := $(foreach vt,$(FLOW_VTS),$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+define flow_stream
+$$(eval $$(call content_stamp,$$($(1)_BUILD)/stamps/gds.sha1,$(FLOW_PLATFORM)/KLayout/asap7.lyt $(FLOW_CELL_LEFS) $(FLOW_CELL_GDS) $(2) $(3) $(FLOW_HOME)/util/def2stream.py,gds $(4)))
+
+.PHONY: $(1)-gds
+$(1)-gds: $$($(1)_BUILD)/final.gds
+$$($(1)_BUILD)/final.gds: $$($(1)_BUILD)/final.odb $$($(1)_BUILD)/stamps/gds.sha1
+	@echo "$(1): stream $$@, log $$($(1)_BUILD)/logs/gds.log"
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_PLATFORM)/KLayout/asap7.lyt \
+	  --output $$($(1)_BUILD)/klayout.lyt --lef-files $(FLOW_CELL_LEFS) $(2) --reference-dir $$(abspath $$($(1)_BUILD)) \
+	  > $$($(1)_BUILD)/logs/gds.log 2>&1
+	@GDS_ALLOW_EMPTY="$(4)" klayout -zz -rd design_name=$$($(1)_DESIGN) -rd in_def=$$($(1)_BUILD)/final.def -rd in_files="$(FLOW_CELL_GDS) $(3)" \
+	  -rd seal_file="" -rd out_file=$$($(1)_BUILD)/final.new.gds -rd tech_file=$$($(1)_BUILD)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py >> $$($(1)_BUILD)/logs/gds.log 2>&1 \
+	  || { tail -20 $$($(1)_BUILD)/logs/gds.log; echo "$(1): stream failed"; rm -f $$($(1)_BUILD)/final.new.gds; exit 1; }
+	@if grep -a -i -E 'warning|error' $$($(1)_BUILD)/logs/gds.log | grep -v 'DEF UNITS does not match reader DBU' \
+	  | grep -v -E "LEF Cell '$(4)' ignored. Matches GDS_ALLOW_EMPTY"; then \
+	  echo "$(1): stream reported the lines above"; rm -f $$($(1)_BUILD)/final.new.gds; exit 1; fi
+	@mv $$($(1)_BUILD)/final.new.gds $$@
+endef
+
 endif

@@ -3,6 +3,18 @@
 source [file join [file dirname [info script]] .. common open.tcl]
 source [file join [file dirname [info script]] clock_plan.tcl]
 
+# Wire delays: extracted where the database is routed, else estimated
+if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(SPEF_FILE)
+    }
+    puts "clock plan: parasitics from $::env(SPEF_FILE)"
+} elseif {$::clock_tree_built} {
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer
+    estimate_parasitics -placement
+    puts "clock plan: parasitics estimated from placement"
+}
+
 set plan $::env(CLOCK_PLAN)
 set rows [clock_plan_read $plan]
 puts "clock plan: [llength $rows] rows in $plan"

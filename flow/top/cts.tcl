@@ -1,0 +1,570 @@
+# Top clock tree
+
+source [file join [file dirname [info script]] .. common open.tcl]
+source [file join [file dirname [info script]] query.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+# Estimate clock wires as double-width M6 and M7
+# The trunk and branches route there under a rule of double width and
+# spacing, which halves their resistance.
+set_wire_rc -clock -resistance [lindex $clock_wire_rc 0] -capacitance [lindex $clock_wire_rc 1]
+
+# Drop the planned arrivals and time the clocks through the tree
+unset_clock_latency [all_clocks]
+unset_clock_latency [all_registers -clock_pins]
+unset_clock_latency [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "name == CLK"]
+unset_clock_latency [get_pins u_lane*/core_clk]
+unset_clock_latency [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram*"] -filter "name == clk"]
+set_propagated_clock [all_clocks]
+
+set ::pads [dict create]
+set ::groups [dict create]
+
+# Buffer placed at a point in um, its input on a net
+proc add_buffer {master name net x y} {
+    global block dbu
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    if {$inst eq "NULL"} {
+        error "cts: cannot create $name"
+    }
+    [$inst findITerm A] connect $net
+    set output [odb::dbNet_create $block ${name}_out]
+    $output setSigType CLOCK
+    [$inst findITerm Y] connect $output
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+# Move pins from their nets to another
+proc move_pins {iterms net} {
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
+# Location of an instance or its pin, in um
+proc location_of {inst} {
+    global dbu
+    lassign [$inst getLocation] x y
+    return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+# Buffers along a path of points from a start point; returns the last net
+# The buffers stand at equal steps along the whole path, no step longer
+# than the repeater spacing, and the last one at the path's end.
+proc buffer_path {net start points master prefix} {
+    global repeater_spacing
+    set corners [concat [list $start] $points]
+    set total 0.0
+    for {set k 1} {$k < [llength $corners]} {incr k} {
+        lassign [lindex $corners [expr {$k - 1}]] px py
+        lassign [lindex $corners $k] x y
+        set total [expr {$total + abs($x - $px) + abs($y - $py)}]
+    }
+    set steps [expr {max(1, int(ceil($total / $repeater_spacing)))}]
+    for {set step 1} {$step <= $steps} {incr step} {
+        set left [expr {$total * $step / $steps}]
+        for {set k 1} {$k < [llength $corners]} {incr k} {
+            lassign [lindex $corners [expr {$k - 1}]] px py
+            lassign [lindex $corners $k] x y
+            set length [expr {abs($x - $px) + abs($y - $py)}]
+            if {$left <= $length + 1e-6 || $k == [llength $corners] - 1} break
+            set left [expr {$left - $length}]
+        }
+        set fraction [expr {$length > 0 ? min(1.0, $left / $length) : 1.0}]
+        set inst [add_buffer $master ${prefix}_$step $net \
+            [expr {$px + ($x - $px) * $fraction}] [expr {$py + ($y - $py) * $fraction}]]
+        set net [[$inst findITerm Y] getNet]
+    }
+    return $net
+}
+
+# Sinks of a net other than its driver
+proc loads_of {net} {
+    return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
+# Slow-corner arrival of a clock at a pin, in ps
+proc arrival {pin_name clock} {
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "NULL" || $pin eq ""} {
+        error "cts: no pin $pin_name"
+    }
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $times $clock slow]} {
+        error "cts: $pin_name has no $clock arrival at the slow corner"
+    }
+    return [expr {[dict get $times $clock slow] * 1e12}]
+}
+
+proc iterm_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Mean over at most 64 sinks spread through the list
+proc mean_arrival {iterms clock} {
+    set stride [expr {max(1, [llength $iterms] / 64)}]
+    set total 0.0
+    set count 0
+    for {set index 0} {$index < [llength $iterms]} {incr index $stride} {
+        set total [expr {$total + [arrival [iterm_name [lindex $iterms $index]] $clock]}]
+        incr count
+    }
+    return [expr {$total / $count}]
+}
+
+proc update_timing {} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+}
+
+# Pad a group with delay buffers until its sinks' mean meets a target
+# The buffers go in front of one pin, the input of the group's first
+# buffer or a gate's clock pin, so each of them drives one input only.
+proc pad_group {name pin sinks clock target} {
+    global pad_buffer pad_step pad_tolerance
+    set mean [mean_arrival $sinks $clock]
+    set step $pad_step
+    set added 0
+    lassign [location_of [$pin getInst]] x y
+    for {set round 0} {$round < 8} {incr round} {
+        if {$target - $mean <= max($pad_tolerance, 0.5 * $step)} break
+        set count [expr {max(1, int(0.7 * ($target - $mean) / $step + 0.3))}]
+        for {set k 0} {$k < $count} {incr k} {
+            set inst [add_buffer $pad_buffer clk_pad_${name}_[incr ::pad_count($name)] [$pin getNet] $x $y]
+            move_pins [list $pin] [[$inst findITerm Y] getNet]
+            dict lappend ::pads $name $inst
+            incr added
+        }
+        update_timing
+        set before $mean
+        set mean [mean_arrival $sinks $clock]
+        set step [expr {max(4.0, ($mean - $before) / $count)}]
+    }
+    puts [format "cts: %-14s %4d sinks, mean %.1f ps against %.1f ps, %d pad buffers" $name [llength $sinks] $mean $target $added]
+    if {![dict exists $::groups $name]} {
+        dict set ::groups $name [list $pin $sinks $clock $target]
+    }
+    return $mean
+}
+
+# Take pad buffers out of a group that arrives late
+# Each removed buffer's loads move back to its input net.
+proc unpad_group {name count} {
+    set removed 0
+    while {$removed < $count && [dict exists $::pads $name] && [llength [dict get $::pads $name]]} {
+        set inst [lindex [dict get $::pads $name] end]
+        dict set ::pads $name [lrange [dict get $::pads $name] 0 end-1]
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm Y] getNet]
+        move_pins [loads_of $output] $input
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr removed
+    }
+    return $removed
+}
+
+# Register tree by splitting, every leaf at the same depth
+# Each level splits the sinks into equal columns by x and each column into
+# equal parts by y, and a buffer at each part's centroid drives the part.
+proc centroid {iterms} {
+    set x 0.0
+    set y 0.0
+    foreach iterm $iterms {
+        lassign [location_of [$iterm getInst]] px py
+        set x [expr {$x + $px}]
+        set y [expr {$y + $py}]
+    }
+    return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+proc split_parts {iterms axis count} {
+    set keyed {}
+    foreach iterm $iterms {
+        lappend keyed [list [lindex [location_of [$iterm getInst]] $axis] $iterm]
+    }
+    set sorted [lmap entry [lsort -real -index 0 $keyed] {lindex $entry 1}]
+    set parts {}
+    for {set index 0} {$index < $count} {incr index} {
+        set first [expr {$index * [llength $sorted] / $count}]
+        set last [expr {($index + 1) * [llength $sorted] / $count - 1}]
+        lappend parts [lrange $sorted $first $last]
+    }
+    return $parts
+}
+
+# Sinks near a leaf buffer hang on its net, and each far one gets a path
+# of its own, so that no leaf net spans a sparse region.
+proc attach_sinks {net here iterms prefix} {
+    global leaf_reach clock_buffer
+    lassign $here x y
+    set near {}
+    set index 0
+    foreach iterm $iterms {
+        set point [location_of [$iterm getInst]]
+        if {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) <= $leaf_reach} {
+            lappend near $iterm
+            continue
+        }
+        move_pins [list $iterm] [buffer_path $net $here [list $point] $clock_buffer ${prefix}_far[incr index]]
+    }
+    move_pins $near $net
+}
+
+proc build_node {net from iterms levels prefix} {
+    global clock_buffer
+    set here [centroid $iterms]
+    set output [buffer_path $net $from [list $here] $clock_buffer $prefix]
+    if {$levels == 0} {
+        attach_sinks $output $here $iterms $prefix
+        return 1
+    }
+    set parts {}
+    foreach column [split_parts $iterms 0 $::tree_split] {
+        foreach part [split_parts $column 1 $::tree_split] {
+            if {[llength $part]} {
+                lappend parts $part
+            }
+        }
+    }
+    set leaves 0
+    set index 0
+    foreach part $parts {
+        incr leaves [build_node $output $here $part [expr {$levels - 1}] ${prefix}_[incr index]]
+    }
+    return $leaves
+}
+
+proc build_register_tree {net} {
+    global clock_cluster_size
+    set sinks [loads_of $net]
+    set levels 0
+    while {[llength $sinks] > $clock_cluster_size * pow($::tree_split * $::tree_split, $levels)} {
+        incr levels
+    }
+    set name [string map {/ _ \\ {} [ {} ] {}} [$net getName]]
+    set leaves [build_node $net [location_of [[$net getFirstOutput] getInst]] $sinks $levels clk_tree_$name]
+    puts [format "cts: tree on %s, %d sinks, %d leaf buffers, %d levels" [$net getName] [llength $sinks] $leaves [expr {$levels + 1}]]
+}
+
+# Group the clock pins
+set gates {}
+for {set k 0} {$k < 8} {incr k} {
+    lappend gates [gate_of [instance u_lane$k] core_clk]
+}
+set tables [lsort -command compare_names [instances_of fakeram7_256x256]]
+set engine_gate [gate_of [lindex $tables 0] clk]
+lappend gates $engine_gate
+set root_net [[[lindex $gates 0] findITerm CLK] getNet]
+set root_driver [[$root_net getFirstOutput] getInst]
+puts "cts: core_clk root [$root_net getName] driven by [$root_driver getName]"
+foreach gate $gates {
+    if {[[$gate findITerm CLK] getNet] ne $root_net} {
+        error "cts: [$gate getName] is not on [$root_net getName]"
+    }
+}
+
+# Split the core_clk root into the trunk and the divider
+# The AXI clock mux also reads the root, for scan, and stays on it.
+set divider [lindex [lmap inst [lmap iterm [loads_of $root_net] {$iterm getInst}] {
+    expr {[string match $divider_pattern [$inst getName]] ? $inst : [continue]}}] 0]
+if {$divider eq ""} {
+    error "cts: no divider flop matches $divider_pattern on the root"
+}
+set free_pins {}
+foreach iterm [loads_of $root_net] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match ICG* [$master getName]] || $inst eq $divider || ![$master isSequential]} continue
+    lappend free_pins $iterm
+}
+lassign [location_of $root_driver] root_x root_y
+set trunk_start [add_buffer $trunk_buffer clk_trunk_root $root_net $root_x $root_y]
+set divider_start [add_buffer $branch_buffer clk_divider_root $root_net $root_x $root_y]
+move_pins [list [$divider findITerm CLK]] [[$divider_start findITerm Y] getNet]
+puts "cts: [llength $free_pins] ungated core_clk flops"
+
+# Trunk up the west column and east along the north strip
+set strip_y [lindex [location_of [lindex $gates 0]] 1]
+set lane_x {}
+foreach gate [lrange $gates 0 7] {
+    lappend lane_x [lindex [location_of $gate] 0]
+}
+set centre_x [expr {([lindex $lane_x 3] + [lindex $lane_x 4]) / 2.0}]
+set net [buffer_path [[$trunk_start findITerm Y] getNet] [list $root_x $root_y] \
+    [list [list $west_column_x $root_y] [list $west_column_x $strip_y] [list $centre_x $strip_y]] $trunk_buffer clk_trunk]
+set centre_net $net
+
+# The ungated flops lie all over the die, so their tree starts at the
+# trunk's centre.
+set free_start [add_buffer $branch_buffer clk_free_root $centre_net $centre_x $strip_y]
+move_pins $free_pins [[$free_start findITerm Y] getNet]
+
+# Balanced binary tree over the eight lane gates
+proc build_tree {net from gates xs level} {
+    global trunk_buffer strip_y
+    if {[llength $gates] == 1} {
+        set gate [lindex $gates 0]
+        set net [buffer_path $net $from [list [list [lindex $xs 0] $strip_y]] $trunk_buffer clk_gate_[string map {/ _ \\ {} [ {} ] {} . _} [$gate getName]]]
+        move_pins [list [$gate findITerm CLK]] $net
+        return
+    }
+    set half [expr {[llength $gates] / 2}]
+    foreach part [list [lrange $gates 0 $half-1] [lrange $gates $half end]] part_x [list [lrange $xs 0 $half-1] [lrange $xs $half end]] {
+        set x [expr {[tcl::mathop::+ {*}$part_x] / double([llength $part_x])}]
+        set output [buffer_path $net $from [list [list $x $strip_y]] $trunk_buffer clk_htree_${level}_[expr {int($x)}]]
+        build_tree $output [list $x $strip_y] $part $part_x [expr {$level + 1}]
+    }
+}
+build_tree $centre_net [list $centre_x $strip_y] [lrange $gates 0 7] $lane_x 1
+
+# Branch to the engine gate down the channel at the centre
+lassign [location_of $engine_gate] engine_x engine_y
+set net [buffer_path $centre_net [list $centre_x $strip_y] [list [list $centre_x $engine_y] [list $engine_x $engine_y]] $trunk_buffer clk_engine_branch]
+move_pins [list [$engine_gate findITerm CLK]] $net
+
+# Store branches: each lane gate drives its lane pin and a branch down the
+# channel east of its lane to the store's clock pin
+set store_groups {}
+for {set k 0} {$k < 8} {incr k} {
+    set lane [instance u_lane$k]
+    set store [store_of $lane]
+    set gate [lindex $gates $k]
+    set gated [[$gate findITerm GCLK] getNet]
+    set store_pin [$store findITerm clk]
+    lassign [pin_centre $store clk] pin_x pin_y
+    set channel_x [expr {[[$lane getBBox] xMax] / double($dbu) + $lane_channel / 2.0}]
+    lassign [location_of $gate] gate_x gate_y
+    set start [add_buffer $branch_buffer clk_store${k}_root $gated $gate_x $gate_y]
+    set net [buffer_path [[$start findITerm Y] getNet] [list $gate_x $gate_y] \
+        [list [list $channel_x $gate_y] [list $channel_x $pin_y] [list [expr {$pin_x + 2.0}] $pin_y]] $branch_buffer clk_store$k]
+    move_pins [list $store_pin] $net
+    lappend store_groups [list store$k [$start findITerm A] [list $store_pin] core_clk]
+}
+
+# Table branches from the engine gate, east along the channel
+set engine_gated [[$engine_gate findITerm GCLK] getNet]
+set engine_pins {}
+foreach iterm [loads_of $engine_gated] {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+        lappend engine_pins $iterm
+    }
+}
+set table_groups {}
+foreach table $tables index {0 1} {
+    lassign [pin_centre $table clk] pin_x pin_y
+    set start [add_buffer $branch_buffer clk_table${index}_root $engine_gated $engine_x $engine_y]
+    set net [buffer_path [[$start findITerm Y] getNet] [list $engine_x $engine_y] \
+        [list [list $pin_x $engine_y] [list [expr {$pin_x + 2.0}] $pin_y]] $branch_buffer clk_table$index]
+    move_pins [list [$table findITerm clk]] $net
+    lappend table_groups [list table$index [$start findITerm A] [list [$table findITerm clk]] core_clk]
+}
+set engine_start [add_buffer $branch_buffer clk_engine_root $engine_gated $engine_x $engine_y]
+move_pins $engine_pins [[$engine_start findITerm Y] getNet]
+
+# Sample clocks: a branch for the lane pin and one for the top's registers
+set sample_groups {}
+for {set k 0} {$k < 8} {incr k} {
+    set lane [instance u_lane$k]
+    set root [[$lane findITerm smp_clk] getNet]
+    set driver [[$root getFirstOutput] getInst]
+    lassign [location_of $driver] x y
+    set registers [lmap iterm [loads_of $root] {expr {[[[$iterm getInst] getMaster] isSequential] && ![[[$iterm getInst] getMaster] isBlock] ? $iterm : [continue]}}]
+    set lane_start [add_buffer $branch_buffer clk_smp${k}_lane_root $root $x $y]
+    move_pins [list [$lane findITerm smp_clk]] [[$lane_start findITerm Y] getNet]
+    set register_start [add_buffer $branch_buffer clk_smp${k}_root $root $x $y]
+    move_pins $registers [[$register_start findITerm Y] getNet]
+    lappend sample_groups [list smp${k}_lane [$lane_start findITerm A] [list [$lane findITerm smp_clk]] smp_clk$k]
+    lappend sample_groups [list smp$k [$register_start findITerm A] $registers smp_clk$k]
+}
+
+# Trees under the register branches
+# The AXI registers hang from a buffer at the mux, so the tree builder
+# leaves the divider's kept nets alone.
+set axi_root [$block findNet axi_clk]
+if {$axi_root eq "NULL"} {
+    error "cts: no net axi_clk"
+}
+lassign [location_of [[$axi_root getFirstOutput] getInst]] x y
+set axi_pins [lmap iterm [loads_of $axi_root] {expr {[[[$iterm getInst] getMaster] isSequential] ? $iterm : [continue]}}]
+set axi_start [add_buffer $branch_buffer clk_axi_root $axi_root $x $y]
+set axi_net [[$axi_start findITerm Y] getNet]
+move_pins $axi_pins $axi_net
+set tree_nets [list [[$free_start findITerm Y] getNet] [[$engine_start findITerm Y] getNet] $axi_net]
+foreach group $sample_groups {
+    if {[llength [lindex $group 2]] > 1} {
+        lappend tree_nets [[[[lindex $group 1] getInst] findITerm Y] getNet]
+    }
+}
+foreach net $tree_nets {
+    build_register_tree $net
+}
+
+# Route the trunk, the branches and the inner tree levels wide
+# Nets that reach registers and SRAM pins keep the default rule.
+create_ndr -name clock_trunk -width {*2} -spacing {*2}
+set wide 0
+foreach net [$block getNets] {
+    if {![string match clk_* [$net getName]]} continue
+    set inner 1
+    foreach iterm [loads_of $net] {
+        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set inner 0
+            break
+        }
+    }
+    if {$inner} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+        incr wide
+    }
+}
+puts "cts: $wide clock nets routed at double width and spacing"
+
+# Legalize the trees before the arrivals are measured
+detailed_placement
+update_timing
+set_propagated_clock [all_clocks]
+detailed_placement
+update_timing
+
+# With CTS_DEBUG set, report the clock paths to three sinks and stop
+if {[info exists ::env(CTS_DEBUG)]} {
+    foreach iterm [list [lindex $engine_pins 0] [lindex $free_pins 0] [lindex $axi_pins 0]] {
+        set inst [$iterm getInst]
+        set data [expr {[string match ICG* [[$inst getMaster] getName]] ? "ENA" : "D"}]
+        report_checks -to [get_pins -of_objects [get_cells [$inst getName]] -filter "name == $data"] -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout} -digits 1
+    }
+    exit
+}
+
+# Pad every group to the clock plan
+# The gates come first, since everything else hangs from them.
+# Where the trunk cannot reach the planned gate arrival, every later
+# target moves with it, so the lanes, SRAMs and registers stay balanced.
+set gate_pins [lmap gate $gates {$gate findITerm CLK}]
+set gate_mean [pad_group trunk [$trunk_start findITerm A] $gate_pins core_clk $gate_target]
+set shift [expr {max(0.0, $gate_mean - $gate_target)}]
+set gate_target [expr {$gate_target + $shift}]
+set sram_target [expr {$sram_target + $shift}]
+set register_target [expr {$register_target + $shift}]
+set sample_lane_target [expr {$sample_lane_target + $shift}]
+set axi_target [expr {$axi_target + $shift}]
+puts [format "cts: gates at %.1f ps, targets later than the plan by %.1f ps" $gate_mean $shift]
+foreach gate $gates {
+    set pin [$gate findITerm CLK]
+    set time [arrival [iterm_name $pin] core_clk]
+    if {$time < $gate_target - $pad_tolerance} {
+        pad_group [string map {/ _ \\ {} [ {} ] {} . _} [$gate getName]] $pin [list $pin] core_clk $gate_target
+    }
+}
+foreach group [concat $store_groups $table_groups] {
+    lassign $group name net pins clock
+    pad_group $name $net $pins $clock $sram_target
+}
+pad_group engine [$engine_start findITerm A] $engine_pins core_clk $register_target
+pad_group free [$free_start findITerm A] $free_pins core_clk $register_target
+foreach group $sample_groups {
+    lassign $group name net pins clock
+    pad_group $name $net $pins $clock [expr {[string match *_lane $name] ? $sample_lane_target : $register_target}]
+}
+
+# Move the divider so that the AXI registers meet their arrival
+set axi_mean [mean_arrival $axi_pins axi_clk]
+set divider_pin [$divider findITerm CLK]
+set divider_time [arrival [iterm_name $divider_pin] core_clk]
+puts [format "cts: axi_clk mean %.1f ps with the divider at %.1f ps" $axi_mean $divider_time]
+pad_group divider [$divider_start findITerm A] [list $divider_pin] core_clk [expr {$divider_time + $axi_target - $axi_mean}]
+
+# Legalize the tree, then correct the groups that legalization moved
+detailed_placement
+update_timing
+foreach name [dict keys $::groups] {
+    lassign [dict get $::groups $name] pin sinks clock target
+    set mean [mean_arrival $sinks $clock]
+    if {$mean - $target > max($pad_tolerance, 0.5 * $pad_step)} {
+        set removed [unpad_group $name [expr {int(round(($mean - $target) / $pad_step))}]]
+        update_timing
+        puts [format "cts: %-14s mean %.1f ps against %.1f ps after legalizing, %d pad buffers removed" $name $mean $target $removed]
+    } elseif {$target - $mean > max($pad_tolerance, 0.5 * $pad_step)} {
+        pad_group $name $pin $sinks $clock $target
+    }
+}
+detailed_placement
+check_placement
+update_timing
+
+# Report each group
+set report [open $report_dir/cts.groups.rpt w]
+foreach gate $gates {
+    set line [format "gate %s %.1f ps" [$gate getName] [arrival [iterm_name [$gate findITerm CLK]] core_clk]]
+    puts "cts: $line"
+    puts $report $line
+}
+for {set k 0} {$k < 8} {incr k} {
+    set line [format "lane %d core_clk %.1f ps, smp_clk %.1f ps" $k [arrival u_lane$k/core_clk core_clk] [arrival u_lane$k/smp_clk smp_clk$k]]
+    puts "cts: $line"
+    puts $report $line
+}
+foreach group [concat $store_groups $table_groups] {
+    lassign $group name net pins clock
+    set line [format "%s %.1f ps" $name [mean_arrival $pins $clock]]
+    puts "cts: $line"
+    puts $report $line
+}
+close $report
+
+# Refer the port budgets to the built tree and repair
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+update_timing
+report_stage_timing cts_before_repair
+puts [format "timing: cts_before_repair fast hold WNS %.1f ps" [sta::worst_slack -min -scene fast]]
+# Hand the divider's nets back to repair
+# They were kept out of placement's rebuffering, and the early divider
+# clock now leaves the paths into the divider short of time.
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+        puts "cts: [$net getName] released to repair"
+    }
+}
+set_max_fanout $max_fanout [current_design]
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+detailed_placement
+check_placement
+update_timing
+
+# Insertion of each clock at the top's registers
+set report [open $report_dir/cts.latency.rpt w]
+dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    foreach corner {slow fast} {
+        set times {}
+        dict for {pin corners} $pins {
+            if {[dict exists $corners $corner]} {
+                lappend times [expr {[dict get $corners $corner] * 1e12}]
+            }
+        }
+        if {![llength $times]} continue
+        set times [lsort -real $times]
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        set line [format "clock: %s %s %d registers, insertion min %.1f mean %.1f max %.1f ps" \
+            $clock $corner [llength $times] [lindex $times 0] $mean [lindex $times end]]
+        puts $line
+        puts $report $line
+    }
+}
+close $report
+
+report_stage_timing cts
+puts [format "timing: cts fast hold WNS %.1f ps" [sta::worst_slack -min -scene fast]]
+report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1 > $report_dir/cts.hold.rpt
+report_vt_share cts
+
+write_stage

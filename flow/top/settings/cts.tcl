@@ -1,0 +1,39 @@
+# Top clock tree settings
+
+# Clock plan targets at the slow corner, in ps
+set gate_target 410
+set sram_target 550
+set register_target 595
+set sample_lane_target 495
+set axi_target 714
+set pad_tolerance 4
+
+# Trunk and branches
+# The trunk runs up the west column, whose centre is 7 um from the die
+# edge, with a repeater at least every 180 um.
+set west_column_x 7.0
+set repeater_spacing 180
+set trunk_buffer BUFx16f_ASAP7_75t_SL
+set branch_buffer BUFx12f_ASAP7_75t_SL
+set pad_buffer BUFx2_ASAP7_75t_L
+set pad_step 18
+set divider_pattern u_clock_reset/divider*
+
+# Register trees
+# Every leaf buffer drives at most 30 sinks, at the same depth, and each
+# level splits its sinks four ways in x and four ways in y. A sink more
+# than 40 um from its leaf buffer gets a buffer of its own.
+set clock_buffer BUFx16f_ASAP7_75t_SL
+set clock_cluster_size 30
+set tree_split 4
+set leaf_reach 40
+
+# Clock wire estimate, kOhm and fF per um
+# Double-width M6 and M7 have half the resistance of M6 (11.9 ohm/um), and
+# the inner levels of every tree are routed so.
+set clock_wire_rc {0.0059 0.20}
+
+# Repair margins with the built tree, in ps
+set setup_margin 5
+set hold_margin 5
+set max_fanout 30

@@ -1,0 +1,7 @@
+# Top global routing settings
+
+set routing_adjustment 0.25
+set min_clock_routing_layer M6
+set setup_margin 5
+set hold_margin 5
+set max_fanout 30
