@@ -25,8 +25,8 @@ top_SDC := constraints/columnar_agc.func.sdc
 top_DONT_USE := $(FLOW_DONT_USE)
 
 # Stages in flow order
-top_STAGES := floorplan pins pdn tapcell gates scan place stitch repair detail cts groute route fill final
-top_CLOCKED_STAGES := groute route fill final
+top_STAGES := floorplan pins pdn tapcell gates scan place stitch repair detail cts fanout groute route fill final
+top_CLOCKED_STAGES := fanout groute route fill final
 top_SCRIPT_floorplan := flow/top/floorplan.tcl
 top_SCRIPT_pins := flow/top/pins.tcl
 top_SCRIPT_pdn := flow/top/pdn.tcl
@@ -38,6 +38,7 @@ top_SCRIPT_stitch := flow/top/scan_stitch.tcl
 top_SCRIPT_repair := flow/top/repair.tcl
 top_SCRIPT_detail := $(FLOW_COMMON)/detail_place.tcl
 top_SCRIPT_cts := flow/top/cts.tcl
+top_SCRIPT_fanout := flow/top/fanout.tcl
 top_SCRIPT_groute := $(FLOW_COMMON)/global_route.tcl
 top_SCRIPT_route := $(FLOW_COMMON)/detail_route.tcl
 top_SCRIPT_fill := $(FLOW_COMMON)/fill.tcl
@@ -77,11 +78,13 @@ top-check-plan-routed: $(TOP_BUILD)/final.odb flow/clock_plan.csv flow/top/clock
 top-report: $(TOP_BUILD)/detail.odb flow/top/report.tcl
 	set -o pipefail; $(call top_check,$<,0) flow/top/report.tcl | tee $(TOP_BUILD)/logs/report.log
 
-# Picture of the placed top
+# Picture of the routed or placed top
+TOP_IMAGE_STAGE ?= final
 .PHONY: top-image
 top-image: $(TOP_BUILD)/top.png
-$(TOP_BUILD)/top.png: $(TOP_BUILD)/detail.odb flow/top/image.tcl
-	INPUT_DB=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads $(TOP_THREADS) flow/top/image.tcl > $(TOP_BUILD)/logs/image.log 2>&1
+$(TOP_BUILD)/top.png: $(TOP_BUILD)/$(TOP_IMAGE_STAGE).odb flow/top/image.tcl
+	INPUT_DB=$< IMAGE=$@ SHOW_ROUTES=$(if $(filter final,$(TOP_IMAGE_STAGE)),1,0) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit -no_init -threads $(TOP_THREADS) flow/top/image.tcl > $(TOP_BUILD)/logs/image.log 2>&1
 
 # Layout stream with the lanes' layout
 # The kit's SRAMs have views but no layout, so they stay empty cells.

@@ -300,11 +300,6 @@ set net [buffer_path [[$trunk_start findITerm Y] getNet] [list $root_x $root_y] 
     [list [list $west_column_x $root_y] [list $west_column_x $strip_y] [list $centre_x $strip_y]] $trunk_buffer clk_trunk]
 set centre_net $net
 
-# The ungated flops lie all over the die, so their tree starts at the
-# trunk's centre.
-set free_start [add_buffer $branch_buffer clk_free_root $centre_net $centre_x $strip_y]
-move_pins $free_pins [[$free_start findITerm Y] getNet]
-
 # Balanced binary tree over the eight lane gates
 proc build_tree {net from gates xs level} {
     global trunk_buffer strip_y
@@ -327,6 +322,36 @@ build_tree $centre_net [list $centre_x $strip_y] [lrange $gates 0 7] $lane_x 1
 lassign [location_of $engine_gate] engine_x engine_y
 set net [buffer_path $centre_net [list $centre_x $strip_y] [list [list $centre_x $engine_y] [list $engine_x $engine_y]] $trunk_buffer clk_engine_branch]
 move_pins [list [$engine_gate findITerm CLK]] $net
+
+# Ungated flops: each hangs on the clock of the nearest gate
+# The ungated flops lie all over the die, so each gate's clock input starts
+# a tree of its own over the flops nearest to it.
+set free_groups {}
+set nearest [dict create]
+foreach iterm $free_pins {
+    lassign [location_of [$iterm getInst]] x y
+    set best ""
+    foreach gate $gates {
+        lassign [location_of $gate] gx gy
+        set distance [expr {abs($x - $gx) + abs($y - $gy)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $gate
+            set best_distance $distance
+        }
+    }
+    dict lappend nearest [$best getName] $iterm
+}
+set index 0
+foreach gate $gates {
+    if {![dict exists $nearest [$gate getName]]} continue
+    set pins [dict get $nearest [$gate getName]]
+    lassign [location_of $gate] gx gy
+    set start [add_buffer $branch_buffer clk_free${index}_root [[$gate findITerm CLK] getNet] $gx $gy]
+    move_pins $pins [[$start findITerm Y] getNet]
+    lappend free_groups [list free$index $start $pins]
+    puts "cts: [llength $pins] ungated flops on the clock of [$gate getName]"
+    incr index
+}
 
 # Store branches: each lane gate drives its lane pin and a branch down the
 # channel east of its lane to the store's clock pin
@@ -395,7 +420,10 @@ set axi_pins [lmap iterm [loads_of $axi_root] {expr {[[[$iterm getInst] getMaste
 set axi_start [add_buffer $branch_buffer clk_axi_root $axi_root $x $y]
 set axi_net [[$axi_start findITerm Y] getNet]
 move_pins $axi_pins $axi_net
-set tree_nets [list [[$free_start findITerm Y] getNet] [[$engine_start findITerm Y] getNet] $axi_net]
+set tree_nets [list [[$engine_start findITerm Y] getNet] $axi_net]
+foreach group $free_groups {
+    lappend tree_nets [[[lindex $group 1] findITerm Y] getNet]
+}
 foreach group $sample_groups {
     if {[llength [lindex $group 2]] > 1} {
         lappend tree_nets [[[[lindex $group 1] getInst] findITerm Y] getNet]
@@ -426,6 +454,58 @@ foreach net [$block getNets] {
 puts "cts: $wide clock nets routed at double width and spacing"
 
 # Legalize the trees before the arrivals are measured
+detailed_placement
+update_timing
+
+# Bring each tree's leaves up to its latest but a few
+# Leaves over sparse regions arrive late and dense ones early, so every
+# leaf earlier than the 95th percentile gets pad buffers at its input.
+proc leaf_buffers {net} {
+    set leaves {}
+    set inner 0
+    foreach iterm [loads_of $net] {
+        set inst [$iterm getInst]
+        if {[string match clk_tree_* [$inst getName]]} {
+            set inner 1
+            lappend leaves {*}[leaf_buffers [[$inst findITerm Y] getNet]]
+        }
+    }
+    if {!$inner} {
+        return [list [[$net getFirstOutput] getInst]]
+    }
+    return $leaves
+}
+
+proc balance_leaves {net clock} {
+    global pad_buffer pad_step pad_tolerance
+    set times {}
+    foreach leaf [leaf_buffers $net] {
+        lappend times [list [arrival "[$leaf getName]/Y" $clock] $leaf]
+    }
+    set sorted [lsort -real -index 0 $times]
+    set level [lindex $sorted [expr {int(0.95 * ([llength $sorted] - 1))}] 0]
+    set added 0
+    foreach entry $sorted {
+        lassign $entry time leaf
+        set count [expr {int(round(($level - $time) / $pad_step))}]
+        if {$count <= 0} break
+        set pin [$leaf findITerm A]
+        lassign [location_of $leaf] x y
+        for {set k 0} {$k < $count} {incr k} {
+            set inst [add_buffer $pad_buffer clk_pad_[$leaf getName]_[incr ::pad_count([$leaf getName])] [$pin getNet] $x $y]
+            move_pins [list $pin] [[$inst findITerm Y] getNet]
+            incr added
+        }
+    }
+    puts [format "cts: leaves of %s from %.1f to %.1f ps, 95th percentile %.1f ps, %d pad buffers at the early ones" \
+        [$net getName] [lindex $sorted 0 0] [lindex $sorted end 0] $level $added]
+}
+
+foreach net $tree_nets {
+    if {[llength [loads_of $net]] > 1 || [string match clk_tree_* [[[lindex [loads_of $net] 0] getInst] getName]]} {
+        balance_leaves $net [expr {[string match clk_smp* [$net getName]] ? "smp_clk[string index [$net getName] 7]" : ([$net getName] eq [$axi_net getName] ? "axi_clk" : "core_clk")}]
+    }
+}
 detailed_placement
 update_timing
 set_propagated_clock [all_clocks]
@@ -467,7 +547,10 @@ foreach group [concat $store_groups $table_groups] {
     pad_group $name $net $pins $clock $sram_target
 }
 pad_group engine [$engine_start findITerm A] $engine_pins core_clk $register_target
-pad_group free [$free_start findITerm A] $free_pins core_clk $register_target
+foreach group $free_groups {
+    lassign $group name start pins
+    pad_group $name [$start findITerm A] $pins core_clk $register_target
+}
 foreach group $sample_groups {
     lassign $group name net pins clock
     pad_group $name $net $pins $clock [expr {[string match *_lane $name] ? $sample_lane_target : $register_target}]

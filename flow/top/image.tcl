@@ -1,12 +1,15 @@
-# Picture of the placed top
+# Picture of the top
 
 read_db $::env(INPUT_DB)
 
-# Show cells and macros by their lower layers, without the supply grid
-# The upper layers and the straps would cover the cells at this scale.
+# Hide the supply grid, and on a placed top the upper layers too
+# At this scale the straps, and the upper layers of a placed top, would
+# cover the cells.
 set options {}
-foreach layer {M3 M4 M5 M6 M7 M8 M9 V2 V3 V4 V5 V6 V7 V8} {
-    lappend options -display_option [list Layers/$layer false]
+if {![info exists ::env(SHOW_ROUTES)] || !$::env(SHOW_ROUTES)} {
+    foreach layer {M3 M4 M5 M6 M7 M8 M9 V2 V3 V4 V5 V6 V7 V8} {
+        lappend options -display_option [list Layers/$layer false]
+    }
 }
 foreach group {Nets/Power Nets/Ground} {
     lappend options -display_option [list $group false]

@@ -1,0 +1,3 @@
+# Top fanout repair settings
+
+set max_fanout 30
