@@ -41,9 +41,14 @@ check-slvt:
 	  $(OPENROAD) -exit -no_init -threads 1 scripts/check_slvt.tcl
 
 # Idle standard-cell power against full load
+# The routed top replaces the synthesized one once it exists, and its SPEF
+# is then taken from beside it.
+CHECK_IDLE_LANE_NETLIST ?= build/lane/final.v
+CHECK_IDLE_TOP_NETLIST ?= $(if $(wildcard build/top/final.v),build/top/final.v,build/top/synth.v)
 check-idle-power:
-	$(checks_env) IDLE_BUILD=$(CHECKS_BUILD)/idle_power IDLE_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
-	  IDLE_LANE_NETLIST=$(CHECK_LANE_NETLIST) IDLE_THREADS=$(CHECKS_THREADS) tclsh scripts/check_idle_power.tcl
+	$(checks_env) IDLE_BUILD=$(CHECKS_BUILD)/idle_power IDLE_TOP_NETLIST=$(CHECK_IDLE_TOP_NETLIST) \
+	  IDLE_LANE_NETLIST=$(CHECK_IDLE_LANE_NETLIST) IDLE_LANE_SPEF=$(CHECK_LANE_SPEF) IDLE_THREADS=$(CHECKS_THREADS) \
+	  tclsh scripts/check_idle_power.tcl
 
 # Clock-path slew on the final layouts, where the SDC limits it
 check-clock-slew:

@@ -8,14 +8,15 @@ module power_dump_tb;
 
   // Dump one window of the bench's run
   // The bench writes no file, so the dump is started and ended here from
-  // the window's times, and the run ends with the window.
+  // the window's times, and the run ends with the window. The format is the
+  // one that the simulator was built to trace.
   string file_name;
   real   start_ns;
   real   end_ns;
 
   initial begin
-    if (!$value$plusargs("vcd=%s", file_name) || !$value$plusargs("vcd_start_ns=%f", start_ns)
-        || !$value$plusargs("vcd_end_ns=%f", end_ns)) begin
+    if (!$value$plusargs("dump=%s", file_name) || !$value$plusargs("dump_start_ns=%f", start_ns)
+        || !$value$plusargs("dump_end_ns=%f", end_ns)) begin
       $display("power_dump: no dump requested");
     end else begin
       #(start_ns);
