@@ -483,8 +483,12 @@ of a net alike. The steps are these:
    at every level, so every leaf is at the same depth. A leaf buffer drives
    at most 30 sinks, and a sink more than 40 um from its leaf gets a buffer
    of its own.
-#. Inner nets of the trunk, branches and trees are routed at double width
-   and spacing, and every clock net is routed on M6 and M7.
+#. Every clock net is routed on M4 to M7 at the default width. The tree
+   step gives the inner nets double width and spacing, but in top run 6
+   global routing overflowed in the channel under the lanes and gave the
+   rule up one net at a time, five congestion iterations each, so the
+   fanout stage takes it off again. The tree's estimate still assumes the
+   wide rule, which the routed arrivals in ``runs/top_route.rst`` show.
 #. Chains of BUFx2 pad each group to its planned arrival: the trunk to the
    gates' 410 ps, then each gate, each store and table branch, the register
    trees and the sample delay lines. The divider is padded last, so that

@@ -1,0 +1,44 @@
+# Top global routing
+
+source [file join [file dirname [info script]] .. common open.tcl]
+
+# Route on the level's layers
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+
+# Route with the overflow that a few iterations leave
+# The channel under the lanes and the rows of lane pins along it keep a
+# local overflow on M2, M4 and M6 that global routing's iterations clear
+# only slowly, so the top leaves the rest to detailed routing. The
+# congestion report shows where.
+global_route -congestion_iterations $groute_iterations -allow_congestion \
+    -congestion_report_file $report_dir/groute.congestion.rpt -verbose
+puts "groute: routed with congestion allowed after $groute_iterations iterations"
+
+# Time on the global routes
+estimate_parasitics -global_routing
+report_stage_timing groute_before_repair
+puts [format "timing: groute_before_repair fast hold WNS %.1f ps" [sta::worst_slack -min -scene fast]]
+
+# Repair what the routes show, then route the moved nets again
+set_max_fanout $max_fanout [current_design]
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/groute.design.congestion.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+global_route -start_incremental
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $report_dir/groute.timing.congestion.rpt
+
+estimate_parasitics -global_routing
+report_stage_timing groute
+puts [format "timing: groute fast hold WNS %.1f ps" [sta::worst_slack -min -scene fast]]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/groute.electrical.rpt
+report_vt_share groute
+
+write_stage
