@@ -153,11 +153,12 @@ set_false_path -from [get_ports $core_chain_inputs]
 set_false_path -to [get_ports $core_chain_outputs]
 # Chain 17's lockup latches join axi_clk to each sample clock and the sample
 # clocks to each other. They drive only the next segment's scan input,
-# which no flop takes with scan_en low, and these clocks have no other path
-# between them.
+# which no flop takes with scan_en low, so these crossings get only a bound
+# of one core_clk period and no hold relation.
 set lockup_latches [get_cells -quiet scan_lockup_*]
 if {[llength $lockup_latches]} {
-    set_false_path -from $lockup_latches
+    set_max_delay -ignore_clock_latency 813.8 -from $lockup_latches
+    set_false_path -hold -from $lockup_latches
 }
 
 # Resets, south-west corner

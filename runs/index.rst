@@ -109,3 +109,24 @@ extracted ones. Area is the synthesized cell area.
      -
      - 107,155 design area
      - top_place.rst
+   * - top run 5
+     - top
+     - clock tree
+     - -115.2 after the tree
+     - -7,564
+     - -233.3
+     -
+     -
+     -
+     - top_route.rst
+   * - top run 6
+     - top
+     - global route, repair unfinished
+     - -485.3 at global route, before repair
+     - -103,451
+     - -206.7
+     - 2,345 after 5 iterations
+     -
+     -
+     - top_route.rst
+
