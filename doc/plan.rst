@@ -838,18 +838,19 @@ Scan chains
    * - 16
      - top
      - core_clk, all nine gates and the ungated flops
-     - 3,200 (estimate)
+     - 3,555 (top run 6)
    * - 17
      - top
      - axi_clk, then the sample registers of smp_clk0 to 7
-     - about 3,800 and 384 (estimate)
+     - 3,838 and 384, with 8 lockup latches (top run 6)
 
 Each lane chain stays in one clock root. The top has ten roots and two
 chains, so chain 17 passes from axi_clk to each smp_clk group through a
-lockup latch. The reset synchronizers and the axi_clk divider are not
-scanned, and no chain ends on a synchronizer's first stage. The longest
-chain, chain 17, sets the shift length, about 4,200 cycles or 42 us at
-100 MHz (estimate).
+low-transparent lockup latch clocked by the previous root. The reset
+synchronizers, the axi_clk divider and the nine falling-edge reset copies
+beside the gates are not scanned (the kit has no falling-edge scan flop),
+and no chain ends on a synchronizer's first stage. The longest chain,
+chain 17, sets the shift length, 4,230 cycles or 42 us at 100 MHz.
 
 Results
 -------
