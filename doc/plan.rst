@@ -483,12 +483,10 @@ of a net alike. The steps are these:
    at every level, so every leaf is at the same depth. A leaf buffer drives
    at most 30 sinks, and a sink more than 40 um from its leaf gets a buffer
    of its own.
-#. Every clock net is routed on M4 to M7 at the default width. The tree
-   step gives the inner nets double width and spacing, but in top run 6
-   global routing overflowed in the channel under the lanes and gave the
-   rule up one net at a time, five congestion iterations each, so the
-   fanout stage takes it off again. The tree's estimate still assumes the
-   wide rule, which the routed arrivals in ``runs/top_route.rst`` show.
+#. Every clock net is routed on M4 to M7 at the default width. In top
+   run 6 the tree's inner nets had double width and spacing, and global
+   routing overflowed in the channel under the lanes and gave the rule up
+   one net at a time, five congestion iterations each.
 #. Chains of BUFx2 pad each group to its planned arrival: the trunk to the
    gates' 410 ps, then each gate, each store and table branch, the register
    trees and the sample delay lines. The divider is padded last, so that
@@ -496,8 +494,9 @@ of a net alike. The steps are these:
 #. After legalization the groups are measured again, and a group that
    legalization moved out of its window gains or loses pad buffers.
 
-Wire delay is estimated on double-width M6 (5.9 ohm/um, 0.20 fF/um). The
-estimate and the routed arrivals are compared in ``runs/top_route.rst``.
+Wire delay is estimated on M6 (11.9 ohm/um, 0.176 fF/um). Top run 6 used
+double-width M6 (5.9 ohm/um, 0.20 fF/um), so its figures after the tree
+read early against a default-width route.
 
 Strobe to gate
 ~~~~~~~~~~~~~~

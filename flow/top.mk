@@ -9,8 +9,9 @@ TOP_THREADS ?= 4
 TOP_RTL_DEFAULT := rtl/agc_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/lane/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 TOP_RTL ?= $(shell tclsh $(FLOW_COMMON)/rtl_files.tcl columnar_agc $(TOP_RTL_DEFAULT))
 
-# Lane views, from the lane's build
+# Lane views and layout, from the lane's build
 TOP_LANE_VIEWS ?= build/lane/views
+TOP_LANE_GDS ?= build/lane/final.gds
 export TOP_LANE_LEF ?= $(abspath $(TOP_LANE_VIEWS)/agc_lane.lef)
 export TOP_LANE_LIB_SLOW ?= $(abspath $(TOP_LANE_VIEWS)/agc_lane_slow.lib)
 export TOP_LANE_LIB_FAST ?= $(abspath $(TOP_LANE_VIEWS)/agc_lane_fast.lib)
@@ -88,9 +89,9 @@ $(TOP_BUILD)/top.png: $(TOP_BUILD)/$(TOP_IMAGE_STAGE).odb flow/top/image.tcl
 
 # Layout stream with the lanes' layout
 # The kit's SRAMs have views but no layout, so they stay empty cells.
-$(TOP_BUILD)/final.gds: build/lane/final.gds
-$(TOP_BUILD)/stamps/gds.sha1: | build/lane/final.gds
-$(eval $(call flow_stream,top,$(FLOW_PLATFORM)/lef/fakeram_256x128.lef $(FLOW_PLATFORM)/lef/fakeram7_256x256.lef $(TOP_LANE_LEF),$(abspath build/lane/final.gds),fakeram.*))
+$(TOP_BUILD)/final.gds: $(TOP_LANE_GDS)
+$(TOP_BUILD)/stamps/gds.sha1: | $(TOP_LANE_GDS)
+$(eval $(call flow_stream,top,$(FLOW_PLATFORM)/lef/fakeram_256x128.lef $(FLOW_PLATFORM)/lef/fakeram7_256x256.lef $(TOP_LANE_LEF),$(abspath $(TOP_LANE_GDS)),fakeram.*))
 
 .PHONY: top
 top: top-gds top-report top-check-plan top-check-plan-routed top-check-floorplan top-image

@@ -103,9 +103,9 @@ With the register trees' inner nets at double width and every clock net on
 M6 and M7, global routing overflowed in the channel under the lanes and
 along the lanes' south pin rows (46,600 gcell overflows, mostly M2 and M4,
 at 10% use) and then gave the wide rule up one clock net at a time, five
-more iterations each. The fanout stage now takes the rule off, clocks route
-on M4 to M7, and the top's global routing leaves the overflow of five
-iterations (2,345) to detailed routing.
+more iterations each. Run 6 then took the rule off in its fanout stage
+(the tree no longer sets it), clocks route on M4 to M7, and the top's global
+routing leaves the overflow of five iterations (2,345) to detailed routing.
 
 Where the logic went
 --------------------
@@ -146,8 +146,8 @@ Open after this pass
 - The request from the register file to the engine gate's enable
   (-109.4 ps): it has an axi_clk to core_clk cycle less the gate's early
   clock.
-- The tree's wire estimate assumes double-width clock wires, which routing
-  no longer uses.
+- Run 6's tree was padded on a double-width wire estimate, which routing
+  no longer uses; the tree now estimates default-width M6.
 
 An early sign-off run on the tree's database (``build/signoff/top-early-cts``)
 failed ``constrained``: the lockup latches' crossings had a full false path

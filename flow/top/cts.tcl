@@ -6,9 +6,7 @@ source [file join [file dirname [info script]] query.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
-# Estimate clock wires as double-width M6 and M7
-# The trunk and branches route there under a rule of double width and
-# spacing, which halves their resistance.
+# Estimate clock wires as M6
 set_wire_rc -clock -resistance [lindex $clock_wire_rc 0] -capacitance [lindex $clock_wire_rc 1]
 
 # Drop the planned arrivals and time the clocks through the tree
@@ -432,26 +430,6 @@ foreach group $sample_groups {
 foreach net $tree_nets {
     build_register_tree $net
 }
-
-# Route the trunk, the branches and the inner tree levels wide
-# Nets that reach registers and SRAM pins keep the default rule.
-create_ndr -name clock_trunk -width {*2} -spacing {*2}
-set wide 0
-foreach net [$block getNets] {
-    if {![string match clk_* [$net getName]]} continue
-    set inner 1
-    foreach iterm [loads_of $net] {
-        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-            set inner 0
-            break
-        }
-    }
-    if {$inner} {
-        assign_ndr -ndr clock_trunk -net [$net getName]
-        incr wide
-    }
-}
-puts "cts: $wide clock nets routed at double width and spacing"
 
 # Legalize the trees before the arrivals are measured
 detailed_placement

@@ -29,9 +29,9 @@ set tree_split 4
 set leaf_reach 40
 
 # Clock wire estimate, kOhm and fF per um
-# Double-width M6 and M7 have half the resistance of M6 (11.9 ohm/um), and
-# the inner levels of every tree are routed so.
-set clock_wire_rc {0.0059 0.20}
+# Clock nets route at default width on M4 to M7, and the long ones mostly
+# on M6 and M7, so M6 stands for them.
+set clock_wire_rc {0.0119 0.176}
 
 # Repair margins with the built tree, in ps
 set setup_margin 5
