@@ -683,8 +683,9 @@ Lane ``k``'s clock passes gate ``k``, whose enable is
 left, or until an abandoned burst's last metric response. The ninth gate
 clocks the metric engine, the coefficient stream and the tables, and is open
 while any lane has a metric request or response in flight, while any slot is
-pending or beat held, during a table access, during the core reset, or while
-``GATE_FORCE[8]`` is set. Gates are held open in scan shift. Gating is not
+pending or beat held, during a table access (from the ``core_clk`` cycle
+after the request, which the gate control registers beside the gate), during
+the core reset, or while ``GATE_FORCE[8]`` is set. Gates are held open in scan shift. Gating is not
 visible at the ports: every figure above holds with the gates as described.
 
 Lane partition ports

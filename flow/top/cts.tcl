@@ -321,6 +321,24 @@ lassign [location_of $engine_gate] engine_x engine_y
 set net [buffer_path $centre_net [list $centre_x $strip_y] [list [list $centre_x $engine_y] [list $engine_x $engine_y]] $trunk_buffer clk_engine_branch]
 move_pins [list [$engine_gate findITerm CLK]] $net
 
+# Core reset synchronizer at the gates' arrival
+# Its output reaches the nine gates' falling-edge reset copies in half a
+# cycle, the divider in the south-west corner (whose clock is early) and
+# the AXI registers across the die. Clocked at the register target, it
+# missed those by 103 to 123 ps after the tree in top run 6. It hangs on
+# the engine branch instead, padded to the gates' target, which gives each
+# of those paths the 185 ps between the gate and register targets. Hold
+# repair pays for the same amount on its few near loads.
+set sync_pins [lmap iterm $free_pins {expr {[string match $early_sync_pattern [[$iterm getInst] getName]] ? $iterm : [continue]}}]
+set free_pins [lmap iterm $free_pins {expr {[string match $early_sync_pattern [[$iterm getInst] getName]] ? [continue] : $iterm}}]
+if {[llength $sync_pins] != $early_sync_count} {
+    error "cts: [llength $sync_pins] flops match $early_sync_pattern, expected $early_sync_count"
+}
+lassign [location_of [[lindex $sync_pins 0] getInst]] sync_x sync_y
+set sync_start [add_buffer $branch_buffer clk_reset_sync_root $net $sync_x $sync_y]
+move_pins $sync_pins [[$sync_start findITerm Y] getNet]
+puts "cts: [llength $sync_pins] reset synchronizer flops on the engine branch"
+
 # Ungated flops: each hangs on the clock of the nearest gate
 # The ungated flops lie all over the die, so each gate's clock input starts
 # a tree of its own over the flops nearest to it.
@@ -525,6 +543,7 @@ foreach group [concat $store_groups $table_groups] {
     pad_group $name $net $pins $clock $sram_target
 }
 pad_group engine [$engine_start findITerm A] $engine_pins core_clk $register_target
+pad_group reset_sync [$sync_start findITerm A] $sync_pins core_clk $gate_target
 foreach group $free_groups {
     lassign $group name start pins
     pad_group $name [$start findITerm A] $pins core_clk $register_target

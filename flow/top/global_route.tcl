@@ -21,11 +21,14 @@ report_stage_timing groute_before_repair
 puts [format "timing: groute_before_repair fast hold WNS %.1f ps" [sta::worst_slack -min -scene fast]]
 
 # Repair what the routes show, then route the moved nets again
+# The incremental routes keep the same allowance: in top run 6 the first
+# one, without it, had not ended after 20 minutes.
 set_max_fanout $max_fanout [current_design]
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/groute.design.congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_iterations $groute_iterations \
+    -congestion_report_file $report_dir/groute.design.congestion.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
@@ -33,7 +36,8 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 global_route -start_incremental
 detailed_placement
 check_placement
-global_route -end_incremental -congestion_report_file $report_dir/groute.timing.congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_iterations $groute_iterations \
+    -congestion_report_file $report_dir/groute.timing.congestion.rpt
 
 estimate_parasitics -global_routing
 report_stage_timing groute

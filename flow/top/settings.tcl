@@ -30,7 +30,7 @@ set min_routing_layer M2
 set max_routing_layer M7
 
 # Placement
-set place_density 0.55
+# The global placer's density is in settings/place.tcl.
 set cell_padding 1
 
 # Repair

@@ -220,6 +220,8 @@ module coef_stream (
   assign table_wdata = tbl_word;
 
   // Hold the gate open while work remains
-  assign busy = (|pending) || second_due || beat_valid || port_valid || tbl_req || access_state != ACCESS_IDLE;
+  // A waiting table request opens the gate through its own register in the
+  // gate control, so tbl_req itself stays out of this term.
+  assign busy = (|pending) || second_due || beat_valid || port_valid || access_state != ACCESS_IDLE;
 
 endmodule

@@ -254,6 +254,7 @@ module columnar_agc
     .lane_active     (lane_active),
     .engine_busy     (engine_busy),
     .stream_busy     (stream_busy),
+    .tbl_req         (tbl_req),
     .carrier_en      (carrier_en),
     .window_open     (window_open),
     .armed           (armed),

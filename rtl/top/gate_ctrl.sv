@@ -12,6 +12,7 @@ module gate_ctrl (
   input  logic [7:0] lane_active,
   input  logic       engine_busy,
   input  logic       stream_busy,
+  input  logic       tbl_req,
   output logic [7:0] carrier_en,
   output logic [7:0] window_open,
   output logic [7:0] armed,
@@ -22,6 +23,7 @@ module gate_ctrl (
   logic [7:0] window_q;
   logic [7:0] window_prev;
   logic [8:0] force_q;
+  logic       tbl_req_q;
   logic [7:0] armed_next;
   logic [7:0] lane_enable;
   logic       engine_enable;
@@ -34,6 +36,16 @@ module gate_ctrl (
     window_prev <= window_q;
     window_open <= ctrl_en & ctrl_window;
     force_q <= gate_force;
+  end
+
+  // Register the table request beside the engine gate
+  // tbl_req comes from the axi_clk register file across the die. Straight
+  // into the gate's enable it left a core_clk cycle less the gate's early
+  // clock for that run (-109 ps after the tree in top run 6). Registered
+  // here, the gate opens one cycle later, and the stream, which holds the
+  // request until it is done, starts its access one cycle later.
+  always_ff @(posedge clk) begin
+    tbl_req_q <= tbl_req;
   end
 
   // Arm on an opening window, disarm on a strobe or a closing window
@@ -73,7 +85,7 @@ module gate_ctrl (
   // The strobe term comes straight from the re_sos port, because a registered
   // strobe would open the lane's gate one cycle late.
   assign lane_enable = (armed & re_sos) | lane_active | force_q[7:0] | reset_open[7:0];
-  assign engine_enable = engine_busy | stream_busy | force_q[8] | reset_open[8];
+  assign engine_enable = engine_busy | stream_busy | tbl_req_q | force_q[8] | reset_open[8];
 
   // Gate each region, held open in scan shift
   for (genvar k = 0; k < 8; k++) begin : gen_lane_gate
