@@ -5,7 +5,7 @@ top_makefile := $(lastword $(MAKEFILE_LIST))
 include $(dir $(top_makefile))common/flow.mk
 
 TOP_BUILD ?= build/top
-TOP_THREADS ?= 4
+TOP_THREADS ?= 8
 TOP_RTL_DEFAULT := rtl/agc_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/lane/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 TOP_RTL ?= $(shell tclsh $(FLOW_COMMON)/rtl_files.tcl columnar_agc $(TOP_RTL_DEFAULT))
 
@@ -41,7 +41,7 @@ top_SCRIPT_detail := $(FLOW_COMMON)/detail_place.tcl
 top_SCRIPT_cts := flow/top/cts.tcl
 top_SCRIPT_fanout := flow/top/fanout.tcl
 top_SCRIPT_groute := flow/top/global_route.tcl
-top_SCRIPT_route := $(FLOW_COMMON)/detail_route.tcl
+top_SCRIPT_route := flow/top/detail_route.tcl
 top_SCRIPT_fill := $(FLOW_COMMON)/fill.tcl
 top_SCRIPT_final := $(FLOW_COMMON)/final.tcl
 top_EXTRA_cts := flow/top/query.tcl

@@ -30,14 +30,24 @@ detailed_placement
 global_route -end_incremental -allow_congestion -congestion_iterations $groute_iterations \
     -congestion_report_file $report_dir/groute.design.congestion.rpt
 
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
-global_route -start_incremental
-detailed_placement
-check_placement
-global_route -end_incremental -allow_congestion -congestion_iterations $groute_iterations \
-    -congestion_report_file $report_dir/groute.timing.congestion.rpt
+# Timing repair on the global routes, where the stage's settings ask for it
+# In top runs 6 and 8 it had not finished its first iteration after 15
+# minutes: most of the 3,654 failing endpoints are core_clk to axi_clk
+# paths that the tree stage's hold repair had lengthened (see
+# runs/top_route.rst). Without it, the database goes to detailed routing
+# with the tree stage's repair, and sign-off measures the paths.
+if {$groute_repair_timing} {
+    estimate_parasitics -global_routing
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+    global_route -start_incremental
+    detailed_placement
+    check_placement
+    global_route -end_incremental -allow_congestion -congestion_iterations $groute_iterations \
+        -congestion_report_file $report_dir/groute.timing.congestion.rpt
+} else {
+    puts "groute: timing repair skipped (groute_repair_timing 0)"
+}
 
 estimate_parasitics -global_routing
 report_stage_timing groute

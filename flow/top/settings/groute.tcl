@@ -8,3 +8,7 @@ set max_fanout 30
 
 # Congestion iterations before the overflow is left to detailed routing
 set groute_iterations 5
+
+# Timing repair on the global routes (1) or not (0)
+# The first full pass leaves it out; see global_route.tcl.
+set groute_repair_timing 0

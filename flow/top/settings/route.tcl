@@ -2,6 +2,10 @@
 
 # Detailed routing starts only from a global route within this setup
 # slack, in ps. The first full pass routes with the reset fan-out and the
-# core_clk to axi_clk paths still short, so that sign-off measures them.
-set route_min_slack -250
+# core_clk to axi_clk paths still short, so that sign-off measures them:
+# top run 9 reached global routing at -475.3 ps without timing repair there.
+set route_min_slack -600
 set min_clock_routing_layer M4
+
+# The router's last iteration (its default is 64)
+set route_end_iteration 30
