@@ -130,3 +130,33 @@ extracted ones. Area is the synthesized cell area.
      -
      - top_route.rst
 
+   * - top run 7
+     - top, channel blocked in placement
+     - detailed placement (stopped: the blockage failed the placement check)
+     - -148.8 placed, before repair
+     - -20,524
+     -
+     -
+     -
+     -
+     - top_full.rst
+   * - top run 8
+     - top, RTL of 433ed7c
+     - global route, repair unfinished
+     - -197.3 after the tree
+     - -21,868
+     - -140.8
+     - 2,452 after 5 iterations
+     -
+     -
+     - top_full.rst
+   * - top run 9
+     - top, run 8 from its fanout stage
+     - GDS, sign-off run
+     - -275.3 routed (flow, both corners)
+     - -96,446
+     - -259.4 (flow), -179.9 flat
+     - 2,452 after 5 iterations
+     - 1 router marker; deck not finished
+     -
+     - top_full.rst

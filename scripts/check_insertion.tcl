@@ -91,9 +91,11 @@ if {$spef ne "none"} {
 }
 
 # Check that the tree is built
+# The lane's tree comes from the tree builder (clkbuf*), the top's from its
+# own script (clk_*).
 set buffers 0
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match clkbuf* [$inst getName]]} {
+    if {[string match clkbuf* [$inst getName]] || [string match clk_* [$inst getName]]} {
         incr buffers
     }
 }

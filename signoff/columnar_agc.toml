@@ -37,12 +37,56 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis; functional mode holds scan_mode and scan_en low"
 
+# Cells and inputs that the final netlist holds on purpose
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where scan chain 17 passes from axi_clk to each sample clock; transparent while the clock is low, so the next chain flop takes the bit half a cycle later"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "every register is a 32-bit word, so the byte offset of an AXI address is not read"
+
 # Asynchronous inputs and crossings
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "asserted asynchronously, caught by an asynchronously cleared flop and released through two flops of the destination clock"
+
+# Crossings at the lanes' ports
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane*.smp_toggle"]
+reason = "each lane's power toggle leaves its smp_clk domain at a port and passes two core_clk flops in the top's power_sync (sync_bit)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane*.smp_power"]
+to = ["gen_carrier[*].u_power_sync.held"]
+reason = "the power word is copied into held on core_clk only when the synchronized toggle has changed, and the lane keeps the word unchanged for 2,048 samples after its toggle"
+
+# The lane is a macro here, so the reset scheme cannot follow this one into
+# it: the lane's own sign-off checks its core_rst_n entry.
+[[crossing]]
+scheme = "other"
+from = ["u_clock_reset.lane_rst_n"]
+to = ["u_lane*.core_rst_n"]
+reason = "each lane's core reset, registered on core_clk at the top, also clears the lane's smp_clk reset synchronizer asynchronously and is released there through its two flops (the lane's own reset crossing entry)"
+
+[[crossing]]
+scheme = "static"
+from = ["u_lane*.sts_saturated"]
+to = ["u_regs.stat_sat_pick"]
+reason = "bits 12 to 15 of each lane's saturation count are constant 0 (a burst has at most 3,276 REs), so the status picks take no changing value from them"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_lane*.scan_in"]
+modes = ["func"]
+reason = "functional mode holds scan_en low, so no flop ever takes a chain input"
 
 # Port environment and the budgets that the requirements leave to the project
 # axi_phase takes the AXI outputs' budget (doc/plan.rst). The DFE words go to

@@ -15,6 +15,13 @@ if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {
     puts "clock plan: parasitics estimated from placement"
 }
 
+# Time the design before the arrivals are read
+# Reading the parasitics leaves the arrivals to be found, and the pins'
+# path queries below do not search for them.
+if {$::clock_tree_built} {
+    sta::worst_slack_cmd max
+}
+
 set plan $::env(CLOCK_PLAN)
 set rows [clock_plan_read $plan]
 puts "clock plan: [llength $rows] rows in $plan"
