@@ -164,6 +164,43 @@ The routed clock nets are slower than the tree's M6 estimate: core_clk is
 The routed top (all layers but the supply grid), drawn by
 ``flow/top/image.tcl`` from ``build/top/final.odb``.
 
+Sign-off, run 9
+---------------
+
+A whole ``signoff run`` of the top in func and shift
+(``build/signoff/top-full1``, on ``build/top``), read while it was still
+running its layout deck:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - size, design, bench, coverage, mutants, gatesim, equiv, rtl, grid,
+       lvs, power, placement, parasitics, corners
+     - pass, but for the old pending rows that now match nothing
+   * - structure
+     - 8 lockup latches and AXI address bits 1:0 not listed; listed since,
+       and passing in ``build/signoff/top-cross1``
+   * - crossings
+     - 248 crossings at the lanes' ports not listed; listed since, and
+       passing in ``build/signoff/top-cross2``
+   * - electrical
+     - slew over the limit on 165 pins at SS (43 at TT, 37 at FF), worst
+       5.486 ns against 0.32 ns at the sample clock muxes' test inputs
+   * - slack
+     - func setup -275.3 ps (SS), -49.2 ps (TT); func hold -133.7 ps (SS),
+       -162.2 ps (TT), -179.9 ps (FF); shift hold -1,491.4 ps (SS) to
+       -1,302.0 ps (FF)
+
+The flow's SDC holds scan_clk at 0 by case analysis, so repair passed over
+its net as it did over scan_en before the fanout stage: one port buffer
+(BUFx4, 154 fF) drives the ten clock muxes across the die, the sample
+muxes' AND gates take 1.70 ns at SS, and in shift the sample registers
+clock 1.7 ns after the sample inputs' budget, which is the shift hold miss.
+Sign-off's fast-corner hold (-179.9 ps) equals flat timing's and not the
+flow's -259.4 ps, as the one-corner measurement above predicts.
+
 Own checks on the routed top
 ----------------------------
 
@@ -211,6 +248,10 @@ rebuilt after them in this pass):
 
 Flow and layout:
 
+- scan_clk needs a tree of its own from its port to the ten clock muxes,
+  balanced for shift: the fanout stage lifts the case analysis for scan_en
+  only, and repair left scan_clk as one port buffer (electrical and shift
+  hold above).
 - Hold repair with both corners loaded sees axi_clk 56 ps late at the fast
   corner and lengthens core_clk to axi_clk paths that then miss setup. Hold
   should be repaired, or its buffers judged, with one corner loaded.

@@ -14,8 +14,9 @@ passes every sign-off check (build/signoff/lane-full3, recorded in
 runs/signoff.csv). The top is routed to GDS for the first time (top run 9,
 [runs/top_full.rst](runs/top_full.rst)) and its whole sign-off run in both
 modes (build/signoff/top-full1) was still running its layout deck when
-these figures were taken: the checks that had reported pass but for
-timing, and the clock tree misses the clock plan by about 100 to 190 ps.
+these figures were taken: of the checks that had reported, slack and
+electrical (slew on the scan clock) miss and the rest pass, and the clock
+tree misses the clock plan by about 100 to 190 ps.
 The table gives every target against its latest measured figure, from
 commit 433ed7c's RTL and the runs it names.
 
@@ -33,7 +34,7 @@ commit 433ed7c's RTL and the runs it names.
 | Lane setup / hold slack, sign-off | 0 / 0 | +9.5 / +4.9 ps | lane run 9, whole sign-off run `build/signoff/lane-full3` |
 | Top setup slack at placement | -41 ps (5% of the period) | +3.6 ps, TNS 0 | top run 3 ([runs/top_place.rst](runs/top_place.rst)) |
 | Top setup / hold slack after the tree | 0 / 0 | -197.3 / -140.8 ps (open) | top run 8 ([runs/top_full.rst](runs/top_full.rst)) |
-| Top setup / hold slack, routed | 0 / 0 | -275.3 / -259.4 ps, flow's report with both corners loaded (open); flat: -275.3 / -179.9 ps | top run 9, `build/top/logs/final.log`, `make check-flat-timing` |
+| Top setup / hold slack, routed | 0 / 0 | sign-off: func -275.3 / -179.9 ps, shift hold -1,491.4 ps; flat: the same in func (open) | top run 9, `build/signoff/top-full1`, `make check-flat-timing` |
 | Strobe to gate slack | 30 ps | -69.1 to -119.7 ps for lanes 0 to 3 and 6, routed (open) | top run 9, flow's final report |
 | Lane clock tree insertion | 150 ps budget | 121 to 135 ps | lane run 9 |
 | Clock slew at registers (lane) | 60 ps | 35.8 ps | lane run 9 |
@@ -46,7 +47,7 @@ commit 433ed7c's RTL and the runs it names.
 | SLVT share | 35% of cells | 24.0% (lane), 19.5% (top), 23.2% (block), without fill, taps and decap | lane run 9, top run 9, `make check-slvt` |
 | No control output unknown after reset | none | none | `make check-four-state` |
 | Insertion 595 ps, axi_clk 714 ps, skew | see doc/plan.rst | routed: core_clk 765.1 ps mean, skew 817.2 ps; axi_clk 939.6 ps, skew 375.0 ps; smp_clk 626.1 to 665.6 ps, skew 100.8 to 121.1 ps (open) | top run 9, `make check-insertion` |
-| Routed arrival within 25 ps of the clock plan | 25 ps | routed: gates 491.8 to 557.9 ps (plan 410), lane core_clk pins 548.8 to 592.4 ps (plan 445), stores 659.6 to 748.8 ps (plan 550) (open) | top run 9, `make top-check-plan-routed` |
+| Routed arrival within 25 ps of the clock plan | 25 ps | routed: gates 491.8 to 557.9 ps (plan 410), lane core_clk pins 548.8 to 592.4 ps (plan 445), stores and tables 659.6 to 748.8 ps (plan 550), lane smp_clk pins 507.5 to 548.3 ps (plan 495); 981 misses (open) | top run 9, `make top-check-plan-routed` |
 | Idle power at most 15% of full load | 15% | 12.12% (20.44 of 168.66 mW; routed lane and routed top) | top run 9, `make check-idle-power` |
 | Top static IR drop | 2% | not reported yet | `build/signoff/top-full1` |
 | Scan shift through every chain | all chains | 18 of 18 chains of the routed top, 38,898 scan flops; lane 2 of 2 | top run 9, `make check-scan-shift` |
@@ -63,14 +64,15 @@ written and have run on the routed top: floorplan, four-state reset, gated
 share, SLVT, idle power, clock-path slew, insertion, the routed clock plan,
 scan shift simulation (all 18 chains pass) and flat timing. In the top's
 whole sign-off run (build/signoff/top-full1) size, design, bench, coverage,
-mutants, gatesim, equiv, rtl, grid, lvs, power and placement had passed
-when this was written; structure and crossings passed in runs of their own
+mutants, gatesim, equiv, rtl, grid, lvs, power, placement, parasitics and
+corners had passed when this was written; structure and crossings passed in runs of their own
 (build/signoff/top-cross1 and top-cross2) once the lockup latches, the AXI
 byte offset and the lane-port crossings were listed.
 
 Open, each with a row in [signoff/pending](signoff/pending): the top's
-timing (setup -275.3 ps, hold -259.4 ps in the flow's final report) and its
-clock tree, which misses the clock plan by about 100 ps at the gates and
+timing (sign-off: func setup -275.3 ps, hold -179.9 ps at FF, shift hold
+-1,491.4 ps), the scan clock, which crosses the die from one port buffer
+(5.5 ns of slew at the sample clock muxes), the top's clock tree, which misses the clock plan by about 100 ps at the gates and
 190 ps at the registers once routed; the top's layout deck, which had not
 finished; the flat timing of the top with its lanes; and the lane's
 utilization (52% against 58%). RTL freeze is not declared: the runs call
