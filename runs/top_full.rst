@@ -177,8 +177,14 @@ running its layout deck:
    * - Check
      - Result
    * - size, design, bench, coverage, mutants, gatesim, equiv, rtl, grid,
-       lvs, power, placement, parasitics, corners
+       lvs, power, placement, parasitics, corners, macros, sdc,
+       constrained, exceptions
      - pass, but for the old pending rows that now match nothing
+   * - drc
+     - pass in a run of its own (``build/signoff/top-drc1``, 86 minutes at
+       7 jobs), but for its old pending row: the deck ran on 478 of the
+       die's 2,387 windows, and 174,152 markers in 17 rules that stock
+       blocks break too are not judged
    * - structure
      - 8 lockup latches and AXI address bits 1:0 not listed; listed since,
        and passing in ``build/signoff/top-cross1``
@@ -267,4 +273,4 @@ Flow and layout:
   copy, -179.9 ps at the fast corner in flat timing), from axi_clk's
   375 ps of spread.
 - The layout deck takes 478 windows over a GDS with 3.8 million filler
-  cells; a whole run of it had not finished at the end of this pass.
+  cells: it took 86 minutes at 7 jobs in a run of its own.

@@ -64,8 +64,9 @@ written and have run on the routed top: floorplan, four-state reset, gated
 share, SLVT, idle power, clock-path slew, insertion, the routed clock plan,
 scan shift simulation (all 18 chains pass) and flat timing. In the top's
 whole sign-off run (build/signoff/top-full1) size, design, bench, coverage,
-mutants, gatesim, equiv, rtl, grid, lvs, power, placement, parasitics and
-corners had passed when this was written; structure and crossings passed in runs of their own
+mutants, gatesim, equiv, rtl, grid, lvs, power, placement, parasitics,
+corners, macros, sdc, constrained and exceptions had passed when this was
+written, and drc passed in a run of its own (build/signoff/top-drc1); structure and crossings passed in runs of their own
 (build/signoff/top-cross1 and top-cross2) once the lockup latches, the AXI
 byte offset and the lane-port crossings were listed.
 
@@ -73,8 +74,7 @@ Open, each with a row in [signoff/pending](signoff/pending): the top's
 timing (sign-off: func setup -275.3 ps, hold -179.9 ps at FF, shift hold
 -1,491.4 ps), the scan clock, which crosses the die from one port buffer
 (5.5 ns of slew at the sample clock muxes), the top's clock tree, which misses the clock plan by about 100 ps at the gates and
-190 ps at the registers once routed; the top's layout deck, which had not
-finished; the flat timing of the top with its lanes; and the lane's
+190 ps at the registers once routed; the flat timing of the top with its lanes; and the lane's
 utilization (52% against 58%). RTL freeze is not declared: the runs call
 for two more RTL changes at the top (see [runs/top_full.rst](runs/top_full.rst),
 "Open after this pass"), and the top has not met timing on any RTL yet.
