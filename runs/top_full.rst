@@ -180,6 +180,10 @@ running its layout deck:
        lvs, power, placement, parasitics, corners, macros, sdc,
        constrained, exceptions
      - pass, but for the old pending rows that now match nothing
+   * - ir
+     - pass, but for its old pending row: static drop 1.77% on VDD and
+       1.97% on VSS against 2%, fed at the 568 and 497 points of
+       power.sources
    * - drc
      - pass in a run of its own (``build/signoff/top-drc1``, 86 minutes at
        7 jobs), but for its old pending row: the deck ran on 478 of the
@@ -218,9 +222,11 @@ Run on ``build/top`` (run 9) with the routed lane (lane run 9):
 - ``make check-flat-timing`` (sta, one session a mode and corner): func
   setup -275.3 ps and hold -133.7 ps at the slow corner, hold -179.9 ps at
   the fast corner; shift hold -1,535.0 ps (slow) and -1,347.2 ps (fast).
-  The shift misses end on the lanes' reset synchronizers, whose exceptions
-  stand in the lane's SDC only, so the flat session does not carry them;
-  which of the shift misses are real was not worked out.
+  The worst shift misses end on the lanes' smp_clk reset synchronizers,
+  whose sample clock comes late behind the scan clock's one port buffer
+  (see the sign-off section) and whose exceptions stand in the lane's SDC
+  only, so the flat session does not carry them; which of them remain once
+  scan_clk has a tree was not worked out.
 - ``make check-insertion``: core_clk 765.1 ps mean (skew 817.2 ps, the
   divider included), axi_clk 939.6 ps (skew 375.0 ps), smp_clk0 to 7 626.1
   to 665.6 ps (skew 100.8 to 121.1 ps): every row misses. The check's test

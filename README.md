@@ -49,7 +49,7 @@ commit 433ed7c's RTL and the runs it names.
 | Insertion 595 ps, axi_clk 714 ps, skew | see doc/plan.rst | routed: core_clk 765.1 ps mean, skew 817.2 ps; axi_clk 939.6 ps, skew 375.0 ps; smp_clk 626.1 to 665.6 ps, skew 100.8 to 121.1 ps (open) | top run 9, `make check-insertion` |
 | Routed arrival within 25 ps of the clock plan | 25 ps | routed: gates 491.8 to 557.9 ps (plan 410), lane core_clk pins 548.8 to 592.4 ps (plan 445), stores and tables 659.6 to 748.8 ps (plan 550), lane smp_clk pins 507.5 to 548.3 ps (plan 495); 981 misses (open) | top run 9, `make top-check-plan-routed` |
 | Idle power at most 15% of full load | 15% | 12.12% (20.44 of 168.66 mW; routed lane and routed top) | top run 9, `make check-idle-power` |
-| Top static IR drop | 2% | not reported yet | `build/signoff/top-full1` |
+| Top static IR drop | 2% | VDD 1.77%, VSS 1.97% | top run 9, sign-off ir in `build/signoff/top-full1` (its VDD and VSS logs) |
 | Scan shift through every chain | all chains | 18 of 18 chains of the routed top, 38,898 scan flops; lane 2 of 2 | top run 9, `make check-scan-shift` |
 
 ## What is closed and what is open
@@ -65,8 +65,8 @@ share, SLVT, idle power, clock-path slew, insertion, the routed clock plan,
 scan shift simulation (all 18 chains pass) and flat timing. In the top's
 whole sign-off run (build/signoff/top-full1) size, design, bench, coverage,
 mutants, gatesim, equiv, rtl, grid, lvs, power, placement, parasitics,
-corners, macros, sdc, constrained and exceptions had passed when this was
-written, and drc passed in a run of its own (build/signoff/top-drc1); structure and crossings passed in runs of their own
+corners, macros, sdc, constrained, exceptions and ir had passed when this
+was written, and drc passed in a run of its own (build/signoff/top-drc1); structure and crossings passed in runs of their own
 (build/signoff/top-cross1 and top-cross2) once the lockup latches, the AXI
 byte offset and the lane-port crossings were listed.
 
