@@ -10,6 +10,10 @@ out. Figures are at the slow corner for setup and insertion and at the fast
 corner for hold, with placement parasitics at the tree, global-route
 parasitics at global routing and extracted ones after routing, each taken
 from the stage logs under ``build/top``.
+After run 9, comments in ``flow/top/global_route.tcl``,
+``flow/top/detail_route.tcl`` and ``settings/route.tcl`` were corrected;
+their content stamps changed, so ``make top`` routes again from global
+routing before it matches these files.
 
 Changes from run 6
 ------------------

@@ -1,4 +1,7 @@
 # Top detailed routing
+# It repeats flow/common/detail_route.tcl but for the bound on the router's
+# iterations. The bound stays out of that script because any change there
+# changes the routed lane's stage stamps and would route the lane again.
 
 source [file join [file dirname [info script]] .. common open.tcl]
 
@@ -15,7 +18,7 @@ if {$worst < $route_min_slack} {
 }
 
 # Route with a bounded number of repair iterations
-# Global routing leaves overflow over the lanes' east pins (runs/top_route.rst),
+# Global routing leaves overflow over the lanes' east pins (runs/top_full.rst),
 # so the router's later iterations work on those spots alone. They stop
 # after $route_end_iteration iterations, and the violations left are
 # counted and reported for sign-off to judge.

@@ -34,7 +34,7 @@ global_route -end_incremental -allow_congestion -congestion_iterations $groute_i
 # In top runs 6 and 8 it had not finished its first iteration after 15
 # minutes: most of the 3,654 failing endpoints are core_clk to axi_clk
 # paths that the tree stage's hold repair had lengthened (see
-# runs/top_route.rst). Without it, the database goes to detailed routing
+# runs/top_full.rst). Without it, the database goes to detailed routing
 # with the tree stage's repair, and sign-off measures the paths.
 if {$groute_repair_timing} {
     estimate_parasitics -global_routing

@@ -3,7 +3,7 @@
 # Detailed routing starts only from a global route within this setup
 # slack, in ps. The first full pass routes with the reset fan-out and the
 # core_clk to axi_clk paths still short, so that sign-off measures them:
-# top run 9 reached global routing at -475.3 ps without timing repair there.
+# top run 9 left global routing at -526.9 ps without timing repair there.
 set route_min_slack -600
 set min_clock_routing_layer M4
 
