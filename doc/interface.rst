@@ -581,7 +581,7 @@ than 0xF changes nothing and is answered with SLVERR. A write to a read-only
 register is ignored and answered with OKAY, and ``COMMIT<k>`` reads 0. The
 responses are OKAY (0), SLVERR (2) and DECERR (3).
 
-``STATUS.CORE_RESET`` is set from the third ``core_clk`` cycle before the core
+``STATUS.CORE_RESET`` is set from the second ``core_clk`` cycle before the core
 logic enters reset until the core logic has left it (see `Resets`_). While it
 is set, a read of a core-side status register, and a write to ``TBL_CTRL``
 with ``START`` set, are answered with SLVERR and have no effect (reads return
@@ -657,7 +657,7 @@ latencies count from power-up and can be one edge longer.
      -
      - edge 4
    * - ``STATUS.CORE_RESET`` (read in the ``axi_clk`` cycle that contains the edge)
-     - edge 2
+     - edge 3
      - edge 6
    * - lane ``smp_clk`` logic in reset
      - within 3 ``smp_clk`` edges of edge 5

@@ -126,7 +126,6 @@ module agc_regs
   lane_cfg_t [7:0]   shadow;
   lane_cfg_t [7:0]   active;
   lane_cfg_t         read_shadow;
-  lane_cfg_t         shadow_load;
 
   logic [31:0]       stat_bursts_pick;
   logic [15:0]       stat_sat_pick;
@@ -315,29 +314,43 @@ module agc_regs
 
   assign tbl_data = tbl_data_words;
 
-  // Form the shadow load value, which is the reset value in reset
-  // Sharing the reset term across the carriers leaves each flop a plain load.
-  always_comb begin
-    if (rst_n) begin
-      shadow_load.symbols = write_data[2:0];
-      shadow_load.spacing = write_data[15:4];
-      shadow_load.norm_shift = write_data[19:16];
-      shadow_load.target = write_data[15:0];
-      shadow_load.kp = write_data[23:16];
-      shadow_load.ki = write_data[31:24];
-      shadow_load.kt = write_data[7:0];
-      shadow_load.kf = write_data[15:8];
-      shadow_load.cinit = {4{write_data[30:0]}};
-    end else begin
-      shadow_load = CFG_RESET;
-    end
-  end
-
   // Write the carrier registers
   for (genvar k = 0; k < 8; k++) begin : gen_carrier
     logic carrier_write;
+    logic carrier_rst_n;
+    lane_cfg_t shadow_load;
 
     assign carrier_write = write_perform && write_allowed && write_carrier && write_lane == 3'(k);
+
+    // Give each carrier a registered copy of the synchronized AXI reset
+    // The shadow and active groups hold about 340 flops a carrier, and one
+    // reset net to all of them crossed the die from the synchronizer. The
+    // keep attribute stops synthesis from merging the eight equal flops.
+    // The copy follows rst_n one edge later; the AXI reset lasts at least
+    // four edges and the first write can be performed only after that, so
+    // both groups still load their reset value and miss no write.
+    (* keep *)
+    always_ff @(posedge clk) begin
+      carrier_rst_n <= rst_n;
+    end
+
+    // Form the shadow load value, which is the reset value in reset
+    // Sharing the reset term within the carrier leaves each flop a plain load.
+    always_comb begin
+      if (carrier_rst_n) begin
+        shadow_load.symbols = write_data[2:0];
+        shadow_load.spacing = write_data[15:4];
+        shadow_load.norm_shift = write_data[19:16];
+        shadow_load.target = write_data[15:0];
+        shadow_load.kp = write_data[23:16];
+        shadow_load.ki = write_data[31:24];
+        shadow_load.kt = write_data[7:0];
+        shadow_load.kf = write_data[15:8];
+        shadow_load.cinit = {4{write_data[30:0]}};
+      end else begin
+        shadow_load = CFG_RESET;
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -350,7 +363,7 @@ module agc_regs
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n || (carrier_write && write_offset == OFS_BURST)) begin
+      if (!carrier_rst_n || (carrier_write && write_offset == OFS_BURST)) begin
         shadow[k].symbols <= shadow_load.symbols;
         shadow[k].spacing <= shadow_load.spacing;
         shadow[k].norm_shift <= shadow_load.norm_shift;
@@ -358,7 +371,7 @@ module agc_regs
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n || (carrier_write && write_offset == OFS_AGC)) begin
+      if (!carrier_rst_n || (carrier_write && write_offset == OFS_AGC)) begin
         shadow[k].target <= shadow_load.target;
         shadow[k].kp <= shadow_load.kp;
         shadow[k].ki <= shadow_load.ki;
@@ -366,7 +379,7 @@ module agc_regs
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n || (carrier_write && write_offset == OFS_LOOPS)) begin
+      if (!carrier_rst_n || (carrier_write && write_offset == OFS_LOOPS)) begin
         shadow[k].kt <= shadow_load.kt;
         shadow[k].kf <= shadow_load.kf;
       end
@@ -374,7 +387,7 @@ module agc_regs
 
     for (genvar s = 0; s < 4; s++) begin : gen_cinit
       always_ff @(posedge clk) begin
-        if (!rst_n || (carrier_write && write_offset == 4'(5 + s))) begin
+        if (!carrier_rst_n || (carrier_write && write_offset == 4'(5 + s))) begin
           shadow[k].cinit[s] <= shadow_load.cinit[s];
         end
       end
@@ -384,7 +397,7 @@ module agc_regs
     // The active group also loads during the reset, which lasts at least two
     // edges, so it takes the shadow's reset value without a reset of its own.
     always_ff @(posedge clk) begin
-      if (!rst_n || (carrier_write && write_offset == OFS_COMMIT && write_data[0])) begin
+      if (!carrier_rst_n || (carrier_write && write_offset == OFS_COMMIT && write_data[0])) begin
         active[k] <= shadow[k];
       end
     end

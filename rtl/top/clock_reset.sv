@@ -50,6 +50,10 @@ module clock_reset (
   );
 
   // Detect the release of the synchronized core reset
+  // The keep attribute stops synthesis from merging this flop with
+  // core_stage_rst_n, which has the same input: the merged flop sat between
+  // the divider and the lanes' reset flops, far from both.
+  (* keep *)
   always_ff @(posedge core_clk_root) begin
     core_release_seen <= core_sync_rst_n;
   end
@@ -106,15 +110,17 @@ module clock_reset (
     core_logic_rst_n <= core_stage_rst_n;
   end
 
-  // Flag the core reset from the synchronizer until the logic has left it
-  // The pipeline terms and the cycle after the release are registered
-  // together one stage early, so only the synchronizer output stays
-  // combinational.
+  // Flag the core reset from the cycle after the synchronizer until the
+  // logic has left it
+  // The flag is registered alone, so no path runs from the synchronizer's
+  // output across the die into the AXI register file. It rises one edge
+  // after the synchronized reset, still two edges before the core logic
+  // enters reset.
   always_ff @(posedge core_clk_root) begin
     core_reset_tail <= !core_sync_rst_n || !core_stage_rst_n || !core_logic_rst_n;
   end
 
-  assign core_in_reset = !core_sync_rst_n || core_reset_tail;
+  assign core_in_reset = core_reset_tail;
 
   // Synchronize the AXI reset
   reset_sync u_axi_reset_sync (
