@@ -389,12 +389,25 @@ compares the routed arrivals with it. The figures are derived below.
    * - smp_clk flops, in the lane and the top's sample registers
      - 595 (lane tree budget 100)
      - 80 ps skew for each smp_clk
-   * - scan_clk
-     - not balanced
-     -
+   * - scan_clk at the root muxes' test inputs
+     - the functional offsets: every root's registers at one mean, axi_clk's behind core_clk's by the divider
+     - within 10 ps of those offsets on the estimate (``flow/top/scan_clock.tcl``)
 
 Every core_clk register, in the top and inside the lanes, is planned at the
 specification's 595 ps, and every axi_clk register at 714 ps.
+
+Scan clock
+  ``scan_clk`` enters each clock root through its mux's test input: core_clk
+  and axi_clk beside the port in the south-west corner, the eight sample
+  clocks at their ports along the north edge. Functional mode holds it low,
+  so neither the tree nor repair sees it, and the flow's scanclk stage builds
+  it after the tree: a trunk along the south edge and up the lane channel
+  nearest the middle of the sample muxes, halving along the north edge to
+  each of them, and pad buffers before each test input. The pads give each
+  root in shift the offset that its functional tree gives it, so that the
+  hold repair of functional mode holds for the shift paths too: the sample
+  and core_clk registers at one mean arrival and the axi_clk registers behind
+  core_clk's by the divider's delay.
 
 Lane clock pins
   The lane's tree is budgeted at 150 ps from its ``core_clk`` pin to its

@@ -329,10 +329,22 @@ move_pins [list [$engine_gate findITerm CLK]] $net
 # the engine branch instead, padded to the gates' target, which gives each
 # of those paths the 185 ps between the gate and register targets. Hold
 # repair pays for the same amount on its few near loads.
-set sync_pins [lmap iterm $free_pins {expr {[string match $early_sync_pattern [[$iterm getInst] getName]] ? $iterm : [continue]}}]
-set free_pins [lmap iterm $free_pins {expr {[string match $early_sync_pattern [[$iterm getInst] getName]] ? [continue] : $iterm}}]
+# The release detector that clears the divider hangs there too: clocked as
+# an ordinary register (664 ps), it launched 600 ps after the divider's
+# early clock and missed by 291.9 ps after the tree in top run 10.
+proc early_sync {inst} {
+    global early_sync_patterns
+    foreach pattern $early_sync_patterns {
+        if {[string match $pattern [$inst getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+set sync_pins [lmap iterm $free_pins {expr {[early_sync [$iterm getInst]] ? $iterm : [continue]}}]
+set free_pins [lmap iterm $free_pins {expr {[early_sync [$iterm getInst]] ? [continue] : $iterm}}]
 if {[llength $sync_pins] != $early_sync_count} {
-    error "cts: [llength $sync_pins] flops match $early_sync_pattern, expected $early_sync_count"
+    error "cts: [llength $sync_pins] flops match $early_sync_patterns, expected $early_sync_count"
 }
 lassign [location_of [[lindex $sync_pins 0] getInst]] sync_x sync_y
 set sync_start [add_buffer $branch_buffer clk_reset_sync_root $net $sync_x $sync_y]

@@ -247,6 +247,15 @@ set synchronizer [lsort -command compare_names [lmap inst [$block getInsts] {
 if {[llength $synchronizer] != 3} {
     error "gates: [llength $synchronizer] flops in the core reset synchronizer, expected 3"
 }
+# The divider's release detector samples the synchronizer's output and
+# shares its early clock (cts.tcl), so it stands beside it
+set release_seen [lmap inst [$block getInsts] {
+    expr {[string match {u_clock_reset[./]core_release_seen*} [$inst getName]] ? $inst : [continue]}
+}]
+if {[llength $release_seen] != 1} {
+    error "gates: [llength $release_seen] release detector flops, expected 1"
+}
+lappend synchronizer [lindex $release_seen 0]
 set die_box [$block getDieArea]
 set middle_x [expr {([$die_box xMin] + [$die_box xMax]) / 2.0 / $dbu}]
 set channel_y [expr {[[[instance u_lane0] getBBox] yMin] / double($dbu) - $macro_channel / 2.0}]

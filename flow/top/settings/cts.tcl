@@ -19,9 +19,10 @@ set pad_buffer BUFx2_ASAP7_75t_L
 set pad_step 18
 set divider_pattern u_clock_reset/divider*
 
-# Core reset synchronizer, clocked at the gates' target
-set early_sync_pattern u_clock_reset/u_core_reset_sync/*
-set early_sync_count 3
+# Core reset synchronizer and the divider's release detector, clocked at
+# the gates' target
+set early_sync_patterns {u_clock_reset/u_core_reset_sync/* u_clock_reset/core_release_seen*}
+set early_sync_count 4
 
 # Register trees
 # Every leaf buffer drives at most 30 sinks, at the same depth, and each
