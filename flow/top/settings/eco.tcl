@@ -1,0 +1,29 @@
+# Top routed timing ECO settings
+
+# The stage also reads the global and detailed routing stages' settings
+# (settings/groute.tcl, settings/route.tcl).
+
+# Repair margins on the extracted parasitics, in ps
+set eco_setup_margin 5
+set eco_hold_margin 5
+# Share of the failing setup endpoints that setup repair works on, in
+# percent (0 is the worst alone)
+set eco_repair_tns 100
+# Passes of each repair, and the hold buffers allowed as a share of the
+# instances, in percent
+set eco_max_passes 10
+set eco_max_buffer_percent 5
+
+# Clocks whose port registers are balanced, and the pad buffer with its
+# nominal delay at the slow corner, in ps
+set eco_port_clocks {core_clk axi_clk}
+# Leaves are padded until their means lie within this share of the spread
+# that sign-off allows (twice 5% of the period) below the latest leaf.
+# Padding every leaf up to the latest cost 1,794 hold buffers on top run 9.
+set eco_port_spread_share 0.7
+set eco_clock_pad_buffer BUFx2_ASAP7_75t_L
+set eco_clock_pad_step 18
+# Inputs whose registers are no port registers: the asynchronous resets,
+# which have no port budget (sign-off counted 606 core_clk port registers
+# in top run 9, the two reset catch flops not among them)
+set eco_port_exclude {core_rst_n axi_rst_n}
