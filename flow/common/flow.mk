@@ -64,11 +64,15 @@ $(1)_ORFS_ARGS = DESIGN_CONFIG=$$(abspath $$($(1)_CONFIG)) WORK_HOME=$$($(1)_ORF
 
 $$(eval $$(call content_stamp,$$($(1)_BUILD)/stamps/synth.sha1,$$($(1)_RTL) $$($(1)_SDC) $$($(1)_CONFIG) $$($(1)_SYNTH_EXTRA),synth $$($(1)_DESIGN) $$($(1)_RTL) $$($(1)_DONT_USE)))
 
+# The kit flow's synthesis runs serially: its rule for 1_2_yosys.v and
+# 1_2_yosys.sdc is not grouped, so under make -j both targets started
+# Yosys at once and the two runs wrote the same mem.json (a CI run failed
+# on it).
 $$($(1)_BUILD)/synth.odb: $$($(1)_BUILD)/stamps/synth.sha1
 	@mkdir -p $$($(1)_BUILD)/logs $$($(1)_BUILD)/reports
 	@echo "$(1): synthesis of $$($(1)_DESIGN), log $$($(1)_BUILD)/logs/synth.log, `date -u +%H:%M:%S`"
 	@TMPDIR=/tmp $$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $$($(1)_ORFS_ARGS) clean_synth > $$($(1)_BUILD)/logs/synth.log 2>&1
-	@TMPDIR=/tmp $$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $$($(1)_ORFS_ARGS) synth >> $$($(1)_BUILD)/logs/synth.log 2>&1 \
+	@TMPDIR=/tmp $$(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile $$($(1)_ORFS_ARGS) synth >> $$($(1)_BUILD)/logs/synth.log 2>&1 \
 	  || { tail -40 $$($(1)_BUILD)/logs/synth.log; echo "$(1): synthesis failed"; exit 1; }
 	@cp $$($(1)_ORFS_RESULTS)/1_2_yosys.v $$($(1)_BUILD)/synth.v
 	@cp $$($(1)_ORFS_REPORTS)/synth_stat.txt $$($(1)_BUILD)/reports/synth.stat.txt
