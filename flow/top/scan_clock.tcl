@@ -14,7 +14,8 @@
 # root's registers see scan_clk with the offsets that the functional trees
 # give them: the sample and core_clk registers at one mean arrival, and the
 # axi_clk registers behind them by the divider's delay, as in functional
-# mode, whose hold repair then holds for shift too.
+# mode, whose hold repair then holds for shift too. The muxes' select,
+# scan_mode, is buffered here as well.
 
 source [file join [file dirname [info script]] .. common open.tcl]
 source [file join [file dirname [info script]] query.tcl]
@@ -300,6 +301,22 @@ dict for {root entry} $roots {
 close $report
 if {$worst > 2 * $scan_pad_tolerance + $scan_pad_step} {
     error [format "scan_clock: a test input is %.1f ps off its target" $worst]
+}
+
+# The root muxes' select
+# scan_mode is held by case analysis in the flow too, and its one port
+# buffer drove the twenty select pins across the die (top run 10: 3.9 ns
+# of slew at the sample muxes at sign-off). Repair buffers the net once
+# the case is lifted; the scan clock's nets are clock nets now, which it
+# leaves alone.
+unset_case_analysis [get_ports scan_mode]
+estimate_parasitics -placement
+repair_design
+foreach inst [$block getInsts] {
+    if {[string match scan_mode_port_buffer* [$inst getName]]} {
+        set select_net [[$inst findITerm Y] getNet]
+        puts "scan_clock: scan_mode's port buffer drives [expr {[llength [$select_net getITerms]] - 1}] pins after repair"
+    }
 }
 
 detailed_placement
