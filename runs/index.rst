@@ -160,3 +160,23 @@ extracted ones. Area is the synthesized cell area.
      - 1 router marker; deck not finished
      -
      - top_full.rst
+   * - top run 10
+     - top, frozen RTL (42bd30f), scanclk and eco stages
+     - GDS; sign-off timing checks alone
+     - -305.5 routed (sign-off SS)
+     - -104,897.9 (flow, final)
+     - -193.3 (sign-off FF), shift -273.0
+     - 3,560 after 5 iterations
+     - 0 router markers after the ECO
+     -
+     - top_run10.rst
+   * - top run 11
+     - top, run 10 with the release detector on the early clock, clocks on M6 and M7
+     - detailed routing; its ECO stopped on a pin without access (DRT-1231)
+     - -141.1 after the tree, -273.8 routed before the ECO (flow)
+     - -36,869.9 after the tree
+     - +1.9 after the tree, -160.2 routed before the ECO (flow)
+     - 5,706 after 5 iterations
+     - 0 router markers before the ECO
+     -
+     - top_run10.rst

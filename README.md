@@ -7,18 +7,22 @@ filter before data arrives. It is built in ASAP7 at 1228.8 MHz as eight
 identical lane partitions (`agc_lane`, hardened once) and a top
 (`columnar_agc`) with eight 256x128 TRS stores and two 256x256 filter tables.
 
-![Routed top, top run 9](runs/top_routed.png)
+![Routed top, top run 10](runs/top10_routed.png)
 
 The design is **not signed off**. The lane partition is routed to GDS and
 passes every sign-off check (build/signoff/lane-full3, recorded in
-runs/signoff.csv). The top is routed to GDS for the first time (top run 9,
-[runs/top_full.rst](runs/top_full.rst)) and its whole sign-off run in both
-modes (build/signoff/top-full1) was still running its layout deck when
-these figures were taken: of the checks that had reported, slack and
-electrical (slew on the scan clock) miss and the rest pass, and the clock
-tree misses the clock plan by about 100 to 190 ps.
-The table gives every target against its latest measured figure, from
-commit 433ed7c's RTL and the runs it names.
+runs/signoff.csv). The RTL is frozen (see [RTL freeze](#rtl-freeze)). The
+top reaches GDS on the frozen RTL (top run 10,
+[runs/top_run10.rst](runs/top_run10.rst)) with a scan clock tree and a
+routed timing ECO stage. Run 11 (the divider's release detector on the
+early clock, clock nets on M6 and M7) is routed but its ECO stopped on a
+pin that the router could not reach, so it has no GDS. No whole sign-off run of
+the top has reported to its end: top run 9's first stopped at a landing and
+its second was ended by the machine's memory limit, and on run 10 only the
+timing checks were run. Slack and electrical miss at the top, and clocks
+on run 9; every other check that has reported passes.
+The table gives every target against its latest measured figure, from the
+RTL of commit 42bd30f and the runs it names.
 
 ## Targets and results
 
@@ -27,14 +31,14 @@ commit 433ed7c's RTL and the runs it names.
 | Bench, ten runs on RTL | all pass | all pass | `make ci`, commit of this README |
 | Update latency, all carriers bursting | 2,500 cycles | 166 cycles | bench `+test=workload` |
 | RE stall cycles | 0 | 0 | bench `+test=workload` |
-| Line and branch coverage | 90% | top 99.5% and 98.1%, lane 99.5% and 98.2% | sign-off coverage, `build/signoff/top-full1` (commit 433ed7c) and `lane-function` |
-| Mutants | 26 of 30, 14 of 20 control | top 26 of 30 and 17 of 20, lane 26 of 30 and 17 of 20 | sign-off mutants, `build/signoff/top-full1` (commit 433ed7c) and `lane-function` (lane before the last case change); 7 survivors have no better test yet |
+| Line and branch coverage | 90% | top 99.5% and 98.1%, lane 99.5% and 98.2% | sign-off coverage, `build/signoff/top-func10` (commit 42bd30f) and `lane-function` |
+| Mutants | 26 of 30, 14 of 20 control | top 26 of 30 and 17 of 20, lane 26 of 30 and 17 of 20 | sign-off mutants, `build/signoff/top-func10` (commit 42bd30f) and `lane-function` (lane before the last case change); 7 survivors have no better test yet |
 | Lane cells | 52,000 (plan 26,000) | 36,810 | lane run 9 ([runs/lane_size.rst](runs/lane_size.rst)) |
-| Top cells, own logic | 48,000 (1.5 x 32,000) | 46,438 | top run 3 synthesis, sign-off size |
+| Top cells, own logic | 48,000 (1.5 x 32,000) | 47,067 | top run 10 synthesis (commit 42bd30f) |
 | Lane setup / hold slack, sign-off | 0 / 0 | +9.5 / +4.9 ps | lane run 9, whole sign-off run `build/signoff/lane-full3` |
 | Top setup slack at placement | -41 ps (5% of the period) | +3.6 ps, TNS 0 | top run 3 ([runs/top_place.rst](runs/top_place.rst)) |
-| Top setup / hold slack after the tree | 0 / 0 | -197.3 / -140.8 ps (open) | top run 8 ([runs/top_full.rst](runs/top_full.rst)) |
-| Top setup / hold slack, routed | 0 / 0 | sign-off: func -275.3 / -179.9 ps, shift hold -1,491.4 ps; flat: the same in func (open) | top run 9, `build/signoff/top-full1`, `make check-flat-timing` |
+| Top setup / hold slack after the tree | 0 / 0 | -141.1 / +1.9 ps (setup open) | top run 11 ([runs/top_run10.rst](runs/top_run10.rst)) |
+| Top setup / hold slack, routed | 0 / 0 | sign-off: func setup -305.5 ps, hold -193.3 ps (FF), shift hold -273.0 ps (open) | top run 10, `build/signoff/top10-timing` (timing checks alone); run 9 had shift hold -1,491.4 ps |
 | Strobe to gate slack | 30 ps | -69.1 to -119.7 ps for lanes 0 to 3 and 6, routed (open) | top run 9, flow's final report |
 | Lane clock tree insertion | 150 ps budget | 121 to 135 ps | lane run 9 |
 | Clock slew at registers (lane) | 60 ps | 35.8 ps | lane run 9 |
@@ -46,38 +50,68 @@ commit 433ed7c's RTL and the runs it names.
 | core_clk flops behind the nine gates | 95% | 98.1% (synthesized netlists) | `make check-gated-share` |
 | SLVT share | 35% of cells | 24.0% (lane), 19.5% (top), 23.2% (block), without fill, taps and decap | lane run 9, top run 9, `make check-slvt` |
 | No control output unknown after reset | none | none | `make check-four-state` |
-| Insertion 595 ps, axi_clk 714 ps, skew | see doc/plan.rst | routed: core_clk 765.1 ps mean, skew 817.2 ps; axi_clk 939.6 ps, skew 375.0 ps; smp_clk 626.1 to 665.6 ps, skew 100.8 to 121.1 ps (open) | top run 9, `make check-insertion` |
-| Routed arrival within 25 ps of the clock plan | 25 ps | routed: gates 491.8 to 557.9 ps (plan 410), lane core_clk pins 548.8 to 592.4 ps (plan 445), stores and tables 659.6 to 748.8 ps (plan 550), lane smp_clk pins 507.5 to 548.3 ps (plan 495); 981 misses (open) | top run 9, `make top-check-plan-routed` |
+| Insertion 595 ps, axi_clk 714 ps, skew | see doc/plan.rst | routed: core_clk 791.6 ps mean, axi_clk 929.4 ps (flow's final report); run 9 skew 817.2 ps core_clk, 375.0 ps axi_clk, smp_clk 100.8 to 121.1 ps (open) | top run 10; run 9 `make check-insertion` |
+| Routed arrival within 25 ps of the clock plan | 25 ps | routed: gates 492.8 to 563.7 ps (plan 410), lane core_clk pins 569.5 to 598.5 ps (plan 445), stores and tables 665.5 to 736.4 ps (plan 550); 998 misses (open) | top run 10, `make top-check-plan-routed` |
 | Idle power at most 15% of full load | 15% | 12.12% (20.44 of 168.66 mW; routed lane and routed top) | top run 9, `make check-idle-power` |
 | Top static IR drop | 2% | VDD 1.77%, VSS 1.97% | top run 9, sign-off ir in `build/signoff/top-full1` (its VDD and VSS logs) |
 | Scan shift through every chain | all chains | 18 of 18 chains of the routed top, 38,898 scan flops; lane 2 of 2 | top run 9, `make check-scan-shift` |
 
 ## What is closed and what is open
 
-Closed: the specification and reference model, the full RTL at both levels,
-the self-checking bench with the test of every serious review finding, the
-lane from synthesis to GDS with a whole sign-off run, and at the top the
-floorplan, power grid and feed points, placement, scan (two chains, 8 lockup
-latches), its clock tree, routing and GDS (top run 9). `CORR_LAGS` is 3 (see
-[runs/lane_size.rst](runs/lane_size.rst)). The project's own checks are all
-written and have run on the routed top: floorplan, four-state reset, gated
-share, SLVT, idle power, clock-path slew, insertion, the routed clock plan,
-scan shift simulation (all 18 chains pass) and flat timing. In the top's
-whole sign-off run (build/signoff/top-full1) size, design, bench, coverage,
-mutants, gatesim, equiv, rtl, grid, lvs, power, placement, parasitics,
-corners, macros, sdc, constrained, exceptions and ir had passed when this
-was written, and drc passed in a run of its own (build/signoff/top-drc1); structure and crossings passed in runs of their own
-(build/signoff/top-cross1 and top-cross2) once the lockup latches, the AXI
-byte offset and the lane-port crossings were listed.
+Closed: the specification and reference model, the full RTL at both levels
+(frozen), the self-checking bench with the test of every serious review
+finding, the lane from synthesis to GDS with a whole sign-off run, and at
+the top the floorplan, power grid and feed points, placement, scan (two
+chains, 8 lockup latches), its clock tree, the scan clock's tree, routing,
+a routed timing ECO stage and GDS (top runs 9 and 10). `CORR_LAGS` is 3
+(see [runs/lane_size.rst](runs/lane_size.rst)). The project's own checks
+are all written and have run on the routed top (run 9): floorplan,
+four-state reset, gated share, SLVT, idle power, clock-path slew,
+insertion, the routed clock plan, scan shift simulation (all 18 chains
+pass) and flat timing. On top run 9, in the checks that reported across
+its sign-off runs (build/signoff/top-full1, top-full9, top-drc1,
+top-cross1 and top-cross2), size, design, bench, coverage, mutants,
+gatesim, equiv, rtl, structure, crossings, grid, lvs, drc, power,
+placement, parasitics, corners, macros, sdc, constrained, exceptions and ir
+pass; on top run 10, parasitics and corners pass in the timing checks'
+run.
 
 Open, each with a row in [signoff/pending](signoff/pending): the top's
-timing (sign-off: func setup -275.3 ps, hold -179.9 ps at FF, shift hold
--1,491.4 ps), the scan clock, which crosses the die from one port buffer
-(5.5 ns of slew at the sample clock muxes), the top's clock tree, which misses the clock plan by about 100 ps at the gates and
-190 ps at the registers once routed; the flat timing of the top with its lanes; and the lane's
-utilization (52% against 58%). RTL freeze is not declared: the runs call
-for two more RTL changes at the top (see [runs/top_full.rst](runs/top_full.rst),
-"Open after this pass"), and the top has not met timing on any RTL yet.
+timing (top run 10 at sign-off: func setup -305.5 ps on the divider's
+release path, which run 11 moves to -141.1 ps after the tree; hold -193.3
+ps at FF on scan hops; shift hold -273.0 ps, from -1,491.4 ps in run 9), the
+clocks at the port registers (run 9: up to 114.2 ps off their mean on
+core_clk against 40.7 ps), the slew on the root muxes' select (scan_mode
+has one port buffer; the flow's fix is not yet in a run), the top's clock
+tree against the clock plan (gates about 130 ps late once routed), the
+routing check, which has not finished in a whole run, the flat timing of
+the top with its lanes, and the lane's utilization (52% against 58%). No
+whole top sign-off run has reported to its end, so levels and record stay
+open too.
+
+## RTL freeze
+
+The RTL is frozen at commit 42bd30f. Its last three changes each came from
+a routed top run (runs/top_full.rst, runs/top_run10.rst):
+
+- `core_in_reset` is the registered `core_reset_tail` alone, so no path runs
+  from the core reset synchronizer's output across the die into the AXI
+  register file (top run 8: -185.3 ps). `STATUS.CORE_RESET` now rises at
+  edge 3 of a core reset, two edges before the core logic enters it
+  (doc/interface.rst).
+- `core_release_seen` carries a keep attribute, so synthesis no longer
+  merges it with `core_stage_rst_n`, whose loads pulled the merged flop
+  away from the divider (top run 9: -176.4 ps routed).
+- Each carrier's shadow and active configuration groups take a registered
+  copy of the synchronized AXI reset, in place of one reset net to all
+  2,700 flops from the synchronizer (top run 9: -275.3 ps at SS, 1,207
+  endpoints).
+
+Bench (22 runs), coverage (99.5% of lines, 98.1% of branches), mutants (26
+of 30, 17 of 20 in control logic) and the four-state check pass on it
+(build/signoff/top-func10). From the freeze on, `make ci` runs coverage with
+the bench and mutants on every landing, and an RTL change is a functional
+ECO with its reason and a run that shows it.
 
 ## Building and testing
 
@@ -90,7 +124,7 @@ Verilog, Python 3 with NumPy, and Tcl.
 |---|---|
 | `make -j3 ci` | the test command (what `.ci/run` calls): bench, coverage and mutants on RTL; the lane through its clock tree, with its floorplan check and early sign-off on the placed lane; the top synthesized on those lane views, with its early sign-off |
 | `make lane` | the lane through GDS and its views |
-| `make top` | the top through scan, its clock tree and routing to GDS, with its reports, checks and picture |
+| `make top` | the top through scan, its clock tree, the scan clock's tree, routing and the routed timing ECO to GDS, with its reports, checks and picture |
 | `make signoff` | every level from its sources, sign-off of both levels and the project's own checks |
 | `make checks` | the project's own checks of targets that sign-off does not measure |
 | `make cases` | regenerates `tests/cases` from the reference model |
