@@ -5,7 +5,9 @@
 # repaired once more on parasitics extracted from the routed layout. The
 # edits are routed incrementally: the wires of every net whose pins were
 # changed or moved are removed, global routing adds guides for them alone
-# and the detailed router routes them among the wires that stay.
+# and the detailed router routes them among the wires that stay. On top
+# run 11 the router found no access point for a pin of an instance that
+# the stage's detailed placement had moved (DRT-1231, runs/top_run10.rst).
 
 source [file join [file dirname [info script]] .. common open.tcl]
 # Global and detailed routing as in their own stages
@@ -117,8 +119,11 @@ proc net_signature {net} {
 # clock's mean arrival there. The routed tree left the output bank's two
 # groups apart (top run 9: core_clk's DFE registers at 752 ps mean, the
 # coefficient registers at 838 ps, 784 to 899), so each leaf buffer that
-# drives port registers is padded up to the latest leaf's mean. The pads
-# are reckoned once, on the extracted parasitics, at their nominal delay.
+# drives port registers of the clocks that the settings name is padded
+# towards the latest leaf's mean. The pads are reckoned once, on the
+# extracted parasitics, at their nominal delay. On top run 10 they left
+# sign-off's port registers further apart, so the settings name no clock
+# for now (settings/eco.tcl).
 proc register_cell {inst} {
     set master [$inst getMaster]
     return [expr {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]}]

@@ -16,7 +16,12 @@ set eco_max_buffer_percent 5
 
 # Clocks whose port registers are balanced, and the pad buffer with its
 # nominal delay at the slow corner, in ps
-set eco_port_clocks {core_clk axi_clk}
+# None for now: on top run 10 the pads left sign-off's port registers
+# further from their mean than before (core_clk 256.1 ps off against run
+# 9's 114.2 ps, axi_clk 385.0 ps against 154.3 ps), and the padded AXI
+# write data registers gave the worst shift hold (-273.0 ps). The stage
+# still counts and reports the port registers.
+set eco_port_clocks {}
 # Leaves are padded until their means lie within this share of the spread
 # that sign-off allows (twice 5% of the period) below the latest leaf.
 # Padding every leaf up to the latest cost 1,794 hold buffers on top run 9.
