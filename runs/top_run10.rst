@@ -160,17 +160,20 @@ Sign-off
 --------
 
 Top run 10, timing checks alone (``build/signoff/top10-timing``: slack,
-clocks, electrical, parasitics, corners, sdc, constrained, exceptions; the
-clocks step and the three constraint checks had not reported at the
-landing):
+clocks, electrical, parasitics, corners, sdc, constrained, exceptions):
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Result
-   * - parasitics, corners
+   * - parasitics, corners, sdc, constrained, exceptions
      - pass
+   * - clocks
+     - port registers off their mean by up to 256.1 ps on core_clk (SS,
+       limit 40.7 ps, 489 of 606 over; run 9: 114.2 ps) and 385.0 ps on
+       axi_clk (limit 81.4 ps; run 9: 154.3 ps); slew 112.9 ps at TT on 12
+       clock pins (limit 60 ps)
    * - slack, func setup
      - -305.5 ps (SS), -142.9 ps (TT), -57.0 ps (FF), all on the release
        detector to the divider; 1,183 endpoints at SS; the axi_phase output
@@ -185,6 +188,12 @@ landing):
    * - electrical
      - slew over 0.32 ns on 211 pins at SS, worst 3.9 ns at the root muxes'
        select inputs (``_2_/A``, ``_3_/B``)
+
+The ECO's clock pads on the port registers' leaves made the port window
+worse, not better: the leaves that set the target (single-sink leaves at
+the far ends of the AXI tree, and the latest output bank leaves) moved
+once routed, and the pads, reckoned once at their nominal delay, added to
+the spread. The stage's settings now name no clock for it.
 
 The scan clock's tree took the shift hold misses from -1.49 ns to
 -0.27 ns and the test inputs' slew off the electrical list. The slew left

@@ -3,11 +3,13 @@
 # Repair before routing timed the wires by estimate, and the routed clocks
 # and long nets differ from it (runs/top_full.rst), so hold and setup are
 # repaired once more on parasitics extracted from the routed layout. The
-# edits are routed incrementally: the wires of every net whose pins were
-# changed or moved are removed, global routing adds guides for them alone
-# and the detailed router routes them among the wires that stay. On top
-# run 11 the router found no access point for a pin of an instance that
-# the stage's detailed placement had moved (DRT-1231, runs/top_run10.rst).
+# edits are routed again: the wires of every net whose pins were changed
+# or moved are removed, the global routes made afresh in the stage (and
+# brought up to date for the edits) guide them, and the detailed router
+# routes them among the wires that stay. The router walks the whole die
+# even so, and the stage takes about as long as detailed routing. On top
+# run 11 it found no access point for a pin of an instance that the
+# stage's detailed placement had moved (DRT-1231, runs/top_run10.rst).
 
 source [file join [file dirname [info script]] .. common open.tcl]
 # Global and detailed routing as in their own stages

@@ -19,8 +19,8 @@ early clock, clock nets on M6 and M7) is routed but its ECO stopped on a
 pin that the router could not reach, so it has no GDS. No whole sign-off run of
 the top has reported to its end: top run 9's first stopped at a landing and
 its second was ended by the machine's memory limit, and on run 10 only the
-timing checks were run. Slack and electrical miss at the top, and clocks
-on run 9; every other check that has reported passes.
+timing checks were run. Slack, clocks and electrical miss at the top;
+every other check that has reported passes.
 The table gives every target against its latest measured figure, from the
 RTL of commit 42bd30f and the runs it names.
 
@@ -80,8 +80,9 @@ Open, each with a row in [signoff/pending](signoff/pending): the top's
 timing (top run 10 at sign-off: func setup -305.5 ps on the divider's
 release path, which run 11 moves to -141.1 ps after the tree; hold -193.3
 ps at FF on scan hops; shift hold -273.0 ps, from -1,491.4 ps in run 9), the
-clocks at the port registers (run 9: up to 114.2 ps off their mean on
-core_clk against 40.7 ps), the slew on the root muxes' select (scan_mode
+clocks at the port registers (run 10: up to 256.1 ps off their mean on
+core_clk against 40.7 ps, worse than run 9's 114.2 ps after the ECO's clock
+pads, now left out), the slew on the root muxes' select (scan_mode
 has one port buffer; the flow's fix is not yet in a run), the top's clock
 tree against the clock plan (gates about 130 ps late once routed), the
 routing check, which has not finished in a whole run, the flat timing of
