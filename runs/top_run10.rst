@@ -213,3 +213,22 @@ memory limit ended the run at 12:35, about 70 minutes in, while its
 routing check, the layout deck and two top runs' detailed routing were
 running side by side (the sign-off process held 17.6 GB). Its routing,
 levels, goals, faults and record steps did not report, as in top-full1.
+
+Own checks on run 10
+--------------------
+
+Run on run 10's build with the routed lane (lane run 9):
+
+- ``make check-flat-timing``: func setup -305.5 ps (slow) and -57.0 ps
+  (fast), hold -159.2 ps (slow) and -193.3 ps (fast), the same as sign-off;
+  shift hold -388.6 ps (slow) and -279.4 ps (fast), worst on the lanes'
+  power words into the top's receivers and on lane paths whose exceptions
+  stand in the lane's SDC only.
+- ``make check-insertion``: the lane passes (147.0 ps, skew 18.3 ps); at the
+  top core_clk 776.3 ps mean with 1,046.6 ps of skew (the divider's 71.8 ps
+  included), axi_clk 1,036.6 ps with 826.3 ps (its latest register at
+  1,445.7 ps, behind the ECO's clock pads), smp_clk0 to 7 630.6 to 675.8 ps
+  with 106.9 to 130.4 ps of skew.
+- ``make top-check-plan-routed``: 998 misses (gates 492.8 to 563.7 ps, lane
+  core_clk pins 569.5 to 598.5 ps, stores 683.7 to 736.4 ps, tables 665.5
+  and 675.9 ps).

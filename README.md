@@ -50,7 +50,7 @@ RTL of commit 42bd30f and the runs it names.
 | core_clk flops behind the nine gates | 95% | 98.1% (synthesized netlists) | `make check-gated-share` |
 | SLVT share | 35% of cells | 24.0% (lane), 19.5% (top), 23.2% (block), without fill, taps and decap | lane run 9, top run 9, `make check-slvt` |
 | No control output unknown after reset | none | none | `make check-four-state` |
-| Insertion 595 ps, axi_clk 714 ps, skew | see doc/plan.rst | routed: core_clk 791.6 ps mean, axi_clk 929.4 ps (flow's final report); run 9 skew 817.2 ps core_clk, 375.0 ps axi_clk, smp_clk 100.8 to 121.1 ps (open) | top run 10; run 9 `make check-insertion` |
+| Insertion 595 ps, axi_clk 714 ps, skew | see doc/plan.rst | routed: core_clk 776.3 ps mean, skew 1,046.6 ps (divider included); axi_clk 1,036.6 ps, skew 826.3 ps after the ECO's clock pads (now left out); smp_clk 630.6 to 675.8 ps, skew 106.9 to 130.4 ps (open) | top run 10, `make check-insertion` |
 | Routed arrival within 25 ps of the clock plan | 25 ps | routed: gates 492.8 to 563.7 ps (plan 410), lane core_clk pins 569.5 to 598.5 ps (plan 445), stores and tables 665.5 to 736.4 ps (plan 550); 998 misses (open) | top run 10, `make top-check-plan-routed` |
 | Idle power at most 15% of full load | 15% | 12.12% (20.44 of 168.66 mW; routed lane and routed top) | top run 9, `make check-idle-power` |
 | Top static IR drop | 2% | VDD 1.77%, VSS 1.97% | top run 9, sign-off ir in `build/signoff/top-full1` (its VDD and VSS logs) |
@@ -68,7 +68,8 @@ a routed timing ECO stage and GDS (top runs 9 and 10). `CORR_LAGS` is 3
 are all written and have run on the routed top (run 9): floorplan,
 four-state reset, gated share, SLVT, idle power, clock-path slew,
 insertion, the routed clock plan, scan shift simulation (all 18 chains
-pass) and flat timing. On top run 9, in the checks that reported across
+pass) and flat timing; flat timing, insertion and the routed clock plan
+also on run 10. On top run 9, in the checks that reported across
 its sign-off runs (build/signoff/top-full1, top-full9, top-drc1,
 top-cross1 and top-cross2), size, design, bench, coverage, mutants,
 gatesim, equiv, rtl, structure, crossings, grid, lvs, drc, power,
