@@ -21,8 +21,9 @@ the top has reported to its end: top run 9's first stopped at a landing and
 its second was ended by the machine's memory limit, and on run 10 only the
 timing checks were run. Slack, clocks and electrical miss at the top;
 every other check that has reported passes.
-The table gives every target against its latest measured figure, from the
-RTL of commit 42bd30f and the runs it names.
+The table gives every target against its latest measured figure, each
+from the run it names (top runs 10 and 11 on the RTL of commit 42bd30f,
+top run 9 on the RTL before it).
 
 ## Targets and results
 
@@ -74,8 +75,8 @@ its sign-off runs (build/signoff/top-full1, top-full9, top-drc1,
 top-cross1 and top-cross2), size, design, bench, coverage, mutants,
 gatesim, equiv, rtl, structure, crossings, grid, lvs, drc, power,
 placement, parasitics, corners, macros, sdc, constrained, exceptions and ir
-pass; on top run 10, parasitics and corners pass in the timing checks'
-run.
+pass; on top run 10, parasitics, corners, sdc, constrained and exceptions
+pass in the timing checks' run.
 
 Open, each with a row in [signoff/pending](signoff/pending): the top's
 timing (top run 10 at sign-off: func setup -305.5 ps on the divider's
