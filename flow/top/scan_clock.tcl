@@ -263,7 +263,8 @@ proc probe_arrivals {} {
 
 # Pad each test input to its target
 # The constant is set by the root that is latest against its offset, so
-# that root takes no pad; each pad buffer stands before one test input.
+# that root takes no pad in the first round (a root that overshoots sets it
+# in later rounds); each pad buffer stands before one test input.
 set pad_count [dict create]
 for {set round 0} {$round < 8} {incr round} {
     set arrivals [probe_arrivals]
