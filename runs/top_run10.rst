@@ -199,8 +199,9 @@ The scan clock's tree took the shift hold misses from -1.49 ns to
 -0.27 ns and the test inputs' slew off the electrical list. The slew left
 is on scan_mode, the muxes' select, which is held by case analysis in the
 flow like scan_clk was and has one port buffer (BUFx4) for its twenty
-pins across the die. The scanclk stage now also lifts that case and
-repairs the net; this is in no run yet. The AXI write data inputs' shift
+pins across the die. The fanout stage now lifts that case together with
+scan_en's, so its repair buffers the net (on run 11's tree database: 4
+buffers); this is in no whole run yet. The AXI write data inputs' shift
 hold comes from the ECO's clock pads on their registers, which the
 session timed against the input budgets' reference registers read before
 the pads.

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] .. common open.tcl]
 source [file join [file dirname [info script]] query.tcl]
+source [file join [file dirname [info script]] tree.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -19,89 +20,6 @@ set_propagated_clock [all_clocks]
 
 set ::pads [dict create]
 set ::groups [dict create]
-
-# Buffer placed at a point in um, its input on a net
-proc add_buffer {master name net x y} {
-    global block dbu
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    if {$inst eq "NULL"} {
-        error "cts: cannot create $name"
-    }
-    [$inst findITerm A] connect $net
-    set output [odb::dbNet_create $block ${name}_out]
-    $output setSigType CLOCK
-    [$inst findITerm Y] connect $output
-    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    $inst setPlacementStatus PLACED
-    return $inst
-}
-
-# Move pins from their nets to another
-proc move_pins {iterms net} {
-    foreach iterm $iterms {
-        $iterm disconnect
-        $iterm connect $net
-    }
-}
-
-# Location of an instance or its pin, in um
-proc location_of {inst} {
-    global dbu
-    lassign [$inst getLocation] x y
-    return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-}
-
-# Buffers along a path of points from a start point; returns the last net
-# The buffers stand at equal steps along the whole path, no step longer
-# than the repeater spacing, and the last one at the path's end.
-proc buffer_path {net start points master prefix} {
-    global repeater_spacing
-    set corners [concat [list $start] $points]
-    set total 0.0
-    for {set k 1} {$k < [llength $corners]} {incr k} {
-        lassign [lindex $corners [expr {$k - 1}]] px py
-        lassign [lindex $corners $k] x y
-        set total [expr {$total + abs($x - $px) + abs($y - $py)}]
-    }
-    set steps [expr {max(1, int(ceil($total / $repeater_spacing)))}]
-    for {set step 1} {$step <= $steps} {incr step} {
-        set left [expr {$total * $step / $steps}]
-        for {set k 1} {$k < [llength $corners]} {incr k} {
-            lassign [lindex $corners [expr {$k - 1}]] px py
-            lassign [lindex $corners $k] x y
-            set length [expr {abs($x - $px) + abs($y - $py)}]
-            if {$left <= $length + 1e-6 || $k == [llength $corners] - 1} break
-            set left [expr {$left - $length}]
-        }
-        set fraction [expr {$length > 0 ? min(1.0, $left / $length) : 1.0}]
-        set inst [add_buffer $master ${prefix}_$step $net \
-            [expr {$px + ($x - $px) * $fraction}] [expr {$py + ($y - $py) * $fraction}]]
-        set net [[$inst findITerm Y] getNet]
-    }
-    return $net
-}
-
-# Sinks of a net other than its driver
-proc loads_of {net} {
-    return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-}
-
-# Slow-corner arrival of a clock at a pin, in ps
-proc arrival {pin_name clock} {
-    set pin [sta::find_pin $pin_name]
-    if {$pin eq "NULL" || $pin eq ""} {
-        error "cts: no pin $pin_name"
-    }
-    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-    if {![dict exists $times $clock slow]} {
-        error "cts: $pin_name has no $clock arrival at the slow corner"
-    }
-    return [expr {[dict get $times $clock slow] * 1e12}]
-}
-
-proc iterm_name {iterm} {
-    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
 
 # Mean over at most 64 sinks spread through the list
 proc mean_arrival {iterms clock} {

@@ -15,8 +15,10 @@ source [file join [file dirname [info script]] .. common open.tcl]
 # Global and detailed routing as in their own stages
 source [file join [file dirname [info script]] settings groute.tcl]
 source [file join [file dirname [info script]] settings route.tcl]
+source [file join [file dirname [info script]] tree.tcl]
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 
@@ -148,18 +150,6 @@ proc port_registers {} {
     return [dict values $found]
 }
 
-proc slow_arrival {pin_name clock} {
-    set pin [sta::find_pin $pin_name]
-    if {$pin eq "NULL" || $pin eq ""} {
-        error "eco: no pin $pin_name"
-    }
-    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-    if {![dict exists $times $clock slow]} {
-        return ""
-    }
-    return [expr {[dict get $times $clock slow] * 1e12}]
-}
-
 proc balance_port_clocks {} {
     global block eco_port_clocks eco_clock_pad_buffer eco_clock_pad_step eco_port_spread_share report_dir
     set registers [port_registers]
@@ -179,8 +169,9 @@ proc balance_port_clocks {} {
             if {$clock_pin eq "NULL"} {
                 error "eco: port register [$inst getName] has no CLK pin"
             }
-            set arrival [slow_arrival "[$inst getName]/[[$clock_pin getMTerm] getName]" $clock]
-            if {$arrival eq ""} continue
+            set times [slow_arrivals "[$inst getName]/[[$clock_pin getMTerm] getName]"]
+            if {![dict exists $times $clock]} continue
+            set arrival [dict get $times $clock]
             lappend arrivals $arrival
             set driver [[$clock_pin getNet] getFirstOutput]
             dict lappend leaves [[$driver getInst] getName] $arrival
@@ -213,20 +204,10 @@ proc balance_port_clocks {} {
                 continue
             }
             set input [$inst findITerm A]
-            lassign [$inst getLocation] x y
+            lassign [location_of $inst] x y
             for {set k 1} {$k <= $count} {incr k} {
-                set pad [odb::dbInst_create $block [[ord::get_db] findMaster $eco_clock_pad_buffer] eco_clk_pad_${leaf}_$k]
-                if {$pad eq "NULL"} {
-                    error "eco: cannot create a pad for $leaf"
-                }
-                [$pad findITerm A] connect [$input getNet]
-                set net [odb::dbNet_create $block eco_clk_pad_${leaf}_${k}_out]
-                $net setSigType CLOCK
-                [$pad findITerm Y] connect $net
-                $pad setLocation $x $y
-                $pad setPlacementStatus PLACED
-                $input disconnect
-                $input connect $net
+                set pad [add_buffer $eco_clock_pad_buffer eco_clk_pad_${leaf}_$k [$input getNet] $x $y]
+                move_pins [list $input] [[$pad findITerm Y] getNet]
             }
             set sinks [llength [lmap iterm [[[$inst findITerm Y] getNet] getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
             set line [format "eco: %s leaf %s at %.1f ps, %d of its %d sinks at ports, %d pads" \

@@ -15,10 +15,11 @@
 # give them: the sample and core_clk registers at one mean arrival, and the
 # axi_clk registers behind them by the divider's delay, as in functional
 # mode, whose hold repair then holds for shift too. The muxes' select,
-# scan_mode, is buffered here as well.
+# scan_mode, is buffered by the fanout stage's repair.
 
 source [file join [file dirname [info script]] .. common open.tcl]
 source [file join [file dirname [info script]] query.tcl]
+source [file join [file dirname [info script]] tree.tcl]
 # The clock wire estimate of the tree stage
 source [file join [file dirname [info script]] settings cts.tcl]
 
@@ -32,64 +33,6 @@ set_wire_rc -clock -resistance [lindex $clock_wire_rc 0] -capacitance [lindex $c
 set_wire_rc -signal -resistance [lindex $clock_wire_rc 0] -capacitance [lindex $clock_wire_rc 1]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-# Buffer placed at a point in um, its input on a net
-proc scan_buffer {master name net x y} {
-    global block dbu
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    if {$inst eq "NULL"} {
-        error "scan_clock: cannot create $name"
-    }
-    [$inst findITerm A] connect $net
-    set output [odb::dbNet_create $block ${name}_out]
-    $output setSigType CLOCK
-    [$inst findITerm Y] connect $output
-    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    $inst setPlacementStatus PLACED
-    return $inst
-}
-
-proc point_of {inst} {
-    global dbu
-    lassign [$inst getLocation] x y
-    return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-}
-
-# Buffers at equal steps along a path of points, none further apart than
-# the repeater spacing and the last at the end; returns the last net.
-proc scan_path {net points prefix} {
-    global scan_clock_spacing scan_clock_buffer
-    set total 0.0
-    for {set k 1} {$k < [llength $points]} {incr k} {
-        lassign [lindex $points [expr {$k - 1}]] px py
-        lassign [lindex $points $k] x y
-        set total [expr {$total + abs($x - $px) + abs($y - $py)}]
-    }
-    set steps [expr {max(1, int(ceil($total / $scan_clock_spacing)))}]
-    for {set step 1} {$step <= $steps} {incr step} {
-        set left [expr {$total * $step / $steps}]
-        for {set k 1} {$k < [llength $points]} {incr k} {
-            lassign [lindex $points [expr {$k - 1}]] px py
-            lassign [lindex $points $k] x y
-            set length [expr {abs($x - $px) + abs($y - $py)}]
-            if {$left <= $length + 1e-6 || $k == [llength $points] - 1} break
-            set left [expr {$left - $length}]
-        }
-        # Manhattan: x first, then y
-        set dx [expr {abs($x - $px)}]
-        if {$left <= $dx} {
-            set bx [expr {$px + ($x > $px ? $left : -$left)}]
-            set by $py
-        } else {
-            set bx $x
-            set rest [expr {min($left - $dx, abs($y - $py))}]
-            set by [expr {$py + ($y > $py ? $rest : -$rest)}]
-        }
-        set inst [scan_buffer $scan_clock_buffer ${prefix}_$step $net $bx $by]
-        set net [[$inst findITerm Y] getNet]
-    }
-    return $net
-}
 
 # The ten root muxes, by the cell that takes scan_clk
 # Returns {root {iterm output_pin_name clock}}, the output pin being the
@@ -142,23 +85,6 @@ proc root_muxes {} {
     return [list [lindex $buffer 0] $roots]
 }
 
-# Slow-corner arrival of a clock at a pin, in ps
-proc arrival_at {pin_name clock} {
-    set pin [sta::find_pin $pin_name]
-    if {$pin eq "NULL" || $pin eq ""} {
-        error "scan_clock: no pin $pin_name"
-    }
-    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-    if {![dict exists $times $clock slow]} {
-        error "scan_clock: $pin_name has no $clock arrival at the slow corner"
-    }
-    return [expr {[dict get $times $clock slow] * 1e12}]
-}
-
-proc iterm_name {iterm} {
-    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-
 lassign [root_muxes] port_buffer roots
 
 # Functional offsets at the slow corner
@@ -176,7 +102,7 @@ dict for {root entry} $roots {
     if {$mean <= 0} {
         error "scan_clock: $clock has no mean arrival; the stage needs the built tree"
     }
-    dict set mux_out $root [arrival_at $output $clock]
+    dict set mux_out $root [arrival $output $clock]
     dict set tree_part $root [expr {$mean - [dict get $mux_out $root]}]
     puts [format "scan_clock: %-5s %s mean %.1f ps, mux output %.1f ps, tree %.1f ps" $root $clock $mean [dict get $mux_out $root] [dict get $tree_part $root]]
 }
@@ -193,13 +119,13 @@ dict set offset axi [expr {-[dict get $tree_part core] + [dict get $mux_out axi]
 set samples {}
 dict for {root entry} $roots {
     if {[string match smp* $root]} {
-        lappend samples [list [lindex [point_of [[lindex $entry 0] getInst]] 0] $root]
+        lappend samples [list [lindex [location_of [[lindex $entry 0] getInst]] 0] $root]
     }
 }
 set samples [lsort -real -index 0 $samples]
 set mux_y 0.0
 foreach sample $samples {
-    set mux_y [expr {$mux_y + [lindex [point_of [[lindex [dict get $roots [lindex $sample 1]] 0] getInst]] 1]}]
+    set mux_y [expr {$mux_y + [lindex [location_of [[lindex [dict get $roots [lindex $sample 1]] 0] getInst]] 1]}]
 }
 set mux_y [expr {$mux_y / [llength $samples]}]
 set middle [expr {([lindex $samples 0 0] + [lindex $samples end 0]) / 2}]
@@ -219,26 +145,26 @@ if {$channel eq ""} {
     error "scan_clock: no channel between lanes"
 }
 set top_y [expr {$mux_y - $scan_clock_below}]
-lassign [point_of $port_buffer] start_x start_y
+lassign [location_of $port_buffer] start_x start_y
 set source_net [[$port_buffer findITerm Y] getNet]
 $source_net setSigType CLOCK
-set trunk [scan_path $source_net [list [list $start_x $start_y] [list $channel $start_y] [list $channel $top_y]] scan_clk_trunk]
+set trunk [buffer_path $source_net [list $start_x $start_y] [list [list $channel $start_y] [list $channel $top_y]] \
+    $scan_clock_buffer scan_clk_trunk $scan_clock_spacing]
 puts [format "scan_clock: trunk from (%.1f, %.1f) up the channel at x %.1f to y %.1f" $start_x $start_y $channel $top_y]
 
 proc build_node {net from samples prefix} {
-    global roots top_y
+    global roots top_y scan_clock_buffer scan_clock_spacing
     if {[llength $samples] == 1} {
         set iterm [lindex [dict get $roots [lindex $samples 0 1]] 0]
-        set point [point_of [$iterm getInst]]
-        set output [scan_path $net [list $from [list [lindex $point 0] $top_y]] ${prefix}_leaf]
-        $iterm disconnect
-        $iterm connect $output
+        set point [location_of [$iterm getInst]]
+        move_pins [list $iterm] [buffer_path $net $from [list [list [lindex $point 0] $top_y]] \
+            $scan_clock_buffer ${prefix}_leaf $scan_clock_spacing]
         return
     }
     set half [expr {[llength $samples] / 2}]
     foreach part [list [lrange $samples 0 [expr {$half - 1}]] [lrange $samples $half end]] side {w e} {
         set here [list [expr {([lindex $part 0 0] + [lindex $part end 0]) / 2}] $top_y]
-        set output [scan_path $net [list $from $here] ${prefix}_$side]
+        set output [buffer_path $net $from [list $here] $scan_clock_buffer ${prefix}_$side $scan_clock_spacing]
         build_node $output $here $part ${prefix}_$side
     }
 }
@@ -256,7 +182,7 @@ proc probe_arrivals {} {
     sta::worst_slack_cmd max
     set found [dict create]
     dict for {root entry} $roots {
-        dict set found $root [arrival_at [iterm_name [lindex $entry 0]] scan_probe]
+        dict set found $root [arrival [iterm_name [lindex $entry 0]] scan_probe]
     }
     return $found
 }
@@ -275,13 +201,12 @@ for {set round 0} {$round < 8} {incr round} {
         if {$need <= $scan_pad_tolerance} continue
         set short 1
         set iterm [lindex $entry 0]
-        lassign [point_of [$iterm getInst]] x y
+        lassign [location_of [$iterm getInst]] x y
         set count [expr {max(1, int(0.8 * $need / $scan_pad_step))}]
         for {set k 0} {$k < $count} {incr k} {
             dict incr pad_count $root
-            set inst [scan_buffer $scan_pad_buffer scan_clk_pad_${root}_[dict get $pad_count $root] [$iterm getNet] $x $y]
-            $iterm disconnect
-            $iterm connect [[$inst findITerm Y] getNet]
+            set inst [add_buffer $scan_pad_buffer scan_clk_pad_${root}_[dict get $pad_count $root] [$iterm getNet] $x $y]
+            move_pins [list $iterm] [[$inst findITerm Y] getNet]
         }
     }
     if {!$short} break
@@ -302,22 +227,6 @@ dict for {root entry} $roots {
 close $report
 if {$worst > 2 * $scan_pad_tolerance + $scan_pad_step} {
     error [format "scan_clock: a test input is %.1f ps off its target" $worst]
-}
-
-# The root muxes' select
-# scan_mode is held by case analysis in the flow too, and its one port
-# buffer drove the twenty select pins across the die (top run 10: 3.9 ns
-# of slew at the sample muxes at sign-off). Repair buffers the net once
-# the case is lifted; the scan clock's nets are clock nets now, which it
-# leaves alone.
-unset_case_analysis [get_ports scan_mode]
-estimate_parasitics -placement
-repair_design
-foreach inst [$block getInsts] {
-    if {[string match scan_mode_port_buffer* [$inst getName]]} {
-        set select_net [[$inst findITerm Y] getNet]
-        puts "scan_clock: scan_mode's port buffer drives [expr {[llength [$select_net getITerms]] - 1}] pins after repair"
-    }
 }
 
 detailed_placement
