@@ -132,9 +132,16 @@ proc attach_sinks {net here iterms prefix} {
     move_pins $near $net
 }
 
+# A long branch starts with a buffer beside its parent. Otherwise the
+# parent drives sixteen long wires as one net, whose far end was 258 ps
+# later routed than estimated in top run 11 (axi_clk).
 proc build_node {net from iterms levels prefix} {
-    global clock_buffer
+    global clock_buffer tree_stub_reach
     set here [centroid $iterms]
+    if {abs([lindex $here 0] - [lindex $from 0]) + abs([lindex $here 1] - [lindex $from 1]) > $tree_stub_reach} {
+        set start [add_buffer $clock_buffer ${prefix}_0 $net {*}$from]
+        set net [[$start findITerm Y] getNet]
+    }
     set output [buffer_path $net $from [list $here] $clock_buffer $prefix]
     if {$levels == 0} {
         attach_sinks $output $here $iterms $prefix

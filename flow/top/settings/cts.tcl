@@ -32,6 +32,8 @@ set clock_buffer BUFx16f_ASAP7_75t_SL
 set clock_cluster_size 30
 set tree_split 4
 set leaf_reach 40
+# A branch longer than this, in um, starts with a buffer at its parent
+set tree_stub_reach 80
 
 # Clock wire estimate, kOhm and fF per um
 # Clock nets route at default width on M4 to M7, and the long ones mostly
