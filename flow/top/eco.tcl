@@ -1,15 +1,4 @@
 # Top timing ECO on the routed database
-#
-# Repair before routing timed the wires by estimate, and the routed clocks
-# and long nets differ from it (runs/top_full.rst), so hold and setup are
-# repaired once more on parasitics extracted from the routed layout. The
-# edits are routed again: the wires of every net whose pins were changed
-# or moved are removed, the global routes made afresh in the stage (and
-# brought up to date for the edits) guide them, and the detailed router
-# routes them among the wires that stay. The router walks the whole die
-# even so, and the stage takes about as long as detailed routing. On top
-# run 11 it found no access point for a pin of an instance that the
-# stage's detailed placement had moved (DRT-1231, runs/top_run10.rst).
 
 source [file join [file dirname [info script]] .. common open.tcl]
 # Global and detailed routing as in their own stages
@@ -103,20 +92,6 @@ global_route -congestion_iterations $groute_iterations -allow_congestion
 wait_extraction $extraction $report_dir/eco/before.spef
 read_routed $report_dir/eco/before.spef
 report_eco_timing eco_before
-
-# Each net's pins, with their instances' places, orientations and masters
-# (a resized instance's pins lie elsewhere)
-proc net_signature {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,][$inst getOrient][[$inst getMaster] getName]"
-    }
-    foreach bterm [$net getBTerms] {
-        lappend pins [$bterm getName]
-    }
-    return [lsort $pins]
-}
 
 # Balance the clock at the port registers
 # Sign-off wants every register at a port within 5% of the period of its
@@ -219,11 +194,6 @@ proc balance_port_clocks {} {
     close $report
 }
 
-set signatures [dict create]
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    dict set signatures [$net getName] [net_signature $net]
-}
 set instances_before [llength [$block getInsts]]
 
 # Repair on the extracted parasitics
@@ -243,22 +213,24 @@ if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco
 detailed_placement
 check_placement
 
-# Unroute every net whose pins changed or moved
+global_route -end_incremental -allow_congestion -congestion_iterations $groute_iterations
+
+# Unroute every signal net
+# Routing only the changed nets among the kept wires left a moved flop's
+# scan enable without an access point on top run 11 (DRT-1231). The router
+# walks the whole die either way, so every net is routed again from the
+# global routes.
 set unrouted 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
-    set name [$net getName]
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]} {
-        odb::dbWire_destroy $wire
-        incr unrouted
-    }
+    odb::dbWire_destroy $wire
+    incr unrouted
 }
 puts "eco: [expr {[llength [$block getInsts]] - $instances_before}] instances added, $unrouted nets unrouted"
-global_route -end_incremental -allow_congestion -congestion_iterations $groute_iterations
 
-# Route the edits
+# Route again
 detailed_route -output_drc $report_dir/eco.drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 set markers 0
 if {[file exists $report_dir/eco.drc.rpt]} {
