@@ -36,9 +36,11 @@ set leaf_reach 40
 set tree_stub_reach 80
 
 # Clock wire estimate, kOhm and fF per um
-# Clock nets route at default width on M4 to M7, and the long ones mostly
-# on M6 and M7, so M6 stands for them.
-set clock_wire_rc {0.0119 0.176}
+# Clock nets route on M6 and M7, but the extracted trunk nets of top run 11
+# came to 13.5 to 19 ohm and 0.20 fF per um of their span against M6's
+# 11.9 ohm and 0.176 fF, and each 167 um trunk segment arrived 13 to 19 ps
+# later than estimated. The estimate takes the measured values.
+set clock_wire_rc {0.0160 0.200}
 
 # Repair margins with the built tree, in ps
 set setup_margin 5
