@@ -116,18 +116,30 @@ proc split_parts {iterms axis count} {
 
 # Sinks near a leaf buffer hang on its net, and each far one gets a path
 # of its own, so that no leaf net spans a sparse region.
+# Where there are far sinks, the near ones take a buffer of their own, so
+# that the leaf balancing sees them as a leaf. Hung on the same net as the
+# far paths, they were never padded: 373 axi_clk registers of top run 12's
+# first tree arrived at 575 to 744 ps, the other 3,476 at 790 to 901 ps.
 proc attach_sinks {net here iterms prefix} {
     global leaf_reach clock_buffer
     lassign $here x y
     set near {}
-    set index 0
+    set far {}
     foreach iterm $iterms {
         set point [location_of [$iterm getInst]]
         if {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) <= $leaf_reach} {
             lappend near $iterm
-            continue
+        } else {
+            lappend far [list $iterm $point]
         }
+    }
+    set index 0
+    foreach entry $far {
+        lassign $entry iterm point
         move_pins [list $iterm] [buffer_path $net $here [list $point] $clock_buffer ${prefix}_far[incr index]]
+    }
+    if {[llength $far] && [llength $near]} {
+        set net [[[add_buffer $clock_buffer ${prefix}_near $net $x $y] findITerm Y] getNet]
     }
     move_pins $near $net
 }
