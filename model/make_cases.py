@@ -367,6 +367,61 @@ def lane_corners(plan, start, power):
     return case.axi_time
 
 
+# Thresholds equal to the burst metrics, a saturated delay spread and a shift of 16
+
+def metric_boundaries(plan, start):
+    case = plan.case
+    rng = np.random.default_rng(13)
+    case.note("%s: thresholds at the metrics, a saturated delay spread and a shift of 16" % case.name)
+    t = clear_time(plan, (2, 3, 5), start + 1500)
+    power = {k: plan.power_at(k, t) for k in (2, 3, 5)}
+
+    # Carrier 2 saturates the delay spread, carrier 5 decays to exactly 0 at lags 2 and 4 but stays
+    # below the limit, and carrier 3 takes a shift of 16, where the rounding constant is 2^15
+    configs = {}
+    for k in (2, 5):
+        shift = max(0, 10 - (power[k].bit_length() - 1) // 2)
+        configs[k] = m.BurstConfig(1 | (shift << 16), plan.active[k].agc, plan.active[k].loops,
+                                   random_cinits(rng))
+    shift = 16 - (power[3].bit_length() - 1) // 2
+    configs[3] = m.BurstConfig(2 | (1 << 4) | (shift << 16), plan.active[3].agc, plan.active[3].loops,
+                               random_cinits(rng))
+    records = {
+        2: (("boundary", 2), p.designed_symbols(power[2], configs[2], decay_symbols(1))),
+        5: (("boundary", 5), p.designed_symbols(power[5], configs[5], decay_symbols(1, amplitude=40))),
+        3: make_records(plan, 3, carrier_profile(plan.rng, 3), configs[3], power[3], 1, tag="boundary",
+                        level=5.0)[0],
+    }
+    results = {k: plan.metrics(records[k][1], configs[k], power[k]) for k in records}
+    if results[2]["ds"] != 0xFFFF or results[5]["ds"] >= 0xFFFF:
+        raise p.ScheduleError("delay spreads %d and %d miss their cases" % (results[2]["ds"], results[5]["ds"]))
+
+    # Each metric meets a pair of thresholds, one equal to it and one just above it. The one-symbol
+    # bursts have a Doppler metric of 0, and the top delay-spread threshold stands at 0xFFFF, which
+    # only a clipped delay spread reaches.
+    ds = [results[5]["ds"], results[5]["ds"] + 1, results[3]["ds"], results[3]["ds"] + 1, 0, 0x8000, 0xFFFF]
+    dop = [results[3]["dop"], results[3]["dop"] + 1, 0, 1, 0x4000, 0x8000, 0xFFFF]
+    snr = [results[3]["snr"], results[3]["snr"] + 1, results[2]["snr"]]
+    if max(ds + dop + snr) > 0xFFFF:
+        raise p.ScheduleError("a metric of the boundary bursts is at its limit")
+    plan.set_thresholds(ds, dop, snr)
+    indexes = {plan.metrics(records[k][1], configs[k], power[k])["index"] for k in records}
+    plan.fill_tables(indexes)
+    for k in records:
+        plan.configure(k, configs[k])
+    open_windows(plan, records, t - 300)
+    ends = []
+    for k in records:
+        strobes = p.strobe_times(t + 20 * k, SYMBOL_CYCLES, configs[k].symbols)
+        if plan.power_at(k, strobes[0]) != power[k]:
+            raise p.ScheduleError("power word of carrier %d moves before its burst" % k)
+        ends.append(plan.burst(k, strobes, records[k][0], records[k][1])[0])
+    close_windows(plan, records, max(ends) + SETTLE)
+    for k in records:
+        plan.read_status(k)
+    return case.axi_time
+
+
 # Shared carriers at zero sample power, so the held power word stays 0 across resets
 
 ZERO_RECORDS = 6
@@ -625,6 +680,28 @@ def case_abandon(library):
     close_windows(plan, carriers, max(ends) + SETTLE)
     for k in carriers:
         plan.read_status(k)
+
+    # A strobe on a re-armed carrier while its lane still waits for an abandoned burst's responses.
+    # The window closes while the lane presents the symbol's four metric requests, 13 to 20 cycles
+    # after the last RE, and opens again at once. The first strobe comes about 20 cycles after the
+    # abandonment and a few cycles before the last response, so it starts nothing and disarms the
+    # carrier, and the second strobe starts nothing either.
+    case.note("abandon: strobe on a re-armed carrier while the lane finishes an abandoned burst")
+    start = case.axi_time + 600
+    open_windows(plan, [0], start - 400)
+    last = plan.abandoned_burst(0, [start], rec(0, 1)[0], rec(0, 1)[1], [m.SYMBOL_RES])
+    case.axi_wait(last + 10)
+    plan.set_ctrl(0, True, False)
+    plan.set_ctrl(0, True, True)
+    case.strobe(0, last + 40)
+    case.strobe(0, last + 240)
+    close_windows(plan, [0], last + 600)
+    plan.read_status(0)
+    start = case.axi_time + 600
+    open_windows(plan, [0], start - 400)
+    end, _ = plan.burst(0, p.strobe_times(start, SYMBOL_CYCLES, 4), rec(0, 2)[0], rec(0, 2)[1])
+    close_windows(plan, [0], end + SETTLE)
+    plan.read_status(0)
     case.max_cycles = case.axi_time + 3000
     return case
 
@@ -1132,8 +1209,10 @@ def case_power(library):
         if b < 2:
             radius = high[k] if b == 0 else low[k]
             plan.sample_radius(k, end + SETTLE + 200, radius)
-    # Four sample levels on each other carrier, so that every bit of its power word is seen 0 and 1
-    others = {2: [367, 382, 193, 53], 3: [331, 94, 129, 407], 4: [242, 133, 328, 233], 5: [76, 194, 41, 381],
+    # Four sample levels on each other carrier, so that every bit of its power word is seen 0 and 1.
+    # Carrier 2 ends at 59 (components up to 295), whose upper Booth digits meet in the squarer in
+    # combinations that its other levels do not reach.
+    others = {2: [367, 382, 193, 59], 3: [331, 94, 129, 407], 4: [242, 133, 328, 233], 5: [76, 194, 41, 381],
               6: [50, 378, 71, 287], 7: [199, 386, 209, 219]}
     for k, radii in others.items():
         for j, radius in enumerate(radii):
@@ -1158,7 +1237,10 @@ def case_power(library):
             case.read(base_address + m.OFS_STAT_SAT, saturated)
             case.read(base_address + m.OFS_STAT_DFE_LO, dfe & 0xFFFFFFFF)
             case.read(base_address + m.OFS_STAT_DFE_HI, dfe >> 32)
-    case.max_cycles = case.axi_time + 3000
+
+    # Carriers 2, 3 and 5 hold their last power words for the metric limits
+    end = metric_boundaries(plan, case.axi_time + 600)
+    case.max_cycles = end + 3000
     return case
 
 
@@ -1291,23 +1373,24 @@ CASES = {
 def main():
     # Every case is built in one pass, because they share the RE library
     parser = argparse.ArgumentParser(description="Writes tests/cases from the reference model")
-    parser.parse_args()
+    parser.add_argument("--out", default=CASES_DIR, help="folder for the case files")
+    args = parser.parse_args()
     names = list(CASES)
     m.CORR_LAGS = package_lags()
     print("CORR_LAGS %d from rtl/agc_pkg.sv" % m.CORR_LAGS)
     library = c.Library()
     total = 0
-    os.makedirs(CASES_DIR, exist_ok=True)
+    os.makedirs(args.out, exist_ok=True)
     for name in names:
         print("case %s" % name, flush=True)
         case = CASES[name](library)
-        words = case.write_file(os.path.join(CASES_DIR, name + ".hex"), COMMAND)
+        words = case.write_file(os.path.join(args.out, name + ".hex"), COMMAND)
         # Keep within the bench's memories (PROGRAM_WORDS and LIBRARY_WORDS)
         if words > 1 << 17 or len(library.words) > 1 << 19:
             raise SystemExit("case %s does not fit the bench's memories" % name)
         print("  %d words, %d cycles" % (words, case.max_cycles), flush=True)
         total += words
-    library.write(os.path.join(CASES_DIR, "trs_res.hex"), COMMAND)
+    library.write(os.path.join(args.out, "trs_res.hex"), COMMAND)
     print("library: %d REs, %d case words" % (len(library.words), total))
 
 

@@ -33,7 +33,7 @@ top run 9 on the RTL before it).
 | Update latency, all carriers bursting | 2,500 cycles | 166 cycles | bench `+test=workload` |
 | RE stall cycles | 0 | 0 | bench `+test=workload` |
 | Line and branch coverage | 90% | top 99.5% and 98.1%, lane 99.5% and 98.2% | sign-off coverage, `build/signoff/top-func10` (commit 42bd30f) and `lane-function` |
-| Mutants | 26 of 30, 14 of 20 control | top 26 of 30 and 17 of 20, lane 26 of 30 and 17 of 20 | sign-off mutants, `build/signoff/top-func10` (commit 42bd30f) and `lane-function` (lane before the last case change); 7 survivors have no better test yet |
+| Mutants | 26 of 30, 14 of 20 control | top 30 of 30 and 18 of 20, lane 26 of 30 and 17 of 20 | sign-off mutants, `build/signoff/mutants-try` (top, with the boundary and late-strobe cases) and `lane-function` (lane before the last case change); survivors 99 and 100 only move a DFE word by a cycle or write state that a burst start clears, which no specified behaviour shows |
 | Lane cells | 52,000 (plan 26,000) | 36,810 | lane run 9 ([runs/lane_size.rst](runs/lane_size.rst)) |
 | Top cells, own logic | 48,000 (1.5 x 32,000) | 47,067 | top run 10 synthesis (commit 42bd30f) |
 | Lane setup / hold slack, sign-off | 0 / 0 | +9.5 / +4.9 ps | lane run 9, whole sign-off run `build/signoff/lane-full3` |
@@ -134,6 +134,12 @@ Verilog, Python 3 with NumPy, and Tcl.
 
 `build/` is a link to a folder outside the checkout, so a rebuild starts from
 committed files. Stages rebuild when the content of their inputs changes.
+
+## Known weaknesses
+
+- Mutants 99 and 100 survive. Inverting `bin_done` at reset moves some of carrier 4's DFE words one cycle later with the same values, and the specification bounds a DFE word's latency only by 2,500 cycles. A `busy` flag that reset does not clear is cleared four edges into the next burst, before anything reads it.
+- The late-strobe section of `+test=abandon` catches a port that ignores outstanding metric responses only while the lane's request pipeline and the bench's AXI write latency stay within about 2 to 4 cycles of today's. An earlier strobe passes silently, and a later one fails on correct RTL.
+- In `lane_loops`, `phase` is not cleared when `op` advances, so every loop step after the first takes 8 cycles instead of 5. The update latency stays within its budget (166 of 2,500 cycles), and the RTL is frozen.
 
 ## Documents
 
