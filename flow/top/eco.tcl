@@ -202,10 +202,13 @@ set instances_before [llength [$block getInsts]]
 # endpoints near zero and each pass retimes the whole design.
 global_route -start_incremental
 balance_port_clocks
-# Setup repair sizes, swaps and clones but does not rebuffer. Rebuffering
-# builds each net's tree from its global route, and one of the fresh routes
-# of top run 11 reached 1 of a fan-out buffer's 16 pins (RSZ-0074).
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $eco_repair_tns -max_passes $eco_max_passes -skip_buffering
+# Setup repair sizes, swaps and clones but neither adds nor removes
+# buffers. Buffer removal rates each move on a tree built from the net's
+# global route, and one of the fresh routes of top run 11 reached 1 of a
+# fan-out buffer's 16 pins (RSZ-0074). On the routes kept in the routed
+# database it crashed.
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $eco_repair_tns -max_passes $eco_max_passes \
+    -skip_buffering -skip_buffer_removal
 # Hold repair stops with an error at its buffer limit; the stage then goes
 # on with the buffers placed so far, and the timing report at the end shows
 # what is left.
