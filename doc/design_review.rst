@@ -250,6 +250,7 @@ The reviews also worked through the store port at half occupancy, the metric
 engine's queue with all carriers ending together, the DFE route from lane 0
 without a relay stage, the pin counts on each edge, the ungated share of
 core_clk flops, the idle-power estimate and the IR split. Each closed by
-arithmetic on planned figures. Of these, only the lane's IR drop has been
-measured (0.106% against 1%, lane run 9), and the rest stay estimates until a
-run measures them.
+arithmetic on planned figures. Of these, the IR drop has since been
+measured (0.28% against 1% in lane run 9, 1.997% against 2% in top run 10),
+as has the idle power (12.12% against 15%, top run 9), and the rest stay
+estimates until a run measures them.

@@ -91,8 +91,8 @@ straps must cross the block east to west every 20 um, alternating ``VDD`` and
 ``VSS``, so that each net meets every M7 strap of its own net every 40 um,
 with a via stack at each such crossing. Those crossings are the feed points
 on M7 with which the block's static IR drop is checked. The drop must stay
-within 1% in the lanes and 2% in the top. The lane measures 0.106% in lane
-run 9, and the top's figure is an estimate until its layout is routed. The
+within 1% in the lanes and 2% in the top. Lane run 9 measures 0.24% on VDD
+and 0.28% on VSS, and routed top run 10 measures 1.71% and 1.997%. The
 drop in your grid down to the M8 straps comes on top and is the chip's own
 budget.
 

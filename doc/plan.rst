@@ -750,7 +750,8 @@ row.
    * - top total with vias
      - about 6 mV against 14 mV (estimate)
    * - lane, measured with its M5 straps as supplies
-     - 0.741 mV, 0.106% against 1% (lane run 9)
+     - 1.65 mV (0.24%) on VDD and 1.96 mV (0.28%) on VSS against 1% (lane
+       run 9, sign-off run lane-full4)
 
 The top's wire resistances are taken from the platform's RC figures, while
 the ir check uses the kit's own, so the top's figures are estimates until its
@@ -918,7 +919,7 @@ included. The lane is not yet signed off in a full run.
      - 4.92 mW
      -
    * - static IR drop
-     - 0.106%
+     - 0.24% (VDD), 0.28% (VSS)
      - 1%
    * - SLVT cells
      - 23.0%

@@ -162,7 +162,7 @@ extracted ones. Area is the synthesized cell area.
      - top_full.rst
    * - top run 10
      - top, frozen RTL (42bd30f), scanclk and eco stages
-     - GDS; sign-off timing checks alone
+     - GDS; whole sign-off run (top-full10): 24 checks pass, routing passes but for a stale pending row
      - -305.5 routed (sign-off SS)
      - -104,897.9 (flow, final)
      - -193.3 (sign-off FF), shift -273.0
@@ -180,3 +180,23 @@ extracted ones. Area is the synthesized cell area.
      - 0 router markers before the ECO
      -
      - top_run10.rst
+   * - top run 12
+     - top, run 11 with stub buffers on long tree branches and the measured clock wire values
+     - global route
+     - -175.3 after the tree, -378.4 global route
+     - -92,843.7 global route
+     - -47.0 after the tree, -128.0 global route
+     - 6,918 after 5 iterations
+     -
+     -
+     - top_run12.rst
+   * - top run 13
+     - top, run 12 with a leaf buffer for the near sinks of leaves with far paths
+     - global route (detailed routing running)
+     - -175.3 after the tree, -223.4 global route
+     - -68,348.0 global route
+     - -19.0 after the tree, -71.1 global route
+     - 7,422 after 5 iterations
+     -
+     -
+     - top_run12.rst

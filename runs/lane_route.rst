@@ -79,7 +79,8 @@ both pass.
      - 4.92 mW
      -
    * - static IR drop
-     - 0.106%
+     - 0.106% (the lane's whole sign-off runs lane-full3 and lane-full4
+       later measured 0.24% on VDD and 0.28% on VSS on this database)
      - 1%
 
 The port skew figure of 69.4 ps is sign-off's worst over the modes. The

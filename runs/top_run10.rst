@@ -206,6 +206,46 @@ hold comes from the ECO's clock pads on their registers, which the
 session timed against the input budgets' reference registers read before
 the pads.
 
+Whole sign-off run
+~~~~~~~~~~~~~~~~~~
+
+The whole sign-off run of top run 10 (``build/signoff/top-full10``, from a
+checkout of 19e1373 with the RTL of 42bd30f, 8 jobs, 7,256 s) reported to its end with SIGNOFF FAIL: 24 checks pass, slack,
+clocks, electrical, levels and record are open on their pending rows, and
+routing fails only on its pending row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, size, design, structure, bench, coverage, equiv, rtl, gatesim,
+       mutants, crossings, placement, grid, power, lvs, drc, parasitics,
+       corners, sdc, constrained, exceptions, macros, ir, goals
+     - pass (power 140.5 mW at TT on the workload; ir 1.71% on VDD and
+       1.997% on VSS against 2%, both worst at the axi_clk tree's first
+       branch point, ``clk_tree_clk_axi_root_out_4``)
+   * - routing
+     - 0 opens of 76,648 nets, 0 shorts, 0 rule violations; it fails only
+       because the pending row written for run 9's markers no longer has
+       anything under it, and the row is removed
+   * - slack, clocks, electrical
+     - as in the timing checks' run above (the same database)
+   * - levels
+     - open: the lane's sign-off record (``lane-full3``) predates the RTL
+       freeze, whose top files the lane's bench reads. The lane's whole run
+       on the current files (``lane-full4``) passes, after which the top's
+       levels check passes too (``build/signoff/top-levels``, levels alone)
+       and its pending row is removed
+   * - record
+     - open: runs/signoff.csv has no top row, since the top has not passed
+
+The routing check, which had not finished in either of run 9's whole runs,
+was the last to report. Top runs 12 and 13 (6 threads) ran beside the
+whole run, their processes given a higher OOM score than the sign-off
+process, and the machine's memory stayed below 27 of 47 GB in the samples
+taken.
+
 Top run 9 had a second whole sign-off run (``build/signoff/top-full9``,
 from a checkout of 42319f8, the RTL that run 9 was built from). Lock,
 size, design, structure, equiv, bench, coverage, rtl, crossings, gatesim,

@@ -1,0 +1,126 @@
+Top runs 12 and 13: register trees and the clock wire estimate
+==============================================================
+
+Top runs 12 and 13 rebuild the top from the floorplan with the flow of
+run 11 and three changes to the tree stage, each found on run 11's routed
+database. Both ran with 6 threads from checkouts of the commits named
+below, beside the whole sign-off run of top run 10. Figures are the
+flow's own (slow-corner setup, fast-corner hold) unless a sign-off run is
+named.
+
+Causes found on run 11
+----------------------
+
+The worst paths before run 11's ECO (-273.8 ps) went from the AXI read
+address to the per-lane status picks, and most of the loss was in the
+clock: the launching register's axi_clk arrived at 974 ps and the
+capturing one at 733 ps. Timing run 11's tree database and its extracted
+routed database side by side, leaf by leaf, gave three causes.
+
+- Each register tree's first level was one net from the sinks' centroid
+  to sixteen branch buffers up to 180 um away. Routed, the far end of
+  axi_clk's came 462 ps after its driver, against 204 ps estimated, and
+  axi_clk's leaves ended up 250 to 270 ps later than built.
+- The trunk and H-tree nets came to 13.5 to 19 ohm and about 0.20 fF per
+  um of span, against the 11.9 ohm and 0.176 fF of M6 that the stage
+  estimated with. Each 167 um trunk segment arrived 13 to 19 ps late, and
+  the gates 79 to 98 ps late (527 to 545 ps routed, 448 ps built).
+- A leaf buffer that also fed far-sink paths counted as an inner node, so
+  the leaf balancing padded its far paths but never its own near sinks.
+  Found on run 12's tree: 373 axi_clk registers under 31 such leaves
+  arrived at 575 to 744 ps, the other 3,476 at 790 to 901 ps.
+
+Changes
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Tree stage
+   * - 12
+     - a4328b4
+     - a branch longer than 80 um starts with a buffer beside its parent
+       (``tree_stub_reach``); clock wires estimated at 16 ohm and 0.20 fF
+       per um (``clock_wire_rc``)
+   * - 13
+     - bfb67fd
+     - as run 12, and the near sinks of a leaf with far paths get a leaf
+       buffer of their own
+
+Stage by stage
+--------------
+
+Placement up to detailed placement is the same as run 11's (setup -79.8
+ps, TNS -1,300.5 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run 11
+     - Run 12
+     - Run 13
+   * - tree, setup WNS / TNS
+     - -141.1 / -36,869.9 ps
+     - -175.3 / -61,146.2 ps
+     - -175.3 / -51,755.5 ps
+   * - tree, fast hold WNS
+     - +1.9 ps
+     - -47.0 ps
+     - -19.0 ps
+   * - axi_clk insertion after the tree, min / mean / max (slow)
+     - 484.1 / 734.6 / 816.5 ps
+     - 575.3 / 809.3 / 900.7 ps
+     - 790.6 / 807.8 / 900.7 ps
+   * - core_clk insertion after the tree, mean / max (slow)
+     - 692.0 / 732.2 ps
+     - 793.2 / 833.6 ps
+     - 791.7 / 836.4 ps
+   * - global routing, setup WNS / TNS
+     - -454.4 / -131,104.8 ps
+     - -378.4 / -92,843.7 ps
+     - -223.4 / -68,348.0 ps
+   * - global routing, fast hold WNS
+     - -146.3 ps
+     - -128.0 ps
+     - -71.1 ps
+   * - global routing overflow after 5 iterations
+     - 5,706
+     - 6,918
+     - 7,422
+
+Figures after the tree are not comparable between run 11 and the later
+runs, since the estimate changed: with the measured wire values the gates
+are built at 520 ps (run 11: 440 ps), which routed run 11 had shown, and
+every later target moves with them. From global routing on, where the
+estimate is the same, run 13 has half of run 11's setup miss and TNS and
+half its hold miss.
+
+The worst paths at run 13's global routing are no longer in the register
+file's clock:
+
+- lane 2's ``dfe_valid`` to the output bank at the east edge (-223.4 ps):
+  about 550 um of placement buffers, and two BUFx2 fan-out buffers
+  driving 17 and 30 enables with 98 and 136 ps of slew;
+- the reset synchronizer to the divider (-175.3 ps after the tree): the
+  synchronizer stands in the channel at the middle of the die, clocked at
+  562 ps, and the divider at the axi_phase pin in the south-west corner,
+  clocked at 108 ps (run 12's tree);
+- ``u_coef_stream/tbl_done`` to the AXI table read data (-166.0 ps): in
+  run 12's tree the engine registers' mean was 799 ps against the 705 ps
+  register target with no pads, and ``tbl_done``'s clock arrived at 878
+  ps;
+- the strobe inputs to the lane gates' enables (-96.3 ps).
+
+Overflow rose with the clock buffers and wires on M6 and M7; run 11
+routed its 5,706 with 0 router markers.
+
+Not yet known
+-------------
+
+Detailed routing, the ECO and sign-off of run 13 are not in this record.
+The static IR drop of run 10 was worst at axi_clk's first branch point
+(1.997% on VSS against 2%), and run 13 puts sixteen BUFx16f there in
+place of one, so its IR drop needs checking.

@@ -10,19 +10,18 @@ identical lane partitions (`agc_lane`, hardened once) and a top
 ![Routed top, top run 10](runs/top10_routed.png)
 
 The design is **not signed off**. The lane partition is routed to GDS and
-passes every sign-off check (build/signoff/lane-full3, recorded in
-runs/signoff.csv). The RTL is frozen (see [RTL freeze](#rtl-freeze)). The
-top reaches GDS on the frozen RTL (top run 10,
-[runs/top_run10.rst](runs/top_run10.rst)) with a scan clock tree and a
-routed timing ECO stage. Run 11 (the divider's release detector on the
-early clock, clock nets on M6 and M7) is routed but its ECO stopped on a
-pin that the router could not reach, so it has no GDS. No whole sign-off run of
-the top has reported to its end: top run 9's first stopped at a landing and
-its second was ended by the machine's memory limit, and on run 10 only the
-timing checks were run. Slack, clocks and electrical miss at the top;
-every other check that has reported passes.
+passes every sign-off check (SIGNOFF PASS, build/signoff/lane-full4 on the
+current files, recorded in runs/signoff.csv). The RTL is frozen (see
+[RTL freeze](#rtl-freeze)). The top reaches GDS on the frozen RTL (top run
+10, [runs/top_run10.rst](runs/top_run10.rst)) with a scan clock tree and a
+routed timing ECO stage, and its whole sign-off run
+(build/signoff/top-full10) reported to its end: 24 checks pass, among
+them routing, drc, lvs, ir and power, and slack, clocks, electrical and
+record stay open, each with a pending row. Top runs 12 and 13
+([runs/top_run12.rst](runs/top_run12.rst)) rebuild the register clock
+trees, and run 13 halves run 11's setup and hold misses at global routing.
 The table gives every target against its latest measured figure, each
-from the run it names (top runs 10 and 11 on the RTL of commit 42bd30f,
+from the run it names (top runs 10 to 13 on the RTL of commit 42bd30f,
 top run 9 on the RTL before it).
 
 ## Targets and results
@@ -32,14 +31,14 @@ top run 9 on the RTL before it).
 | Bench, ten runs on RTL | all pass | all pass | `make ci`, commit of this README |
 | Update latency, all carriers bursting | 2,500 cycles | 166 cycles | bench `+test=workload` |
 | RE stall cycles | 0 | 0 | bench `+test=workload` |
-| Line and branch coverage | 90% | top 99.5% and 98.1%, lane 99.5% and 98.2% | sign-off coverage, `build/signoff/top-func10` (commit 42bd30f) and `lane-function` |
-| Mutants | 26 of 30, 14 of 20 control | top 30 of 30 and 18 of 20, lane 26 of 30 and 17 of 20 | sign-off mutants, `build/signoff/mutants-try` (top, with the boundary and late-strobe cases) and `lane-function` (lane before the last case change); survivors 99 and 100 only move a DFE word by a cycle or write state that a burst start clears, which no specified behaviour shows |
+| Line and branch coverage | 90% | top 99.5% and 98.1%, lane 99.5% and 98.2% | sign-off coverage, `build/signoff/mutants-try` (top) and `lane-full4` (lane) |
+| Mutants | 26 of 30, 14 of 20 control | top 30 of 30 and 18 of 20, lane 26 of 30 and 17 of 20 | sign-off mutants, `build/signoff/mutants-try` (top, with the boundary and late-strobe cases) and `lane-full4` (lane, whose bench runs the workload case alone); survivors 99 and 100 only move a DFE word by a cycle or write state that a burst start clears, which no specified behaviour shows |
 | Lane cells | 52,000 (plan 26,000) | 36,810 | lane run 9 ([runs/lane_size.rst](runs/lane_size.rst)) |
 | Top cells, own logic | 48,000 (1.5 x 32,000) | 47,067 | top run 10 synthesis (commit 42bd30f) |
-| Lane setup / hold slack, sign-off | 0 / 0 | +9.5 / +4.9 ps | lane run 9, whole sign-off run `build/signoff/lane-full3` |
+| Lane setup / hold slack, sign-off | 0 / 0 | +9.5 / +4.9 ps | lane run 9, whole sign-off run `build/signoff/lane-full4` (SIGNOFF PASS) |
 | Top setup slack at placement | -41 ps (5% of the period) | +3.6 ps, TNS 0 | top run 3 ([runs/top_place.rst](runs/top_place.rst)) |
-| Top setup / hold slack after the tree | 0 / 0 | -141.1 / +1.9 ps (setup open) | top run 11 ([runs/top_run10.rst](runs/top_run10.rst)) |
-| Top setup / hold slack, routed | 0 / 0 | sign-off: func setup -305.5 ps, hold -193.3 ps (FF), shift hold -273.0 ps (open) | top run 10, `build/signoff/top10-timing` (timing checks alone); run 9 had shift hold -1,491.4 ps |
+| Top setup / hold slack after the tree and at global routing | 0 / 0 | -175.3 / -19.0 ps after the tree, -223.4 / -71.1 ps at global routing (open) | top run 13 ([runs/top_run12.rst](runs/top_run12.rst)); run 11, with the earlier wire estimate, -141.1 / +1.9 and -454.4 / -146.3 ps |
+| Top setup / hold slack, routed | 0 / 0 | sign-off: func setup -305.5 ps, hold -193.3 ps (FF), shift hold -273.0 ps (open) | top run 10, whole sign-off run `build/signoff/top-full10`; run 9 had shift hold -1,491.4 ps |
 | Strobe to gate slack | 30 ps | -69.1 to -119.7 ps for lanes 0 to 3 and 6, routed (open) | top run 9, flow's final report |
 | Lane clock tree insertion | 150 ps budget | 121 to 135 ps | lane run 9 |
 | Clock slew at registers (lane) | 60 ps | 35.8 ps | lane run 9 |
@@ -47,14 +46,14 @@ top run 9 on the RTL before it).
 | Lane aspect ratio | 1.6:1 | 1.603:1 | lane run 9 |
 | Top aspect ratio | 2.5:1 | 2.499:1 (762.48 x 305.10 um) | top placement |
 | Channels | at most 12 um | 11.04 to 11.88 um | top placement |
-| Lane static IR drop | 1% | 0.106% | lane run 9, sign-off ir |
+| Lane static IR drop | 1% | VDD 0.24%, VSS 0.28% | lane run 9, sign-off ir in `build/signoff/lane-full4` |
 | core_clk flops behind the nine gates | 95% | 98.1% (synthesized netlists) | `make check-gated-share` |
 | SLVT share | 35% of cells | 24.0% (lane), 19.5% (top), 23.2% (block), without fill, taps and decap | lane run 9, top run 9, `make check-slvt` |
 | No control output unknown after reset | none | none | `make check-four-state` |
 | Insertion 595 ps, axi_clk 714 ps, skew | see doc/plan.rst | routed: core_clk 776.3 ps mean, skew 1,046.6 ps (divider included); axi_clk 1,036.6 ps, skew 826.3 ps after the ECO's clock pads (now left out); smp_clk 630.6 to 675.8 ps, skew 106.9 to 130.4 ps (open) | top run 10, `make check-insertion` |
 | Routed arrival within 25 ps of the clock plan | 25 ps | routed: gates 492.8 to 563.7 ps (plan 410), lane core_clk pins 569.5 to 598.5 ps (plan 445), stores and tables 665.5 to 736.4 ps (plan 550); 998 misses (open) | top run 10, `make top-check-plan-routed` |
 | Idle power at most 15% of full load | 15% | 12.12% (20.44 of 168.66 mW; routed lane and routed top) | top run 9, `make check-idle-power` |
-| Top static IR drop | 2% | VDD 1.77%, VSS 1.97% | top run 9, sign-off ir in `build/signoff/top-full1` (its VDD and VSS logs) |
+| Top static IR drop | 2% | VDD 1.71%, VSS 1.997%, both worst at axi_clk's first branch point | top run 10, sign-off ir in `build/signoff/top-full10` |
 | Scan shift through every chain | all chains | 18 of 18 chains of the routed top, 38,898 scan flops; lane 2 of 2 | top run 9, `make check-scan-shift` |
 
 ## What is closed and what is open
