@@ -69,27 +69,26 @@ are all written and have run on the routed top (run 9): floorplan,
 four-state reset, gated share, SLVT, idle power, clock-path slew,
 insertion, the routed clock plan, scan shift simulation (all 18 chains
 pass) and flat timing; flat timing, insertion and the routed clock plan
-also on run 10. On top run 9, in the checks that reported across
-its sign-off runs (build/signoff/top-full1, top-full9, top-drc1,
-top-cross1 and top-cross2), size, design, bench, coverage, mutants,
-gatesim, equiv, rtl, structure, crossings, grid, lvs, drc, power,
-placement, parasitics, corners, macros, sdc, constrained, exceptions and ir
-pass; on top run 10, parasitics, corners, sdc, constrained and exceptions
-pass in the timing checks' run.
+also on run 10. In top run 10's whole sign-off run
+(build/signoff/top-full10) lock, size, design, structure, bench, coverage,
+equiv, rtl, gatesim, mutants, crossings, placement, grid, power, lvs, drc,
+parasitics, corners, sdc, constrained, exceptions, macros, ir and goals
+pass. Routing's items all pass (the check failed only on a pending row
+that had nothing left under it, since removed), and levels passes once
+the lane's whole run is current (top-levels).
 
 Open, each with a row in [signoff/pending](signoff/pending): the top's
-timing (top run 10 at sign-off: func setup -305.5 ps on the divider's
-release path, which run 11 moves to -141.1 ps after the tree; hold -193.3
-ps at FF on scan hops; shift hold -273.0 ps, from -1,491.4 ps in run 9), the
-clocks at the port registers (run 10: up to 256.1 ps off their mean on
-core_clk against 40.7 ps, worse than run 9's 114.2 ps after the ECO's clock
-pads, now left out), the slew on the root muxes' select (scan_mode
-has one port buffer; the flow's fix is not yet in a run), the top's clock
-tree against the clock plan (gates about 130 ps late once routed), the
-routing check, which has not finished in a whole run, the flat timing of
-the top with its lanes, and the lane's utilization (52% against 58%). No
-whole top sign-off run has reported to its end, so levels and record stay
-open too.
+timing (top run 10's whole sign-off run: func setup -305.5 ps on the
+divider's release path, hold -193.3 ps at FF on scan hops, shift hold
+-273.0 ps), the clocks at the port registers (run 10: up to 256.1 ps off
+their mean on core_clk against 40.7 ps), the slew on the root muxes'
+select (scan_mode has one port buffer; the flow's fix is in runs 12 and 13,
+which have not reached sign-off), the top's clock tree against the clock
+plan (gates about 110 ps later than planned, which the tree stage now
+builds to), the flat timing of the top with its lanes, the lane's
+utilization (52% against 58%) and the top's record, which needs a passing
+whole run. Top run 13, with the rebuilt register trees, is at detailed
+routing; its ECO, sign-off and IR drop are not yet known.
 
 ## RTL freeze
 
