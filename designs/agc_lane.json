@@ -67,7 +67,16 @@
     ],
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=coef",
+      "+test=abandon",
+      "+test=ready",
+      "+test=resets",
+      "+test=tables",
+      "+test=config",
+      "+test=frequency",
+      "+test=power",
+      "+test=axi"
     ]
   },
   "spec": "doc/interface.rst",
