@@ -751,7 +751,7 @@ row.
      - about 6 mV against 14 mV (estimate)
    * - lane, measured with its M5 straps as supplies
      - 1.65 mV (0.24%) on VDD and 1.96 mV (0.28%) on VSS against 1% (lane
-       run 9, sign-off run lane-full4)
+       run 9, sign-off run lane-full5)
 
 The top's wire resistances are taken from the platform's RC figures, while
 the ir check uses the kit's own, so the top's figures are estimates until its

@@ -10,7 +10,7 @@ identical lane partitions (`agc_lane`, hardened once) and a top
 ![Routed top, top run 10](runs/top10_routed.png)
 
 The design is **not signed off**. The lane partition is routed to GDS and
-passes every sign-off check (SIGNOFF PASS, build/signoff/lane-full4 on the
+passes every sign-off check (SIGNOFF PASS, build/signoff/lane-full5 on the
 current files, recorded in runs/signoff.csv). The RTL is frozen (see
 [RTL freeze](#rtl-freeze)). The top reaches GDS on the frozen RTL (top run
 10, [runs/top_run10.rst](runs/top_run10.rst)) with a scan clock tree and a
@@ -31,11 +31,11 @@ top run 9 on the RTL before it).
 | Bench, ten runs on RTL | all pass | all pass | `make ci`, commit of this README |
 | Update latency, all carriers bursting | 2,500 cycles | 166 cycles | bench `+test=workload` |
 | RE stall cycles | 0 | 0 | bench `+test=workload` |
-| Line and branch coverage | 90% | top 99.5% and 98.1%, lane 99.5% and 98.2% | sign-off coverage, `build/signoff/mutants-try` (top) and `lane-full4` (lane) |
-| Mutants | 26 of 30, 14 of 20 control | top 30 of 30 and 18 of 20, lane 26 of 30 and 17 of 20 | sign-off mutants, `build/signoff/mutants-try` (top, with the boundary and late-strobe cases) and `lane-full4` (lane, whose bench runs the workload case alone); survivors 99 and 100 only move a DFE word by a cycle or write state that a burst start clears, which no specified behaviour shows |
+| Line and branch coverage | 90% | top 99.5% and 98.1%, lane 99.5% and 98.2% | sign-off coverage, `build/signoff/mutants-try` (top) and `lane-full5` (lane) |
+| Mutants | 26 of 30, 14 of 20 control | top 30 of 30 and 18 of 20, lane 27 of 30 and 17 of 20 | sign-off mutants, `build/signoff/mutants-try` (top, with the boundary and late-strobe cases) and `lane-full5` (lane, all ten bench runs, its mutants drawn in lane 0); six lane survivors have no better test yet; survivors 99 and 100 only move a DFE word by a cycle or write state that a burst start clears, which no specified behaviour shows |
 | Lane cells | 52,000 (plan 26,000) | 36,810 | lane run 9 ([runs/lane_size.rst](runs/lane_size.rst)) |
 | Top cells, own logic | 48,000 (1.5 x 32,000) | 47,067 | top run 10 synthesis (commit 42bd30f) |
-| Lane setup / hold slack, sign-off | 0 / 0 | +9.5 / +4.9 ps | lane run 9, whole sign-off run `build/signoff/lane-full4` (SIGNOFF PASS) |
+| Lane setup / hold slack, sign-off | 0 / 0 | +9.5 / +4.9 ps | lane run 9, whole sign-off run `build/signoff/lane-full5` (SIGNOFF PASS) |
 | Top setup slack at placement | -41 ps (5% of the period) | +3.6 ps, TNS 0 | top run 3 ([runs/top_place.rst](runs/top_place.rst)) |
 | Top setup / hold slack after the tree and at global routing | 0 / 0 | -175.3 / -19.0 ps after the tree, -223.4 / -71.1 ps at global routing (open) | top run 13 ([runs/top_run12.rst](runs/top_run12.rst)); run 11, with the earlier wire estimate, -141.1 / +1.9 and -454.4 / -146.3 ps |
 | Top setup / hold slack, routed | 0 / 0 | sign-off: func setup -305.5 ps, hold -193.3 ps (FF), shift hold -273.0 ps (open) | top run 10, whole sign-off run `build/signoff/top-full10`; run 9 had shift hold -1,491.4 ps |
@@ -46,7 +46,7 @@ top run 9 on the RTL before it).
 | Lane aspect ratio | 1.6:1 | 1.603:1 | lane run 9 |
 | Top aspect ratio | 2.5:1 | 2.499:1 (762.48 x 305.10 um) | top placement |
 | Channels | at most 12 um | 11.04 to 11.88 um | top placement |
-| Lane static IR drop | 1% | VDD 0.24%, VSS 0.28% | lane run 9, sign-off ir in `build/signoff/lane-full4` |
+| Lane static IR drop | 1% | VDD 0.24%, VSS 0.28% | lane run 9, sign-off ir in `build/signoff/lane-full5` |
 | core_clk flops behind the nine gates | 95% | 98.1% (synthesized netlists) | `make check-gated-share` |
 | SLVT share | 35% of cells | 24.0% (lane), 19.5% (top), 23.2% (block), without fill, taps and decap | lane run 9, top run 9, `make check-slvt` |
 | No control output unknown after reset | none | none | `make check-four-state` |
