@@ -117,6 +117,45 @@ file's clock:
 Overflow rose with the clock buffers and wires on M6 and M7; run 11
 routed its 5,706 with 0 router markers.
 
+Run 14: the engine gate left early
+----------------------------------
+
+Run 14 (from a checkout of 7f80d51 with one change, not committed) left
+the engine gate unpadded instead of padding it to the lane gates, to
+bring the engine registers towards the register target. Their mean moved
+from 798.8 to 734.9 ps, but global routing came out worse than run 13's:
+setup -235.7 ps and TNS -72,256.0 ps, fast hold -106.8 ps (run 13: -223.4,
+-68,348.0 and -71.1 ps). Paths into the engine lost more than the paths
+out of it gained, so the change was dropped.
+
+Routed run 13
+-------------
+
+Run 13 routed with 0 router markers (43 minutes of detailed routing). Its first figures on
+extracted parasitics, at the start of its ECO stage, are setup -315.2 ps
+and TNS -90,585.6 ps at the slow corner, hold -122.6 ps (slow) and -114.1
+ps (fast); run 11's were -273.8 ps, -62,118.0 ps, -95.1 ps and -160.2 ps.
+The worst paths run from lane 0's status outputs to the register file's
+status picks, captured on axi_clk at 646 ps.
+
+Timing run 13's tree database and its extracted routed database side by
+side again, the core_clk registers came within 30 ps of their estimate
+(gates 549 to 559 ps routed, 523 ps built), but axi_clk's tree came 72 ps
+early on average and up to 178 ps early on its branch to the west end of
+the register file. The path from the divider in the south-west corner to
+the sinks' centroid runs diagonally, and each of its four segments arrived 12
+to 29 ps earlier than the estimate taken from the trunk. The sampled registers' median
+arrivals were 808.5 ps on core_clk and 738.9 ps on axi_clk, so axi_clk
+runs 70 ps ahead of core_clk instead of the plan's 119 ps behind it.
+
+Shifting the whole axi_clk tree in the ECO stage, by pads at the divider's
+clock pin sized on the extracted arrivals, was tried in a session on the
+routed database and not kept: after the pads, OpenSTA still reported the
+axi_clk registers' arrivals from before them while the divider's own
+checks moved, so the step could not be judged there. It needs a session
+of its own after the pads are placed, or the tree stage's estimate of the
+axi_clk root path.
+
 Not yet known
 -------------
 
