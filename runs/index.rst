@@ -192,11 +192,21 @@ extracted ones. Area is the synthesized cell area.
      - top_run12.rst
    * - top run 13
      - top, run 12 with a leaf buffer for the near sinks of leaves with far paths
-     - global route (detailed routing running)
-     - -175.3 after the tree, -223.4 global route
-     - -68,348.0 global route
-     - -19.0 after the tree, -71.1 global route
+     - detailed routing (ECO running)
+     - -223.4 global route, -315.2 routed before the ECO (flow)
+     - -68,348.0 global route, -90,585.6 routed before the ECO
+     - -71.1 global route, -114.1 routed before the ECO (flow)
      - 7,422 after 5 iterations
+     - 0 router markers before the ECO
+     -
+     - top_run12.rst
+   * - top run 14
+     - top, run 13 with the engine gate unpadded (dropped)
+     - global route
+     - -235.7 global route
+     - -72,256.0 global route
+     - -106.8 global route
+     -
      -
      -
      - top_run12.rst
