@@ -117,6 +117,40 @@ file's clock:
 Overflow rose with the clock buffers and wires on M6 and M7; run 11
 routed its 5,706 with 0 router markers.
 
+ECO stage on run 11
+-------------------
+
+Run 11's ECO had stopped in detailed routing (DRT-1231). The stage now
+removes every signal wire after the repair and routes the whole design
+again from the global routes (8536f3b), and its setup repair neither adds
+nor removes buffers (26b189c, 7f80d51): two trials on run 11's routed
+database at 4 threads stopped in setup repair with RSZ-0074, a fresh
+global route of a 16-pin fan-out net having reached only one pin, and a
+session on the routes kept in the routed database crashed in the same
+buffer-removal code. The third trial ran through in 82 minutes (detailed
+routing 64 minutes, 0 router markers), into a build folder of its own
+(``top11e``, database only, no fill or GDS).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run 11, extracted
+     - Before the ECO
+     - After the ECO
+   * - setup WNS, slow
+     - -273.8 ps
+     - -167.7 ps
+   * - hold WNS, slow
+     - -95.1 ps
+     - -35.1 ps
+   * - hold WNS, fast
+     - -160.2 ps
+     - -110.8 ps
+
+Setup repair resized 1,681 instances (1,027 of them by threshold flavour),
+swapped pins on 133 and cloned 28; hold repair inserted 413 buffers and
+stopped short of its margin, 4,292 instances in all.
+
 Run 14: the engine gate left early
 ----------------------------------
 
