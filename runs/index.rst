@@ -192,12 +192,12 @@ extracted ones. Area is the synthesized cell area.
      - top_run12.rst
    * - top run 13
      - top, run 12 with a leaf buffer for the near sinks of leaves with far paths
-     - detailed routing (ECO running)
-     - -223.4 global route, -315.2 routed before the ECO (flow)
-     - -68,348.0 global route, -90,585.6 routed before the ECO
-     - -71.1 global route, -114.1 routed before the ECO (flow)
+     - GDS
+     - -223.4 global route, -315.2 routed before the ECO, -188.5 after it (flow)
+     - -68,348.0 global route, -44,447.5 final (flow)
+     - -71.1 global route, -114.1 routed before the ECO, -72.7 after it (flow)
      - 7,422 after 5 iterations
-     - 0 router markers before the ECO
+     - 0 router markers after the ECO
      -
      - top_run12.rst
    * - top run 14

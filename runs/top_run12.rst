@@ -182,6 +182,35 @@ to 29 ps earlier than the estimate taken from the trunk. The sampled registers' 
 arrivals were 808.5 ps on core_clk and 738.9 ps on axi_clk, so axi_clk
 runs 70 ps ahead of core_clk instead of the plan's 119 ps behind it.
 
+Run 13's ECO ran on the committed stage (7f80d51) in 54 minutes, its
+detailed routing 43 of them, and left 0 router markers. Setup repair
+resized 3,586 instances (2,428 by threshold flavour), swapped pins on 566
+and cloned 76, and brought the worst setup on its estimate to -121.0 ps;
+hold repair added 255 buffers and stopped short of its margin
+(-68.5 ps on a scan hop in the register file). After routing again and
+extracting:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run 13, extracted
+     - Before the ECO
+     - After the ECO
+   * - setup WNS / TNS, slow
+     - -315.2 / -90,585.6 ps
+     - -188.5 / -44,447.5 ps
+   * - hold WNS, slow
+     - -122.6 ps
+     - -55.4 ps
+   * - hold WNS, fast
+     - -114.1 ps
+     - -72.7 ps
+
+The fill and final stages and the layout stream followed (3.75 million
+filler cells); the final mean insertions are 788.6 ps on core_clk and
+740.6 ps on axi_clk at the slow corner. The picture is
+``runs/top13_routed.png``.
+
 Shifting the whole axi_clk tree in the ECO stage, by pads at the divider's
 clock pin sized on the extracted arrivals, was tried in a session on the
 routed database and not kept: after the pads, OpenSTA still reported the
@@ -193,7 +222,6 @@ axi_clk root path.
 Not yet known
 -------------
 
-Detailed routing, the ECO and sign-off of run 13 are not in this record.
-The static IR drop of run 10 was worst at axi_clk's first branch point
+Sign-off of run 13 has not reported in this record. The static IR drop of run 10 was worst at axi_clk's first branch point
 (1.997% on VSS against 2%), and run 13 puts sixteen BUFx16f there in
 place of one, so its IR drop needs checking.

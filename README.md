@@ -7,7 +7,7 @@ filter before data arrives. It is built in ASAP7 at 1228.8 MHz as eight
 identical lane partitions (`agc_lane`, hardened once) and a top
 (`columnar_agc`) with eight 256x128 TRS stores and two 256x256 filter tables.
 
-![Routed top, top run 10](runs/top10_routed.png)
+![Routed top, top run 13](runs/top13_routed.png)
 
 The design is **not signed off**. The lane partition is routed to GDS and
 passes every sign-off check (SIGNOFF PASS, build/signoff/lane-full5 on the
@@ -19,7 +19,8 @@ routed timing ECO stage, and its whole sign-off run
 them routing, drc, lvs, ir and power, and slack, clocks, electrical and
 record stay open, each with a pending row. Top runs 12 and 13
 ([runs/top_run12.rst](runs/top_run12.rst)) rebuild the register clock
-trees, and run 13 halves run 11's setup and hold misses at global routing.
+trees, and run 13, routed again in full by the ECO stage, reaches GDS
+with the flow's own figures at setup -188.5 ps and fast hold -72.7 ps.
 The table gives every target against its latest measured figure, each
 from the run it names (top runs 10 to 13 on the RTL of commit 42bd30f,
 top run 9 on the RTL before it).
@@ -87,8 +88,8 @@ which have not reached sign-off), the top's clock tree against the clock
 plan (gates about 110 ps later than planned, which the tree stage now
 builds to), the flat timing of the top with its lanes, the lane's
 utilization (52% against 58%) and the top's record, which needs a passing
-whole run. Top run 13, with the rebuilt register trees, is at detailed
-routing; its ECO, sign-off and IR drop are not yet known.
+whole run. Top run 13, with the rebuilt register trees, reaches GDS;
+its sign-off is not in this README yet.
 
 ## RTL freeze
 
