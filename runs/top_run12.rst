@@ -219,9 +219,45 @@ checks moved, so the step could not be judged there. It needs a session
 of its own after the pads are placed, or the tree stage's estimate of the
 axi_clk root path.
 
+Sign-off timing of run 13
+-------------------------
+
+``build/top`` now holds run 13 (run 10 moved to ``build/top10``). A sign-off
+run of the timing checks and ir (``build/signoff/top13-timing``, started
+at 21:14) had written its timing reports for func at SS and FF and for
+shift at every corner when this record was written, but had not yet
+printed the checks' verdicts; func at TT and ir were still running. The
+figures below are the worst slacks in those reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off reports
+     - Run 10 (top-full10)
+     - Run 13 (top13-timing)
+   * - func setup, SS
+     - -305.5 ps
+     - -135.3 ps, lane 0 to the output bank's DFE word
+   * - func hold, SS / FF
+     - -159.2 / -193.3 ps
+     - -43.9 / -72.7 ps, scan hops in the register file
+   * - func setup, FF
+     - -57.0 ps
+     - +47.1 ps
+   * - shift hold, SS / TT / FF
+     - -273.0 / -240.1 / -241.9 ps
+     - -129.5 / -144.3 / -156.5 ps, lane 3's power words into the top's receivers
+   * - max slew over 0.32 ns, SS
+     - 211 pins, worst 3.9 ns (scan_mode)
+     - 134 pins, worst 0.469 ns (signal nets in the register file and output bank)
+
+The scan_mode select no longer appears among the slew misses. The slew
+misses left are on long signal nets that the ECO's setup repair, which no
+longer buffers, does not touch.
+
 Not yet known
 -------------
 
-Sign-off of run 13 has not reported in this record. The static IR drop of run 10 was worst at axi_clk's first branch point
+The clocks check and ir of run 13 had not reported. The static IR drop of run 10 was worst at axi_clk's first branch point
 (1.997% on VSS against 2%), and run 13 puts sixteen BUFx16f there in
 place of one, so its IR drop needs checking.
