@@ -224,10 +224,12 @@ Sign-off timing of run 13
 
 ``build/top`` now holds run 13 (run 10 moved to ``build/top10``). A sign-off
 run of the timing checks and ir (``build/signoff/top13-timing``, started
-at 21:14) had written its timing reports for func at SS and FF and for
-shift at every corner when this record was written, but had not yet
-printed the checks' verdicts; func at TT and ir were still running. The
-figures below are the worst slacks in those reports.
+at 21:14) reported parasitics and corners as passing and slack and
+electrical as open after 2,275 s; clocks and ir had not reported when
+this record was written. Slack at SS now misses on 520 setup endpoints
+(14.78 ns in all; run 10: 1,183 and 79.99 ns), and setup passes at TT and
+FF. Hold misses on 6 endpoints at SS and 374 at FF in func, and on 389 (SS)
+to 2,388 (FF) in shift, where run 10 had 291 to 978.
 
 .. list-table::
    :header-rows: 1
@@ -255,9 +257,31 @@ The scan_mode select no longer appears among the slew misses. The slew
 misses left are on long signal nets that the ECO's setup repair, which no
 longer buffers, does not touch.
 
+Own checks on run 13
+--------------------
+
+- ``flow/top/check_clock_plan.tcl`` with the settings of ``make
+  top-check-plan-routed``: 1,063 misses (run 10: 998). The gates arrive at
+  535.0 to 555.9 ps, within 21 ps of each other (run 10: 492.8 to 563.7
+  ps) but 110 ps after the plan, where the tree stage now builds them; lane
+  core_clk pins 582.4 to 590.5 ps, stores 692.7 to 712.3 ps, tables 678.6
+  and 715.8 ps.
+- ``make check-insertion``: axi_clk 842.1 ps mean with 165.9 ps of skew
+  (run 10: 1,036.6 and 826.3 ps); core_clk 776.8 ps mean over the top and
+  lane sinks, 806.2 ps of skew with the divider at 127.8 ps (run 10:
+  776.3 and 1,046.6 ps); smp_clk0 to 7 701.1 to 754.6 ps with 109.3 to
+  173.1 ps of skew (run 10: 106.9 to 130.4 ps). The lane passes.
+
+The ECO routes the clock nets again with the rest, so these figures,
+taken on the final database, differ from the comparison above, which was
+made on the routed database before the ECO: there the AXI registers'
+median was 738.9 ps, here axi_clk's mean over its sinks is 842.1 ps.
+Keeping the clock nets' wires through the ECO would hold the tree as
+built and measured; it was not tried.
+
 Not yet known
 -------------
 
-The clocks check and ir of run 13 had not reported. The static IR drop of run 10 was worst at axi_clk's first branch point
+The clocks check and ir of run 13 had not reported, nor flat timing. The static IR drop of run 10 was worst at axi_clk's first branch point
 (1.997% on VSS against 2%), and run 13 puts sixteen BUFx16f there in
 place of one, so its IR drop needs checking.
