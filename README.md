@@ -51,7 +51,7 @@ top run 9 on the RTL before it).
 | core_clk flops behind the nine gates | 95% | 98.1% (synthesized netlists) | `make check-gated-share` |
 | SLVT share | 35% of cells | 24.0% (lane), 19.5% (top), 23.2% (block), without fill, taps and decap | lane run 9, top run 9, `make check-slvt` |
 | No control output unknown after reset | none | none | `make check-four-state` |
-| Insertion 595 ps, axi_clk 714 ps, skew | see doc/plan.rst | routed: core_clk 776.3 ps mean, skew 1,046.6 ps (divider included); axi_clk 1,036.6 ps, skew 826.3 ps after the ECO's clock pads (now left out); smp_clk 630.6 to 675.8 ps, skew 106.9 to 130.4 ps (open) | top run 10, `make check-insertion` |
+| Insertion 595 ps, axi_clk 714 ps, skew | see doc/plan.rst | routed: core_clk 776.8 ps mean, skew 806.2 ps (divider included); axi_clk 842.1 ps, skew 165.9 ps; smp_clk 701.1 to 754.6 ps, skew 109.3 to 173.1 ps (open) | top run 13, `make check-insertion`; run 10: axi_clk skew 826.3 ps |
 | Routed arrival within 25 ps of the clock plan | 25 ps | routed: gates 535.0 to 555.9 ps (plan 410), lane core_clk pins 582.4 to 590.5 ps (plan 445), stores and tables 678.6 to 715.8 ps (plan 550); 1,063 misses (open) | top run 13, `flow/top/check_clock_plan.tcl` with the settings of `make top-check-plan-routed`; run 10: gates 492.8 to 563.7 ps, 998 misses |
 | Idle power at most 15% of full load | 15% | 12.12% (20.44 of 168.66 mW; routed lane and routed top) | top run 9, `make check-idle-power` |
 | Top static IR drop | 2% | VDD 1.71%, VSS 1.997%, both worst at axi_clk's first branch point | top run 10, sign-off ir in `build/signoff/top-full10` |
