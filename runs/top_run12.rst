@@ -271,6 +271,10 @@ Own checks on run 13
   lane sinks, 806.2 ps of skew with the divider at 127.8 ps (run 10:
   776.3 and 1,046.6 ps); smp_clk0 to 7 701.1 to 754.6 ps with 109.3 to
   173.1 ps of skew (run 10: 106.9 to 130.4 ps). The lane passes.
+- ``make check-flat-timing`` (the top and its eight lanes in one sta
+  session): func setup -139.1 ps (slow), +37.9 ps (fast), hold -48.9 ps
+  (slow) and -72.7 ps (fast); shift hold -171.5 ps (slow) and -164.4 ps
+  (fast). Run 10: func setup -305.5 ps, shift hold -388.6 ps (slow).
 
 The ECO routes the clock nets again with the rest, so these figures,
 taken on the final database, differ from the comparison above, which was
@@ -282,6 +286,6 @@ built and measured; it was not tried.
 Not yet known
 -------------
 
-The clocks check and ir of run 13 had not reported, nor flat timing. The static IR drop of run 10 was worst at axi_clk's first branch point
+The clocks check and ir of run 13 had not reported. The static IR drop of run 10 was worst at axi_clk's first branch point
 (1.997% on VSS against 2%), and run 13 puts sixteen BUFx16f there in
 place of one, so its IR drop needs checking.
