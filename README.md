@@ -138,7 +138,7 @@ committed files. Stages rebuild when the content of their inputs changes.
 ## Known weaknesses
 
 - Mutants 99 and 100 survive. Inverting `bin_done` at reset moves some of carrier 4's DFE words one cycle later with the same values, and the specification bounds a DFE word's latency only by 2,500 cycles. A `busy` flag that reset does not clear is cleared four edges into the next burst, before anything reads it.
-- The late-strobe section of `+test=abandon` catches a port that ignores outstanding metric responses only while the lane's request pipeline and the bench's AXI write latency stay within about 2 to 4 cycles of today's. An earlier strobe passes silently, and a later one fails on correct RTL.
+- The late-strobe section of `+test=abandon` catches a port that ignores outstanding metric responses only while the lane's request pipeline and the bench's AXI write latency stay within about 2 to 4 cycles of their present values. An earlier strobe passes silently, and a later one fails on correct RTL.
 - In `lane_loops`, `phase` is not cleared when `op` advances, so every loop step after the first takes 8 cycles instead of 5. The update latency stays within its budget (166 of 2,500 cycles), and the RTL is frozen.
 
 ## Documents
