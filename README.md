@@ -16,8 +16,8 @@ current files, recorded in runs/signoff.csv). The RTL is frozen (see
 10, [runs/top_run10.rst](runs/top_run10.rst)) with a scan clock tree and a
 routed timing ECO stage, and its whole sign-off run
 (build/signoff/top-full10) reported to its end: 24 checks pass, among
-them routing, drc, lvs, ir and power, and slack, clocks, electrical and
-record stay open, each with a pending row. Top runs 12 and 13
+them drc, lvs, ir and power, every routing item passes, and slack,
+clocks, electrical and record stay open, each with a pending row. Top runs 12 and 13
 ([runs/top_run12.rst](runs/top_run12.rst)) rebuild the register clock
 trees, and run 13, routed again in full by the ECO stage, reaches GDS
 with the flow's own figures at setup -188.5 ps and fast hold -72.7 ps.
@@ -64,13 +64,13 @@ Closed: the specification and reference model, the full RTL at both levels
 finding, the lane from synthesis to GDS with a whole sign-off run, and at
 the top the floorplan, power grid and feed points, placement, scan (two
 chains, 8 lockup latches), its clock tree, the scan clock's tree, routing,
-a routed timing ECO stage and GDS (top runs 9 and 10). `CORR_LAGS` is 3
+a routed timing ECO stage and GDS (top runs 9, 10 and 13). `CORR_LAGS` is 3
 (see [runs/lane_size.rst](runs/lane_size.rst)). The project's own checks
 are all written and have run on the routed top (run 9): floorplan,
 four-state reset, gated share, SLVT, idle power, clock-path slew,
 insertion, the routed clock plan, scan shift simulation (all 18 chains
 pass) and flat timing; flat timing, insertion and the routed clock plan
-also on run 10. In top run 10's whole sign-off run
+also on runs 10 and 13. In top run 10's whole sign-off run
 (build/signoff/top-full10) lock, size, design, structure, bench, coverage,
 equiv, rtl, gatesim, mutants, crossings, placement, grid, power, lvs, drc,
 parasitics, corners, sdc, constrained, exceptions, macros, ir and goals
