@@ -248,7 +248,7 @@ to 2,388 (FF) in shift, where run 10 had 291 to 978.
      - +47.1 ps
    * - shift hold, SS / TT / FF
      - -273.0 / -240.1 / -241.9 ps
-     - -129.5 / -144.3 / -156.5 ps, lane 3's power words into the top's receivers
+     - -129.5 / -144.3 / -156.5 ps, lane 3's smp_toggle and power words into the top's receivers
    * - max slew over 0.32 ns, SS
      - 211 pins, worst 3.9 ns (scan_mode)
      - 134 pins, worst 0.469 ns (signal nets in the register file and output bank)

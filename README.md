@@ -39,7 +39,7 @@ top run 9 on the RTL before it).
 | Lane setup / hold slack, sign-off | 0 / 0 | +9.5 / +4.9 ps | lane run 9, whole sign-off run `build/signoff/lane-full5` (SIGNOFF PASS) |
 | Top setup slack at placement | -41 ps (5% of the period) | +3.6 ps, TNS 0 | top run 3 ([runs/top_place.rst](runs/top_place.rst)) |
 | Top setup / hold slack after the tree and at global routing | 0 / 0 | -175.3 / -19.0 ps after the tree, -223.4 / -71.1 ps at global routing (open) | top run 13 ([runs/top_run12.rst](runs/top_run12.rst)); run 11, with the earlier wire estimate, -141.1 / +1.9 and -454.4 / -146.3 ps |
-| Top setup / hold slack, routed | 0 / 0 | sign-off reports: func setup -135.3 ps, hold -72.7 ps (FF), shift hold -156.5 ps (FF) (open) | top run 13, `build/signoff/top13-timing` (timing reports, before the checks' verdicts); top run 10 in its whole run `top-full10`: -305.5, -193.3 and -273.0 ps |
+| Top setup / hold slack, routed | 0 / 0 | sign-off: func setup -135.3 ps, hold -72.7 ps (FF), shift hold -156.5 ps (FF) (open) | top run 13, slack check of `build/signoff/top13-timing`; top run 10 in its whole run `top-full10`: -305.5, -193.3 and -273.0 ps |
 | Strobe to gate slack | 30 ps | -69.1 to -119.7 ps for lanes 0 to 3 and 6, routed (open) | top run 9, flow's final report |
 | Lane clock tree insertion | 150 ps budget | 121 to 135 ps | lane run 9 |
 | Clock slew at registers (lane) | 60 ps | 35.8 ps | lane run 9 |
@@ -79,7 +79,7 @@ that had nothing left under it, since removed), and levels passes once
 the lane's whole run is current (top-levels).
 
 Open, each with a row in [signoff/pending](signoff/pending): the top's
-timing (top run 13's sign-off reports: func setup -135.3 ps from lane 0
+timing (top run 13 at sign-off: func setup -135.3 ps from lane 0
 to the output bank, hold -72.7 ps at FF on scan hops, shift hold -156.5
 ps; run 10's whole run had -305.5, -193.3 and -273.0 ps), the clocks at
 the port registers (run 10: up to 256.1 ps off their mean on core_clk
