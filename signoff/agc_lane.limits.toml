@@ -30,3 +30,11 @@ name = ["scan_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# Outline at RTL freeze: 1.6:1 at 58% utilization. The routed lane holds
+# about 5,180 um2 of cells and taps, so its core is about 74.7 x 119.5 um and
+# its die, with the row margins, about 76.9 x 121.7 um.
+[[goal]]
+figure = "die_area_um2"
+min = 9000
+max = 9400

@@ -79,3 +79,9 @@ max = 2500
 [[goal]]
 figure = "bench_re_stall_cycles"
 max = 0
+
+# Outline at RTL freeze: a 2.5:1 rectangle around eight lanes at 58% in one
+# row, channels of at most 12 um and the edge columns, about 729 x 292 um.
+[[goal]]
+figure = "die_area_um2"
+max = 213000
