@@ -21,7 +21,7 @@
 set targets {
     {agc_lane utilization 58 3}
     {agc_lane aspect 1.6 0.02 tall core}
-    {agc_lane side core_clk north M5}
+    {agc_lane side core_clk south M5}
     {agc_lane side smp_clk north M5}
     {agc_lane side core_rst_n north M5}
     {agc_lane side re_* north M5}

@@ -40,6 +40,17 @@ proc under_strap {x} {
     return [expr {$phase > $strap_pitch - 0.1 || $phase < 2 * $strap_width + $strap_spacing + 0.1}]
 }
 
+# Whether a position lies beside a pin placed ahead of its group
+set reserved {}
+proc beside_reserved {position} {
+    foreach other $::reserved {
+        if {abs($position - $other) < 0.24} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Track positions for a run of pins, clear of the straps on M5
 proc run_positions {layer start count step} {
     set positions {}
@@ -47,7 +58,7 @@ proc run_positions {layer start count step} {
     for {set index 0} {$index < $count} {incr index} {
         set position [on_track $layer $position]
         if {$layer eq "M5"} {
-            while {[under_strap $position]} {
+            while {[under_strap $position] || [beside_reserved $position]} {
                 set position [on_track $layer [expr {$position + 0.048}]]
             }
         }
@@ -107,11 +118,9 @@ proc groups_span {start gap groups} {
 }
 
 # North edge, inputs from the top's north strip
-# The clock pin is central and beside re_sos, since the top's regional gate
-# stands just above it. Samples and the power word run west of it, the RE
-# stream east of it.
+# The RE stream starts at the centre and runs east, the samples and the
+# power word run west of it.
 set centre [expr {$die_width / 2}]
-place_group north [ports core_clk] $centre 0
 place_groups north [expr {$centre + 0.48}] 0.384 [list \
     [list [ports re_sos] 0] \
     [list [ports re_valid] 0] \
@@ -127,9 +136,14 @@ set start [expr {$centre - 0.48 - [groups_span 0 0.96 $west_groups]}]
 set start [expr {$centre - 0.48 - [groups_span $start 0.96 $west_groups]}]
 place_groups north $start 0.96 $west_groups
 
-# South edge, the store port
-# The store stands under the lane with its pins facing east, so the port
-# starts east of the store's 16.72 um width.
+# South edge, the clock and the store port
+# The clock pin is central, since the top's regional gate stands just below
+# it in the channel under the lanes. The store stands under the lane with
+# its pins facing east, so the store port starts east of the store's
+# 16.72 um width and steps over the clock pin.
+set clock_x [lindex [run_positions M5 $centre 1 0] 0]
+place_group south [ports core_clk] $clock_x 0
+set reserved [list $clock_x]
 place_groups south 19.0 0.288 [list \
     [list [concat [ports st_ce] [ports st_we] [ports st_addr*]] 0.144] \
     [list [ports st_wdata*] 0.144] \
@@ -142,23 +156,25 @@ place_groups east 2.0 0.96 [list \
     [list [concat [ports mt_rsp_valid] [ports mt_rsp_tag*] [ports mt_rsp_level*] [ports mt_rsp_angle*]] 0.192]]
 
 # West edge
-# Gate handshake at the north end beside the regional gate, status low
-# toward the register file at the top's south-west corner.
-set down [expr {$die_height - 2.0}]
+# The gate handshake is low, toward the regional gate in the channel under
+# the lanes, and the status above it toward the register file at the top's
+# south-west corner. Configuration and scan take the north end.
+set up 2.0
 foreach name [concat [ports lane_active] [ports cfg_start_ok] [ports cfg_window]] {
-    place_group west [list $name] $down 0
-    set down [expr {$down - 0.384}]
+    place_group west [list $name] $up 0
+    set up [expr {$up + 0.384}]
 }
+place_groups west [expr {$up + 0.576}] 0.48 [list \
+    [list [ports sts_bursts*] 0.192] \
+    [list [ports sts_abandoned*] 0.192] \
+    [list [ports sts_saturated*] 0.192]]
+set down [expr {$die_height - 2.0}]
 set names [ports cfg_lane*]
-set down [expr {$down - 0.96 - 0.192 * [llength $names]}]
+set down [expr {$down - 0.192 * [llength $names]}]
 place_group west $names $down 0.192
 set names [concat [ports scan_en] [ports scan_in*] [ports scan_out*]]
 set down [expr {$down - 1.92 - 0.384 * [llength $names]}]
 place_group west $names $down 0.384
-place_groups west 2.0 0.48 [list \
-    [list [ports sts_bursts*] 0.192] \
-    [list [ports sts_abandoned*] 0.192] \
-    [list [ports sts_saturated*] 0.192]]
 
 # Check that every port has a place
 set missing {}
