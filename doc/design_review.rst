@@ -7,6 +7,9 @@ boundaries and corners, the clock and power plans, and the design's own
 hazards. Findings R1 to R17 came from the first plan. S1 to S5 came from a
 second review of the changes that followed, and their fixes changed the
 architecture as stated below. I1 and I2 were met during implementation.
+CP1 to CP9 came from a review of the rewritten clock plan (gates in the
+channel under the lanes, a spaced trunk), given only the requirements and
+the plan.
 Every fix is now part of the interface specification (``doc/interface.rst``)
 or the plan (``doc/plan.rst``).
 
@@ -242,6 +245,87 @@ marked *not yet run*, and a lane figure names the lane run that made it.
      - ``+test=workload``, with thresholds spread so that every bin field
        varies, compares the coefficient beats with the reference model,
        which sums every lag's decay (passes)
+   * - CP1
+     - The core reset synchronizer and the divider's release detector are
+       clocked with the gates at 420 ps. Counted with the other core_clk
+       registers they break the 100 ps skew (111 ps against a lane flop at
+       556 ps), and a port-register row placed the synchronizer's first
+       stage at 595 ps as well.
+     - serious
+     - They are planned offset registers, like the divider, with a row of
+       their own at 420 ps. Mean and skew count only the registers that
+       capture data on each clock, and the port-register row for
+       ``core_rst_n`` is gone, since that port only clears the first stage
+       and has no budget.
+     - ``make check-insertion`` and ``flow/top/check_clock_plan.tcl``
+       (reset_sync row) on the routed top (not yet run on this plan)
+   * - CP2
+     - The strobe budget left out the 5% derate on the data path and took
+       135 um where the path runs about 140 um. A gate at the early edge of
+       its window (395 ps) leaves less than 30 ps.
+     - moderate
+     - The budget has both terms (54 ps at the plan), and the plan says that
+       a gate more than 23 ps early breaks the strobe. The trunk pads aim at
+       the plan.
+     - ``flow/top/report.tcl`` strobe slack and sign-off's
+       ``strobe_to_gate`` group, routed (not yet run on this plan)
+   * - CP3
+     - With the ninth gate at 420 ps, table 1's clock pin, 276 um east of
+       it, arrives at 564 to 569 ps, past its window. Padding cannot make
+       a branch faster.
+     - moderate
+     - The ninth gate is planned at 355 ps, the arrival that brings the
+       engine's registers to 595 ps (a 243 ps tree measured in a trial of
+       the tree stage), and the tree stage pads it to that mean.
+     - ``flow/top/check_clock_plan.tcl`` gate 8 and table rows (not yet run
+       on this plan)
+   * - CP4
+     - A 10 ps SRAM window is narrower than one pad step (about 15 ps) and
+       than the 12 ps spread of the gate-to-lane-pin stretch, and the
+       launching flops can move by their own window, so the offset of 45 ps
+       ranges from 1 to 75 ps.
+     - moderate
+     - The SRAM window is 530 to 570 ps, and hold repair at the SRAM inputs
+       is sized for the smallest offset.
+     - ``flow/top/check_clock_plan.tcl`` store and table rows; sign-off's
+       hold at FF (not yet run on this plan)
+   * - CP5
+     - The ``axi_phase`` row allowed 565 to 625 ps around a plan of 570 ps.
+       At 625 ps, about 48 ps is left for the flop, the port buffer and the
+       wire after OCV.
+     - moderate
+     - The row is 560 to 580 ps, and the budget states the OCV.
+     - ``flow/top/check_clock_plan.tcl`` axi_phase row (not yet run on this
+       plan)
+   * - CP6
+     - Port registers are windowed about 595 ps, but sign-off measures them
+       against the actual mean, which had no window: an engine at 570 ps and
+       an output bank at 625 ps put the bank 46 ps from the mean.
+     - moderate
+     - The mean of the top's core_clk registers is held within 10 ps of
+       595 ps.
+     - ``make check-insertion`` (not yet run on this plan)
+   * - CP7
+     - The trunk distances came from an outline that the plan did not state.
+     - minor
+     - The plan names the outline (727.92 x 291.17 um on the 76.68 x
+       121.50 um lane), and the top's floorplan stage reports it.
+     - top floorplan stage log (top run 15)
+   * - CP8
+     - The hold need from core_clk to axi_clk (127 ps) left out OCV on the
+       clock paths below the root mux.
+     - minor
+     - The plan gives about 188 ps at the slow corner.
+     - sign-off's hold check (not yet run on this plan)
+   * - CP9
+     - The lane tree was used as 135 ps to the mean while the results table
+       gave 121 to 135 ps, the store's share summed to 230 ps where its
+       terms give 205, and ``lane_active`` was said to reach a gate at the
+       lane's south-west corner.
+     - minor
+     - The figures name their source, the sum is 205 ps, and the gate
+       stands below the lane's south edge, about 40 um east of the pin.
+     - document fix
 
 Checked without a finding
 -------------------------
@@ -253,4 +337,8 @@ core_clk flops, the idle-power estimate and the IR split. Each closed by
 arithmetic on planned figures. Of these, the IR drop has since been
 measured (0.28% against 1% in lane run 9, 1.997% against 2% in top run 10),
 as has the idle power (12.12% against 15%, top run 9), and the rest stay
-estimates until a run measures them.
+estimates until a run measures them. The clock-plan review found sound the
+trunk model (it reproduces top run 13's 548 to 556 ps gates), the shift-mode
+offsets (the trunk and gates lie below the root mux, which scan_clk enters),
+and the IR drop of the clusters at the trunk's root and first branch point
+(about 0.5 mV against the top's 14 mV, estimate).

@@ -104,53 +104,51 @@ Lane outline
 ~~~~~~~~~~~~
 
 The flow sizes the lane from its synthesized netlist. It takes the cell area
-with every flop at the size of its scan twin (SDFHx1), adds 15% for the clock
-tree and repair, divides by the 58% target and makes the core 1.6 times as
-tall as it is wide, on whole sites and row pairs. The die adds a margin of
-1.08 um (four rows) on every side.
+with every flop at the size of its scan twin (SDFHx1), adds the growth from
+synthesis to the routed lane, divides by the 58% target and makes the core
+1.6 times as tall as it is wide, on whole sites and row pairs. The die adds a
+margin of 1.08 um (four rows) on every side.
+
+Lane run 9 was sized with 15% of growth and grew by about 3% (5,003 um2
+with scan flops after synthesis, 5,180 um2 routed with taps), so it was
+routed at 52.0% in an 81.00 x 128.52 um die. The growth is now 3%.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Plan (estimate)
      - Lane run 9
-   * - cells after synthesis
-     - 26,000
-     - 36,810
-   * - cell area after synthesis
-     - 3,750 um2
-     - 4,719 um2
+     - Lane runs 15 and 16 (floorplan)
+   * - cell area after synthesis, with scan flops
+     - 5,003 um2
+     - 5,003 um2
    * - growth from synthesis to the routed lane
-     - 15%
-     - about 3%
+     - 15% assumed, about 3% measured
+     - 3%
    * - core
-     - 68.26 x 109.62 um
      - 78.84 x 126.36 um
+     - 74.52 x 119.34 um
    * - die
-     - 70.42 x 111.78 um
-     - 81.00 x 128.52 um
+     - 81.00 x 128.52 um (10,410 um2)
+     - 76.68 x 121.50 um (9,317 um2)
    * - core aspect
-     - 1.6
      - 1.603
+     - 1.601
    * - utilization
-     - 58%
      - 52.0% (routed)
+     - 57.9% expected
 
-The routed lane misses the 58% target because the outline assumes 15% of
-growth after synthesis and the lane grows by only about 3%. This miss is
-open. Sizing with the measured growth would shrink the lane core by about
-10% in area, or about 4 um in width, and the top by about 34 um in width
-(estimate).
+The die is inside the 9,000 to 9,400 um2 that the outline allows.
 
 Lane pins
 ~~~~~~~~~
 
 The lane routes on M1 to M5. Its pins are on M5 on the north and south edges
 and on M4 on the east and west edges. The north edge faces the top's strip of
-gates and input buffers, the south edge faces the lane's own TRS store, and
-the east edge faces the channel that leads to the metric engine and the output
-bank.
+input buffers and sample registers, the south edge faces the channel under
+the lanes, where the lane's regional gate stands, and the lane's own TRS
+store. The east edge faces the channel that leads to the metric engine and
+the output bank.
 
 .. list-table::
    :header-rows: 1
@@ -158,26 +156,28 @@ bank.
    * - Edge
      - Ports
      - Pins
-     - Edge used (estimate)
-   * - north (81.0 um, M5)
-     - ``core_clk`` at the centre with the RE stream east of it, beside the
-       regional gate, and west of it ``smp_data``, ``smp_clk``, the power
-       word and its held copy, and ``core_rst_n``
-     - 146
-     - about 46 um
-   * - south (81.0 um, M5)
-     - ``st_*``, starting east of the store's 16.72 um width
-     - 266
-     - about 39 um
-   * - east (128.5 um, M4)
+     - Edge used (lane run 16)
+   * - north (76.7 um, M5)
+     - the RE stream from the centre east, and west of it ``smp_data``,
+       ``smp_clk``, the power word and its held copy, and ``core_rst_n``
+     - 145
+     - 8.4 to 57.8 um
+   * - south (76.7 um, M5)
+     - ``core_clk`` at the centre, above the regional gate, and ``st_*``,
+       starting east of the store's 16.72 um width and stepping over the
+       clock pin
+     - 267
+     - 19.0 to 62.2 um
+   * - east (121.5 um, M4)
      - ``dfe_*``, ``mt_req_*``, ``mt_rsp_*``, low on the edge
      - 148
-     - about 30 um
-   * - west (128.5 um, M4)
-     - ``lane_active``, ``cfg_start_ok`` and ``cfg_window`` at the north end,
-       then ``cfg_lane``, scan, and ``sts_*`` at the south end
+     - 2.0 to 32.1 um
+   * - west (121.5 um, M4)
+     - ``lane_active``, ``cfg_start_ok`` and ``cfg_window`` at the south end,
+       toward the gate, then ``sts_*``, and ``cfg_lane`` and scan at the
+       north end
      - 247
-     - about 53 um
+     - 2.0 to 13.7 and 79.0 to 119.3 um
 
 Every edge keeps more than a third of its length free.
 
@@ -199,7 +199,7 @@ floorplan of the placement in ``runs/top_place.rst``.
      - um
    * - core margin
      - 1.08
-   * - west column (trunk and west side of lane 0)
+   * - west column (west side of lane 0)
      - 11.88
    * - eight lanes of 81.00
      - 648.00
@@ -247,11 +247,9 @@ Regions
 North strip (11.34 um)
   Above lane k it holds carrier k's input buffers, its 48 sample registers on
   smp_clk k, the smp_clk k delay line, the power-word receiver (about 25
-  flops), the gate-control registers, the regional gate and its AND-OR. That
-  is about 350 um2 of cells in the strip's 8,600 um2 (estimate). The height
-  serves the core_clk trunk on M6 and M7 at double width and spacing, and the
-  781 input wires that cross the strip on M5. The gate for lane k stands above the
-  lane's ``core_clk`` pin, a few micrometres from the ``re_sos<k>`` pin.
+  flops) and the strobe's input buffer. That is about 350 um2 of cells in
+  the strip's 8,600 um2 (estimate). The 781 input wires cross the strip on
+  M5.
 
 Channels between lanes (11.88 um)
   Each carries the east-edge wires of the lane to its west (148) and the
@@ -261,12 +259,15 @@ Channels between lanes (11.88 um)
   (estimate).
 
 Channel under the lanes (11.04 um)
-  The DFE words of all lanes run east here to the output bank, and lanes 0,
-  1, 6 and 7 send their metric wires to the engine. Under lanes 6 and 7 that
-  is up to 328 DFE wires and 214 metric wires, against about 385 horizontal
-  tracks on M4 and M6 (estimate). The DFE bundle therefore also runs on M6
-  over the southern part of the lanes, which the top may use. The store
-  ports cross this channel vertically and do not share it with the trunk.
+  The eight lane gates stand here, each below its lane's ``core_clk`` pin,
+  with the gate-control registers and the AND-OR in front of each gate's
+  enable. The core_clk trunk halves along the channel to the gates on M6 at
+  three times the minimum spacing. The DFE words of all lanes run east here
+  to the output bank, and lanes 0, 1, 6 and 7 send their metric wires to the
+  engine. Under lanes 6 and 7 that is up to 328 DFE wires and 214 metric
+  wires, against about 385 horizontal tracks on M4 and M6 (estimate). The
+  DFE bundle therefore also runs on M6 over the southern part of the lanes,
+  which the top may use. The store ports cross this channel vertically.
 
 Macro row (84 um)
   Store k stands at the west end of lane k's column, mirrored so that its
@@ -274,13 +275,15 @@ Macro row (84 um)
   lanes 6 and 7, also mirrored, so that table 1's pins face the output bank
   and the coefficient outputs. Every SRAM has a 2 um halo. The metric engine
   stands under lanes 2 to 5, the coefficient stream beside the tables, and
-  the ninth gate in the channel above them, midway over lanes 2 to 7.
+  the ninth gate in the channel above them, midway over lanes 2 to 7. The
+  trunk rises from the south band to the channel between lanes 3 and 4.
 
 South band (68.04 um)
   The register file, the reset synchronizers and the head of the reset
   pipeline, the axi_clk divider and the clock root with its scan mux stand at
-  the south-west corner, next to the AXI, clock and reset pins. The rest of
-  the band is free because of the outline ratio.
+  the south-west corner, next to the AXI, clock and reset pins. The core_clk
+  trunk runs east along the band's southern rows to the die's centre. The
+  rest of the band is free because of the outline ratio.
 
 East output bank (17.28 um)
   It holds the registers of ``re_ready``, the DFE words and the coefficient
@@ -337,8 +340,8 @@ Routing layers
 ~~~~~~~~~~~~~~
 
 Lanes use M1 to M5. The top routes signals and supplies up to M7, and uses M6
-and M7 over the lanes. M8 and M9 belong to the chip. The SRAM clock branches
-cross the lane row on M7.
+and M7 over the lanes. M8 and M9 belong to the chip. Clock nets route on M6
+and M7.
 
 Clocks
 ------
@@ -349,9 +352,11 @@ Clock plan
 The planned arrival of the rising edge at every gate, lane clock pin, SRAM
 clock pin, delay-line end and group of port registers is written before
 placement in ``flow/clock_plan.csv``, in ps from the clock port at the slow
-corner, with the window that the routed arrival must stay in. The top flow
-reads it for the arrivals before the tree, and ``flow/top/check_clock_plan.tcl``
-compares the routed arrivals with it. The figures are derived below.
+corner, with the window that the routed arrival must stay in. The SDC's
+arrivals before the tree and the tree stage's targets
+(``flow/top/settings/cts.tcl``) repeat its figures, and
+``flow/top/check_clock_plan.tcl`` compares the routed arrivals with it. The
+figures are derived below.
 
 .. list-table::
    :header-rows: 1
@@ -359,18 +364,21 @@ compares the routed arrivals with it. The figures are derived below.
    * - Point
      - Planned arrival (ps)
      - Window (ps)
-   * - regional gate clock pins, all nine
-     - 410
-     - 385 to 435
+   * - lane gate clock pins, eight
+     - 420
+     - 395 to 445
+   * - the ninth gate's clock pin (engine and tables)
+     - 355
+     - 330 to 380
    * - lane ``core_clk`` pins
-     - 445
-     - 420 to 470
+     - 460
+     - 435 to 485
    * - lane core_clk flops
-     - 595 (lane tree budget 150)
+     - 595 (lane tree 135)
      - 80 ps skew within a lane
    * - SRAM clock pins
      - 550
-     - 545 to 555
+     - 530 to 570
    * - top core_clk flops, behind a gate or not
      - 595
      - 100 ps skew across the block
@@ -378,8 +386,11 @@ compares the routed arrivals with it. The figures are derived below.
      - 595
      - 565 to 625
    * - axi_clk divider
-     - about 320, set by the AXI registers' mean
-     -
+     - set by the AXI registers' mean
+     - the AXI mean within 684 to 744
+   * - core reset synchronizer and the divider's release detector
+     - 420, with the gates
+     - 395 to 445
    * - axi_clk flops and port registers
      - 714
      - 684 to 744, 100 ps skew
@@ -394,7 +405,15 @@ compares the routed arrivals with it. The figures are derived below.
      - within 10 ps of those offsets on the estimate (``flow/top/scan_clock.tcl``)
 
 Every core_clk register, in the top and inside the lanes, is planned at the
-specification's 595 ps, and every axi_clk register at 714 ps.
+specification's 595 ps, and every axi_clk register at 714 ps, except the
+planned offset registers: the axi_clk divider, which is axi_clk's source,
+and the core reset synchronizer with the divider's release detector, which
+stand with the gates (see `AXI clock`_ and `How the tree is built`_). The
+mean and skew of each clock count the registers that capture data on it,
+without those offset registers. The port registers of core_clk stay within
+30 ps of 595 ps, and the mean of the top's core_clk registers within 10 ps
+of it, so that no port register lies more than 40 ps from the mean that
+sign-off measures.
 
 Scan clock
   ``scan_clk`` enters each clock root through its mux's test input: core_clk
@@ -410,23 +429,31 @@ Scan clock
   core_clk's by the divider's delay.
 
 Lane clock pins
-  The lane's tree is budgeted at 150 ps from its ``core_clk`` pin to its
-  flops, so the top brings core_clk to each lane pin at 595 - 150 = 445 ps,
-  with the specification's 25 ps about the plan.
+  Lane run 9's core_clk tree takes 135 ps from its ``core_clk`` pin to its
+  flops at the slow corner (sign-off's clock latency in run lane-full5; the
+  flow's reports give 121 to 135 ps), so the top brings core_clk to each
+  lane pin at 595 - 135 = 460 ps. A lane at its 150 ps limit would put its
+  flops at 610 ps.
 
 Regional gates
-  The planned figure is the arrival at the ICG's clock pin. An SLVT ICGx2 to
-  ICGx4 driving the lane pin, the store branch and a few micrometres of wire
-  takes about 32 ps at the slow corner (estimate), so the clock pin is
-  planned at 445 - 32 - 3 = 410 ps. The ninth gate drives the metric engine,
-  the coefficient stream and the tables through a tree of the lane's depth,
-  so it is planned like the lane gates. All nine gates get the same arrival,
-  and the near ones are padded to the far ones.
+  The planned figure is the arrival at the ICG's clock pin. In top run 13
+  the gate, its output wire and the lane pin took 35 to 47 ps from the
+  gate's clock pin to the lane's (gates at 548 to 556 ps, lane pins at 582
+  to 591 ps, extracted), so the clock pin is planned at 460 - 40 = 420 ps.
+  The ninth gate drives the metric engine, the coefficient stream and the
+  tables. The engine's registers spread over the macro row under lanes 2 to
+  5, and their tree took 243 ps from the gate's clock pin to their mean in a
+  trial of the tree stage on top run 13's placement, so the ninth gate is
+  planned at 595 - 240 = 355 ps. The tree stage pads it until the engine's
+  registers reach 595 ps.
 
 SRAM clock pins
   Each store's inputs are launched by its lane's flops at 595 ps, and the
-  tables' inputs by flops behind the ninth gate. The pins are planned 40 to
-  50 ps ahead of those flops (see `SRAM clocks`_).
+  tables' inputs by flops behind the ninth gate. The pins are planned 45 ps
+  ahead of those flops, within 20 ps (see `SRAM clocks`_). The launching
+  flops themselves move with their lane pin's window, so the offset can
+  range from about 25 to 65 ps, and hold repair at the SRAM inputs is sized
+  for the smallest.
 
 Delay-line ends
   The delay line of carrier k ends at the lane's ``smp_clk`` pin. The lane's
@@ -437,41 +464,80 @@ Port registers
   (40.7 ps on core_clk) of its clock's mean arrival at both corners. The plan
   gives port registers 30 ps about the mean, which leaves 10 ps for the
   difference between corners. The groups are the output bank (``re_ready``,
-  DFE words, coefficients), the ``coef_ready`` input register, the reset
-  synchronizers, the AXI input and output registers, and the sample
-  registers of each carrier. The sample registers sit at 595 ps rather than
+  DFE words, coefficients), the ``coef_ready`` input register, the
+  ``axi_phase`` flop (570 ps, within 10 ps), the axi_clk reset
+  synchronizer, the AXI input and output registers, and the sample
+  registers of each carrier. The core reset synchronizer stands with the
+  gates and has no port budget, since ``core_rst_n`` only clears its first
+  stage. The sample registers sit at 595 ps rather than
   at the lane pin's 495 ps, because the lane's smp_clk flops at 595 ps
   capture them and would otherwise need hold buffers on all 384 sample bits.
-
-Lane run 9 measures the lane's core_clk tree at 121 to 135 ps at the slow
-corner, inside its 150 ps budget. The clock plan still counts 150 ps, so
-with the lane pin at 445 ps the lane's flops arrive at about 566 to 580 ps,
-inside the block's 100 ps skew. Moving the lane pin and gate rows later by the
-difference is open until the top's tree is built.
 
 Core clock trunk
 ~~~~~~~~~~~~~~~~
 
-core_clk enters at the south-west corner, passes a port buffer and the scan
-mux, runs up the west column to the north strip and then east along the strip
-as a balanced binary tree over the eight lane gates. In such a tree every gate
-lies at the distance of the farthest one, so the near lanes are padded by the
-tree itself. The ninth gate takes its own branch, padded to the same arrival.
+core_clk enters at the south-west corner and passes a port buffer and the
+scan mux. The trunk then runs east along the south band to the die's
+centre, rises between the macros to the channel under the lanes, and
+halves along the channel as a binary tree over the eight lane gates, so
+that every gate lies at the distance of the farthest one. The ninth gate
+takes its own branch from the channel's centre.
+
+The trunk has to bring the far gate to 420 ps. You can choose where the
+gates stand and how the trunk is routed, but not where the clock enters
+(the south-west corner). The distances below are those of a die of
+727.92 x 291.17 um around lanes of 76.68 x 121.50 um (see `Top outline`_). The figures below are taken from top run 13's
+trunk, extracted at the slow corner (``build/signoff/top13-timing``):
+
+- the port, the scan mux and the trunk's first buffer take 43.8 ps,
+- a trunk net routed at the minimum spacing extracted at 13 to 15 ohm and
+  0.21 to 0.27 fF per um along the north strip, where the trunk and H-tree
+  took 0.50 to 0.61 ps/um, and at 0.09 to 0.15 fF per um up the west
+  column, where it took 0.33 to 0.36 ps/um,
+- the last buffer in front of a gate adds about 17 ps.
+
+Most of a horizontal trunk net's capacitance is coupling to its neighbours.
+The kit's extraction rules give a lone M6 wire 0.095 fF/um, one with
+neighbours at the minimum spacing 0.267 fF/um and one with neighbours
+0.096 um away 0.127 fF/um (a 400 um wire extracted on its own). The same
+rules give a 0.16 um and a 0.288 um wide wire the resistance and
+capacitance of a 0.032 um one, 11.9 ohm and 0.095 fF per um, so a wide
+wire gains nothing at sign-off. The trunk's inner nets therefore route at
+three times the minimum spacing on M6 and M7, which is taken at
+0.35 ps/um, as measured on the west column (estimate).
 
 .. list-table::
    :header-rows: 1
 
-   * - Far lane (lane 7)
-     - ps (estimate)
-   * - port buffer and scan mux
-     - 65
-   * - trunk, about 300 um up the west column and 700 um east to the centre
-       of lane 7, 1,000 um at about 0.35 ps/um on double-width M6 and M7
-     - 350
-   * - arrival at gate 7's clock pin
-     - 415
-   * - plan
-     - 410, window 385 to 435
+   * - Gates and trunk
+     - Far-gate distance (um)
+     - Far-gate arrival (ps, estimate)
+     - Strobe slack (ps, estimate)
+   * - north strip, minimum spacing (top run 13's topology)
+     - 951 (282 up the west column, 669 east)
+     - 527 (run 13: 548 to 556 on a die 34 um wider)
+     - 109
+   * - north strip, spaced trunk
+     - 951
+     - 394
+     - 109
+   * - channel under the lanes, minimum spacing
+     - 822 (512 to the channel's centre, 310 along it)
+     - 482
+     - 54
+   * - channel under the lanes, spaced trunk
+     - 822
+     - 349
+     - 54
+
+A north-strip gate and a channel gate differ only in the vertical run,
+about 130 um or 46 ps. The plan takes the channel and the spaced trunk.
+It reaches the gates about 70 ps ahead of the plan, which the tree stage
+takes up with pad buffers at the trunk's root, while the spaced trunk in
+the north strip would leave 26 ps for every error of the estimate. A slow
+trunk cannot be mended after routing, whereas the strobe path is a signal
+path that repair can buffer. The channel also puts each store's clock pin
+about 25 um from its gate, against 145 um from the north strip.
 
 How the tree is built
 ~~~~~~~~~~~~~~~~~~~~~
@@ -481,35 +547,38 @@ builder, because the plan asks for different arrivals behind one gate (the
 lane pin, the store and the registers) and the builder balances every sink
 of a net alike. The steps are these:
 
-#. A buffer at the root mux starts the trunk, and others start the divider's
-   branch. The trunk's repeaters stand at equal steps of at most 180 um up
-   the west column and along the north strip to the strip's centre, where a
-   binary tree of repeaters reaches each lane gate. A branch from the centre
-   runs down the channel between lanes 3 and 4 to the ninth gate.
+#. A buffer at the root mux starts the trunk, and another starts the
+   divider's branch. The trunk's repeaters stand at equal steps of at most
+   180 um east along the south band and north to the channel at the die's
+   centre, where a binary tree of repeaters reaches each lane gate. A
+   branch from the centre runs along the channel to the ninth gate.
 #. Behind each lane gate, the lane's ``core_clk`` pin hangs on the gate's
-   output, and a branch runs down the channel east of the lane to the store's
+   output, and a branch runs west along the channel and down to the store's
    clock pin. The ninth gate drives a branch to each table and the engine's
    register tree.
-#. The register trees (the engine, the ungated flops from the trunk's centre,
-   the AXI registers from the axi_clk mux and each carrier's sample
+#. The register trees (the engine, the ungated flops from the nearest gate's
+   clock, the AXI registers from the axi_clk mux and each carrier's sample
    registers) split their sinks into four columns by x and four parts by y
    at every level, so every leaf is at the same depth. A leaf buffer drives
    at most 30 sinks, and a sink more than 40 um from its leaf gets a buffer
    of its own.
-#. Every clock net is routed on M4 to M7 at the default width. In top
-   run 6 the tree's inner nets had double width and spacing, and global
-   routing overflowed in the channel under the lanes and gave the rule up
-   one net at a time, five congestion iterations each.
 #. Chains of BUFx2 pad each group to its planned arrival: the trunk to the
-   gates' 410 ps, then each gate, each store and table branch, the register
+   gates' 420 ps, then each gate, each store and table branch, the register
    trees and the sample delay lines. The divider is padded last, so that
    the AXI registers' mean lands on 714 ps.
 #. After legalization the groups are measured again, and a group that
    legalization moved out of its window gains or loses pad buffers.
+#. Every clock net that drives no register gets the rule
+   ``clock_spaced``, three times the minimum spacing on M6 and M7, and
+   every clock net routes on M6 and M7. The nets into registers keep the
+   default rule, because they are short and there are thousands of them.
+   In top run 6 a rule of double width and spacing on the inner nets made
+   global routing overflow in the channel under the lanes.
 
-Wire delay is estimated on M6 (11.9 ohm/um, 0.176 fF/um). Top run 6 used
-double-width M6 (5.9 ohm/um, 0.20 fF/um), so its figures after the tree
-read early against a default-width route.
+Wire delay is estimated at 14 ohm and 0.13 fF per um, the spaced trunk's
+figures above (``clock_wire_rc`` in ``flow/top/settings/cts.tcl``). A
+lag setting builds the core_clk groups early by what routing adds, once a
+routed run has measured it.
 
 Strobe to gate
 ~~~~~~~~~~~~~~
@@ -518,7 +587,8 @@ Strobe to gate
 lane k's gate for the next edge, so the path from the port through an input
 buffer and the AND-OR to the ICG's enable has one cycle minus the gate's
 early clock. Design review R11 found it negative with RVT cells and the gate
-clock 233 ps ahead of the mean. With the gate at 410 ps it is 185 ps ahead.
+clock 233 ps ahead of the mean. With the gate at 420 ps it is 175 ps ahead,
+and the path crosses the lane row from the north edge to the channel.
 
 .. list-table::
    :header-rows: 1
@@ -529,27 +599,31 @@ clock 233 ps ahead of the mean. With the gate at 410 ps it is 185 ps ahead.
      - 813.8
    * - input delay, from the core_clk mean at 595 ps
      - -366
-   * - gate clock ahead of the mean (595 - 410)
-     - -185
+   * - gate clock ahead of the mean (595 - 420)
+     - -175
    * - setup uncertainty
      - -25
-   * - ICG setup, the RVT figure kept (an SLVT ICG needs less)
-     - -70
-   * - OCV, 5% late on the 595 ps reference and 5% early on the 410 ps gate
+   * - ICG setup, SLVT ICGx2 (top run 13)
+     - -37.4
+   * - OCV, 5% late on the 595 ps reference and 5% early on the 420 ps gate
        clock
-     - -50.3
+     - -50.8
    * - left for the path
-     - 117.5
-   * - input buffer, AND-OR and wire in SLVT, about 0.6 of the 111 ps RVT
-       figure, with 5% derate
-     - -70 (estimate)
+     - 159.6
+   * - input buffer and AND-OR in SLVT (top run 13: 49.0 to 51.1 ps)
+     - -51
+   * - about 140 um from the north edge to the channel, one SLVT buffer
+     - -50 (estimate)
+   * - OCV, 5% late on the path
+     - -5
    * - slack
-     - about 48 (estimate)
+     - about 54 (estimate)
 
 The named check asks for at least 30 ps. Every picosecond that a gate's
 clock arrives ahead of the plan comes off this slack, and every picosecond
-after it moves the lane's flops later. You therefore place the gate within a
-few micrometres of the ``re_sos<k>`` pin. The SDC reports these paths as the
+after it moves the lane's flops later. A gate 23 ps early, inside its
+window, leaves the strobe about 30 ps, so the trunk pads aim at the plan
+and not at the window's early edge. The SDC reports these paths as the
 group ``strobe_to_gate``, and ``flow/top/report.tcl`` reports each lane's
 strobe slack, before the tree at the planned gate arrivals.
 
@@ -563,9 +637,9 @@ time (clock-to-output 218 ps, 240 ps with the 10% derate of a typical-only
 view) and keeps the SRAMs inside the 100 ps window. At the fast corner the
 offset shrinks to about half, and the SRAMs' 50 ps hold then needs delay
 cells on their 1,636 inputs, about 2,500 hold cells in the top (estimate). A
-branch leaves the gate output at about 445 ps, crosses the lane on M7 to the
-store's clock pin at the top of its pin edge, about 145 um, and is padded to
-550 ps.
+branch leaves the gate output at about 460 ps, runs about 25 um west along
+the channel and down to the store's clock pin at the top of its pin edge,
+and is padded to 550 ps.
 
 Sample clocks
 ~~~~~~~~~~~~~
@@ -587,8 +661,9 @@ register file is spread over the south band, and its tree with the
 divider's clock-to-output and the axi_clk mux takes about 400 ps, so the
 divider's branch is padded to about 320 ps.
 
-A path from core_clk to axi_clk sees the capture 119 ps late, so with the
-8 ps uncertainty it needs at least 127 ps of path delay for hold. A path from
+A path from core_clk to axi_clk sees the capture 119 ps late. With the 8 ps
+uncertainty and 5% OCV on the 670 and 551 ps of clock path below the root
+mux, it needs about 188 ps of path delay for hold at the slow corner. A path from
 axi_clk to core_clk has 813.8 - 119 = 694.8 ps for setup. The divider's
 reset behaviour is given in the interface specification under Clocks.
 
@@ -608,8 +683,10 @@ budgets of its own.
 ``axi_phase``
   The AXI master beside the south-west corner reads ``axi_phase`` on
   core_clk. It gets the same time outside the block as the AXI outputs,
-  650 ps, which leaves 813.8 - 650 - 25 = 138.8 ps of the period for the
-  divider's clock-to-output, the port buffer and the wire.
+  650 ps. Its own flop stands beside the port and is clocked at 570 ps, 25 ps
+  ahead of the mean, which leaves 813.8 + 595 - 650 - 25 - 570 = 163.8 ps
+  for the flop's clock-to-output, the port buffer and the wire, or about
+  105 ps after 5% OCV on both clock arrivals.
 
 Scan ports
   In shift mode the tester and the block each take half of the 10 ns period,
@@ -634,8 +711,8 @@ Lane boundary
 The lane is signed off alone, with budgets at its pins that count from the
 mean arrival at its own registers (``constraints/agc_lane.func.sdc``). The
 top's share of a boundary path is what it adds outside the lane, including
-the OCV on the 445 ps of clock path in front of the lane's pin, which the
-lane's own analysis does not see (about 5% of 445 ps on each side). On a path
+the OCV on the 460 ps of clock path in front of the lane's pin, which the
+lane's own analysis does not see (about 5% of 460 ps on each side). On a path
 between registers of the two levels each level takes about half of the
 period, 407 ps, except where the table gives a reason.
 
@@ -670,16 +747,17 @@ period, 407 ps, except where the table gives a reason.
      - out
      - core_clk
      - 407
-     - half the period. The store needs about 230 ps of it (setup 55, clock
+     - half the period. The store needs about 205 ps of it (setup 55, clock
        45 early, hold cells 75, wire 30), and the DFE word from lane 0 to the
        east bank about 300 ps.
    * - ``lane_active``
      - out
      - core_clk
      - 450
-     - reaches gate k's enable, whose clock is about 150 ps ahead of the
-       lane's flops. With ICG setup 70 ps and AND-OR and wire 50 ps, the top
-       needs about 270 ps.
+     - reaches gate k's enable in the channel below the lane's south edge,
+       about 40 um east of the pin, whose clock is about 175 ps ahead of the
+       lane's flops. With ICG setup 40 ps
+       and AND-OR and wire 50 ps, the top needs about 265 ps.
    * - ``smp_data``, ``scan_in[1]``, ``scan_out[1]``
      - in, in, out
      - smp_clk

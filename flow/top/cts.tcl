@@ -224,38 +224,38 @@ set divider_start [add_buffer $branch_buffer clk_divider_root $root_net $root_x 
 move_pins [list [$divider findITerm CLK]] [[$divider_start findITerm Y] getNet]
 puts "cts: [llength $free_pins] ungated core_clk flops"
 
-# Trunk up the west column and east along the north strip
-set strip_y [lindex [location_of [lindex $gates 0]] 1]
+# Trunk east along the south band and north to the channel under the lanes
+set gate_row_y [lindex [location_of [lindex $gates 0]] 1]
 set lane_x {}
 foreach gate [lrange $gates 0 7] {
     lappend lane_x [lindex [location_of $gate] 0]
 }
 set centre_x [expr {([lindex $lane_x 3] + [lindex $lane_x 4]) / 2.0}]
 set net [buffer_path [[$trunk_start findITerm Y] getNet] [list $root_x $root_y] \
-    [list [list $west_column_x $root_y] [list $west_column_x $strip_y] [list $centre_x $strip_y]] $trunk_buffer clk_trunk]
+    [list [list $centre_x $root_y] [list $centre_x $gate_row_y]] $trunk_buffer clk_trunk]
 set centre_net $net
 
 # Balanced binary tree over the eight lane gates
 proc build_tree {net from gates xs level} {
-    global trunk_buffer strip_y
+    global trunk_buffer gate_row_y
     if {[llength $gates] == 1} {
         set gate [lindex $gates 0]
-        set net [buffer_path $net $from [list [list [lindex $xs 0] $strip_y]] $trunk_buffer clk_gate_[string map {/ _ \\ {} [ {} ] {} . _} [$gate getName]]]
+        set net [buffer_path $net $from [list [list [lindex $xs 0] $gate_row_y]] $trunk_buffer clk_gate_[string map {/ _ \\ {} [ {} ] {} . _} [$gate getName]]]
         move_pins [list [$gate findITerm CLK]] $net
         return
     }
     set half [expr {[llength $gates] / 2}]
     foreach part [list [lrange $gates 0 $half-1] [lrange $gates $half end]] part_x [list [lrange $xs 0 $half-1] [lrange $xs $half end]] {
         set x [expr {[tcl::mathop::+ {*}$part_x] / double([llength $part_x])}]
-        set output [buffer_path $net $from [list [list $x $strip_y]] $trunk_buffer clk_htree_${level}_[expr {int($x)}]]
-        build_tree $output [list $x $strip_y] $part $part_x [expr {$level + 1}]
+        set output [buffer_path $net $from [list [list $x $gate_row_y]] $trunk_buffer clk_htree_${level}_[expr {int($x)}]]
+        build_tree $output [list $x $gate_row_y] $part $part_x [expr {$level + 1}]
     }
 }
-build_tree $centre_net [list $centre_x $strip_y] [lrange $gates 0 7] $lane_x 1
+build_tree $centre_net [list $centre_x $gate_row_y] [lrange $gates 0 7] $lane_x 1
 
-# Branch to the engine gate down the channel at the centre
+# Branch to the engine gate along the channel
 lassign [location_of $engine_gate] engine_x engine_y
-set net [buffer_path $centre_net [list $centre_x $strip_y] [list [list $centre_x $engine_y] [list $engine_x $engine_y]] $trunk_buffer clk_engine_branch]
+set net [buffer_path $centre_net [list $centre_x $gate_row_y] [list [list $centre_x $engine_y] [list $engine_x $engine_y]] $trunk_buffer clk_engine_branch]
 move_pins [list [$engine_gate findITerm CLK]] $net
 
 # Core reset synchronizer at the gates' arrival
@@ -318,8 +318,8 @@ foreach gate $gates {
     incr index
 }
 
-# Store branches: each lane gate drives its lane pin and a branch down the
-# channel east of its lane to the store's clock pin
+# Store branches: each lane gate drives its lane pin and a branch west
+# along the channel to the store's clock pin below it
 set store_groups {}
 for {set k 0} {$k < 8} {incr k} {
     set lane [instance u_lane$k]
@@ -328,11 +328,10 @@ for {set k 0} {$k < 8} {incr k} {
     set gated [[$gate findITerm GCLK] getNet]
     set store_pin [$store findITerm clk]
     lassign [pin_centre $store clk] pin_x pin_y
-    set channel_x [expr {[[$lane getBBox] xMax] / double($dbu) + $lane_channel / 2.0}]
     lassign [location_of $gate] gate_x gate_y
     set start [add_buffer $branch_buffer clk_store${k}_root $gated $gate_x $gate_y]
     set net [buffer_path [[$start findITerm Y] getNet] [list $gate_x $gate_y] \
-        [list [list $channel_x $gate_y] [list $channel_x $pin_y] [list [expr {$pin_x + 2.0}] $pin_y]] $branch_buffer clk_store$k]
+        [list [list [expr {$pin_x + 2.0}] $gate_y] [list [expr {$pin_x + 2.0}] $pin_y]] $branch_buffer clk_store$k]
     move_pins [list $store_pin] $net
     lappend store_groups [list store$k [$start findITerm A] [list $store_pin] core_clk]
 }
@@ -471,31 +470,42 @@ if {[info exists ::env(CTS_DEBUG)]} {
 # The gates come first, since everything else hangs from them.
 # Where the trunk cannot reach the planned gate arrival, every later
 # target moves with it, so the lanes, SRAMs and registers stay balanced.
-set gate_pins [lmap gate $gates {$gate findITerm CLK}]
+# The core_clk groups are built early by the lag that routing adds to the
+# trunk, and the sample and AXI groups, on trees of their own, at the plan.
+set gate_target [expr {$gate_target - $core_routed_lag}]
+set sram_target [expr {$sram_target - $core_routed_lag}]
+set core_register_target [expr {$register_target - $core_routed_lag}]
+set gate_pins [lmap gate [lrange $gates 0 7] {$gate findITerm CLK}]
 set gate_mean [pad_group trunk [$trunk_start findITerm A] $gate_pins core_clk $gate_target]
 set shift [expr {max(0.0, $gate_mean - $gate_target)}]
 set gate_target [expr {$gate_target + $shift}]
 set sram_target [expr {$sram_target + $shift}]
+set core_register_target [expr {$core_register_target + $shift}]
 set register_target [expr {$register_target + $shift}]
 set sample_lane_target [expr {$sample_lane_target + $shift}]
 set axi_target [expr {$axi_target + $shift}]
 puts [format "cts: gates at %.1f ps, targets later than the plan by %.1f ps" $gate_mean $shift]
-foreach gate $gates {
+foreach gate [lrange $gates 0 7] {
     set pin [$gate findITerm CLK]
     set time [arrival [iterm_name $pin] core_clk]
     if {$time < $gate_target - $pad_tolerance} {
         pad_group [string map {/ _ \\ {} [ {} ] {} . _} [$gate getName]] $pin [list $pin] core_clk $gate_target
     }
 }
+
+# The engine gate takes the arrival that brings its registers to theirs
+# The engine's tree spans lanes 2 to 5 and takes about 240 ps, against
+# the lanes' 135 ps, so this gate stands earlier than the lane gates.
+pad_group engine_gate [$engine_gate findITerm CLK] $engine_pins core_clk $core_register_target
 foreach group [concat $store_groups $table_groups] {
     lassign $group name net pins clock
     pad_group $name $net $pins $clock $sram_target
 }
-pad_group engine [$engine_start findITerm A] $engine_pins core_clk $register_target
+pad_group engine [$engine_start findITerm A] $engine_pins core_clk $core_register_target
 pad_group reset_sync [$sync_start findITerm A] $sync_pins core_clk $gate_target
 foreach group $free_groups {
     lassign $group name start pins
-    pad_group $name [$start findITerm A] $pins core_clk $register_target
+    pad_group $name [$start findITerm A] $pins core_clk $core_register_target
 }
 foreach group $sample_groups {
     lassign $group name net pins clock
@@ -595,5 +605,16 @@ report_stage_timing cts
 puts [format "timing: cts fast hold WNS %.1f ps" [sta::worst_slack -min -scene fast]]
 report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1 > $report_dir/cts.hold.rpt
 report_vt_share cts
+
+# Space the clock's inner nets on M6 and M7
+# Top run 13's trunk nets along the north strip extracted at 0.21 to
+# 0.27 fF/um and 0.50 to 0.59 ps/um, mostly coupling to neighbours at the
+# minimum spacing. The extraction rules give a lone M6 wire 0.095 fF/um and
+# one between neighbours 0.096 um away 0.127 fF/um, but take no credit for
+# width, so the rule widens the spacing only. Nets that drive flops keep
+# the default rule: they are short, and there are thousands of them.
+create_ndr -name $clock_ndr -spacing $clock_ndr_spacing
+set spaced [space_clock_nets clk_* $clock_ndr]
+puts "cts: $spaced inner clock nets on rule $clock_ndr"
 
 write_stage

@@ -6,21 +6,29 @@ source [file join [file dirname [info script]] query.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Free spot in the first row at or above a height, nearest to x
-proc place_in_row {inst x y} {
+# Free spot in the first row at or above a height, or at or below it, nearest to x
+proc place_in_row {inst x y {side above}} {
     global block dbu
     set width [[$inst getMaster] getWidth]
     set height [[$inst getMaster] getHeight]
     set best ""
     foreach row [$block getRows] {
         set box [$row getBBox]
-        if {[$box yMin] < round($y * $dbu) || [$box xMin] > $x * $dbu || [$box xMax] < $x * $dbu} continue
-        if {$best eq "" || [$box yMin] < [[$best getBBox] yMin]} {
-            set best $row
+        if {[$box xMin] > $x * $dbu || [$box xMax] < $x * $dbu} continue
+        if {$side eq "above"} {
+            if {[$box yMin] < round($y * $dbu)} continue
+            if {$best eq "" || [$box yMin] < [[$best getBBox] yMin]} {
+                set best $row
+            }
+        } else {
+            if {[$box yMax] > round($y * $dbu)} continue
+            if {$best eq "" || [$box yMax] > [[$best getBBox] yMax]} {
+                set best $row
+            }
         }
     }
     if {$best eq ""} {
-        error "gates: no row above y $y um for [$inst getName]"
+        error "gates: no row $side y $y um for [$inst getName]"
     }
     set box [$best getBBox]
     set site [[$best getSite] getWidth]
@@ -78,11 +86,11 @@ if {[llength [lsort -unique [lmap gate $gates {$gate getName}]]] != 9} {
     error "gates: the nine regional gates are not distinct"
 }
 
-# Place each lane gate in the north strip, above the lane's clock pin
+# Place each lane gate in the channel under the lanes, below the lane's clock pin
 for {set k 0} {$k < 8} {incr k} {
     set lane [instance u_lane$k]
     lassign [pin_centre $lane core_clk] x y
-    place_in_row [lindex $gates $k] $x [expr {$y + $macro_halo}]
+    place_in_row [lindex $gates $k] $x [expr {$y - $macro_halo}] below
 }
 
 # Place the ninth gate in the channel under the lanes

@@ -232,4 +232,7 @@ if {$worst > 2 * $scan_pad_tolerance + $scan_pad_step} {
 detailed_placement
 check_placement
 
+# Space the scan clock's nets like the functional tree's
+puts "scan_clock: [space_clock_nets scan_clk_* $clock_ndr] nets on rule $clock_ndr"
+
 write_stage

@@ -100,3 +100,29 @@ proc arrival {pin_name clock} {
 proc iterm_name {iterm} {
     return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
+
+# Put the inner nets of a clock distribution on a spaced rule
+# A net counts when a buffer whose name matches the pattern drives it and
+# none of its loads is a register.
+proc space_clock_nets {pattern rule} {
+    global block
+    set spaced 0
+    foreach net [$block getNets] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match $pattern [[$driver getInst] getName]]} continue
+        set inner 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[$master isSequential] && ![string match ICG* [$master getName]] && ![$master isBlock]} {
+                set inner 0
+                break
+            }
+        }
+        if {$inner} {
+            assign_ndr -ndr $rule -net [$net getName]
+            incr spaced
+        }
+    }
+    return $spaced
+}

@@ -1,17 +1,24 @@
 # Top clock tree settings
 
 # Clock plan targets at the slow corner, in ps
-set gate_target 410
+set gate_target 420
 set sram_target 550
 set register_target 595
 set sample_lane_target 495
 set axi_target 714
 set pad_tolerance 4
 
+# Routing lag of the core_clk tree, in ps
+# The gates, SRAM branches and core_clk register trees are built this much
+# ahead of the plan. Top run 13's gates came 26 to 36 ps later extracted
+# than built, on minimum-spaced wires estimated at 16 ohm and 0.20 fF per
+# um. Its spaced trunk has not been measured yet, so the lag is 0.
+set core_routed_lag 0
+
 # Trunk and branches
-# The trunk runs up the west column, whose centre is 7 um from the die
-# edge, with a repeater at least every 180 um.
-set west_column_x 7.0
+# The trunk runs east along the south band from the root and north to the
+# channel under the lanes at the die's centre, with a repeater at least
+# every 180 um, then halves along the channel to the eight gates.
 set repeater_spacing 180
 set trunk_buffer BUFx16f_ASAP7_75t_SL
 set branch_buffer BUFx12f_ASAP7_75t_SL
@@ -36,11 +43,13 @@ set leaf_reach 40
 set tree_stub_reach 80
 
 # Clock wire estimate, kOhm and fF per um
-# Clock nets route on M6 and M7, but the extracted trunk nets of top run 11
-# came to 13.5 to 19 ohm and 0.20 fF per um of their span against M6's
-# 11.9 ohm and 0.176 fF, and each 167 um trunk segment arrived 13 to 19 ps
-# later than estimated. The estimate takes the measured values.
-set clock_wire_rc {0.0160 0.200}
+# The inner clock nets route on M6 and M7 at three times the minimum
+# spacing. Top run 13's trunk nets extracted at 13.2 to 14.5 ohm per um,
+# and the extraction rules give an M6 wire 0.096 um from both neighbours
+# 0.127 fF/um, so the estimate takes 14 ohm and 0.13 fF per um.
+set clock_wire_rc {0.0140 0.130}
+set clock_ndr clock_spaced
+set clock_ndr_spacing {M1 0.018 M2 0.018 M3 0.018 M4 0.024 M5 0.024 M6 0.096 M7 0.096}
 
 # Repair margins with the built tree, in ps
 set setup_margin 5
