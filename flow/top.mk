@@ -62,7 +62,7 @@ top_check = FLOW_HOME=$(FLOW_HOME) FLOW_SETTINGS=$(top_SETTINGS) FLOW_SDC=$(top_
 
 # Clock plan against the placed design
 .PHONY: top-check-plan
-top-check-plan: $(TOP_BUILD)/detail.odb flow/clock_plan.csv flow/top/clock_plan.tcl flow/top/check_clock_plan.tcl
+top-check-plan: $(TOP_BUILD)/detail.odb flow/clock_plan.csv flow/top/clock_plan.tcl flow/top/check_clock_plan.tcl flow/top/settings/cts.tcl
 	set -o pipefail; $(call top_check,$<,0) flow/top/check_clock_plan.tcl | tee $(TOP_BUILD)/logs/check_plan.log
 
 # Floorplan, pin sides and layers of the placed top
@@ -75,7 +75,7 @@ top-check-floorplan: $(TOP_BUILD)/detail.odb
 
 # Routed arrivals against the clock plan
 .PHONY: top-check-plan-routed
-top-check-plan-routed: $(TOP_BUILD)/final.odb flow/clock_plan.csv flow/top/clock_plan.tcl flow/top/check_clock_plan.tcl
+top-check-plan-routed: $(TOP_BUILD)/final.odb flow/clock_plan.csv flow/top/clock_plan.tcl flow/top/check_clock_plan.tcl flow/top/settings/cts.tcl
 	set -o pipefail; $(call top_check,$<,1,$(TOP_BUILD)/final.spef) flow/top/check_clock_plan.tcl | tee $(TOP_BUILD)/logs/check_plan_routed.log
 
 # Slack, the strobe to gate paths and cell mix of the placed design

@@ -1,7 +1,11 @@
 # Insertion delay and skew at the clock sinks
 
 # The database is timed at the slow corner with propagated clocks. A sink
-# is a register clock pin; times are rising arrivals in ps. The mean
+# is the clock pin of a register that captures data on the clock; times
+# are rising arrivals in ps. Pins that the clock plan sets early on
+# purpose are listed but not counted: macro and clock gate pins, and at
+# the top the axi_clk divider and the core reset synchronizer, found by
+# the patterns of the tree stage's settings. The mean
 # insertion of each clock must lie within 30 ps of its target, the window
 # that flow/clock_plan.csv gives the port registers, because port budgets
 # count from that mean. Skew is the spread from the earliest to the latest
@@ -14,6 +18,7 @@
 # on the lane's database, since the lane's Liberty view carries no
 # internal latency.
 set window_ps 30.0
+set own_window_ps 10.0
 
 proc fail {text} {
     puts "check_insertion: ERROR $text"
@@ -37,7 +42,7 @@ switch $level {
         set settings [setting INSERTION_SETTINGS flow/lane/settings.tcl]
         set sdc [setting INSERTION_SDC constraints/agc_lane.func.sdc]
         # clock target skew
-        set targets {core_clk 150 80 smp_clk 100 80}
+        set targets {core_clk 135 80 smp_clk 100 80}
     }
     top {
         set settings [setting INSERTION_SETTINGS flow/top/settings.tcl]
@@ -75,6 +80,46 @@ puts "check_insertion: reading $database"
 if {[catch {read_db $database} message]} {
     fail "cannot read $database: $message"
 }
+
+# Find the top's planned early flops
+set planned_early [dict create]
+if {$level eq "top"} {
+    set tree_settings [file join [file dirname $settings] settings cts.tcl]
+    if {![file readable $tree_settings]} {
+        fail "cannot read $tree_settings"
+    }
+    set reader [interp create]
+    set status [catch {
+        $reader eval [list source $tree_settings]
+        $reader eval {list $divider_pattern $early_sync_patterns $early_sync_count}
+    } values]
+    interp delete $reader
+    if {$status} {
+        fail "cannot read the early flops' patterns from $tree_settings: $values"
+    }
+    lassign $values divider_pattern early_sync_patterns early_sync_count
+    foreach {group patterns expected} [list divider [list $divider_pattern] 1 \
+                                           "reset synchronizer" $early_sync_patterns $early_sync_count] {
+        set names {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {![[$inst getMaster] isSequential]} continue
+            foreach pattern $patterns {
+                if {[string match $pattern [$inst getName]]} {
+                    lappend names [$inst getName]
+                    break
+                }
+            }
+        }
+        if {[llength $names] != $expected} {
+            fail "[llength $names] flops match $patterns in $database, expected $expected"
+        }
+        foreach name $names {
+            dict set planned_early $name $group
+        }
+        puts "check_insertion: $group, from $tree_settings: [join [lsort $names] {, }]"
+    }
+}
+
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
@@ -104,17 +149,63 @@ if {$buffers == 0} {
     fail "$database holds no clock tree buffer"
 }
 
-# Collect the rising arrival at each sink of a clock
-proc arrivals {clock} {
-    set times {}
-    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-        set arrival [get_property $pin arrival_max_rise]
-        if {![string is double -strict $arrival]} {
-            fail "no arrival at [get_full_name $pin] for $clock"
+# Clock pin helpers
+proc carries {pin clock} {
+    foreach item [get_property $pin clocks] {
+        if {$item eq $clock || [get_full_name $item] eq $clock} {
+            return 1
         }
-        lappend times $arrival
     }
-    return $times
+    return 0
+}
+
+proc arrival_at {pin clock} {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+        fail "no arrival at [get_full_name $pin] for $clock"
+    }
+    return $arrival
+}
+
+# Sort the clock pins of a clock into data registers and left-out groups
+# all_registers also returns every clock pin of a macro that the clock
+# reaches, some more than once, and leaves the clock gates out, so the
+# gates are added by name.
+set early_seen [dict create]
+proc sinks {clock} {
+    global planned_early early_seen
+    set groups [dict create data {}]
+    set seen [dict create]
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set name [get_full_name $pin]
+        if {[dict exists $seen $name]} continue
+        dict set seen $name 1
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || $iterm eq ""} {
+            fail "no instance behind $name"
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            if {![carries $pin $clock]} continue
+            set group "macro [$master getName]"
+        } elseif {[string match ICG* [$master getName]]} {
+            set group "clock gate"
+        } elseif {[dict exists $planned_early [$inst getName]]} {
+            set group [dict get $planned_early [$inst getName]]
+            dict set early_seen [$inst getName] 1
+        } else {
+            set group data
+        }
+        dict lappend groups $group [list $name [arrival_at $pin $clock]]
+    }
+    foreach cell [get_cells -quiet -filter "ref_name =~ ICG*" *] {
+        set pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name == CLK"]
+        if {[llength $pin] == 1 && ![dict exists $seen [get_full_name $pin]] && [carries $pin $clock]} {
+            dict lappend groups "clock gate" [list [get_full_name $pin] [arrival_at $pin $clock]]
+        }
+    }
+    return $groups
 }
 
 proc spread {times} {
@@ -156,18 +247,48 @@ foreach {clock target skew_limit} $targets {
     if {![llength [get_clocks -quiet $clock]]} {
         fail "$sdc defines no clock $clock"
     }
-    set times [arrivals $clock]
+    set groups [sinks $clock]
+    set times [lmap item [dict get $groups data] {lindex $item 1}]
     set early {}
     set late {}
     set weighted 0.0
     set count [llength $times]
+    set own_ok 1
     if {$count} {
         lassign [spread $times] first mean last
         lappend early $first
         lappend late $last
         set weighted [expr {$mean * $count}]
+        puts [format "check_insertion: %s counts %d data register clock pins, %.1f to %.1f ps" $clock $count $first $last]
+        # Hold the top's own core_clk registers near the target
+        # Port budgets count from their mean, and the port registers keep
+        # 30 ps about the target, so the mean keeps 10 ps to stay within
+        # sign-off's 40.7 ps.
+        if {$level eq "top" && $clock eq "core_clk"} {
+            set own_ok [expr {abs($mean - $target) <= $own_window_ps}]
+            set own_text [format "%s mean of the top's own data registers %.1f ps, target %d +- %.0f ps" $clock $mean $target $own_window_ps]
+        }
+    } else {
+        puts "check_insertion: $clock counts no data register clock pin of its own"
     }
-    puts [format "check_insertion: %s %d own sinks" $clock $count]
+
+    # List the pins left out
+    foreach group [lsort [dict keys $groups]] {
+        if {$group eq "data"} continue
+        set items [lsort -index 0 [dict get $groups $group]]
+        if {[string match macro* $group]} {
+            puts [format "check_insertion: %s leaves out %d clock pins of %s macros, %.1f to %.1f ps" $clock [llength $items] [lindex $group 1] \
+                [tcl::mathfunc::min {*}[lmap item $items {lindex $item 1}]] [tcl::mathfunc::max {*}[lmap item $items {lindex $item 1}]]]
+            continue
+        }
+        puts "check_insertion: $clock leaves out [llength $items] $group clock pins:"
+        foreach item $items {
+            puts [format "check_insertion:   %s %.1f ps" {*}$item]
+        }
+        if {$group eq "divider"} {
+            set divider_arrival [lindex $items 0 1]
+        }
+    }
 
     # Add each lane's sinks behind its clock pin
     if {$level eq "top"} {
@@ -176,14 +297,10 @@ foreach {clock target skew_limit} $targets {
             lassign [dict get $lane_figures $lane_clock] lane_early lane_mean lane_late lane_count
             foreach lane $lanes {
                 set pin [get_pins [get_full_name $lane]/$lane_clock]
-                if {[lsearch -exact [get_property $pin clocks] $clock] < 0 && \
-                    [lsearch -exact [lmap item [get_property $pin clocks] {get_full_name $item}] $clock] < 0} {
+                if {![carries $pin $clock]} {
                     continue
                 }
-                set arrival [get_property $pin arrival_max_rise]
-                if {![string is double -strict $arrival]} {
-                    fail "no arrival at [get_full_name $pin]"
-                }
+                set arrival [arrival_at $pin $clock]
                 puts [format "check_insertion: %s %s pin %.1f ps, lane sinks %.1f to %.1f ps" $clock [get_full_name $lane] \
                     $arrival [expr {$arrival + $lane_early}] [expr {$arrival + $lane_late}]]
                 lappend early [expr {$arrival + $lane_early}]
@@ -202,9 +319,24 @@ foreach {clock target skew_limit} $targets {
     set skew [expr {$last - $first}]
     set insertion_ok [expr {abs($mean - $target) <= $window_ps}]
     set skew_ok [expr {$skew <= $skew_limit}]
-    foreach {ok text} [list $insertion_ok [format "%s insertion mean %.1f ps (earliest %.1f, latest %.1f) over %d sinks, target %d +- %.0f ps" \
-                               $clock $mean $first $last $count $target $window_ps] \
-                           $skew_ok [format "%s skew %.1f ps, at most %d ps" $clock $skew $skew_limit]] {
+    set insertion_text [format "%s insertion mean %.1f ps (earliest %.1f, latest %.1f) over %d sinks, target %d +- %.0f ps" \
+                            $clock $mean $first $last $count $target $window_ps]
+
+    # Name the divider beside the clock that it sets
+    # The plan gives the divider no arrival of its own but the one that puts
+    # the axi_clk mean on target, so this line is its check.
+    if {$level eq "top" && $clock eq "axi_clk"} {
+        if {![info exists divider_arrival]} {
+            fail "the divider is not a core_clk sink, or core_clk is not judged before axi_clk"
+        }
+        append insertion_text [format ", divider clock pin at %.1f ps" $divider_arrival]
+    }
+    set judged [list $insertion_ok $insertion_text $skew_ok [format "%s skew %.1f ps, at most %d ps" $clock $skew $skew_limit]]
+    if {[info exists own_text]} {
+        lappend judged $own_ok $own_text
+        unset own_text
+    }
+    foreach {ok text} $judged {
         if {$ok} {
             puts "check_insertion: pass $text"
         } else {
@@ -213,6 +345,13 @@ foreach {clock target skew_limit} $targets {
         }
     }
     lappend records [format "%s %.1f %.1f %.1f %d" $clock $first $mean $last $count]
+}
+
+# Check that every planned early flop was found on a clock
+dict for {name group} $planned_early {
+    if {![dict exists $early_seen $name]} {
+        fail "$group flop $name is a sink of no judged clock"
+    }
 }
 
 # Keep the lane's figures for the top

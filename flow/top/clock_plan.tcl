@@ -2,10 +2,19 @@
 
 source [file join [file dirname [info script]] query.tcl]
 
+# Read the early reset flops' patterns of the tree stage
+# The settings are read apart, since they reuse names of the other stages'
+# settings.
+set plan_reader [interp create]
+$plan_reader eval [list source [file join [file dirname [info script]] settings cts.tcl]]
+set early_sync_patterns [$plan_reader eval {set early_sync_patterns}]
+set early_sync_count [$plan_reader eval {set early_sync_count}]
+interp delete $plan_reader
+
 # Read the plan, one dict a row
 proc clock_plan_read {path} {
     set columns {kind name clock ports planned_ps early_ps late_ps}
-    set limits {gate 9 lane_pin 8 store_pin 8 table_pin 2 delay_end 8}
+    set limits {gate 9 lane_pin 8 store_pin 8 table_pin 2 delay_end 8 reset_sync 1}
     set channel [open $path]
     set header [gets $channel]
     if {$header ne [join $columns ,]} {
@@ -138,6 +147,23 @@ proc clock_plan_pins {row} {
             }
             delay_end {
                 return [list "u_lane$name/smp_clk"]
+            }
+            reset_sync {
+                global early_sync_patterns early_sync_count
+                set pins {}
+                foreach inst [$block getInsts] {
+                    if {![[$inst getMaster] isSequential]} continue
+                    foreach pattern $early_sync_patterns {
+                        if {[string match $pattern [$inst getName]]} {
+                            lappend pins [clock_pin $inst]
+                            break
+                        }
+                    }
+                }
+                if {[llength $pins] != $early_sync_count} {
+                    error "[llength $pins] flops match $early_sync_patterns, expected $early_sync_count"
+                }
+                return [lsort $pins]
             }
             port_registers {
                 set pins [dict create]
