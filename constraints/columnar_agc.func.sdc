@@ -36,9 +36,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_clock_latency 595 [get_clocks {core_clk smp_clk*}]
     set_clock_latency 714 [get_clocks axi_clk]
     set_clock_latency 595 [all_registers -clock core_clk -clock_pins]
-    set_clock_latency 420 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "name == CLK"]
+    set_clock_latency 435 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "name == CLK"]
     set_clock_latency 355 [get_pins u_gate_ctrl/u_engine_gate/u_icg/CLK]
-    set_clock_latency 460 [get_pins u_lane*/core_clk]
+    set_clock_latency 475 [get_pins u_lane*/core_clk]
     set_clock_latency 550 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram*"] -filter "name == clk"]
 }
 

@@ -36,10 +36,10 @@ repair_design
 # strobe about 50 ps against the plan, and the strobe is to keep 30 ps.
 estimate_parasitics -placement
 set gate_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "name == CLK"]
-set_clock_latency [expr {420 - 70}] $gate_clock_pins
+set_clock_latency [expr {435 - 70}] $gate_clock_pins
 sta::arrivals_invalid
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-set_clock_latency 420 $gate_clock_pins
+set_clock_latency 435 $gate_clock_pins
 set_clock_latency 355 [get_pins u_gate_ctrl/u_engine_gate/u_icg/CLK]
 sta::arrivals_invalid
 

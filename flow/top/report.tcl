@@ -33,7 +33,7 @@ puts [format "strobe: worst strobe to gate slack %.1f ps" $worst]
 # Without a tree every clock is ideal, so the gate's early clock is missing
 # from the slack above. The clock plan's arrivals stand in for the tree,
 # with the 5% derate taken on them by hand: the launch reference at the
-# 595 ps mean late, and each gate's clock at its planned 420 ps early.
+# 595 ps mean late, and each gate's clock at its planned 435 ps early.
 if {!$::clock_tree_built} {
     set_clock_latency [expr {595 * 1.05}] [get_clocks core_clk]
     # Find each gate's clock pin by itself, because a list of escaped names
@@ -46,7 +46,7 @@ if {!$::clock_tree_built} {
         }
         lappend gate_clocks $pin
     }
-    set_clock_latency [expr {420 * 0.95}] $gate_clocks
+    set_clock_latency [expr {435 * 0.95}] $gate_clocks
     # The timer keeps its earlier arrivals after set_clock_latency, so they
     # are dropped by hand.
     sta::arrivals_invalid

@@ -1,7 +1,7 @@
 # Top clock tree settings
 
 # Clock plan targets at the slow corner, in ps
-set gate_target 420
+set gate_target 435
 set sram_target 550
 set register_target 595
 set sample_lane_target 495
