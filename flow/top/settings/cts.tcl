@@ -4,7 +4,7 @@
 set gate_target 435
 set sram_target 550
 set register_target 595
-set sample_lane_target 495
+set sample_lane_target 540
 set axi_target 714
 set pad_tolerance 4
 
