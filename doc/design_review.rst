@@ -247,13 +247,13 @@ marked *not yet run*, and a lane figure names the lane run that made it.
        which sums every lag's decay (passes)
    * - CP1
      - The core reset synchronizer and the divider's release detector are
-       clocked with the gates at 420 ps. Counted with the other core_clk
-       registers they break the 100 ps skew (111 ps against a lane flop at
-       556 ps), and a port-register row placed the synchronizer's first
-       stage at 595 ps as well.
+       clocked with the gates at 420 ps (435 ps in the plan as built).
+       Counted with the other core_clk registers they break the 100 ps skew
+       (111 ps against a lane flop at 556 ps), and a port-register row
+       placed the synchronizer's first stage at 595 ps as well.
      - serious
      - They are planned offset registers, like the divider, with a row of
-       their own at 420 ps. Mean and skew count only the registers that
+       their own at the gates' arrival. Mean and skew count only the registers that
        capture data on each clock, and the port-register row for
        ``core_rst_n`` is gone, since that port only clears the first stage
        and has no budget.
@@ -264,9 +264,9 @@ marked *not yet run*, and a lane figure names the lane run that made it.
        135 um where the path runs about 140 um. A gate at the early edge of
        its window (395 ps) leaves less than 30 ps.
      - moderate
-     - The budget has both terms (54 ps at the plan), and the plan says that
-       a gate more than 23 ps early breaks the strobe. The trunk pads aim at
-       the plan.
+     - The budget has both terms. With the lane pins moved to 475 ps for
+       lane run 16's 121 ps tree, the gates stand at 435 ps, which leaves
+       about 68 ps at the plan and 44 ps at the window's early edge.
      - ``flow/top/report.tcl`` strobe slack and sign-off's
        ``strobe_to_gate`` group, routed (not yet run on this plan)
    * - CP3
@@ -308,7 +308,7 @@ marked *not yet run*, and a lane figure names the lane run that made it.
    * - CP7
      - The trunk distances came from an outline that the plan did not state.
      - minor
-     - The plan names the outline (727.92 x 291.17 um on the 76.68 x
+     - The plan names the outline (727.92 x 291.06 um on the 76.68 x
        121.50 um lane), and the top's floorplan stage reports it.
      - top floorplan stage log (top run 15)
    * - CP8

@@ -189,8 +189,8 @@ The flow asks for 12 um strips and channels. It places lane and macro origins
 on the 0.432 um grid that keeps lane pins on the top's tracks, and on whole
 row pairs, rounding each origin towards the strip or channel it bounds, so no
 strip or channel exceeds 12 um. The figures below are those of the top's
-floorplan stage (``flow/top/floorplan.tcl``) on lane run 9's outline, the
-floorplan of the placement in ``runs/top_place.rst``.
+floorplan stage (``flow/top/floorplan.tcl``) in top run 15, on lane run 16's
+outline.
 
 .. list-table::
    :header-rows: 1
@@ -201,8 +201,8 @@ floorplan of the placement in ``runs/top_place.rst``.
      - 1.08
    * - west column (west side of lane 0)
      - 11.88
-   * - eight lanes of 81.00
-     - 648.00
+   * - eight lanes of 76.68
+     - 613.44
    * - seven channels of 11.88
      - 83.16
    * - east output bank
@@ -210,7 +210,7 @@ floorplan of the placement in ``runs/top_place.rst``.
    * - core margin
      - 1.08
    * - die width
-     - 762.48
+     - 727.92
 
 .. list-table::
    :header-rows: 1
@@ -220,26 +220,24 @@ floorplan of the placement in ``runs/top_place.rst``.
    * - core margin
      - 1.08
    * - north strip
-     - 11.34
+     - 10.80
    * - lane row
-     - 128.52
+     - 121.50
    * - channel under the lanes
      - 11.04
    * - macro row (the SRAMs' height)
      - 84.00
    * - south band
-     - 68.04
+     - 61.56
    * - core margin
      - 1.08
-   * - die height, 762.48 / 2.5 rounded to a row pair
-     - 305.10
+   * - die height, 727.92 / 2.5 rounded to a row pair
+     - 291.06
 
-The die is 762.48 x 305.10 um (2.499:1), about 232,600 um2. The lanes take
-83,300 um2 and the SRAMs 16,800 um2. The top's own cells need about
-5,300 um2 (estimate, at the lane's average cell area), plus the hold cells at
-the SRAM inputs. Utilization as sign-off counts it (cells, taps and macros
-over the core) is therefore about 46% (estimate). A lane that is 1 um
-narrower makes the die about 8 um narrower and 3 um lower.
+The die is 727.92 x 291.06 um (2.501:1), about 211,900 um2, inside the
+213,000 um2 that the outline allows. The lanes take 74,500 um2 and the SRAMs
+16,800 um2. A lane that is 1 um narrower makes the die about 8 um narrower
+and 3 um lower.
 
 Regions
 ~~~~~~~
@@ -365,16 +363,16 @@ figures are derived below.
      - Planned arrival (ps)
      - Window (ps)
    * - lane gate clock pins, eight
-     - 420
-     - 395 to 445
+     - 435
+     - 410 to 460
    * - the ninth gate's clock pin (engine and tables)
      - 355
      - 330 to 380
    * - lane ``core_clk`` pins
-     - 460
-     - 435 to 485
+     - 475
+     - 450 to 500
    * - lane core_clk flops
-     - 595 (lane tree 135)
+     - 595 (lane tree 121)
      - 80 ps skew within a lane
    * - SRAM clock pins
      - 550
@@ -389,16 +387,16 @@ figures are derived below.
      - set by the AXI registers' mean
      - the AXI mean within 684 to 744
    * - core reset synchronizer and the divider's release detector
-     - 420, with the gates
-     - 395 to 445
+     - 435, with the gates
+     - 410 to 460
    * - axi_clk flops and port registers
      - 714
      - 684 to 744, 100 ps skew
    * - lane ``smp_clk`` pins (delay-line ends)
-     - 495
-     - 470 to 520
+     - 540
+     - 515 to 565
    * - smp_clk flops, in the lane and the top's sample registers
-     - 595 (lane tree budget 100)
+     - 595 (lane tree 57)
      - 80 ps skew for each smp_clk
    * - scan_clk at the root muxes' test inputs
      - the functional offsets: every root's registers at one mean, axi_clk's behind core_clk's by the divider
@@ -429,17 +427,17 @@ Scan clock
   core_clk's by the divider's delay.
 
 Lane clock pins
-  Lane run 9's core_clk tree takes 135 ps from its ``core_clk`` pin to its
-  flops at the slow corner (sign-off's clock latency in run lane-full5; the
-  flow's reports give 121 to 135 ps), so the top brings core_clk to each
-  lane pin at 595 - 135 = 460 ps. A lane at its 150 ps limit would put its
-  flops at 610 ps.
+  Lane run 16's core_clk tree takes 121.2 ps on average from its
+  ``core_clk`` pin to its flops at the slow corner (the lane's timing model,
+  written from the routed lane), so the top brings core_clk to each lane pin
+  at 595 - 121 = 474 ps, rounded to 475 ps. A lane at its 150 ps limit would
+  put its flops at 625 ps.
 
 Regional gates
   The planned figure is the arrival at the ICG's clock pin. In top run 13
   the gate, its output wire and the lane pin took 35 to 47 ps from the
   gate's clock pin to the lane's (gates at 548 to 556 ps, lane pins at 582
-  to 591 ps, extracted), so the clock pin is planned at 460 - 40 = 420 ps.
+  to 591 ps, extracted), so the clock pin is planned at 475 - 40 = 435 ps.
   The ninth gate drives the metric engine, the coefficient stream and the
   tables. The engine's registers spread over the macro row under lanes 2 to
   5, and their tree took 243 ps from the gate's clock pin to their mean in a
@@ -456,8 +454,9 @@ SRAM clock pins
   for the smallest.
 
 Delay-line ends
-  The delay line of carrier k ends at the lane's ``smp_clk`` pin. The lane's
-  smp_clk tree is budgeted at 100 ps, so the pin is planned at 495 ps.
+  The delay line of carrier k ends at the lane's ``smp_clk`` pin. Lane run
+  16's smp_clk tree takes 57 ps from that pin to its flops (the insertion
+  check on the routed lane), so the pin is planned at 540 ps.
 
 Port registers
   Sign-off holds every register on a port path within 5% of the period
@@ -470,7 +469,7 @@ Port registers
   registers of each carrier. The core reset synchronizer stands with the
   gates and has no port budget, since ``core_rst_n`` only clears its first
   stage. The sample registers sit at 595 ps rather than
-  at the lane pin's 495 ps, because the lane's smp_clk flops at 595 ps
+  at the lane pin's 540 ps, because the lane's smp_clk flops at 595 ps
   capture them and would otherwise need hold buffers on all 384 sample bits.
 
 Core clock trunk
@@ -483,11 +482,12 @@ halves along the channel as a binary tree over the eight lane gates, so
 that every gate lies at the distance of the farthest one. The ninth gate
 takes its own branch from the channel's centre.
 
-The trunk has to bring the far gate to 420 ps. You can choose where the
+The trunk has to bring the far gate to 435 ps. You can choose where the
 gates stand and how the trunk is routed, but not where the clock enters
-(the south-west corner). The distances below are those of a die of
-727.92 x 291.17 um around lanes of 76.68 x 121.50 um (see `Top outline`_). The figures below are taken from top run 13's
-trunk, extracted at the slow corner (``build/signoff/top13-timing``):
+(the south-west corner). The distances below are those of the 727.92 x
+291.06 um die around lanes of 76.68 x 121.50 um (see `Top outline`_). The
+delays are taken from top run 13's trunk, extracted at the slow corner
+(``build/signoff/top13-timing``):
 
 - the port, the scan mux and the trunk's first buffer take 43.8 ps,
 - a trunk net routed at the minimum spacing extracted at 13 to 15 ohm and
@@ -516,25 +516,25 @@ three times the minimum spacing on M6 and M7, which is taken at
    * - north strip, minimum spacing (top run 13's topology)
      - 951 (282 up the west column, 669 east)
      - 527 (run 13: 548 to 556 on a die 34 um wider)
-     - 109
+     - 123
    * - north strip, spaced trunk
      - 951
      - 394
-     - 109
+     - 123
    * - channel under the lanes, minimum spacing
      - 822 (512 to the channel's centre, 310 along it)
      - 482
-     - 54
+     - 68
    * - channel under the lanes, spaced trunk
      - 822
      - 349
-     - 54
+     - 68
 
 A north-strip gate and a channel gate differ only in the vertical run,
 about 130 um or 46 ps. The plan takes the channel and the spaced trunk.
-It reaches the gates about 70 ps ahead of the plan, which the tree stage
+It reaches the gates about 85 ps ahead of the plan, which the tree stage
 takes up with pad buffers at the trunk's root, while the spaced trunk in
-the north strip would leave 26 ps for every error of the estimate. A slow
+the north strip would leave 41 ps for every error of the estimate. A slow
 trunk cannot be mended after routing, whereas the strobe path is a signal
 path that repair can buffer. The channel also puts each store's clock pin
 about 25 um from its gate, against 145 um from the north strip.
@@ -563,7 +563,7 @@ of a net alike. The steps are these:
    at most 30 sinks, and a sink more than 40 um from its leaf gets a buffer
    of its own.
 #. Chains of BUFx2 pad each group to its planned arrival: the trunk to the
-   gates' 420 ps, then each gate, each store and table branch, the register
+   gates' 435 ps, then each gate, each store and table branch, the register
    trees and the sample delay lines. The divider is padded last, so that
    the AXI registers' mean lands on 714 ps.
 #. After legalization the groups are measured again, and a group that
@@ -587,7 +587,7 @@ Strobe to gate
 lane k's gate for the next edge, so the path from the port through an input
 buffer and the AND-OR to the ICG's enable has one cycle minus the gate's
 early clock. Design review R11 found it negative with RVT cells and the gate
-clock 233 ps ahead of the mean. With the gate at 420 ps it is 175 ps ahead,
+clock 233 ps ahead of the mean. With the gate at 435 ps it is 160 ps ahead,
 and the path crosses the lane row from the north edge to the channel.
 
 .. list-table::
@@ -599,17 +599,17 @@ and the path crosses the lane row from the north edge to the channel.
      - 813.8
    * - input delay, from the core_clk mean at 595 ps
      - -366
-   * - gate clock ahead of the mean (595 - 420)
-     - -175
+   * - gate clock ahead of the mean (595 - 435)
+     - -160
    * - setup uncertainty
      - -25
    * - ICG setup, SLVT ICGx2 (top run 13)
      - -37.4
-   * - OCV, 5% late on the 595 ps reference and 5% early on the 420 ps gate
+   * - OCV, 5% late on the 595 ps reference and 5% early on the 435 ps gate
        clock
-     - -50.8
+     - -51.5
    * - left for the path
-     - 159.6
+     - 173.9
    * - input buffer and AND-OR in SLVT (top run 13: 49.0 to 51.1 ps)
      - -51
    * - about 140 um from the north edge to the channel, one SLVT buffer
@@ -617,13 +617,12 @@ and the path crosses the lane row from the north edge to the channel.
    * - OCV, 5% late on the path
      - -5
    * - slack
-     - about 54 (estimate)
+     - about 68 (estimate)
 
 The named check asks for at least 30 ps. Every picosecond that a gate's
 clock arrives ahead of the plan comes off this slack, and every picosecond
-after it moves the lane's flops later. A gate 23 ps early, inside its
-window, leaves the strobe about 30 ps, so the trunk pads aim at the plan
-and not at the window's early edge. The SDC reports these paths as the
+after it moves the lane's flops later. A gate at the early edge of its
+window (410 ps) leaves the strobe about 44 ps. The SDC reports these paths as the
 group ``strobe_to_gate``, and ``flow/top/report.tcl`` reports each lane's
 strobe slack, before the tree at the planned gate arrivals.
 
@@ -637,7 +636,7 @@ time (clock-to-output 218 ps, 240 ps with the 10% derate of a typical-only
 view) and keeps the SRAMs inside the 100 ps window. At the fast corner the
 offset shrinks to about half, and the SRAMs' 50 ps hold then needs delay
 cells on their 1,636 inputs, about 2,500 hold cells in the top (estimate). A
-branch leaves the gate output at about 460 ps, runs about 25 um west along
+branch leaves the gate output at about 475 ps, runs about 25 um west along
 the channel and down to the store's clock pin at the top of its pin edge,
 and is padded to 550 ps.
 
@@ -645,9 +644,9 @@ Sample clocks
 ~~~~~~~~~~~~~
 
 smp_clk k enters on the north edge above lane k, passes its scan mux and a
-delay line in the strip, and reaches the lane's ``smp_clk`` pin at 495 ps and
+delay line in the strip, and reaches the lane's ``smp_clk`` pin at 540 ps and
 the top's 48 sample registers at 595 ps. The lane's smp_clk tree serves about
-100 flops and is budgeted at 100 ps. Because the top has registers on every
+100 flops and takes 57 ps. Because the top has registers on every
 smp_clk at 595 ps, the sample budget counts from a real mean arrival (design
 review R12).
 
@@ -711,8 +710,8 @@ Lane boundary
 The lane is signed off alone, with budgets at its pins that count from the
 mean arrival at its own registers (``constraints/agc_lane.func.sdc``). The
 top's share of a boundary path is what it adds outside the lane, including
-the OCV on the 460 ps of clock path in front of the lane's pin, which the
-lane's own analysis does not see (about 5% of 460 ps on each side). On a path
+the OCV on the 475 ps of clock path in front of the lane's pin, which the
+lane's own analysis does not see (about 5% of 475 ps on each side). On a path
 between registers of the two levels each level takes about half of the
 period, 407 ps, except where the table gives a reason.
 
@@ -755,7 +754,7 @@ period, 407 ps, except where the table gives a reason.
      - core_clk
      - 450
      - reaches gate k's enable in the channel below the lane's south edge,
-       about 40 um east of the pin, whose clock is about 175 ps ahead of the
+       about 40 um east of the pin, whose clock is about 160 ps ahead of the
        lane's flops. With ICG setup 40 ps
        and AND-OR and wire 50 ps, the top needs about 265 ps.
    * - ``smp_data``, ``scan_in[1]``, ``scan_out[1]``

@@ -1,15 +1,15 @@
 # Insertion delay and skew at the clock sinks
 
-# The database is timed at the slow corner with propagated clocks. A sink
-# is the clock pin of a register that captures data on the clock; times
-# are rising arrivals in ps. Pins that the clock plan sets early on
-# purpose are listed but not counted: macro and clock gate pins, and at
-# the top the axi_clk divider and the core reset synchronizer, found by
-# the patterns of the tree stage's settings. The mean
-# insertion of each clock must lie within 30 ps of its target, the window
-# that flow/clock_plan.csv gives the port registers, because port budgets
-# count from that mean. Skew is the spread from the earliest to the latest
-# sink.
+# The database is timed at the slow corner with propagated clocks, and
+# times are rising arrivals in ps from the clock's port. A sink is the
+# clock pin of a register that captures data on the clock. Pins that the
+# clock plan sets early on purpose are listed but not counted: macro and
+# clock gate pins, and at the top the axi_clk divider and the core reset
+# synchronizer, found by the patterns of the tree stage's settings. The
+# mean insertion of each clock must lie within 30 ps of its target, the
+# window that flow/clock_plan.csv gives the port registers, because port
+# budgets count from that mean. Skew is the spread from the earliest to the
+# latest sink.
 #
 # At the lane level the target is the lane's share of the insertion, the
 # lane tree of the clock plan. The lane's figures are written to a file
@@ -42,7 +42,7 @@ switch $level {
         set settings [setting INSERTION_SETTINGS flow/lane/settings.tcl]
         set sdc [setting INSERTION_SDC constraints/agc_lane.func.sdc]
         # clock target skew
-        set targets {core_clk 135 80 smp_clk 100 80}
+        set targets {core_clk 121 80 smp_clk 55 80}
     }
     top {
         set settings [setting INSERTION_SETTINGS flow/top/settings.tcl]
@@ -164,8 +164,40 @@ proc arrival_at {pin clock} {
     if {![string is double -strict $arrival]} {
         fail "no arrival at [get_full_name $pin] for $clock"
     }
-    return $arrival
+    return [expr {$arrival - [port_arrival $clock]}]
 }
+
+# Arrival at the clock's port, the earliest of the pins on the port's net
+# Insertion counts from the port. The SDC's driving cell on the port models
+# the outside driver, whose delay (about 19 ps on the lane, 34 ps on the
+# top) is no part of the block's tree.
+proc port_arrival {clock} {
+    if {[dict exists $::port_arrivals $clock]} {
+        return [dict get $::port_arrivals $clock]
+    }
+    set port [expr {$clock eq "axi_clk" ? "core_clk" : $clock}]
+    set bterm [[ord::get_db_block] findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        fail "no port $port for $clock"
+    }
+    set times {}
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set time [get_property $pin arrival_max_rise]
+        if {[string is double -strict $time]} {
+            lappend times $time
+        }
+    }
+    if {![llength $times]} {
+        fail "no arrival on the net of port $port"
+    }
+    set time [tcl::mathfunc::min {*}$times]
+    dict set ::port_arrivals $clock $time
+    puts [format "check_insertion: %s counts from port %s, reached at %.1f ps" $clock $port $time]
+    return $time
+}
+set port_arrivals [dict create]
 
 # Sort the clock pins of a clock into data registers and left-out groups
 # all_registers also returns every clock pin of a macro that the clock
