@@ -19,8 +19,8 @@ lane_SDC := constraints/agc_lane.func.sdc
 lane_DONT_USE := $(FLOW_DONT_USE)
 
 # Stages in flow order
-lane_STAGES := floorplan scan pins pdn tapcell place stitch repair detail cts groute route fill final
-lane_CLOCKED_STAGES := groute route fill final
+lane_STAGES := floorplan scan pins pdn tapcell place stitch repair detail cts groute route check fill final
+lane_CLOCKED_STAGES := groute route check fill final
 lane_SCRIPT_floorplan := $(FLOW_COMMON)/floorplan.tcl
 lane_SCRIPT_scan := $(FLOW_COMMON)/scan_swap.tcl
 lane_SCRIPT_pins := flow/lane/pins.tcl
@@ -33,6 +33,7 @@ lane_SCRIPT_detail := $(FLOW_COMMON)/detail_place.tcl
 lane_SCRIPT_cts := $(FLOW_COMMON)/cts.tcl
 lane_SCRIPT_groute := $(FLOW_COMMON)/global_route.tcl
 lane_SCRIPT_route := $(FLOW_COMMON)/detail_route.tcl
+lane_SCRIPT_check := $(FLOW_COMMON)/route_check.tcl
 lane_SCRIPT_fill := $(FLOW_COMMON)/fill.tcl
 lane_SCRIPT_final := $(FLOW_COMMON)/final.tcl
 
