@@ -612,9 +612,10 @@ report_vt_share cts
 # minimum spacing. The extraction rules give a lone M6 wire 0.095 fF/um and
 # one between neighbours 0.096 um away 0.127 fF/um, but take no credit for
 # width, so the rule widens the spacing only. Nets that drive flops keep
-# the default rule: they are short, and there are thousands of them.
+# the default rule, since there are thousands of them, and so do short nets
+# such as pad chains.
 create_ndr -name $clock_ndr -spacing $clock_ndr_spacing
-set spaced [space_clock_nets clk_* $clock_ndr]
+set spaced [space_clock_nets clk_* $clock_ndr $clock_ndr_min_span]
 puts "cts: $spaced inner clock nets on rule $clock_ndr"
 
 write_stage

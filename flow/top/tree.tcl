@@ -101,17 +101,25 @@ proc iterm_name {iterm} {
     return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-# Put the inner nets of a clock distribution on a spaced rule
-# A net counts when a buffer whose name matches the pattern drives it and
-# none of its loads is a register.
-proc space_clock_nets {pattern rule} {
-    global block
+# Put the long inner nets of a clock distribution on a spaced rule
+# A net counts when a buffer whose name matches the pattern drives it, none
+# of its loads is a register, and its pins span at least min_span um. Pad
+# chains are left out by their span: top run 15's first global route gave
+# the rule up on them one net at a time, five iterations each, in the
+# crowded north strip.
+proc space_clock_nets {pattern rule min_span} {
+    global block dbu
     set spaced 0
     foreach net [$block getNets] {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL" || ![string match $pattern [[$driver getInst] getName]]} continue
         set inner 1
+        set xs {}
+        set ys {}
         foreach iterm [$net getITerms] {
+            lassign [location_of [$iterm getInst]] x y
+            lappend xs $x
+            lappend ys $y
             if {![$iterm isInputSignal]} continue
             set master [[$iterm getInst] getMaster]
             if {[$master isSequential] && ![string match ICG* [$master getName]] && ![$master isBlock]} {
@@ -119,10 +127,11 @@ proc space_clock_nets {pattern rule} {
                 break
             }
         }
-        if {$inner} {
-            assign_ndr -ndr $rule -net [$net getName]
-            incr spaced
-        }
+        if {!$inner} continue
+        set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {$span < $min_span} continue
+        assign_ndr -ndr $rule -net [$net getName]
+        incr spaced
     }
     return $spaced
 }

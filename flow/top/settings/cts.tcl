@@ -50,6 +50,8 @@ set tree_stub_reach 80
 set clock_wire_rc {0.0140 0.130}
 set clock_ndr clock_spaced
 set clock_ndr_spacing {M1 0.018 M2 0.018 M3 0.018 M4 0.024 M5 0.024 M6 0.096 M7 0.096}
+# Nets whose pins span less than this, in um, keep the default rule
+set clock_ndr_min_span 20
 
 # Repair margins with the built tree, in ps
 set setup_margin 5
