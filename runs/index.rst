@@ -59,6 +59,26 @@ extracted ones. Area is the synthesized cell area.
      - 0 router violations, deck not run
      - 4,719
      - lane_route.rst
+   * - lane run 15
+     - lane, outline at 58% (growth 1.03)
+     - detailed routing, stopped when the clock pin moved
+     - +7.8 global route
+     - 0
+     - +10.0 global route
+     - none
+     -
+     - 4,719
+     - clock_plan15.rst
+   * - lane run 16
+     - lane, run 15 with the clock pin at the south edge and the check stage
+     - GDS and views; whole sign-off run lane16b passes
+     - +5.0 sign-off
+     - 0
+     - +3.8 sign-off
+     - none
+     - 0 after the check stage (1 spacing fault against VSS before it)
+     - 4,719
+     - clock_plan15.rst
    * - top run A
      - top
      - detailed placement

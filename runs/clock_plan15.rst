@@ -1,0 +1,184 @@
+Lane runs 15 and 16, top run 15: outline and clock plan from measured figures
+=============================================================================
+
+Top run 13 brought its gates to 548 to 556 ps against a plan of 410 ps, and
+every clock target followed them late. This record gives what was measured
+to find the cause, the new lane outline and clock plan, and the runs built
+on them. Lane runs used 6 threads and top run 15 used 8, from checkouts of
+the commits named.
+
+Trunk of top run 13, extracted
+------------------------------
+
+Top run 13's final database was timed with its sign-off parasitics
+(``build/signoff/top13-timing/parasitics/SS.spef``), and the late arrival
+at the slow corner read at every trunk buffer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment (about 167 um each)
+     - Direction
+     - Net capacitance
+     - ps/um
+   * - root to ``clk_trunk_1``
+     - up the west column
+     - 15.1 fF
+     - 0.33
+   * - ``clk_trunk_1`` to ``clk_trunk_2``
+     - up the west column, then east
+     - 24.2 fF
+     - 0.36
+   * - ``clk_trunk_2`` to ``clk_trunk_3``
+     - east along the north strip
+     - 35.8 fF
+     - 0.50
+   * - ``clk_trunk_3`` to ``clk_trunk_4``
+     - east along the north strip
+     - 45.6 fF
+     - 0.59
+   * - H-tree, about 93 um a segment
+     - along the north strip
+     - 25.4 fF
+     - 0.56 to 0.61
+
+The port, the scan mux and the trunk's first buffer took 43.8 ps and every
+gate arrived at 547.7 to 555.9 ps. The horizontal nets carried 0.21 to
+0.27 fF per um against 0.09 to 0.15 up the west column.
+
+Extraction of single wires
+--------------------------
+
+A 400 um M6 wire between two buffers, written as DEF and extracted with
+the kit's rules (``rcx_patterns.rules``, as the flow's final stage does):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wire
+     - R (ohm)
+     - C (fF)
+   * - 0.032 um wide, alone
+     - 4,752
+     - 38.0
+   * - 0.16 um wide, alone
+     - 4,754
+     - 38.1
+   * - 0.288 um wide, alone
+     - 4,755
+     - 38.1
+   * - 0.032 um, neighbours at 0.032 um on both sides
+     -
+     - 106.9
+   * - 0.032 um, neighbours at 0.064 um
+     -
+     - 63.5
+   * - 0.032 um, neighbours at 0.096 um
+     -
+     - 51.0
+
+The rules take no account of width, so a wide trunk gains nothing at
+sign-off, and the wide-wire rule that the plan once named was not built.
+Spacing does count: at three times the minimum spacing a wire carries half
+the capacitance that it carries between neighbours at the minimum.
+
+Changes
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+   * - 87fc1dc
+     - lane outline with the measured 3% of growth (``growth 1.03``)
+   * - 3f4b520
+     - lane ``core_clk`` pin at the south edge's centre, gate handshake at
+       the west edge's south end
+   * - de230d3, 4d2eccb, d355bfe
+     - clock plan: lane gates in the channel under the lanes at 435 ps, the
+       ninth gate at 355 ps, lane pins at 475 ps, delay-line ends at
+       540 ps; trunk east along the south band and north to the channel;
+       inner clock nets on a rule of triple spacing, estimated at 14 ohm
+       and 0.13 fF per um; findings CP1 to CP9 of the plan's review
+   * - 36f2eb1
+     - lane stage ``check`` after routing
+   * - the commit of this record
+     - spaced rule only on nets that span 20 um or more
+
+Lane runs 15 and 16
+-------------------
+
+Lane run 15 (87fc1dc) took the new outline to detailed routing and was
+stopped there once the clock pin moved. Lane run 16 (3f4b520) reached GDS
+and views:
+
+.. code-block:: text
+
+   floorplan: core 74.520 x 119.340 um (8893.2 um2, aspect 1.601), die 76.680 x 121.500 um
+   groute: routed without overflow
+   route: 0 violations left
+   timing_model: slow core_clk mean insertion 121.2 ps
+   timing_model: slow smp_clk mean insertion 55.0 ps
+
+Its sign-off run (``build/signoff/lane16``) passed every check but routing
+and goals. Goals failed only on the pending row of the outline, which the
+new die (9,316.6 um2) meets. Routing found one spacing and end-of-line
+fault on M4 between VSS and ``u_time_corr/previous[26]`` that the router's
+last iteration had not counted. The router's checker on the whole routed
+lane shows the same marker, so the new ``check`` stage runs it after
+routing and routes again every signal net in a marker between two nets.
+On lane run 16 it routed 53 nets again and left no marker against a
+supply net, and six nets in markers between two signal nets (M2 and M3
+corner spacing and end-of-line), kinds that sign-off does not judge on the
+lane. The lane then passed its whole sign-off run, recorded in
+``runs/signoff.csv`` (``build/signoff/lane16b``):
+
+.. code-block:: text
+
+   PASS  routing ... PASS  slack ... PASS  drc ... PASS  ir ... PASS  mutants
+   figures: die_area_um2=9316.6 core_area_um2=8893.2 cell_area_um2=5120.8
+            power_mw=7.953 setup_slack_ns=0.005014 hold_slack_ns=0.003837
+   SIGNOFF PASS agc_lane: 27 passed; not applicable: frozen, macros, antenna,
+            rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Run 9 (lane-full5)
+     - Run 16 (lane16b)
+   * - die
+     - 81.00 x 128.52 um, 10,410 um2
+     - 76.68 x 121.50 um, 9,316.6 um2
+   * - cell area, routed
+     - 5,180 um2
+     - 5,120.8 um2
+   * - setup / hold slack, sign-off
+     - +9.5 / +4.9 ps
+     - +5.0 / +3.8 ps
+   * - core_clk insertion, from the pin (insertion check)
+     - 147.0 ps with the port's modeled driver
+     - 127.3 ps, skew 19.9 ps
+   * - power, sign-off's power check, typical
+     - 7.99 mW
+     - 7.95 mW
+
+The picture is ``runs/lane16_routed.png``.
+
+Top run 15
+----------
+
+Top run 15 (d355bfe) took lane run 16's views (copied to
+``build/lane16views`` before the lane's check stage, so that the top kept
+the views that its synthesis read). Its floorplan is 727.92 x 291.06 um.
+The tree stage built the gates at 434.6 to 438.3 ps with 5 pad buffers at
+the trunk's root (the trunk alone reached about 350 ps, as the plan
+estimated), the ninth gate at 353.7 ps, the lane pins at 464.9 to
+468.8 ps, the stores at 556.9 to 561.4 ps and the tables at 548.0 and
+554.7 ps.
+
+Its first global route spent its extra iterations giving the spaced rule
+up one net at a time on the sample clocks' pad chains in the north strip
+(GRT-0273), and was stopped. The rule now goes only on nets that span 20 um
+or more, and the run went on from the tree stage.
