@@ -474,7 +474,7 @@ if {[info exists ::env(CTS_DEBUG)]} {
 # trunk, and the sample and AXI groups, on trees of their own, at the plan.
 set gate_target [expr {$gate_target - $core_routed_lag}]
 set sram_target [expr {$sram_target - $core_routed_lag}]
-set core_register_target [expr {$register_target - $core_routed_lag}]
+set core_register_target [expr {$register_target - $core_routed_lag - $register_tree_lag}]
 set gate_pins [lmap gate [lrange $gates 0 7] {$gate findITerm CLK}]
 set gate_mean [pad_group trunk [$trunk_start findITerm A] $gate_pins core_clk $gate_target]
 set shift [expr {max(0.0, $gate_mean - $gate_target)}]
@@ -509,7 +509,7 @@ foreach group $free_groups {
 }
 foreach group $sample_groups {
     lassign $group name net pins clock
-    pad_group $name $net $pins $clock [expr {[string match *_lane $name] ? $sample_lane_target : $register_target}]
+    pad_group $name $net $pins $clock [expr {[string match *_lane $name] ? $sample_lane_target : $register_target - $register_tree_lag}]
 }
 
 # Move the divider so that the AXI registers meet their arrival
@@ -517,7 +517,7 @@ set axi_mean [mean_arrival $axi_pins axi_clk]
 set divider_pin [$divider findITerm CLK]
 set divider_time [arrival [iterm_name $divider_pin] core_clk]
 puts [format "cts: axi_clk mean %.1f ps with the divider at %.1f ps" $axi_mean $divider_time]
-pad_group divider [$divider_start findITerm A] [list $divider_pin] core_clk [expr {$divider_time + $axi_target - $axi_mean}]
+pad_group divider [$divider_start findITerm A] [list $divider_pin] core_clk [expr {$divider_time + $axi_target - $register_tree_lag - $axi_mean}]
 
 # Legalize the tree, then correct the groups that legalization moved
 detailed_placement
@@ -611,11 +611,15 @@ report_vt_share cts
 # 0.27 fF/um and 0.50 to 0.59 ps/um, mostly coupling to neighbours at the
 # minimum spacing. The extraction rules give a lone M6 wire 0.095 fF/um and
 # one between neighbours 0.096 um away 0.127 fF/um, but take no credit for
-# width, so the rule widens the spacing only. Nets that drive flops keep
-# the default rule, since there are thousands of them, and so do short nets
-# such as pad chains.
+# width, so the rule widens the spacing only. It goes on the trunk and the
+# branches to the gates, SRAMs and register trees. The register trees keep
+# the default rule: on them global routing gave the rule up one net at a
+# time in top run 15 (72 nets in 30 minutes, GRT-0273).
 create_ndr -name $clock_ndr -spacing $clock_ndr_spacing
-set spaced [space_clock_nets clk_* $clock_ndr $clock_ndr_min_span]
+set spaced 0
+foreach pattern $clock_ndr_drivers {
+    incr spaced [space_clock_nets $pattern $clock_ndr $clock_ndr_min_span]
+}
 puts "cts: $spaced inner clock nets on rule $clock_ndr"
 
 write_stage
