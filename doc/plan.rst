@@ -568,18 +568,21 @@ of a net alike. The steps are these:
    the AXI registers' mean lands on 714 ps.
 #. After legalization the groups are measured again, and a group that
    legalization moved out of its window gains or loses pad buffers.
-#. Every clock net that drives no register and spans at least 20 um gets
-   the rule ``clock_spaced``, three times the minimum spacing on M6 and
-   M7, and every clock net routes on M6 and M7. The nets into registers
-   keep the default rule, because there are thousands of them, and so do
-   pad chains. In top run 6 a rule of double width and spacing on the
-   inner nets made global routing overflow in the channel under the lanes,
-   and in top run 15's first global route the rule on the sample clocks'
-   pad chains in the north strip was given up one net at a time.
+#. The trunk, the H-tree, the gate buffers' nets and the branches to the
+   SRAMs, the divider and the register trees get the rule
+   ``clock_spaced``, three times the minimum spacing on M6 and M7, where
+   they span 20 um or more. Every clock net routes on M6 and M7. The
+   register trees keep the default rule. In top run 6 a rule of double
+   width and spacing on the inner nets made global routing overflow in
+   the channel under the lanes, and in top run 15 global routing gave the
+   spaced rule up one net at a time on the register trees and the sample
+   clocks' pad chains (GRT-0273), five iterations a net.
 
 Wire delay is estimated at 14 ohm and 0.13 fF per um, the spaced trunk's
-figures above (``clock_wire_rc`` in ``flow/top/settings/cts.tcl``). A
-lag setting builds the core_clk groups early by what routing adds, once a
+figures above (``clock_wire_rc`` in ``flow/top/settings/cts.tcl``). The
+register trees route at the minimum spacing, so their groups are built
+15 ps early (``register_tree_lag``, estimate), and a second lag setting
+builds the core_clk groups early by what routing adds to the trunk, once a
 routed run has measured it.
 
 Strobe to gate
