@@ -103,8 +103,9 @@ Changes
        and 0.13 fF per um; findings CP1 to CP9 of the plan's review
    * - 36f2eb1
      - lane stage ``check`` after routing
-   * - the commit of this record
-     - spaced rule only on nets that span 20 um or more
+   * - 208e767, 060635a
+     - spaced rule only on nets that span 20 um or more, then only on the
+       trunk and branches, with the register trees built 15 ps early
 
 Lane runs 15 and 16
 -------------------
@@ -180,5 +181,17 @@ estimated), the ninth gate at 353.7 ps, the lane pins at 464.9 to
 
 Its first global route spent its extra iterations giving the spaced rule
 up one net at a time on the sample clocks' pad chains in the north strip
-(GRT-0273), and was stopped. The rule now goes only on nets that span 20 um
-or more, and the run went on from the tree stage.
+(GRT-0273, five iterations a net), and was stopped. With the rule only on
+nets that span 20 um or more (3,050 nets down to 243), the second global
+route gave it up on the register trees' nets instead, 72 of them in 30
+minutes, and was stopped too:
+
+.. code-block:: text
+
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clk_pad_smp1_lane_5_out
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clk_tree_clk_axi_root_out_13_2_out
+
+The rule now goes on the trunk and the branches alone, and the register
+trees, routed at the minimum spacing but estimated at the spaced figures,
+are built 15 ps early (``register_tree_lag``, an estimate). The run went
+on from the tree stage a third time (commit of this change).
