@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] .. common open.tcl]
 source [file join [file dirname [info script]] settings groute.tcl]
 source [file join [file dirname [info script]] settings route.tcl]
 source [file join [file dirname [info script]] tree.tcl]
+source [file join [file dirname [info script]] query.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -79,6 +80,162 @@ proc report_eco_timing {stage} {
     report_tns -digits 1 >> $report_dir/$stage.setup.rpt
 }
 
+# Registers other than clock gates and macros
+proc register_cell {inst} {
+    set master [$inst getMaster]
+    return [expr {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]}]
+}
+
+# Slow-corner clock arrivals at the clock plan's groups
+# The register means sample every few registers in name order, which is
+# enough to show a shift of the whole tree.
+proc report_clock_groups {stage} {
+    global block eco_clock_sample_step clock_groups_before
+    set pins [dict create]
+    for {set k 0} {$k < 8} {incr k} {
+        dict set pins "gate $k" "[[gate_of [instance u_lane$k] core_clk] getName]/CLK"
+    }
+    foreach table [lsort -command compare_names [instances_of fakeram7_256x256]] {
+        dict set pins "gate tables" "[[gate_of $table clk] getName]/CLK"
+    }
+    for {set k 0} {$k < 8} {incr k} {
+        dict set pins "lane $k" u_lane$k/core_clk
+    }
+    set times [dict create]
+    dict for {label pin} $pins {
+        dict set times $label [arrival $pin core_clk]
+    }
+
+    set sums [dict create core_clk 0.0 axi_clk 0.0]
+    set counts [dict create core_clk 0 axi_clk 0]
+    set registers [lsort -command compare_names [lmap inst [$block getInsts] {expr {[register_cell $inst] ? $inst : [continue]}}]]
+    for {set k 0} {$k < [llength $registers]} {incr k $eco_clock_sample_step} {
+        set inst [lindex $registers $k]
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL"} continue
+        dict for {clock arrival} [slow_arrivals "[$inst getName]/CLK"] {
+            if {[dict exists $sums $clock]} {
+                dict set sums $clock [expr {[dict get $sums $clock] + $arrival}]
+                dict incr counts $clock
+            }
+        }
+    }
+    dict for {clock count} $counts {
+        if {!$count} {
+            error "eco: no sampled register has a $clock arrival"
+        }
+        dict set pins "$clock registers" "$count of [llength $registers] registers"
+        dict set times "$clock registers" [expr {[dict get $sums $clock] / $count}]
+    }
+
+    dict for {label time} $times {
+        set line [format "clock: %s %-20s %8.1f ps  %s" $stage $label $time [dict get $pins $label]]
+        if {[info exists clock_groups_before]} {
+            append line [format ", %+.1f ps from before" [expr {$time - [dict get $clock_groups_before $label]}]]
+        }
+        puts $line
+    }
+    return $times
+}
+
+# Nets of the clock network, by name
+# STA's clock network holds every net that a functional clock reaches.
+# The scan clock is held low in this mode, and the divider only becomes
+# axi_clk at its root mux, so the tree is also walked from the clock ports
+# through every cell but registers and macros, and the divider's output
+# net is taken from the generated clock's root cell.
+proc clock_network_nets {} {
+    global block
+    set found [dict create]
+    foreach net [sta::find_all_clk_nets] {
+        dict set found [$net getName] 1
+    }
+    set timed [dict size $found]
+
+    # Start from the clock ports, those of the scan clock included: a port
+    # that STA times as a clock, or whose port buffer drives a clock net
+    set nets {}
+    foreach term [$block getBTerms] {
+        set net [$term getNet]
+        if {[$term getIoType] ne "INPUT" || $net eq "NULL"} continue
+        if {[dict exists $found [$net getName]]} {
+            lappend nets $net
+            continue
+        }
+        foreach iterm [loads_of $net] {
+            set inst [$iterm getInst]
+            set inputs [lmap other [$inst getITerms] {expr {[$other isInputSignal] ? $other : [continue]}}]
+            set output [$inst getFirstOutput]
+            if {[llength $inputs] == 1 && $output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+                lappend nets $net
+                break
+            }
+        }
+    }
+    set walked [dict create]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            if {[dict exists $walked [$net getName]]} continue
+            dict set walked [$net getName] 1
+            foreach iterm [loads_of $net] {
+                set inst [$iterm getInst]
+                if {[register_cell $inst] || [[$inst getMaster] isBlock]} continue
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+
+    set divided 0
+    foreach clock [all_clocks] {
+        if {![get_property $clock is_generated]} continue
+        foreach source [get_property $clock sources] {
+            set root [sta::sta_to_db_pin $source]
+            if {$root eq "NULL" || $root eq ""} continue
+            foreach input [[$root getInst] getITerms] {
+                if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+                lassign [register_behind [$input getNet] 4] register chain
+                if {$register eq ""} continue
+                foreach net $chain {
+                    dict set walked [$net getName] 1
+                    incr divided
+                }
+            }
+        }
+    }
+    set walked_only [llength [lmap name [dict keys $walked] {expr {[dict exists $found $name] ? [continue] : $name}}]]
+    set found [dict merge $found $walked]
+    puts "eco: [dict size $found] clock nets, $timed in STA's clock network, $walked_only more on the tree's walk ($divided from the divider)"
+    return $found
+}
+
+# Location, orientation and master of every instance
+proc instance_states {} {
+    global block
+    set states [dict create]
+    foreach inst [$block getInsts] {
+        dict set states [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+    }
+    return $states
+}
+
+# Pins of each clock net, by name
+proc clock_net_pins {names} {
+    global block
+    set pins [dict create]
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        dict set pins $name [lsort [lmap iterm [$net getITerms] {iterm_name $iterm}]]
+    }
+    return $pins
+}
+
 file mkdir $report_dir/eco
 set extraction [start_extraction $::env(INPUT_DB) $report_dir/eco/before.spef]
 
@@ -92,6 +249,7 @@ global_route -congestion_iterations $groute_iterations -allow_congestion
 wait_extraction $extraction $report_dir/eco/before.spef
 read_routed $report_dir/eco/before.spef
 report_eco_timing eco_before
+set clock_groups_before [report_clock_groups eco_before]
 
 # Balance the clock at the port registers
 # Sign-off wants every register at a port within 5% of the period of its
@@ -103,11 +261,6 @@ report_eco_timing eco_before
 # extracted parasitics, at their nominal delay. On top run 10 they left
 # sign-off's port registers further apart, so the settings name no clock
 # for now (settings/eco.tcl).
-proc register_cell {inst} {
-    set master [$inst getMaster]
-    return [expr {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]}]
-}
-
 proc port_registers {} {
     global eco_port_exclude
     set found [dict create]
@@ -194,7 +347,10 @@ proc balance_port_clocks {} {
     close $report
 }
 
-set instances_before [llength [$block getInsts]]
+# Record the clock nets and the placement before repair
+set clock_nets [clock_network_nets]
+set clock_pins_before [clock_net_pins [dict keys $clock_nets]]
+set states_before [instance_states]
 
 # Repair on the extracted parasitics
 # Setup first, then hold with the setup margin kept; both stop after a
@@ -209,6 +365,32 @@ balance_port_clocks
 # database it crashed.
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $eco_repair_tns -max_passes $eco_max_passes \
     -skip_buffering -skip_buffer_removal
+
+# Buffer long signal nets again
+# Setup repair above adds no buffers, so slew, capacitance and fan-out are
+# repaired on their own before hold repair. Clock nets are left alone.
+# On the global routes of top run 13's routed database it stopped on a
+# placement buffer's net whose route reached 1 of its 2 pins (RSZ-0074),
+# so it works on placement estimates, and the extracted parasitics are
+# read again for hold repair. Those estimates are short of the routed
+# wires: on run 13 it added 2 buffers and left 126 slew misses that the
+# extracted parasitics show. A failure is reported and the stage goes on
+# without it.
+set_max_fanout $max_fanout [current_design]
+if {$eco_repair_design} {
+    set instances_before_design [llength [$block getInsts]]
+    estimate_parasitics -placement
+    if {[catch {repair_design} message]} {
+        puts "eco: repair_design stopped: $message"
+    }
+    read_routed $report_dir/eco/before.spef
+    puts [format "eco: repair_design added %d instances, %d slew, %d capacitance and %d fan-out violations left" \
+        [expr {[llength [$block getInsts]] - $instances_before_design}] [sta::max_slew_violation_count] \
+        [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+} else {
+    puts "eco: repair_design skipped (eco_repair_design 0)"
+}
+
 # Hold repair stops with an error at its buffer limit; the stage then goes
 # on with the buffers placed so far, and the timing report at the end shows
 # what is left.
@@ -221,20 +403,80 @@ check_placement
 
 global_route -end_incremental -allow_congestion -congestion_iterations $groute_iterations
 
-# Unroute every signal net
-# Routing only the changed nets among the kept wires left a moved flop's
-# scan enable without an access point on top run 11 (DRT-1231). The router
-# walks the whole die either way, so every net is routed again from the
-# global routes.
-set unrouted 0
+# Find the instances that the repair added, moved or resized
+set added 0
+set moved 0
+set resized 0
+set changed [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $states_before $name]} {
+        incr added
+        dict set changed $name 1
+        continue
+    }
+    lassign [dict get $states_before $name] x y orient master
+    lassign [$inst getLocation] new_x new_y
+    if {$new_x != $x || $new_y != $y || [$inst getOrient] ne $orient} {
+        incr moved
+        dict set changed $name 1
+    }
+    if {[[$inst getMaster] getName] ne $master} {
+        incr resized
+        dict set changed $name 1
+    }
+}
+set removed [expr {[dict size $states_before] + $added - [llength [$block getInsts]]}]
+puts "eco: $added instances added, $moved moved, $resized resized, $removed removed"
+
+# Unroute every signal net and the clock nets that the repair touched
+# Routing only the changed signal nets among the kept wires left a moved
+# flop's scan enable without an access point on top run 11 (DRT-1231), so
+# every signal net is routed again from the global routes. Clock nets keep
+# their wires, because routing them again moved axi_clk by about 100 ps
+# on top run 13. A clock net is routed again where one of its pins belongs
+# to a changed instance, its pins changed, or the settings list it.
+set signal_nets 0
+set clock_kept 0
+set clock_rerouted 0
+set clock_listed 0
+set clock_dropped 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
+    set name [$net getName]
     set wire [$net getWire]
-    if {$wire eq "NULL"} continue
+    if {[dict exists $clock_nets $name]} {
+        if {$wire eq "NULL"} {
+            incr clock_rerouted
+            incr clock_dropped
+            continue
+        }
+        set touched [expr {$name in $eco_clock_reroute_nets}]
+        if {$touched} {
+            incr clock_listed
+        } elseif {[lsort [lmap iterm [$net getITerms] {iterm_name $iterm}]] ne [dict get $clock_pins_before $name]} {
+            set touched 1
+        } else {
+            foreach iterm [$net getITerms] {
+                if {[dict exists $changed [[$iterm getInst] getName]]} {
+                    set touched 1
+                    break
+                }
+            }
+        }
+        if {!$touched} {
+            incr clock_kept
+            continue
+        }
+        incr clock_rerouted
+    } elseif {$wire eq "NULL"} {
+        continue
+    } else {
+        incr signal_nets
+    }
     odb::dbWire_destroy $wire
-    incr unrouted
 }
-puts "eco: [expr {[llength [$block getInsts]] - $instances_before}] instances added, $unrouted nets unrouted"
+puts "eco: clock nets $clock_kept kept, $clock_rerouted rerouted ($clock_dropped without wires after the repair, $clock_listed listed in the settings); $signal_nets signal nets unrouted"
 
 # Route again
 detailed_route -output_drc $report_dir/eco.drc.rpt -droute_end_iter $route_end_iteration -verbose 1
@@ -254,3 +496,7 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $report_dir/eco/after.spef
 read_routed $report_dir/eco/after.spef
 report_eco_timing eco_after
+report_clock_groups eco_after
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_after.electrical.rpt
+puts [format "eco: after %d slew, %d capacitance and %d fan-out violations" \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]

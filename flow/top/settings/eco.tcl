@@ -32,3 +32,11 @@ set eco_clock_pad_step 18
 # which have no port budget (sign-off counted 606 core_clk port registers
 # in top run 9, the two reset catch flops not among them)
 set eco_port_exclude {core_rst_n axi_rst_n}
+
+# Slew, capacitance and fan-out repair after setup repair (1) or not (0)
+set eco_repair_design 1
+
+# Clock nets routed again even where the ECO left their cells in place
+set eco_clock_reroute_nets {}
+# Registers sampled for the mean clock arrival, every nth in name order
+set eco_clock_sample_step 16
