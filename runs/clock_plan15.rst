@@ -195,3 +195,57 @@ The rule now goes on the trunk and the branches alone, and the register
 trees, routed at the minimum spacing but estimated at the spaced figures,
 are built 15 ps early (``register_tree_lag``, an estimate). The run went
 on from the tree stage a third time (commit of this change).
+
+ECO stage with the clock kept
+-----------------------------
+
+The ECO stage used to remove every wire after the repair and route the
+whole top again, clock nets included, which moved axi_clk by about 100 ps
+between top run 13's routed and final databases. It now keeps the wires of
+every clock net (6,100 nets: STA's clock network, 5,976, and a walk from
+the clock ports that adds the scan clock and the divider's nets) unless a
+cell on the net was added, moved or resized, and it times the clock
+plan's groups before and after. Slew, capacitance and fan-out repair runs
+after setup repair, on placement estimates, because on the global routes
+it stopped on RSZ-0074 (a route that reached 1 of a net's 2 pins).
+
+Trial on top run 13's routed database, 4 threads (commit f2ab4af's stage,
+log ``build/eco15b/eco.log``); the first trial at 4 threads was ended by
+the kernel for memory during detailed routing:
+
+.. code-block:: text
+
+   eco: repair_design added 2 instances, 128 slew, 0 capacitance and 0 fan-out violations left
+   eco: clock nets 5834 kept, 266 rerouted (266 without wires after the repair, 0 listed in the settings); 57339 signal nets unrouted
+   eco: 0 violations left
+   clock: eco_after gate 0                  553.1 ps  u_gate_ctrl/gen_lane_gate\[0\].u_gate/u_icg/CLK, +4.3 ps from before
+   clock: eco_after core_clk registers      792.3 ps  224 of 7809 registers, +0.2 ps from before
+   clock: eco_after axi_clk registers       740.1 ps  241 of 7809 registers, +5.2 ps from before
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run 13, extracted
+     - Before the ECO
+     - After, full reroute (run 13)
+     - After, clock kept (trial)
+   * - setup WNS, slow
+     - -315.2 ps
+     - -188.5 ps
+     - -186.9 ps
+   * - hold WNS, slow / fast
+     - -122.6 / -114.1 ps
+     - -55.4 / -72.7 ps
+     - -43.3 / -70.5 ps
+   * - clock movement through the ECO
+     -
+     - axi_clk about 100 ps
+     - gates and lane pins +0.4 to +4.5 ps, register means +0.2 and +5.2 ps
+   * - slew misses left (extracted)
+     -
+     - 134 (sign-off, SS)
+     - 126 (flow)
+
+The slew repair on placement estimates added only 2 buffers, since those
+estimates are shorter than the routed wires, so the long nets of the
+register file and the output bank still miss; this stays open.
