@@ -9,21 +9,22 @@ identical lane partitions (`agc_lane`, hardened once) and a top
 
 ![Routed top, top run 13](runs/top13_routed.png)
 
-The design is **not signed off**. The lane partition is routed to GDS and
-passes every sign-off check (SIGNOFF PASS, build/signoff/lane-full5 on the
-current files, recorded in runs/signoff.csv). The RTL is frozen (see
-[RTL freeze](#rtl-freeze)). The top reaches GDS on the frozen RTL (top run
-10, [runs/top_run10.rst](runs/top_run10.rst)) with a scan clock tree and a
-routed timing ECO stage, and its whole sign-off run
-(build/signoff/top-full10) reported to its end: 24 checks pass, among
-them drc, lvs, ir and power, every routing item passes, and slack,
-clocks, electrical and record stay open, each with a pending row. Top runs 12 and 13
-([runs/top_run12.rst](runs/top_run12.rst)) rebuild the register clock
-trees, and run 13, routed again in full by the ECO stage, reaches GDS
-with the flow's own figures at setup -188.5 ps and fast hold -72.7 ps.
-The table gives every target against its latest measured figure, each
-from the run it names (top runs 10 to 13 on the RTL of commit 42bd30f,
-top run 9 on the RTL before it).
+The design is **not signed off**. The lane partition is routed to GDS at
+its new outline (76.68 x 121.50 um, 58%) and passes every sign-off check
+(SIGNOFF PASS, build/signoff/lane16b, lane run 16, recorded in
+runs/signoff.csv). The RTL is frozen (see [RTL freeze](#rtl-freeze)). The
+top reached GDS on the frozen RTL in top runs 10 and 13, whose whole or
+partial sign-off runs left slack, clocks, electrical and record open. Top
+run 13's gates came 110 ps later than the clock plan, because its trunk
+ran about 950 um from the south-west clock port with horizontal nets
+coupled to their neighbours at 0.50 to 0.61 ps/um. The clock plan was
+rewritten from those measurements ([runs/clock_plan15.rst](runs/clock_plan15.rst),
+doc/plan.rst): the lane gates stand in the channel under the lanes, the
+trunk runs along the south band on a rule of triple spacing, and the
+gates are planned at 435 ps. Top run 15, built to it, places its gates
+within 4 ps of the plan after the tree; its routing had not finished at
+this commit. The table gives every target against its latest measured
+figure, each from the run it names.
 
 ## Targets and results
 
@@ -36,23 +37,23 @@ top run 9 on the RTL before it).
 | Mutants | 26 of 30, 14 of 20 control | top 30 of 30 and 18 of 20, lane 27 of 30 and 17 of 20 | sign-off mutants, `build/signoff/mutants-try` (top, with the boundary and late-strobe cases) and `lane-full5` (lane, all ten bench runs, its mutants drawn in lane 0); six lane survivors have no better test yet; survivors 99 and 100 only move a DFE word by a cycle or write state that a burst start clears, which no specified behaviour shows |
 | Lane cells | 52,000 (plan 26,000) | 36,810 | lane run 9 ([runs/lane_size.rst](runs/lane_size.rst)) |
 | Top cells, own logic | 48,000 (1.5 x 32,000) | 47,067 | top run 10 synthesis (commit 42bd30f) |
-| Lane setup / hold slack, sign-off | 0 / 0 | +9.5 / +4.9 ps | lane run 9, whole sign-off run `build/signoff/lane-full5` (SIGNOFF PASS) |
+| Lane setup / hold slack, sign-off | 0 / 0 | +5.0 / +3.8 ps | lane run 16, whole sign-off run `build/signoff/lane16b` (SIGNOFF PASS); lane run 9: +9.5 / +4.9 ps |
 | Top setup slack at placement | -41 ps (5% of the period) | +3.6 ps, TNS 0 | top run 3 ([runs/top_place.rst](runs/top_place.rst)) |
 | Top setup / hold slack after the tree and at global routing | 0 / 0 | -175.3 / -19.0 ps after the tree, -223.4 / -71.1 ps at global routing (open) | top run 13 ([runs/top_run12.rst](runs/top_run12.rst)); run 11, with the earlier wire estimate, -141.1 / +1.9 and -454.4 / -146.3 ps |
 | Top setup / hold slack, routed | 0 / 0 | sign-off: func setup -135.3 ps, hold -72.7 ps (FF), shift hold -156.5 ps (FF) (open) | top run 13, slack check of `build/signoff/top13-timing`; top run 10 in its whole run `top-full10`: -305.5, -193.3 and -273.0 ps |
 | Strobe to gate slack | 30 ps | -69.1 to -119.7 ps for lanes 0 to 3 and 6, routed (open) | top run 9, flow's final report |
-| Lane clock tree insertion | 150 ps budget | 121 to 135 ps | lane run 9 |
+| Lane clock tree insertion | 121 ps (plan), 150 ps limit | core_clk 127.3 ps mean from its pin, skew 19.9 ps; smp_clk 56.7 ps | lane run 16, `scripts/check_insertion.tcl` (lane level) |
 | Clock slew at registers (lane) | 60 ps | 35.8 ps | lane run 9 |
-| Lane utilization | 58% | 52.0% (open) | lane run 9 |
-| Lane aspect ratio | 1.6:1 | 1.603:1 | lane run 9 |
-| Top aspect ratio | 2.5:1 | 2.499:1 (762.48 x 305.10 um) | top placement |
-| Channels | at most 12 um | 11.04 to 11.88 um | top placement |
-| Lane static IR drop | 1% | VDD 0.24%, VSS 0.28% | lane run 9, sign-off ir in `build/signoff/lane-full5` |
+| Lane outline | 58%, 9,000 to 9,400 um2 | 57.9% expected, 9,316.6 um2 (76.68 x 121.50 um) | lane run 16, sign-off goals in `lane16b` |
+| Lane aspect ratio | 1.6:1 | 1.601:1 | lane run 16 |
+| Top outline | 2.5:1, at most 213,000 um2 | 2.501:1, 727.92 x 291.06 um, 211,868 um2 (open until signed off) | top run 15 floorplan |
+| Channels | at most 12 um | 10.80 to 11.88 um | top run 15 floorplan |
+| Lane static IR drop | 1% | passes (sign-off ir in `build/signoff/lane16b`); lane run 9: VDD 0.24%, VSS 0.28% | lane run 16 |
 | core_clk flops behind the nine gates | 95% | 98.1% (synthesized netlists) | `make check-gated-share` |
 | SLVT share | 35% of cells | 24.0% (lane), 19.5% (top), 23.2% (block), without fill, taps and decap | lane run 9, top run 9, `make check-slvt` |
 | No control output unknown after reset | none | none | `make check-four-state` |
-| Insertion 595 ps, axi_clk 714 ps, skew | see doc/plan.rst | routed: core_clk 776.8 ps mean, skew 806.2 ps (divider included); axi_clk 842.1 ps, skew 165.9 ps; smp_clk 701.1 to 754.6 ps, skew 109.3 to 173.1 ps (open) | top run 13, `make check-insertion`; run 10: axi_clk skew 826.3 ps |
-| Routed arrival within 25 ps of the clock plan | 25 ps | routed: gates 535.0 to 555.9 ps (plan 410), lane core_clk pins 582.4 to 590.5 ps (plan 445), stores and tables 678.6 to 715.8 ps (plan 550); 1,063 misses (open) | top run 13, `flow/top/check_clock_plan.tcl` with the settings of `make top-check-plan-routed`; run 10: gates 492.8 to 563.7 ps, 998 misses |
+| Insertion 595 ps, axi_clk 714 ps, skew | see doc/plan.rst | routed: core_clk 776.9 ps mean, skew 188.2 ps over the registers that capture data; axi_clk 842.1 ps, skew 165.9 ps; smp_clk 702.2 to 756.1 ps, skew 39.6 to 64.6 ps (open; figures with the port's modeled driver, which the check now leaves out) | top run 13, `make check-insertion` at commit 1de8331; run 10: axi_clk skew 826.3 ps |
+| Routed arrival within 25 ps of the clock plan | 25 ps | after the tree: lane gates 434.8 to 438.3 ps (plan 435), ninth gate 353.7 ps (plan 355), lane pins 465.1 to 468.8 ps (plan 475), stores and tables 552.4 to 561.4 ps (plan 550), delay-line ends 538.5 to 553.1 ps (plan 540), on the tree stage's estimate; routed: not yet (open); top run 13 routed against its old plan: gates 535.0 to 555.9 ps (plan 410), 1,063 misses | top run 15, `build/top15/reports/cts.groups.rpt`; run 13: `flow/top/check_clock_plan.tcl` | top run 13, `flow/top/check_clock_plan.tcl` with the settings of `make top-check-plan-routed`; run 10: gates 492.8 to 563.7 ps, 998 misses |
 | Idle power at most 15% of full load | 15% | 12.12% (20.44 of 168.66 mW; routed lane and routed top) | top run 9, `make check-idle-power` |
 | Top static IR drop | 2% | VDD 1.71%, VSS 1.997%, both worst at axi_clk's first branch point | top run 10, sign-off ir in `build/signoff/top-full10` |
 | Scan shift through every chain | all chains | 18 of 18 chains of the routed top, 38,898 scan flops; lane 2 of 2 | top run 9, `make check-scan-shift` |
@@ -61,7 +62,8 @@ top run 9 on the RTL before it).
 
 Closed: the specification and reference model, the full RTL at both levels
 (frozen), the self-checking bench with the test of every serious review
-finding, the lane from synthesis to GDS with a whole sign-off run, and at
+finding, the lane from synthesis to GDS with a whole sign-off run (lane
+run 16, at its new outline), and at
 the top the floorplan, power grid and feed points, placement, scan (two
 chains, 8 lockup latches), its clock tree, the scan clock's tree, routing,
 a routed timing ECO stage and GDS (top runs 9, 10 and 13). `CORR_LAGS` is 3
@@ -83,14 +85,19 @@ timing (top run 13 at sign-off: func setup -135.3 ps from lane 0
 to the output bank, hold -72.7 ps at FF on scan hops, shift hold -156.5
 ps; run 10's whole run had -305.5, -193.3 and -273.0 ps), the clocks at
 the port registers (run 10: up to 256.1 ps off their mean on core_clk
-against 40.7 ps; run 13 not yet reported), slew on 134 long signal nets
-(worst 0.469 ns in run 13, where run 10 had 3.9 ns on scan_mode's
-selects), the top's clock tree against the clock
-plan (gates about 110 ps later than planned, which the tree stage now
-builds to), the flat timing of the top with its lanes, the lane's
-utilization (52% against 58%) and the top's record, which needs a passing
-whole run. `build/top` holds top run 13; its clocks and ir checks had
-not reported at this commit.
+against 40.7 ps), slew on 134 long signal nets (worst 0.469 ns in run 13),
+the top's clock tree against the clock plan and its insertion (run 13,
+built to the old plan; run 15 is built to the new one and not yet
+routed), the flat timing of the top with its lanes, the top's outline
+goal (run 15's floorplan meets it, not yet signed off) and the top's
+record, which needs a passing whole run.
+
+The ECO stage now keeps the clock's wires. On run 13's routed database
+the clock moved by at most 5.2 ps through it, where the full reroute had
+moved axi_clk by about 100 ps ([runs/clock_plan15.rst](runs/clock_plan15.rst)).
+Shift-mode hold is not repaired by the flow, whose repair reads the
+functional constraints only, and the ECO's slew repair, which runs on
+placement estimates, left 126 slew misses on run 13.
 
 ## RTL freeze
 
