@@ -76,7 +76,7 @@ top-check-floorplan: $(TOP_BUILD)/detail.odb
 # Routed arrivals against the clock plan
 .PHONY: top-check-plan-routed
 top-check-plan-routed: $(TOP_BUILD)/final.odb flow/clock_plan.csv flow/top/clock_plan.tcl flow/top/check_clock_plan.tcl flow/top/settings/cts.tcl
-	set -o pipefail; $(call top_check,$<,1,$(TOP_BUILD)/final.spef) flow/top/check_clock_plan.tcl | tee $(TOP_BUILD)/logs/check_plan_routed.log
+	set -o pipefail; CLOCK_PLAN_TABLE=$(TOP_BUILD)/reports/clock_plan.rst $(call top_check,$<,1,$(TOP_BUILD)/final.spef) flow/top/check_clock_plan.tcl | tee $(TOP_BUILD)/logs/check_plan_routed.log
 
 # Slack, the strobe to gate paths and cell mix of the placed design
 .PHONY: top-report
