@@ -249,3 +249,44 @@ the kernel for memory during detailed routing:
 The slew repair on placement estimates added only 2 buffers, since those
 estimates are shorter than the routed wires, so the long nets of the
 register file and the output bank still miss; this stays open.
+
+Top run 15 after the tree and at global routing
+-----------------------------------------------
+
+The tree stage of the third attempt (060635a) put 41 nets on the spaced
+rule, and the scan clock stage 14. ``flow/top/check_clock_plan.tcl`` on
+the tree database, with the tree stage's wire estimate, writes the plan
+beside the arrivals (``runs/top15_clock_plan_cts.rst``): every gate, lane
+pin, SRAM pin, delay-line end and the reset synchronizer lies in its
+window. It misses on 62 pins: 61 AXI port registers, which the tree
+builds 15 ps early for the register trees' routing (mean 688.5 ps against
+714 ps), and the ``axi_phase`` flop at 638.7 ps against 560 to 580 ps,
+which the tree stage hangs on the nearest gate's register tree like any
+ungated flop. That window was narrowed from 565 to 625 ps by review
+finding CP5, and the tree stage has no branch for the flop yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top run 15
+     - After the tree
+     - Global route
+   * - setup WNS / TNS, slow
+     - -64.0 / -12,952.1 ps
+     - -311.9 / -86,085.3 ps
+   * - hold WNS, fast
+     - -154.9 ps (core_clk to axi_clk, table write data)
+     - -240.1 ps
+   * - overflow
+     -
+     - 4,131 after 5 iterations; the spaced rule given up on 4 nets
+
+Global routing times the trunk with the platform's M6 figures
+(11.9 ohm and 0.176 fF per um), which take no account of the spacing, and
+reads the gates about 90 ps later than the tree stage built them (lane 3's
+gate at 526.5 ps). Its worst paths are the strobe to gates 7, 5 and 4
+(-52.5 to -12.9 ps), which see that late gate clock, the AXI read address
+to the register file's DFE-status picks (-311.9 ps, as in top runs 11
+and 13), the metric engine's grant to its capture registers (-301.3 ps)
+and lane outputs into the top (-298.8 ps). The run went on to detailed
+routing to measure the spaced trunk extracted.
