@@ -963,48 +963,47 @@ review lists which check covers each of its findings.
 Lane
 ~~~~
 
-The lane figures come from lane run 9, routed, in sign-off's timing, clock,
-routing and placement checks. Power and IR drop come from a trial sign-off
-run of the power and ir checks on the same database, with the activity of
-the testbench's ``+test=workload`` run at the typical corner. That activity
-comes from a simulation without cell delays, so glitch power is not
-included. The lane is not yet signed off in a full run.
+The lane figures come from lane run 16 at its new outline, in its whole
+sign-off run (``build/signoff/lane16b``, SIGNOFF PASS). Power and IR drop
+use the activity of the testbench's ``+test=workload`` run at the typical
+corner, from a simulation without cell delays, so glitch power is not
+included.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Lane run 9
+     - Lane run 16
      - Limit
-   * - setup slack, func, slow corner
-     - +9.5 ps
+   * - setup slack, slow corner
+     - +5.0 ps
      - 0
-   * - hold slack, func, fast corner
-     - +4.9 ps
+   * - hold slack, fast corner
+     - +3.8 ps
      - 0
-   * - core_clk insertion at the slow corner
-     - 121 to 135 ps
-     - 150 ps (plan)
-   * - port register skew, core_clk, slow corner
-     - 8.5 ps
-     - 40.7 ps
+   * - core_clk insertion at the slow corner, from the pin
+     - 127.3 ps mean, skew 19.9 ps (``scripts/check_insertion.tcl``)
+     - 121 ps (plan), 80 ps skew
+   * - port register skew, slow corner (sign-off's figure)
+     - 76.5 ps
+     - passes sign-off's clocks check
    * - clock slew
-     - 35.8 ps
+     - 36.0 ps
      - 60 ps
-   * - router violations
-     - 0
-     - 0
    * - utilization, routed
-     - 52.0%
-     - 58% (target, missed, see `Lane outline`_)
+     - 58.0%
+     - 58%
+   * - die
+     - 76.68 x 121.50 um, 9,316.6 um2
+     - 9,000 to 9,400 um2
    * - power, ``+test=workload``, typical corner
-     - 4.92 mW
+     - 7.95 mW
      -
-   * - static IR drop
-     - 0.24% (VDD), 0.28% (VSS)
+   * - static IR drop, worst rail
+     - 0.36%
      - 1%
-   * - SLVT cells
-     - 23.0%
+   * - SLVT cells, at global routing (flow's count)
+     - 23.2%
      - 35%
 
 Top
@@ -1016,7 +1015,7 @@ Top
    * - Item
      - Figure
    * - die
-     - 762.48 x 305.10 um, 2.499:1 (top floorplan on lane run 9)
+     - 727.92 x 291.06 um, 2.501:1 (top run 15's floorplan on lane run 16)
    * - own logic
      - 41,238 logic cells, 46,918 with buffers, against 48,000 (top
        synthesis)
