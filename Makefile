@@ -10,6 +10,7 @@ endif
 
 include flow/lane.mk
 include flow/top.mk
+include flow/handoff.mk
 include scripts/checks.mk
 
 .DEFAULT_GOAL := help
@@ -55,6 +56,7 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory lane || status=1; \
 	$(MAKE) --no-print-directory top || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
 	$(SIGNOFF) run signoff/agc_lane.toml -j 4 || status=1; \
 	$(SIGNOFF) run signoff/columnar_agc.toml -j 4 || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \

@@ -37,7 +37,7 @@ from the best routed database.
      - the top and the lane
      - final Verilog after routing
    * - SPEF
-     - slow with maximum RC, fast with minimum RC, typical
+     - one extraction, for slow, typical and fast
      - the top, and the lane for each of its eight instances
    * - SDC
      - func and shift
@@ -49,6 +49,146 @@ any timing figure that passes through an SRAM is an estimate. The block is
 signed off with a BUFx4 (RVT) driving every input and a 5 fF load on every
 output, 10 fF on the DFE words. The Liberty views leave the driving cell out,
 so their arcs do not include it.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make views`` writes the views of the lane and of the top from their final
+databases and then reads every one back. ``make signoff`` runs it after it
+has built both levels. The lane's views are written to
+``build/lane/handoff/`` and the top's to ``build/top/handoff/`` (or the
+``handoff/`` folder of ``TOP_BUILD``). These folders are build products and
+are never committed. The files are named after the level's design,
+``agc_lane`` or ``columnar_agc``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Written by
+   * - ``<design>.gds``
+     - layout with fill, in the top with the lanes merged and the SRAMs as
+       empty cells
+     - a link to the flow's ``final.gds``
+   * - ``<design>.lef``
+     - abstract with the supply straps as pins and every routing layer of
+       the level obstructed over the block (M1 to M5 in the lane, M1 to M7
+       in the top)
+     - ``flow/common/abstract.tcl``, for the lane a copy of
+       ``views/agc_lane.lef``
+   * - ``<design>_slow.lib``, ``<design>_typical.lib``,
+       ``<design>_fast.lib``
+     - timing models with the routed parasitics, one openroad session per
+       corner
+     - ``flow/top/timing_model.tcl``, for the lane copies of the models in
+       ``views/`` from ``flow/common/timing_model.tcl``
+   * - ``<design>.synth.v``
+     - synthesized netlist
+     - a copy of ``synth.v``
+   * - ``<design>.v``
+     - final netlist with the scan chains, filler and tap cells, without
+       supply pins
+     - a copy of ``final.v``
+   * - ``<design>.lvs.v``
+     - final netlist with the ``VDD`` and ``VSS`` ports and the supply pins
+       of every cell, for LVS
+     - ``flow/common/handoff_netlist.tcl`` (``write_verilog
+       -include_pwr_gnd``)
+   * - ``<design>.spef``
+     - parasitics of the routed level
+     - a link to the flow's ``final.spef``
+   * - ``<design>.func.sdc``, ``<design>.shift.sdc``
+     - constraints of each mode, which read without the sign-off
+       installation
+     - ``flow/common/handoff_sdc.tcl``
+   * - ``constraints/<design>.func.sdc``, ``constraints/<design>.shift.sdc``
+     - the constraints as the flow reads them
+     - copies of ``constraints/``
+
+The kit has one set of RC extraction rules, so the one SPEF serves the slow,
+typical and fast corners.
+
+Every port budget in ``constraints/`` counts from the register clock pin
+nearest the clock's mean arrival. The helper that picks it comes from the
+sign-off installation (``/opt/signoff/sdc.tcl``) and measures the arrivals
+when the SDC is read, so the source constraints read only where that
+installation exists. The hand-off SDC replaces the helper with a table of the
+pins that it picked on the final database with its SPEF at the slow and fast
+corners, and sets ``clock_tree_built``, so the clocks are propagated.
+``write_sdc`` is not used for this, because it drops the reference pin of
+every port delay. In top run 13 the func SDC counts core_clk from a register
+at 788.6 ps (slow) and 569.1 ps (fast) mean arrival, and axi_clk from one at
+740.6 ps and 573.8 ps. Timed on the final database with its SPEF, the
+hand-off func SDC and the source one gave the same figures: slow setup WNS
+-188.53 ps and TNS -44,435.9 ps, fast hold WNS -72.69 ps in top run 13, and
+slow setup WNS +5.11 ps and fast hold WNS +7.12 ps in lane run 16.
+
+The top's timing model of each corner reads the lane's model of the same
+corner and the SRAMs' typical model with the SDC's 10% derate. Each top model
+begins with a comment that its SRAM-based figures are estimates.
+
+Readback
+^^^^^^^^
+
+``scripts/check_views.tcl`` reads the views in openroad, and
+``scripts/check_gds.py`` reads the layout in KLayout. The kit's cells and the
+macros' views (the SRAMs' kit views and the lane's LEF and Liberty, for the
+top) are read first, and the final netlist is linked with them. The SPEF and
+each mode's SDC are then read on that netlist, followed by the level's own
+LEF, its Liberty at every corner and its GDS. The synthesized netlist and the
+LVS netlist are linked in sessions of their own, and the LVS netlist must tie
+``VDD`` and ``VSS`` to every instance. A file that is missing, empty or does
+not parse stops the check with a ``check_views: FAIL`` line that names it.
+A view can be replaced for a trial by an environment variable (``VIEW_LEF``,
+``VIEW_LIBERTY``, ``VIEW_NETLIST``, ``VIEW_SPEF``, ``VIEW_SDC``,
+``VIEW_GDS``).
+
+The readback of lane run 16 and of top run 13 gave the figures below. Top
+run 13 was built on the views of lane run 9, so its check linked lane run 9's
+LEF and Liberty (``TOP_LANE_LEF``, ``TOP_LANE_LIB_SLOW``,
+``TOP_LANE_LIB_FAST``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Read by
+     - Lane run 16
+     - Top run 13
+   * - LEF
+     - ``read_lef``
+     - 76.680 x 121.500 um, 809 pins, M1 to M5 obstructed
+     - 762.480 x 305.100 um, 1,517 pins, M1 to M7 obstructed
+   * - Liberty, each corner
+     - ``read_liberty``
+     - 1 cell, 809 pins with the supplies, 20 buses
+     - 1 cell, 1,517 pins with the supplies, 35 buses
+   * - final netlist
+     - ``read_verilog``, ``link_design``
+     - 172,911 instances (133,965 filler, 1,328 tap), 807 ports
+     - 3,845,805 instances (3,750,836 filler, 23,581 tap, 18 macros), 1,515
+       ports
+   * - SPEF
+     - ``read_spef``
+     - 49 drivers unannotated, all without a load
+     - 40 drivers unannotated
+   * - SDC
+     - ``read_sdc -mode``
+     - func 2 clocks, shift 1 clock
+     - func 10 clocks, shift 1 clock
+   * - synthesized netlist
+     - ``read_verilog``, ``link_design``
+     - 36,810 instances
+     - 47,067 instances (18 macros)
+   * - LVS netlist
+     - ``read_verilog``, ``link_design``
+     - ``VDD`` and ``VSS`` on all 172,911 instances, 809 ports
+     - ``VDD`` and ``VSS`` on all 3,845,805 instances, 1,517 ports
+   * - GDS
+     - KLayout
+     - top cell ``agc_lane``, 177 cells, 557,916 placements
+     - top cell ``columnar_agc``, 231 cells, 4,860,899 placements
 
 Pins
 ----
