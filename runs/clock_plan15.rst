@@ -290,3 +290,59 @@ to the register file's DFE-status picks (-311.9 ps, as in top runs 11
 and 13), the metric engine's grant to its capture registers (-301.3 ps)
 and lane outputs into the top (-298.8 ps). The run went on to detailed
 routing to measure the spaced trunk extracted.
+
+Top run 15 routed
+-----------------
+
+Detailed routing took 31 minutes at 8 threads and left 0 router markers.
+The ECO stage extracted the routed database and timed the clock plan's
+groups on it, at the slow corner, before its repair:
+
+.. code-block:: text
+
+   timing: eco_before slow setup WNS -323.6 ps, hold WNS -75.9 ps
+   timing: eco_before fast setup WNS -23.4 ps, hold WNS -269.9 ps
+   clock: eco_before gate 0                  432.7 ps
+   clock: eco_before gate 6                  440.0 ps
+   clock: eco_before gate tables             341.1 ps
+   clock: eco_before lane 1                  462.5 ps
+   clock: eco_before lane 6                  470.6 ps
+   clock: eco_before core_clk registers      586.4 ps  224 of 7809 registers
+   clock: eco_before axi_clk registers       759.5 ps  241 of 7809 registers
+
+.. list-table::
+   :header-rows: 1
+
+   * - Extracted, slow corner
+     - Plan (window)
+     - Top run 13
+     - Top run 15
+   * - lane gates
+     - 435 (410 to 460); run 13: 410 (385 to 435)
+     - 548.9 to 559.3 ps
+     - 432.7 to 440.0 ps
+   * - ninth gate
+     - 355 (330 to 380)
+     - 538.6 ps
+     - 341.1 ps
+   * - lane ``core_clk`` pins
+     - 475 (450 to 500); run 13: 445
+     - 583.5 to 594.0 ps
+     - 462.5 to 470.6 ps
+   * - core_clk registers, sampled mean
+     - 595
+     - 792.2 ps
+     - 586.4 ps
+   * - axi_clk registers, sampled mean
+     - 714
+     - 734.8 ps
+     - 759.5 ps
+
+The spaced trunk brought every gate within 5 ps of the plan, and the
+core_clk registers within 9 ps of 595 ps. The axi_clk tree came about
+60 ps later than the tree stage built it (699 ps, the plan less the
+15 ps lag): its register tree spans the register file along the south
+band, and its long inner nets, routed at the minimum spacing, are slower
+than the estimate at the spaced figures by more than the lag allows. The
+later axi_clk also lengthens the hold need of the core_clk to axi_clk
+paths at the fast corner (-269.9 ps).
