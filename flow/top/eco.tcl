@@ -352,6 +352,23 @@ set clock_nets [clock_network_nets]
 set clock_pins_before [clock_net_pins [dict keys $clock_nets]]
 set states_before [instance_states]
 
+# Keep repair off the clock's cells
+# In top run 15 setup repair swapped the trunk's five pad buffers from LVT
+# to SLVT, and every core_clk sink moved 16 ps earlier.
+set held {}
+foreach name [dict keys $clock_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
+        $inst setDoNotTouch 1
+        lappend held $inst
+    }
+}
+puts "eco: [llength $held] clock cells held from repair"
+
 # Repair on the extracted parasitics
 # Setup first, then hold with the setup margin kept; both stop after a
 # bounded number of passes, since the routed top has thousands of
@@ -397,6 +414,9 @@ if {$eco_repair_design} {
 if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -max_passes $eco_max_passes \
     -max_buffer_percent $eco_max_buffer_percent} message]} {
     puts "eco: hold repair stopped: $message"
+}
+foreach inst $held {
+    $inst setDoNotTouch 0
 }
 detailed_placement
 check_placement
