@@ -346,3 +346,93 @@ band, and its long inner nets, routed at the minimum spacing, are slower
 than the estimate at the spaced figures by more than the lag allows. The
 later axi_clk also lengthens the hold need of the core_clk to axi_clk
 paths at the fast corner (-269.9 ps).
+
+After the ECO
+-------------
+
+The ECO stage's setup repair resized 1,143 cells (643 by threshold
+flavour) and cloned 8, and hold repair added 226 buffers and stopped
+short of its margin (RSZ-0064). 0 router markers after routing again. The
+stage's own extracted timing and clock groups (its log was later
+overwritten by a second, stopped start of the stage; the lines below were
+copied from it while the run was current):
+
+.. code-block:: text
+
+   timing: eco_after slow setup WNS -182.6 ps, hold WNS -44.7 ps
+   timing: eco_after fast setup WNS 21.1 ps, hold WNS -185.4 ps
+   clock: eco_after gate 0                  416.3 ps  ..., -16.4 ps from before
+   clock: eco_after gate tables             325.2 ps  ..., -15.8 ps from before
+   clock: eco_after core_clk registers      570.2 ps  224 of 7809 registers, -16.2 ps from before
+   clock: eco_after axi_clk registers       759.6 ps  241 of 7809 registers, +0.1 ps from before
+   eco: after 177 slew, 0 capacitance and 0 fan-out violations
+
+Every core_clk sink moved 16 ps earlier through the ECO although its
+wires were kept: setup repair swapped the trunk's five pad buffers at the
+root (``clk_pad_trunk_1`` to ``_5``) from BUFx2 LVT to SLVT. The stage now
+holds every cell that drives a clock net from repair (571aebe, not yet
+run through the stage). The routed clock plan check on the final database
+(``runs/top15_clock_plan_routed.rst``) counts 115 misses, against run 13's
+1,063:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rows
+     - Misses
+     - Cause
+   * - gate 8 (325.2 ps), lane pins 0 and 1 (446.2 and 446.3 ps), table 0
+       (528.6 ps)
+     - 4
+     - the 16 ps of the pad swap; all were inside before the ECO
+   * - delay-line ends 0, 3 and 4 (565.4 to 572.7 ps against 515 to 565)
+     - 3
+     - the delay lines' pad chains route at the minimum spacing in the
+       north strip
+   * - AXI port registers and the AXI reset synchronizer
+     - 59
+     - axi_clk 45 ps late (see above)
+   * - sample registers of carrier 2
+     - 48
+     - the sample trees, built 15 ps early, came later than that
+   * - ``axi_phase`` flop (604.2 ps against 560 to 580)
+     - 1
+     - the tree stage has no branch for it (finding CP5)
+
+The insertion check on the final database (late arrivals, from the
+ports): core_clk mean 607.7 ps over 33,891 sinks, skew 99.8 ps (limit
+100); the top's own core_clk registers 610.2 ps against 595 +- 10 (miss);
+axi_clk 876.6 ps, skew 100.0 ps, the divider at 214.6 ps; the sample
+clocks 647.4 to 661.8 ps, skew 8.6 to 27.2 ps. The check reads late
+arrivals (5% derate), the plan's check the mean of early and late, which
+is 26 to 28 ps earlier at the gates and lane pins; the two are not yet
+reconciled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flow's figures, extracted
+     - Top run 13
+     - Top run 15
+   * - setup WNS, slow
+     - -188.5 ps
+     - -182.6 ps
+   * - hold WNS, slow / fast
+     - -55.4 / -72.7 ps
+     - -44.7 / -185.4 ps
+   * - slew misses
+     - 134 (sign-off, SS)
+     - 177 (flow)
+   * - gates against the plan
+     - 110 ps late
+     - 11 to 19 ps early (within 5 ps before the ECO's pad swap)
+   * - clock plan misses
+     - 1,063
+     - 115
+
+The fast-corner hold is worse than run 13's on the core_clk to axi_clk
+paths (table write data into the register file): axi_clk came 45 ps late
+and core_clk 16 ps early, and hold repair stopped at its pass limit. The
+worst setup paths remain the cross-die ones: lane DFE words to the output
+bank and the AXI read address to the register file's status picks.
+The picture is ``runs/top15_routed.png``.

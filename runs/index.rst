@@ -230,3 +230,13 @@ extracted ones. Area is the synthesized cell area.
      -
      -
      - top_run12.rst
+   * - top run 15
+     - top on lane run 16, clock plan of de230d3 to d355bfe (gates in the channel, spaced trunk)
+     - GDS; sign-off timing subset top15-timing
+     - -311.9 global route, -323.6 routed before the ECO, -182.6 after it (flow)
+     - -86,085.3 global route
+     - -240.1 global route, -269.9 routed before the ECO, -185.4 after it (flow)
+     - 4,131 after 5 iterations
+     - 0 router markers after the ECO
+     -
+     - clock_plan15.rst

@@ -160,17 +160,25 @@ proc carries {pin clock} {
 }
 
 proc arrival_at {pin clock} {
+    return [expr {[pin_arrival $pin $clock] - [port_arrival $clock]}]
+}
+
+# Rising arrival at a pin at the slow corner, in ps
+# This is the late arrival, with the SDC's 5% derate. The clock plan's
+# check and the tree stage read the mean of the early and late arrivals,
+# which at top run 15's gates and lane pins lay 26 to 28 ps earlier.
+proc pin_arrival {pin clock} {
     set arrival [get_property $pin arrival_max_rise]
     if {![string is double -strict $arrival]} {
         fail "no arrival at [get_full_name $pin] for $clock"
     }
-    return [expr {$arrival - [port_arrival $clock]}]
+    return $arrival
 }
 
 # Arrival at the clock's port, the earliest of the pins on the port's net
 # Insertion counts from the port. The SDC's driving cell on the port models
-# the outside driver, whose delay (about 19 ps on the lane, 34 ps on the
-# top) is no part of the block's tree.
+# the outside driver, whose delay (about 19 ps on the lane) is no part of
+# the block's tree.
 proc port_arrival {clock} {
     if {[dict exists $::port_arrivals $clock]} {
         return [dict get $::port_arrivals $clock]
@@ -184,10 +192,7 @@ proc port_arrival {clock} {
     foreach iterm [[$bterm getNet] getITerms] {
         if {![$iterm isInputSignal]} continue
         set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        set time [get_property $pin arrival_max_rise]
-        if {[string is double -strict $time]} {
-            lappend times $time
-        }
+        lappend times [pin_arrival $pin [expr {$clock eq "axi_clk" ? "core_clk" : $clock}]]
     }
     if {![llength $times]} {
         fail "no arrival on the net of port $port"
