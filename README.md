@@ -7,7 +7,7 @@ filter before data arrives. It is built in ASAP7 at 1228.8 MHz as eight
 identical lane partitions (`agc_lane`, hardened once) and a top
 (`columnar_agc`) with eight 256x128 TRS stores and two 256x256 filter tables.
 
-![Routed top, top run 13](runs/top13_routed.png)
+![Routed top, top run 15](runs/top15_routed.png)
 
 The design is **not signed off**. The lane partition is routed to GDS at
 its new outline (76.68 x 121.50 um, 58%) and passes every sign-off check
@@ -21,10 +21,14 @@ coupled to their neighbours at 0.50 to 0.61 ps/um. The clock plan was
 rewritten from those measurements ([runs/clock_plan15.rst](runs/clock_plan15.rst),
 doc/plan.rst): the lane gates stand in the channel under the lanes, the
 trunk runs along the south band on a rule of triple spacing, and the
-gates are planned at 435 ps. Top run 15, built to it, places its gates
-within 4 ps of the plan after the tree; its routing had not finished at
-this commit. The table gives every target against its latest measured
-figure, each from the run it names.
+gates are planned at 435 ps. Top run 15, built to it on lane run 16,
+reaches GDS. Routed and extracted, its gates arrived at 432.7 to 440.0 ps
+before the ECO stage, and 11 to 19 ps early after it, where setup repair
+had swapped the trunk's pad buffers to SLVT (the stage now holds the
+clock's cells). Its clock plan check counts 115 misses (run 13: 1,063);
+setup is -182.6 ps and fast hold -185.4 ps on the flow's extraction. The
+table gives every target against its latest measured figure, each from
+the run it names.
 
 ## Targets and results
 
@@ -40,7 +44,7 @@ figure, each from the run it names.
 | Lane setup / hold slack, sign-off | 0 / 0 | +5.0 / +3.8 ps | lane run 16, whole sign-off run `build/signoff/lane16b` (SIGNOFF PASS); lane run 9: +9.5 / +4.9 ps |
 | Top setup slack at placement | -41 ps (5% of the period) | +3.6 ps, TNS 0 | top run 3 ([runs/top_place.rst](runs/top_place.rst)) |
 | Top setup / hold slack after the tree and at global routing | 0 / 0 | -175.3 / -19.0 ps after the tree, -223.4 / -71.1 ps at global routing (open) | top run 13 ([runs/top_run12.rst](runs/top_run12.rst)); run 11, with the earlier wire estimate, -141.1 / +1.9 and -454.4 / -146.3 ps |
-| Top setup / hold slack, routed | 0 / 0 | sign-off: func setup -135.3 ps, hold -72.7 ps (FF), shift hold -156.5 ps (FF) (open) | top run 13, slack check of `build/signoff/top13-timing`; top run 10 in its whole run `top-full10`: -305.5, -193.3 and -273.0 ps |
+| Top setup / hold slack, routed | 0 / 0 | top run 15, flow: setup -182.6 ps, hold -44.7 ps (SS) and -185.4 ps (FF) (open); top run 13, sign-off: func setup -135.3 ps, hold -72.7 ps (FF), shift hold -156.5 ps (FF) | top run 15's ECO stage ([runs/clock_plan15.rst](runs/clock_plan15.rst)); run 13: slack check of `build/signoff/top13-timing` |
 | Strobe to gate slack | 30 ps | -69.1 to -119.7 ps for lanes 0 to 3 and 6, routed (open) | top run 9, flow's final report |
 | Lane clock tree insertion | 121 ps (plan), 150 ps limit | core_clk 127.3 ps mean from its pin, skew 19.9 ps; smp_clk 56.7 ps | lane run 16, `scripts/check_insertion.tcl` (lane level) |
 | Clock slew at registers (lane) | 60 ps | 35.8 ps | lane run 9 |
@@ -52,8 +56,8 @@ figure, each from the run it names.
 | core_clk flops behind the nine gates | 95% | 98.1% (synthesized netlists) | `make check-gated-share` |
 | SLVT share | 35% of cells | 24.0% (lane), 19.5% (top), 23.2% (block), without fill, taps and decap | lane run 9, top run 9, `make check-slvt` |
 | No control output unknown after reset | none | none | `make check-four-state` |
-| Insertion 595 ps, axi_clk 714 ps, skew | see doc/plan.rst | routed: core_clk 776.9 ps mean, skew 188.2 ps over the registers that capture data; axi_clk 842.1 ps, skew 165.9 ps; smp_clk 702.2 to 756.1 ps, skew 39.6 to 64.6 ps (open; figures with the port's modeled driver, which the check now leaves out) | top run 13, `make check-insertion` at commit 1de8331; run 10: axi_clk skew 826.3 ps |
-| Routed arrival within 25 ps of the clock plan | 25 ps | after the tree: lane gates 434.8 to 438.3 ps (plan 435), ninth gate 353.7 ps (plan 355), lane pins 465.1 to 468.8 ps (plan 475), stores and tables 552.4 to 561.4 ps (plan 550), delay-line ends 538.5 to 553.1 ps (plan 540), on the tree stage's estimate; routed: not yet (open); top run 13 routed against its old plan: gates 535.0 to 555.9 ps (plan 410), 1,063 misses | top run 15, `build/top15/reports/cts.groups.rpt`; run 13: `flow/top/check_clock_plan.tcl` | top run 13, `flow/top/check_clock_plan.tcl` with the settings of `make top-check-plan-routed`; run 10: gates 492.8 to 563.7 ps, 998 misses |
+| Insertion 595 ps, axi_clk 714 ps, skew | see doc/plan.rst | routed, late arrivals: core_clk 607.7 ps mean, skew 99.8 ps; the top's own core_clk registers 610.2 ps (miss, 595 +- 10); axi_clk 876.6 ps, skew 100.0 ps (miss); smp_clk 647.4 to 661.8 ps (miss), skew 8.6 to 27.2 ps (open) | top run 15, `scripts/check_insertion.tcl`; run 13: core_clk 776.9 ps, skew 188.2 ps |
+| Routed arrival within 25 ps of the clock plan | 25 ps | lane gates 416.3 to 424.2 ps (plan 435), ninth gate 325.2 ps (plan 355, miss), lane pins 446.2 to 454.7 ps (plan 475, two misses), 115 misses in all, most of them AXI and sample port registers (open); before the ECO's pad swap the gates were at 432.7 to 440.0 ps; top run 13: 1,063 misses | top run 15, [runs/top15_clock_plan_routed.rst](runs/top15_clock_plan_routed.rst) (generated by `flow/top/check_clock_plan.tcl`) | top run 13, `flow/top/check_clock_plan.tcl` with the settings of `make top-check-plan-routed`; run 10: gates 492.8 to 563.7 ps, 998 misses |
 | Idle power at most 15% of full load | 15% | 12.12% (20.44 of 168.66 mW; routed lane and routed top) | top run 9, `make check-idle-power` |
 | Top static IR drop | 2% | VDD 1.71%, VSS 1.997%, both worst at axi_clk's first branch point | top run 10, sign-off ir in `build/signoff/top-full10` |
 | Scan shift through every chain | all chains | 18 of 18 chains of the routed top, 38,898 scan flops; lane 2 of 2 | top run 9, `make check-scan-shift` |
@@ -86,9 +90,9 @@ to the output bank, hold -72.7 ps at FF on scan hops, shift hold -156.5
 ps; run 10's whole run had -305.5, -193.3 and -273.0 ps), the clocks at
 the port registers (run 10: up to 256.1 ps off their mean on core_clk
 against 40.7 ps), slew on 134 long signal nets (worst 0.469 ns in run 13),
-the top's clock tree against the clock plan and its insertion (run 13,
-built to the old plan; run 15 is built to the new one and not yet
-routed), the flat timing of the top with its lanes, the top's outline
+the top's clock tree against the clock plan and its insertion (run 15:
+115 misses, axi_clk 45 ps late, the top's own core_clk registers 15 ps
+late), the flat timing of the top with its lanes, the top's outline
 goal (run 15's floorplan meets it, not yet signed off) and the top's
 record, which needs a passing whole run.
 
