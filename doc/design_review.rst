@@ -258,7 +258,8 @@ marked *not yet run*, and a lane figure names the lane run that made it.
        ``core_rst_n`` is gone, since that port only clears the first stage
        and has no budget.
      - ``make check-insertion`` and ``flow/top/check_clock_plan.tcl``
-       (reset_sync row) on the routed top (not yet run on this plan)
+       (reset_sync row): top run 15 routed, the synchronizer at 418.4 ps
+       (passes), the check lists it apart
    * - CP2
      - The strobe budget left out the 5% derate on the data path and took
        135 um where the path runs about 140 um. A gate at the early edge of
@@ -277,8 +278,9 @@ marked *not yet run*, and a lane figure names the lane run that made it.
      - The ninth gate is planned at 355 ps, the arrival that brings the
        engine's registers to 595 ps (a 243 ps tree measured in a trial of
        the tree stage), and the tree stage pads it to that mean.
-     - ``flow/top/check_clock_plan.tcl`` gate 8 and table rows (not yet run
-       on this plan)
+     - ``flow/top/check_clock_plan.tcl`` gate 8 and table rows: top run 15
+       routed, gate 8 at 341.1 ps before the ECO stage and 325.2 ps after
+       its pad swap (miss), tables at 528.6 ps (miss) and 542.8 ps
    * - CP4
      - A 10 ps SRAM window is narrower than one pad step (about 15 ps) and
        than the 12 ps spread of the gate-to-lane-pin stretch, and the
@@ -287,16 +289,17 @@ marked *not yet run*, and a lane figure names the lane run that made it.
      - moderate
      - The SRAM window is 530 to 570 ps, and hold repair at the SRAM inputs
        is sized for the smallest offset.
-     - ``flow/top/check_clock_plan.tcl`` store and table rows; sign-off's
-       hold at FF (not yet run on this plan)
+     - ``flow/top/check_clock_plan.tcl`` store and table rows: top run 15
+       routed, stores at 537.8 to 546.4 ps (pass); sign-off's hold at FF
+       not yet run on this plan
    * - CP5
      - The ``axi_phase`` row allowed 565 to 625 ps around a plan of 570 ps.
        At 625 ps, about 48 ps is left for the flop, the port buffer and the
        wire after OCV.
      - moderate
      - The row is 560 to 580 ps, and the budget states the OCV.
-     - ``flow/top/check_clock_plan.tcl`` axi_phase row (not yet run on this
-       plan)
+     - ``flow/top/check_clock_plan.tcl`` axi_phase row: top run 15 routed,
+       604.2 ps (miss), since the tree stage has no branch for the flop
    * - CP6
      - Port registers are windowed about 595 ps, but sign-off measures them
        against the actual mean, which had no window: an engine at 570 ps and
@@ -304,13 +307,13 @@ marked *not yet run*, and a lane figure names the lane run that made it.
      - moderate
      - The mean of the top's core_clk registers is held within 10 ps of
        595 ps.
-     - ``make check-insertion`` (not yet run on this plan)
+     - ``make check-insertion``: top run 15 routed, 610.2 ps (miss)
    * - CP7
      - The trunk distances came from an outline that the plan did not state.
      - minor
      - The plan names the outline (727.92 x 291.06 um on the 76.68 x
        121.50 um lane), and the top's floorplan stage reports it.
-     - top floorplan stage log (top run 15)
+     - top floorplan stage log (top run 15: 727.92 x 291.06 um)
    * - CP8
      - The hold need from core_clk to axi_clk (127 ps) left out OCV on the
        clock paths below the root mux.
