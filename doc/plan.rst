@@ -1021,8 +1021,15 @@ Top
        synthesis)
    * - setup WNS after placement, slow corner
      - **measured in** ``runs/top_place.rst``
-   * - routed timing, insertion, skew, IR drop, idle power, SLVT share
+   * - routed setup and hold, flow's extraction
+     - -182.6 ps (SS), -44.7 ps (SS) and -185.4 ps (FF), top run 15
+   * - gates, extracted
+     - 432.7 to 440.0 ps before the ECO stage, 416.3 to 424.2 ps after it
+       (plan 435), top run 15
+   * - clock plan misses, routed
+     - 115 (``runs/top15_clock_plan_routed.rst``), top run 15
+   * - IR drop, idle power, SLVT share on the new outline
      - not yet run
 
-Placement timing of the top is being closed. Its WNS, and the paths that set
-it, are recorded in ``runs/top_place.rst`` and are not repeated here.
+The top is not signed off. ``runs/clock_plan15.rst`` gives top run 15's
+figures and what limits them.
