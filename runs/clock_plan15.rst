@@ -436,3 +436,46 @@ and core_clk 16 ps early, and hold repair stopped at its pass limit. The
 worst setup paths remain the cross-die ones: lane DFE words to the output
 bank and the AXI read address to the register file's status picks.
 The picture is ``runs/top15_routed.png``.
+
+Sign-off of top run 15, in part
+-------------------------------
+
+``build`` top is a link to ``top15`` (run 13 moved to ``build/top13``),
+and sign-off's slack, clocks and electrical checks ran on it
+(``build/signoff/top15-timing``, 4 jobs, with the lane views from after
+the lane's check stage). Slack and electrical reported after 1,406 s;
+clocks had not reported when this record was written.
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.18861 ns (at least 0), u_lane0/dfe_word[6] to u_out_bank/dfe_word[6]$_SDFFE_PN0P_/D; 395 of 21064 endpoints miss
+   fail hold/func/SS: -0.041798 ns (at least 0), gen_carrier[3].u_power_sync/held[15]$_SDFFE_PN0P_/QN to u_regs/stat_power_pick[15]$_DFFE_PP_/D
+   fail hold/func/FF: -0.056635 ns (at least 0), u_regs/shadow[217]$_SDFFCE_PN0P_/QN to u_regs/shadow[36]$_SDFFCE_PN0P_/SI; 227 of 21048 endpoints miss
+   fail hold/shift/SS: -0.12288 ns (at least 0), scan_in[17] to u_regs/lane_cfg[113]$_DFFE_PP_/SI; 66 of 21082 endpoints miss
+   fail hold/shift/FF: -0.097065 ns (at least 0), scan_in[17] to u_regs/lane_cfg[113]$_DFFE_PP_/SI; 373 of 21082 endpoints miss
+   fail slew/func/SS: 177 pins over; worst u_coef_stream/pending_index[21]$_DFFE_PP_/SE 0.5251 ns (at most 0.32)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off
+     - Top run 13
+     - Top run 15
+   * - func setup, SS
+     - -135.3 ps, 520 endpoints
+     - -188.6 ps, 395 endpoints
+   * - func hold, FF
+     - -72.7 ps
+     - -56.6 ps, 227 endpoints
+   * - shift hold, FF
+     - -156.5 ps, 2,388 endpoints
+     - -97.1 ps, 373 endpoints
+   * - slew over 0.32 ns, SS
+     - 134 pins, worst 0.469 ns
+     - 177 pins, worst 0.525 ns
+
+Sign-off times each corner in a session of its own, so its fast-corner
+hold (-56.6 ps) is far from the flow's -185.4 ps, which mixes the slow
+corner's divider latency into the fast one. The worst setup path is the
+DFE word from lane 0 across the die to the output bank; the worst slew is
+on scan-enable pins, whose tree the fanout stage builds.

@@ -25,8 +25,9 @@ gates are planned at 435 ps. Top run 15, built to it on lane run 16,
 reaches GDS. Routed and extracted, its gates arrived at 432.7 to 440.0 ps
 before the ECO stage, and 11 to 19 ps early after it, where setup repair
 had swapped the trunk's pad buffers to SLVT (the stage now holds the
-clock's cells). Its clock plan check counts 115 misses (run 13: 1,063);
-setup is -182.6 ps and fast hold -185.4 ps on the flow's extraction. The
+clock's cells). Its clock plan check counts 115 misses (run 13: 1,063).
+Sign-off's slack check gives func setup -188.6 ps on the cross-die DFE
+path, hold -56.6 ps at FF and shift hold -122.9 ps (build/signoff/top15-timing). The
 table gives every target against its latest measured figure, each from
 the run it names.
 
@@ -44,7 +45,7 @@ the run it names.
 | Lane setup / hold slack, sign-off | 0 / 0 | +5.0 / +3.8 ps | lane run 16, whole sign-off run `build/signoff/lane16b` (SIGNOFF PASS); lane run 9: +9.5 / +4.9 ps |
 | Top setup slack at placement | -41 ps (5% of the period) | +3.6 ps, TNS 0 | top run 3 ([runs/top_place.rst](runs/top_place.rst)) |
 | Top setup / hold slack after the tree and at global routing | 0 / 0 | -175.3 / -19.0 ps after the tree, -223.4 / -71.1 ps at global routing (open) | top run 13 ([runs/top_run12.rst](runs/top_run12.rst)); run 11, with the earlier wire estimate, -141.1 / +1.9 and -454.4 / -146.3 ps |
-| Top setup / hold slack, routed | 0 / 0 | top run 15, flow: setup -182.6 ps, hold -44.7 ps (SS) and -185.4 ps (FF) (open); top run 13, sign-off: func setup -135.3 ps, hold -72.7 ps (FF), shift hold -156.5 ps (FF) | top run 15's ECO stage ([runs/clock_plan15.rst](runs/clock_plan15.rst)); run 13: slack check of `build/signoff/top13-timing` |
+| Top setup / hold slack, routed | 0 / 0 | top run 15, sign-off: func setup -188.6 ps (SS), hold -41.8 ps (SS) and -56.6 ps (FF), shift hold -97.1 ps (FF) (open); top run 13: -135.3, -72.7 (FF) and -156.5 ps (FF) | top run 15, slack check of `build/signoff/top15-timing` ([runs/clock_plan15.rst](runs/clock_plan15.rst)); run 13: `top13-timing` |
 | Strobe to gate slack | 30 ps | -69.1 to -119.7 ps for lanes 0 to 3 and 6, routed (open) | top run 9, flow's final report |
 | Lane clock tree insertion | 121 ps (plan), 150 ps limit | core_clk 127.3 ps mean from its pin, skew 19.9 ps; smp_clk 56.7 ps | lane run 16, `scripts/check_insertion.tcl` (lane level) |
 | Clock slew at registers (lane) | 60 ps | 35.8 ps | lane run 9 |
