@@ -495,7 +495,7 @@ foreach gate [lrange $gates 0 7] {
 
 # The engine gate takes the arrival that brings its registers to theirs
 # The engine's tree spans lanes 2 to 5 and takes about 240 ps, against
-# the lanes' 135 ps, so this gate stands earlier than the lane gates.
+# the lanes' 121 ps, so this gate stands earlier than the lane gates.
 pad_group engine_gate [$engine_gate findITerm CLK] $engine_pins core_clk $core_register_target
 foreach group [concat $store_groups $table_groups] {
     lassign $group name net pins clock
