@@ -479,3 +479,14 @@ hold (-56.6 ps) is far from the flow's -185.4 ps, which mixes the slow
 corner's divider latency into the fast one. The worst setup path is the
 DFE word from lane 0 across the die to the output bank; the worst slew is
 on scan-enable pins, whose tree the fanout stage builds.
+
+The clocks check reported after 2,686 s:
+
+.. code-block:: text
+
+   OPEN  clocks       34 of 37 items passed, 2686 s
+   fail slew/func/TT: 157.55 ps (at most 60), u_coef_stream/table_wdata[49]$_DFFE_PP_/CLK; 6 of 7809 pins over
+   fail port_skew/func/FF/core_clk: 0.042886 ns (at most 0.04069), u_gate_ctrl/armed[7]$_SDFF_PN0_/CLK at 0.4407, mean 0.3979; 35 of 606 port registers over
+
+The port registers now lie within 5% of their clock's mean at SS and TT
+and miss by 2.2 ps at FF, where top run 10 had them up to 256.1 ps off.
