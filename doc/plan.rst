@@ -982,7 +982,7 @@ included.
      - +3.8 ps
      - 0
    * - core_clk insertion at the slow corner, from the pin
-     - 127.3 ps mean, skew 19.9 ps (``scripts/check_insertion.tcl``)
+     - 128.9 ps mean, skew 19.9 ps (``scripts/check_insertion.tcl``)
      - 121 ps (plan), 80 ps skew
    * - port register skew, slow corner (sign-off's figure)
      - 76.5 ps

@@ -160,7 +160,7 @@ lane. The lane then passed its whole sign-off run, recorded in
      - +5.0 / +3.8 ps
    * - core_clk insertion, from the pin (insertion check)
      - 147.0 ps with the port's modeled driver
-     - 127.3 ps, skew 19.9 ps
+     - 128.9 ps, skew 19.9 ps (after the check stage)
    * - power, sign-off's power check, typical
      - 7.99 mW
      - 7.95 mW
@@ -400,10 +400,11 @@ run through the stage). The routed clock plan check on the final database
      - the tree stage has no branch for it (finding CP5)
 
 The insertion check on the final database (late arrivals, from the
-ports): core_clk mean 607.7 ps over 33,891 sinks, skew 99.8 ps (limit
-100); the top's own core_clk registers 610.2 ps against 595 +- 10 (miss);
-axi_clk 876.6 ps, skew 100.0 ps, the divider at 214.6 ps; the sample
-clocks 647.4 to 661.8 ps, skew 8.6 to 27.2 ps. The check reads late
+ports, ``build/checks15r`` with the script of commit 298f037): core_clk
+mean 609.1 ps over 33,891 sinks, skew 99.8 ps (limit 100); the top's own
+core_clk registers 610.2 ps against 595 +- 10 (miss); axi_clk 876.6 ps,
+skew 100.0 ps, the divider at 214.6 ps; the sample clocks 631.0 to
+661.9 ps, skew 5.1 to 31.7 ps. The check reads late
 arrivals (5% derate), the plan's check the mean of early and late, which
 is 26 to 28 ps earlier at the gates and lane pins; the two are not yet
 reconciled.

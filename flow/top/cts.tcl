@@ -616,10 +616,7 @@ report_vt_share cts
 # the default rule: on them global routing gave the rule up one net at a
 # time in top run 15 (72 nets in 30 minutes, GRT-0273).
 create_ndr -name $clock_ndr -spacing $clock_ndr_spacing
-set spaced 0
-foreach pattern $clock_ndr_drivers {
-    incr spaced [space_clock_nets $pattern $clock_ndr $clock_ndr_min_span]
-}
+set spaced [space_clock_nets $clock_ndr_drivers $clock_ndr $clock_ndr_min_span]
 puts "cts: $spaced inner clock nets on rule $clock_ndr"
 
 write_stage

@@ -233,6 +233,6 @@ detailed_placement
 check_placement
 
 # Space the scan clock's nets like the functional tree's
-puts "scan_clock: [space_clock_nets scan_clk_* $clock_ndr $clock_ndr_min_span] nets on rule $clock_ndr"
+puts "scan_clock: [space_clock_nets {scan_clk_*} $clock_ndr $clock_ndr_min_span] nets on rule $clock_ndr"
 
 write_stage

@@ -102,17 +102,26 @@ proc iterm_name {iterm} {
 }
 
 # Put the long inner nets of a clock distribution on a spaced rule
-# A net counts when a buffer whose name matches the pattern drives it, none
-# of its loads is a register, and its pins span at least min_span um. Pad
-# chains are left out by their span: top run 15's first global route gave
-# the rule up on them one net at a time, five iterations each, in the
-# crowded north strip.
-proc space_clock_nets {pattern rule min_span} {
+# A net counts when a buffer whose name matches one of the patterns drives
+# it, none of its loads is a register, and its pins span at least
+# min_span um. Pad chains are left out by their span: top run 15's first
+# global route gave the rule up on them one net at a time, five iterations
+# each, in the crowded north strip.
+proc space_clock_nets {patterns rule min_span} {
     global block dbu
     set spaced 0
     foreach net [$block getNets] {
         set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![string match $pattern [[$driver getInst] getName]]} continue
+        if {$driver eq "NULL"} continue
+        set name [[$driver getInst] getName]
+        set matched 0
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                set matched 1
+                break
+            }
+        }
+        if {!$matched} continue
         set inner 1
         set xs {}
         set ys {}
