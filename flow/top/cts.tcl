@@ -517,7 +517,7 @@ set axi_mean [mean_arrival $axi_pins axi_clk]
 set divider_pin [$divider findITerm CLK]
 set divider_time [arrival [iterm_name $divider_pin] core_clk]
 puts [format "cts: axi_clk mean %.1f ps with the divider at %.1f ps" $axi_mean $divider_time]
-pad_group divider [$divider_start findITerm A] [list $divider_pin] core_clk [expr {$divider_time + $axi_target - $register_tree_lag - $axi_mean}]
+pad_group divider [$divider_start findITerm A] [list $divider_pin] core_clk [expr {$divider_time + $axi_target - $register_tree_lag - $axi_routed_lag - $axi_mean}]
 
 # Legalize the tree, then correct the groups that legalization moved
 detailed_placement
@@ -573,7 +573,7 @@ foreach net [$block getNets] {
     }
 }
 set_max_fanout $max_fanout [current_design]
-repair_design
+repair_design -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement

@@ -397,7 +397,7 @@ set_max_fanout $max_fanout [current_design]
 if {$eco_repair_design} {
     set instances_before_design [llength [$block getInsts]]
     estimate_parasitics -placement
-    if {[catch {repair_design} message]} {
+    if {[catch {repair_design -max_wire_length $max_wire_length} message]} {
         puts "eco: repair_design stopped: $message"
     }
     read_routed $report_dir/eco/before.spef

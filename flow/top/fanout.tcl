@@ -12,7 +12,7 @@ estimate_parasitics -placement
 # root muxes across the die (top run 10: 3.9 ns of slew at sign-off).
 unset_case_analysis [get_ports {scan_en scan_mode}]
 set_max_fanout $max_fanout [current_design]
-repair_design
+repair_design -max_wire_length $max_wire_length
 
 set block [ord::get_db_block]
 set net [[$block findBTerm scan_en] getNet]

@@ -24,7 +24,7 @@ puts [format "timing: groute_before_repair fast hold WNS %.1f ps" [sta::worst_sl
 # The incremental routes keep the same allowance: in top run 6 the first
 # one, without it, had not ended after 20 minutes.
 set_max_fanout $max_fanout [current_design]
-repair_design
+repair_design -max_wire_length $max_wire_length
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_iterations $groute_iterations \

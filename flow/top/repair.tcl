@@ -28,7 +28,7 @@ if {![string match BUF* [[$phase_driver getMaster] getName]]} {
 puts "repair: axi_phase driven by port buffer [$phase_driver getName]"
 
 # Repair slew, capacitance and fanout
-repair_design
+repair_design -max_wire_length $max_wire_length
 
 # Repair setup at the planned arrivals
 # The gate clocks are taken 70 ps earlier during repair. Sign-off derates the

@@ -37,6 +37,12 @@ set cell_padding 1
 set setup_margin 10
 set hold_margin 5
 set port_buffer BUFx4_ASAP7_75t_L
+# Longest unbuffered signal wire, in um
+# Top run 15 left the cross-die nets with repeaters 120 to 175 um apart,
+# and a 174 um segment into the output bank took 229 ps on the global
+# routes. At 100 um a segment costs about 0.65 ps per um at the signal
+# estimate of 32 ohm and 0.17 fF per um.
+set max_wire_length 100
 
 # Power grid
 # Std-cell rails reach M6 through M5 straps. M6 and M7 straps cover the

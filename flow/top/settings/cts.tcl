@@ -62,6 +62,12 @@ set clock_ndr_drivers {clk_trunk* clk_htree_* clk_gate_* clk_engine_branch* clk_
 # length).
 set register_tree_lag 15
 
+# Further routing lag of the axi_clk tree, in ps
+# The register file's tree spreads over the south-west corner on long
+# minimum-spaced branches, and top run 15's axi_clk registers came 45 ps
+# later extracted (mean of early and late, before the ECO) than built.
+set axi_routed_lag 45
+
 # Repair margins with the built tree, in ps
 set setup_margin 5
 set hold_margin 5
