@@ -164,15 +164,21 @@ proc arrival_at {pin clock} {
 }
 
 # Rising arrival at a pin at the slow corner, in ps
-# This is the late arrival, with the SDC's 5% derate. The clock plan's
-# check and the tree stage read the mean of the early and late arrivals,
-# which at top run 15's gates and lane pins lay 26 to 28 ps earlier.
+# This is the mean of the early and late arrivals, the latency that the
+# SDC's port budgets, the clock plan check and the tree stage all count
+# from. The late arrival alone read 26 to 28 ps later at top run 15's gates.
+# The properties serve where sign-off's helper finds no rising clock path,
+# as at the lane's clock gates.
 proc pin_arrival {pin clock} {
-    set arrival [get_property $pin arrival_max_rise]
-    if {![string is double -strict $arrival]} {
-        fail "no arrival at [get_full_name $pin] for $clock"
+    set times {}
+    foreach side {min max} {
+        set arrival [get_property $pin arrival_${side}_rise]
+        if {![string is double -strict $arrival]} {
+            fail "no $side arrival at [get_full_name $pin] for $clock"
+        }
+        lappend times $arrival
     }
-    return $arrival
+    return [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
 }
 
 # Arrival at the clock's port, the earliest of the pins on the port's net
