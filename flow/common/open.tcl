@@ -14,11 +14,31 @@ set report_dir $::env(REPORT_DIR)
 file mkdir $report_dir
 
 # Read the libraries of both corners
+# A stage that sets stage_modes before this file, a list of mode names
+# and SDC files, gets a scene for each mode and corner below, and reads
+# each view only once here. It can also set stage_parasitics, a SPEF that
+# each scene reads ahead of its SDC.
 source $platform_dir/liberty_suppressions.tcl
-define_corners slow fast
+set corner_liberty [dict create]
 foreach corner {slow fast} {
-    foreach file [concat [kit_liberty_files $corner $vts] [dict get $extra_liberty $corner]] {
-        read_liberty -corner $corner $file
+    dict set corner_liberty $corner [concat [kit_liberty_files $corner $vts] [dict get $extra_liberty $corner]]
+}
+if {[info exists stage_modes]} {
+    set read_files {}
+    dict for {corner files} $corner_liberty {
+        foreach file $files {
+            if {$file ni $read_files} {
+                read_liberty $file
+                lappend read_files $file
+            }
+        }
+    }
+} else {
+    define_corners slow fast
+    dict for {corner files} $corner_liberty {
+        foreach file $files {
+            read_liberty -corner $corner $file
+        }
     }
 }
 
@@ -30,7 +50,48 @@ read_db $::env(INPUT_DB)
 # The SDC refers its port budgets to the built tree once clock_tree_built
 # is set.
 set ::clock_tree_built [expr {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)}]
-read_sdc $::env(FLOW_SDC)
+if {[info exists stage_modes]} {
+    # Give each corner of each mode a mode of its own
+    # Where two corners share a mode, OpenSTA gives a generated clock the
+    # slow corner's source latency at the fast one too (top run 15: axi_clk
+    # 142 ps late at the fast corner, hold -185.4 ps against sign-off's
+    # -56.6 ps). The functional scenes keep the names slow and fast.
+    # Once scenes exist, read_sdc -mode and set_mode leave commands in the
+    # current scene's mode, so each scene is made current before its SDC.
+    # The port budget helper looks up the clock of every arrival by name in
+    # the mode being read and stops on another mode's clock, so such a clock
+    # gets a stand-in with its edges at 0 while the SDCs are read, and its
+    # arrivals are dropped. The helper's record of referenced ports holds
+    # within one mode only, so it is cleared before each SDC.
+    rename ::sta::find_clock ::flow_find_clock
+    proc ::sta::find_clock {name} {
+        set clock [::flow_find_clock $name]
+        return [expr {$clock eq "NULL" ? "::flow_other_mode_clock" : $clock}]
+    }
+    proc ::flow_other_mode_clock {args} {
+        return 0.0
+    }
+    foreach {mode sdc} $stage_modes {
+        foreach corner {slow fast} {
+            set scene [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
+            set_mode $scene
+            define_scene $scene -mode $scene -liberty [dict get $corner_liberty $corner]
+            sta::set_cmd_scene [sta::find_scene $scene]
+            if {[info exists stage_parasitics]} {
+                read_spef -corner $scene $stage_parasitics
+            }
+            if {[namespace exists ::clock_arrival]} {
+                set ::clock_arrival::referenced {}
+            }
+            read_sdc -mode $scene $sdc
+        }
+    }
+    rename ::sta::find_clock {}
+    rename ::flow_find_clock ::sta::find_clock
+    sta::set_cmd_scene [sta::find_scene slow]
+} else {
+    read_sdc $::env(FLOW_SDC)
+}
 
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells

@@ -1,25 +1,16 @@
 # Top timing ECO on the routed database
 
-source [file join [file dirname [info script]] .. common open.tcl]
-# Global and detailed routing as in their own stages
-source [file join [file dirname [info script]] settings groute.tcl]
-source [file join [file dirname [info script]] settings route.tcl]
-source [file join [file dirname [info script]] tree.tcl]
-source [file join [file dirname [info script]] query.tcl]
+source [file join [file dirname [info script]] .. common asap7.tcl]
+set report_dir $::env(REPORT_DIR)
 
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
-
-if {![grt::have_routes]} {
-    error "eco: the database has no global routes"
-}
-
-# Extract the routed layout and read it at both corners
+# Extract the routed layout
 # Extraction drops the router's patches from the database, so the routed
 # input is extracted in a session of its own and only its parasitics are
-# read here.
+# read here. They go into each scene ahead of its SDC: the port budgets
+# count from the register nearest the mean clock arrival, which the SDC
+# picks as it is read, and picked without the routed wires, shift mode's
+# reference put the coefficient outputs 107 to 141 ps off sign-off's hold
+# on top run 15.
 proc start_extraction {db file} {
     global platform_dir report_dir
     set script $report_dir/eco/extract.tcl
@@ -62,21 +53,46 @@ proc wait_extraction {pid file} {
     error "eco: the extraction session did not finish within an hour"
 }
 
+file mkdir $report_dir/eco
+set stage_parasitics $report_dir/eco/before.spef
+wait_extraction [start_extraction $::env(INPUT_DB) $stage_parasitics] $stage_parasitics
+
+# Time scan shift beside the functional mode
+# Shift holds scan_en high and clocks every flop from scan_clk, so its hold
+# paths (scan hops, port inputs into the register file) differ from the
+# functional ones, and sign-off times both.
+set stage_modes [list func $::env(FLOW_SDC) shift [file join [file dirname $::env(FLOW_SDC)] columnar_agc.shift.sdc]]
+source [file join [file dirname [info script]] .. common open.tcl]
+# Global and detailed routing as in their own stages
+source [file join [file dirname [info script]] settings groute.tcl]
+source [file join [file dirname [info script]] settings route.tcl]
+source [file join [file dirname [info script]] tree.tcl]
+source [file join [file dirname [info script]] query.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+
+if {![grt::have_routes]} {
+    error "eco: the database has no global routes"
+}
+
 proc read_routed {file} {
-    foreach corner {slow fast} {
-        read_spef -corner $corner $file
+    foreach scene [get_scenes] {
+        read_spef -corner $scene $file
     }
 }
 
 proc report_eco_timing {stage} {
     global report_dir
     sta::worst_slack_cmd max
-    foreach corner {slow fast} {
-        puts [format "timing: %s %s setup WNS %.1f ps, hold WNS %.1f ps" $stage $corner \
-            [sta::worst_slack -max -scene $corner] [sta::worst_slack -min -scene $corner]]
+    foreach scene [get_scenes] {
+        puts [format "timing: %s %s setup WNS %.1f ps, hold WNS %.1f ps" $stage $scene \
+            [sta::worst_slack -max -scene $scene] [sta::worst_slack -min -scene $scene]]
     }
     report_checks -path_delay max -scenes slow -group_path_count 5 -digits 1 > $report_dir/$stage.setup.rpt
-    report_checks -path_delay min -scenes {slow fast} -group_path_count 5 -digits 1 > $report_dir/$stage.hold.rpt
+    report_checks -path_delay min -scenes [get_scenes] -group_path_count 5 -digits 1 > $report_dir/$stage.hold.rpt
     report_tns -digits 1 >> $report_dir/$stage.setup.rpt
 }
 
@@ -236,18 +252,13 @@ proc clock_net_pins {names} {
     return $pins
 }
 
-file mkdir $report_dir/eco
-set extraction [start_extraction $::env(INPUT_DB) $report_dir/eco/before.spef]
-
 # Route globally again
 # Repair re-estimates each net that it changes from the global routes, and
 # those kept in the routed database miss pins of some nets (RSZ-0074 on top
-# run 9), so fresh ones are made while the extraction runs. They serve the
-# changed nets alone: the detailed wires of every other net stay.
+# run 9), so fresh ones are made. They serve the changed nets alone: the
+# detailed wires of every other net stay.
 global_route -congestion_iterations $groute_iterations -allow_congestion
 
-wait_extraction $extraction $report_dir/eco/before.spef
-read_routed $report_dir/eco/before.spef
 report_eco_timing eco_before
 set clock_groups_before [report_clock_groups eco_before]
 
@@ -384,8 +395,9 @@ repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $eco_repair_tns
     -skip_buffering -skip_buffer_removal
 
 # Buffer long signal nets again
-# Setup repair above adds no buffers, so slew, capacitance and fan-out are
-# repaired on their own before hold repair. Clock nets are left alone.
+# The fan-out limit is a constraint, so every mode gets it. Setup repair
+# above adds no buffers, so slew, capacitance and fan-out are repaired on
+# their own before hold repair. Clock nets are left alone.
 # On the global routes of top run 13's routed database it stopped on a
 # placement buffer's net whose route reached 1 of its 2 pins (RSZ-0074),
 # so it works on placement estimates, and the extracted parasitics are
@@ -393,7 +405,11 @@ repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $eco_repair_tns
 # wires: on run 13 it added 2 buffers and left 126 slew misses that the
 # extracted parasitics show. A failure is reported and the stage goes on
 # without it.
-set_max_fanout $max_fanout [current_design]
+foreach scene [get_scenes] {
+    sta::set_cmd_scene [sta::find_scene $scene]
+    set_max_fanout $max_fanout [current_design]
+}
+sta::set_cmd_scene [sta::find_scene slow]
 if {$eco_repair_design} {
     set instances_before_design [llength [$block getInsts]]
     estimate_parasitics -placement
