@@ -4,8 +4,9 @@
 # times are rising arrivals in ps from the clock's port. A sink is the
 # clock pin of a register that captures data on the clock. Pins that the
 # clock plan sets early on purpose are listed but not counted: macro and
-# clock gate pins, and at the top the axi_clk divider and the core reset
-# synchronizer, found by the patterns of the tree stage's settings. The
+# clock gate pins, and at the top the axi_clk divider, the core reset
+# synchronizer and the gates' reset copies, found by the patterns of the
+# tree stage's settings. The
 # mean insertion of each clock must lie within 30 ps of its target, the
 # window that flow/clock_plan.csv gives the port registers, because port
 # budgets count from that mean. Skew is the spread from the earliest to the
@@ -91,15 +92,16 @@ if {$level eq "top"} {
     set reader [interp create]
     set status [catch {
         $reader eval [list source $tree_settings]
-        $reader eval {list $divider_pattern $early_sync_patterns $early_sync_count}
+        $reader eval {list $divider_pattern $early_sync_patterns $early_sync_count $reset_copy_patterns $reset_copy_count}
     } values]
     interp delete $reader
     if {$status} {
         fail "cannot read the early flops' patterns from $tree_settings: $values"
     }
-    lassign $values divider_pattern early_sync_patterns early_sync_count
+    lassign $values divider_pattern early_sync_patterns early_sync_count reset_copy_patterns reset_copy_count
     foreach {group patterns expected} [list divider [list $divider_pattern] 1 \
-                                           "reset synchronizer" $early_sync_patterns $early_sync_count] {
+                                           "reset synchronizer" $early_sync_patterns $early_sync_count \
+                                           "gate reset copy" $reset_copy_patterns $reset_copy_count] {
         set names {}
         foreach inst [[ord::get_db_block] getInsts] {
             if {![[$inst getMaster] isSequential]} continue

@@ -288,6 +288,56 @@ set sync_start [add_buffer $branch_buffer clk_reset_sync_root $net $sync_x $sync
 move_pins $sync_pins [[$sync_start findITerm Y] getNet]
 puts "cts: [llength $sync_pins] reset synchronizer flops on the engine branch"
 
+# Gate reset copies on their own gate's clock
+# reset_open[k] opens gate k, and reset_open[8] the engine gate.
+set copy_pins [dict create]
+set copy_names [dict create]
+foreach iterm $free_pins {
+    set name [string map {\\ {}} [[$iterm getInst] getName]]
+    foreach pattern $reset_copy_patterns {
+        if {[string match $pattern $name]} {
+            if {![regexp {\[([0-8])\]} $name -> index]} {
+                error "cts: no gate index in reset copy $name"
+            }
+            dict lappend copy_pins $index $iterm
+            dict set copy_names [[$iterm getInst] getName] 1
+            break
+        }
+    }
+}
+set copied [tcl::mathop::+ 0 {*}[lmap {index pins} $copy_pins {llength $pins}]]
+if {$copied != $reset_copy_count} {
+    error "cts: $copied flops match $reset_copy_patterns, expected $reset_copy_count"
+}
+set free_pins [lmap iterm $free_pins {expr {[dict exists $copy_names [[$iterm getInst] getName]] ? [continue] : $iterm}}]
+set copy_groups {}
+dict for {index pins} $copy_pins {
+    set gate [lindex $gates $index]
+    lassign [location_of [[lindex $pins 0] getInst]] copy_x copy_y
+    set start [add_buffer $branch_buffer clk_reset_copy${index}_root [[$gate findITerm CLK] getNet] $copy_x $copy_y]
+    move_pins $pins [[$start findITerm Y] getNet]
+    lappend copy_groups [list reset_copy$index $start $pins $gate]
+}
+puts "cts: $copied gate reset copies on their gates' clocks"
+
+# axi_phase flop on a branch of its own
+# The plan clocks it 25 ps ahead of the registers for its output budget. It
+# hangs behind the reset synchronizer's clock, which stands in the same
+# corner at the gates' arrival, and is padded from there.
+set phase_register [lindex [register_behind [[$block findBTerm axi_phase] getNet] 4] 0]
+if {$phase_register eq ""} {
+    error "cts: no register behind the axi_phase port"
+}
+set phase_pin [$phase_register findITerm CLK]
+if {[lsearch -exact $free_pins $phase_pin] < 0} {
+    error "cts: the axi_phase flop [$phase_register getName] is not an ungated core_clk flop"
+}
+set free_pins [lmap iterm $free_pins {expr {$iterm eq $phase_pin ? [continue] : $iterm}}]
+lassign [location_of $phase_register] phase_x phase_y
+set phase_start [add_buffer $branch_buffer clk_phase_root [[$sync_start findITerm Y] getNet] $phase_x $phase_y]
+move_pins [list $phase_pin] [[$phase_start findITerm Y] getNet]
+puts "cts: axi_phase flop [$phase_register getName] on its own branch"
+
 # Ungated flops: each hangs on the clock of the nearest gate
 # The ungated flops lie all over the die, so each gate's clock input starts
 # a tree of its own over the flops nearest to it.
@@ -503,6 +553,12 @@ foreach group [concat $store_groups $table_groups] {
 }
 pad_group engine [$engine_start findITerm A] $engine_pins core_clk $core_register_target
 pad_group reset_sync [$sync_start findITerm A] $sync_pins core_clk $gate_target
+pad_group phase [$phase_start findITerm A] [list $phase_pin] core_clk [expr {$phase_target - $core_routed_lag + $shift}]
+foreach group $copy_groups {
+    lassign $group name start pins gate
+    set gate_time [arrival [iterm_name [$gate findITerm CLK]] core_clk]
+    pad_group $name [$start findITerm A] $pins core_clk [expr {$gate_time + $reset_copy_offset}]
+}
 foreach group $free_groups {
     lassign $group name start pins
     pad_group $name [$start findITerm A] $pins core_clk $core_register_target
@@ -567,7 +623,7 @@ puts [format "timing: cts_before_repair fast hold WNS %.1f ps" [sta::worst_slack
 # They were kept out of placement's rebuffering, and the early divider
 # clock now leaves the paths into the divider short of time.
 foreach net [$block getNets] {
-    if {[$net isDoNotTouch]} {
+    if {[$net isDoNotTouch] && [odb::dbBoolProperty_find $net strobe_path] eq "NULL"} {
         $net setDoNotTouch 0
         puts "cts: [$net getName] released to repair"
     }

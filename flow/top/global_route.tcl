@@ -12,6 +12,7 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routi
 # only slowly, so the top leaves the rest to detailed routing. The
 # congestion report shows where.
 global_route -congestion_iterations $groute_iterations -allow_congestion \
+    -resistance_aware -critical_nets_percentage $critical_nets_percentage \
     -congestion_report_file $report_dir/groute.congestion.rpt -verbose
 puts "groute: routed with congestion allowed after $groute_iterations iterations"
 
@@ -30,16 +31,16 @@ detailed_placement
 global_route -end_incremental -allow_congestion -congestion_iterations $groute_iterations \
     -congestion_report_file $report_dir/groute.design.congestion.rpt
 
-# Timing repair on the global routes, where the stage's settings ask for it
-# In top runs 6 and 8 it had not finished its first iteration after 15
-# minutes: most of the 3,654 failing endpoints are core_clk to axi_clk
-# paths that the tree stage's hold repair had lengthened (see
-# runs/top_full.rst). Without it, the database goes to detailed routing
-# with the tree stage's repair, and sign-off measures the paths.
+# Setup repair on the global routes, where the stage's settings ask for it
+# The placement estimate left cross-die nets with repeaters and drivers
+# that the global routes show 100 to 200 ps slower (top run 17), so setup
+# is repaired here once more, in a bounded number of passes. Hold waits
+# for the ECO stage, which times each corner in a scene of its own: here
+# the fast corner takes axi_clk's slow source latency, and hold repair
+# lengthened core_clk to axi_clk paths that met hold at sign-off.
 if {$groute_repair_timing} {
     estimate_parasitics -global_routing
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+    repair_timing -setup -setup_margin $setup_margin -repair_tns $groute_repair_tns -max_passes $groute_max_passes
     global_route -start_incremental
     detailed_placement
     check_placement

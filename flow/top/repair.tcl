@@ -46,8 +46,12 @@ sta::arrivals_invalid
 # Move the strobe to gate paths to SLVT
 # Lane 7's strobe missed by about 30 ps against the gate's early clock with
 # LVT and RVT cells on the path, so every cell between re_sos<k> and gate k's
-# enable takes the SLVT master of the same size.
+# enable takes the SLVT master of the same size. The tree and routing
+# stages repair long wires again with LVT and RVT buffers, which put three
+# repeaters on each strobe in top run 17 and took 70 ps from it, so the
+# path's nets are then marked and held from repair.
 set swapped 0
+set held_nets 0
 for {set k 0} {$k < 8} {incr k} {
     set enable "[[gate_of [instance u_lane$k] core_clk] getName]/ENA"
     set path_end [lindex [find_timing_paths -from [get_ports re_sos$k] -to [get_pins $enable] -path_delay max -scenes slow] 0]
@@ -58,6 +62,15 @@ for {set k 0} {$k < 8} {incr k} {
     foreach pin [[$path_end path] pins] {
         if {[string first / [get_full_name $pin]] < 0} continue
         dict set cells [get_full_name [get_cells -of_objects $pin]] [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    }
+    foreach pin [[$path_end path] pins] {
+        if {[string first / [get_full_name $pin]] < 0} continue
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [odb::dbBoolProperty_find $net strobe_path] eq "NULL"} {
+            odb::dbBoolProperty_create $net strobe_path 1
+            $net setDoNotTouch 1
+            incr held_nets
+        }
     }
     foreach inst [dict values $cells] {
         set master [$inst getMaster]
@@ -72,7 +85,7 @@ for {set k 0} {$k < 8} {incr k} {
         incr swapped
     }
 }
-puts "repair: $swapped strobe path cells moved to SLVT"
+puts "repair: $swapped strobe path cells moved to SLVT, $held_nets strobe nets held from later repair"
 estimate_parasitics -placement
 report_stage_timing repair
 puts "repair: [llength [$block getInsts]] instances"

@@ -31,6 +31,20 @@ set divider_pattern u_clock_reset/divider*
 set early_sync_patterns {u_clock_reset/u_core_reset_sync/* u_clock_reset/core_release_seen*}
 set early_sync_count 4
 
+# Falling-edge reset copies beside the gates, clocked this much after their
+# gate, in ps
+# Each copy takes the synchronized reset in half a cycle and drives its
+# gate's enable in the next half. As ordinary registers (595 ps) they
+# launched 160 ps after the gate's clock, and the enable paths missed by
+# up to 68 ps at sign-off on top run 15 while the paths into them kept
+# 141 ps. At 100 ps after the gate both halves keep about 40 ps.
+set reset_copy_patterns {u_gate_ctrl/reset_open*}
+set reset_copy_count 9
+set reset_copy_offset 100
+
+# axi_phase flop
+set phase_target 570
+
 # Register trees
 # Every leaf buffer drives at most 30 sinks, at the same depth, and each
 # level splits its sinks four ways in x and four ways in y. A sink more
