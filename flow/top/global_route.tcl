@@ -22,10 +22,13 @@ report_stage_timing groute_before_repair
 puts [format "timing: groute_before_repair fast hold WNS %.1f ps" [sta::worst_slack -min -scene fast]]
 
 # Repair what the routes show, then route the moved nets again
+# Long wires are left to the earlier stages: with a wire length limit on
+# the global routes' parasitics, repair_design had not finished its first
+# pass over 70,960 nets after 25 minutes in top run 17.
 # The incremental routes keep the same allowance: in top run 6 the first
 # one, without it, had not ended after 20 minutes.
 set_max_fanout $max_fanout [current_design]
-repair_design -max_wire_length $max_wire_length
+repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_iterations $groute_iterations \
