@@ -322,8 +322,10 @@ puts "cts: $copied gate reset copies on their gates' clocks"
 
 # axi_phase flop on a branch of its own
 # The plan clocks it 25 ps ahead of the registers for its output budget. It
-# hangs behind the reset synchronizer's clock, which stands in the same
-# corner at the gates' arrival, and is padded from there.
+# stands beside the port in the south-west corner, so it hangs on the root
+# there, like the divider, and is padded from it. Hung on the reset
+# synchronizer's clock, which stands by the engine, its one unbuffered
+# wire brought it to 994 ps in top run 18.
 set phase_register [lindex [register_behind [[$block findBTerm axi_phase] getNet] 4] 0]
 if {$phase_register eq ""} {
     error "cts: no register behind the axi_phase port"
@@ -334,7 +336,7 @@ if {[lsearch -exact $free_pins $phase_pin] < 0} {
 }
 set free_pins [lmap iterm $free_pins {expr {$iterm eq $phase_pin ? [continue] : $iterm}}]
 lassign [location_of $phase_register] phase_x phase_y
-set phase_start [add_buffer $branch_buffer clk_phase_root [[$sync_start findITerm Y] getNet] $phase_x $phase_y]
+set phase_start [add_buffer $branch_buffer clk_phase_root $root_net $phase_x $phase_y]
 move_pins [list $phase_pin] [[$phase_start findITerm Y] getNet]
 puts "cts: axi_phase flop [$phase_register getName] on its own branch"
 
