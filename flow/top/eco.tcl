@@ -431,6 +431,55 @@ if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco
     -max_buffer_percent $eco_max_buffer_percent} message]} {
     puts "eco: hold repair stopped: $message"
 }
+
+# Mend the hold endpoints that repair leaves
+# Hold repair stops on a few scan hops and port inputs (RSZ-0064): in a
+# trial on top run 15's routed database it left 54 ps on register-file
+# scan inputs at the fast corner. Each endpoint still failing in any
+# scene takes a delay buffer at its own pin, round after round, as long as
+# its setup slack keeps the buffer's delay and the margin. Output ports are
+# left to the report.
+set mended 0
+for {set round 1} {$round <= $eco_mend_rounds} {incr round} {
+    set failing [dict create]
+    foreach scene [get_scenes] {
+        foreach path_end [find_timing_paths -path_delay min -scenes $scene -group_path_count $eco_mend_count \
+                              -endpoint_path_count 1 -slack_max $eco_hold_margin] {
+            dict set failing [get_full_name [$path_end pin]] [$path_end pin]
+        }
+    }
+    set inserted 0
+    set ports 0
+    set tight 0
+    dict for {name pin} $failing {
+        # Ports are left to the report
+        if {[string first / $name] < 0} {
+            incr ports
+            continue
+        }
+        set setup [get_property $pin slack_max]
+        if {![string is double -strict $setup] || $setup < $eco_setup_margin + $eco_mend_setup_cost} {
+            incr tight
+            if {$round == 1 && $tight <= 10} {
+                puts "eco: hold mend leaves $name, setup slack $setup ps, hold slack [get_property $pin slack_min] ps"
+            }
+            continue
+        }
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        lassign [$inst getLocation] x y
+        insert_buffer -buffer_cell $eco_mend_buffer -load_pins $pin \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name eco_hold_mend
+        incr inserted
+    }
+    incr mended $inserted
+    puts "eco: hold mend round $round, [dict size $failing] endpoints under the margin, $inserted delay buffers, $ports ports and $tight endpoints short of setup left"
+    if {$inserted == 0} break
+    estimate_parasitics -placement
+    read_routed $report_dir/eco/before.spef
+}
+puts "eco: $mended delay buffers at hold endpoints"
+
 foreach inst $held {
     $inst setDoNotTouch 0
 }

@@ -14,6 +14,14 @@ set eco_repair_tns 100
 set eco_max_passes 10
 set eco_max_buffer_percent 5
 
+# Delay buffers at the hold endpoints that repair leaves: rounds, endpoints
+# looked at in each scene and round, the buffer, and the setup slack that
+# an endpoint must keep for one more, in ps
+set eco_mend_rounds 6
+set eco_mend_count 500
+set eco_mend_buffer BUFx2_ASAP7_75t_R
+set eco_mend_setup_cost 40
+
 # Clocks whose port registers are balanced, and the pad buffer with its
 # nominal delay at the slow corner, in ps
 # None for now: on top run 10 the pads left sign-off's port registers
