@@ -566,6 +566,14 @@ of a net alike. The steps are these:
    gates' 435 ps, then each gate, each store and table branch, the register
    trees and the sample delay lines. The divider is padded last, so that
    the AXI registers' mean lands on 714 ps.
+#. The nine falling-edge reset copies in the gate control hang on their own
+   gate's clock and are padded to 100 ps after it. Each copy takes the
+   synchronized reset in half a cycle and drives its gate's enable in the
+   next half, so it stands between the two. As ordinary registers they
+   launched 160 ps after the gate, and the enable paths missed by up to
+   68 ps at sign-off on top run 15 while the paths into them kept 141 ps.
+#. The ``axi_phase`` flop hangs on the clock root beside it in the
+   south-west corner and is padded to 570 ps (see AXI clock).
 #. After legalization the groups are measured again, and a group that
    legalization moved out of its window gains or loses pad buffers.
 #. The trunk, the H-tree, the gate buffers' nets and the branches to the
@@ -583,7 +591,10 @@ figures above (``clock_wire_rc`` in ``flow/top/settings/cts.tcl``). The
 register trees route at the minimum spacing, so their groups are built
 15 ps early (``register_tree_lag``, estimate), and a second lag setting
 builds the core_clk groups early by what routing adds to the trunk, once a
-routed run has measured it.
+routed run has measured it. The AXI registers are built a further 45 ps
+early (``axi_routed_lag``), because top run 15's axi_clk registers came
+45 ps later extracted than built, measured as the mean of early and late
+arrivals before the ECO stage.
 
 Strobe to gate
 ~~~~~~~~~~~~~~
@@ -624,6 +635,12 @@ and the path crosses the lane row from the north edge to the channel.
    * - slack
      - about 68 (estimate)
 
+The placement stage buffers long wires every 100 um (see Timing
+closure) and then moves every cell on each strobe path to SLVT. The tree
+and routing stages repair long wires again with LVT and RVT buffers,
+which in top run 17 put three repeaters on each strobe and took 70 ps from
+it, so the strobe nets are marked and held from repair after the swap.
+
 The named check asks for at least 30 ps. Every picosecond that a gate's
 clock arrives ahead of the plan comes off this slack, and every picosecond
 after it moves the lane's flops later. A gate at the early edge of its
@@ -659,7 +676,10 @@ AXI clock
 ~~~~~~~~~
 
 ``axi_phase`` comes from a flop of its own beside the port, which toggles
-with the divider, so the divider is no port register. The divider's clock
+with the divider, so the divider is no port register. The flop is clocked
+at 570 ps, 25 ps ahead of the registers, for its port budget (see Top
+ports). It has a branch of its own from the root, padded to that arrival.
+The divider's clock
 pin takes whatever arrival brings the AXI registers' mean to 714 ps. The
 register file is spread over the south band, and its tree with the
 divider's clock-to-output and the axi_clk mux takes about 400 ps, so the
@@ -783,6 +803,41 @@ period, 407 ps, except where the table gives a reason.
 
 Hold at the boundary is repaired on the top's side, so every minimum delay at
 a lane pin is 0 ps.
+
+Timing closure at the top
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's setup misses are long wires across the die: lane DFE words to the
+output bank at the east edge, the engine's request multiplexer and its
+responses to the far lanes, and the AXI read address to the status picks.
+In top run 15 the placement stage met them on its wire estimate (32 ohm and
+0.17 fF per um), but its repeaters stood 120 to 175 um apart, and on the
+global routes a 174 um segment into the output bank took 229 ps. The flow
+therefore closes them in four steps:
+
+#. Placement repair buffers every signal wire longer than 100 um
+   (``max_wire_length`` in ``flow/top/settings.tcl``). At the estimate, a
+   100 um segment costs about 0.65 ps per um, so a 650 um crossing takes
+   about 420 ps of the 813.8 ps period. The tree stage and the test-enable
+   fan-out stage apply the same limit to the cells that they move.
+#. Global routing assigns layers by wire resistance to the worst 10% of
+   nets (``-resistance_aware``), which in a trial on top run 17's tree took
+   2.6 ns from setup TNS on the global routes.
+#. Setup is repaired once more on the global routes' parasitics, in at
+   most ten passes. Hold is left to the ECO stage.
+#. The ECO stage repairs setup and then hold on the extracted routed
+   layout, with the clock's cells and wires held.
+
+Hold is repaired in the ECO stage only, because only there each corner and
+mode is timed in a scene of its own (func and shift, slow and fast). Where
+two corners share a mode, OpenSTA gives the generated axi_clk the slow
+corner's source latency at the fast corner too: in top run 15 that put
+axi_clk 142 ps late at the fast corner, and the flow's fast hold read
+-185.4 ps against sign-off's -56.6 ps. With four scenes the flow reads
+sign-off's hold figures on run 15 (func -41.8 and -56.6 ps, shift -122.9
+ps at SS). Hold repair stops on a few endpoints (RSZ-0064), so the stage
+then puts delay buffers at each one's pin, round by round, where its setup
+slack allows. Output ports are reported, not mended.
 
 Power
 -----
