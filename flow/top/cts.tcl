@@ -632,8 +632,10 @@ foreach net [$block getNets] {
 }
 set_max_fanout $max_fanout [current_design]
 repair_design -max_wire_length $max_wire_length
+hold_strobe_nets 0
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+puts "cts: [hold_strobe_nets 1] strobe nets held again"
 detailed_placement
 check_placement
 update_timing

@@ -391,8 +391,10 @@ balance_port_clocks
 # global route, and one of the fresh routes of top run 11 reached 1 of a
 # fan-out buffer's 16 pins (RSZ-0074). On the routes kept in the routed
 # database it crashed.
+hold_strobe_nets 0
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $eco_repair_tns -max_passes $eco_max_passes \
     -skip_buffering -skip_buffer_removal
+hold_strobe_nets 1
 
 # Buffer long signal nets again
 # The fan-out limit is a constraint, so every mode gets it. Setup repair
@@ -427,10 +429,12 @@ if {$eco_repair_design} {
 # Hold repair stops with an error at its buffer limit; the stage then goes
 # on with the buffers placed so far, and the timing report at the end shows
 # what is left.
+hold_strobe_nets 0
 if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -max_passes $eco_max_passes \
     -max_buffer_percent $eco_max_buffer_percent} message]} {
     puts "eco: hold repair stopped: $message"
 }
+hold_strobe_nets 1
 
 # Mend the hold endpoints that repair leaves
 # Hold repair stops on a few scan hops and port inputs (RSZ-0064): in a

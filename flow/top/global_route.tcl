@@ -1,6 +1,7 @@
 # Top global routing
 
 source [file join [file dirname [info script]] .. common open.tcl]
+source [file join [file dirname [info script]] query.tcl]
 
 # Route on the level's layers
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
@@ -43,7 +44,9 @@ global_route -end_incremental -allow_congestion -congestion_iterations $groute_i
 # lengthened core_clk to axi_clk paths that met hold at sign-off.
 if {$groute_repair_timing} {
     estimate_parasitics -global_routing
+    hold_strobe_nets 0
     repair_timing -setup -setup_margin $setup_margin -repair_tns $groute_repair_tns -max_passes $groute_max_passes
+    hold_strobe_nets 1
     global_route -start_incremental
     detailed_placement
     check_placement

@@ -84,3 +84,17 @@ proc store_of {lane} {
     }
     error "query: no store behind the gate of [$lane getName]"
 }
+
+# Hold or free the strobe nets that the repair stage marked
+# Held, repair_design leaves them alone. repair_timing stops with ODB-0372
+# when a pin swap touches a held net, so they are freed around it.
+proc hold_strobe_nets {hold} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[odb::dbBoolProperty_find $net strobe_path] ne "NULL"} {
+            $net setDoNotTouch $hold
+            incr count
+        }
+    }
+    return $count
+}
