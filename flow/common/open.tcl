@@ -59,10 +59,12 @@ if {[info exists stage_modes]} {
     # Once scenes exist, read_sdc -mode and set_mode leave commands in the
     # current scene's mode, so each scene is made current before its SDC.
     # The port budget helper looks up the clock of every arrival by name in
-    # the mode being read and stops on another mode's clock, so such a clock
-    # gets a stand-in with its edges at 0 while the SDCs are read, and its
-    # arrivals are dropped. The helper's record of referenced ports holds
-    # within one mode only, so it is cleared before each SDC.
+    # the current mode and stops on another mode's clock, so such a clock
+    # gets a stand-in with its edges at 0 for the whole session. Its
+    # arrivals carry the other scene's name and are not read. Restored after
+    # the SDCs, the lookup stopped top run 17's ECO at its first clock
+    # report. The helper's record of referenced ports holds within one mode
+    # only, so it is cleared before each SDC.
     rename ::sta::find_clock ::flow_find_clock
     proc ::sta::find_clock {name} {
         set clock [::flow_find_clock $name]
@@ -86,8 +88,6 @@ if {[info exists stage_modes]} {
             read_sdc -mode $scene $sdc
         }
     }
-    rename ::sta::find_clock {}
-    rename ::flow_find_clock ::sta::find_clock
     sta::set_cmd_scene [sta::find_scene slow]
 } else {
     read_sdc $::env(FLOW_SDC)
