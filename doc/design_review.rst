@@ -6,7 +6,7 @@ it: area and pin counts against the floorplan, timing budgets across the
 boundaries and corners, the clock and power plans, and the design's own
 hazards. Findings R1 to R17 came from the first plan. S1 to S5 came from a
 second review of the changes that followed, and their fixes changed the
-architecture as stated below. I1 and I2 were met during implementation.
+architecture as stated below. I1 to I3 were met during implementation.
 CP1 to CP9 came from a review of the rewritten clock plan (gates in the
 channel under the lanes, a spaced trunk), given only the requirements and
 the plan.
@@ -245,6 +245,20 @@ marked *not yet run*, and a lane figure names the lane run that made it.
      - ``+test=workload``, with thresholds spread so that every bin field
        varies, compares the coefficient beats with the reference model,
        which sums every lag's decay (passes)
+   * - I3
+     - The DFE word from lane 0 crosses about 700 um to the output bank at
+       the east edge. The review's arithmetic gave it about 300 ps, but
+       routed it took 711 ps on eleven repeaters (top run 17 after the ECO,
+       setup slack -99.8 ps), and lane 1's missed by 108.5 ps on top run
+       18's global routes after setup repair.
+     - serious
+     - A relay register on the way for each word and valid bit, placed
+       halfway from the lane's pin to the east edge. The words reach the
+       port one cycle later.
+     - ``+test=workload`` and the other bench runs on RTL, coverage and
+       mutants (pass, one mutant drawn in the relay caught); the four-state
+       check (passes); routed timing, gate-level simulation and equivalence
+       not yet run
    * - CP1
      - The core reset synchronizer and the divider's release detector are
        clocked with the gates at 420 ps (435 ps in the plan as built).
@@ -334,8 +348,7 @@ Checked without a finding
 -------------------------
 
 The reviews also worked through the store port at half occupancy, the metric
-engine's queue with all carriers ending together, the DFE route from lane 0
-without a relay stage, the pin counts on each edge, the ungated share of
+engine's queue with all carriers ending together, the pin counts on each edge, the ungated share of
 core_clk flops, the idle-power estimate and the IR split. Each closed by
 arithmetic on planned figures. Of these, the IR drop has since been
 measured (0.28% against 1% in lane run 9, 1.997% against 2% in top run 10),

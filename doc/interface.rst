@@ -734,7 +734,7 @@ edge. Every lane output is driven by a flop of the lane.
    * - ``dfe_valid``, ``dfe_word``
      - out
      - 1, 40
-     - DFE word, registered once more in the top's output bank
+     - DFE word, registered twice more in the top, by a relay stage on its way and by the output bank, so it reaches the port two cycles after the lane drives it
    * - ``st_ce``, ``st_we``, ``st_addr``, ``st_wdata``
      - out
      - 1, 1, 8, 128

@@ -286,9 +286,16 @@ South band (68.04 um)
 East output bank (17.28 um)
   It holds the registers of ``re_ready``, the DFE words and the coefficient
   stream with their port buffers, about 600 flops and 330 um2 (estimate) in
-  about 5,200 um2. The width serves routing. The 336 DFE and ready wires and
+  about 5,200 um2. The DFE relay registers (328 flops) belong to the same
+  module but stand outside the column. The width serves routing. The 336 DFE and ready wires and
   the 261 coefficient wires turn in it to pins that spread over about 229 um
   of the east edge, and 17.28 um gives about 360 M5 tracks for that turn.
+  Each DFE word and its valid bit pass a relay register on the way, which
+  ``flow/top/gates.tcl`` places in the channel under the lanes, halfway from
+  the lane's pin to the east edge. Routed, the crossing from lane 0 took
+  711 ps for about 700 um (top run 17 after the ECO, setup slack -99.8 ps),
+  more than the cycle allows, so the words reach the port two cycles after
+  the lane drives them instead of one.
 
 Top pins
 ~~~~~~~~
@@ -772,8 +779,8 @@ period, 407 ps, except where the table gives a reason.
      - core_clk
      - 407
      - half the period. The store needs about 205 ps of it (setup 55, clock
-       45 early, hold cells 75, wire 30), and the DFE word from lane 0 to the
-       east bank about 300 ps.
+       45 early, hold cells 75, wire 30), and the DFE word from lane 0 to
+       its relay register, halfway to the east bank, about 350 ps.
    * - ``lane_active``
      - out
      - core_clk
@@ -810,6 +817,9 @@ Timing closure at the top
 The top's setup misses are long wires across the die: lane DFE words to the
 output bank at the east edge, the engine's request multiplexer and its
 responses to the far lanes, and the AXI read address to the status picks.
+The DFE words got a relay register on the way after top runs 17 and 18
+(see East output bank), since about 700 um of routed wire takes more than
+the cycle. The others are closed by the flow.
 In top run 15 the placement stage met them on its wire estimate (32 ohm and
 0.17 fF per um), but its repeaters stood 120 to 175 um apart, and on the
 global routes a 174 um segment into the output bank took 229 ps. The flow

@@ -189,6 +189,64 @@ foreach bterm [$block getBTerms] {
 }
 puts "gates: $bank_count DFE output registers placed at the east edge"
 
+# Place the DFE relay registers halfway to the bank
+# A relay register has one wire from its lane and one to the bank, so the
+# placer has no reason to prefer any point between them. Each one stands in
+# the channel under the lanes, halfway from its lane's pin to the east edge,
+# with the reset gate in front of a valid bit beside it (top run 17: lane
+# 0's word took 711 ps to cross about 700 um).
+proc relay_cells {net} {
+    set cells {}
+    set frontier [list $net]
+    for {set depth 0} {$depth < 3 && [llength $frontier]} {incr depth} {
+        set next {}
+        foreach item $frontier {
+            foreach load [$item getITerms] {
+                if {![$load isInputSignal]} continue
+                set owner [$load getInst]
+                set master [$owner getMaster]
+                if {[$master isBlock]} continue
+                lappend cells $owner
+                if {[$master isSequential]} {
+                    return $cells
+                }
+                set outputs [lmap term [$owner getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}]
+                if {[llength $outputs] == 1 && [[lindex $outputs 0] getNet] ne "NULL"} {
+                    lappend next [[lindex $outputs 0] getNet]
+                }
+            }
+        }
+        set frontier $next
+    }
+    return {}
+}
+set relay_bottom [expr {[[[instance u_lane0] getBBox] yMin] / double($dbu) - $macro_channel + 1.0}]
+set relay_count 0
+for {set k 0} {$k < 8} {incr k} {
+    set lane [instance u_lane$k]
+    set bit 0
+    foreach iterm [$lane getITerms] {
+        if {![string match dfe_* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        set cells [relay_cells [$iterm getNet]]
+        if {![llength $cells]} {
+            error "gates: no relay register behind u_lane$k/[[$iterm getMTerm] getName]"
+        }
+        set pin_box [$iterm getBBox]
+        set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+        # Stack each lane's bits over 16 rows of the channel
+        set relay_y [expr {$relay_bottom + ($bit % 16) * $row_height}]
+        foreach cell $cells {
+            place_in_row $cell [expr {($pin_x + $east_x) / 2.0}] $relay_y
+        }
+        incr bit
+        incr relay_count
+    }
+}
+if {$relay_count != 328} {
+    error "gates: $relay_count DFE relay registers, expected 328"
+}
+puts "gates: $relay_count DFE relay registers placed halfway to the bank"
+
 # Place each lane's reset register at the lane's core_rst_n pin
 # Left free, the register of lane 7 stayed with the reset pipeline in the
 # middle of the die, about 320 um from its pin.

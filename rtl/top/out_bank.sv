@@ -38,12 +38,33 @@ module out_bank (
     end
   end
 
-  // Register the DFE words once more
+  // Relay the DFE words across the die
+  // A lane's DFE word crosses up to 700 um to this bank, which took about
+  // 1 ps/um routed (top run 17), so each word is registered once on the
+  // way. The lane holds its word between bursts and clears it in reset, so
+  // the relay needs no enable. Its valid bits keep their reset, so that a
+  // word taken in the cycle before a core reset does not leave after it.
+  logic [7:0]       relay_valid;
+  logic [7:0][39:0] relay_word;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      relay_valid <= '0;
+    end else begin
+      relay_valid <= lane_dfe_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    relay_word <= lane_dfe_word;
+  end
+
+  // Register the DFE words at the edge
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dfe_valid <= '0;
     end else begin
-      dfe_valid <= lane_dfe_valid;
+      dfe_valid <= relay_valid;
     end
   end
 
@@ -51,8 +72,8 @@ module out_bank (
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         dfe_word[k] <= '0;
-      end else if (lane_dfe_valid[k]) begin
-        dfe_word[k] <= lane_dfe_word[k];
+      end else if (relay_valid[k]) begin
+        dfe_word[k] <= relay_word[k];
       end
     end
   end

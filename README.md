@@ -106,8 +106,25 @@ placement estimates, left 126 slew misses on run 13.
 
 ## RTL freeze
 
-The RTL is frozen at commit 42bd30f. Its last three changes each came from
-a routed top run (runs/top_full.rst, runs/top_run10.rst):
+The RTL was frozen at commit 42bd30f and changed once since, for the DFE
+relay below. Each change after the first freeze came from a routed top run
+(runs/top_full.rst, runs/top_run10.rst, runs/top_run17_18.rst):
+
+- Each lane's DFE word and valid bit pass a relay register on the way to
+  the output bank, placed halfway from the lane's pin to the east edge
+  (`flow/top/gates.tcl`), so the words reach the ports one cycle later.
+  Lane 0's word took 711 ps to cross about 700 um routed (top run 17 after
+  the ECO, setup slack -99.8 ps), and lane 1's missed by 108.5 ps on top
+  run 18's global routes after setup repair. On the changed RTL the bench
+  (22 runs), coverage (99.5% of lines, 98.1% of branches) and mutants
+  (30 of 30, 18 of 20 in control logic) pass, and so does the four-state
+  check. One mutant was drawn on the bank's load from the relay and was
+  caught; no bench run ends a burst in the cycles before a core reset, so
+  a mutant that dropped the relay valid bits' reset would likely survive.
+  No top has been built on this RTL yet, so gate-level simulation,
+  equivalence and routed timing have not run on it. The relay placement in
+  `flow/top/gates.tcl` ran once, through the gates stage (328 registers
+  placed). Top runs 17 and 18 below are on the RTL of 42bd30f.
 
 - `core_in_reset` is the registered `core_reset_tail` alone, so no path runs
   from the core reset synchronizer's output across the die into the AXI
