@@ -73,10 +73,15 @@ foreach inst [$block getInsts] {
     foreach {pin net} $connections {
         [$scan_inst findITerm $pin] connect $net
     }
+    # Keep a fixed flop fixed
+    # The gates stage fixes the DFE relay and bank registers and the lanes'
+    # reset registers where they belong. Swapped in as PLACED, global
+    # placement moved lane 0's relay registers from 407.8 to 716.5 um, next
+    # to the bank (top run 19).
     if {$status ni {NONE UNPLACED}} {
         $scan_inst setOrient $orient
         $scan_inst setLocation {*}$location
-        $scan_inst setPlacementStatus PLACED
+        $scan_inst setPlacementStatus [expr {$status eq "FIRM" ? "FIRM" : "PLACED"}]
     }
     odb::dbInst_destroy $inst
     incr swapped
