@@ -441,8 +441,8 @@ hold_strobe_nets 1
 # trial on top run 15's routed database it left 54 ps on register-file
 # scan inputs at the fast corner. Each endpoint still failing in any
 # scene takes a delay buffer at its own pin, round after round, as long as
-# its setup slack keeps the buffer's delay and the margin. Output ports are
-# left to the report.
+# its setup slack keeps the buffer's delay and the margin. Output ports and
+# macro pins are left to the report.
 set mended 0
 for {set round 1} {$round <= $eco_mend_rounds} {incr round} {
     set failing [dict create]
@@ -469,15 +469,22 @@ for {set round 1} {$round <= $eco_mend_rounds} {incr round} {
             }
             continue
         }
-        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-        lassign [$inst getLocation] x y
+        # Macro pins are left to the report too
+        # A buffer at a lane's input took its location from the lane's
+        # corner, far from the pin, and cost setup 245.7 ps on top run 18.
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            incr ports
+            continue
+        }
+        set box [$iterm getBBox]
         insert_buffer -buffer_cell $eco_mend_buffer -load_pins $pin \
-            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
             -buffer_name eco_hold_mend
         incr inserted
     }
     incr mended $inserted
-    puts "eco: hold mend round $round, [dict size $failing] endpoints under the margin, $inserted delay buffers, $ports ports and $tight endpoints short of setup left"
+    puts "eco: hold mend round $round, [dict size $failing] endpoints under the margin, $inserted delay buffers, $ports port and macro pins and $tight endpoints short of setup left"
     if {$inserted == 0} break
     estimate_parasitics -placement
     read_routed $report_dir/eco/before.spef
