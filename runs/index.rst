@@ -240,3 +240,34 @@ extracted ones. Area is the synthesized cell area.
      - 0 router markers after the ECO
      -
      - clock_plan15.rst
+   * - top run 17
+     - top on lane run 16 (copied views), wire length limit 100 um, AXI lag 45 ps (d071c37), ECO in four scenes (b3f593c)
+     - final database; sign-off timing subset top17-timing
+     - -218.2 global route, -272.2 routed before the ECO, -221.4 after it
+     - -70,389.3 global route
+     - -106.1 (func slow) and -150.7 (func fast) before the ECO, -40.2 and -100.8 after it
+     - 5,680 after 5 iterations
+     - 0 router violations after the ECO
+     -
+     - top_run17_18.rst
+   * - top run 18
+     - as run 17, with reset copies and axi_phase branch, held strobe nets, resistance-aware layers and setup repair on the global routes, hold mending (6e0d33f to d9384b6, ECO of 82cbecf and b3f593c)
+     - GDS; sign-off timing subset top18-timing
+     - -266.2 global route before repair, -108.5 after it, -143.0 routed before the ECO, -245.7 after it (mending buffers at lane inputs)
+     - -4,526.1 global route after repair
+     - -75.8 (func slow) and -109.1 (func fast) before the ECO, +13.6 and -45.0 after it
+     - 5,109 after 5 iterations
+     - 3 router violations after the ECO
+     -
+     - top_run17_18.rst
+   * - top run 19
+     - as run 18 on the RTL with the DFE relay (5500251)
+     - global routes, stopped there: the relay registers had left their place in global placement (fixed in aed6b44)
+     - -42.7 after the tree (-62.4 in run 18), -280.7 global route before repair
+     - -105.3 after the tree
+     - -69.6 after the tree (flow, fast)
+     -
+     -
+     -
+     - top_run17_18.rst
+

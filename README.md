@@ -7,29 +7,24 @@ filter before data arrives. It is built in ASAP7 at 1228.8 MHz as eight
 identical lane partitions (`agc_lane`, hardened once) and a top
 (`columnar_agc`) with eight 256x128 TRS stores and two 256x256 filter tables.
 
-![Routed top, top run 15](runs/top15_routed.png)
+![Routed top, top run 18](runs/top18_routed.png)
 
 The design is **not signed off**. The lane partition is routed to GDS at
 its new outline (76.68 x 121.50 um, 58%) and passes every sign-off check
 (SIGNOFF PASS, build/signoff/lane16b, lane run 16, recorded in
-runs/signoff.csv). The RTL is frozen (see [RTL freeze](#rtl-freeze)). The
-top reached GDS on the frozen RTL in top runs 10 and 13, whose whole or
-partial sign-off runs left slack, clocks, electrical and record open. Top
-run 13's gates came 110 ps later than the clock plan, because its trunk
-ran about 950 um from the south-west clock port with horizontal nets
-coupled to their neighbours at 0.50 to 0.61 ps/um. The clock plan was
-rewritten from those measurements ([runs/clock_plan15.rst](runs/clock_plan15.rst),
-doc/plan.rst): the lane gates stand in the channel under the lanes, the
-trunk runs along the south band on a rule of triple spacing, and the
-gates are planned at 435 ps. Top run 15, built to it on lane run 16,
-reaches GDS. Routed and extracted, its gates arrived at 432.7 to 440.0 ps
-before the ECO stage, and 11 to 19 ps early after it, where setup repair
-had swapped the trunk's pad buffers to SLVT (the stage now holds the
-clock's cells). Its clock plan check counts 115 misses (run 13: 1,063).
-Sign-off's slack check gives func setup -188.6 ps on the cross-die DFE
-path, hold -56.6 ps at FF and shift hold -122.9 ps (build/signoff/top15-timing). The
-table gives every target against its latest measured figure, each from
-the run it names.
+runs/signoff.csv). The top reaches GDS on it in top runs 15, 17 and 18, on
+the RTL of 42bd30f. Run 17 met the clock plan at every gate and lane clock
+pin and put the core_clk and axi_clk registers at 594.9 and 729.9 ps
+(plan 595 and 714), and its ECO moved the clock by at most 1.5 ps. The
+flow now buffers long wires every 100 um, repairs setup on the global
+routes with resistance-aware layers for the worst nets, and repairs hold
+in the ECO with func and shift at both corners in scenes of their own
+(runs/top_run17_18.rst). What is left at sign-off is listed below and in
+signoff/pending. The DFE words crossed about 700 um at about 1 ps per um
+routed, more than the cycle allows, so the RTL now registers each word
+once on the way (see [RTL freeze](#rtl-freeze)). No top has been built on
+that RTL yet. The table gives every target against its latest measured
+figure, each from the run it names.
 
 ## Targets and results
 
@@ -44,9 +39,9 @@ the run it names.
 | Top cells, own logic | 48,000 (1.5 x 32,000) | 47,067 | top run 10 synthesis (commit 42bd30f) |
 | Lane setup / hold slack, sign-off | 0 / 0 | +5.0 / +3.8 ps | lane run 16, whole sign-off run `build/signoff/lane16b` (SIGNOFF PASS); lane run 9: +9.5 / +4.9 ps |
 | Top setup slack at placement | -41 ps (5% of the period) | +3.6 ps, TNS 0 | top run 3 ([runs/top_place.rst](runs/top_place.rst)) |
-| Top setup / hold slack after the tree and at global routing | 0 / 0 | -175.3 / -19.0 ps after the tree, -223.4 / -71.1 ps at global routing (open) | top run 13 ([runs/top_run12.rst](runs/top_run12.rst)); run 11, with the earlier wire estimate, -141.1 / +1.9 and -454.4 / -146.3 ps |
-| Top setup / hold slack, routed | 0 / 0 | top run 15, sign-off: func setup -188.6 ps (SS), hold -41.8 ps (SS) and -56.6 ps (FF), shift hold -97.1 ps (FF) (open); top run 13: -135.3, -72.7 (FF) and -156.5 ps (FF) | top run 15, slack check of `build/signoff/top15-timing` ([runs/clock_plan15.rst](runs/clock_plan15.rst)); run 13: `top13-timing` |
-| Strobe to gate slack | 30 ps | -69.1 to -119.7 ps for lanes 0 to 3 and 6, routed (open) | top run 9, flow's final report |
+| Top setup / hold slack after the tree and at global routing | 0 / 0 | top run 18: -62.4 ps after the tree, -266.2 ps at global routing before its setup repair and -108.5 ps after it (TNS -4.5 ns) (open) | top run 18, flow logs ([runs/top_run17_18.rst](runs/top_run17_18.rst)); run 15: -312.9 ps at global routing |
+| Top setup / hold slack, routed | 0 / 0 | top run 18, sign-off: func setup -246.1 ps (SS, 92 endpoints: lane inputs behind misplaced ECO delay buffers, DFE words -145.7 ps, metric requests -72.7 ps, strobes); func hold passes at SS, -13.7 ps at FF; shift hold passes at SS, -14.1 ps at FF; axi_phase output hold -45.1 ps (FF) (open); run 15: -188.6 ps, -56.6 ps (FF), -122.9 ps (shift, SS) | top run 18, slack check of `build/signoff/top18-timing` ([runs/top_run17_18.rst](runs/top_run17_18.rst)); run 17: `top17-timing` |
+| Strobe to gate slack | 30 ps | -18.5 to +13.7 ps, routed (open) | top run 18, sign-off's func setup at SS (`build/signoff/top18-timing`); run 15: worst -10.8 ps |
 | Lane clock tree insertion | 121 ps (plan), 150 ps limit | core_clk 128.9 ps mean from its pin, skew 19.9 ps; smp_clk 56.9 ps | lane run 16 after its check stage, `scripts/check_insertion.tcl` (lane level) |
 | Clock slew at registers (lane) | 60 ps | 35.8 ps | lane run 9 |
 | Lane outline | 58%, 9,000 to 9,400 um2 | 57.9% expected, 9,316.6 um2 (76.68 x 121.50 um) | lane run 16, sign-off goals in `lane16b` |
@@ -57,8 +52,8 @@ the run it names.
 | core_clk flops behind the nine gates | 95% | 98.1% (synthesized netlists) | `make check-gated-share` |
 | SLVT share | 35% of cells | 24.0% (lane), 19.5% (top), 23.2% (block), without fill, taps and decap | lane run 9, top run 9, `make check-slvt` |
 | No control output unknown after reset | none | none | `make check-four-state` |
-| Insertion 595 ps, axi_clk 714 ps, skew | see doc/plan.rst | routed, late arrivals: core_clk 609.1 ps mean, skew 99.8 ps; the top's own core_clk registers 610.2 ps (miss, 595 +- 10); axi_clk 876.6 ps, skew 100.0 ps (miss); smp_clk 631.0 to 661.9 ps (miss), skew 5.1 to 31.7 ps (open) | top run 15, `scripts/check_insertion.tcl` of commit 298f037 (`build/checks15r`); run 13: core_clk 776.9 ps, skew 188.2 ps |
-| Routed arrival within 25 ps of the clock plan | 25 ps | lane gates 416.3 to 424.2 ps (plan 435), ninth gate 325.2 ps (plan 355, miss), lane pins 446.2 to 454.7 ps (plan 475, two misses), 115 misses in all, most of them AXI and sample port registers (open); before the ECO's pad swap the gates were at 432.7 to 440.0 ps; top run 13: 1,063 misses | top run 15, [runs/top15_clock_plan_routed.rst](runs/top15_clock_plan_routed.rst) (generated by `flow/top/check_clock_plan.tcl`) | top run 13, `flow/top/check_clock_plan.tcl` with the settings of `make top-check-plan-routed`; run 10: gates 492.8 to 563.7 ps, 998 misses |
+| Insertion 595 ps, axi_clk 714 ps, skew | see doc/plan.rst | routed, mean of early and late arrivals: core_clk 600.0 ps, the top's own registers 602.5 ps, axi_clk 740.3 ps (pass); skew core_clk 121.0 ps and axi_clk 138.2 ps (miss, 100), smp_clk4 631.1 ps (miss, 595 +- 30), the other sample clocks pass (open) | top run 18, `scripts/check_insertion.tcl` (`build/checks_top18`); run 17: core_clk 596.5 ps, skew 180.0 ps; run 15 (late arrivals): axi_clk 876.6 ps |
+| Routed arrival within 25 ps of the clock plan | 25 ps | top run 17: every gate (439.7 to 454.9 ps) and lane pin (472.8 to 488.2 ps) inside, 242 misses (SRAM branches, delay-line ends, port registers); top run 18: gates 4 to 7 at 466.1 to 470.2 ps and lane pins 5 to 7 up to 503.4 ps outside, 482 misses, most of them output bank port registers (open) | [runs/top17_clock_plan_routed.rst](runs/top17_clock_plan_routed.rst), [runs/top18_clock_plan_routed.rst](runs/top18_clock_plan_routed.rst) (generated by `flow/top/check_clock_plan.tcl`); run 15: 115 misses |
 | Idle power at most 15% of full load | 15% | 12.12% (20.44 of 168.66 mW; routed lane and routed top) | top run 9, `make check-idle-power` |
 | Top static IR drop | 2% | VDD 1.71%, VSS 1.997%, both worst at axi_clk's first branch point | top run 10, sign-off ir in `build/signoff/top-full10` |
 | Scan shift through every chain | all chains | 18 of 18 chains of the routed top, 38,898 scan flops; lane 2 of 2 | top run 9, `make check-scan-shift` |
@@ -66,18 +61,19 @@ the run it names.
 ## What is closed and what is open
 
 Closed: the specification and reference model, the full RTL at both levels
-(frozen), the self-checking bench with the test of every serious review
+(frozen, with one change since, the DFE relay), the self-checking bench with the test of every serious review
 finding, the lane from synthesis to GDS with a whole sign-off run (lane
 run 16, at its new outline), and at
 the top the floorplan, power grid and feed points, placement, scan (two
 chains, 8 lockup latches), its clock tree, the scan clock's tree, routing,
-a routed timing ECO stage and GDS (top runs 9, 10 and 13). `CORR_LAGS` is 3
+a routed timing ECO stage and GDS (top runs 9, 10, 13, 15 and 18). `CORR_LAGS` is 3
 (see [runs/lane_size.rst](runs/lane_size.rst)). The project's own checks
 are all written and have run on the routed top (run 9): floorplan,
 four-state reset, gated share, SLVT, idle power, clock-path slew,
 insertion, the routed clock plan, scan shift simulation (all 18 chains
 pass) and flat timing; flat timing, insertion and the routed clock plan
-also on runs 10 and 13. In top run 10's whole sign-off run
+also on runs 10 and 13, and insertion and the routed clock plan on runs
+17 and 18. In top run 10's whole sign-off run
 (build/signoff/top-full10) lock, size, design, structure, bench, coverage,
 equiv, rtl, gatesim, mutants, crossings, placement, grid, power, lvs, drc,
 parasitics, corners, sdc, constrained, exceptions, macros, ir and goals
@@ -86,23 +82,26 @@ that had nothing left under it, since removed), and levels passes once
 the lane's whole run is current (top-levels).
 
 Open, each with a row in [signoff/pending](signoff/pending): the top's
-timing (top run 13 at sign-off: func setup -135.3 ps from lane 0
-to the output bank, hold -72.7 ps at FF on scan hops, shift hold -156.5
-ps; run 10's whole run had -305.5, -193.3 and -273.0 ps), the clocks at
-the port registers (run 10: up to 256.1 ps off their mean on core_clk
-against 40.7 ps), slew on 134 long signal nets (worst 0.469 ns in run 13),
-the top's clock tree against the clock plan and its insertion (run 15:
-115 misses, axi_clk 45 ps late, the top's own core_clk registers 15 ps
-late), the flat timing of the top with its lanes, the top's outline
-goal (run 15's floorplan meets it, not yet signed off) and the top's
-record, which needs a passing whole run.
+timing (top run 18 at sign-off: func setup -246.1 ps, of which the DFE
+words -145.7 ps and lane inputs behind misplaced ECO buffers the rest of the
+worst, hold -13.7 ps and shift hold -14.1 ps at FF), the clocks at the port registers and the clock-pin slew
+(CLOCKS18), slew on long signal nets (62 pins, worst 0.397 ns), the top's clock tree against
+the clock plan (top run 18: 482 misses, gates 4 to 7 about 35 ps late where
+global routing gave up the spaced rule on the eastern H-tree) and the
+insertion skews (core_clk 121.0 ps, axi_clk 138.2 ps against 100), the flat
+timing of the top with its lanes, the top's outline goal (met by the
+floorplan of runs 15 to 18, not yet signed off) and the top's record, which
+needs a passing whole run. No whole top sign-off run (IR drop, DRC, LVS,
+power) has been made on the new outline.
 
-The ECO stage now keeps the clock's wires. On run 13's routed database
-the clock moved by at most 5.2 ps through it, where the full reroute had
-moved axi_clk by about 100 ps ([runs/clock_plan15.rst](runs/clock_plan15.rst)).
-Shift-mode hold is not repaired by the flow, whose repair reads the
-functional constraints only, and the ECO's slew repair, which runs on
-placement estimates, left 126 slew misses on run 13.
+The ECO stage keeps the clock's cells and wires (top runs 17 and 18: the
+clock moved at most 1.6 ps through it) and repairs hold in func and shift
+at both corners, then mends what hold repair leaves with delay buffers.
+In run 18 that mending put buffers at the lanes' input pins far from the
+pins and cost those inputs up to 245.7 ps of setup; the stage now leaves
+macro pins alone and places each buffer at its pin, which no run has yet
+used. The next top run, on the RTL with the DFE relay, is the first to
+use the relay placement and the scan swap's fixed flops.
 
 ## RTL freeze
 
