@@ -244,6 +244,12 @@ Sign-off's slack and electrical checks on run 18
    * - slew over 0.32 ns, SS
      - 57 pins, worst 0.361 ns
      - 62 pins, worst 0.397 ns
+   * - port registers off their mean, core_clk, SS / TT / FF (limit 40.7 ps)
+     - 93.9 / 87.2 / 85.1 ps
+     - 52.8 / 75.0 / 107.5 ps
+   * - clock-pin slew, TT (limit 60 ps)
+     - 100.1 ps, 8 pins
+     - passes
 
 Of run 18's setup misses, the inputs of lanes 5 to 7 behind the misplaced
 mending buffers are the worst (-246.1 ps), then the DFE words of lanes 0 to
@@ -252,3 +258,8 @@ mending buffers are the worst (-246.1 ps), then the DFE words of lanes 0 to
 engine responses to the lanes. The first is fixed in the ECO stage and the
 second by the RTL's relay; neither has run yet. The axi_phase flop, now
 clocked 25 ps ahead of the registers, misses its output hold at FF.
+At TT and FF the worst port register is the axi_phase flop: padded to
+570 ps at SS on 30 BUFx2 pads, it stands 75.0 ps ahead of the core_clk
+mean at TT and 107.5 ps at FF, since the pads scale apart from the tree
+across corners.
+

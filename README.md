@@ -84,8 +84,10 @@ the lane's whole run is current (top-levels).
 Open, each with a row in [signoff/pending](signoff/pending): the top's
 timing (top run 18 at sign-off: func setup -246.1 ps, of which the DFE
 words -145.7 ps and lane inputs behind misplaced ECO buffers the rest of the
-worst, hold -13.7 ps and shift hold -14.1 ps at FF), the clocks at the port registers and the clock-pin slew
-(CLOCKS18), slew on long signal nets (62 pins, worst 0.397 ns), the top's clock tree against
+worst, hold -13.7 ps and shift hold -14.1 ps at FF), the clocks at the port registers
+(top run 18: port registers up to 52.8 ps off their mean at SS against
+40.7 ps, and the axi_phase flop, planned 25 ps early on 30 pad buffers,
+107.5 ps off at FF; clock-pin slew now passes), slew on long signal nets (62 pins, worst 0.397 ns), the top's clock tree against
 the clock plan (top run 18: 482 misses, gates 4 to 7 about 35 ps late where
 global routing gave up the spaced rule on the eastern H-tree) and the
 insertion skews (core_clk 121.0 ps, axi_clk 138.2 ps against 100), the flat
