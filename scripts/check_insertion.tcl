@@ -169,8 +169,8 @@ proc arrival_at {pin clock} {
 # This is the mean of the early and late arrivals, the latency that the
 # SDC's port budgets, the clock plan check and the tree stage all count
 # from. The late arrival alone read 26 to 28 ps later at top run 15's gates.
-# The properties serve where sign-off's helper finds no rising clock path,
-# as at the lane's clock gates.
+# The properties serve where sign-off's port budget procedures find no
+# rising clock path, as at the lane's clock gates.
 proc pin_arrival {pin clock} {
     set times {}
     foreach side {min max} {

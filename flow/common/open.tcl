@@ -58,12 +58,12 @@ if {[info exists stage_modes]} {
     # -56.6 ps). The functional scenes keep the names slow and fast.
     # Once scenes exist, read_sdc -mode and set_mode leave commands in the
     # current scene's mode, so each scene is made current before its SDC.
-    # The port budget helper looks up the clock of every arrival by name in
-    # the current mode and stops on another mode's clock, so such a clock
+    # The port budget procedures look up the clock of every arrival by name in
+    # the current mode and stop on another mode's clock, so such a clock
     # gets a stand-in with its edges at 0 for the whole session. Its
     # arrivals carry the other scene's name and are not read. Restored after
     # the SDCs, the lookup stopped top run 17's ECO at its first clock
-    # report. The helper's record of referenced ports holds within one mode
+    # report. Their record of referenced ports holds within one mode
     # only, so it is cleared before each SDC.
     rename ::sta::find_clock ::flow_find_clock
     proc ::sta::find_clock {name} {
