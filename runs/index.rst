@@ -241,7 +241,7 @@ extracted ones. Area is the synthesized cell area.
      -
      - clock_plan15.rst
    * - top run 17
-     - top on lane run 16 (copied views), wire length limit 100 um, AXI lag 45 ps (d071c37), ECO in four scenes (b3f593c)
+     - top on lane run 16 (copied views), wire length limit 100 um, AXI lag 45 ps (d071c37 to the scan clock's tree; later stages by hand, ECO in four scenes with open.tcl of b3f593c)
      - final database; sign-off timing subset top17-timing
      - -218.2 global route, -272.2 routed before the ECO, -221.4 after it
      - -70,389.3 global route
@@ -251,7 +251,7 @@ extracted ones. Area is the synthesized cell area.
      -
      - top_run17_18.rst
    * - top run 18
-     - as run 17, with reset copies and axi_phase branch, held strobe nets, resistance-aware layers and setup repair on the global routes, hold mending (6e0d33f to d9384b6, ECO of 82cbecf and b3f593c)
+     - as run 17, with reset copies and axi_phase branch, held strobe nets, resistance-aware layers and setup repair on the global routes, hold mending (placement 6e0d33f, tree d9384b6, global routing to GDS b3f593c)
      - GDS; sign-off timing subset top18-timing
      - -266.2 global route before repair, -108.5 after it, -143.0 routed before the ECO, -245.7 after it (mending buffers at lane inputs)
      - -4,526.1 global route after repair

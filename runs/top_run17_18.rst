@@ -15,14 +15,16 @@ estimate (32 ohm and 0.17 fF per um) met them, but on the global routes a
 174 um segment into the output bank took 229 ps, and the worst setup path at
 global routing read -312.9 ps against +2.1 ps at placement.
 
-Run 17 (commit d071c37 to the global routes, the ECO from b3f593c) buffers
-every signal wire longer than 100 um at placement, in the tree stage and in
-the test-enable fan-out stage (repair_design inserted 3,379, 653 and 515
-buffers there). It also builds
-the AXI registers 45 ps earlier for their measured routing lag. With the
-limit also on the global routes' repair, repair_design had not ended its
-first pass over 70,960 nets after 25 minutes, so that one was dropped and
-the stage run again.
+Run 17 buffers every signal wire longer than 100 um at placement, in the
+tree stage and in the test-enable fan-out stage (repair_design inserted
+3,379, 653 and 515 buffers there). It also builds the AXI registers 45 ps
+earlier for their measured routing lag. With the limit also on the global
+routes' repair, repair_design had not ended its first pass over 70,960
+nets after 25 minutes, so that one was dropped and the stage run again.
+Its stages to the scan clock's tree ran at commit d071c37. Global routing,
+routing and the ECO ran by hand from that checkout, with the global
+routes' repair as in commit 56f711c and ``flow/common/open.tcl`` as in
+b3f593c.
 
 .. list-table::
    :header-rows: 1
@@ -137,7 +139,8 @@ late leaves of the trees of the ungated flops.
 Run 18
 ------
 
-Run 18 (commit 6e0d33f and later, see below) adds:
+Run 18 ran placement at commit 6e0d33f, the tree stage at d9384b6 and
+global routing onward, the ECO included, at b3f593c. It adds:
 
 - the gate reset copies clocked 100 ps after their gate, which put them at
   531.5 to 534.5 ps (gate at 432.8 ps) and the engine gate's copy at
