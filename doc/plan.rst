@@ -572,15 +572,20 @@ of a net alike. The steps are these:
 #. Chains of BUFx2 pad each group to its planned arrival: the trunk to the
    gates' 435 ps, then each gate, each store and table branch, the register
    trees and the sample delay lines. The divider is padded last, so that
-   the AXI registers' mean lands on 714 ps.
+   the AXI registers' mean lands on 714 ps. A chain's pads stand in chain
+   order, in rows of eight that turn back under each other, from the
+   group's pin towards the die's centre. Placed on one point, legalization
+   scattered them, and top run 18's sample delay lines spanned 37 to 64 um
+   of wire and arrived 16 ps early to 53 ps late, routed.
 #. The nine falling-edge reset copies in the gate control hang on their own
    gate's clock and are padded to 100 ps after it. Each copy takes the
    synchronized reset in half a cycle and drives its gate's enable in the
    next half, so it stands between the two. As ordinary registers they
    launched 160 ps after the gate, and the enable paths missed by up to
    68 ps at sign-off on top run 15 while the paths into them kept 141 ps.
-#. The ``axi_phase`` flop hangs on the clock root beside it in the
-   south-west corner and is padded to 570 ps (see AXI clock).
+#. The ``axi_phase`` flop takes its clock from the nearest lane gate's
+   input over a buffered branch west along the channel and south along the
+   west edge, and is padded to 570 ps (see AXI clock).
 #. After legalization the groups are measured again, and a group that
    legalization moved out of its window gains or loses pad buffers.
 #. The trunk, the H-tree, the gate buffers' nets and the branches to the
@@ -685,7 +690,12 @@ AXI clock
 ``axi_phase`` comes from a flop of its own beside the port, which toggles
 with the divider, so the divider is no port register. The flop is clocked
 at 570 ps, 25 ps ahead of the registers, for its port budget (see Top
-ports). It has a branch of its own from the root, padded to that arrival.
+ports). It has a branch of its own from the nearest lane gate's input,
+padded to that arrival, so that its clock path, like the registers',
+is mostly gate, buffers and wire. Hung on the root beside it with 30 pad
+buffers, it came 75.0 ps before the core_clk port registers' mean at TT
+and 107.5 ps at FF at sign-off on top run 18 (limit 40.7 ps), because the
+chain of L cells scales with the corner apart from the tree.
 The divider's clock
 pin takes whatever arrival brings the AXI registers' mean to 714 ps. The
 register file is spread over the south band, and its tree with the

@@ -38,6 +38,27 @@ proc update_timing {} {
     sta::worst_slack_cmd max
 }
 
+# Place of a chain's next pad buffer, in um
+# A chain's pads stand in chain order in rows of eight, each row turning
+# back under the last, from the pin towards the die's centre. Placed on
+# one point, legalization scattered them: top run 18's sample delay lines
+# of 26 and 27 pads spanned 37 to 64 um of wire, their routed arrivals
+# ran 16 ps early to 53 ps late, and the longest chains were the latest.
+proc pad_point {key x y} {
+    global block dbu row_height pad_buffer
+    set width [expr {[[[ord::get_db] findMaster $pad_buffer] getWidth] / double($dbu)}]
+    set slot [incr ::pad_slot($key)]
+    set column [expr {($slot - 1) % 8}]
+    set row [expr {($slot - 1) / 8}]
+    if {$row % 2} {
+        set column [expr {7 - $column}]
+    }
+    set die [$block getDieArea]
+    set dx [expr {($x * $dbu < ([$die xMin] + [$die xMax]) / 2.0) ? 1 : -1}]
+    set dy [expr {($y * $dbu < ([$die yMin] + [$die yMax]) / 2.0) ? 1 : -1}]
+    return [list [expr {$x + $dx * $column * $width}] [expr {$y + $dy * $row * $row_height}]]
+}
+
 # Pad a group with delay buffers until its sinks' mean meets a target
 # The buffers go in front of one pin, the input of the group's first
 # buffer or a gate's clock pin, so each of them drives one input only.
@@ -51,7 +72,7 @@ proc pad_group {name pin sinks clock target} {
         if {$target - $mean <= max($pad_tolerance, 0.5 * $step)} break
         set count [expr {max(1, int(0.7 * ($target - $mean) / $step + 0.3))}]
         for {set k 0} {$k < $count} {incr k} {
-            set inst [add_buffer $pad_buffer clk_pad_${name}_[incr ::pad_count($name)] [$pin getNet] $x $y]
+            set inst [add_buffer $pad_buffer clk_pad_${name}_[incr ::pad_count($name)] [$pin getNet] {*}[pad_point $name $x $y]]
             move_pins [list $pin] [[$inst findITerm Y] getNet]
             dict lappend ::pads $name $inst
             incr added
@@ -80,6 +101,7 @@ proc unpad_group {name count} {
         move_pins [loads_of $output] $input
         odb::dbInst_destroy $inst
         odb::dbNet_destroy $output
+        incr ::pad_slot($name) -1
         incr removed
     }
     return $removed
@@ -321,11 +343,17 @@ dict for {index pins} $copy_pins {
 puts "cts: $copied gate reset copies on their gates' clocks"
 
 # axi_phase flop on a branch of its own
-# The plan clocks it 25 ps ahead of the registers for its output budget. It
-# stands beside the port in the south-west corner, so it hangs on the root
-# there, like the divider, and is padded from it. Hung on the reset
+# The plan clocks it 25 ps ahead of the registers for its output budget.
+# It stands beside the port in the south-west corner. Hung on the reset
 # synchronizer's clock, which stands by the engine, its one unbuffered
-# wire brought it to 994 ps in top run 18.
+# wire brought it to 994 ps in top run 18's first tree. Hung on the root
+# beside it, it took 30 pad buffers (L cells) and scaled with the corners
+# apart from the tree: at sign-off on top run 18 it came 75.0 ps before
+# the core_clk port registers' mean at TT and 107.5 ps at FF (limit
+# 40.7 ps), and its output missed hold by 45.1 ps at FF. So it takes its
+# clock from the nearest lane gate's input, as the ungated trees do, over
+# a buffered branch west along the channel and south along the west edge:
+# gate, branch buffers and wire, like every register's clock.
 set phase_register [lindex [register_behind [[$block findBTerm axi_phase] getNet] 4] 0]
 if {$phase_register eq ""} {
     error "cts: no register behind the axi_phase port"
@@ -336,9 +364,22 @@ if {[lsearch -exact $free_pins $phase_pin] < 0} {
 }
 set free_pins [lmap iterm $free_pins {expr {$iterm eq $phase_pin ? [continue] : $iterm}}]
 lassign [location_of $phase_register] phase_x phase_y
-set phase_start [add_buffer $branch_buffer clk_phase_root $root_net $phase_x $phase_y]
-move_pins [list $phase_pin] [[$phase_start findITerm Y] getNet]
-puts "cts: axi_phase flop [$phase_register getName] on its own branch"
+set phase_gate ""
+foreach gate [lrange $gates 0 7] {
+    lassign [location_of $gate] gx gy
+    set distance [expr {abs($phase_x - $gx) + abs($phase_y - $gy)}]
+    if {$phase_gate eq "" || $distance < $phase_distance} {
+        set phase_gate $gate
+        set phase_distance $distance
+        set phase_gate_x $gx
+        set phase_gate_y $gy
+    }
+}
+set phase_start [add_buffer $branch_buffer clk_phase_root [[$phase_gate findITerm CLK] getNet] $phase_gate_x $phase_gate_y]
+set net [buffer_path [[$phase_start findITerm Y] getNet] [list $phase_gate_x $phase_gate_y] \
+    [list [list $phase_x $phase_gate_y] [list $phase_x $phase_y]] $branch_buffer clk_phase_branch]
+move_pins [list $phase_pin] $net
+puts [format "cts: axi_phase flop %s on a branch from %s, %.1f um" [$phase_register getName] [$phase_gate getName] $phase_distance]
 
 # Ungated flops: each hangs on the clock of the nearest gate
 # The ungated flops lie all over the die, so each gate's clock input starts
@@ -488,7 +529,7 @@ proc balance_leaves {net clock} {
         set pin [$leaf findITerm A]
         lassign [location_of $leaf] x y
         for {set k 0} {$k < $count} {incr k} {
-            set inst [add_buffer $pad_buffer clk_pad_[$leaf getName]_[incr ::pad_count([$leaf getName])] [$pin getNet] $x $y]
+            set inst [add_buffer $pad_buffer clk_pad_[$leaf getName]_[incr ::pad_count([$leaf getName])] [$pin getNet] {*}[pad_point [$leaf getName] $x $y]]
             move_pins [list $pin] [[$inst findITerm Y] getNet]
             incr added
         }

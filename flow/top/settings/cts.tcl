@@ -68,7 +68,7 @@ set clock_ndr_spacing {M1 0.018 M2 0.018 M3 0.018 M4 0.024 M5 0.024 M6 0.096 M7 
 set clock_ndr_min_span 20
 # Drivers of the spaced nets: the trunk, the H-tree, the gate buffers and
 # the branches
-set clock_ndr_drivers {clk_trunk* clk_htree_* clk_gate_* clk_engine_branch* clk_store* clk_table* clk_divider* clk_reset_sync* clk_free*_root clk_engine_root clk_axi_root clk_smp*}
+set clock_ndr_drivers {clk_trunk* clk_htree_* clk_gate_* clk_engine_branch* clk_store* clk_table* clk_divider* clk_reset_sync* clk_free*_root clk_engine_root clk_axi_root clk_smp* clk_phase*}
 
 # Register trees are estimated at the spaced trunk's figures but route at
 # the minimum spacing, about 0.20 fF per um (top run 13), so their groups
