@@ -426,6 +426,118 @@ if {$eco_repair_design} {
     puts "eco: repair_design skipped (eco_repair_design 0)"
 }
 
+# Mend the slew that the extracted parasitics show
+# repair_design above sees placement estimates only: on top run 18 it
+# added 116 instances and left 76 slew misses on the extracted parasitics,
+# and sign-off found 62 pins over 0.32 ns at SS, most of them scan enables
+# at the far end of fan-out buffers' long nets in the register file and
+# the engine. Each net with a miss in any scene gets its driver one size
+# up, at least twice its drive, where the driver is a buffer or inverter
+# that is not a clock cell. Other drivers get a buffer at the centre of
+# their failing loads. The extracted parasitics of the unchanged wires
+# stay, and new nets are estimated from placement.
+proc slew_violators {} {
+    global report_dir
+    set file $report_dir/eco/slew_violators.rpt
+    report_check_types -max_slew -violators -no_line_splits > $file
+    set channel [open $file]
+    set lines [split [read $channel] \n]
+    close $channel
+    set pins [dict create]
+    foreach line $lines {
+        set line [string trim $line]
+        if {$line eq "" || [string match "max slew*" $line] || [string match "Pin *" $line] || [string match "-*" $line]
+            || [string match "Scene*" $line] || [string match "Corner*" $line] || [string match "Mode*" $line]} continue
+        if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)$} $line -> pin limit slew slack]} {
+            error "eco: cannot read the slew report line '$line' ($file)"
+        }
+        dict set pins $pin 1
+    }
+    return [dict keys $pins]
+}
+
+proc stronger_cell {master} {
+    set sizes [dict create BUF {2 3 4 4f 5 6f 8 10 12 12f 16f 24} INV {1 2 3 4 5 6 8 11 13}]
+    if {![regexp {^(BUF|INV)x([0-9]+f?)_(ASAP7_75t_[A-Z]+)$} $master -> kind size suffix]} {
+        return ""
+    }
+    set list [dict get $sizes $kind]
+    set now [string trimright $size f]
+    foreach candidate [lrange $list [expr {[lsearch -exact $list $size] + 1}] end] {
+        if {[string trimright $candidate f] >= 2 * $now || $candidate eq [lindex $list end]} {
+            return ${kind}x${candidate}_$suffix
+        }
+    }
+    return ""
+}
+
+proc mend_slew {label} {
+    global eco_slew_rounds eco_slew_buffer clock_nets block dbu report_dir
+    set sized 0
+    set buffered 0
+    for {set round 1} {$round <= $eco_slew_rounds} {incr round} {
+        set nets [dict create]
+        foreach name [slew_violators] {
+            set pin [sta::find_pin $name]
+            if {$pin eq "NULL" || $pin eq ""} {
+                error "eco: no pin $name in the slew report"
+            }
+            set iterm [sta::sta_to_db_pin $pin]
+            # Ports and pins on no net are left to the report
+            if {$iterm eq "NULL" || $iterm eq ""} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [dict exists $clock_nets [$net getName]]} continue
+            if {![$iterm isInputSignal]} continue
+            dict lappend nets [$net getName] [list $iterm $pin]
+        }
+        set changed 0
+        set left 0
+        dict for {name loads} $nets {
+            set net [$block findNet $name]
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} {
+                incr left
+                continue
+            }
+            set inst [$driver getInst]
+            if {[$inst isDoNotTouch]} {
+                incr left
+                continue
+            }
+            set stronger [stronger_cell [[$inst getMaster] getName]]
+            if {$stronger ne ""} {
+                replace_cell [$inst getName] $stronger
+                incr sized
+                incr changed
+                continue
+            }
+            set x 0.0
+            set y 0.0
+            foreach load $loads {
+                set box [[lindex $load 0] getBBox]
+                set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+                set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+            }
+            set count [llength $loads]
+            insert_buffer -buffer_cell $eco_slew_buffer -load_pins [lmap load $loads {lindex $load 1}] \
+                -location [list [expr {$x / $count}] [expr {$y / $count}]] -buffer_name eco_slew_mend
+            incr buffered
+            incr changed
+        }
+        puts "eco: slew mend ($label) round $round, [dict size $nets] nets with slew misses, $changed changed, $left left"
+        if {$changed == 0} break
+        estimate_parasitics -placement
+        read_routed $report_dir/eco/before.spef
+    }
+    puts "eco: slew mend ($label): $sized drivers sized up, $buffered buffers, [llength [slew_violators]] pins over the limit left"
+}
+
+if {$eco_slew_rounds > 0} {
+    mend_slew "after repair_design"
+} else {
+    puts "eco: slew mend skipped (eco_slew_rounds 0)"
+}
+
 # Hold repair stops with an error at its buffer limit; the stage then goes
 # on with the buffers placed so far, and the timing report at the end shows
 # what is left.
@@ -490,6 +602,9 @@ for {set round 1} {$round <= $eco_mend_rounds} {incr round} {
     read_routed $report_dir/eco/before.spef
 }
 puts "eco: $mended delay buffers at hold endpoints"
+if {$eco_slew_rounds > 0} {
+    mend_slew "after hold repair"
+}
 
 foreach inst $held {
     $inst setDoNotTouch 0
