@@ -652,6 +652,17 @@ closure) and then moves every cell on each strobe path to SLVT. The tree
 and routing stages repair long wires again with LVT and RVT buffers,
 which in top run 17 put three repeaters on each strobe and took 70 ps from
 it, so the strobe nets are marked and held from repair after the swap.
+The lanes block M1 to M5 only, so each strobe crosses its lane on M6 and
+M7. The repair stage then makes each strobe's port buffer a BUFx16f
+(SLVT) beside the north pin, which drives the wire across the lane, and
+places every later cell of the path beside its gate; a buffer on the path
+keeps only the next cell of the path, and its other loads go to the port
+buffer's net. In top run 18 the wire buffer stood in the channel between
+two lanes and the AND-OR 28 um from its gate, and re_sos4 missed by 18.5 ps
+at sign-off. On top run 20's placement, with placement estimates at the
+M6/M7 wire figures of 15 ohm and 0.20 fF per um and the planned clock
+arrivals, the change moves the eight strobes from 74.7 to 114.4 ps to
+103.6 to 124.2 ps.
 
 The named check asks for at least 30 ps. Every picosecond that a gate's
 clock arrives ahead of the plan comes off this slack, and every picosecond

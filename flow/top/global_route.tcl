@@ -2,10 +2,56 @@
 
 source [file join [file dirname [info script]] .. common open.tcl]
 source [file join [file dirname [info script]] query.tcl]
+set block [ord::get_db_block]
 
 # Route on the level's layers
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+
+# Route the clock first, globally and in detail, with the signals set aside
+# Routed beside the signals, the clock lost its place in the crowded
+# channel under the lanes: in top run 18 global routing gave up the spaced
+# rule on nine clock nets (GRT-0273), and the eastern H-tree nets took
+# detours of up to 60 um over the SRAMs, which brought gates 4 to 7 about
+# 35 ps later than gates 0 to 3. Alone, the clock nets route globally in
+# seconds without overflow. Their detailed wires then stand when the
+# signals are routed, here and in the detailed routing stage, which routes
+# only nets without wires. A clock net whose pins the later repair or
+# legalization moves loses its wires at the end of this stage and is
+# routed with the signals.
+proc clock_net_states {} {
+    global block
+    set states [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+        dict set states [$net getName] [lsort [lmap iterm [$net getITerms] {
+            list [[$iterm getInst] getName] [[$iterm getMTerm] getName] {*}[[$iterm getInst] getLocation] \
+                [[$iterm getInst] getOrient] [[[$iterm getInst] getMaster] getName]}]]
+    }
+    return $states
+}
+if {$groute_clock_first} {
+    set aside {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+        $net setSpecial
+        lappend aside $net
+    }
+    global_route -congestion_iterations $groute_iterations -allow_congestion \
+        -congestion_report_file $report_dir/groute.clock.congestion.rpt -verbose
+    detailed_route -output_drc $report_dir/groute.clock.drc.rpt -droute_end_iter $groute_clock_end_iteration -verbose 1
+    foreach net $aside {
+        $net clearSpecial
+    }
+    set clock_markers 0
+    if {[file exists $report_dir/groute.clock.drc.rpt]} {
+        set channel [open $report_dir/groute.clock.drc.rpt]
+        set clock_markers [regexp -all -line {^\s*violation type:} [read $channel]]
+        close $channel
+    }
+    set clock_states [clock_net_states]
+    puts "groute: [dict size $clock_states] clock nets routed ahead of [llength $aside] signal nets, $clock_markers violations left"
+}
 
 # Route with the overflow that a few iterations leave
 # The channel under the lanes and the rows of lane pins along it keep a
@@ -54,6 +100,24 @@ if {$groute_repair_timing} {
         -congestion_report_file $report_dir/groute.timing.congestion.rpt
 } else {
     puts "groute: timing repair skipped (groute_repair_timing 0)"
+}
+
+# Take the wires off the clock nets whose pins moved
+if {$groute_clock_first} {
+    set kept 0
+    set unrouted 0
+    set after [clock_net_states]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+        set name [$net getName]
+        if {[dict exists $clock_states $name] && [dict exists $after $name] && [dict get $clock_states $name] eq [dict get $after $name]} {
+            incr kept
+            continue
+        }
+        odb::dbWire_destroy [$net getWire]
+        incr unrouted
+    }
+    puts "groute: $kept clock nets keep their wires, $unrouted lose them to pins that moved"
 }
 
 estimate_parasitics -global_routing

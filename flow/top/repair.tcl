@@ -86,6 +86,81 @@ for {set k 0} {$k < 8} {incr k} {
     }
 }
 puts "repair: $swapped strobe path cells moved to SLVT, $held_nets strobe nets held from later repair"
+
+# Place each strobe path straight over its lane
+# The lanes block M1 to M5 only, so the strobe can cross its lane on M6
+# and M7 from the port on the north edge to the gate in the channel. In
+# top run 18 the wire buffer that repair put on it stood in the channel
+# between two lanes and the AND-OR 28 um from its gate, so re_sos4 took
+# 82 ps in the wire buffer and 77 ps in the AND-OR, and missed the gate by
+# 18.5 ps at sign-off against a target of +30 ps. The port buffer becomes
+# a strong SLVT buffer that drives the wire across the lane, and every
+# later cell of the path stands beside the gate.
+set strobe_driver $strobe_port_buffer
+set strobe_master [[ord::get_db] findMaster $strobe_driver]
+if {$strobe_master eq "NULL"} {
+    error "repair: no master $strobe_driver"
+}
+for {set k 0} {$k < 8} {incr k} {
+    set gate [gate_of [instance u_lane$k] core_clk]
+    set enable "[$gate getName]/ENA"
+    set path_end [lindex [find_timing_paths -from [get_ports re_sos$k] -to [get_pins $enable] -path_delay max -scenes slow] 0]
+    # The path's pins run from its end back to the port
+    set pins [[$path_end path] pins]
+    if {[get_full_name [lindex $pins end]] eq "re_sos$k"} {
+        set pins [lreverse $pins]
+    }
+    if {[get_full_name [lindex $pins 0]] ne "re_sos$k"} {
+        error "repair: the path from re_sos$k does not start at the port"
+    }
+    set cells {}
+    foreach pin $pins {
+        if {[string first / [get_full_name $pin]] < 0} continue
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {$inst ne $gate && [lsearch -exact $cells $inst] < 0} {
+            lappend cells $inst
+        }
+    }
+    if {[llength $cells] < 2} {
+        error "repair: re_sos$k reaches [$gate getName] through [llength $cells] cells, expected a port buffer and the enable logic"
+    }
+    set port_cell [lindex $cells 0]
+    if {![string match BUF* [[$port_cell getMaster] getName]]} {
+        error "repair: re_sos$k starts at [$port_cell getName] ([[$port_cell getMaster] getName]), not at a port buffer"
+    }
+    $port_cell swapMaster $strobe_master
+    # Buffers between the port buffer and the enable logic drive the next
+    # cell of the path only; their other loads move to the port buffer's
+    # net, which carries the same signal.
+    set port_net [[$port_cell findITerm Y] getNet]
+    set moved 0
+    for {set index 1} {$index < [llength $cells] - 1} {incr index} {
+        set inst [lindex $cells $index]
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set next [lindex $cells [expr {$index + 1}]]
+        set net [[$inst findITerm Y] getNet]
+        # Both nets are held as strobe nets; they are let go for the move
+        $net setDoNotTouch 0
+        $port_net setDoNotTouch 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getInst] eq $next} continue
+            $iterm disconnect
+            $iterm connect $port_net
+            incr moved
+        }
+        $net setDoNotTouch 1
+        $port_net setDoNotTouch 1
+    }
+    lassign [$gate getLocation] gate_x gate_y
+    set offset 0
+    foreach inst [lreverse [lrange $cells 1 end]] {
+        incr offset [[$inst getMaster] getWidth]
+        $inst setLocation [expr {$gate_x - $offset}] $gate_y
+        $inst setPlacementStatus PLACED
+    }
+    puts [format "repair: re_sos%d port buffer %s as %s, %d cells beside %s, %d other loads on the port buffer" $k \
+        [$port_cell getName] $strobe_driver [expr {[llength $cells] - 1}] [$gate getName] $moved]
+}
 estimate_parasitics -placement
 report_stage_timing repair
 puts "repair: [llength [$block getInsts]] instances"

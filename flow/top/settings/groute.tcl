@@ -22,3 +22,8 @@ set critical_nets_percentage 10
 set groute_repair_timing 1
 set groute_repair_tns 100
 set groute_max_passes 10
+
+# Clock nets routed globally and in detail before the signals (1) or with
+# them (0), and the detailed router's last iteration on them
+set groute_clock_first 1
+set groute_clock_end_iteration 10
