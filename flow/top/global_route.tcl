@@ -51,6 +51,24 @@ if {$groute_clock_first} {
     }
     set clock_states [clock_net_states]
     puts "groute: [dict size $clock_states] clock nets routed ahead of [llength $aside] signal nets, $clock_markers violations left"
+    # Fix the clock's buffers and gates in place for the rest of the stage
+    # Legalization after repair moved them, and global routing's
+    # incremental update then took the wires off every net of a moved
+    # cell: in top run 22 only 2,177 of the 4,842 routed clock nets kept
+    # their wires, 11 of the 14 H-tree nets among those that lost them.
+    set clock_fixed {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]])} continue
+            if {[$inst getPlacementStatus] ne "PLACED"} continue
+            $inst setPlacementStatus FIRM
+            lappend clock_fixed $inst
+        }
+    }
+    puts "groute: [llength $clock_fixed] clock cells fixed in place"
 }
 
 # Route with the overflow that a few iterations leave
@@ -102,13 +120,24 @@ if {$groute_repair_timing} {
     puts "groute: timing repair skipped (groute_repair_timing 0)"
 }
 
-# Take the wires off the clock nets whose pins moved
+# Take the wires off the clock nets whose pins moved, and count the clock
+# nets that the stage left without wires
 if {$groute_clock_first} {
+    foreach inst $clock_fixed {
+        $inst setPlacementStatus PLACED
+    }
     set kept 0
     set unrouted 0
+    set bare 0
     set after [clock_net_states]
     foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+        if {[$net getSigType] ne "CLOCK"} continue
+        if {[$net getWire] eq "NULL"} {
+            if {[dict exists $clock_states [$net getName]]} {
+                incr bare
+            }
+            continue
+        }
         set name [$net getName]
         if {[dict exists $clock_states $name] && [dict exists $after $name] && [dict get $clock_states $name] eq [dict get $after $name]} {
             incr kept
@@ -117,7 +146,7 @@ if {$groute_clock_first} {
         odb::dbWire_destroy [$net getWire]
         incr unrouted
     }
-    puts "groute: $kept clock nets keep their wires, $unrouted lose them to pins that moved"
+    puts "groute: $kept clock nets keep their wires, $unrouted lose them to pins that moved, $bare routed ahead lost them in the stage"
 }
 
 estimate_parasitics -global_routing
