@@ -597,6 +597,18 @@ of a net alike. The steps are these:
    the channel under the lanes, and in top run 15 global routing gave the
    spaced rule up one net at a time on the register trees and the sample
    clocks' pad chains (GRT-0273), five iterations a net.
+#. The global routing stage routes the clock nets first, alone: globally,
+   then in detail, with every signal net set aside. Routed beside the
+   signals, the clock lost the spaced rule on nine nets in top run 18
+   (GRT-0273), and the eastern H-tree nets took detours of up to 60 um over
+   the SRAMs around the crowded channel, which brought gates 4 to 7 about
+   35 ps later than gates 0 to 3 (149 um of wire on an 88 um H-tree leg).
+   Alone, the clock routes globally in seconds without overflow, and in a
+   trial on top run 18's tree the same leg took 88 um of M6. The clock's
+   buffers and gates are then fixed in place for the rest of the stage, and
+   the signals route around the clock's wires, which the detailed routing
+   stage keeps. A clock net whose pins the stage's repair moves loses its
+   wires and is routed with the signals.
 
 Wire delay is estimated at 14 ohm and 0.13 fF per um, the spaced trunk's
 figures above (``clock_wire_rc`` in ``flow/top/settings/cts.tcl``). The

@@ -25,5 +25,12 @@ set groute_max_passes 10
 
 # Clock nets routed globally and in detail before the signals (1) or with
 # them (0), and the detailed router's last iteration on them
-set groute_clock_first 1
+# Off: in top runs 22 and 23 the detailed router put the western half of
+# the trunk's last net (clk_trunk_3_out, 177 um) on M2 in the clock's own
+# pass, and gates 0 to 3 came 70 ps later than gates 4 to 7 (514.5 to
+# 518.3 ps against 446.1 to 448.7 ps, extracted, before the ECO). The
+# stage also lost the wires of 2,658 of the 4,842 routed clock nets,
+# among them 11 of the 14 H-tree nets, with the clock's cells fixed in
+# place, so something other than legalization takes them off.
+set groute_clock_first 0
 set groute_clock_end_iteration 10
