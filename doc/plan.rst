@@ -597,8 +597,9 @@ of a net alike. The steps are these:
    the channel under the lanes, and in top run 15 global routing gave the
    spaced rule up one net at a time on the register trees and the sample
    clocks' pad chains (GRT-0273), five iterations a net.
-#. The global routing stage routes the clock nets first, alone: globally,
-   then in detail, with every signal net set aside. Routed beside the
+#. The global routing stage can route the clock nets first, alone
+   (``groute_clock_first`` in ``flow/top/settings/groute.tcl``, now off):
+   globally, then in detail, with every signal net set aside. Routed beside the
    signals, the clock lost the spaced rule on nine nets in top run 18
    (GRT-0273), and the eastern H-tree nets took detours of up to 60 um over
    the SRAMs around the crowded channel, which brought gates 4 to 7 about
@@ -608,7 +609,12 @@ of a net alike. The steps are these:
    buffers and gates are then fixed in place for the rest of the stage, and
    the signals route around the clock's wires, which the detailed routing
    stage keeps. A clock net whose pins the stage's repair moves loses its
-   wires and is routed with the signals.
+   wires and is routed with the signals. It is off because in top runs 22
+   and 23 the clock's own detailed routing put the western 177 um of the
+   trunk's last net on M2, which brought gates 0 to 3 70 ps after gates 4
+   to 7, and because 2,658 of the 4,842 routed clock nets, 11 of the 14
+   H-tree nets among them, lost their wires later in the stage although
+   the clock's cells stood fixed. Both causes are open.
 
 Wire delay is estimated at 14 ohm and 0.13 fF per um, the spaced trunk's
 figures above (``clock_wire_rc`` in ``flow/top/settings/cts.tcl``). The
