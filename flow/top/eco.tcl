@@ -433,8 +433,8 @@ if {$eco_repair_design} {
 # at the far end of fan-out buffers' long nets in the register file and
 # the engine. Each net with a miss in any scene gets its driver one size
 # up, at least twice its drive, where the driver is a buffer or inverter
-# that is not a clock cell. Other drivers get a buffer at the centre of
-# their failing loads. The extracted parasitics of the unchanged wires
+# that is not a clock cell. Other drivers get a buffer beside them that
+# drives their failing loads. The extracted parasitics of the unchanged wires
 # stay, and new nets are estimated from placement.
 proc slew_violators {} {
     global report_dir
@@ -511,16 +511,13 @@ proc mend_slew {label} {
                 incr changed
                 continue
             }
-            set x 0.0
-            set y 0.0
-            foreach load $loads {
-                set box [[lindex $load 0] getBBox]
-                set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-                set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-            }
-            set count [llength $loads]
+            # The buffer stands at the driver and drives the long wire: at
+            # the centre of the loads, in top run 22's ECO, the slow
+            # wire stayed on the buffer's input and each round added another.
+            set box [$driver getBBox]
             insert_buffer -buffer_cell $eco_slew_buffer -load_pins [lmap load $loads {lindex $load 1}] \
-                -location [list [expr {$x / $count}] [expr {$y / $count}]] -buffer_name eco_slew_mend
+                -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+                -buffer_name eco_slew_mend
             incr buffered
             incr changed
         }

@@ -1,0 +1,157 @@
+Top runs 20 to 24: the DFE relay built, strobes across the lanes, the clock routed first
+========================================================================================
+
+All five runs are built on the RTL with the DFE relay (5500251) and on lane
+run 16's signed-off views (copied to ``build/lane16bviews`` and
+``build/lane16b.gds``), each from a checkout of the commit named for its
+stages. Run 20 ran with 8 threads, runs 21 and 22 with 7, runs 23 and 24
+with 8. Figures marked (flow) are the flow's own timing with the stage's
+parasitics; sign-off figures come from ``signoff run`` subsets named below.
+
+Run 20: the relay placed, from synthesis
+----------------------------------------
+
+Run 20 ran every stage to detailed routing at 93597ca (relay placement of
+5500251, the fixed scan swap of aed6b44, the ECO mending fix of 8064cdc).
+``gates.tcl`` placed the 328 relay registers halfway from each lane's DFE
+pins to the east edge, and they stayed there (run 19 had lost them in
+global placement).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (flow, slow corner)
+     - Run 18
+     - Run 20
+   * - tree, after repair: setup WNS / TNS
+     - -62.4 ps / -10.6 ns
+     - -182.0 ps / -66.1 ns
+   * - global routes before repair
+     - -266.2 ps / -64.3 ns
+     - -266.7 ps / -120.0 ns
+   * - global routes after repair
+     - -108.5 ps / -4.5 ns
+     - -84.2 ps / -14.7 ns
+   * - spaced rule given up (GRT-0273)
+     - 9 nets
+     - 9 nets
+
+Cause of the new misses: the worst paths after the tree are the register
+file's table data enables. ``u_coef_stream/tbl_done`` (east, about x = 623
+um) enables the 256 ``u_regs/tbl_data`` registers, on axi_clk, in one
+core_clk period. Those registers sit beside the stream, near x = 635 um, but
+the enable logic that merges tbl_done with the AXI write decode stands
+halfway to the register file in the south-west corner, so the path crosses
+the die twice: 790 ps of data path, three segments of 170 to 190 um, on the
+tree (-181.9 ps). A trial that moved the tbl_done flop to the centre of its
+271 endpoint registers was dropped, because the centre lies beside the flop
+already. Placing the merging logic beside the registers is open.
+
+Run 20 was stopped in detailed routing once run 22 had passed it.
+
+Run 21: the tree changes (a750078)
+----------------------------------
+
+Run 21 took run 20's placement (to the detail stage) and ran the tree stage
+of a750078; it was stopped after the tree to give its cores to run 22.
+
+- The ``axi_phase`` flop hangs on a buffered branch of 202.3 um from gate 0's
+  input and is padded to its target with 3 pad buffers (577.9 ps against
+  577.4 ps; the plan's 570 ps plus the 7.4 ps by which the gates came late).
+  In run 18 it took 30 pad buffers at the root.
+- Pad chains in chain order: after legalization 3 groups left their window
+  and were padded again (free7, smp7 and smp7_lane; run 18: 33 groups), and
+  the lanes' smp_clk pins ended at 540.0 to 555.2 ps against 547.4 ps.
+
+Run 22: strobes across the lanes, the clock routed first (3f89c27)
+-----------------------------------------------------------------
+
+Run 22 took run 20's placement to the stitch stage and ran the repair stage
+onward at 3f89c27, the ECO with the slew mend of 1cc0548.
+
+Strobes. The repair stage makes each strobe's port buffer a BUFx16f (SLVT)
+at the north pin and places the rest of the path beside the gate. On run
+20's placement, with placement estimates at the M6/M7 figures of 15 ohm and
+0.20 fF per um and the planned clock arrivals:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Strobe slack, estimate (ps)
+     - lanes 0 to 3
+     - lane 4
+     - lane 5
+     - lanes 6 and 7
+   * - run 20's repair stage
+     - 112.2 to 113.1
+     - 75.4
+     - 114.4
+     - 74.7 and 77.9
+   * - run 22's repair stage
+     - 103.9 to 106.0
+     - 108.1
+     - 124.2
+     - 103.6 and 107.9
+
+Clock first. The global routing stage routed the 4,842 clock nets alone
+(global routing in 12 s without overflow, detailed routing to 0 violations),
+and then the signals: no clock net gave up the spaced rule (run 20: 9). Two
+faults showed on the routed clock:
+
+- The clock's own detailed routing put the western 177 um of
+  ``clk_trunk_3_out`` on M2 (176.7 um on M6 for the eastern half). Extracted
+  before the ECO, gates 0 to 3 came at 514.5 to 518.3 ps and gates 4 to 7 at
+  446.1 to 448.7 ps, lane pins 0 to 3 at 547.9 to 552.1 ps and 4 to 7 at
+  479.5 to 482.5 ps, the core_clk registers at 612.8 ps (every 16th) and the
+  axi_clk registers at 766.1 ps.
+- Only 2,177 of the 4,842 routed clock nets kept their wires to the end of
+  the stage; 11 of the 14 H-tree nets lost theirs and were routed with the
+  signals.
+
+The ECO then repaired on that skew: before it, setup -96.7 ps (func slow),
+hold -60.8 and -70.6 ps (func), -127.0 and -125.2 ps (shift). The slew mend
+took the 52 slew misses that repair_design left to 3 (9 drivers sized up, 8
+buffers). Hold mending put 1,814 delay buffers in six rounds and still left
+388 endpoints under the margin, 244 of them lane and SRAM input pins, which
+it leaves to the report; the hold misses come from the 70 ps between the two
+halves of the tree.
+
+Run 23: the clock's cells fixed (c29371f)
+-----------------------------------------
+
+Run 23 took run 22's tree and ran global routing at c29371f, which fixes the
+clock's buffers and gates in place between the clock's routing and the
+stage's end. 2,184 clock nets kept their wires (run 22: 2,177), the same 11
+H-tree nets among those that lost them, and the trunk had the same 177 um
+on M2. So legalization does not take the wires off; the cause is open.
+Global routes: -251.5 ps before repair, -9.7 ps (TNS -67.6 ps) after it
+(flow; clock nets without global routes are estimated as placed). Run 23
+was stopped at the start of its ECO. Routing the clock first is switched off
+(9906215).
+
+Run 24: run 22's tree, the clock routed with the signals (9906215)
+-----------------------------------------------------------------
+
+Run 24 took run 22's tree and ran global routing onward at 9906215.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global routes (flow)
+     - Run 20
+     - Run 24
+   * - before repair
+     - -266.7 ps / -120.0 ns
+     - -289.1 ps / -116.2 ns
+   * - after repair
+     - -84.2 ps / -14.7 ns
+     - -197.3 ps / -25.5 ns
+   * - spaced rule given up (GRT-0273)
+     - 9 nets
+     - 5 nets
+
+After repair the worst paths on run 24's global routes are the engine's
+response level to lanes 0 and 1 (-197.3 and -126.5 ps), the table data
+enables (-109.9 ps) and the strobes of lanes 0 to 4 (-51.0 to -20.5 ps): on
+the global routes' estimate the strobe wire across the lane is slower than
+on the M6/M7 figures above.
