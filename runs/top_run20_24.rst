@@ -108,6 +108,45 @@ faults showed on the routed clock:
   the stage; 11 of the 14 H-tree nets lost theirs and were routed with the
   signals.
 
+The global route's guide of ``clk_trunk_3_out`` lies on M6 over its whole
+length (356.8 um), so the detailed router left the guide for the 177 um on
+M2. Why is open.
+
+Where the clock's own routing held, it met the plan. The routed check of
+the final database (``flow/top/check_clock_plan.tcl``, SS, extracted; table
+in ``runs/top22_clock_plan_routed.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rows (ps)
+     - Run 18
+     - Run 22
+   * - gates 0 to 3
+     - 428.4 to 432.5
+     - 513.3 to 516.8 (the M2 trunk)
+   * - gates 4 to 7
+     - 466.1 to 470.2
+     - 444.7 to 447.1
+   * - lane pins 4 to 7
+     - 499.7 to 503.4
+     - 478.0 to 481.1
+   * - store pins 4 to 7
+     - 576.2 to 581.0
+     - 554.0 to 558.8
+   * - delay-line ends outside 515 to 565
+     - 3 (up to 592.7)
+     - 2 (565.2 and 574.3)
+   * - AXI port registers, mean / outside
+     - 681.7 / 66 of 104
+     - 702.8 / 7 of 90
+   * - axi_phase flop
+     - 573.5
+     - 640.8 (behind gate 0)
+   * - misses in all
+     - 482
+     - 290
+
 The ECO then repaired on that skew: before it, setup -96.7 ps (func slow),
 hold -60.8 and -70.6 ps (func), -127.0 and -125.2 ps (shift). The slew mend
 took the 52 slew misses that repair_design left to 3 (9 drivers sized up, 8
