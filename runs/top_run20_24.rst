@@ -155,6 +155,61 @@ buffers). Hold mending put 1,814 delay buffers in six rounds and still left
 it leaves to the report; the hold misses come from the 70 ps between the two
 halves of the tree.
 
+Run 22 at sign-off
+~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/columnar_agc.toml --only slack,clocks,electrical``
+on run 22's final database (``build/signoff/top22-timing``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 18
+     - Run 22
+   * - func setup, SS
+     - -246.1 ps, 92 endpoints, TNS -3.02 ns
+     - -144.9 ps, 129 endpoints, TNS -7.11 ns
+   * - func setup, TT / FF
+     - -62.2 ps / +36.5 ps
+     - +24.2 ps / +36.4 ps
+   * - DFE words into the output bank (worst)
+     - -145.7 ps
+     - +14.3 ps
+   * - strobe to gate, lanes 0 to 7
+     - -18.5 to +13.7 ps
+     - +11.1 (lane 4), +22.6 (6), +28.8 (5), +58.8 (7), +85.2 to +108.0 (0 to 3)
+   * - func hold, SS / TT / FF
+     - +13.6 / -1.9 / -13.7 ps
+     - +8.4 / -13.9 / -30.8 ps (173 endpoints at FF)
+   * - shift hold, SS / TT / FF
+     - +5.8 / -1.9 / -14.1 ps
+     - -9.6 / -21.5 / -38.4 ps (275 endpoints at FF)
+   * - axi_phase output hold, FF (func / shift)
+     - -45.1 / -66.3 ps
+     - passes
+   * - port registers off the core_clk mean, SS / TT / FF
+     - 52.8 / 75.0 / 107.5 ps (47 of 606 over at FF)
+     - 72.8 / 74.7 / 80.0 ps (5, 5 and 6 of 606 over, the gate control's
+       armed registers behind the late gates 0 to 3)
+   * - slew over 0.32 ns, SS / TT / FF
+     - 62 / 2 / 0 pins
+     - 11 / 1 / 1 pins (worst 0.369 ns at an ECO slew buffer's input;
+       0.326 ns at clk_htree_1_183_1/A, the trunk's M2 leg)
+   * - clock-pin slew (limit 60 ps)
+     - passes
+     - passes (52.6 ps)
+
+The setup misses at SS: 69 power_sync registers of carrier 0 behind
+``u_clock_reset/lane_rst_n[7]`` (-144.9 ps), 14 table data enables
+(``tbl_done``), 13 AXI read data registers behind ``read_addr``, 16 engine
+captures behind the arbiter's grant, and a few strobe-armed, reset-copy and
+status picks. The hold misses at FF are mostly the lanes' inputs from the
+top (``re_sos1`` into lane 1 at -30.8 ps), behind lane pins 0 to 3 that
+arrive 72 to 76 ps late, and scan inputs into lane 0 in shift. So the DFE
+relay, the misplaced mending and the ``axi_phase`` port skew are closed at
+sign-off, and the largest classes left come from the M2 trunk.
+
 Run 23: the clock's cells fixed (c29371f)
 -----------------------------------------
 

@@ -7,13 +7,13 @@ filter before data arrives. It is built in ASAP7 at 1228.8 MHz as eight
 identical lane partitions (`agc_lane`, hardened once) and a top
 (`columnar_agc`) with eight 256x128 TRS stores and two 256x256 filter tables.
 
-![Routed top, top run 18](runs/top18_routed.png)
+![Routed top, top run 22](runs/top22_routed.png)
 
 The design is **not signed off**. The lane partition is routed to GDS at
 its new outline (76.68 x 121.50 um, 58%) and passes every sign-off check
 (SIGNOFF PASS, build/signoff/lane16b, lane run 16, recorded in
 runs/signoff.csv). The top reaches GDS on it in top runs 15, 17 and 18, on
-the RTL of 42bd30f. Run 17 met the clock plan at every gate and lane clock
+the RTL of 42bd30f, and in top run 22 on the RTL with the DFE relay. Run 17 met the clock plan at every gate and lane clock
 pin and put the core_clk and axi_clk registers at 594.9 and 729.9 ps
 (plan 595 and 714), and its ECO moved the clock by at most 1.5 ps. The
 flow now buffers long wires every 100 um, repairs setup on the global
@@ -22,9 +22,12 @@ in the ECO with func and shift at both corners in scenes of their own
 (runs/top_run17_18.rst). What is left at sign-off is listed below and in
 signoff/pending. The DFE words crossed about 700 um at about 1 ps per um
 routed, more than the cycle allows, so the RTL now registers each word
-once on the way (see [RTL freeze](#rtl-freeze)). No top has been built on
-that RTL yet. The table gives every target against its latest measured
-figure, each from the run it names.
+once on the way (see [RTL freeze](#rtl-freeze)); at sign-off on top run
+22 the words keep +14.3 ps. Run 22 also routed the clock ahead of the
+signals, which met the plan on the eastern half of the tree but put 177 um
+of the trunk on M2, so the western gates came about 80 ps late; that step
+is switched off again (runs/top_run20_24.rst). The table gives every
+target against its latest measured figure, each from the run it names.
 
 ## Targets and results
 
@@ -39,9 +42,9 @@ figure, each from the run it names.
 | Top cells, own logic | 48,000 (1.5 x 32,000) | 47,067 | top run 10 synthesis (commit 42bd30f) |
 | Lane setup / hold slack, sign-off | 0 / 0 | +5.0 / +3.8 ps | lane run 16, whole sign-off run `build/signoff/lane16b` (SIGNOFF PASS); lane run 9: +9.5 / +4.9 ps |
 | Top setup slack at placement | -41 ps (5% of the period) | +3.6 ps, TNS 0 | top run 3 ([runs/top_place.rst](runs/top_place.rst)) |
-| Top setup / hold slack after the tree and at global routing | 0 / 0 | top run 18: -62.4 ps after the tree, -266.2 ps at global routing before its setup repair and -108.5 ps after it (TNS -4.5 ns) (open) | top run 18, flow logs ([runs/top_run17_18.rst](runs/top_run17_18.rst)); run 15: -312.9 ps at global routing |
-| Top setup / hold slack, routed | 0 / 0 | top run 18, sign-off: func setup -246.1 ps (SS, 92 endpoints: lane inputs behind misplaced ECO delay buffers, DFE words -145.7 ps, metric requests -72.7 ps, strobes); func hold passes at SS, -13.7 ps at FF; shift hold passes at SS, -14.1 ps at FF; axi_phase output hold -45.1 ps (FF) (open); run 15: -188.6 ps, -56.6 ps (FF), -122.9 ps (shift, SS) | top run 18, slack check of `build/signoff/top18-timing` ([runs/top_run17_18.rst](runs/top_run17_18.rst)); run 17: `top17-timing` |
-| Strobe to gate slack | 30 ps | -18.5 to +13.7 ps, routed (open) | top run 18, sign-off's func setup at SS (`build/signoff/top18-timing`); run 15: worst -10.8 ps |
+| Top setup / hold slack after the tree and at global routing | 0 / 0 | top run 24: -174.5 ps after the tree (TNS -68.2 ns, table data enables), -289.1 ps at global routing before its setup repair and -197.3 ps after it (TNS -25.5 ns) (open) | top runs 22 (tree) and 24 (global routes), flow logs ([runs/top_run20_24.rst](runs/top_run20_24.rst)); run 18: -62.4, -266.2 and -108.5 ps |
+| Top setup / hold slack, routed | 0 / 0 | top run 22, sign-off: func setup -144.9 ps (SS, 129 endpoints, TNS -7.11 ns: power_sync registers behind a lane reset, table data enables, AXI read data, engine captures), passes at TT and FF; func hold +8.4 ps (SS), -30.8 ps (FF, lane inputs behind the late western lane pins); shift hold -38.4 ps (FF); axi_phase output hold passes (open); run 18: -246.1 ps, -13.7 ps (FF), -14.1 ps (shift, FF) | top run 22, slack check of `build/signoff/top22-timing` ([runs/top_run20_24.rst](runs/top_run20_24.rst)); run 18: `top18-timing` |
+| Strobe to gate slack | 30 ps | +11.1 (lane 4), +22.6 (lane 6), +28.8 (lane 5), +58.8 to +108.0 ps (the others), routed (open) | top run 22, sign-off's func setup at SS (`build/signoff/top22-timing`); run 18: -18.5 to +13.7 ps |
 | Lane clock tree insertion | 121 ps (plan), 150 ps limit | core_clk 128.9 ps mean from its pin, skew 19.9 ps; smp_clk 56.9 ps | lane run 16 after its check stage, `scripts/check_insertion.tcl` (lane level) |
 | Clock slew at registers (lane) | 60 ps | 35.8 ps | lane run 9 |
 | Lane outline | 58%, 9,000 to 9,400 um2 | 57.9% expected, 9,316.6 um2 (76.68 x 121.50 um) | lane run 16, sign-off goals in `lane16b` |
@@ -53,7 +56,7 @@ figure, each from the run it names.
 | SLVT share | 35% of cells | 24.0% (lane), 19.5% (top), 23.2% (block), without fill, taps and decap | lane run 9, top run 9, `make check-slvt` |
 | No control output unknown after reset | none | none | `make check-four-state` |
 | Insertion 595 ps, axi_clk 714 ps, skew | see doc/plan.rst | routed, mean of early and late arrivals: core_clk 600.0 ps, the top's own registers 602.5 ps, axi_clk 740.3 ps (pass); skew core_clk 121.0 ps and axi_clk 138.2 ps (miss, 100), smp_clk4 631.1 ps (miss, 595 +- 30), the other sample clocks pass (open) | top run 18, `scripts/check_insertion.tcl` (`build/checks_top18`); run 17: core_clk 596.5 ps, skew 180.0 ps; run 15 (late arrivals): axi_clk 876.6 ps |
-| Routed arrival within 25 ps of the clock plan | 25 ps | top run 17: every gate (439.7 to 454.9 ps) and lane pin (472.8 to 488.2 ps) inside, 242 misses (SRAM branches, delay-line ends, port registers); top run 18: gates 4 to 7 at 466.1 to 470.2 ps and lane pins 5 to 7 up to 503.4 ps outside, 482 misses, most of them output bank port registers (open) | [runs/top17_clock_plan_routed.rst](runs/top17_clock_plan_routed.rst), [runs/top18_clock_plan_routed.rst](runs/top18_clock_plan_routed.rst) (generated by `flow/top/check_clock_plan.tcl`); run 15: 115 misses |
+| Routed arrival within 25 ps of the clock plan | 25 ps | top run 22: gates, lane pins and stores 4 to 7 inside, gates 0 to 3 at 513.3 to 516.8 ps behind the M2 trunk, 290 misses; top run 17: every gate (439.7 to 454.9 ps) and lane pin (472.8 to 488.2 ps) inside, 242 misses; top run 18: 482 misses (open) | [runs/top22_clock_plan_routed.rst](runs/top22_clock_plan_routed.rst), [runs/top17_clock_plan_routed.rst](runs/top17_clock_plan_routed.rst), [runs/top18_clock_plan_routed.rst](runs/top18_clock_plan_routed.rst) (generated by `flow/top/check_clock_plan.tcl`) |
 | Idle power at most 15% of full load | 15% | 12.12% (20.44 of 168.66 mW; routed lane and routed top) | top run 9, `make check-idle-power` |
 | Top static IR drop | 2% | VDD 1.71%, VSS 1.997%, both worst at axi_clk's first branch point | top run 10, sign-off ir in `build/signoff/top-full10` |
 | Scan shift through every chain | all chains | 18 of 18 chains of the routed top, 38,898 scan flops; lane 2 of 2 | top run 9, `make check-scan-shift` |
@@ -66,7 +69,7 @@ finding, the lane from synthesis to GDS with a whole sign-off run (lane
 run 16, at its new outline), and at
 the top the floorplan, power grid and feed points, placement, scan (two
 chains, 8 lockup latches), its clock tree, the scan clock's tree, routing,
-a routed timing ECO stage and GDS (top runs 9, 10, 13, 15 and 18). `CORR_LAGS` is 3
+a routed timing ECO stage and GDS (top runs 9, 10, 13, 15, 18 and 22). `CORR_LAGS` is 3
 (see [runs/lane_size.rst](runs/lane_size.rst)). The project's own checks
 are all written and have run on the routed top (run 9): floorplan,
 four-state reset, gated share, SLVT, idle power, clock-path slew,
@@ -82,15 +85,15 @@ that had nothing left under it, since removed), and levels passes once
 the lane's whole run is current (top-levels).
 
 Open, each with a row in [signoff/pending](signoff/pending): the top's
-timing (top run 18 at sign-off: func setup -246.1 ps, of which the DFE
-words -145.7 ps and lane inputs behind misplaced ECO buffers the rest of the
-worst, hold -13.7 ps and shift hold -14.1 ps at FF), the clocks at the port registers
-(top run 18: port registers up to 52.8 ps off their mean at SS against
-40.7 ps, and the axi_phase flop, planned 25 ps early on 30 pad buffers,
-107.5 ps off at FF; clock-pin slew now passes), slew on long signal nets (62 pins, worst 0.397 ns), the top's clock tree against
-the clock plan (top run 18: 482 misses, gates 4 to 7 about 35 ps late where
-global routing gave up the spaced rule on the eastern H-tree) and the
-insertion skews (core_clk 121.0 ps, axi_clk 138.2 ps against 100), the flat
+timing (top run 22 at sign-off: func setup -144.9 ps at SS, hold -30.8 ps
+and shift hold -38.4 ps at FF), the clocks at the port registers
+(top run 22: 5 or 6 of 606 port registers, the gate control's armed
+registers behind the late western gates, up to 80.0 ps off their mean
+against 40.7 ps; clock-pin slew passes), slew (top run 22: 11 pins at SS,
+worst 0.369 ns), the top's clock tree against
+the clock plan (top run 22: 290 misses, the western half 78 to 96 ps late
+behind 177 um of the trunk that its own detailed routing put on M2) and the
+insertion skews (top run 18: core_clk 121.0 ps, axi_clk 138.2 ps against 100), the flat
 timing of the top with its lanes, the top's outline goal (met by the
 floorplan of runs 15 to 18, not yet signed off) and the top's record, which
 needs a passing whole run. No whole top sign-off run (IR drop, DRC, LVS,
@@ -101,9 +104,10 @@ clock moved at most 1.6 ps through it) and repairs hold in func and shift
 at both corners, then mends what hold repair leaves with delay buffers.
 In run 18 that mending put buffers at the lanes' input pins far from the
 pins and cost those inputs up to 245.7 ps of setup; the stage now leaves
-macro pins alone and places each buffer at its pin, which no run has yet
-used. The next top run, on the RTL with the DFE relay, is the first to
-use the relay placement and the scan swap's fixed flops.
+macro pins alone and places each buffer at its pin, and at sign-off on
+run 22 no lane input misses setup. The ECO also mends slew on the
+extracted parasitics by sizing up drivers or buffering (run 22: 52 slew
+misses after repair_design, 3 after the mend, 11 pins at sign-off).
 
 ## RTL freeze
 
@@ -122,10 +126,10 @@ relay below. Each change after the first freeze came from a routed top run
   check. One mutant was drawn on the bank's load from the relay and was
   caught; no bench run ends a burst in the cycles before a core reset, so
   a mutant that dropped the relay valid bits' reset would likely survive.
-  No top has been built on this RTL yet, so gate-level simulation,
-  equivalence and routed timing have not run on it. The relay placement in
-  `flow/top/gates.tcl` ran once, through the gates stage (328 registers
-  placed). Top runs 17 and 18 below are on the RTL of 42bd30f.
+  Top runs 20 to 24 are built on it (328 relay registers placed by
+  `flow/top/gates.tcl`), and at sign-off on top run 22 the DFE words keep
+  +14.3 ps. Gate-level simulation and equivalence have not run on it.
+  Top runs 17 and 18 are on the RTL of 42bd30f.
 
 - `core_in_reset` is the registered `core_reset_tail` alone, so no path runs
   from the core reset synchronizer's output across the die into the AXI
