@@ -270,4 +270,53 @@ extracted ones. Area is the synthesized cell area.
      -
      -
      - top_run17_18.rst
-
+   * - top run 20
+     - relay RTL from synthesis, relay placement, fixed scan swap and mending (93597ca)
+     - detailed routing, stopped there
+     - -182.0 after the tree, -266.7 global route before repair, -84.2 after it
+     - -14,725.9 global route after repair
+     - -101.0 global route (flow, fast)
+     - 3,073 after 5 iterations
+     -
+     -
+     - top_run20_24.rst
+   * - top run 21
+     - run 20's placement, tree stage of a750078 (axi_phase branch, ordered pad chains)
+     - tree, stopped there
+     - -174.5 after the tree
+     - -68,299.5 after the tree
+     - -94.7 after the tree (flow, fast)
+     -
+     -
+     -
+     - top_run20_24.rst
+   * - top run 22
+     - run 20's placement, repair onward at 3f89c27 (strobes across the lanes, clock routed ahead of the signals), ECO of 1cc0548
+     - GDS; sign-off timing subset top22-timing
+     - -144.9 at sign-off (SS)
+     - -7,110 at sign-off
+     - -30.8 at sign-off (FF), shift -38.4
+     - 0 for the clock alone, 1,955 after 5 iterations with the signals
+     - 0 router violations after the ECO
+     -
+     - top_run20_24.rst, top22_clock_plan_routed.rst
+   * - top run 23
+     - run 22's tree, global routing of c29371f (clock cells fixed)
+     - global routes, stopped at the ECO's start
+     - -251.5 global route before repair, -9.7 after it (clock nets without global routes estimated as placed)
+     - -67.6 global route after repair
+     - -96.6 (flow, fast)
+     -
+     -
+     -
+     - top_run20_24.rst
+   * - top run 24
+     - run 22's tree, global routing onward at 9906215 (clock routed with the signals), ECO of 4e8e475
+     - GDS; sign-off timing subset top24-timing (slack and electrical)
+     - -197.3 global route after repair, -185.2 after the ECO (flow)
+     - -25,490.8 global route after repair
+     - -21.2 (func fast) and -31.1 (shift fast) after the ECO (flow)
+     - 2,370 after 5 iterations
+     - 0 router violations
+     -
+     - top_run20_24.rst, top24_clock_plan_routed.rst

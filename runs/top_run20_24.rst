@@ -249,3 +249,57 @@ response level to lanes 0 and 1 (-197.3 and -126.5 ps), the table data
 enables (-109.9 ps) and the strobes of lanes 0 to 4 (-51.0 to -20.5 ps): on
 the global routes' estimate the strobe wire across the lane is slower than
 on the M6/M7 figures above.
+
+Run 24 from the global routes to GDS: global routing, routing and the ECO
+ran at 9906215, the ECO with the slew mend's buffer placement of 4e8e475.
+Routing left 0 violations. Extracted before the ECO every gate (416.0 to
+453.1 ps), lane pin (449.4 to 486.8 ps), store and table pin lay inside or
+at the edge of its window, with the core_clk registers at 598.2 ps and
+the axi_clk registers at 732.3 ps (every 16th register, flow). The ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO (flow, extracted)
+     - before
+     - after
+   * - func setup, slow
+     - -170.1 ps
+     - -185.2 ps
+   * - func hold, slow / fast
+     - -59.7 / -78.0 ps
+     - +7.6 / -21.2 ps
+   * - shift hold, slow / fast
+     - -77.7 / -122.7 ps
+     - +7.6 / -31.1 ps
+   * - slew misses
+     - 80 after repair_design, 4 after the slew mend
+     - 3
+
+Hold mending took 570 delay buffers and converged (196 endpoints under the
+margin in its first round, 28 in its sixth); the slew mend sized up 6
+drivers and added 9 buffers, and on two nets it added a buffer in each
+round without clearing the miss. The ECO moved the sampled register means
+by +0.5 ps (core_clk) and -3.4 ps (axi_clk).
+
+The ECO's worst setup path is new: ``re_sos5`` into the gate control's
+``armed[5]`` register, -185.2 ps. The repair stage had moved the strobe
+buffer's other loads onto the port buffer's net at the north pin, hold
+repair then put a BUFx2 (RVT) there that drives the whole wire across the
+lane (185.6 ps), and the ECO's mending added five delay buffers on the
+register's input while its setup slack still allowed them. A trial on run
+20's placement that gives those loads a buffer of their own beside the
+gate brought the strobes to 119.2 to 127.0 ps and the armed paths to 35.8
+to 234.4 ps (placement estimate at the M6/M7 figures, run 22's repair
+stage: 49.6 to 250.0 ps); it has not run in a top run and is not in the
+flow.
+
+The routed clock plan of the final database
+(``runs/top24_clock_plan_routed.rst``): every gate (417.5 to 453.0 ps), lane
+clock pin (450.9 to 486.7 ps), store pin (545.3 to 563.4 ps) and table pin
+inside its window, for the first time; delay-line ends 4 and 5 at 575.1
+and 569.4 ps outside; 495 misses in all, all but those two port registers:
+every DFE port register (mean 636.6 ps, +41.6), 52 of 261 coefficient
+registers, the 8 re_ready registers, 103 of 105 AXI port registers (mean
+658.8 ps against 714, while the sampled axi_clk registers stand at
+728.8 ps) and the axi_phase flop (544.7 ps against 560 to 580).
