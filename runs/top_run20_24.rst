@@ -303,3 +303,47 @@ every DFE port register (mean 636.6 ps, +41.6), 52 of 261 coefficient
 registers, the 8 re_ready registers, 103 of 105 AXI port registers (mean
 658.8 ps against 714, while the sampled axi_clk registers stand at
 728.8 ps) and the axi_phase flop (544.7 ps against 560 to 580).
+
+Run 24 at sign-off
+~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/columnar_agc.toml --only slack,electrical`` on run
+24's final database (``build/signoff/top24-timing``); the clocks check was
+not run on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 22
+     - Run 24
+   * - func setup, SS
+     - -144.9 ps, 129 endpoints, TNS -7.11 ns
+     - -185.7 ps, 70 endpoints, TNS -1.56 ns
+   * - func setup, TT / FF
+     - +24.2 / +36.4 ps
+     - -4.7 ps (1 endpoint) / passes
+   * - DFE words (worst)
+     - +14.3 ps
+     - +16.1 ps
+   * - strobe to gate, lanes 0 to 7
+     - +11.1 to +108.0 ps
+     - -6.8 (lane 1), +10.9 (3), +13.6 (5), +16.7 (6), +20.1 (4), +20.4 (2), +42.0 (0), +54.6 (7)
+   * - func hold, SS / TT / FF
+     - +8.4 / -13.9 / -30.8 ps (173 endpoints at FF)
+     - passes / -8.0 / -21.2 ps (22 endpoints at FF)
+   * - shift hold, SS / TT / FF
+     - -9.6 / -21.5 / -38.4 ps (275 endpoints at FF)
+     - passes / -10.0 / -27.6 ps (28 endpoints at FF)
+   * - slew over 0.32 ns, SS / TT / FF
+     - 11 / 1 / 1 pins
+     - 3 / 1 / 0 pins (worst 0.378 ns, u_regs/_38651_/A1)
+
+Run 24's setup misses at SS: the strobe-armed register of lane 5
+(-185.7 ps, above), 21 table data enables, 18 power_sync registers behind
+``lane_rst_n``, 7 engine response levels from the lanes, 12 engine captures
+behind the grant and 4 from lane requests, and single paths into the gate
+enables and the coefficient valid. Its hold misses at FF are register-file
+shadow-to-configuration hops (func) and the strobes into the armed
+registers (shift). With the gates on plan, the strobes keep less than in
+run 22, whose western gates came late: lane 1 misses by 6.8 ps.
