@@ -7,13 +7,13 @@ filter before data arrives. It is built in ASAP7 at 1228.8 MHz as eight
 identical lane partitions (`agc_lane`, hardened once) and a top
 (`columnar_agc`) with eight 256x128 TRS stores and two 256x256 filter tables.
 
-![Routed top, top run 22](runs/top22_routed.png)
+![Routed top, top run 24](runs/top24_routed.png)
 
 The design is **not signed off**. The lane partition is routed to GDS at
 its new outline (76.68 x 121.50 um, 58%) and passes every sign-off check
 (SIGNOFF PASS, build/signoff/lane16b, lane run 16, recorded in
 runs/signoff.csv). The top reaches GDS on it in top runs 15, 17 and 18, on
-the RTL of 42bd30f, and in top run 22 on the RTL with the DFE relay. Run 17 met the clock plan at every gate and lane clock
+the RTL of 42bd30f, and in top runs 22 and 24 on the RTL with the DFE relay. Run 17 met the clock plan at every gate and lane clock
 pin and put the core_clk and axi_clk registers at 594.9 and 729.9 ps
 (plan 595 and 714), and its ECO moved the clock by at most 1.5 ps. The
 flow now buffers long wires every 100 um, repairs setup on the global
@@ -26,7 +26,9 @@ once on the way (see [RTL freeze](#rtl-freeze)); at sign-off on top run
 22 the words keep +14.3 ps. Run 22 also routed the clock ahead of the
 signals, which met the plan on the eastern half of the tree but put 177 um
 of the trunk on M2, so the western gates came about 80 ps late; that step
-is switched off again (runs/top_run20_24.rst). The table gives every
+is switched off again, and run 24, routed with the signals, has every
+gate, lane, store and table clock pin inside its window
+(runs/top_run20_24.rst). The table gives every
 target against its latest measured figure, each from the run it names.
 
 ## Targets and results
