@@ -605,10 +605,9 @@ of a net alike. The steps are these:
    the SRAMs around the crowded channel, which brought gates 4 to 7 about
    35 ps later than gates 0 to 3 (149 um of wire on an 88 um H-tree leg).
    Alone, the clock routes globally in seconds without overflow, and in a
-   trial on top run 18's tree the same leg took 88 um of M6. The clock's
-   buffers and gates are then fixed in place for the rest of the stage, and
-   the signals route around the clock's wires, which the detailed routing
-   stage keeps. A clock net whose pins the stage's repair moves loses its
+   trial on top run 18's tree the same leg took 88 um of M6. The signals
+   then route around the clock's wires, which the detailed routing stage
+   keeps. A clock net whose pins the stage's repair moves loses its
    wires and is routed with the signals. It is off because in top runs 22
    and 23 the clock's own detailed routing put the western 177 um of the
    trunk's last net on M2, which brought gates 0 to 3 70 ps after gates 4

@@ -511,9 +511,10 @@ proc mend_slew {label} {
                 incr changed
                 continue
             }
-            # The buffer stands at the driver and drives the long wire: at
-            # the centre of the loads, in top run 22's ECO, the slow
-            # wire stayed on the buffer's input and each round added another.
+            # The buffer stands at the driver and drives the long wire. At
+            # the centre of the loads (top run 22's ECO) each round added a
+            # buffer to the same two nets without clearing them; at the
+            # driver (top run 24's ECO) it did the same, which is open.
             set box [$driver getBBox]
             insert_buffer -buffer_cell $eco_slew_buffer -load_pins [lmap load $loads {lindex $load 1}] \
                 -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \

@@ -51,24 +51,6 @@ if {$groute_clock_first} {
     }
     set clock_states [clock_net_states]
     puts "groute: [dict size $clock_states] clock nets routed ahead of [llength $aside] signal nets, $clock_markers violations left"
-    # Fix the clock's buffers and gates in place for the rest of the stage
-    # Legalization after repair moved them, and global routing's
-    # incremental update then took the wires off every net of a moved
-    # cell: in top run 22 only 2,177 of the 4,842 routed clock nets kept
-    # their wires, 11 of the 14 H-tree nets among those that lost them.
-    set clock_fixed {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK"} continue
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            set master [$inst getMaster]
-            if {[$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]])} continue
-            if {[$inst getPlacementStatus] ne "PLACED"} continue
-            $inst setPlacementStatus FIRM
-            lappend clock_fixed $inst
-        }
-    }
-    puts "groute: [llength $clock_fixed] clock cells fixed in place"
 }
 
 # Route with the overflow that a few iterations leave
@@ -122,10 +104,10 @@ if {$groute_repair_timing} {
 
 # Take the wires off the clock nets whose pins moved, and count the clock
 # nets that the stage left without wires
+# Top run 22 kept the wires of 2,177 of its 4,842 routed clock nets to this
+# point; top run 23, with the clock's cells fixed for the stage, kept 2,184,
+# so legalization is not what takes them off, and the cells stay free.
 if {$groute_clock_first} {
-    foreach inst $clock_fixed {
-        $inst setPlacementStatus PLACED
-    }
     set kept 0
     set unrouted 0
     set bare 0

@@ -44,7 +44,7 @@ set eco_port_exclude {core_rst_n axi_rst_n}
 # Slew, capacitance and fan-out repair after setup repair (1) or not (0)
 set eco_repair_design 1
 # Slew mend on the extracted parasitics: rounds (0 for none), and the
-# buffer put before a failing net's loads where its driver cannot be
+# buffer put beside a failing net's driver where the driver cannot be
 # sized up
 set eco_slew_rounds 3
 set eco_slew_buffer BUFx4f_ASAP7_75t_R

@@ -44,7 +44,7 @@ target against its latest measured figure, each from the run it names.
 | Top cells, own logic | 48,000 (1.5 x 32,000) | 47,067 | top run 10 synthesis (commit 42bd30f) |
 | Lane setup / hold slack, sign-off | 0 / 0 | +5.0 / +3.8 ps | lane run 16, whole sign-off run `build/signoff/lane16b` (SIGNOFF PASS); lane run 9: +9.5 / +4.9 ps |
 | Top setup slack at placement | -41 ps (5% of the period) | +3.6 ps, TNS 0 | top run 3 ([runs/top_place.rst](runs/top_place.rst)) |
-| Top setup / hold slack after the tree and at global routing | 0 / 0 | top run 24: -174.5 ps after the tree (TNS -68.2 ns, table data enables), -289.1 ps at global routing before its setup repair and -197.3 ps after it (TNS -25.5 ns) (open) | top runs 22 (tree) and 24 (global routes), flow logs ([runs/top_run20_24.rst](runs/top_run20_24.rst)); run 18: -62.4, -266.2 and -108.5 ps |
+| Top setup / hold slack after the tree and at global routing | 0 / 0 | top runs 22 and 24 (one tree): -174.5 ps after the tree (TNS -68.2 ns, table data enables); run 24: -289.1 ps at global routing before its setup repair and -197.3 ps after it (TNS -25.5 ns) (open) | top runs 22 (tree) and 24 (global routes), flow logs ([runs/top_run20_24.rst](runs/top_run20_24.rst)); run 18: -62.4, -266.2 and -108.5 ps |
 | Top setup / hold slack, routed | 0 / 0 | top run 24, sign-off: func setup -185.7 ps (SS, 70 endpoints, TNS -1.56 ns: a strobe-armed register behind a hold buffer on the strobe's wire, table data enables, power_sync registers behind a lane reset, engine captures and response levels), -4.7 ps at TT, passes at FF; func hold passes at SS, -21.2 ps at FF (22 endpoints); shift hold passes at SS, -27.6 ps at FF (28 endpoints); axi_phase output hold passes (open); run 22: -144.9 ps (TNS -7.11 ns), -30.8 ps and -38.4 ps (FF); run 18: -246.1 ps, -13.7 ps and -14.1 ps (FF) | top run 24, slack check of `build/signoff/top24-timing`; run 22: `top22-timing` ([runs/top_run20_24.rst](runs/top_run20_24.rst)); run 18: `top18-timing` |
 | Strobe to gate slack | 30 ps | top run 24 (gates on plan): -6.8 ps (lane 1), +10.9 to +20.4 ps (lanes 2 to 6), +42.0 and +54.6 ps (lanes 0 and 7); top run 22 (western gates 80 ps late): +11.1 to +108.0 ps (open) | sign-off's func setup at SS, `build/signoff/top24-timing` and `top22-timing`; run 18: -18.5 to +13.7 ps |
 | Lane clock tree insertion | 121 ps (plan), 150 ps limit | core_clk 128.9 ps mean from its pin, skew 19.9 ps; smp_clk 56.9 ps | lane run 16 after its check stage, `scripts/check_insertion.tcl` (lane level) |
