@@ -255,9 +255,14 @@ proc clock_net_pins {names} {
 # Route globally again
 # Repair re-estimates each net that it changes from the global routes, and
 # those kept in the routed database miss pins of some nets (RSZ-0074 on top
-# run 9), so fresh ones are made. They serve the changed nets alone: the
-# detailed wires of every other net stay.
-global_route -congestion_iterations $groute_iterations -allow_congestion
+# run 9), so fresh ones are made. Every signal net is routed again in
+# detail from them below, so the worst nets go to the upper layers by
+# their wire resistance, as in the global routing stage. Top run 24's ECO
+# routed without that, and lane
+# 0's response level, 363 um on M6 before, came back on M2 and M3 behind
+# three new wire buffers (-16.9 ps before the ECO, -109.0 ps at sign-off).
+global_route -congestion_iterations $groute_iterations -allow_congestion \
+    -resistance_aware -critical_nets_percentage $critical_nets_percentage
 
 report_eco_timing eco_before
 set clock_groups_before [report_clock_groups eco_before]
@@ -358,6 +363,121 @@ proc balance_port_clocks {} {
     close $report
 }
 
+# Strobe nets, and the nets of the strobe ports ahead of their port buffers
+proc strobe_net {net} {
+    if {[odb::dbBoolProperty_find $net strobe_path] ne "NULL"} {
+        return 1
+    }
+    foreach term [$net getBTerms] {
+        if {[string match re_sos* [$term getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Give each strobe's other loads a buffer beside its gate
+# The port buffer drives the wire across the lane to the enable logic
+# beside the gate. Its other loads, the lane's strobe pin and the gate
+# control's armed logic, hung on the same wire: on top run 24 lane 1's
+# strobe net ran 240 um on M6 and M7 to its three loads, and the strobe
+# met its gate by -6.8 ps at sign-off against +30 ps. They move to a
+# buffer that stands beside the path's first cell after the port buffer,
+# so the port buffer drives the wire to the gate alone. The new net is
+# no strobe net, so hold repair may delay it.
+proc split_strobe_loads {} {
+    global block eco_strobe_side_buffer
+    set master [[ord::get_db] findMaster $eco_strobe_side_buffer]
+    if {$master eq "NULL"} {
+        error "eco: no master $eco_strobe_side_buffer"
+    }
+    set split 0
+    for {set k 0} {$k < 8} {incr k} {
+        set gate [gate_of [instance u_lane$k] core_clk]
+        set enable "[$gate getName]/ENA"
+        set path_end [lindex [find_timing_paths -from [get_ports re_sos$k] -to [get_pins $enable] -path_delay max -scenes slow] 0]
+        if {$path_end eq ""} {
+            error "eco: no path from re_sos$k to $enable"
+        }
+        set pins [[$path_end path] pins]
+        if {[get_full_name [lindex $pins end]] eq "re_sos$k"} {
+            set pins [lreverse $pins]
+        }
+        set cells {}
+        foreach pin $pins {
+            if {[string first / [get_full_name $pin]] < 0} continue
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            if {$inst ne $gate && [lsearch -exact $cells $inst] < 0} {
+                lappend cells $inst
+            }
+        }
+        if {[llength $cells] < 2} {
+            error "eco: re_sos$k reaches $enable through [llength $cells] cells, expected a port buffer and the enable logic"
+        }
+        lassign $cells port_cell next
+        set port_net [[$port_cell findITerm Y] getNet]
+        set others [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] && [$iterm getInst] ne $next ? $iterm : [continue]}}]
+        if {![llength $others]} {
+            puts "eco: re_sos$k port buffer [$port_cell getName] drives [$next getName] alone"
+            continue
+        }
+        set name eco_strobe_side_$k
+        set inst [odb::dbInst_create $block $master $name]
+        if {$inst eq "NULL"} {
+            error "eco: cannot create $name"
+        }
+        set output [odb::dbNet_create $block ${name}_out]
+        [$inst findITerm A] connect $port_net
+        [$inst findITerm Y] connect $output
+        move_pins $others $output
+        lassign [$next getLocation] x y
+        $inst setLocation [expr {$x - [$master getWidth]}] $y
+        $inst setPlacementStatus PLACED
+        incr split
+        puts "eco: re_sos$k [llength $others] loads of [$port_net getName] moved to $name beside [$next getName]"
+    }
+    return $split
+}
+
+# Take the buffers that hold repair put on strobe nets off again
+# Hold repair works with the strobe nets freed (repair_timing stops on
+# held nets, see query.tcl). On top run 24 it put a BUFx2 between re_sos5
+# and its port buffer, and a second one, 70 um from the loads, on the
+# wire across the lane, and the armed register missed setup by -185.7 ps
+# at sign-off. Each new buffer whose input or output is a strobe net goes;
+# its loads return to its input net. The armed registers' hold is then
+# left to the mend at their own pins below, and the lane's strobe pin
+# hangs behind the side buffer.
+proc strip_strobe_buffers {before} {
+    global block
+    set removed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] || [string match eco_strobe_side_* $name]} continue
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm Y] getNet]
+        if {$input eq "NULL" || $output eq "NULL"} continue
+        if {![strobe_net $input] && ![strobe_net $output]} continue
+        if {[llength [$output getBTerms]]} {
+            error "eco: buffer $name drives a port"
+        }
+        set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[odb::dbBoolProperty_find $output strobe_path] ne "NULL" && [odb::dbBoolProperty_find $input strobe_path] eq "NULL"
+            && ![llength [$input getBTerms]]} {
+            odb::dbBoolProperty_create $input strobe_path 1
+        }
+        [$inst findITerm A] disconnect
+        [$inst findITerm Y] disconnect
+        move_pins $loads $input
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        lappend removed $name
+    }
+    puts "eco: [llength $removed] buffers taken off strobe nets: [join $removed {, }]"
+    return [llength $removed]
+}
+
 # Record the clock nets and the placement before repair
 set clock_nets [clock_network_nets]
 set clock_pins_before [clock_net_pins [dict keys $clock_nets]]
@@ -385,6 +505,9 @@ puts "eco: [llength $held] clock cells held from repair"
 # bounded number of passes, since the routed top has thousands of
 # endpoints near zero and each pass retimes the whole design.
 global_route -start_incremental
+hold_strobe_nets 0
+split_strobe_loads
+hold_strobe_nets 1
 balance_port_clocks
 # Setup repair sizes, swaps and clones but neither adds nor removes
 # buffers. Buffer removal rates each move on a tree built from the net's
@@ -415,7 +538,10 @@ sta::set_cmd_scene [sta::find_scene slow]
 if {$eco_repair_design} {
     set instances_before_design [llength [$block getInsts]]
     estimate_parasitics -placement
-    if {[catch {repair_design -max_wire_length $max_wire_length} message]} {
+    # No wire length limit: the nets are routed, and on top run 24 the
+    # limit split 31 long nets whose routes ran on M6 and M7, and their new
+    # segments were routed again on M2 and M3.
+    if {[catch {repair_design} message]} {
         puts "eco: repair_design stopped: $message"
     }
     read_routed $report_dir/eco/before.spef
@@ -544,21 +670,22 @@ if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco
     -max_buffer_percent $eco_max_buffer_percent} message]} {
     puts "eco: hold repair stopped: $message"
 }
+strip_strobe_buffers $states_before
 hold_strobe_nets 1
 
 # Mend the hold endpoints that repair leaves
 # Hold repair stops on a few scan hops and port inputs (RSZ-0064): in a
 # trial on top run 15's routed database it left 54 ps on register-file
-# scan inputs at the fast corner. Each endpoint still failing in any
-# scene takes a delay buffer at its own pin, round after round, as long as
-# its setup slack keeps the buffer's delay and the margin. Output ports and
-# macro pins are left to the report.
+# scan inputs at the fast corner. Each endpoint under the mend margin in
+# any scene takes a delay buffer at its own pin, round after round, as long
+# as its setup slack keeps the buffer's delay and the margin. Output ports
+# and macro pins are left to the report.
 set mended 0
 for {set round 1} {$round <= $eco_mend_rounds} {incr round} {
     set failing [dict create]
     foreach scene [get_scenes] {
         foreach path_end [find_timing_paths -path_delay min -scenes $scene -group_path_count $eco_mend_count \
-                              -endpoint_path_count 1 -slack_max $eco_hold_margin] {
+                              -endpoint_path_count 1 -slack_max $eco_mend_margin] {
             dict set failing [get_full_name [$path_end pin]] [$path_end pin]
         }
     }

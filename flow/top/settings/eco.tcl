@@ -4,8 +4,13 @@
 # (settings/groute.tcl, settings/route.tcl).
 
 # Repair margins on the extracted parasitics, in ps
+# Hold repair's margin, and the mend's below, stand for the routed wires
+# that the stage cannot see before it routes: a net that a hold buffer
+# splits keeps its whole routed wire in the timing until the end. Top run
+# 24's ECO left register file hops at -21.2 ps at FF with margins of 5 ps.
 set eco_setup_margin 5
-set eco_hold_margin 5
+set eco_hold_margin 10
+set eco_mend_margin 25
 # Share of the failing setup endpoints that setup repair works on, in
 # percent (0 is the worst alone)
 set eco_repair_tns 100
@@ -53,3 +58,7 @@ set eco_slew_buffer BUFx4f_ASAP7_75t_R
 set eco_clock_reroute_nets {}
 # Registers sampled for the mean clock arrival, every nth in name order
 set eco_clock_sample_step 16
+
+# Buffer beside each gate that drives a strobe's loads other than its
+# enable logic (the lane's strobe pin and the armed logic)
+set eco_strobe_side_buffer BUFx4f_ASAP7_75t_SL
