@@ -2,6 +2,10 @@
 
 source [file join [file dirname [info script]] .. common asap7.tcl]
 set report_dir $::env(REPORT_DIR)
+# The stage runs twice: as eco, and as eco2 on the first round's routed
+# database (settings/eco2.tcl). Each round reports under its own name.
+set eco_stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "eco"}]
+set eco_dir $report_dir/$eco_stage
 
 # Extract the routed layout
 # Extraction drops the router's patches from the database, so the routed
@@ -12,8 +16,8 @@ set report_dir $::env(REPORT_DIR)
 # reference put the coefficient outputs 107 to 141 ps off sign-off's hold
 # on top run 15.
 proc start_extraction {db file} {
-    global platform_dir report_dir
-    set script $report_dir/eco/extract.tcl
+    global platform_dir report_dir eco_dir
+    set script $eco_dir/extract.tcl
     set channel [open $script w]
     puts $channel "read_db $db"
     puts $channel "define_process_corner -ext_model_index 0 X"
@@ -22,13 +26,13 @@ proc start_extraction {db file} {
     puts $channel "close \[open $file.done w\]"
     close $channel
     file delete -force $file $file.done
-    return [exec openroad -no_init -exit -threads [ord::thread_count] $script > $report_dir/eco/extract.log 2>@1 &]
+    return [exec openroad -no_init -exit -threads [ord::thread_count] $script > $eco_dir/extract.log 2>@1 &]
 }
 
 # Wait for the extraction session; a session that ends without its mark
 # has failed
 proc wait_extraction {pid file} {
-    global report_dir
+    global report_dir eco_dir
     for {set waited 0} {$waited < 3600} {incr waited 5} {
         if {[file exists $file.done]} {
             return
@@ -46,15 +50,15 @@ proc wait_extraction {pid file} {
             if {[file exists $file.done]} {
                 return
             }
-            error "eco: the extraction session ended without writing $file (see $report_dir/eco/extract.log)"
+            error "eco: the extraction session ended without writing $file (see $eco_dir/extract.log)"
         }
         after 5000
     }
     error "eco: the extraction session did not finish within an hour"
 }
 
-file mkdir $report_dir/eco
-set stage_parasitics $report_dir/eco/before.spef
+file mkdir $eco_dir
+set stage_parasitics $eco_dir/before.spef
 wait_extraction [start_extraction $::env(INPUT_DB) $stage_parasitics] $stage_parasitics
 
 # Time scan shift beside the functional mode
@@ -84,8 +88,89 @@ proc read_routed {file} {
     }
 }
 
+# Read the extracted parasitics of the nets that the repair has not changed
+# A net that a buffer splits keeps its extracted wire to the loads that it
+# lost, and its new loads have no node in it. On top run 24's ECO the
+# slew mend then saw the whole wire on the driver of each buffer that it
+# put in, and added another in each round on the same two nets. Nets
+# whose pins differ from the extracted ones are left out of the file that
+# is read, and keep the placement estimate made before it.
+proc filter_spef {in out skip} {
+    set input [open $in]
+    set output [open $out w]
+    fconfigure $input -buffersize 1048576
+    fconfigure $output -buffersize 1048576
+    set names [dict create]
+    set in_map 0
+    set in_net 0
+    set dropping 0
+    set dropped 0
+    while {[gets $input line] >= 0} {
+        if {$in_net && [string match {\*END*} $line]} {
+            set in_net 0
+            if {$dropping} {
+                set dropping 0
+                continue
+            }
+        }
+        if {$dropping} continue
+        if {$line eq "*NAME_MAP"} {
+            set in_map 1
+        } elseif {$in_map && [regexp {^(\*[0-9]+) (\S+)$} $line -> id name]} {
+            dict set names $id $name
+        } elseif {[string match {\**} $line]} {
+            set in_map 0
+        }
+        if {[string match {\*D_NET *} $line]} {
+            set in_net 1
+            set id [lindex [split $line] 1]
+            if {![dict exists $names $id]} {
+                error "eco: net $id of $in is not in its name map"
+            }
+            if {[dict exists $skip [dict get $names $id]]} {
+                set dropping 1
+                incr dropped
+                continue
+            }
+        }
+        puts $output $line
+    }
+    close $input
+    close $output
+    if {$in_net} {
+        error "eco: $in ends inside a net"
+    }
+    if {![dict size $names]} {
+        error "eco: $in has no name map"
+    }
+    return $dropped
+}
+
+proc read_routed_current {file} {
+    global block signal_pins_before clock_pins_before eco_dir eco_estimate_changed
+    if {!$eco_estimate_changed} {
+        read_routed $file
+        return
+    }
+    set skip [dict create]
+    dict for {name pins} [dict merge $signal_pins_before $clock_pins_before] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [lsort [lmap iterm [$net getITerms] {iterm_name $iterm}]] ne $pins} {
+            dict set skip $name 1
+        }
+    }
+    if {![dict size $skip]} {
+        read_routed $file
+        return
+    }
+    set current $eco_dir/current.spef
+    set dropped [filter_spef $file $current $skip]
+    read_routed $current
+    puts "eco: [dict size $skip] nets changed, $dropped of them left out of the extracted parasitics and estimated from placement"
+}
+
 proc report_eco_timing {stage} {
-    global report_dir
+    global report_dir eco_dir
     sta::worst_slack_cmd max
     foreach scene [get_scenes] {
         puts [format "timing: %s %s setup WNS %.1f ps, hold WNS %.1f ps" $stage $scene \
@@ -240,8 +325,8 @@ proc instance_states {} {
     return $states
 }
 
-# Pins of each clock net, by name
-proc clock_net_pins {names} {
+# Pins of each net, by name
+proc net_pins {names} {
     global block
     set pins [dict create]
     foreach name $names {
@@ -264,8 +349,8 @@ proc clock_net_pins {names} {
 global_route -congestion_iterations $groute_iterations -allow_congestion \
     -resistance_aware -critical_nets_percentage $critical_nets_percentage
 
-report_eco_timing eco_before
-set clock_groups_before [report_clock_groups eco_before]
+report_eco_timing ${eco_stage}_before
+set clock_groups_before [report_clock_groups ${eco_stage}_before]
 
 # Balance the clock at the port registers
 # Sign-off wants every register at a port within 5% of the period of its
@@ -295,11 +380,11 @@ proc port_registers {} {
 }
 
 proc balance_port_clocks {} {
-    global block eco_port_clocks eco_clock_pad_buffer eco_clock_pad_step eco_port_spread_share report_dir
+    global block eco_port_clocks eco_clock_pad_buffer eco_clock_pad_step eco_port_spread_share report_dir eco_dir
     set registers [port_registers]
     # Reading the parasitics left the arrivals to be found
     sta::worst_slack_cmd max
-    set report [open $report_dir/eco/port_clocks.rpt w]
+    set report [open $eco_dir/port_clocks.rpt w]
     set line "eco: [llength $registers] port registers"
     puts $line
     puts $report $line
@@ -480,8 +565,210 @@ proc strip_strobe_buffers {before} {
 
 # Record the clock nets and the placement before repair
 set clock_nets [clock_network_nets]
-set clock_pins_before [clock_net_pins [dict keys $clock_nets]]
+set clock_pins_before [net_pins [dict keys $clock_nets]]
+# Pins of the signal nets as extracted: a net whose pins change takes its
+# parasitics from placement (read_routed_current), and the second round
+# routes again only the nets whose pins changed
+set signal_pins_before [net_pins [lmap net [$block getNets] {expr {[$net isSpecial] || [dict exists $clock_nets [$net getName]] ? [continue] : [$net getName]}}]]
 set states_before [instance_states]
+
+# Bring core_clk's port registers within reach of the clock's mean
+# Sign-off wants every port register within 5% of the period of its
+# clock's mean arrival over all its registers. On top run 24 the output
+# bank's DFE words hung on the tree of gate 7's ungated flops, whose leaf
+# balancing had put two pad buffers in front of each of their leaves, and
+# 93 of 606 port registers lay over the limit at SS (DFE words up to
+# 47 ps late, armed[7] 71 ps late, the axi_phase flop 54 ps early). A
+# late register's leaf loses pad buffers, nearest the leaf first, until
+# the register lies eco_port_guard inside the limit; an early register's
+# leaf buffer takes pad buffers in front of it, where the leaf drives
+# port registers only. A leaf is changed only where every register on it
+# keeps the setup (late) or hold (early) slack that the change costs, with
+# the repair margin.
+proc clock_mean {clock} {
+    global block
+    set sum 0.0
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![register_cell $inst] || [$inst findITerm CLK] eq "NULL"} continue
+        set times [slow_arrivals "[$inst getName]/CLK"]
+        if {[dict exists $times $clock]} {
+            set sum [expr {$sum + [dict get $times $clock]}]
+            incr count
+        }
+    }
+    if {!$count} {
+        error "eco: no register has a $clock arrival"
+    }
+    return [list [expr {$sum / $count}] $count]
+}
+
+proc pads_before {leaf} {
+    set pads {}
+    set net [[$leaf findITerm A] getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match clk_pad_* [[$driver getInst] getName]]} break
+        set pad [$driver getInst]
+        if {[llength [loads_of $net]] != 1} break
+        lappend pads $pad
+        set net [[$pad findITerm A] getNet]
+    }
+    return $pads
+}
+
+proc worst_slack {iterms kind} {
+    set worst ""
+    foreach iterm $iterms {
+        set inst [$iterm getInst]
+        foreach term [$inst getITerms] {
+            if {![$term isInputSignal] || [[$term getMTerm] getName] eq "CLK" || [$term getNet] eq "NULL"} continue
+            set slack [get_property [sta::find_pin [iterm_name $term]] [expr {$kind eq "setup" ? "slack_max" : "slack_min"}]]
+            if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
+                set worst $slack
+            }
+        }
+    }
+    return [expr {$worst eq "" ? 1e9 : $worst}]
+}
+
+proc mend_port_clocks {} {
+    global block eco_port_clock eco_port_guard eco_setup_margin eco_hold_margin eco_clock_pad_buffer eco_clock_pad_step eco_dir
+    set clock $eco_port_clock
+    sta::worst_slack_cmd max
+    lassign [clock_mean $clock] mean count
+    set period [get_property [get_clocks $clock] period]
+    set limit [expr {0.05 * $period}]
+    set report [open $eco_dir/port_clock_mend.rpt w]
+    set ports [dict create]
+    set port_list [port_registers]
+    foreach inst $port_list {
+        dict set ports [$inst getName] 1
+    }
+    set line [format "eco: %s mean %.1f ps over %d registers, port registers within %.1f ps, aimed %.1f ps inside" $clock $mean $count $limit $eco_port_guard]
+    puts $line
+    puts $report $line
+    # Port registers off the mean, by leaf buffer
+    set late [dict create]
+    set early [dict create]
+    set early_registers [dict create]
+    foreach inst $port_list {
+        set pin [$inst findITerm CLK]
+        set times [slow_arrivals "[$inst getName]/CLK"]
+        if {![dict exists $times $clock]} continue
+        set offset [expr {[dict get $times $clock] - $mean}]
+        set leaf [[[$pin getNet] getFirstOutput] getInst]
+        if {$offset > $limit - $eco_port_guard} {
+            dict set late [$leaf getName] [expr {max($offset - $limit + $eco_port_guard, [expr {[dict exists $late [$leaf getName]] ? [dict get $late [$leaf getName]] : 0}])}]
+        } elseif {$offset < -$limit + $eco_port_guard} {
+            set shortfall [expr {-$limit + $eco_port_guard - $offset}]
+            dict set early [$leaf getName] [expr {max($shortfall, [expr {[dict exists $early [$leaf getName]] ? [dict get $early [$leaf getName]] : 0}])}]
+            dict set early_registers $inst $shortfall
+        }
+    }
+    set removed 0
+    set added 0
+    dict for {name excess} $late {
+        set leaf [$block findInst $name]
+        set sinks [loads_of [[$leaf findITerm Y] getNet]]
+        set pads [pads_before $leaf]
+        set cut {}
+        set gain 0.0
+        foreach pad $pads {
+            if {$gain >= $excess} break
+            set delay [expr {[arrival "[$pad getName]/Y" $clock] - [arrival "[$pad getName]/A" $clock]}]
+            lappend cut $pad
+            set gain [expr {$gain + $delay}]
+        }
+        set slack [worst_slack $sinks setup]
+        if {![llength $cut] || $gain < $excess || $slack < $gain + $eco_setup_margin} {
+            set line [format "eco: %s leaf %s %.1f ps late, %d pad buffers in front worth %.1f ps, setup slack %.1f ps: left" \
+                $clock $name $excess [llength $pads] $gain $slack]
+            puts $line
+            puts $report $line
+            continue
+        }
+        foreach pad $cut {
+            set input [[$pad findITerm A] getNet]
+            set output [[$pad findITerm Y] getNet]
+            set loads [loads_of $output]
+            [$pad findITerm A] disconnect
+            [$pad findITerm Y] disconnect
+            move_pins $loads $input
+            odb::dbInst_destroy $pad
+            odb::dbNet_destroy $output
+            incr removed
+        }
+        set line [format "eco: %s leaf %s %.1f ps late, %d of its pad buffers removed (%.1f ps), setup slack %.1f ps" \
+            $clock $name $excess [llength $cut] $gain $slack]
+        puts $line
+        puts $report $line
+    }
+    dict for {name shortfall} $early {
+        set leaf [$block findInst $name]
+        set sinks [loads_of [[$leaf findITerm Y] getNet]]
+        set others [llength [lmap iterm $sinks {expr {[dict exists $ports [[$iterm getInst] getName]] ? [continue] : 1}}]]
+        set slack [worst_slack $sinks hold]
+        set count [expr {int(ceil($shortfall / $eco_clock_pad_step))}]
+        if {$others} {
+            # The leaf's other sinks keep their clock: each early port
+            # register on it takes pad buffers at its own clock pin.
+            foreach iterm $sinks {
+                set inst [$iterm getInst]
+                if {![dict exists $early_registers $inst]} continue
+                set own [expr {int(ceil([dict get $early_registers $inst] / $eco_clock_pad_step))}]
+                set own_slack [worst_slack [list $iterm] hold]
+                if {$own_slack < $eco_clock_pad_step * $own + $eco_hold_margin} {
+                    set line [format "eco: %s register %s %.1f ps early, hold slack %.1f ps: left" $clock [$inst getName] [dict get $early_registers $inst] $own_slack]
+                    puts $line
+                    puts $report $line
+                    continue
+                }
+                lassign [location_of $inst] x y
+                for {set k 1} {$k <= $own} {incr k} {
+                    set pad [add_buffer $eco_clock_pad_buffer eco_clk_pad_[string map {/ _ \\ {} [ {} ] {} $ _ . _} [$inst getName]]_$k [$iterm getNet] $x $y]
+                    move_pins [list $iterm] [[$pad findITerm Y] getNet]
+                    incr added
+                }
+                set line [format "eco: %s register %s %.1f ps early on leaf %s with %d other sinks, %d pad buffers at its clock pin, hold slack %.1f ps" \
+                    $clock [$inst getName] [dict get $early_registers $inst] $name $others $own $own_slack]
+                puts $line
+                puts $report $line
+            }
+            continue
+        }
+        if {$slack < $eco_clock_pad_step * $count + $eco_hold_margin} {
+            set line [format "eco: %s leaf %s %.1f ps early, hold slack %.1f ps: left" $clock $name $shortfall $slack]
+            puts $line
+            puts $report $line
+            continue
+        }
+        set pin [$leaf findITerm A]
+        lassign [location_of $leaf] x y
+        for {set k 1} {$k <= $count} {incr k} {
+            set pad [add_buffer $eco_clock_pad_buffer eco_clk_pad_${name}_$k [$pin getNet] $x $y]
+            move_pins [list $pin] [[$pad findITerm Y] getNet]
+            incr added
+        }
+        set line [format "eco: %s leaf %s %.1f ps early, %d pad buffers added, hold slack %.1f ps" $clock $name $shortfall $count $slack]
+        puts $line
+        puts $report $line
+    }
+    close $report
+    puts "eco: $clock port registers: $removed pad buffers removed, $added added"
+}
+
+# Repair on the extracted parasitics
+# Setup first, then hold with the setup margin kept; both stop after a
+# bounded number of passes, since the routed top has thousands of
+# endpoints near zero and each pass retimes the whole design.
+global_route -start_incremental
+hold_strobe_nets 0
+split_strobe_loads
+hold_strobe_nets 1
+if {$eco_port_mend} {
+    mend_port_clocks
+}
 
 # Keep repair off the clock's cells
 # In top run 15 setup repair swapped the trunk's five pad buffers from LVT
@@ -499,15 +786,6 @@ foreach name [dict keys $clock_nets] {
     }
 }
 puts "eco: [llength $held] clock cells held from repair"
-
-# Repair on the extracted parasitics
-# Setup first, then hold with the setup margin kept; both stop after a
-# bounded number of passes, since the routed top has thousands of
-# endpoints near zero and each pass retimes the whole design.
-global_route -start_incremental
-hold_strobe_nets 0
-split_strobe_loads
-hold_strobe_nets 1
 balance_port_clocks
 # Setup repair sizes, swaps and clones but neither adds nor removes
 # buffers. Buffer removal rates each move on a tree built from the net's
@@ -544,7 +822,7 @@ if {$eco_repair_design} {
     if {[catch {repair_design} message]} {
         puts "eco: repair_design stopped: $message"
     }
-    read_routed $report_dir/eco/before.spef
+    read_routed_current $eco_dir/before.spef
     puts [format "eco: repair_design added %d instances, %d slew, %d capacitance and %d fan-out violations left" \
         [expr {[llength [$block getInsts]] - $instances_before_design}] [sta::max_slew_violation_count] \
         [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
@@ -563,8 +841,8 @@ if {$eco_repair_design} {
 # drives their failing loads. The extracted parasitics of the unchanged wires
 # stay, and new nets are estimated from placement.
 proc slew_violators {} {
-    global report_dir
-    set file $report_dir/eco/slew_violators.rpt
+    global report_dir eco_dir
+    set file $eco_dir/slew_violators.rpt
     report_check_types -max_slew -violators -no_line_splits > $file
     set channel [open $file]
     set lines [split [read $channel] \n]
@@ -598,7 +876,7 @@ proc stronger_cell {master} {
 }
 
 proc mend_slew {label} {
-    global eco_slew_rounds eco_slew_buffer clock_nets block dbu report_dir
+    global eco_slew_rounds eco_slew_buffer clock_nets block dbu report_dir eco_dir
     set sized 0
     set buffered 0
     for {set round 1} {$round <= $eco_slew_rounds} {incr round} {
@@ -651,7 +929,7 @@ proc mend_slew {label} {
         puts "eco: slew mend ($label) round $round, [dict size $nets] nets with slew misses, $changed changed, $left left"
         if {$changed == 0} break
         estimate_parasitics -placement
-        read_routed $report_dir/eco/before.spef
+        read_routed_current $eco_dir/before.spef
     }
     puts "eco: slew mend ($label): $sized drivers sized up, $buffered buffers, [llength [slew_violators]] pins over the limit left"
 }
@@ -724,7 +1002,7 @@ for {set round 1} {$round <= $eco_mend_rounds} {incr round} {
     puts "eco: hold mend round $round, [dict size $failing] endpoints under the margin, $inserted delay buffers, $ports port and macro pins and $tight endpoints short of setup left"
     if {$inserted == 0} break
     estimate_parasitics -placement
-    read_routed $report_dir/eco/before.spef
+    read_routed_current $eco_dir/before.spef
 }
 puts "eco: $mended delay buffers at hold endpoints"
 if {$eco_slew_rounds > 0} {
@@ -734,7 +1012,34 @@ if {$eco_slew_rounds > 0} {
 foreach inst $held {
     $inst setDoNotTouch 0
 }
+
+# Legalize with the registers and clock cells locked
+# Moved registers take their clock nets with them: top run 24's ECO
+# routed 291 clock nets again, and register file hops that the stage had
+# mended came out at -21.2 ps of hold at FF. With eco_lock_registers, every
+# register and clock cell that the repair left in place and unchanged is
+# locked while the new and resized cells are legalized, and placed again
+# after.
+set locked {}
+if {$eco_lock_registers} {
+    set held_names [dict create]
+    foreach inst $held {
+        dict set held_names [$inst getName] 1
+    }
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $states_before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+        if {[[$inst getMaster] getName] ne [lindex [dict get $states_before $name] 3]} continue
+        if {![register_cell $inst] && ![string match ICG* [[$inst getMaster] getName]] && ![dict exists $held_names $name]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+puts "eco: [llength $locked] registers and clock cells locked for legalization"
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement
 
 global_route -end_incremental -allow_congestion -congestion_iterations $groute_iterations
@@ -765,14 +1070,56 @@ foreach inst [$block getInsts] {
 set removed [expr {[dict size $states_before] + $added - [llength [$block getInsts]]}]
 puts "eco: $added instances added, $moved moved, $resized resized, $removed removed"
 
-# Unroute every signal net and the clock nets that the repair touched
+# Instances within about a radius (um) of the named ones, macros aside
+# Bins of the radius's size around each named instance's box, and every
+# instance whose centre falls in one.
+proc instances_near {names radius} {
+    global block dbu
+    set step [expr {max(1, int($radius * $dbu))}]
+    set bins [dict create]
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        set box [$inst getBBox]
+        for {set bx [expr {([$box xMin] - $step) / $step}]} {$bx <= ([$box xMax] + $step) / $step} {incr bx} {
+            for {set by [expr {([$box yMin] - $step) / $step}]} {$by <= ([$box yMax] + $step) / $step} {incr by} {
+                dict set bins $bx,$by 1
+            }
+        }
+    }
+    set near [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set bx [expr {([$box xMin] + [$box xMax]) / 2 / $step}]
+        set by [expr {([$box yMin] + [$box yMax]) / 2 / $step}]
+        if {[dict exists $bins $bx,$by]} {
+            dict set near [$inst getName] 1
+        }
+    }
+    return $near
+}
+
+# Unroute the signal nets and the clock nets that the repair touched
 # Routing only the changed signal nets among the kept wires left a moved
 # flop's scan enable without an access point on top run 11 (DRT-1231), so
-# every signal net is routed again from the global routes. Clock nets keep
+# the first round routes every signal net again from the global routes.
+# The second round (eco_reroute_all 0) starts from the first round's
+# routed database with few changes, and routes again the signal nets
+# whose pins changed or lie on a changed instance or one within
+# eco_reroute_radius of it, so that the router can reach the moved pins;
+# should the router stop, every signal net is routed again. Clock nets keep
 # their wires, because routing them again moved axi_clk by about 100 ps
 # on top run 13. A clock net is routed again where one of its pins belongs
 # to a changed instance, its pins changed, or the settings list it.
+if {$eco_reroute_all} {
+    set near [dict create]
+} else {
+    set near [instances_near [dict keys $changed] $eco_reroute_radius]
+    puts "eco: [dict size $near] instances within about $eco_reroute_radius um of the [dict size $changed] changed ones"
+}
 set signal_nets 0
+set signal_kept 0
 set clock_kept 0
 set clock_rerouted 0
 set clock_listed 0
@@ -807,18 +1154,47 @@ foreach net [$block getNets] {
         incr clock_rerouted
     } elseif {$wire eq "NULL"} {
         continue
+    } elseif {$eco_reroute_all} {
+        incr signal_nets
     } else {
+        set touched [expr {![dict exists $signal_pins_before $name]
+            || [lsort [lmap iterm [$net getITerms] {iterm_name $iterm}]] ne [dict get $signal_pins_before $name]}]
+        if {!$touched} {
+            foreach iterm [$net getITerms] {
+                set owner [[$iterm getInst] getName]
+                if {[dict exists $changed $owner] || [dict exists $near $owner]} {
+                    set touched 1
+                    break
+                }
+            }
+        }
+        if {!$touched} {
+            incr signal_kept
+            continue
+        }
         incr signal_nets
     }
     odb::dbWire_destroy $wire
 }
-puts "eco: clock nets $clock_kept kept, $clock_rerouted rerouted ($clock_dropped without wires after the repair, $clock_listed listed in the settings); $signal_nets signal nets unrouted"
+puts "eco: clock nets $clock_kept kept, $clock_rerouted rerouted ($clock_dropped without wires after the repair, $clock_listed listed in the settings); $signal_nets signal nets unrouted, $signal_kept kept"
 
 # Route again
-detailed_route -output_drc $report_dir/eco.drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+if {[catch {detailed_route -output_drc $report_dir/$eco_stage.drc.rpt -droute_end_iter $route_end_iteration -verbose 1} message]} {
+    if {$eco_reroute_all} {
+        error $message
+    }
+    set unrouted 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [dict exists $clock_nets [$net getName]] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr unrouted
+    }
+    puts "eco: the router stopped on the changed nets ($message); $unrouted more signal nets unrouted, and routed again"
+    detailed_route -output_drc $report_dir/$eco_stage.drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+}
 set markers 0
-if {[file exists $report_dir/eco.drc.rpt]} {
-    set channel [open $report_dir/eco.drc.rpt]
+if {[file exists $report_dir/$eco_stage.drc.rpt]} {
+    set channel [open $report_dir/$eco_stage.drc.rpt]
     set markers [regexp -all -line {^\s*violation type:} [read $channel]]
     close $channel
 }
@@ -829,10 +1205,10 @@ puts "eco: $markers violations left"
 write_stage
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $report_dir/eco/after.spef
-read_routed $report_dir/eco/after.spef
-report_eco_timing eco_after
-report_clock_groups eco_after
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_after.electrical.rpt
+write_spef $eco_dir/after.spef
+read_routed $eco_dir/after.spef
+report_eco_timing ${eco_stage}_after
+report_clock_groups ${eco_stage}_after
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${eco_stage}_after.electrical.rpt
 puts [format "eco: after %d slew, %d capacitance and %d fan-out violations" \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]

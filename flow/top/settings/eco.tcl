@@ -4,10 +4,13 @@
 # (settings/groute.tcl, settings/route.tcl).
 
 # Repair margins on the extracted parasitics, in ps
-# Hold repair's margin, and the mend's below, stand for the routed wires
-# that the stage cannot see before it routes: a net that a hold buffer
-# splits keeps its whole routed wire in the timing until the end. Top run
-# 24's ECO left register file hops at -21.2 ps at FF with margins of 5 ps.
+# Hold repair's margin, and the mend's below, stand for what the stage
+# cannot see before it routes again. Top run 24's ECO left register file
+# hops at -21.2 ps of hold at FF with margins of 5 ps; its legalization
+# had moved registers, and 291 clock nets lost their wires and were routed
+# again. At a mend margin of 25 ps, top run 25's first round put 7,322
+# delay buffers at hold endpoints in six rounds, about 1,000 a round
+# without running out, since thousands of scan hops lie within 25 ps.
 set eco_setup_margin 5
 set eco_hold_margin 10
 set eco_mend_margin 25
@@ -62,3 +65,25 @@ set eco_clock_sample_step 16
 # Buffer beside each gate that drives a strobe's loads other than its
 # enable logic (the lane's strobe pin and the armed logic)
 set eco_strobe_side_buffer BUFx4f_ASAP7_75t_SL
+
+# Every signal net routed again in detail (1), or only the changed ones
+# and those within a radius of a changed instance, in um (0)
+set eco_reroute_all 1
+set eco_reroute_radius 1
+
+# Registers and clock cells that the repair left unchanged stay in place
+# while the new cells are legalized (1), or may move (0). Top run 25's
+# first round let them move; the second round locks them.
+set eco_lock_registers 0
+
+# Nets whose pins the repair changed take placement estimates in place of
+# their stale extracted wires (1), or keep the extracted wires (0). Top
+# run 25's first round kept them; the second round estimates them.
+set eco_estimate_changed 0
+
+# Pad buffers taken from late leaves of a clock's port registers and put
+# in front of early ones (1), or not (0), and how far inside the limit the
+# registers are aimed, in ps
+set eco_port_mend 0
+set eco_port_clock core_clk
+set eco_port_guard 6
