@@ -117,7 +117,10 @@ proc filter_spef {in out skip} {
         if {$line eq "*NAME_MAP"} {
             set in_map 1
         } elseif {$in_map && [regexp {^(\*[0-9]+) (\S+)$} $line -> id name]} {
-            dict set names $id $name
+            # The file escapes the hierarchy's dots as well as the brackets
+            # (gen_carrier\[2\]\.u_power_sync/_095_), the database only
+            # the brackets, so names are compared without escapes
+            dict set names $id [string map {\\ {}} $name]
         } elseif {[string match {\**} $line]} {
             set in_map 0
         }
@@ -156,7 +159,7 @@ proc read_routed_current {file} {
     dict for {name pins} [dict merge $signal_pins_before $clock_pins_before] {
         set net [$block findNet $name]
         if {$net eq "NULL" || [lsort [lmap iterm [$net getITerms] {iterm_name $iterm}]] ne $pins} {
-            dict set skip $name 1
+            dict set skip [string map {\\ {}} $name] 1
         }
     }
     if {![dict size $skip]} {
