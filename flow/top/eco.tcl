@@ -72,6 +72,7 @@ source [file join [file dirname [info script]] settings groute.tcl]
 source [file join [file dirname [info script]] settings route.tcl]
 source [file join [file dirname [info script]] tree.tcl]
 source [file join [file dirname [info script]] query.tcl]
+source [file join [file dirname [info script]] strobe.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -435,12 +436,7 @@ proc balance_port_clocks {} {
                 puts $report $line
                 continue
             }
-            set input [$inst findITerm A]
-            lassign [location_of $inst] x y
-            for {set k 1} {$k <= $count} {incr k} {
-                set pad [add_buffer $eco_clock_pad_buffer eco_clk_pad_${leaf}_$k [$input getNet] $x $y]
-                move_pins [list $input] [[$pad findITerm Y] getNet]
-            }
+            pad_pin [$inst findITerm A] $count eco_clk_pad_$leaf {*}[location_of $inst]
             set sinks [llength [lmap iterm [[[$inst findITerm Y] getNet] getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
             set line [format "eco: %s leaf %s at %.1f ps, %d of its %d sinks at ports, %d pads" \
                 $clock $leaf $mean [llength [dict get $leaves $leaf]] $sinks $count]
@@ -449,6 +445,15 @@ proc balance_port_clocks {} {
         }
     }
     close $report
+}
+
+# Pad buffers in front of a pin, at a point in um
+proc pad_pin {iterm count prefix x y} {
+    global eco_clock_pad_buffer
+    for {set k 1} {$k <= $count} {incr k} {
+        set pad [add_buffer $eco_clock_pad_buffer ${prefix}_$k [$iterm getNet] $x $y]
+        move_pins [list $iterm] [[$pad findITerm Y] getNet]
+    }
 }
 
 # Strobe nets, and the nets of the strobe ports ahead of their port buffers
@@ -482,27 +487,7 @@ proc split_strobe_loads {} {
     set split 0
     for {set k 0} {$k < 8} {incr k} {
         set gate [gate_of [instance u_lane$k] core_clk]
-        set enable "[$gate getName]/ENA"
-        set path_end [lindex [find_timing_paths -from [get_ports re_sos$k] -to [get_pins $enable] -path_delay max -scenes slow] 0]
-        if {$path_end eq ""} {
-            error "eco: no path from re_sos$k to $enable"
-        }
-        set pins [[$path_end path] pins]
-        if {[get_full_name [lindex $pins end]] eq "re_sos$k"} {
-            set pins [lreverse $pins]
-        }
-        set cells {}
-        foreach pin $pins {
-            if {[string first / [get_full_name $pin]] < 0} continue
-            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-            if {$inst ne $gate && [lsearch -exact $cells $inst] < 0} {
-                lappend cells $inst
-            }
-        }
-        if {[llength $cells] < 2} {
-            error "eco: re_sos$k reaches $enable through [llength $cells] cells, expected a port buffer and the enable logic"
-        }
-        lassign $cells port_cell next
+        lassign [strobe_path_cells $k $gate eco] port_cell next
         set port_net [[$port_cell findITerm Y] getNet]
         set others [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] && [$iterm getInst] ne $next ? $iterm : [continue]}}]
         if {![llength $others]} {
@@ -727,12 +712,8 @@ proc mend_port_clocks {} {
                     puts $report $line
                     continue
                 }
-                lassign [location_of $inst] x y
-                for {set k 1} {$k <= $own} {incr k} {
-                    set pad [add_buffer $eco_clock_pad_buffer eco_clk_pad_[string map {/ _ \\ {} [ {} ] {} $ _ . _} [$inst getName]]_$k [$iterm getNet] $x $y]
-                    move_pins [list $iterm] [[$pad findITerm Y] getNet]
-                    incr added
-                }
+                pad_pin $iterm $own eco_clk_pad_[string map {/ _ \\ {} [ {} ] {} $ _ . _} [$inst getName]] {*}[location_of $inst]
+                incr added $own
                 set line [format "eco: %s register %s %.1f ps early on leaf %s with %d other sinks, %d pad buffers at its clock pin, hold slack %.1f ps" \
                     $clock [$inst getName] [dict get $early_registers $inst] $name $others $own $own_slack]
                 puts $line
@@ -746,13 +727,8 @@ proc mend_port_clocks {} {
             puts $report $line
             continue
         }
-        set pin [$leaf findITerm A]
-        lassign [location_of $leaf] x y
-        for {set k 1} {$k <= $count} {incr k} {
-            set pad [add_buffer $eco_clock_pad_buffer eco_clk_pad_${name}_$k [$pin getNet] $x $y]
-            move_pins [list $pin] [[$pad findITerm Y] getNet]
-            incr added
-        }
+        pad_pin [$leaf findITerm A] $count eco_clk_pad_$name {*}[location_of $leaf]
+        incr added $count
         set line [format "eco: %s leaf %s %.1f ps early, %d pad buffers added, hold slack %.1f ps" $clock $name $shortfall $count $slack]
         puts $line
         puts $report $line

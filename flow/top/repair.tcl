@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] .. common open.tcl]
 source [file join [file dirname [info script]] query.tcl]
+source [file join [file dirname [info script]] strobe.tcl]
 
 set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
@@ -103,27 +104,7 @@ if {$strobe_master eq "NULL"} {
 }
 for {set k 0} {$k < 8} {incr k} {
     set gate [gate_of [instance u_lane$k] core_clk]
-    set enable "[$gate getName]/ENA"
-    set path_end [lindex [find_timing_paths -from [get_ports re_sos$k] -to [get_pins $enable] -path_delay max -scenes slow] 0]
-    # The path's pins run from its end back to the port
-    set pins [[$path_end path] pins]
-    if {[get_full_name [lindex $pins end]] eq "re_sos$k"} {
-        set pins [lreverse $pins]
-    }
-    if {[get_full_name [lindex $pins 0]] ne "re_sos$k"} {
-        error "repair: the path from re_sos$k does not start at the port"
-    }
-    set cells {}
-    foreach pin $pins {
-        if {[string first / [get_full_name $pin]] < 0} continue
-        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-        if {$inst ne $gate && [lsearch -exact $cells $inst] < 0} {
-            lappend cells $inst
-        }
-    }
-    if {[llength $cells] < 2} {
-        error "repair: re_sos$k reaches [$gate getName] through [llength $cells] cells, expected a port buffer and the enable logic"
-    }
+    set cells [strobe_path_cells $k $gate repair]
     set port_cell [lindex $cells 0]
     if {![string match BUF* [[$port_cell getMaster] getName]]} {
         error "repair: re_sos$k starts at [$port_cell getName] ([[$port_cell getMaster] getName]), not at a port buffer"
