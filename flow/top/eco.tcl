@@ -749,6 +749,55 @@ if {$eco_port_mend} {
     mend_port_clocks
 }
 
+# Take delay buffers off endpoints that miss setup
+# The first round's mend put up to six delay buffers in front of a
+# register on placement estimates: on top run 25, armed[4] took six
+# (173 ps at SS) and missed setup by 51.6 ps once routed. Where an endpoint
+# misses setup behind a chain of the mend's buffers, they go one by one,
+# nearest the pin first, while its hold slack keeps one buffer's worth
+# over the margin.
+proc unmend_setup {} {
+    global eco_setup_margin eco_hold_margin eco_mend_setup_gain eco_mend_hold_cost
+    set removed 0
+    set endpoints 0
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $eco_setup_margin] {
+        set pin [$path_end pin]
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "" || $iterm eq "NULL"} continue
+        set setup [get_property $pin slack_max]
+        set hold [get_property $pin slack_min]
+        if {![string is double -strict $setup] || ![string is double -strict $hold]} continue
+        set setup_before $setup
+        set hold_before $hold
+        set taken 0
+        while {$setup < $eco_setup_margin && $hold - $eco_mend_hold_cost >= $eco_hold_margin} {
+            set net [$iterm getNet]
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![string match *eco_hold_mend* [[$driver getInst] getName]] || [llength [loads_of $net]] != 1} break
+            set buffer [$driver getInst]
+            set input [[$buffer findITerm A] getNet]
+            [$buffer findITerm A] disconnect
+            [$buffer findITerm Y] disconnect
+            move_pins [list $iterm] $input
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $net
+            set setup [expr {$setup + $eco_mend_setup_gain}]
+            set hold [expr {$hold - $eco_mend_hold_cost}]
+            incr taken
+        }
+        if {$taken} {
+            incr endpoints
+            incr removed $taken
+            puts [format "eco: %s: %d delay buffers taken off, setup %.1f ps and hold %.1f ps before" \
+                [get_full_name $pin] $taken $setup_before $hold_before]
+        }
+    }
+    puts "eco: $removed delay buffers taken off $endpoints endpoints short of setup"
+}
+if {$eco_unmend} {
+    unmend_setup
+}
+
 # Keep repair off the clock's cells
 # In top run 15 setup repair swapped the trunk's five pad buffers from LVT
 # to SLVT, and every core_clk sink moved 16 ps earlier.

@@ -87,3 +87,11 @@ set eco_estimate_changed 0
 set eco_port_mend 0
 set eco_port_clock core_clk
 set eco_port_guard 6
+
+# Delay buffers of the mend taken off endpoints that miss setup (1) or not
+# (0), and a buffer's nominal worth: its delay at SS, which setup gains, and
+# at FF, which hold loses, in ps (BUFx2_ASAP7_75t_R on top run 25: 28.3 to
+# 30.0 ps at SS; 11.5 ps at FF on run 24)
+set eco_unmend 0
+set eco_mend_setup_gain 28
+set eco_mend_hold_cost 12

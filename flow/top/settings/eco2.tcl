@@ -22,3 +22,5 @@ set eco_mend_margin 15
 set eco_estimate_changed 1
 # core_clk's port registers are brought within reach of its mean.
 set eco_port_mend 1
+# Delay buffers of the first round come off endpoints that miss setup.
+set eco_unmend 1
