@@ -490,6 +490,18 @@ proc split_strobe_loads {} {
         lassign [strobe_path_cells $k $gate eco] port_cell next
         set port_net [[$port_cell findITerm Y] getNet]
         set others [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] && [$iterm getInst] ne $next ? $iterm : [continue]}}]
+        set sides [lmap iterm $others {expr {[string match eco_strobe_side_* [[$iterm getInst] getName]] ? $iterm : [continue]}}]
+        if {[llength $sides] && [llength $sides] == [llength $others]} {
+            puts "eco: re_sos$k port buffer [$port_cell getName] drives [$next getName] and the side buffer of an earlier round"
+            continue
+        }
+        if {[llength $sides]} {
+            # Loads that came back onto the port net go behind the side buffer
+            set rest [lmap iterm $others {expr {[lsearch -exact $sides $iterm] >= 0 ? [continue] : $iterm}}]
+            move_pins $rest [[[[lindex $sides 0] getInst] findITerm Y] getNet]
+            puts "eco: re_sos$k [llength $rest] loads of [$port_net getName] moved behind the side buffer of an earlier round"
+            continue
+        }
         if {![llength $others]} {
             puts "eco: re_sos$k port buffer [$port_cell getName] drives [$next getName] alone"
             continue
@@ -760,8 +772,10 @@ proc unmend_setup {} {
     global eco_setup_margin eco_hold_margin eco_mend_setup_gain eco_mend_hold_cost
     set removed 0
     set endpoints 0
-    foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $eco_setup_margin] {
-        set pin [$path_end pin]
+    # The endpoints are taken before any change: a path end read after
+    # a buffer is gone refers to deleted timing arcs
+    set pins [lmap path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $eco_setup_margin] {$path_end pin}]
+    foreach pin $pins {
         set iterm [sta::sta_to_db_pin $pin]
         if {$iterm eq "" || $iterm eq "NULL"} continue
         set setup [get_property $pin slack_max]
