@@ -1149,8 +1149,8 @@ proc instances_near {names radius} {
 # The second round (eco_reroute_all 0) starts from the first round's
 # routed database with few changes, and routes again the signal nets
 # whose pins changed or lie on a changed instance or one within
-# eco_reroute_radius of it, so that the router can reach the moved pins;
-# should the router stop, every signal net is routed again. Clock nets keep
+# eco_reroute_radius of it, so that the router can reach the moved pins.
+# Clock nets keep
 # their wires, because routing them again moved axi_clk by about 100 ps
 # on top run 13. A clock net is routed again where one of its pins belongs
 # to a changed instance, its pins changed, or the settings list it.
@@ -1221,19 +1221,13 @@ foreach net [$block getNets] {
 puts "eco: clock nets $clock_kept kept, $clock_rerouted rerouted ($clock_dropped without wires after the repair, $clock_listed listed in the settings); $signal_nets signal nets unrouted, $signal_kept kept"
 
 # Route again
-if {[catch {detailed_route -output_drc $report_dir/$eco_stage.drc.rpt -droute_end_iter $route_end_iteration -verbose 1} message]} {
-    if {$eco_reroute_all} {
-        error $message
-    }
-    set unrouted 0
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [dict exists $clock_nets [$net getName]] || [$net getWire] eq "NULL"} continue
-        odb::dbWire_destroy [$net getWire]
-        incr unrouted
-    }
-    puts "eco: the router stopped on the changed nets ($message); $unrouted more signal nets unrouted, and routed again"
-    detailed_route -output_drc $report_dir/$eco_stage.drc.rpt -droute_end_iter $route_end_iteration -verbose 1
-}
+# Should the router stop on a round that routes the changed nets only, the
+# stage fails: on top run 25's second round it stopped with DRT-1231 (no
+# access point for u_regs/shadow[711]'s scan enable), and routing every
+# signal net again in the same session left the 1,034 violations of the
+# stopped pass untouched.
+file delete -force $report_dir/$eco_stage.drc.rpt
+detailed_route -output_drc $report_dir/$eco_stage.drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 set markers 0
 if {[file exists $report_dir/$eco_stage.drc.rpt]} {
     set channel [open $report_dir/$eco_stage.drc.rpt]
