@@ -874,7 +874,16 @@ therefore closes them in four steps:
 #. Setup is repaired once more on the global routes' parasitics, in at
    most ten passes. Hold is left to the ECO stage.
 #. The ECO stage repairs setup and then hold on the extracted routed
-   layout, with the clock's cells and wires held.
+   layout, with the clock's cells and wires held, and routes every signal
+   net again with the same layer assignment as global routing.
+#. A second ECO round (``eco2``) starts from the first round's routed and
+   extracted layout. It locks the registers and clock cells while it
+   legalizes, times the nets that it changes from placement, brings
+   core_clk's port registers towards the clock's mean by pad buffers, takes
+   the first round's delay buffers off endpoints short of setup, and
+   repairs hold again within a smaller mend margin (15 ps against 25 ps).
+   On top run 25 it took the flow's hold at FF from -30.5 ps (func) and
+   -48.8 ps (shift) to +7.7 ps and -6.9 ps (runs/top_run25.rst).
 
 Hold is repaired in the ECO stage only, because only there each corner and
 mode is timed in a scene of its own (func and shift, slow and fast). Where

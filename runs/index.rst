@@ -320,3 +320,13 @@ extracted ones. Area is the synthesized cell area.
      - 0 router violations
      -
      - top_run20_24.rst, top24_clock_plan_routed.rst
+   * - top run 25
+     - run 24's routed database; ECO round 1 of a07361c (8 threads), round 2 (eco2) of 93d62a3 (12 threads)
+     - GDS; sign-off timing subset top25-timing (slack, electrical, clocks)
+     - -88.9 at sign-off (SS); -66.8 after round 1 (flow)
+     - -740 at sign-off
+     - +7.2 at sign-off (FF), shift -6.9 (one endpoint)
+     -
+     - 0 router violations in both rounds (a first round-2 attempt routing only changed nets stopped with DRT-1231 and is not used)
+     -
+     - top_run25.rst, top25_clock_plan_routed.rst

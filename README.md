@@ -7,7 +7,7 @@ filter before data arrives. It is built in ASAP7 at 1228.8 MHz as eight
 identical lane partitions (`agc_lane`, hardened once) and a top
 (`columnar_agc`) with eight 256x128 TRS stores and two 256x256 filter tables.
 
-![Routed top, top run 24](runs/top24_routed.png)
+![Routed top, top run 25](runs/top25_routed.png)
 
 The design is **not signed off**. The lane partition is routed to GDS at
 its new outline (76.68 x 121.50 um, 58%) and passes every sign-off check
@@ -28,7 +28,11 @@ signals, which met the plan on the eastern half of the tree but put 177 um
 of the trunk on M2, so the western gates came about 80 ps late; that step
 is switched off again, and run 24, routed with the signals, has every
 gate, lane, store and table clock pin inside its window
-(runs/top_run20_24.rst). The table gives every
+(runs/top_run20_24.rst). Top run 25 takes run 24's routed database
+through two ECO rounds (runs/top_run25.rst): at sign-off its func setup is
+-88.9 ps at SS on 29 endpoints (run 24: -185.7 ps on 70), func hold passes
+at every corner, shift hold misses by 6.9 ps on one endpoint at FF, and
+every strobe keeps +46.9 to +85.0 ps to its gate. The table gives every
 target against its latest measured figure, each from the run it names.
 
 ## Targets and results
@@ -45,8 +49,8 @@ target against its latest measured figure, each from the run it names.
 | Lane setup / hold slack, sign-off | 0 / 0 | +5.0 / +3.8 ps | lane run 16, whole sign-off run `build/signoff/lane16b` (SIGNOFF PASS); lane run 9: +9.5 / +4.9 ps |
 | Top setup slack at placement | -41 ps (5% of the period) | +3.6 ps, TNS 0 | top run 3 ([runs/top_place.rst](runs/top_place.rst)) |
 | Top setup / hold slack after the tree and at global routing | 0 / 0 | top runs 22 and 24 (one tree): -174.5 ps after the tree (TNS -68.2 ns, table data enables); run 24: -289.1 ps at global routing before its setup repair and -197.3 ps after it (TNS -25.5 ns) (open) | top runs 22 (tree) and 24 (global routes), flow logs ([runs/top_run20_24.rst](runs/top_run20_24.rst)); run 18: -62.4, -266.2 and -108.5 ps |
-| Top setup / hold slack, routed | 0 / 0 | top run 24, sign-off: func setup -185.7 ps (SS, 70 endpoints, TNS -1.56 ns: a strobe-armed register behind a hold buffer on the strobe's wire, table data enables, power_sync registers behind a lane reset, engine captures and response levels), -4.7 ps at TT, passes at FF; func hold passes at SS, -21.2 ps at FF (22 endpoints); shift hold passes at SS, -27.6 ps at FF (28 endpoints); axi_phase output hold passes (open); run 22: -144.9 ps (TNS -7.11 ns), -30.8 ps and -38.4 ps (FF); run 18: -246.1 ps, -13.7 ps and -14.1 ps (FF) | top run 24, slack check of `build/signoff/top24-timing`; run 22: `top22-timing` ([runs/top_run20_24.rst](runs/top_run20_24.rst)); run 18: `top18-timing` |
-| Strobe to gate slack | 30 ps | top run 24 (gates on plan): -6.8 ps (lane 1), +10.9 to +20.4 ps (lanes 2 to 6), +42.0 and +54.6 ps (lanes 0 and 7); top run 22 (western gates 80 ps late): +11.1 to +108.0 ps (open) | sign-off's func setup at SS, `build/signoff/top24-timing` and `top22-timing`; run 18: -18.5 to +13.7 ps |
+| Top setup / hold slack, routed | 0 / 0 | top run 25, sign-off: func setup -88.9 ps at SS (29 endpoints, TNS -0.74 ns: the engine's captures behind the arbiter's grant, lane 0's response levels, the table data enables, two gate enables from their reset copies, the axi_phase output by 3.0 ps), passes at TT (+44.1 ps) and FF; func hold passes at SS, TT and FF (+7.2 ps); shift hold passes at SS and TT, -6.9 ps at FF (1 endpoint, re_sos7 into armed[7]) (open); run 24: -185.7 ps (TNS -1.56 ns), -21.2 ps and -27.6 ps (FF); run 22: -144.9 ps, -30.8 ps and -38.4 ps | top run 25, slack check of `build/signoff/top25-timing` ([runs/top_run25.rst](runs/top_run25.rst)); runs 24 and 22: `top24-timing`, `top22-timing` ([runs/top_run20_24.rst](runs/top_run20_24.rst)) |
+| Strobe to gate slack | 30 ps | top run 25: +46.9 ps (lane 2) to +85.0 ps (lane 7), every lane over 30 ps; top run 24: -6.8 ps (lane 1) to +54.6 ps | sign-off's func setup at SS, `build/signoff/top25-timing`; run 24: `top24-timing` |
 | Lane clock tree insertion | 121 ps (plan), 150 ps limit | core_clk 128.9 ps mean from its pin, skew 19.9 ps; smp_clk 56.9 ps | lane run 16 after its check stage, `scripts/check_insertion.tcl` (lane level) |
 | Clock slew at registers (lane) | 60 ps | 35.8 ps | lane run 9 |
 | Lane outline | 58%, 9,000 to 9,400 um2 | 57.9% expected, 9,316.6 um2 (76.68 x 121.50 um) | lane run 16, sign-off goals in `lane16b` |
@@ -58,7 +62,7 @@ target against its latest measured figure, each from the run it names.
 | SLVT share | 35% of cells | 24.0% (lane), 19.5% (top), 23.2% (block), without fill, taps and decap | lane run 9, top run 9, `make check-slvt` |
 | No control output unknown after reset | none | none | `make check-four-state` |
 | Insertion 595 ps, axi_clk 714 ps, skew | see doc/plan.rst | routed, mean of early and late arrivals: core_clk 600.0 ps, the top's own registers 602.5 ps, axi_clk 740.3 ps (pass); skew core_clk 121.0 ps and axi_clk 138.2 ps (miss, 100), smp_clk4 631.1 ps (miss, 595 +- 30), the other sample clocks pass (open) | top run 18, `scripts/check_insertion.tcl` (`build/checks_top18`); run 17: core_clk 596.5 ps, skew 180.0 ps; run 15 (late arrivals): axi_clk 876.6 ps |
-| Routed arrival within 25 ps of the clock plan | 25 ps | top run 24: every gate (417.5 to 453.0 ps), lane pin, store and table pin inside; delay-line ends 4 and 5 at 575.1 and 569.4 ps, DFE and re_ready port registers about 42 ps late, AXI port registers 55 ps early; 495 misses; top run 22: 290 misses, gates 0 to 3 at 513.3 to 516.8 ps behind the M2 trunk; top run 17: every gate (439.7 to 454.9 ps) and lane pin (472.8 to 488.2 ps) inside, 242 misses; top run 18: 482 misses (open) | [runs/top24_clock_plan_routed.rst](runs/top24_clock_plan_routed.rst), [runs/top22_clock_plan_routed.rst](runs/top22_clock_plan_routed.rst), [runs/top17_clock_plan_routed.rst](runs/top17_clock_plan_routed.rst), [runs/top18_clock_plan_routed.rst](runs/top18_clock_plan_routed.rst) (generated by `flow/top/check_clock_plan.tcl`) |
+| Routed arrival within 25 ps of the clock plan | 25 ps | top run 25: every gate (417.8 to 453.3 ps), lane pin (451.2 to 487.0 ps), store pin (545.5 to 563.7 ps) and table pin inside; 218 misses: 114 DFE, 92 AXI, 6 coefficient and 2 re_ready port registers, the AXI reset catch flop, the axi_phase flop, delay-line ends 4 and 5; top run 24: 495 misses; top run 22: 290 misses, gates 0 to 3 at 513.3 to 516.8 ps behind the M2 trunk (open) | [runs/top25_clock_plan_routed.rst](runs/top25_clock_plan_routed.rst), [runs/top24_clock_plan_routed.rst](runs/top24_clock_plan_routed.rst), [runs/top22_clock_plan_routed.rst](runs/top22_clock_plan_routed.rst) (generated by `flow/top/check_clock_plan.tcl`) |
 | Idle power at most 15% of full load | 15% | 12.12% (20.44 of 168.66 mW; routed lane and routed top) | top run 9, `make check-idle-power` |
 | Top static IR drop | 2% | VDD 1.71%, VSS 1.997%, both worst at axi_clk's first branch point | top run 10, sign-off ir in `build/signoff/top-full10` |
 | Scan shift through every chain | all chains | 18 of 18 chains of the routed top, 38,898 scan flops; lane 2 of 2 | top run 9, `make check-scan-shift` |
@@ -71,7 +75,7 @@ finding, the lane from synthesis to GDS with a whole sign-off run (lane
 run 16, at its new outline), and at
 the top the floorplan, power grid and feed points, placement, scan (two
 chains, 8 lockup latches), its clock tree, the scan clock's tree, routing,
-a routed timing ECO stage and GDS (top runs 9, 10, 13, 15, 18, 22 and 24). `CORR_LAGS` is 3
+a routed timing ECO in two rounds and GDS (top runs 9, 10, 13, 15, 18, 22, 24 and 25). `CORR_LAGS` is 3
 (see [runs/lane_size.rst](runs/lane_size.rst)). The project's own checks
 are all written and have run on the routed top (run 9): floorplan,
 four-state reset, gated share, SLVT, idle power, clock-path slew,
@@ -87,15 +91,13 @@ that had nothing left under it, since removed), and levels passes once
 the lane's whole run is current (top-levels).
 
 Open, each with a row in [signoff/pending](signoff/pending): the top's
-timing (top run 24 at sign-off: func setup -185.7 ps at SS on 70
-endpoints, hold -21.2 ps and shift hold -27.6 ps at FF; run 22: -144.9 ps
-on 129 endpoints), the clocks at the port registers
-(top run 22: 5 or 6 of 606 port registers, the gate control's armed
-registers behind the late western gates, up to 80.0 ps off their mean
-against 40.7 ps; clock-pin slew passes), slew (top run 24: 3 pins at SS,
-worst 0.378 ns), the top's clock tree against
-the clock plan (top run 24: every gate, lane, store and table pin inside,
-495 misses on the DFE, AXI, coefficient and re_ready port registers and two
+timing (top run 25 at sign-off: func setup -88.9 ps at SS on 29
+endpoints, the axi_phase output by 3.0 ps, shift hold -6.9 ps at FF on one
+endpoint; run 24: -185.7 ps on 70 endpoints), the clocks at the port
+registers (top run 25: 15 of 606 core_clk port registers over the 40.7 ps limit at SS, 12 DFE words up to 45.9 ps late, 2 re_ready registers and armed[7] at 74.4 ps; run 24: 93; clock-pin slew passes), slew (top run 25: 2 pins at SS, worst
+0.334 ns), the top's clock tree against
+the clock plan (top run 25: every gate, lane, store and table pin inside,
+218 misses on the DFE, AXI, coefficient and re_ready port registers and two
 delay-line ends) and the
 insertion skews (top run 18: core_clk 121.0 ps, axi_clk 138.2 ps against 100), the flat
 timing of the top with its lanes, the top's outline goal (met by the
@@ -112,7 +114,14 @@ macro pins alone and places each buffer at its pin, and at sign-off on
 run 22 no lane input misses setup. The ECO also mends slew on the
 extracted parasitics by sizing up drivers or buffering (run 22: 52 slew
 misses after repair_design, 3 after the mend, 11 pins at sign-off; run 24:
-3 pins at sign-off).
+3 pins at sign-off). A second ECO round (`eco2`, top run 25) starts from
+the first round's routed database: it keeps the registers and clock cells
+in place while legalizing, times the nets that it changes from placement
+instead of their stale extracted wires, takes pad buffers off the late
+leaves of core_clk's port registers, takes the first round's delay buffers
+off endpoints short of setup, and routes every signal net again. On run 25
+it took hold at FF from -30.5 ps (func) and -48.8 ps (shift) to +7.7 ps
+and -6.9 ps in the flow's timing.
 
 ## RTL freeze
 
