@@ -222,6 +222,13 @@ routed than it reckoned, and armed[7] at 74.4 ps, whose leaf has no pad
 buffers to take off. At TT 15 and at FF 18 are over. axi_clk's and the
 sample clocks' port registers pass.
 
-Not run on run 25: the whole sign-off run (IR drop, DRC, LVS, power,
-antenna, routing and the rest), flat timing, and the project's insertion,
-clock-slew and idle-power checks.
+A second subset, ``--only placement,macros,grid,routing,power,drc,lvs,
+parasitics,corners -j 6 --out build/signoff/top25-phys``, on the same
+database: placement, LVS (metal and vias traced to the cells' pins; the
+kit has no LVS deck), grid, power, macros, parasitics, corners and routing
+pass. DRC had not finished after 60 minutes, and the run was stopped before
+the results were committed, so DRC has no verdict on run 25.
+
+Not run on run 25: IR drop, antenna, DRC to the end, the whole
+sign-off run, flat timing, and the project's insertion, clock-slew and
+idle-power checks.

@@ -102,8 +102,10 @@ delay-line ends) and the
 insertion skews (top run 18: core_clk 121.0 ps, axi_clk 138.2 ps against 100), the flat
 timing of the top with its lanes, the top's outline goal (met by the
 floorplan of runs 15 to 18, not yet signed off) and the top's record, which
-needs a passing whole run. No whole top sign-off run (IR drop, DRC, LVS,
-power) has been made on the new outline.
+needs a passing whole run. No whole top sign-off run has been made on the
+new outline; on top run 25 placement, LVS, grid, power, macros, parasitics,
+corners and routing pass (`build/signoff/top25-phys`), and DRC and IR drop
+have no verdict yet.
 
 The ECO stage keeps the clock's cells and wires (top runs 17 and 18: the
 clock moved at most 1.6 ps through it) and repairs hold in func and shift
