@@ -567,8 +567,7 @@ proc strip_strobe_buffers {before} {
 set clock_nets [clock_network_nets]
 set clock_pins_before [net_pins [dict keys $clock_nets]]
 # Pins of the signal nets as extracted: a net whose pins change takes its
-# parasitics from placement (read_routed_current), and the second round
-# routes again only the nets whose pins changed
+# parasitics from placement (read_routed_current)
 set signal_pins_before [net_pins [lmap net [$block getNets] {expr {[$net isSpecial] || [dict exists $clock_nets [$net getName]] ? [continue] : [$net getName]}}]]
 set states_before [instance_states]
 
@@ -1112,56 +1111,17 @@ foreach inst [$block getInsts] {
 set removed [expr {[dict size $states_before] + $added - [llength [$block getInsts]]}]
 puts "eco: $added instances added, $moved moved, $resized resized, $removed removed"
 
-# Instances within about a radius (um) of the named ones, macros aside
-# Bins of the radius's size around each named instance's box, and every
-# instance whose centre falls in one.
-proc instances_near {names radius} {
-    global block dbu
-    set step [expr {max(1, int($radius * $dbu))}]
-    set bins [dict create]
-    foreach name $names {
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} continue
-        set box [$inst getBBox]
-        for {set bx [expr {([$box xMin] - $step) / $step}]} {$bx <= ([$box xMax] + $step) / $step} {incr bx} {
-            for {set by [expr {([$box yMin] - $step) / $step}]} {$by <= ([$box yMax] + $step) / $step} {incr by} {
-                dict set bins $bx,$by 1
-            }
-        }
-    }
-    set near [dict create]
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} continue
-        set box [$inst getBBox]
-        set bx [expr {([$box xMin] + [$box xMax]) / 2 / $step}]
-        set by [expr {([$box yMin] + [$box yMax]) / 2 / $step}]
-        if {[dict exists $bins $bx,$by]} {
-            dict set near [$inst getName] 1
-        }
-    }
-    return $near
-}
-
-# Unroute the signal nets and the clock nets that the repair touched
+# Unroute every signal net and the clock nets that the repair touched
 # Routing only the changed signal nets among the kept wires left a moved
-# flop's scan enable without an access point on top run 11 (DRT-1231), so
-# the first round routes every signal net again from the global routes.
-# The second round (eco_reroute_all 0) starts from the first round's
-# routed database with few changes, and routes again the signal nets
-# whose pins changed or lie on a changed instance or one within
-# eco_reroute_radius of it, so that the router can reach the moved pins.
-# Clock nets keep
-# their wires, because routing them again moved axi_clk by about 100 ps
-# on top run 13. A clock net is routed again where one of its pins belongs
-# to a changed instance, its pins changed, or the settings list it.
-if {$eco_reroute_all} {
-    set near [dict create]
-} else {
-    set near [instances_near [dict keys $changed] $eco_reroute_radius]
-    puts "eco: [dict size $near] instances within about $eco_reroute_radius um of the [dict size $changed] changed ones"
-}
+# flop's scan enable without an access point on top run 11 (DRT-1231), and
+# an untouched scan enable on top run 25's second round, whose routing of
+# only the changed nets and those within 1 um of a changed instance
+# stopped the same way; so both rounds route every signal net again from
+# the global routes. Clock nets keep their wires, because routing them
+# again moved axi_clk by about 100 ps on top run 13. A clock net is routed
+# again where one of its pins belongs to a changed instance, its pins
+# changed, or the settings list it.
 set signal_nets 0
-set signal_kept 0
 set clock_kept 0
 set clock_rerouted 0
 set clock_listed 0
@@ -1196,36 +1156,14 @@ foreach net [$block getNets] {
         incr clock_rerouted
     } elseif {$wire eq "NULL"} {
         continue
-    } elseif {$eco_reroute_all} {
-        incr signal_nets
     } else {
-        set touched [expr {![dict exists $signal_pins_before $name]
-            || [lsort [lmap iterm [$net getITerms] {iterm_name $iterm}]] ne [dict get $signal_pins_before $name]}]
-        if {!$touched} {
-            foreach iterm [$net getITerms] {
-                set owner [[$iterm getInst] getName]
-                if {[dict exists $changed $owner] || [dict exists $near $owner]} {
-                    set touched 1
-                    break
-                }
-            }
-        }
-        if {!$touched} {
-            incr signal_kept
-            continue
-        }
         incr signal_nets
     }
     odb::dbWire_destroy $wire
 }
-puts "eco: clock nets $clock_kept kept, $clock_rerouted rerouted ($clock_dropped without wires after the repair, $clock_listed listed in the settings); $signal_nets signal nets unrouted, $signal_kept kept"
+puts "eco: clock nets $clock_kept kept, $clock_rerouted rerouted ($clock_dropped without wires after the repair, $clock_listed listed in the settings); $signal_nets signal nets unrouted"
 
 # Route again
-# Should the router stop on a round that routes the changed nets only, the
-# stage fails: on top run 25's second round it stopped with DRT-1231 (no
-# access point for u_regs/shadow[711]'s scan enable), and routing every
-# signal net again in the same session left the 1,034 violations of the
-# stopped pass untouched.
 file delete -force $report_dir/$eco_stage.drc.rpt
 detailed_route -output_drc $report_dir/$eco_stage.drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 set markers 0

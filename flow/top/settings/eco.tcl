@@ -66,11 +66,6 @@ set eco_clock_sample_step 16
 # enable logic (the lane's strobe pin and the armed logic)
 set eco_strobe_side_buffer BUFx4f_ASAP7_75t_SL
 
-# Every signal net routed again in detail (1), or only the changed ones
-# and those within a radius of a changed instance, in um (0)
-set eco_reroute_all 1
-set eco_reroute_radius 1
-
 # Registers and clock cells that the repair left unchanged stay in place
 # while the new cells are legalized (1), or may move (0). Top run 25's
 # first round let them move; the second round locks them.

@@ -4,11 +4,6 @@
 # extracted wires, and takes the first round's settings with these changes.
 source [file join [file dirname [info script]] eco.tcl]
 
-# Every signal net is routed again, as in the first round. With only the
-# changed nets and those within 1 um of a changed instance (10,652 of
-# 76,250), top run 25's second round stopped with DRT-1231 on a scan
-# enable pin that it had not touched.
-set eco_reroute_all 1
 # The first round leaves the long nets buffered and routed; repair_design
 # sees placement estimates only, so the second round leaves it out and
 # mends slew on the extracted wires alone.

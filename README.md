@@ -49,7 +49,7 @@ target against its latest measured figure, each from the run it names.
 | Lane setup / hold slack, sign-off | 0 / 0 | +5.0 / +3.8 ps | lane run 16, whole sign-off run `build/signoff/lane16b` (SIGNOFF PASS); lane run 9: +9.5 / +4.9 ps |
 | Top setup slack at placement | -41 ps (5% of the period) | +3.6 ps, TNS 0 | top run 3 ([runs/top_place.rst](runs/top_place.rst)) |
 | Top setup / hold slack after the tree and at global routing | 0 / 0 | top runs 22 and 24 (one tree): -174.5 ps after the tree (TNS -68.2 ns, table data enables); run 24: -289.1 ps at global routing before its setup repair and -197.3 ps after it (TNS -25.5 ns) (open) | top runs 22 (tree) and 24 (global routes), flow logs ([runs/top_run20_24.rst](runs/top_run20_24.rst)); run 18: -62.4, -266.2 and -108.5 ps |
-| Top setup / hold slack, routed | 0 / 0 | top run 25, sign-off: func setup -88.9 ps at SS (29 endpoints, TNS -0.74 ns: the engine's captures behind the arbiter's grant, lane 0's response levels, the table data enables, two gate enables from their reset copies, the axi_phase output by 3.0 ps), passes at TT (+44.1 ps) and FF; func hold passes at SS, TT and FF (+7.2 ps); shift hold passes at SS and TT, -6.9 ps at FF (1 endpoint, re_sos7 into armed[7]) (open); run 24: -185.7 ps (TNS -1.56 ns), -21.2 ps and -27.6 ps (FF); run 22: -144.9 ps, -30.8 ps and -38.4 ps | top run 25, slack check of `build/signoff/top25-timing` ([runs/top_run25.rst](runs/top_run25.rst)); runs 24 and 22: `top24-timing`, `top22-timing` ([runs/top_run20_24.rst](runs/top_run20_24.rst)) |
+| Top setup / hold slack, routed | 0 / 0 | top run 25, sign-off: func setup -88.9 ps at SS (29 endpoints, TNS -0.74 ns: the engine's captures behind the arbiter's grant, lane 0's response levels, the table data enables, two gate enables from their reset copies; apart from those, the axi_phase output misses output setup by 3.0 ps), passes at TT (+44.1 ps) and FF; func hold passes at SS, TT and FF (+7.2 ps); shift hold passes at SS and TT, -6.9 ps at FF (1 endpoint, re_sos7 into armed[7]) (open); run 24: -185.7 ps (TNS -1.56 ns), -21.2 ps and -27.6 ps (FF); run 22: -144.9 ps, -30.8 ps and -38.4 ps | top run 25, slack check of `build/signoff/top25-timing` ([runs/top_run25.rst](runs/top_run25.rst)); runs 24 and 22: `top24-timing`, `top22-timing` ([runs/top_run20_24.rst](runs/top_run20_24.rst)) |
 | Strobe to gate slack | 30 ps | top run 25: +46.9 ps (lane 2) to +85.0 ps (lane 7), every lane over 30 ps; top run 24: -6.8 ps (lane 1) to +54.6 ps | sign-off's func setup at SS, `build/signoff/top25-timing`; run 24: `top24-timing` |
 | Lane clock tree insertion | 121 ps (plan), 150 ps limit | core_clk 128.9 ps mean from its pin, skew 19.9 ps; smp_clk 56.9 ps | lane run 16 after its check stage, `scripts/check_insertion.tcl` (lane level) |
 | Clock slew at registers (lane) | 60 ps | 35.8 ps | lane run 9 |
