@@ -23,8 +23,8 @@ CHECK_TOP_LANE_LIB_FAST ?= $(abspath build/lane/views/agc_lane_fast.lib)
 
 checks_env = FLOW_HOME=$(FLOW_HOME) TOP_LANE_LIB_SLOW=$(CHECK_TOP_LANE_LIB_SLOW) TOP_LANE_LIB_FAST=$(CHECK_TOP_LANE_LIB_FAST)
 
-.PHONY: checks check-four-state check-gated-share check-slvt check-idle-power check-clock-slew check-insertion check-scan-shift check-flat-timing
-checks: check-four-state check-gated-share check-slvt check-idle-power check-clock-slew check-insertion check-scan-shift check-flat-timing
+.PHONY: checks check-four-state check-gated-share check-slvt check-idle-power check-clock-slew check-insertion check-scan-shift check-flat-timing check-power-sources
+checks: check-four-state check-gated-share check-slvt check-idle-power check-clock-slew check-insertion check-scan-shift check-flat-timing check-power-sources
 
 # No control output unknown after reset
 check-four-state:
@@ -92,3 +92,8 @@ check-flat-timing:
 	  done; \
 	done; \
 	exit $$status
+
+# Sign-off's power feed points against those that the top grid was built with
+CHECK_TOP_POWER_SOURCES ?= $(dir $(CHECK_TOP_DB))reports/power_sources.toml
+check-power-sources:
+	$(PYTHON) scripts/check_power_sources.py signoff/columnar_agc.toml $(CHECK_TOP_POWER_SOURCES)
