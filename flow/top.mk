@@ -26,8 +26,8 @@ top_SDC := constraints/columnar_agc.func.sdc
 top_DONT_USE := $(FLOW_DONT_USE)
 
 # Stages in flow order
-top_STAGES := floorplan pins pdn tapcell gates scan place stitch repair detail cts fanout scanclk groute route eco eco2 fill final
-top_CLOCKED_STAGES := fanout scanclk groute route eco eco2 fill final
+top_STAGES := floorplan pins pdn tapcell gates scan place stitch repair detail cts fanout scanclk groute route eco eco2 eco3 fill final
+top_CLOCKED_STAGES := fanout scanclk groute route eco eco2 eco3 fill final
 top_SCRIPT_floorplan := flow/top/floorplan.tcl
 top_SCRIPT_pins := flow/top/pins.tcl
 top_SCRIPT_pdn := flow/top/pdn.tcl
@@ -45,6 +45,7 @@ top_SCRIPT_groute := flow/top/global_route.tcl
 top_SCRIPT_route := flow/top/detail_route.tcl
 top_SCRIPT_eco := flow/top/eco.tcl
 top_SCRIPT_eco2 := flow/top/eco.tcl
+top_SCRIPT_eco3 := flow/top/eco.tcl
 top_SCRIPT_fill := $(FLOW_COMMON)/fill.tcl
 top_SCRIPT_final := $(FLOW_COMMON)/final.tcl
 top_EXTRA_cts := flow/top/query.tcl flow/top/tree.tcl
@@ -52,6 +53,7 @@ top_EXTRA_scanclk := flow/top/query.tcl flow/top/tree.tcl flow/top/settings/cts.
 top_EXTRA_repair := flow/top/query.tcl flow/top/strobe.tcl
 top_EXTRA_eco := flow/top/tree.tcl flow/top/query.tcl flow/top/strobe.tcl flow/top/settings/groute.tcl flow/top/settings/route.tcl constraints/columnar_agc.shift.sdc
 top_EXTRA_eco2 := $(top_EXTRA_eco) flow/top/settings/eco.tcl
+top_EXTRA_eco3 := $(top_EXTRA_eco2) flow/top/settings/eco2.tcl
 
 $(eval $(call flow_level,top))
 

@@ -811,6 +811,305 @@ if {$eco_unmend} {
     unmend_setup
 }
 
+# Useful skew at registers that miss setup
+# On top run 25 the engine's capture registers behind the arbiter's grant
+# were clocked 67.6 ps before the grant register, with 17 to 47 ps of hold
+# at FF and over 48 ps of setup on the paths that they launch. A register
+# that misses setup takes pad buffers at its own clock pin, each worth
+# eco_skew_pad_gain of setup at SS and costing eco_skew_pad_cost of hold at
+# FF, as many as its hold slack (to the hold margin), the setup slack of
+# the paths that it launches (to the setup margin) and eco_skew_max_pads
+# allow. Port registers are left alone: their clock is held near the mean.
+proc output_slack {inst} {
+    set worst 1e9
+    foreach term [$inst getITerms] {
+        if {![$term isOutputSignal] || [$term getNet] eq "NULL"} continue
+        set slack [get_property [sta::find_pin [iterm_name $term]] slack_max]
+        if {[string is double -strict $slack] && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+proc skew_setup {} {
+    global eco_setup_margin eco_hold_margin eco_skew_pad_gain eco_skew_pad_cost eco_skew_max_pads eco_dir
+    set ports [dict create]
+    foreach inst [port_registers] {
+        dict set ports [$inst getName] 1
+    }
+    # Endpoints first, as in the unmend: the pads change the timing graph
+    set pins [lmap path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $eco_setup_margin] {$path_end pin}]
+    set report [open $eco_dir/skew_setup.rpt w]
+    set seen [dict create]
+    set padded 0
+    set added 0
+    foreach pin $pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "" || $iterm eq "NULL"} continue
+        set inst [$iterm getInst]
+        set name [$inst getName]
+        if {[dict exists $seen $name] || ![register_cell $inst] || [$inst findITerm CLK] eq "NULL"} continue
+        dict set seen $name 1
+        set clk [$inst findITerm CLK]
+        set setup [worst_slack [list $clk] setup]
+        set hold [worst_slack [list $clk] hold]
+        set out [output_slack $inst]
+        if {[dict exists $ports $name]} {
+            set line [format "eco: skew %s setup %.1f ps: port register, left" $name $setup]
+        } else {
+            set need [expr {int(ceil(($eco_setup_margin - $setup) / $eco_skew_pad_gain))}]
+            set by_hold [expr {int(floor(($hold - $eco_hold_margin) / $eco_skew_pad_cost))}]
+            set by_launch [expr {int(floor(($out - $eco_setup_margin) / $eco_skew_pad_gain))}]
+            set count [expr {max(0, min($need, $by_hold, $by_launch, $eco_skew_max_pads))}]
+            if {$count > 0} {
+                pad_pin $clk $count eco_skew_pad_[string map {/ _ \\ {} [ {} ] {} $ _ . _} $name] {*}[location_of $inst]
+                incr padded
+                incr added $count
+            }
+            set line [format "eco: skew %s setup %.1f ps, hold %.1f ps, launched setup %.1f ps: %d pad buffers at its clock pin" \
+                $name $setup $hold $out $count]
+        }
+        puts $line
+        puts $report $line
+    }
+    close $report
+    puts "eco: skew: $added pad buffers at $padded registers short of setup"
+}
+if {$eco_skew} {
+    skew_setup
+}
+
+# Sizing along the paths that miss setup
+# The stage's setup repair (repair_timing without buffering, since its
+# buffer moves crashed on routed databases) left top run 25's engine
+# captures behind chains of L and R flavour cells at 80 to 150 ps of slew:
+# a BUFx2 and an AO22x1 into a long wire, and an AO22x2 at its strongest
+# size driving 141 um of M6 and M7 at 148 ps. A repair_timing with buffer
+# moves on run 25's final database crashed at its first pin swap. Each
+# round here walks the worst path of every endpoint short of setup, and
+# on each cell of its data path takes the SL flavour, a stronger drive of
+# the same function where the output slew is over eco_path_slew, and a
+# buffer beside a gate without a stronger drive whose output slew is over
+# twice that. Changed nets then take placement estimates in place of
+# their extracted wires, and the round's worst slack is reported.
+# A cell's master swapped, and a buffer put between a driver and its loads,
+# in the database itself. The resizer's replace_cell and insert_buffer
+# stopped on EST-0104 (inconsistent parasitics state) once a placement
+# estimate had been made in the session, in trials on top run 25's second
+# round; the database's own calls reach the timer as well, and the round
+# estimates the changed nets afterwards.
+proc swap_master {inst master} {
+    set found [[ord::get_db] findMaster $master]
+    if {$found eq "NULL" || ![$inst swapMaster $found]} {
+        error "eco: cannot make [$inst getName] a $master"
+    }
+}
+
+proc buffer_loads {net loads master prefix x y} {
+    global block dbu eco_buffer_count
+    if {![info exists eco_buffer_count]} {
+        set eco_buffer_count 0
+    }
+    while {[$block findInst ${prefix}_$eco_buffer_count] ne "NULL" || [$block findNet ${prefix}_${eco_buffer_count}_net] ne "NULL"} {
+        incr eco_buffer_count
+    }
+    set name ${prefix}_$eco_buffer_count
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    if {$inst eq "NULL"} {
+        error "eco: cannot create $name"
+    }
+    set output [odb::dbNet_create $block ${name}_net]
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $output
+    move_pins $loads $output
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+proc cell_flavour {master flavour} {
+    if {![regexp {^(.*)_ASAP7_75t_[A-Z]+$} $master -> base]} {
+        return ""
+    }
+    return ${base}_ASAP7_75t_$flavour
+}
+
+proc usable_master {name} {
+    global dont_use_cells
+    if {$name eq "" || [[ord::get_db] findMaster $name] eq "NULL"} {
+        return 0
+    }
+    foreach pattern $dont_use_cells {
+        if {[string match $pattern $name]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# The next stronger drive of a cell's function in its flavour, or ""
+# Buffers and inverters step as the slew mend does (stronger_cell); other
+# cells take the next drive of the same name and flavour.
+proc drive_of {whole part} {
+    return [expr {$whole + ($part eq "" ? 0.0 : double("0.[string range $part 1 end]"))}]
+}
+
+proc stronger_drive {master} {
+    global kit_drives
+    set stronger [stronger_cell $master]
+    if {$stronger ne ""} {
+        return [expr {[usable_master $stronger] ? $stronger : ""}]
+    }
+    if {![info exists kit_drives]} {
+        set kit_drives [dict create]
+        foreach lib [[ord::get_db] getLibs] {
+            foreach cell [$lib getMasters] {
+                set name [$cell getName]
+                if {[regexp {^(.+)x([0-9]+)(p[0-9]+)?f?_(ASAP7_75t_[A-Z]+)$} $name -> base whole part suffix]} {
+                    dict lappend kit_drives $base/$suffix [list [drive_of $whole $part] $name]
+                }
+            }
+        }
+    }
+    if {![regexp {^(.+)x([0-9]+)(p[0-9]+)?f?_(ASAP7_75t_[A-Z]+)$} $master -> base whole part suffix]
+        || ![dict exists $kit_drives $base/$suffix]} {
+        return ""
+    }
+    set drive [drive_of $whole $part]
+    foreach entry [lsort -real -index 0 [dict get $kit_drives $base/$suffix]] {
+        lassign $entry candidate name
+        if {$candidate > $drive && [usable_master $name]} {
+            return $name
+        }
+    }
+    return ""
+}
+
+# Driver pins on the data path of a path end, launch register first
+proc data_path_drivers {path_end} {
+    set drivers {}
+    foreach pin [[$path_end path] pins] {
+        if {[get_property $pin is_port]} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "" || $iterm eq "NULL"} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} continue
+        if {[[$iterm getMTerm] getName] eq "CLK" && [register_cell $inst]} break
+        if {[$iterm isOutputSignal]} {
+            set drivers [linsert $drivers 0 $iterm]
+        }
+    }
+    return $drivers
+}
+
+proc mend_setup_paths {} {
+    global eco_setup_margin eco_hold_margin eco_path_rounds eco_path_slew eco_path_buffer eco_path_flavour eco_path_skip \
+        eco_dir block dbu clock_nets
+    set report [open $eco_dir/path_mend.rpt w]
+    for {set round 1} {$round <= $eco_path_rounds} {incr round} {
+        set path_ends [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $eco_setup_margin]
+        # Each stage with the endpoints whose worst paths run through it
+        set stages [dict create]
+        set ends [dict create]
+        foreach path_end $path_ends {
+            set end [get_full_name [$path_end pin]]
+            foreach iterm [data_path_drivers $path_end] {
+                set name [iterm_name $iterm]
+                dict set stages $name $iterm
+                dict lappend ends $name $end
+            }
+        }
+        set swapped 0
+        set sized 0
+        set buffered 0
+        set kept_back 0
+        set plans {}
+        # Decide on the timing before any change, then change
+        dict for {name iterm} $stages {
+            set inst [$iterm getInst]
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$inst isDoNotTouch] || [dict exists $clock_nets [$net getName]]} continue
+            # Delay buffers of hold repair and of the mend keep their cells
+            set leaf [lindex [split [$inst getName] /] end]
+            set skip 0
+            foreach pattern $eco_path_skip {
+                if {[string match $pattern $leaf]} {
+                    set skip 1
+                }
+            }
+            if {$skip} continue
+            set master [[$inst getMaster] getName]
+            set slew [get_property [sta::find_pin $name] slew_max]
+            set slew [expr {[string is double -strict $slew] ? $slew : 0.0}]
+            lappend plans [list $inst $iterm $master $slew [lsort -unique [dict get $ends $name]]]
+        }
+        foreach plan $plans {
+            lassign $plan inst iterm master slew end_names
+            set target $master
+            if {![register_cell $inst] && $slew > $eco_path_slew} {
+                set stronger [stronger_drive $master]
+                if {$stronger ne ""} {
+                    set target $stronger
+                }
+            }
+            set fast [cell_flavour $target $eco_path_flavour]
+            if {$fast ne $target && [usable_master $fast]} {
+                set target $fast
+            }
+            if {$target ne $master} {
+                # A swap stays only where the worst of its endpoints gains
+                # and the hold slack through the cell keeps the margin (or
+                # what it had, if that was less)
+                set end_pins [lmap end $end_names {sta::find_pin $end}]
+                set pin [sta::find_pin [iterm_name $iterm]]
+                set setup_before [tcl::mathfunc::min {*}[lmap end $end_pins {get_property $end slack_max}]]
+                set hold_before [get_property $pin slack_min]
+                if {![string is double -strict $hold_before]} {
+                    set hold_before 1e9
+                }
+                swap_master $inst $target
+                set setup_after [tcl::mathfunc::min {*}[lmap end $end_pins {get_property $end slack_max}]]
+                set hold_after [get_property $pin slack_min]
+                if {$setup_after <= $setup_before || ([string is double -strict $hold_after] && $hold_after < min($eco_hold_margin, $hold_before))} {
+                    swap_master $inst $master
+                    incr kept_back
+                    puts $report [format "round %d: %s %s -> %s kept back (setup %.1f to %.1f ps, hold %s to %s ps)" \
+                        $round [$inst getName] $master $target $setup_before $setup_after $hold_before $hold_after]
+                    continue
+                }
+                if {[cell_flavour $master $eco_path_flavour] eq $target} {
+                    incr swapped
+                } else {
+                    incr sized
+                }
+                puts $report [format "round %d: %s %s -> %s (slew %.1f ps, setup %.1f to %.1f ps)" \
+                    $round [$inst getName] $master $target $slew $setup_before $setup_after]
+            } elseif {![register_cell $inst] && $slew > 2 * $eco_path_slew
+                      && ![string match BUF* $master] && ![string match INV* $master]} {
+                set loads [loads_of [$iterm getNet]]
+                if {![llength $loads]} continue
+                set box [$inst getBBox]
+                buffer_loads [$iterm getNet] $loads $eco_path_buffer eco_path_mend \
+                    [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+                incr buffered
+                puts $report [format "round %d: %s %s drives %d loads at %.1f ps: buffer beside it" $round [$inst getName] $master [llength $loads] $slew]
+            }
+        }
+        estimate_parasitics -placement
+        read_routed_current $eco_dir/before.spef
+        set line [format "eco: path mend round %d, %d endpoints, %d cells on their paths: %d flavour swaps, %d stronger drives, %d kept back, %d buffers; slow setup WNS %.1f ps" \
+            $round [llength $path_ends] [dict size $stages] $swapped $sized $kept_back $buffered [sta::worst_slack -max -scene slow]]
+        puts $line
+        puts $report $line
+        if {$swapped + $sized + $buffered == 0} break
+    }
+    close $report
+}
+if {$eco_path_rounds > 0} {
+    mend_setup_paths
+}
+
 # Keep repair off the clock's cells
 # In top run 15 setup repair swapped the trunk's five pad buffers from LVT
 # to SLVT, and every core_clk sink moved 16 ps earlier.
@@ -951,7 +1250,7 @@ proc mend_slew {label} {
             }
             set stronger [stronger_cell [[$inst getMaster] getName]]
             if {$stronger ne ""} {
-                replace_cell [$inst getName] $stronger
+                swap_master $inst $stronger
                 incr sized
                 incr changed
                 continue
@@ -961,9 +1260,8 @@ proc mend_slew {label} {
             # buffer to the same two nets without clearing them; at the
             # driver (top run 24's ECO) it did the same, which is open.
             set box [$driver getBBox]
-            insert_buffer -buffer_cell $eco_slew_buffer -load_pins [lmap load $loads {lindex $load 1}] \
-                -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
-                -buffer_name eco_slew_mend
+            buffer_loads $net [lmap load $loads {lindex $load 0}] $eco_slew_buffer eco_slew_mend \
+                [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
             incr buffered
             incr changed
         }

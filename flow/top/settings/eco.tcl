@@ -90,3 +90,24 @@ set eco_port_guard 6
 set eco_unmend 0
 set eco_mend_setup_gain 28
 set eco_mend_hold_cost 12
+
+# Pad buffers at the clock pins of registers that miss setup (1) or not
+# (0): a pad's nominal worth at SS and its hold cost at FF, in ps, and the
+# most that one register takes (BUFx2_ASAP7_75t_L at a single clock pin;
+# run 25's pads at clock pins read 19 to 24 ps at SS)
+set eco_skew 0
+set eco_skew_pad_gain 18
+set eco_skew_pad_cost 12
+set eco_skew_max_pads 3
+
+# Sizing along the paths short of setup: rounds (0 for none), the output
+# slew over which a cell takes a stronger drive (twice that for a buffer
+# beside a gate at its strongest), in ps, the buffer, and the flavour that
+# path cells take
+set eco_path_rounds 0
+set eco_path_slew 45
+set eco_path_buffer BUFx12f_ASAP7_75t_SL
+set eco_path_flavour SL
+# Cells that the path mend leaves alone, by name: the delay buffers of hold
+# repair and of the hold mend
+set eco_path_skip {hold* eco_hold_mend*}
