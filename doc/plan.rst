@@ -884,6 +884,22 @@ therefore closes them in four steps:
    repairs hold again within a smaller mend margin (15 ps against 25 ps).
    On top run 25 it took the flow's hold at FF from -30.5 ps (func) and
    -48.8 ps (shift) to +7.7 ps and -6.9 ps (runs/top_run25.rst).
+#. A third ECO round (``eco3``) starts from the second round's routed
+   layout with its settings, and works on the setup misses that are left:
+
+   - Useful skew: a register that misses setup takes pad buffers at its
+     own clock pin, as many as its hold slack at FF (to the hold margin)
+     and the setup slack of the paths that it launches allow, at most
+     three. Port registers are left alone.
+   - A path mend walks the worst path of every endpoint short of setup.
+     Each cell on it takes the SL flavour, and a stronger drive of its
+     function where its output slew is over 45 ps; a change stays only
+     where the worst of its endpoints gains and the hold slack through
+     the cell keeps the margin. A gate at its strongest drive with over
+     90 ps of output slew gets a buffer beside it, and lane input pins
+     that end such paths with over 90 ps of slew get a buffer at their
+     centre. Hold repair's delay buffers are left alone.
+   - core_clk's port registers are aimed 16 ps inside the limit.
 
 Hold is repaired in the ECO stage only, because only there each corner and
 mode is timed in a scene of its own (func and shift, slow and fast). Where

@@ -1009,11 +1009,17 @@ proc mend_setup_paths {} {
     set report [open $eco_dir/path_mend.rpt w]
     for {set round 1} {$round <= $eco_path_rounds} {incr round} {
         set path_ends [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $eco_setup_margin]
-        # Each stage with the endpoints whose worst paths run through it
+        # Each stage with the endpoints whose worst paths run through it,
+        # and the endpoints at lane pins
         set stages [dict create]
         set ends [dict create]
+        set lane_pins {}
         foreach path_end $path_ends {
             set end [get_full_name [$path_end pin]]
+            set iterm [sta::sta_to_db_pin [$path_end pin]]
+            if {$iterm ne "" && $iterm ne "NULL" && [[[$iterm getInst] getMaster] isBlock]} {
+                lappend lane_pins $iterm
+            }
             foreach iterm [data_path_drivers $path_end] {
                 set name [iterm_name $iterm]
                 dict set stages $name $iterm
@@ -1096,10 +1102,45 @@ proc mend_setup_paths {} {
                 puts $report [format "round %d: %s %s drives %d loads at %.1f ps: buffer beside it" $round [$inst getName] $master [llength $loads] $slew]
             }
         }
+        # Lane pins at the end of a long wire
+        # On top run 25, rsp_level[3]'s last buffer drove lanes 0 to 2 over
+        # 290 um of M2 and M3, and lane 0's pin read 755.8 ps of slew and
+        # -50.1 ps of setup; the lane's timing view sets no slew limit on
+        # its inputs. A lane input pin that ends a path short of setup with
+        # over twice the slew bar takes a buffer, with the other such lane
+        # pins of its net, at their centre.
+        # The lane pins were taken with the endpoints, before any change;
+        # their nets are taken now, since a buffer beside a gate moves them.
+        set pin_nets [dict create]
+        foreach iterm $lane_pins {
+            if {[$iterm getNet] eq "NULL"} continue
+            dict set pin_nets [[$iterm getNet] getName] [$iterm getNet]
+        }
+        set pin_buffers 0
+        dict for {name net} $pin_nets {
+            set far {}
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach load [loads_of $net] {
+                if {![[[$load getInst] getMaster] isBlock]} continue
+                set slew [get_property [sta::find_pin [iterm_name $load]] slew_max]
+                if {![string is double -strict $slew] || $slew <= 2 * $eco_path_slew} continue
+                lappend far $load
+                set box [$load getBBox]
+                set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+                set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+                puts $report [format "round %d: %s on %s at %.1f ps of slew" $round [iterm_name $load] $name $slew]
+            }
+            if {![llength $far]} continue
+            buffer_loads $net $far $eco_path_buffer eco_pin_mend [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+            incr pin_buffers
+            puts $report [format "round %d: %d lane pins of %s take a buffer at their centre" $round [llength $far] $name]
+        }
         estimate_parasitics -placement
         read_routed_current $eco_dir/before.spef
-        set line [format "eco: path mend round %d, %d endpoints, %d cells on their paths: %d flavour swaps, %d stronger drives, %d kept back, %d buffers; slow setup WNS %.1f ps" \
-            $round [llength $path_ends] [dict size $stages] $swapped $sized $kept_back $buffered [sta::worst_slack -max -scene slow]]
+        set buffered [expr {$buffered + $pin_buffers}]
+        set line [format "eco: path mend round %d, %d endpoints, %d cells on their paths: %d flavour swaps, %d stronger drives, %d kept back, %d buffers (%d at lane pins); slow setup WNS %.1f ps" \
+            $round [llength $path_ends] [dict size $stages] $swapped $sized $kept_back $buffered $pin_buffers [sta::worst_slack -max -scene slow]]
         puts $line
         puts $report $line
         if {$swapped + $sized + $buffered == 0} break
