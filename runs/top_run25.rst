@@ -227,8 +227,20 @@ parasitics,corners -j 6 --out build/signoff/top25-phys``, on the same
 database: placement, LVS (metal and vias traced to the cells' pins; the
 kit has no LVS deck), grid, power, macros, parasitics, corners and routing
 pass. DRC had not finished after 60 minutes, and the run was stopped before
-the results were committed, so DRC has no verdict on run 25.
+the results were committed.
 
-Not run on run 25: IR drop, antenna, DRC to the end, the whole
-sign-off run, flat timing, and the project's insertion, clock-slew and
-idle-power checks.
+A third subset, ``--only drc,antenna,ir -j 4 --out
+build/signoff/top25-drc``, on the same database: DRC passes (5,192 s; the
+deck ran on 438 of the die's 2,190 windows, and 176,719 markers in 18
+rules that stock blocks break too are not judged), and antenna is not
+applicable (the kit has no antenna rules). IR drop stopped on the power
+feed points in ``signoff/columnar_agc.toml``, which were still those of
+the old outline ('M7 759.08 10.0 lies on no wire of VDD'). With the feed
+points of run 25's grid (fe95c21, checked by ``make check-power-sources``),
+``--only ir -j 4 --out build/signoff/top25-ir`` passes (static, VDD fed at
+476 and VSS at 469 points, 2,362 s): VDD drops 1.854% (13.0 mV, at
+clk_tree_clk_free5_root_out_3_0) and VSS 1.869% (13.1 mV, at
+clk_tree_clk_free7_root_out_16_0), against the limit of 2%.
+
+Not run on run 25: the whole sign-off run, flat timing, and the project's
+insertion, clock-slew and idle-power checks.
