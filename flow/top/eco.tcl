@@ -893,6 +893,7 @@ if {$eco_skew} {
 # buffer beside a gate without a stronger drive whose output slew is over
 # twice that. Changed nets then take placement estimates in place of
 # their extracted wires, and the round's worst slack is reported.
+
 # A cell's master swapped, and a buffer put between a driver and its loads,
 # in the database itself. The resizer's replace_cell and insert_buffer
 # stopped on EST-0104 (inconsistent parasitics state) once a placement
@@ -946,6 +947,22 @@ proc usable_master {name} {
         }
     }
     return 1
+}
+
+# The next stronger buffer or inverter, at least twice the drive, or ""
+proc stronger_cell {master} {
+    set sizes [dict create BUF {2 3 4 4f 5 6f 8 10 12 12f 16f 24} INV {1 2 3 4 5 6 8 11 13}]
+    if {![regexp {^(BUF|INV)x([0-9]+f?)_(ASAP7_75t_[A-Z]+)$} $master -> kind size suffix]} {
+        return ""
+    }
+    set list [dict get $sizes $kind]
+    set now [string trimright $size f]
+    foreach candidate [lrange $list [expr {[lsearch -exact $list $size] + 1}] end] {
+        if {[string trimright $candidate f] >= 2 * $now || $candidate eq [lindex $list end]} {
+            return ${kind}x${candidate}_$suffix
+        }
+    }
+    return ""
 }
 
 # The next stronger drive of a cell's function in its flavour, or ""
@@ -1241,20 +1258,6 @@ proc slew_violators {} {
     return [dict keys $pins]
 }
 
-proc stronger_cell {master} {
-    set sizes [dict create BUF {2 3 4 4f 5 6f 8 10 12 12f 16f 24} INV {1 2 3 4 5 6 8 11 13}]
-    if {![regexp {^(BUF|INV)x([0-9]+f?)_(ASAP7_75t_[A-Z]+)$} $master -> kind size suffix]} {
-        return ""
-    }
-    set list [dict get $sizes $kind]
-    set now [string trimright $size f]
-    foreach candidate [lrange $list [expr {[lsearch -exact $list $size] + 1}] end] {
-        if {[string trimright $candidate f] >= 2 * $now || $candidate eq [lindex $list end]} {
-            return ${kind}x${candidate}_$suffix
-        }
-    }
-    return ""
-}
 
 proc mend_slew {label} {
     global eco_slew_rounds eco_slew_buffer clock_nets block dbu report_dir eco_dir
