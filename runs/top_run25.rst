@@ -242,5 +242,15 @@ points of run 25's grid (fe95c21, checked by ``make check-power-sources``),
 clk_tree_clk_free5_root_out_3_0) and VSS 1.869% (13.1 mV, at
 clk_tree_clk_free7_root_out_16_0), against the limit of 2%.
 
+``make check-idle-power`` with ``build/top`` on run 25 and ``build/lane``
+on lane run 16 passes: with every lane between bursts the standard cells
+take 24.648 mW against 172.725 mW at full load, 14.27% (at most 15%). It
+reads both netlists with their extracted SPEF at the typical corner, with
+the activity of the bench's sustained workload from a zero-delay gate-level
+simulation: the load window 24,230.8 to 27,092.1 ns, all eight lane gates
+open, and the idle window 29,998.0 to 33,254.0 ns, every gate closed. The
+SRAMs are left out; the top's clock tree, which neither window lacks, may
+add 1.484 mW before the limit.
+
 Not run on run 25: the whole sign-off run, flat timing, and the project's
-insertion, clock-slew and idle-power checks.
+insertion and clock-slew checks.
