@@ -249,8 +249,9 @@ reads both netlists with their extracted SPEF at the typical corner, with
 the activity of the bench's sustained workload from a zero-delay gate-level
 simulation: the load window 24,230.8 to 27,092.1 ns, all eight lane gates
 open, and the idle window 29,998.0 to 33,254.0 ns, every gate closed. The
-SRAMs are left out; the top's clock tree, which neither window lacks, may
-add 1.484 mW before the limit.
+SRAMs are left out. Always-on power that both windows lack, such as the
+top's clock tree, could add up to 1.484 mW before the ratio reaches the
+limit (the check's own reckoning).
 
 Not run on run 25: the whole sign-off run, flat timing, and the project's
 insertion and clock-slew checks.
