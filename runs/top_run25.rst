@@ -253,5 +253,29 @@ SRAMs are left out. Always-on power that both windows lack, such as the
 top's clock tree, could add up to 1.484 mW before the ratio reaches the
 limit (the check's own reckoning).
 
-Not run on run 25: the whole sign-off run, flat timing, and the project's
-insertion and clock-slew checks.
+The project's other layout checks on run 25 (``make check-insertion
+check-clock-slew check-flat-timing check-power-sources`` with ``build/top``
+on run 25 and ``build/lane`` on lane run 16):
+
+- ``check-insertion`` fails. The lane passes (core_clk 118.7 ps mean,
+  17.4 ps of skew). At the top, core_clk's mean over 34,219 sinks is
+  586.3 ps and the top's own registers 595.1 ps, both inside, but its skew
+  is 121.7 ps (554.5 to 676.2 ps) against 100; axi_clk's mean is 726.1 ps,
+  inside, and its skew 128.6 ps (681.9 to 810.6 ps). Every smp_clk passes.
+- ``check-clock-slew`` passes with nothing to measure: the SDCs set no
+  clock-path slew limit, which it confirms by grep. Sign-off's clocks
+  check judges clock-pin slew against Liberty and passes.
+- ``check-flat-timing`` fails. The top with its eight lanes flat, each
+  with its extracted SPEF: func setup -200.3 ps at SS (TNS -2.46 ns), on
+  rsp_level[7] into lane 0's rsp_level_q[7], then rsp_level[3] (-177.1
+  ps) and [10] (-110.3 ps) into lane 0 and rsp_level[7] into lane 1
+  (-96.9 ps): inside the lane these nets arrive with the 500 to 1,100 ps
+  of slew that the lane's timing view does not limit, so the view's -50.1
+  ps understates them. Then the engine's captures as at sign-off (-88.9
+  ps). Hold: removal misses at SS from the top's lane_rst_n registers into
+  the lanes' power-meter reset synchronizers (func -45.6 ps, shift -96.3
+  ps at SS and -61.2 ps at FF), which the lanes' timing views do not
+  carry; func hold at FF -1.6 ps.
+- ``check-power-sources`` passes (476 and 469 points).
+
+Not run on run 25: the whole sign-off run.
