@@ -322,7 +322,7 @@ extracted ones. Area is the synthesized cell area.
      - top_run20_24.rst, top24_clock_plan_routed.rst
    * - top run 25
      - run 24's routed database; ECO round 1 of a07361c (8 threads), round 2 (eco2) of 93d62a3 (12 threads)
-     - GDS; sign-off subsets top25-timing (slack, electrical, clocks) and top25-phys (placement, LVS, grid, power, macros, parasitics, corners and routing pass; DRC stopped unfinished)
+     - GDS; sign-off subsets top25-timing (slack, electrical, clocks), top25-phys (placement, LVS, grid, power, macros, parasitics, corners and routing pass; DRC stopped unfinished), top25-drc (DRC passes, antenna not applicable) and top25-ir (IR passes); idle power 14.27%
      - -88.9 at sign-off (SS); -66.8 after round 1 (flow)
      - -740 at sign-off
      - +7.2 at sign-off (FF), shift -6.9 (one endpoint)
