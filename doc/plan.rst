@@ -901,6 +901,10 @@ therefore closes them in four steps:
      centre. Hold repair's delay buffers are left alone.
    - core_clk's port registers are aimed 16 ps inside the limit.
 
+   On top run 26 it took func setup at sign-off (SS) from -88.9 ps on 29
+   endpoints to -41.4 ps on 8, and shift hold at FF from -6.9 to +4.3 ps
+   (runs/top_run26.rst).
+
 Hold is repaired in the ECO stage only, because only there each corner and
 mode is timed in a scene of its own (func and shift, slow and fast). Where
 two corners share a mode, OpenSTA gives the generated axi_clk the slow

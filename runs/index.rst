@@ -330,3 +330,13 @@ extracted ones. Area is the synthesized cell area.
      - 0 router violations in both rounds (a first round-2 attempt routing only changed nets stopped with DRT-1231 and is not used)
      -
      - top_run25.rst, top25_clock_plan_routed.rst
+   * - top run 26
+     - run 25's second round; ECO round 3 (eco3) of 5ccadaf (8 threads)
+     - GDS; sign-off subset top26-timing (slack, electrical, clocks)
+     - -41.4 at sign-off (SS, 8 endpoints); -41.4 after round 3 (flow)
+     - -114 at sign-off
+     - +10.0 at sign-off (FF), shift +4.3
+     -
+     - 0 router violations
+     -
+     - top_run26.rst, top26_clock_plan_routed.rst

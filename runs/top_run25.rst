@@ -262,7 +262,7 @@ on run 25 and ``build/lane`` on lane run 16):
   586.3 ps and the top's own registers 595.1 ps, both inside, but its skew
   is 121.7 ps (554.5 to 676.2 ps) against 100; axi_clk's mean is 726.1 ps,
   inside, and its skew 128.6 ps (681.9 to 810.6 ps). smp_clk4's mean is
-626.0 ps against 595 +- 30 (miss); the other sample clocks pass.
+  626.0 ps against 595 +- 30 (miss); the other sample clocks pass.
 - ``check-clock-slew`` passes with nothing to measure: the SDCs set no
   clock-path slew limit, which it confirms by grep. Sign-off's clocks
   check judges clock-pin slew against Liberty and passes.
