@@ -152,6 +152,14 @@ Project checks on run 26
   (inside) and its skew 130.6 ps; smp_clk4's mean is 626.2 ps against
   595 +- 30. The other sample clocks pass.
 - ``check-power-sources`` passes.
+- ``check-flat-timing`` (the top with its eight lanes flat, each with its
+  extracted SPEF) fails. func setup at SS is -41.4 ps (TNS -0.50 ns), the
+  engine gate's enable as at sign-off; run 25's flat -200.3 ps on
+  rsp_level into lane 0 is gone. Hold: removal misses from the top's
+  lane_rst_n registers into the lanes' power-meter reset synchronizers
+  (func -46.7 ps at SS; shift -98.4 ps at SS and -62.7 ps at FF, TNS -2.16
+  ns), which the lanes' timing views do not carry, and window_open[5] into
+  lane 5's input window register, -0.7 ps at FF.
 
 Not run on run 26: the physical sign-off checks (placement, macros, grid,
 routing, power, IR, DRC, LVS, parasitics, corners), the whole sign-off

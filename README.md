@@ -104,7 +104,7 @@ the clock plan (top run 26: every gate, lane, store and table pin inside,
 127 misses on the AXI, DFE, re_ready and coefficient port registers and
 three delay-line ends) and the
 insertion skews (top run 26: core_clk 122.1 ps, axi_clk 130.6 ps against 100), the flat
-timing of the top with its lanes (top run 25: -200.3 ps, rsp_level into lane 0 behind the lane pins' slew, and removal misses into the lanes' power-meter reset synchronizers), the top's outline goal (met by the
+timing of the top with its lanes (top run 26: setup -41.4 ps as at sign-off, and removal misses from lane_rst_n into the lanes' power-meter reset synchronizers, -98.4 ps in shift at SS, which the lanes' timing views do not carry; run 25: -200.3 ps on rsp_level into lane 0 behind the lane pins' slew), the top's outline goal (met by the
 floorplan of runs 15 to 18, not yet signed off) and the top's record, which
 needs a passing whole run. No whole top sign-off run has been made on the
 new outline; on top run 25 placement, LVS, grid, power, macros, parasitics,
