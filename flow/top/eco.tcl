@@ -880,20 +880,6 @@ if {$eco_skew} {
     skew_setup
 }
 
-# Sizing along the paths that miss setup
-# The stage's setup repair (repair_timing without buffering, since its
-# buffer moves crashed on routed databases) left top run 25's engine
-# captures behind chains of L and R flavour cells at 80 to 150 ps of slew:
-# a BUFx2 and an AO22x1 into a long wire, and an AO22x2 at its strongest
-# size driving 141 um of M6 and M7 at 148 ps. A repair_timing with buffer
-# moves on run 25's final database crashed at its first pin swap. Each
-# round here walks the worst path of every endpoint short of setup, and
-# on each cell of its data path takes the SL flavour, a stronger drive of
-# the same function where the output slew is over eco_path_slew, and a
-# buffer beside a gate without a stronger drive whose output slew is over
-# twice that. Changed nets then take placement estimates in place of
-# their extracted wires, and the round's worst slack is reported.
-
 # A cell's master swapped, and a buffer put between a driver and its loads,
 # in the database itself. The resizer's replace_cell and insert_buffer
 # stopped on EST-0104 (inconsistent parasitics state) once a placement
@@ -907,25 +893,20 @@ proc swap_master {inst master} {
     }
 }
 
+# The tree's add_buffer places the buffer and names its output net; the
+# net carries data here.
 proc buffer_loads {net loads master prefix x y} {
-    global block dbu eco_buffer_count
+    global block eco_buffer_count
     if {![info exists eco_buffer_count]} {
         set eco_buffer_count 0
     }
-    while {[$block findInst ${prefix}_$eco_buffer_count] ne "NULL" || [$block findNet ${prefix}_${eco_buffer_count}_net] ne "NULL"} {
+    while {[$block findInst ${prefix}_$eco_buffer_count] ne "NULL" || [$block findNet ${prefix}_${eco_buffer_count}_out] ne "NULL"} {
         incr eco_buffer_count
     }
-    set name ${prefix}_$eco_buffer_count
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    if {$inst eq "NULL"} {
-        error "eco: cannot create $name"
-    }
-    set output [odb::dbNet_create $block ${name}_net]
-    [$inst findITerm A] connect $net
-    [$inst findITerm Y] connect $output
+    set inst [add_buffer $master ${prefix}_$eco_buffer_count $net $x $y]
+    set output [[$inst findITerm Y] getNet]
+    $output setSigType SIGNAL
     move_pins $loads $output
-    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    $inst setPlacementStatus PLACED
     return $inst
 }
 
@@ -1020,6 +1001,19 @@ proc data_path_drivers {path_end} {
     return $drivers
 }
 
+# Sizing along the paths that miss setup
+# The stage's setup repair (repair_timing without buffering, since its
+# buffer moves crashed on routed databases) left top run 25's engine
+# captures behind chains of L and R flavour cells at 80 to 150 ps of slew:
+# a BUFx2 and an AO22x1 into a long wire, and an AO22x2 at its strongest
+# size driving 141 um of M6 and M7 at 148 ps. A repair_timing with buffer
+# moves on run 25's final database crashed at its first pin swap. Each
+# round here walks the worst path of every endpoint short of setup, and
+# on each cell of its data path takes the SL flavour, a stronger drive of
+# the same function where the output slew is over eco_path_slew, and a
+# buffer beside a gate without a stronger drive whose output slew is over
+# twice that. Changed nets then take placement estimates in place of
+# their extracted wires, and the round's worst slack is reported.
 proc mend_setup_paths {} {
     global eco_setup_margin eco_hold_margin eco_path_rounds eco_path_slew eco_path_buffer eco_path_flavour eco_path_skip \
         eco_dir block dbu clock_nets
