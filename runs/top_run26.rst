@@ -11,7 +11,10 @@ that the slew mend now swaps masters and puts its buffers in through the
 database (see below). The third round (``eco3``, ``flow/top/settings/eco3.tcl``)
 ran at 5ccadaf with 8 threads, then fill, final and GDS. A first attempt
 at 78379fd stopped in the round on 'invalid command name stronger_cell'
-and is not used. Lane run 16's signed-off views are used, as in runs 20 to
+and is not used. After the run, bf3d1be rewrote ``buffer_loads`` on the
+tree's ``add_buffer`` (the same cells and connections; its output nets now
+end in ``_out`` instead of ``_net``); that version has not run in a stage.
+Lane run 16's signed-off views are used, as in runs 20 to
 25. Figures marked (flow) are the stage's own timing on its extracted
 parasitics; sign-off figures come from ``signoff run signoff/columnar_agc.toml
 --only slack,clocks,electrical -j 6 --out build/signoff/top26-timing``.
