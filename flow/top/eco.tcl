@@ -631,14 +631,214 @@ proc worst_slack {iterms kind} {
     return [expr {$worst eq "" ? 1e9 : $worst}]
 }
 
-proc mend_port_clocks {} {
-    global block eco_port_clock eco_port_guard eco_setup_margin eco_hold_margin eco_clock_pad_buffer eco_clock_pad_step eco_dir
+# A cell's master swapped, and a buffer put between a driver and its loads,
+# in the database itself. The resizer's replace_cell and insert_buffer
+# stopped on EST-0104 (inconsistent parasitics state) once a placement
+# estimate had been made in the session, in trials on top run 25's second
+# round; the database's own calls reach the timer as well, and the round
+# estimates the changed nets afterwards.
+proc swap_master {inst master} {
+    set found [[ord::get_db] findMaster $master]
+    if {$found eq "NULL" || ![$inst swapMaster $found]} {
+        error "eco: cannot make [$inst getName] a $master"
+    }
+}
+
+# The tree's add_buffer places the buffer and names its output net; the
+# net carries data here.
+proc buffer_loads {net loads master prefix x y} {
+    global block eco_buffer_count
+    if {![info exists eco_buffer_count]} {
+        set eco_buffer_count 0
+    }
+    while {[$block findInst ${prefix}_$eco_buffer_count] ne "NULL" || [$block findNet ${prefix}_${eco_buffer_count}_out] ne "NULL"} {
+        incr eco_buffer_count
+    }
+    set inst [add_buffer $master ${prefix}_$eco_buffer_count $net $x $y]
+    set output [[$inst findITerm Y] getNet]
+    $output setSigType SIGNAL
+    move_pins $loads $output
+    return $inst
+}
+
+proc cell_flavour {master flavour} {
+    if {![regexp {^(.*)_ASAP7_75t_[A-Z]+$} $master -> base]} {
+        return ""
+    }
+    return ${base}_ASAP7_75t_$flavour
+}
+
+proc usable_master {name} {
+    global dont_use_cells
+    if {$name eq "" || [[ord::get_db] findMaster $name] eq "NULL"} {
+        return 0
+    }
+    foreach pattern $dont_use_cells {
+        if {[string match $pattern $name]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Pads of a late leaf in a faster flavour
+# On top run 26 the DFE words' leaves lay 1 to 8 ps past the aim behind one
+# pad buffer of 26 to 27 ps whose removal their 20 to 32 ps of setup slack
+# could not pay; sign-off then read them up to 4.4 ps over the limit. The
+# pads take eco_port_pad_flavour, nearest the leaf first, while the gain,
+# timed after each swap, stays within the sinks' setup slack less the
+# margin. Returns 1 where the gain covers the excess; swaps that leave it
+# short are undone.
+proc quicken_pads {clock leaf pads excess slack report} {
+    global eco_port_pad_flavour eco_setup_margin
+    set name [$leaf getName]
+    set before [arrival "$name/A" $clock]
+    set done {}
+    foreach pad $pads {
+        set master [[$pad getMaster] getName]
+        set fast [cell_flavour $master $eco_port_pad_flavour]
+        if {$fast eq $master || ![usable_master $fast]} continue
+        swap_master $pad $fast
+        lappend done [list $pad $master]
+        sta::worst_slack_cmd max
+        set gain [expr {$before - [arrival "$name/A" $clock]}]
+        if {$gain >= $excess} break
+    }
+    set gain [expr {[llength $done] ? $before - [arrival "$name/A" $clock] : 0.0}]
+    if {![llength $done] || $gain < $excess || $slack < $gain + $eco_setup_margin} {
+        foreach entry $done {
+            swap_master {*}$entry
+        }
+        sta::worst_slack_cmd max
+        set line [format "eco: %s leaf %s: %d pads in %s worth %.1f ps of %.1f ps, setup slack %.1f ps: left" \
+            $clock $name [llength $done] $eco_port_pad_flavour $gain $excess $slack]
+        puts $line
+        puts $report $line
+        return 0
+    }
+    set line [format "eco: %s leaf %s: %d pads in %s, %.1f ps earlier" $clock $name [llength $done] $eco_port_pad_flavour $gain]
+    puts $line
+    puts $report $line
+    return 1
+}
+
+# Buffers that drive nothing once their last load has moved, up the chain
+proc prune_unloaded {net} {
+    set count 0
+    while {$net ne "NULL" && ![llength [loads_of $net]]} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set buffer [$driver getInst]
+        if {![string match BUF* [[$buffer getMaster] getName]]} break
+        set input [[$buffer findITerm A] getNet]
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm Y] disconnect
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        incr count
+        set net $input
+    }
+    return $count
+}
+
+# A late port register hung higher up its tree
+# On top run 26 armed[7] read 74.8 ps after core_clk's mean at sign-off
+# (the limit is 40.7 ps) on a leaf with no pad in front. Its clock pin
+# moves up the chain of buffers that feeds it, never past a cell that is
+# no buffer (a gate or the clock's source), to the first net whose arrival
+# lies eco_port_wire before the aim; pad buffers at the register then bring
+# it back towards the aim, each reckoned at eco_port_pad_delay. The
+# register's setup slack pays for the move; the unmend and the path mend
+# after this step take it back where hold allows.
+proc rehang_register {clock inst excess upper lower report} {
+    global eco_port_wire eco_port_pad_delay eco_port_rehang_depth eco_hold_margin dbu
+    set pin [$inst findITerm CLK]
+    set name [$inst getName]
+    set now [arrival "$name/CLK" $clock]
+    set net [$pin getNet]
+    set found ""
+    for {set depth 1} {$depth <= $eco_port_rehang_depth} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set buffer [$driver getInst]
+        if {![string match BUF* [[$buffer getMaster] getName]]} break
+        set input [$buffer findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+        set at [arrival "[$buffer getName]/A" $clock]
+        if {$at + $eco_port_wire <= $upper} {
+            set found [list [$input getNet] $at $buffer]
+            break
+        }
+        set net [$input getNet]
+    }
+    if {$found eq ""} {
+        set line [format "eco: %s register %s %.1f ps late at %.1f ps: no buffer up its tree within %d levels reaches %.1f ps, left" \
+            $clock $name $excess $now $eco_port_rehang_depth $upper]
+        puts $line
+        puts $report $line
+        return 0
+    }
+    lassign $found up at buffer
+    set count [expr {max(0, int(($upper - $eco_port_wire - $at) / $eco_port_pad_delay))}]
+    if {$at + $eco_port_wire + $count * $eco_port_pad_delay < $lower} {
+        incr count
+    }
+    set setup [worst_slack [list $pin] setup]
+    lassign [location_of $inst] x y
+    lassign [location_of $buffer] bx by
+    set old [$pin getNet]
+    move_pins [list $pin] $up
+    set pruned [prune_unloaded $old]
+    if {$count} {
+        pad_pin $pin $count eco_clk_rehang_[string map {/ _ \\ {} [ {} ] {} $ _ . _} $name] $x $y
+    }
+    set line [format "eco: %s register %s %.1f ps late at %.1f ps, setup slack %.1f ps: hung on %s (%.1f ps at %s/A, %.0f um away) with %d pads, reckoned %.1f ps; %d buffers left without loads removed" \
+        $clock $name $excess $now $setup [$up getName] $at [$buffer getName] [expr {abs($x - $bx) + abs($y - $by)}] \
+        $count [expr {$at + $eco_port_wire + $count * $eco_port_pad_delay}] $pruned]
+    puts $line
+    puts $report $line
+    return 1
+}
+
+# A hung register on the estimated wires: one pad more where it lies
+# before the window, one less where it lies after it
+proc settle_rehung {clock inst upper lower report} {
+    global eco_clock_pad_buffer
+    set name [$inst getName]
+    set pin [$inst findITerm CLK]
+    set at [arrival "$name/CLK" $clock]
+    set action "kept"
+    if {$at > $upper} {
+        set driver [[[$pin getNet] getFirstOutput] getInst]
+        if {[string match eco_clk_rehang_* [$driver getName]]} {
+            set input [[$driver findITerm A] getNet]
+            set output [[$driver findITerm Y] getNet]
+            [$driver findITerm A] disconnect
+            [$driver findITerm Y] disconnect
+            move_pins [list $pin] $input
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $output
+            set action "one pad removed"
+        }
+    } elseif {$at < $lower} {
+        pad_pin $pin 1 eco_clk_rehang_extra_[string map {/ _ \\ {} [ {} ] {} $ _ . _} $name] {*}[location_of $inst]
+        set action "one pad added"
+    }
+    set line [format "eco: %s register %s hung: %.1f ps on estimated wires against %.1f to %.1f ps, %s" $clock $name $at $lower $upper $action]
+    puts $line
+    puts $report $line
+}
+
+proc mend_port_clocks {pass} {
+    global block eco_port_clock eco_port_guard eco_setup_margin eco_hold_margin eco_clock_pad_buffer eco_clock_pad_step eco_dir \
+        eco_port_pad_flavour eco_port_rehang eco_port_rehang_excess
     set clock $eco_port_clock
     sta::worst_slack_cmd max
     lassign [clock_mean $clock] mean count
     set period [get_property [get_clocks $clock] period]
     set limit [expr {0.05 * $period}]
-    set report [open $eco_dir/port_clock_mend.rpt w]
+    set report [open $eco_dir/port_clock_mend.rpt [expr {$pass == 1 ? "w" : "a"}]]
+    puts $report "pass $pass"
     set ports [dict create]
     set port_list [port_registers]
     foreach inst $port_list {
@@ -651,6 +851,7 @@ proc mend_port_clocks {} {
     set late [dict create]
     set early [dict create]
     set early_registers [dict create]
+    set late_registers [dict create]
     foreach inst $port_list {
         set pin [$inst findITerm CLK]
         set times [slow_arrivals "[$inst getName]/CLK"]
@@ -659,6 +860,7 @@ proc mend_port_clocks {} {
         set leaf [[[$pin getNet] getFirstOutput] getInst]
         if {$offset > $limit - $eco_port_guard} {
             dict set late [$leaf getName] [expr {max($offset - $limit + $eco_port_guard, [expr {[dict exists $late [$leaf getName]] ? [dict get $late [$leaf getName]] : 0}])}]
+            dict set late_registers $inst [expr {$offset - $limit + $eco_port_guard}]
         } elseif {$offset < -$limit + $eco_port_guard} {
             set shortfall [expr {-$limit + $eco_port_guard - $offset}]
             dict set early [$leaf getName] [expr {max($shortfall, [expr {[dict exists $early [$leaf getName]] ? [dict get $early [$leaf getName]] : 0}])}]
@@ -667,6 +869,8 @@ proc mend_port_clocks {} {
     }
     set removed 0
     set added 0
+    set quickened 0
+    set rehung {}
     dict for {name excess} $late {
         set leaf [$block findInst $name]
         set sinks [loads_of [[$leaf findITerm Y] getNet]]
@@ -681,10 +885,27 @@ proc mend_port_clocks {} {
         }
         set slack [worst_slack $sinks setup]
         if {![llength $cut] || $gain < $excess || $slack < $gain + $eco_setup_margin} {
-            set line [format "eco: %s leaf %s %.1f ps late, %d pad buffers in front worth %.1f ps, setup slack %.1f ps: left" \
+            set line [format "eco: %s leaf %s %.1f ps late, %d pad buffers in front worth %.1f ps, setup slack %.1f ps" \
                 $clock $name $excess [llength $pads] $gain $slack]
             puts $line
             puts $report $line
+            # Faster pads where they cover the excess, else the late
+            # registers hang higher up the tree
+            if {$eco_port_pad_flavour ne "" && [llength $pads]
+                && [quicken_pads $clock $leaf $pads $excess $slack $report]} {
+                incr quickened
+                continue
+            }
+            if {$eco_port_rehang} {
+                foreach iterm $sinks {
+                    set inst [$iterm getInst]
+                    if {![dict exists $late_registers $inst] || [dict get $late_registers $inst] <= $eco_port_rehang_excess} continue
+                    if {[rehang_register $clock $inst [dict get $late_registers $inst] [expr {$mean + $limit - $eco_port_guard}] \
+                             [expr {$mean - $limit + $eco_port_guard}] $report]} {
+                        lappend rehung $inst
+                    }
+                }
+            }
             continue
         }
         foreach pad $cut {
@@ -744,8 +965,19 @@ proc mend_port_clocks {} {
         puts $line
         puts $report $line
     }
+    # The moved clock pins on placement estimates: a register that the
+    # estimate puts outside its window takes a pad more or one less
+    if {[llength $rehung]} {
+        estimate_parasitics -placement
+        read_routed_current $eco_dir/before.spef
+        sta::worst_slack_cmd max
+        foreach inst $rehung {
+            settle_rehung $clock $inst [expr {$mean + $limit - $eco_port_guard}] [expr {$mean - $limit + $eco_port_guard}] $report
+        }
+    }
     close $report
-    puts "eco: $clock port registers: $removed pad buffers removed, $added added"
+    puts "eco: $clock port registers, pass $pass: $removed pad buffers removed, $added added, $quickened leaves with faster pads, [llength $rehung] registers hung higher"
+    return [expr {$removed + $added + $quickened + [llength $rehung]}]
 }
 
 # Repair on the extracted parasitics
@@ -757,7 +989,12 @@ hold_strobe_nets 0
 split_strobe_loads
 hold_strobe_nets 1
 if {$eco_port_mend} {
-    mend_port_clocks
+    for {set pass 1} {$pass <= $eco_port_passes} {incr pass} {
+        if {![mend_port_clocks $pass]} break
+        # The changed clock nets on placement estimates for the next pass
+        estimate_parasitics -placement
+        read_routed_current $eco_dir/before.spef
+    }
 }
 
 # Take delay buffers off endpoints that miss setup
@@ -820,6 +1057,69 @@ if {$eco_unmend} {
 # FF, as many as its hold slack (to the hold margin), the setup slack of
 # the paths that it launches (to the setup margin) and eco_skew_max_pads
 # allow. Port registers are left alone: their clock is held near the mean.
+# Gates that the routed tree clocks before their plan
+# On top run 26 the engine's gate (gate 8 of the clock plan, planned at
+# 355 ps in 330 to 380) read 339.5 ps routed at SS, and its own enable
+# missed setup by 41.4 ps at SS, with engine captures behind it short by
+# up to 23.9 ps. Each gate in eco_gate_aims whose enable misses setup
+# takes a pad buffer at its clock pin, in the flavour that lands it
+# nearest its planned arrival without passing it by more than
+# eco_gate_tolerance; the aims are the plan's (flow/clock_plan.csv).
+proc pad_gates_to_plan {} {
+    global block eco_gate_aims eco_gate_tolerance eco_clock_pad_buffer eco_dir
+    set report [open $eco_dir/gate_pads.rpt w]
+    sta::worst_slack_cmd max
+    foreach {name aim} $eco_gate_aims {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "eco: no gate $name"
+        }
+        set pin [$inst findITerm CLK]
+        set before [arrival "$name/CLK" core_clk]
+        set enable [get_property [sta::find_pin "$name/ENA"] slack_max]
+        set line [format "eco: gate %s at %.1f ps against %.1f ps planned, enable setup slack %s ps" $name $before $aim $enable]
+        if {$before >= $aim || ![string is double -strict $enable] || $enable >= 0} {
+            puts "$line: left"
+            puts $report "$line: left"
+            continue
+        }
+        pad_pin $pin 1 eco_gate_pad_[string map {/ _ \\ {} [ {} ] {} $ _ . _} $name] {*}[location_of $inst]
+        set pad [[[$pin getNet] getFirstOutput] getInst]
+        set best ""
+        foreach master [list $eco_clock_pad_buffer [cell_flavour $eco_clock_pad_buffer R] [cell_flavour $eco_clock_pad_buffer SL]] {
+            if {![usable_master $master]} continue
+            swap_master $pad $master
+            sta::worst_slack_cmd max
+            set at [arrival "$name/CLK" core_clk]
+            if {$at <= $aim + $eco_gate_tolerance && ($best eq "" || abs($at - $aim) < abs([lindex $best 1] - $aim))} {
+                set best [list $master $at]
+            }
+        }
+        if {$best eq ""} {
+            set input [[$pad findITerm A] getNet]
+            set output [[$pad findITerm Y] getNet]
+            [$pad findITerm A] disconnect
+            [$pad findITerm Y] disconnect
+            move_pins [list $pin] $input
+            odb::dbInst_destroy $pad
+            odb::dbNet_destroy $output
+            puts "$line: no pad lands within $eco_gate_tolerance ps of the plan, left"
+            puts $report "$line: no pad lands within $eco_gate_tolerance ps of the plan, left"
+            continue
+        }
+        swap_master $pad [lindex $best 0]
+        sta::worst_slack_cmd max
+        set line [format "%s: a %s at its clock pin, now %.1f ps, enable setup slack %.1f ps" $line [lindex $best 0] \
+            [arrival "$name/CLK" core_clk] [get_property [sta::find_pin "$name/ENA"] slack_max]]
+        puts $line
+        puts $report $line
+    }
+    close $report
+}
+if {[llength $eco_gate_aims]} {
+    pad_gates_to_plan
+}
+
 proc output_slack {inst} {
     set worst 1e9
     foreach term [$inst getITerms] {
@@ -878,56 +1178,6 @@ proc skew_setup {} {
 }
 if {$eco_skew} {
     skew_setup
-}
-
-# A cell's master swapped, and a buffer put between a driver and its loads,
-# in the database itself. The resizer's replace_cell and insert_buffer
-# stopped on EST-0104 (inconsistent parasitics state) once a placement
-# estimate had been made in the session, in trials on top run 25's second
-# round; the database's own calls reach the timer as well, and the round
-# estimates the changed nets afterwards.
-proc swap_master {inst master} {
-    set found [[ord::get_db] findMaster $master]
-    if {$found eq "NULL" || ![$inst swapMaster $found]} {
-        error "eco: cannot make [$inst getName] a $master"
-    }
-}
-
-# The tree's add_buffer places the buffer and names its output net; the
-# net carries data here.
-proc buffer_loads {net loads master prefix x y} {
-    global block eco_buffer_count
-    if {![info exists eco_buffer_count]} {
-        set eco_buffer_count 0
-    }
-    while {[$block findInst ${prefix}_$eco_buffer_count] ne "NULL" || [$block findNet ${prefix}_${eco_buffer_count}_out] ne "NULL"} {
-        incr eco_buffer_count
-    }
-    set inst [add_buffer $master ${prefix}_$eco_buffer_count $net $x $y]
-    set output [[$inst findITerm Y] getNet]
-    $output setSigType SIGNAL
-    move_pins $loads $output
-    return $inst
-}
-
-proc cell_flavour {master flavour} {
-    if {![regexp {^(.*)_ASAP7_75t_[A-Z]+$} $master -> base]} {
-        return ""
-    }
-    return ${base}_ASAP7_75t_$flavour
-}
-
-proc usable_master {name} {
-    global dont_use_cells
-    if {$name eq "" || [[ord::get_db] findMaster $name] eq "NULL"} {
-        return 0
-    }
-    foreach pattern $dont_use_cells {
-        if {[string match $pattern $name]} {
-            return 0
-        }
-    }
-    return 1
 }
 
 # The next stronger buffer or inverter, at least twice the drive, or ""
@@ -1269,12 +1519,22 @@ proc mend_slew {label} {
             if {$iterm eq "NULL" || $iterm eq ""} continue
             set net [$iterm getNet]
             if {$net eq "NULL" || [dict exists $clock_nets [$net getName]]} continue
+            if {[$iterm isOutputSignal]} {
+                # A driver over the limit on its own output (top run 26:
+                # u_engine/_2601_/Y at 334 ps) takes its whole net. The
+                # mend read input pins only, and left it in every round.
+                foreach load [loads_of $net] {
+                    dict lappend nets [$net getName] [list $load [sta::find_pin [iterm_name $load]]]
+                }
+                continue
+            }
             if {![$iterm isInputSignal]} continue
             dict lappend nets [$net getName] [list $iterm $pin]
         }
         set changed 0
         set left 0
         dict for {name loads} $nets {
+            set loads [lsort -unique -index 0 $loads]
             set net [$block findNet $name]
             set driver [$net getFirstOutput]
             if {$driver eq "NULL"} {

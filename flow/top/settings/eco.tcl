@@ -82,6 +82,9 @@ set eco_estimate_changed 0
 set eco_port_mend 0
 set eco_port_clock core_clk
 set eco_port_guard 6
+# Passes of the port-register mend, each after the last one's changed
+# clock nets are estimated again
+set eco_port_passes 1
 
 # Delay buffers of the mend taken off endpoints that miss setup (1) or not
 # (0), and a buffer's nominal worth: its delay at SS, which setup gains, and
@@ -111,3 +114,25 @@ set eco_path_flavour SL
 # Cells that the path mend leaves alone, by name: the delay buffers of hold
 # repair and of the hold mend
 set eco_path_skip {hold* eco_hold_mend*}
+
+# Late port registers that pad removal cannot bring within reach: their
+# leaves' pads take a faster flavour ("" for none), or the registers hang
+# higher up their tree (1) or not (0), within so many buffer levels; the
+# wire to a hung register and a pad at its clock pin are reckoned at these
+# delays at SS, in ps (BUFx2_ASAP7_75t_L at a single clock pin: 19 to 24 ps
+# on top run 25, 24.3 to 24.8 ps on run 26)
+set eco_port_pad_flavour ""
+set eco_port_rehang 0
+# A register hangs higher only where it lies this far past the aim, in ps
+# (the aim is eco_port_guard inside the limit), so that registers inside
+# the limit keep their leaves
+set eco_port_rehang_excess 10
+set eco_port_rehang_depth 6
+set eco_port_wire 5
+set eco_port_pad_delay 24
+
+# Gates that take a pad buffer towards their planned arrival where their
+# enable misses setup: instance and planned arrival at SS in ps, pairs in a
+# list, and how far past the plan the pad may land, in ps
+set eco_gate_aims {}
+set eco_gate_tolerance 8
