@@ -786,6 +786,8 @@ proc rehang_register {clock inst excess upper lower report} {
     set setup [worst_slack [list $pin] setup]
     lassign [location_of $inst] x y
     lassign [location_of $buffer] bx by
+    # The buffer may be among those pruned below, so its name is read first
+    set buffer_name [$buffer getName]
     set old [$pin getNet]
     move_pins [list $pin] $up
     set pruned [prune_unloaded $old]
@@ -793,7 +795,7 @@ proc rehang_register {clock inst excess upper lower report} {
         pad_pin $pin $count eco_clk_rehang_[string map {/ _ \\ {} [ {} ] {} $ _ . _} $name] $x $y
     }
     set line [format "eco: %s register %s %.1f ps late at %.1f ps, setup slack %.1f ps: hung on %s (%.1f ps at %s/A, %.0f um away) with %d pads, reckoned %.1f ps; %d buffers left without loads removed" \
-        $clock $name $excess $now $setup [$up getName] $at [$buffer getName] [expr {abs($x - $bx) + abs($y - $by)}] \
+        $clock $name $excess $now $setup [$up getName] $at $buffer_name [expr {abs($x - $bx) + abs($y - $by)}] \
         $count [expr {$at + $eco_port_wire + $count * $eco_port_pad_delay}] $pruned]
     puts $line
     puts $report $line
