@@ -447,11 +447,15 @@ proc balance_port_clocks {} {
     close $report
 }
 
-# Pad buffers in front of a pin, at a point in um
-proc pad_pin {iterm count prefix x y} {
+# Pad buffers in front of a pin, at a point in um, of the clock pad buffer
+# or the master given
+proc pad_pin {iterm count prefix x y {master ""}} {
     global eco_clock_pad_buffer
+    if {$master eq ""} {
+        set master $eco_clock_pad_buffer
+    }
     for {set k 1} {$k <= $count} {incr k} {
-        set pad [add_buffer $eco_clock_pad_buffer ${prefix}_$k [$iterm getNet] $x $y]
+        set pad [add_buffer $master ${prefix}_$k [$iterm getNet] $x $y]
         move_pins [list $iterm] [[$pad findITerm Y] getNet]
     }
 }
@@ -1064,11 +1068,15 @@ if {$eco_unmend} {
 # 355 ps in 330 to 380) read 339.5 ps routed at SS, and its own enable
 # missed setup by 41.4 ps at SS, with engine captures behind it short by
 # up to 23.9 ps. Each gate in eco_gate_aims whose enable misses setup
-# takes a pad buffer at its clock pin, in the flavour that lands it
-# nearest its planned arrival without passing it by more than
-# eco_gate_tolerance; the aims are the plan's (flow/clock_plan.csv).
+# takes one eco_gate_pad_buffer at its clock pin, and keeps it where the
+# gate then lies no more than eco_gate_tolerance past its planned arrival;
+# the aims are the plan's (flow/clock_plan.csv). A first version tried
+# each flavour of the pad in turn by swapping its master, and the stage
+# stopped with signal 11 in the timer's required-time search at its next
+# path search (top run 27, first attempt); whether the swaps caused it is
+# not known, and this version makes none.
 proc pad_gates_to_plan {} {
-    global block eco_gate_aims eco_gate_tolerance eco_clock_pad_buffer eco_dir
+    global block eco_gate_aims eco_gate_tolerance eco_gate_pad_buffer eco_dir
     set report [open $eco_dir/gate_pads.rpt w]
     sta::worst_slack_cmd max
     foreach {name aim} $eco_gate_aims {
@@ -1085,19 +1093,11 @@ proc pad_gates_to_plan {} {
             puts $report "$line: left"
             continue
         }
-        pad_pin $pin 1 eco_gate_pad_[string map {/ _ \\ {} [ {} ] {} $ _ . _} $name] {*}[location_of $inst]
-        set pad [[[$pin getNet] getFirstOutput] getInst]
-        set best ""
-        foreach master [list $eco_clock_pad_buffer [cell_flavour $eco_clock_pad_buffer R] [cell_flavour $eco_clock_pad_buffer SL]] {
-            if {![usable_master $master]} continue
-            swap_master $pad $master
-            sta::worst_slack_cmd max
-            set at [arrival "$name/CLK" core_clk]
-            if {$at <= $aim + $eco_gate_tolerance && ($best eq "" || abs($at - $aim) < abs([lindex $best 1] - $aim))} {
-                set best [list $master $at]
-            }
-        }
-        if {$best eq ""} {
+        pad_pin $pin 1 eco_gate_pad_[string map {/ _ \\ {} [ {} ] {} $ _ . _} $name] {*}[location_of $inst] $eco_gate_pad_buffer
+        sta::worst_slack_cmd max
+        set at [arrival "$name/CLK" core_clk]
+        if {$at > $aim + $eco_gate_tolerance} {
+            set pad [[[$pin getNet] getFirstOutput] getInst]
             set input [[$pad findITerm A] getNet]
             set output [[$pad findITerm Y] getNet]
             [$pad findITerm A] disconnect
@@ -1105,14 +1105,11 @@ proc pad_gates_to_plan {} {
             move_pins [list $pin] $input
             odb::dbInst_destroy $pad
             odb::dbNet_destroy $output
-            puts "$line: no pad lands within $eco_gate_tolerance ps of the plan, left"
-            puts $report "$line: no pad lands within $eco_gate_tolerance ps of the plan, left"
-            continue
+            set line [format "%s: a %s would put it at %.1f ps, left" $line $eco_gate_pad_buffer $at]
+        } else {
+            set line [format "%s: a %s at its clock pin, now %.1f ps, enable setup slack %.1f ps" $line $eco_gate_pad_buffer \
+                $at [get_property [sta::find_pin "$name/ENA"] slack_max]]
         }
-        swap_master $pad [lindex $best 0]
-        sta::worst_slack_cmd max
-        set line [format "%s: a %s at its clock pin, now %.1f ps, enable setup slack %.1f ps" $line [lindex $best 0] \
-            [arrival "$name/CLK" core_clk] [get_property [sta::find_pin "$name/ENA"] slack_max]]
         puts $line
         puts $report $line
     }

@@ -136,3 +136,6 @@ set eco_port_pad_delay 24
 # list, and how far past the plan the pad may land, in ps
 set eco_gate_aims {}
 set eco_gate_tolerance 8
+# The pad at such a gate's clock pin (BUFx2_ASAP7_75t_SL put the engine's
+# gate 19.4 ps later on top run 26's third-round database)
+set eco_gate_pad_buffer BUFx2_ASAP7_75t_SL
