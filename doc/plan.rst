@@ -904,6 +904,24 @@ therefore closes them in four steps:
    On top run 26 it took func setup at sign-off (SS) from -88.9 ps on 29
    endpoints to -41.4 ps on 8, and shift hold at FF from -6.9 to +4.3 ps
    (runs/top_run26.rst).
+#. A fourth ECO round (``eco4``) starts from the third round's routed
+   layout with its settings, and works on what sign-off still read on run
+   26 (``flow/top/settings/eco4.tcl``):
+
+   - A late port register whose leaf has no pad to give up (armed[7],
+     74.8 ps after core_clk's mean) hangs higher up its own chain of clock
+     buffers, never past a gate or the clock's source, on the first net
+     that reaches it in time; pads at its clock pin bring it back towards
+     the aim, and the setup that it pays is taken back by the unmend and
+     the path mend. Buffers left without loads are removed. A late leaf
+     whose pads cannot be removed may instead take faster pads.
+   - The port mend runs twice, the second time on the wires estimated
+     after the first.
+   - The engine's gate (gate 8) takes one pad buffer towards its planned
+     355 ps where the routed tree had it at 339.5 ps and its enable
+     missed setup.
+   - The slew mend also reads drivers over the limit on their own output
+     pins, which the earlier rounds skipped.
 
 Hold is repaired in the ECO stage only, because only there each corner and
 mode is timed in a scene of its own (func and shift, slow and fast). Where

@@ -4,11 +4,13 @@
 # its settings with these changes.
 source [file join [file dirname [info script]] eco3.tcl]
 
-# Late port registers that pad removal cannot help: faster pads on their
-# leaves, else a clock pin higher up the tree (top run 26: armed[7] 74.8 ps
-# after the mean with no pad in front, the DFE words up to 4.4 ps over the
-# limit behind one L-flavour pad each).
-set eco_port_pad_flavour SL
+# Late port registers that pad removal cannot help hang higher up their
+# tree (top run 26: armed[7] 74.8 ps after the mean with no pad in front).
+# Faster pads are left out: on top run 27's first two attempts the one leaf
+# that tried them gained 8.3 of the 31.5 ps that it needed and kept its
+# pads, and these master swaps on clock cells came before the timer's
+# crash (signal 11) in both attempts.
+set eco_port_pad_flavour ""
 set eco_port_rehang 1
 # On top run 26 the DFE words that the third round had reckoned 27 to 32 ps
 # after the mean read 44 to 45 ps at sign-off, likely because the leaves
