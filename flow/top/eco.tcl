@@ -1115,16 +1115,7 @@ proc pad_gates_to_plan {} {
     }
     close $report
 }
-# The timer searches on one thread from here on where the settings ask
-# for it: on top run 27 the first path search after the gate pad stopped
-# with signal 11 in a thread of the timer's required-time search, in three
-# attempts with 8 threads, while the same steps in a session of 4 threads
-# without the stage's incremental global routing passed.
 if {[llength $eco_gate_aims]} {
-    if {$eco_gate_pad_threads > 0} {
-        sta::set_thread_count $eco_gate_pad_threads
-        puts "eco: the timer uses $eco_gate_pad_threads thread(s) from the gate pads on"
-    }
     pad_gates_to_plan
 }
 

@@ -139,5 +139,3 @@ set eco_gate_tolerance 8
 # The pad at such a gate's clock pin (BUFx2_ASAP7_75t_SL put the engine's
 # gate 19.4 ps later on top run 26's third-round database)
 set eco_gate_pad_buffer BUFx2_ASAP7_75t_SL
-# Threads of the timer once a gate pad is in (0 leaves the stage's count)
-set eco_gate_pad_threads 0

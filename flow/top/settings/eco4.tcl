@@ -19,8 +19,8 @@ set eco_port_rehang 1
 set eco_port_passes 2
 # The engine's gate towards its planned 355 ps (top run 26: 339.5 ps
 # routed, its enable 41.4 ps short of setup at SS).
-set eco_gate_aims {u_gate_ctrl/u_engine_gate/u_icg 355}
-# The timer stopped with signal 11 in its first multi-threaded path search
-# after the gate pad in three attempts of top run 27, so it searches on one
-# thread from there on.
-set eco_gate_pad_threads 1
+# Left out for now: in four attempts of top run 27 the stage stopped with
+# signal 11 in the timer's required-time search right after the pad went
+# in (with 8 threads and with 1), while the same steps in a session of
+# their own passed.
+set eco_gate_aims {}
