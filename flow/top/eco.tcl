@@ -449,12 +449,19 @@ proc balance_port_clocks {} {
 
 # Pad buffers in front of a pin, at a point in um, of the clock pad buffer
 # or the master given
+# A name in use takes the next free number: a later round may pad a pin
+# that an earlier round padded (top run 27's fourth round stopped on the name of
+# a skew pad that the third round had put at u_regs/tbl_data[212]).
 proc pad_pin {iterm count prefix x y {master ""}} {
-    global eco_clock_pad_buffer
+    global block eco_clock_pad_buffer
     if {$master eq ""} {
         set master $eco_clock_pad_buffer
     }
-    for {set k 1} {$k <= $count} {incr k} {
+    set k 1
+    for {set made 0} {$made < $count} {incr made} {
+        while {[$block findInst ${prefix}_$k] ne "NULL" || [$block findNet ${prefix}_${k}_out] ne "NULL"} {
+            incr k
+        }
         set pad [add_buffer $master ${prefix}_$k [$iterm getNet] $x $y]
         move_pins [list $iterm] [[$pad findITerm Y] getNet]
     }
@@ -994,6 +1001,68 @@ global_route -start_incremental
 hold_strobe_nets 0
 split_strobe_loads
 hold_strobe_nets 1
+
+# Gates that the routed tree clocks before their plan
+# On top run 26 the engine's gate (gate 8 of the clock plan, planned at
+# 355 ps in 330 to 380) read 339.5 ps routed at SS, and its own enable
+# missed setup by 41.4 ps at SS, with engine captures behind it short by
+# up to 23.9 ps. Each gate in eco_gate_aims whose enable misses setup
+# takes one eco_gate_pad_buffer at its clock pin, and keeps it where the
+# gate then lies no more than eco_gate_tolerance past its planned arrival;
+# the aims are the plan's (flow/clock_plan.csv). The pad goes in before
+# the port mend, which reads the clock's mean with it.
+# On top run 27 the stage stopped with signal 11 in the timer's
+# required-time search at the first path search after the unmend, in five
+# attempts and one trial: with the gate pad after the unmend (with and
+# without master swaps, with 8 threads and with 1, and with the wires
+# estimated again after it) and without any gate pad. A trial with the pad
+# first and a path search right after it passed that point. The cause is
+# not known; the same steps in sessions of their own (4 and 8 threads,
+# with and without incremental global routing) passed.
+proc pad_gates_to_plan {} {
+    global block eco_gate_aims eco_gate_tolerance eco_gate_pad_buffer eco_dir
+    set report [open $eco_dir/gate_pads.rpt w]
+    sta::worst_slack_cmd max
+    foreach {name aim} $eco_gate_aims {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "eco: no gate $name"
+        }
+        set pin [$inst findITerm CLK]
+        set before [arrival "$name/CLK" core_clk]
+        set enable [get_property [sta::find_pin "$name/ENA"] slack_max]
+        set line [format "eco: gate %s at %.1f ps against %.1f ps planned, enable setup slack %s ps" $name $before $aim $enable]
+        if {$before >= $aim || ![string is double -strict $enable] || $enable >= 0} {
+            puts "$line: left"
+            puts $report "$line: left"
+            continue
+        }
+        pad_pin $pin 1 eco_gate_pad_[string map {/ _ \\ {} [ {} ] {} $ _ . _} $name] {*}[location_of $inst] $eco_gate_pad_buffer
+        sta::worst_slack_cmd max
+        set at [arrival "$name/CLK" core_clk]
+        if {$at > $aim + $eco_gate_tolerance} {
+            set pad [[[$pin getNet] getFirstOutput] getInst]
+            set input [[$pad findITerm A] getNet]
+            set output [[$pad findITerm Y] getNet]
+            [$pad findITerm A] disconnect
+            [$pad findITerm Y] disconnect
+            move_pins [list $pin] $input
+            odb::dbInst_destroy $pad
+            odb::dbNet_destroy $output
+            set line [format "%s: a %s would put it at %.1f ps, left" $line $eco_gate_pad_buffer $at]
+        } else {
+            set line [format "%s: a %s at its clock pin, now %.1f ps, enable setup slack %.1f ps" $line $eco_gate_pad_buffer \
+                $at [get_property [sta::find_pin "$name/ENA"] slack_max]]
+        }
+        puts $line
+        puts $report $line
+    }
+    close $report
+}
+if {[llength $eco_gate_aims]} {
+    pad_gates_to_plan
+    puts "eco: after the gate pads, [llength [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $eco_setup_margin]] endpoints within the setup margin, slow setup WNS [format %.1f [sta::worst_slack -max -scene slow]] ps"
+}
 if {$eco_port_mend} {
     for {set pass 1} {$pass <= $eco_port_passes} {incr pass} {
         if {![mend_port_clocks $pass]} break
@@ -1063,61 +1132,6 @@ if {$eco_unmend} {
 # FF, as many as its hold slack (to the hold margin), the setup slack of
 # the paths that it launches (to the setup margin) and eco_skew_max_pads
 # allow. Port registers are left alone: their clock is held near the mean.
-# Gates that the routed tree clocks before their plan
-# On top run 26 the engine's gate (gate 8 of the clock plan, planned at
-# 355 ps in 330 to 380) read 339.5 ps routed at SS, and its own enable
-# missed setup by 41.4 ps at SS, with engine captures behind it short by
-# up to 23.9 ps. Each gate in eco_gate_aims whose enable misses setup
-# takes one eco_gate_pad_buffer at its clock pin, and keeps it where the
-# gate then lies no more than eco_gate_tolerance past its planned arrival;
-# the aims are the plan's (flow/clock_plan.csv). A first version tried
-# each flavour of the pad in turn by swapping its master, and the stage
-# stopped with signal 11 in the timer's required-time search at its next
-# path search (top run 27, first attempt); whether the swaps caused it is
-# not known, and this version makes none.
-proc pad_gates_to_plan {} {
-    global block eco_gate_aims eco_gate_tolerance eco_gate_pad_buffer eco_dir
-    set report [open $eco_dir/gate_pads.rpt w]
-    sta::worst_slack_cmd max
-    foreach {name aim} $eco_gate_aims {
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} {
-            error "eco: no gate $name"
-        }
-        set pin [$inst findITerm CLK]
-        set before [arrival "$name/CLK" core_clk]
-        set enable [get_property [sta::find_pin "$name/ENA"] slack_max]
-        set line [format "eco: gate %s at %.1f ps against %.1f ps planned, enable setup slack %s ps" $name $before $aim $enable]
-        if {$before >= $aim || ![string is double -strict $enable] || $enable >= 0} {
-            puts "$line: left"
-            puts $report "$line: left"
-            continue
-        }
-        pad_pin $pin 1 eco_gate_pad_[string map {/ _ \\ {} [ {} ] {} $ _ . _} $name] {*}[location_of $inst] $eco_gate_pad_buffer
-        sta::worst_slack_cmd max
-        set at [arrival "$name/CLK" core_clk]
-        if {$at > $aim + $eco_gate_tolerance} {
-            set pad [[[$pin getNet] getFirstOutput] getInst]
-            set input [[$pad findITerm A] getNet]
-            set output [[$pad findITerm Y] getNet]
-            [$pad findITerm A] disconnect
-            [$pad findITerm Y] disconnect
-            move_pins [list $pin] $input
-            odb::dbInst_destroy $pad
-            odb::dbNet_destroy $output
-            set line [format "%s: a %s would put it at %.1f ps, left" $line $eco_gate_pad_buffer $at]
-        } else {
-            set line [format "%s: a %s at its clock pin, now %.1f ps, enable setup slack %.1f ps" $line $eco_gate_pad_buffer \
-                $at [get_property [sta::find_pin "$name/ENA"] slack_max]]
-        }
-        puts $line
-        puts $report $line
-    }
-    close $report
-}
-if {[llength $eco_gate_aims]} {
-    pad_gates_to_plan
-}
 
 proc output_slack {inst} {
     set worst 1e9

@@ -19,8 +19,4 @@ set eco_port_rehang 1
 set eco_port_passes 2
 # The engine's gate towards its planned 355 ps (top run 26: 339.5 ps
 # routed, its enable 41.4 ps short of setup at SS).
-# Left out for now: in four attempts of top run 27 the stage stopped with
-# signal 11 in the timer's required-time search right after the pad went
-# in (with 8 threads and with 1), while the same steps in a session of
-# their own passed.
-set eco_gate_aims {}
+set eco_gate_aims {u_gate_ctrl/u_engine_gate/u_icg 355}
