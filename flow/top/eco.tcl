@@ -758,11 +758,14 @@ proc prune_unloaded {net} {
 # moves up the chain of buffers that feeds it, never past a cell that is
 # no buffer (a gate or the clock's source), to the first net whose arrival
 # lies eco_port_wire before the aim; pad buffers at the register then bring
-# it back towards the aim, each reckoned at eco_port_pad_delay. The
+# it back towards the aim, each reckoned at eco_port_pad_delay. A register
+# more than eco_port_rehang_near from the buffer that it hangs beside gets
+# a driver there: on top run 27 armed[7] hung 141 um from it on a bare
+# wire, which read 61.5 ps and 185 ps of slew at its clock pin at FF. The
 # register's setup slack pays for the move; the unmend and the path mend
 # after this step take it back where hold allows.
 proc rehang_register {clock inst excess upper lower report} {
-    global eco_port_wire eco_port_pad_delay eco_port_rehang_depth eco_hold_margin dbu
+    global eco_port_wire eco_port_pad_delay eco_port_rehang_depth eco_port_rehang_near eco_port_driver eco_port_driver_delay dbu
     set pin [$inst findITerm CLK]
     set name [$inst getName]
     set now [arrival "$name/CLK" $clock]
@@ -790,24 +793,31 @@ proc rehang_register {clock inst excess upper lower report} {
         return 0
     }
     lassign $found up at buffer
-    set count [expr {max(0, int(($upper - $eco_port_wire - $at) / $eco_port_pad_delay))}]
-    if {$at + $eco_port_wire + $count * $eco_port_pad_delay < $lower} {
+    lassign [location_of $inst] x y
+    lassign [location_of $buffer] bx by
+    # A register far from the tap gets a driver there for the wire to it
+    set far [expr {abs($x - $bx) + abs($y - $by) > $eco_port_rehang_near}]
+    set base [expr {$at + $eco_port_wire + ($far ? $eco_port_driver_delay : 0.0)}]
+    set count [expr {max(0, int(($upper - $base) / $eco_port_pad_delay))}]
+    if {$base + $count * $eco_port_pad_delay < $lower} {
         incr count
     }
     set setup [worst_slack [list $pin] setup]
-    lassign [location_of $inst] x y
-    lassign [location_of $buffer] bx by
     # The buffer may be among those pruned below, so its name is read first
     set buffer_name [$buffer getName]
     set old [$pin getNet]
     move_pins [list $pin] $up
     set pruned [prune_unloaded $old]
-    if {$count} {
-        pad_pin $pin $count eco_clk_rehang_[string map {/ _ \\ {} [ {} ] {} $ _ . _} $name] $x $y
+    set tag [string map {/ _ \\ {} [ {} ] {} $ _ . _} $name]
+    if {$far} {
+        pad_pin $pin 1 eco_clk_rehang_driver_$tag $bx $by $eco_port_driver
     }
-    set line [format "eco: %s register %s %.1f ps late at %.1f ps, setup slack %.1f ps: hung on %s (%.1f ps at %s/A, %.0f um away) with %d pads, reckoned %.1f ps; %d buffers left without loads removed" \
+    if {$count} {
+        pad_pin $pin $count eco_clk_rehang_$tag $x $y
+    }
+    set line [format "eco: %s register %s %.1f ps late at %.1f ps, setup slack %.1f ps: hung on %s (%.1f ps at %s/A, %.0f um away) with %s%d pads, reckoned %.1f ps; %d buffers left without loads removed" \
         $clock $name $excess $now $setup [$up getName] $at $buffer_name [expr {abs($x - $bx) + abs($y - $by)}] \
-        $count [expr {$at + $eco_port_wire + $count * $eco_port_pad_delay}] $pruned]
+        [expr {$far ? "a driver at the tap and " : ""}] $count [expr {$base + $count * $eco_port_pad_delay}] $pruned]
     puts $line
     puts $report $line
     return 1
@@ -1264,6 +1274,35 @@ proc data_path_drivers {path_end} {
     return $drivers
 }
 
+# Input pins on a path's data path at the far end of a long wire: over
+# eco_path_wire_slew of slew where their driver's own output is under
+# eco_path_slew, so that the wire, not the driver, makes the slew. On top
+# run 27 the table data enables from tbl_done crossed 72 ps of wire from a
+# BUFx16f into an INVx5 at 216 ps of slew (tbl_data[219], -22.1 ps); sizing
+# the INVx5 up made the path slower.
+proc far_path_loads {path_end} {
+    global eco_path_slew eco_path_wire_slew clock_nets
+    set found {}
+    foreach pin [[$path_end path] pins] {
+        if {[get_property $pin is_port]} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "" || $iterm eq "NULL" || ![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock] || [[$iterm getMTerm] getName] eq "CLK"} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [dict exists $clock_nets [$net getName]]} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [[$driver getInst] isDoNotTouch]} continue
+        set slew [get_property $pin slew_max]
+        set drive [get_property [sta::find_pin [iterm_name $driver]] slew_max]
+        if {![string is double -strict $slew] || ![string is double -strict $drive]} continue
+        if {$slew > $eco_path_wire_slew && $drive < $eco_path_slew} {
+            lappend found $iterm
+        }
+    }
+    return $found
+}
+
 # Sizing along the paths that miss setup
 # The stage's setup repair (repair_timing without buffering, since its
 # buffer moves crashed on routed databases) left top run 25's engine
@@ -1279,7 +1318,7 @@ proc data_path_drivers {path_end} {
 # their extracted wires, and the round's worst slack is reported.
 proc mend_setup_paths {} {
     global eco_setup_margin eco_hold_margin eco_path_rounds eco_path_slew eco_path_buffer eco_path_flavour eco_path_skip \
-        eco_dir block dbu clock_nets
+        eco_dir block dbu clock_nets eco_path_wire_slew
     set report [open $eco_dir/path_mend.rpt w]
     for {set round 1} {$round <= $eco_path_rounds} {incr round} {
         set path_ends [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $eco_setup_margin]
@@ -1288,6 +1327,7 @@ proc mend_setup_paths {} {
         set stages [dict create]
         set ends [dict create]
         set lane_pins {}
+        set far_loads [dict create]
         foreach path_end $path_ends {
             set end [get_full_name [$path_end pin]]
             set iterm [sta::sta_to_db_pin [$path_end pin]]
@@ -1298,6 +1338,11 @@ proc mend_setup_paths {} {
                 set name [iterm_name $iterm]
                 dict set stages $name $iterm
                 dict lappend ends $name $end
+            }
+            if {$eco_path_wire_slew > 0} {
+                foreach load [far_path_loads $path_end] {
+                    dict set far_loads [iterm_name $load] $load
+                }
             }
         }
         set swapped 0
@@ -1376,6 +1421,34 @@ proc mend_setup_paths {} {
                 puts $report [format "round %d: %s %s drives %d loads at %.1f ps: buffer beside it" $round [$inst getName] $master [llength $loads] $slew]
             }
         }
+        # Loads at the far end of a long wire from a strong driver take a
+        # buffer half way, with the other such loads of their net
+        set wire_buffers 0
+        set far_nets [dict create]
+        dict for {name load} $far_loads {
+            set net [$load getNet]
+            if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
+            dict lappend far_nets [$net getName] $load
+        }
+        dict for {name loads} $far_nets {
+            set net [$block findNet $name]
+            set box [[[$net getFirstOutput] getInst] getBBox]
+            set dx [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            set dy [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach load $loads {
+                set box [[$load getInst] getBBox]
+                set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+                set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+            }
+            set lx [expr {$sum_x / [llength $loads]}]
+            set ly [expr {$sum_y / [llength $loads]}]
+            buffer_loads $net $loads $eco_path_buffer eco_wire_mend [expr {($dx + $lx) / 2.0}] [expr {($dy + $ly) / 2.0}]
+            incr wire_buffers
+            puts $report [format "round %d: %d loads of %s %.0f um from its driver take a buffer half way" \
+                $round [llength $loads] $name [expr {abs($dx - $lx) + abs($dy - $ly)}]]
+        }
         # Lane pins at the end of a long wire
         # On top run 25, rsp_level[3]'s last buffer drove lanes 0 to 2 over
         # 290 um of M2 and M3, and lane 0's pin read 755.8 ps of slew and
@@ -1412,7 +1485,7 @@ proc mend_setup_paths {} {
         }
         estimate_parasitics -placement
         read_routed_current $eco_dir/before.spef
-        set buffered [expr {$buffered + $pin_buffers}]
+        set buffered [expr {$buffered + $pin_buffers + $wire_buffers}]
         set line [format "eco: path mend round %d, %d endpoints, %d cells on their paths: %d flavour swaps, %d stronger drives, %d kept back, %d buffers (%d at lane pins); slow setup WNS %.1f ps" \
             $round [llength $path_ends] [dict size $stages] $swapped $sized $kept_back $buffered $pin_buffers [sta::worst_slack -max -scene slow]]
         puts $line

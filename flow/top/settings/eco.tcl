@@ -111,6 +111,9 @@ set eco_path_rounds 0
 set eco_path_slew 45
 set eco_path_buffer BUFx12f_ASAP7_75t_SL
 set eco_path_flavour SL
+# Loads over this slew, in ps, behind a driver whose own output is under
+# eco_path_slew take a buffer half way along the wire (0 for none)
+set eco_path_wire_slew 0
 # Cells that the path mend leaves alone, by name: the delay buffers of hold
 # repair and of the hold mend
 set eco_path_skip {hold* eco_hold_mend*}
@@ -130,6 +133,11 @@ set eco_port_rehang_excess 10
 set eco_port_rehang_depth 6
 set eco_port_wire 5
 set eco_port_pad_delay 24
+# A hung register further than this from the buffer that it hangs beside,
+# in um, gets a driver of this master there, reckoned at this delay in ps
+set eco_port_rehang_near 30
+set eco_port_driver BUFx6f_ASAP7_75t_SL
+set eco_port_driver_delay 18
 
 # Gates that take a pad buffer towards their planned arrival where their
 # enable misses setup: instance and planned arrival at SS in ps, pairs in a
