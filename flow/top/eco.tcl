@@ -733,6 +733,18 @@ proc quicken_pads {clock leaf pads excess slack report} {
     return 1
 }
 
+# A buffer taken out, its loads back on its input net
+proc remove_buffer {buffer} {
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    set loads [loads_of $output]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm Y] disconnect
+    move_pins $loads $input
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+}
+
 # Buffers that drive nothing once their last load has moved, up the chain
 proc prune_unloaded {net} {
     set count 0
@@ -834,13 +846,7 @@ proc settle_rehung {clock inst upper lower report} {
     if {$at > $upper} {
         set driver [[[$pin getNet] getFirstOutput] getInst]
         if {[string match eco_clk_rehang_* [$driver getName]]} {
-            set input [[$driver findITerm A] getNet]
-            set output [[$driver findITerm Y] getNet]
-            [$driver findITerm A] disconnect
-            [$driver findITerm Y] disconnect
-            move_pins [list $pin] $input
-            odb::dbInst_destroy $driver
-            odb::dbNet_destroy $output
+            remove_buffer $driver
             set action "one pad removed"
         }
     } elseif {$at < $lower} {
@@ -932,14 +938,7 @@ proc mend_port_clocks {pass} {
             continue
         }
         foreach pad $cut {
-            set input [[$pad findITerm A] getNet]
-            set output [[$pad findITerm Y] getNet]
-            set loads [loads_of $output]
-            [$pad findITerm A] disconnect
-            [$pad findITerm Y] disconnect
-            move_pins $loads $input
-            odb::dbInst_destroy $pad
-            odb::dbNet_destroy $output
+            remove_buffer $pad
             incr removed
         }
         set line [format "eco: %s leaf %s %.1f ps late, %d of its pad buffers removed (%.1f ps), setup slack %.1f ps" \
@@ -1051,14 +1050,7 @@ proc pad_gates_to_plan {} {
         sta::worst_slack_cmd max
         set at [arrival "$name/CLK" core_clk]
         if {$at > $aim + $eco_gate_tolerance} {
-            set pad [[[$pin getNet] getFirstOutput] getInst]
-            set input [[$pad findITerm A] getNet]
-            set output [[$pad findITerm Y] getNet]
-            [$pad findITerm A] disconnect
-            [$pad findITerm Y] disconnect
-            move_pins [list $pin] $input
-            odb::dbInst_destroy $pad
-            odb::dbNet_destroy $output
+            remove_buffer [[[$pin getNet] getFirstOutput] getInst]
             set line [format "%s: a %s would put it at %.1f ps, left" $line $eco_gate_pad_buffer $at]
         } else {
             set line [format "%s: a %s at its clock pin, now %.1f ps, enable setup slack %.1f ps" $line $eco_gate_pad_buffer \
