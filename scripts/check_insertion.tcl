@@ -221,7 +221,10 @@ proc sinks {clock} {
     global planned_early early_seen
     set groups [dict create data {}]
     set seen [dict create]
-    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    # The gates' reset copies are falling-edge flops, which -rise_clock
+    # leaves out
+    foreach pin [concat [all_registers -rise_clock $clock -edge_triggered -clock_pins] \
+                     [all_registers -fall_clock $clock -edge_triggered -clock_pins]] {
         set name [get_full_name $pin]
         if {[dict exists $seen $name]} continue
         dict set seen $name 1

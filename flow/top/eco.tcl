@@ -745,10 +745,11 @@ proc remove_buffer {buffer} {
     odb::dbNet_destroy $output
 }
 
-# Buffers that drive nothing once their last load has moved, up the chain
+# Buffers that drive nothing once their last load has moved, up the chain;
+# a net that reaches a port is kept
 proc prune_unloaded {net} {
     set count 0
-    while {$net ne "NULL" && ![llength [loads_of $net]]} {
+    while {$net ne "NULL" && ![llength [loads_of $net]] && ![llength [$net getBTerms]]} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} break
         set buffer [$driver getInst]
@@ -845,7 +846,8 @@ proc settle_rehung {clock inst upper lower report} {
     set action "kept"
     if {$at > $upper} {
         set driver [[[$pin getNet] getFirstOutput] getInst]
-        if {[string match eco_clk_rehang_* [$driver getName]]} {
+        # The driver at the tap stays: without it the wire is bare again
+        if {[string match eco_clk_rehang_* [$driver getName]] && ![string match eco_clk_rehang_driver_* [$driver getName]]} {
             remove_buffer $driver
             set action "one pad removed"
         }
