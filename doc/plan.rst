@@ -923,6 +923,21 @@ therefore closes them in four steps:
    - The slew mend also reads drivers over the limit on their own output
      pins, which the earlier rounds skipped.
 
+   The gate pad goes in first: with it after the unmend, and in one
+   attempt without it, the stage stopped with signal 11 in the timer
+   (runs/top_run27.rst). On top run 27 the round took func setup at
+   sign-off from -41.4 to -22.1 ps, brought 13 of the 14 late port
+   registers inside and cleared the slew miss. armed[7], hung 141 um from
+   its tap on a bare wire, was left late with 186 ps of clock-pin slew and
+   a hold miss, and the gate pad launches tbl_done, behind the engine
+   gate, 19 ps later, which put the table data enables short of setup.
+#. A fifth ECO round (``eco5``) gives a register hung far from its tap a
+   driver at the tap, and gives loads at the far end of long wires on
+   failing paths a buffer half way along. On top run 28 the estimate read
+   -5.6 ps after the path mend; routed, the engine's captures read -52.6
+   ps, with several half-way buffers moved 15 to 30 um off their line by
+   legalization (runs/top_run27.rst).
+
 Hold is repaired in the ECO stage only, because only there each corner and
 mode is timed in a scene of its own (func and shift, slow and fast). Where
 two corners share a mode, OpenSTA gives the generated axi_clk the slow

@@ -340,3 +340,23 @@ extracted ones. Area is the synthesized cell area.
      - 0 router violations
      -
      - top_run26.rst, top26_clock_plan_routed.rst
+   * - top run 27
+     - run 26's third round; ECO round 4 (eco4) of 59ed87e (8 threads), the sixth attempt (five stopped with signal 11 in the timer)
+     - GDS; sign-off subset top27-timing (slack, electrical, clocks)
+     - -22.1 at sign-off (SS, 15 endpoints); -22.1 after round 4 (flow)
+     - -93 at sign-off
+     - -22.6 at sign-off (FF), shift -37.8 (armed[7])
+     -
+     - 0 router violations
+     -
+     - top_run27.rst, top27_clock_plan_routed.rst
+   * - top run 28
+     - run 27's fourth round; ECO round 5 (eco5) of 9e25a52 (8 threads)
+     - GDS; sign-off subset top28-timing (slack, electrical, clocks)
+     - -52.6 at sign-off (SS, 15 endpoints); -52.6 after round 5 (flow), -5.6 on its placement estimates
+     - -292 at sign-off
+     - +11.1 at sign-off (FF), shift -1.5 (armed[7])
+     -
+     - 0 router violations
+     -
+     - top_run27.rst
