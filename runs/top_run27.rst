@@ -5,10 +5,10 @@ Run 27 starts from top run 26's database after its third ECO round
 (``build/top26/eco3.odb``; every earlier stage's database is run 26's,
 linked into ``build/top27``). The stamps of the eco, eco2 and eco3 stages
 were taken over: what changed in ``flow/top/eco.tcl`` since run 26 runs in
-those rounds only behind settings that they leave off, except three
-changes that a rebuild would also make in them: the slew mend reads
-drivers over the limit on their own outputs, a pad whose name is in use
-takes the next free number, and the gate pads' path search. The fourth
+those rounds only behind settings that they leave off, except that on a
+rebuild their slew mend also reads drivers over the limit on their own
+outputs, and the second and third rounds estimate the changed clock nets
+once more right after the port mend. The fourth
 round (``eco4``, ``flow/top/settings/eco4.tcl``) ran at 59ed87e with 8
 threads, then fill, final and GDS. Lane run 16's signed-off views are
 used, as in runs 20 to 26.
@@ -130,8 +130,8 @@ Sign-off (slack, clocks, electrical)
   so it is clocked late again, and the unmend had taken its two delay
   buffers off on the estimated arrival. Every other hold path passes.
 - **Electrical passes**: the slew miss at u_engine/_2601_/Y is gone, and
-  no pin is over a limit at any corner. The pending row for electrical
-  is removed.
+  no pin is over a limit at any corner (run 28 has one pin over again,
+  below).
 - **Strobes:** +30.4 ps (lane 1) to the gates of lanes 0 to 3, above that
   for lanes 4 to 7.
 - func setup passes at TT (+65.6 ps) and FF.
