@@ -1013,6 +1013,62 @@ hold_strobe_nets 0
 split_strobe_loads
 hold_strobe_nets 1
 
+# Half-way buffers that stand off their line
+# Top run 28's fifth round aimed seven of its eleven half-way buffers at
+# points inside a lane (free_point now keeps them out), and legalization
+# moved them 14 to 30 um off the line between driver and loads, under the
+# lane row. Three of them stood on the worst path at sign-off (grant[6]
+# into the engine's captures, -52.6 ps at SS). A half-way buffer further
+# than eco_wire_stray from the line between its driver and the centre of
+# its loads is taken out, its loads back on its input net.
+proc strip_stray_wire_buffers {} {
+    global block eco_wire_stray eco_dir
+    set report [open $eco_dir/stray_wire_buffers.rpt w]
+    set removed 0
+    set kept 0
+    foreach inst [$block getInsts] {
+        if {![string match eco_wire_mend_* [$inst getName]]} continue
+        set driver [[[$inst findITerm A] getNet] getFirstOutput]
+        set loads [loads_of [[$inst findITerm Y] getNet]]
+        if {$driver eq "NULL" || ![llength $loads]} {
+            error "eco: half-way buffer [$inst getName] has no driver or no loads"
+        }
+        lassign [centre_of [$driver getInst]] dx dy
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach load $loads {
+            lassign [centre_of [$load getInst]] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set lx [expr {$sum_x / [llength $loads]}]
+        set ly [expr {$sum_y / [llength $loads]}]
+        lassign [centre_of $inst] x y
+        set off [segment_distance $x $y $dx $dy $lx $ly]
+        set line [format "eco: half-way buffer %s at %.1f %.1f, %.1f um off the line from %.1f %.1f to %.1f %.1f" \
+            [$inst getName] $x $y $off $dx $dy $lx $ly]
+        if {$off > $eco_wire_stray} {
+            remove_buffer $inst
+            incr removed
+            set line "$line: taken out"
+        } else {
+            incr kept
+            set line "$line: kept"
+        }
+        puts $line
+        puts $report $line
+    }
+    close $report
+    puts "eco: $removed half-way buffers off their line taken out, $kept kept"
+    return $removed
+}
+if {$eco_wire_stray > 0 && [strip_stray_wire_buffers]} {
+    estimate_parasitics -placement
+    read_routed_current $eco_dir/before.spef
+    sta::worst_slack_cmd max
+    puts "eco: after the stray half-way buffers, slow setup WNS [format %.1f [sta::worst_slack -max -scene slow]] ps"
+}
+
 # Gates that the routed tree clocks before their plan
 # On top run 26 the engine's gate (gate 8 of the clock plan, planned at
 # 355 ps in 330 to 380) read 339.5 ps routed at SS, and its own enable
@@ -1197,6 +1253,137 @@ if {$eco_skew} {
     skew_setup
 }
 
+# Loads at the end of a chain of buffers, moved to the chain's head
+# On top run 27 the engine gate's enable missed setup by 21.3 ps at SS
+# (-31.0 ps on run 28): grant[7] reached the OR5 that makes the enable
+# through four buffers of the grant's fan-out tree, at 414, 447, 394 and
+# 365 um across the engine, 206 ps from the INVx6 at the register to the
+# OR5's input, where the INVx6 stands 50 um from the OR5. A load pin on
+# the data path of an endpoint short of setup, whose net hangs below a
+# chain of at least eco_retap_chain buffers, moves to the net at the
+# chain's head, where that net's driver is no clock cell or block and has
+# fewer than eco_retap_fanout loads; one pin per path, the one below the
+# longest chain. The moves are timed together on placement estimates. A
+# move stays where its endpoint gains at least eco_retap_gain and the
+# paths still on the chain's first buffer keep the setup margin or stay
+# above the moved endpoint's new slack; buffers that are left without
+# loads go.
+proc chain_head {iterm} {
+    global clock_nets eco_retap_depth eco_path_skip
+    set net [$iterm getNet]
+    set count 0
+    set first ""
+    while {$count < $eco_retap_depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch] || [dict exists $clock_nets [$net getName]]} break
+        # Delay buffers of hold repair and of the mend stay in the path
+        set leaf [lindex [split [$inst getName] /] end]
+        set delay 0
+        foreach pattern $eco_path_skip {
+            if {[string match $pattern $leaf]} {
+                set delay 1
+            }
+        }
+        if {$delay} break
+        set input [[$inst findITerm A] getNet]
+        if {$input eq "NULL" || [dict exists $clock_nets [$input getName]] || [llength [$input getBTerms]]
+            || [strobe_net $input] || [$input getFirstOutput] eq "NULL"} break
+        set first $inst
+        set net $input
+        incr count
+    }
+    return [list $net $count $first]
+}
+
+proc retap_chain_loads {} {
+    global block eco_setup_margin eco_retap_chain eco_retap_fanout eco_retap_gain eco_dir
+    set report [open $eco_dir/retap.rpt w]
+    set moves {}
+    set taken [dict create]
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $eco_setup_margin] {
+        set end [get_full_name [$path_end pin]]
+        set best ""
+        set best_count 0
+        foreach pin [[$path_end path] pins] {
+            if {[get_property $pin is_port]} continue
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "" || $iterm eq "NULL" || ![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock] || [[$iterm getMTerm] getName] eq "CLK" || [$inst isDoNotTouch]} continue
+            if {[dict exists $taken [iterm_name $iterm]]} continue
+            lassign [chain_head $iterm] head count first
+            if {$count < $eco_retap_chain || $count <= $best_count} continue
+            set head_driver [[$head getFirstOutput] getInst]
+            if {[[$head_driver getMaster] isBlock] || [llength [loads_of $head]] >= $eco_retap_fanout} continue
+            set best [list $iterm [$iterm getNet] $head $first $end $count]
+            set best_count $count
+        }
+        if {$best ne ""} {
+            dict set taken [iterm_name [lindex $best 0]] 1
+            lappend moves $best
+        }
+    }
+    # Slacks before any move
+    set before {}
+    foreach move $moves {
+        lassign $move iterm old head first end count
+        set first_pin "[$first getName]/Y"
+        lappend before [list [get_property [sta::find_pin $end] slack_max] [get_property [sta::find_pin $first_pin] slack_max]]
+        move_pins [list $iterm] $head
+    }
+    if {![llength $moves]} {
+        close $report
+        puts "eco: retap: no load below a chain of $eco_retap_chain or more buffers on a path short of setup"
+        return
+    }
+    estimate_parasitics -placement
+    read_routed_current $eco_dir/before.spef
+    sta::worst_slack_cmd max
+    set kept {}
+    set undone 0
+    foreach move $moves slacks $before {
+        lassign $move iterm old head first end count
+        lassign $slacks end_before first_before
+        set end_after [get_property [sta::find_pin $end] slack_max]
+        set first_after [get_property [sta::find_pin "[$first getName]/Y"] slack_max]
+        if {![string is double -strict $first_after]} {
+            set first_after 1e9
+        }
+        set line [format "eco: retap %s below %d buffers from %s to %s: endpoint %s %.1f to %.1f ps, paths on %s %s to %s ps" \
+            [iterm_name $iterm] $count [$old getName] [$head getName] $end $end_before $end_after [$first getName] $first_before $first_after]
+        if {$end_after >= $end_before + $eco_retap_gain && ($first_after >= $eco_setup_margin || $first_after >= $end_after)} {
+            lappend kept [$old getName]
+            set line "$line: kept"
+        } else {
+            move_pins [list $iterm] $old
+            incr undone
+            set line "$line: undone"
+        }
+        puts $line
+        puts $report $line
+    }
+    set pruned 0
+    foreach name [lsort -unique $kept] {
+        set old [$block findNet $name]
+        if {$old ne "NULL"} {
+            incr pruned [prune_unloaded $old]
+        }
+    }
+    estimate_parasitics -placement
+    read_routed_current $eco_dir/before.spef
+    sta::worst_slack_cmd max
+    set line [format "eco: retap: %d loads moved to the head of their buffer chain, %d undone, %d buffers left without loads removed; slow setup WNS %.1f ps" \
+        [llength $kept] $undone $pruned [sta::worst_slack -max -scene slow]]
+    puts $line
+    puts $report $line
+    close $report
+}
+if {$eco_retap_chain > 0} {
+    retap_chain_loads
+}
+
 # The next stronger buffer or inverter, at least twice the drive, or ""
 proc stronger_cell {master} {
     set sizes [dict create BUF {2 3 4 4f 5 6f 8 10 12 12f 16f 24} INV {1 2 3 4 5 6 8 11 13}]
@@ -1266,6 +1453,65 @@ proc data_path_drivers {path_end} {
         }
     }
     return $drivers
+}
+
+# Centre of an instance, in um
+proc centre_of {inst} {
+    global dbu
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Distance in um from a point to the segment between two others
+proc segment_distance {x y x0 y0 x1 y1} {
+    set dx [expr {$x1 - $x0}]
+    set dy [expr {$y1 - $y0}]
+    set length [expr {$dx * $dx + $dy * $dy}]
+    set t [expr {$length > 0 ? max(0.0, min(1.0, (($x - $x0) * $dx + ($y - $y0) * $dy) / $length)) : 0.0}]
+    return [expr {hypot($x - $x0 - $t * $dx, $y - $y0 - $t * $dy)}]
+}
+
+# A point near the middle of the line between two points where a cell can
+# stand: inside the core and clear of every block by eco_wire_halo, tried
+# from the middle outwards to a third of the way from either end; "" where
+# there is none
+# On top run 28 seven of the fifth round's eleven half-way points fell
+# inside a lane (a driver in one channel, its loads in the next), and
+# legalization moved the buffers 14 to 30 um off the line, under the lane
+# row.
+proc free_point {x0 y0 x1 y1} {
+    global block dbu eco_wire_halo eco_block_boxes
+    if {![info exists eco_block_boxes]} {
+        set eco_block_boxes {}
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock]} continue
+            set box [$inst getBBox]
+            lappend eco_block_boxes [list [expr {[$box xMin] / double($dbu) - $eco_wire_halo}] [expr {[$box yMin] / double($dbu) - $eco_wire_halo}] \
+                [expr {[$box xMax] / double($dbu) + $eco_wire_halo}] [expr {[$box yMax] / double($dbu) + $eco_wire_halo}]]
+        }
+    }
+    set core [$block getCoreArea]
+    set left [expr {[$core xMin] / double($dbu) + $eco_wire_halo}]
+    set bottom [expr {[$core yMin] / double($dbu) + $eco_wire_halo}]
+    set right [expr {[$core xMax] / double($dbu) - $eco_wire_halo}]
+    set top [expr {[$core yMax] / double($dbu) - $eco_wire_halo}]
+    foreach t {0.5 0.45 0.55 0.4 0.6 0.35 0.65} {
+        set x [expr {$x0 + $t * ($x1 - $x0)}]
+        set y [expr {$y0 + $t * ($y1 - $y0)}]
+        if {$x < $left || $x > $right || $y < $bottom || $y > $top} continue
+        set clear 1
+        foreach box $eco_block_boxes {
+            lassign $box a b c d
+            if {$x >= $a && $x <= $c && $y >= $b && $y <= $d} {
+                set clear 0
+                break
+            }
+        }
+        if {$clear} {
+            return [list $x $y]
+        }
+    }
+    return {}
 }
 
 # Input pins on a path's data path at the far end of a long wire: over
@@ -1438,7 +1684,13 @@ proc mend_setup_paths {} {
             }
             set lx [expr {$sum_x / [llength $loads]}]
             set ly [expr {$sum_y / [llength $loads]}]
-            buffer_loads $net $loads $eco_path_buffer eco_wire_mend [expr {($dx + $lx) / 2.0}] [expr {($dy + $ly) / 2.0}]
+            set point [free_point $dx $dy $lx $ly]
+            if {![llength $point]} {
+                puts $report [format "round %d: %d loads of %s %.0f um from its driver: no free point near half way (%.1f %.1f to %.1f %.1f), left" \
+                    $round [llength $loads] $name [expr {abs($dx - $lx) + abs($dy - $ly)}] $dx $dy $lx $ly]
+                continue
+            }
+            buffer_loads $net $loads $eco_path_buffer eco_wire_mend {*}$point
             incr wire_buffers
             puts $report [format "round %d: %d loads of %s %.0f um from its driver take a buffer half way" \
                 $round [llength $loads] $name [expr {abs($dx - $lx) + abs($dy - $ly)}]]

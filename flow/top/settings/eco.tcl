@@ -147,3 +147,18 @@ set eco_gate_tolerance 8
 # The pad at such a gate's clock pin (BUFx2_ASAP7_75t_SL put the engine's
 # gate 19.4 ps later on top run 26's third-round database)
 set eco_gate_pad_buffer BUFx2_ASAP7_75t_SL
+
+# Half-way buffers further than this from the line between their driver
+# and their loads, in um, are taken out (0 for none); half-way points keep
+# this far clear of blocks and the core's edge, in um
+set eco_wire_stray 0
+set eco_wire_halo 2
+# Loads on paths short of setup that hang below a chain of at least this
+# many buffers move to the chain's head (0 for none), looking up to
+# eco_retap_depth buffers, where the head net has fewer than
+# eco_retap_fanout loads; a move stays where its endpoint gains at least
+# eco_retap_gain, in ps, on placement estimates
+set eco_retap_chain 0
+set eco_retap_depth 8
+set eco_retap_fanout 24
+set eco_retap_gain 10
