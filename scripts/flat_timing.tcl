@@ -45,6 +45,35 @@ foreach file [list $top_netlist $top_spef $lane_netlist $lane_spef $sdc] {
 }
 progress "$mode mode, $corner corner"
 
+# The lanes' own exceptions on their reset input
+# The top's constraints see each lane as a block, so the lane's own
+# exceptions on paths inside it are stated here for each copy, once the
+# top's constraints are read. The lane's functional constraints
+# (constraints/agc_lane.func.sdc) bound core_rst_n into the smp_clk reset
+# synchronizer by one core_clk period and state no removal or hold
+# relation there: the clear is asynchronous, and two smp_clk flops
+# resample its release. The two lines must stand in the lane's file as
+# written here, or the run stops. The lane's shift constraints have no
+# such exception, so shift mode times these paths in full.
+set lane_exceptions {
+    {set_max_delay -ignore_clock_latency 813.8 -from [get_ports core_rst_n] -to [get_clocks smp_clk]}
+    {set_false_path -hold -from [get_ports core_rst_n] -to [get_clocks smp_clk]}
+}
+if {$mode eq "func"} {
+    set lane_sdc [setting FLAT_LANE_SDC $root/constraints/agc_lane.func.sdc]
+    if {![file readable $lane_sdc]} {
+        fail "cannot read $lane_sdc"
+    }
+    set handle [open $lane_sdc]
+    set lane_lines [lmap line [split [read $handle] "\n"] {string trim $line}]
+    close $handle
+    foreach line $lane_exceptions {
+        if {$line ni $lane_lines} {
+            fail "$lane_sdc no longer has the line '$line' that this run states for each lane"
+        }
+    }
+}
+
 # Check that each SPEF belongs to its netlist
 # The final stage writes the SPEF after the netlist, one for both corners.
 proc spef_design {file} {
@@ -208,6 +237,26 @@ if {[catch {read_sdc $sdc} message]} {
     fail "cannot read $sdc: $message"
 }
 progress "read $sdc"
+
+# The lane's reset exceptions for each copy (see above); each lane's
+# smp_clk pin is on the top's sample clock of its index
+if {$mode eq "func"} {
+    foreach lane $lanes {
+        set name [get_full_name $lane]
+        if {![regexp {^u_lane(\d+)$} $name -> index]} {
+            fail "cannot tell the sample clock of lane $name"
+        }
+        set pin [get_pins -quiet $name/core_rst_n]
+        set clock [get_clocks -quiet smp_clk$index]
+        if {[llength $pin] != 1 || [llength $clock] != 1} {
+            fail "no core_rst_n pin or smp_clk$index clock for $name"
+        }
+        set_max_delay -ignore_clock_latency 813.8 -through $pin -to $clock
+        set_false_path -hold -through $pin -to $clock
+    }
+    progress "stated the lane's reset exceptions for [llength $lanes] lanes"
+}
+
 
 # List the port references
 # In a flat run the mean arrival counts the lanes' registers as well as the
