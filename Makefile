@@ -46,8 +46,13 @@ ci-lane: lane-detail lane-check-floorplan
 ci-top: top-synth lane-views
 	$(SIGNOFF) run signoff/columnar_agc.toml --early $(TOP_BUILD)/synth.v
 
+# Flow scripts: each step's procedures defined before the step calls them
+.PHONY: ci-scripts
+ci-scripts:
+	$(PYTHON) scripts/check_proc_order.py flow/top/eco.tcl flow/top/tree.tcl flow/top/query.tcl flow/top/strobe.tcl
+
 .PHONY: ci
-ci: ci-function ci-lane ci-top
+ci: ci-scripts ci-function ci-lane ci-top
 
 # Every level from its sources, sign-off of each and the project's own checks
 # Every step runs, so that one miss does not hide another.

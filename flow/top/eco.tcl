@@ -1013,6 +1013,65 @@ hold_strobe_nets 0
 split_strobe_loads
 hold_strobe_nets 1
 
+# Centre of an instance, in um
+proc centre_of {inst} {
+    global dbu
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Distance in um from a point to the segment between two others
+proc segment_distance {x y x0 y0 x1 y1} {
+    set dx [expr {$x1 - $x0}]
+    set dy [expr {$y1 - $y0}]
+    set length [expr {$dx * $dx + $dy * $dy}]
+    set t [expr {$length > 0 ? max(0.0, min(1.0, (($x - $x0) * $dx + ($y - $y0) * $dy) / $length)) : 0.0}]
+    return [expr {hypot($x - $x0 - $t * $dx, $y - $y0 - $t * $dy)}]
+}
+
+# A point near the middle of the line between two points where a cell can
+# stand: inside the core and clear of every block by eco_wire_halo, tried
+# from the middle outwards to a third of the way from either end; "" where
+# there is none
+# On top run 28 seven of the fifth round's eleven half-way points fell
+# inside a lane (a driver in one channel, its loads in the next), and
+# legalization moved the buffers 14 to 30 um off the line, under the lane
+# row.
+proc free_point {x0 y0 x1 y1} {
+    global block dbu eco_wire_halo eco_block_boxes
+    if {![info exists eco_block_boxes]} {
+        set eco_block_boxes {}
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock]} continue
+            set box [$inst getBBox]
+            lappend eco_block_boxes [list [expr {[$box xMin] / double($dbu) - $eco_wire_halo}] [expr {[$box yMin] / double($dbu) - $eco_wire_halo}] \
+                [expr {[$box xMax] / double($dbu) + $eco_wire_halo}] [expr {[$box yMax] / double($dbu) + $eco_wire_halo}]]
+        }
+    }
+    set core [$block getCoreArea]
+    set left [expr {[$core xMin] / double($dbu) + $eco_wire_halo}]
+    set bottom [expr {[$core yMin] / double($dbu) + $eco_wire_halo}]
+    set right [expr {[$core xMax] / double($dbu) - $eco_wire_halo}]
+    set top [expr {[$core yMax] / double($dbu) - $eco_wire_halo}]
+    foreach t {0.5 0.45 0.55 0.4 0.6 0.35 0.65} {
+        set x [expr {$x0 + $t * ($x1 - $x0)}]
+        set y [expr {$y0 + $t * ($y1 - $y0)}]
+        if {$x < $left || $x > $right || $y < $bottom || $y > $top} continue
+        set clear 1
+        foreach box $eco_block_boxes {
+            lassign $box a b c d
+            if {$x >= $a && $x <= $c && $y >= $b && $y <= $d} {
+                set clear 0
+                break
+            }
+        }
+        if {$clear} {
+            return [list $x $y]
+        }
+    }
+    return {}
+}
+
 # Half-way buffers that stand off their line
 # Top run 28's fifth round aimed seven of its eleven half-way buffers at
 # points inside a lane (free_point now keeps them out), and legalization
@@ -1453,65 +1512,6 @@ proc data_path_drivers {path_end} {
         }
     }
     return $drivers
-}
-
-# Centre of an instance, in um
-proc centre_of {inst} {
-    global dbu
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-}
-
-# Distance in um from a point to the segment between two others
-proc segment_distance {x y x0 y0 x1 y1} {
-    set dx [expr {$x1 - $x0}]
-    set dy [expr {$y1 - $y0}]
-    set length [expr {$dx * $dx + $dy * $dy}]
-    set t [expr {$length > 0 ? max(0.0, min(1.0, (($x - $x0) * $dx + ($y - $y0) * $dy) / $length)) : 0.0}]
-    return [expr {hypot($x - $x0 - $t * $dx, $y - $y0 - $t * $dy)}]
-}
-
-# A point near the middle of the line between two points where a cell can
-# stand: inside the core and clear of every block by eco_wire_halo, tried
-# from the middle outwards to a third of the way from either end; "" where
-# there is none
-# On top run 28 seven of the fifth round's eleven half-way points fell
-# inside a lane (a driver in one channel, its loads in the next), and
-# legalization moved the buffers 14 to 30 um off the line, under the lane
-# row.
-proc free_point {x0 y0 x1 y1} {
-    global block dbu eco_wire_halo eco_block_boxes
-    if {![info exists eco_block_boxes]} {
-        set eco_block_boxes {}
-        foreach inst [$block getInsts] {
-            if {![[$inst getMaster] isBlock]} continue
-            set box [$inst getBBox]
-            lappend eco_block_boxes [list [expr {[$box xMin] / double($dbu) - $eco_wire_halo}] [expr {[$box yMin] / double($dbu) - $eco_wire_halo}] \
-                [expr {[$box xMax] / double($dbu) + $eco_wire_halo}] [expr {[$box yMax] / double($dbu) + $eco_wire_halo}]]
-        }
-    }
-    set core [$block getCoreArea]
-    set left [expr {[$core xMin] / double($dbu) + $eco_wire_halo}]
-    set bottom [expr {[$core yMin] / double($dbu) + $eco_wire_halo}]
-    set right [expr {[$core xMax] / double($dbu) - $eco_wire_halo}]
-    set top [expr {[$core yMax] / double($dbu) - $eco_wire_halo}]
-    foreach t {0.5 0.45 0.55 0.4 0.6 0.35 0.65} {
-        set x [expr {$x0 + $t * ($x1 - $x0)}]
-        set y [expr {$y0 + $t * ($y1 - $y0)}]
-        if {$x < $left || $x > $right || $y < $bottom || $y > $top} continue
-        set clear 1
-        foreach box $eco_block_boxes {
-            lassign $box a b c d
-            if {$x >= $a && $x <= $c && $y >= $b && $y <= $d} {
-                set clear 0
-                break
-            }
-        }
-        if {$clear} {
-            return [list $x $y]
-        }
-    }
-    return {}
 }
 
 # Input pins on a path's data path at the far end of a long wire: over
