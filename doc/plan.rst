@@ -937,6 +937,23 @@ therefore closes them in four steps:
    -5.6 ps after the path mend; routed, the engine's captures read -52.6
    ps, with several half-way buffers moved 15 to 30 um off their line by
    legalization (runs/top_run27.rst).
+#. A sixth ECO round (``eco6``, ``flow/top/settings/eco6.tcl``) starts
+   from the fifth round's routed layout:
+
+   - Half-way buffers more than 8 um off the line between their driver
+     and their loads are taken out (on run 28 seven of the eleven, 14 to
+     30 um off), and a new half-way point must be clear of every block
+     by 2 um, or the load is left alone.
+   - A load on a failing path that hangs below a chain of two or more
+     buffers moves to the chain's head, where that net's driver is no
+     clock cell or block and has fewer than 24 loads; the move stays
+     where its endpoint gains at least 10 ps on placement estimates and
+     the paths left on the chain keep the margin. On run 28 the engine
+     gate's enable reached its OR5 through four buffers of grant[7]'s
+     fan-out tree, zigzagging 210 ps across the engine.
+   - Port registers are aimed 8 ps inside the limit: with 16 ps, a trial
+     on run 28's routed database took a 35.8 ps pad off an engine leaf
+     0.7 ps past the aim and put the table write data on it at -30 ps.
 
 Hold is repaired in the ECO stage only, because only there each corner and
 mode is timed in a scene of its own (func and shift, slow and fast). Where

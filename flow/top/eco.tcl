@@ -2013,6 +2013,22 @@ check_placement
 
 global_route -end_incremental -allow_congestion -congestion_iterations $groute_iterations
 
+# Route every net globally again, the worst by their wire resistance
+# The incremental routing above gives the nets that the round changed the
+# layers that fit, not the upper layers that the stage's first global
+# routing gave the critical nets. On top run 29 the sixth round took three
+# half-way buffers out of the engine's capture paths, and the 80 um nets
+# that they had split came back on M2 to M5 where run 27 had them on M6
+# and M7 (u_engine/net17563: 86.6 um of M6 on run 27, 70.8 um of M4 and
+# 23.7 um of M2 on run 29), and grant[6] into capture_im[4] read -114.5 ps
+# routed against +5.2 ps on the estimate. Every signal net is routed
+# again in detail below, so fresh global routes cost only their time.
+if {$eco_final_groute} {
+    global_route -congestion_iterations $groute_iterations -allow_congestion \
+        -resistance_aware -critical_nets_percentage $critical_nets_percentage
+    puts "eco: every net routed globally again, $critical_nets_percentage% of the nets by their wire resistance"
+}
+
 # Find the instances that the repair added, moved or resized
 set added 0
 set moved 0

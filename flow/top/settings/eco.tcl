@@ -162,3 +162,6 @@ set eco_retap_chain 0
 set eco_retap_depth 8
 set eco_retap_fanout 24
 set eco_retap_gain 10
+# After the incremental routing of the changed nets, every net is routed
+# globally again with the critical ones by wire resistance (1) or not (0)
+set eco_final_groute 0

@@ -16,3 +16,7 @@ set eco_retap_chain 2
 # fell to -30 ps on placement estimates; armed[7], 45.3 ps after the
 # mean, still hangs higher with the 8 ps aim
 set eco_port_guard 8
+# The changed nets take upper layers where they are critical: top run
+# 29 (this round without it) routed the nets that the stray buffers had
+# split on M2 to M5, and the engine's captures read -114.5 ps
+set eco_final_groute 1
