@@ -1312,6 +1312,90 @@ if {$eco_skew} {
     skew_setup
 }
 
+# Launch registers of paths short of setup, earlier by the pads before them
+# On top run 27 the enables of gates 4 and 6 missed setup by 5.6 and 2.6
+# ps at sign-off (run 29: 6.1 and 3.9 ps on the flow's routed timing).
+# Each is launched on the falling edge by its gate's reset copy
+# (reset_open[k]), whose own clock root hangs behind five BUFx2 pad
+# buffers of about 21 ps each. A register that launches a path short of
+# setup, is no port register, and is the only sink of a leaf with pad
+# buffers (clk_pad_*) in front sheds those pads one at a time, nearest the
+# leaf first, until the path keeps the margin; the gain stays within the
+# setup slack at the register's own inputs and the hold slack of the
+# paths that it launches, each less its margin.
+proc launch_hold_slack {clock_pin} {
+    set worst 1e9
+    foreach scene [get_scenes] {
+        foreach path_end [find_timing_paths -from [get_pins $clock_pin] -path_delay min -scenes $scene -group_path_count 1 -endpoint_path_count 1] {
+            set worst [expr {min($worst, [$path_end slack] * 1e12)}]
+        }
+    }
+    return $worst
+}
+
+proc unpad_launch {} {
+    global eco_setup_margin eco_hold_margin eco_dir
+    set ports [dict create]
+    foreach inst [port_registers] {
+        dict set ports [$inst getName] 1
+    }
+    set report [open $eco_dir/unpad_launch.rpt w]
+    # Worst endpoint slack of each launch register, before any change
+    set starts [dict create]
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $eco_setup_margin] {
+        set start [get_full_name [get_property $path_end startpoint]]
+        set slack [expr {[$path_end slack] * 1e12}]
+        if {![dict exists $starts $start] || $slack < [dict get $starts $start]} {
+            dict set starts $start $slack
+        }
+    }
+    set removed 0
+    set registers 0
+    dict for {start slack} $starts {
+        set iterm [sta::sta_to_db_pin [sta::find_pin $start]]
+        if {$iterm eq "" || $iterm eq "NULL" || [[$iterm getMTerm] getName] ne "CLK"} continue
+        set inst [$iterm getInst]
+        if {![register_cell $inst] || [dict exists $ports [$inst getName]]} continue
+        set leaf [[[$iterm getNet] getFirstOutput] getInst]
+        if {[llength [loads_of [$iterm getNet]]] != 1} continue
+        set pads [pads_before $leaf]
+        if {![llength $pads]} continue
+        set clock [lindex [dict keys [slow_arrivals $start]] 0]
+        set setup_in [worst_slack [list $iterm] setup]
+        set hold_out [launch_hold_slack $start]
+        set need [expr {$eco_setup_margin - $slack}]
+        set room [expr {min($setup_in - $eco_setup_margin, $hold_out - $eco_hold_margin)}]
+        set gain 0.0
+        set cut {}
+        foreach pad $pads {
+            if {$gain >= $need} break
+            set delay [expr {[arrival "[$pad getName]/Y" $clock] - [arrival "[$pad getName]/A" $clock]}]
+            if {$gain + $delay > $room} break
+            lappend cut $pad
+            set gain [expr {$gain + $delay}]
+        }
+        foreach pad $cut {
+            remove_buffer $pad
+        }
+        if {[llength $cut]} {
+            incr registers
+            incr removed [llength $cut]
+        }
+        set line [format "eco: launch %s at %.1f ps of setup, %d pads before its leaf: %d taken out (%.1f ps), input setup %.1f ps, launched hold %.1f ps" \
+            $start $slack [llength $pads] [llength $cut] $gain $setup_in $hold_out]
+        puts $line
+        puts $report $line
+    }
+    close $report
+    puts "eco: launch: $removed pad buffers taken out before $registers registers that launch paths short of setup"
+    return $removed
+}
+if {$eco_unpad_launch && [unpad_launch]} {
+    estimate_parasitics -placement
+    read_routed_current $eco_dir/before.spef
+    sta::worst_slack_cmd max
+}
+
 # Loads at the end of a chain of buffers, moved to the chain's head
 # On top run 27 the engine gate's enable missed setup by 21.3 ps at SS
 # (-31.0 ps on run 28): grant[7] reached the OR5 that makes the enable

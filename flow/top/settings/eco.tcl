@@ -165,3 +165,6 @@ set eco_retap_gain 10
 # After the incremental routing of the changed nets, every net is routed
 # globally again with the critical ones by wire resistance (1) or not (0)
 set eco_final_groute 0
+# Registers that launch paths short of setup and are the only sink of a
+# leaf with pad buffers in front shed pads (1) or not (0)
+set eco_unpad_launch 0

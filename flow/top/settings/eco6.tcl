@@ -20,3 +20,7 @@ set eco_port_guard 8
 # 29 (this round without it) routed the nets that the stray buffers had
 # split on M2 to M5, and the engine's captures read -114.5 ps
 set eco_final_groute 1
+# Launch registers shed pads before their leaf: the enables of gates 4
+# and 6 from their reset copies, behind five pads each (top run 29: -6.1
+# and -3.9 ps on the flow's routed timing)
+set eco_unpad_launch 1
