@@ -1326,7 +1326,7 @@ if {$eco_skew} {
 proc launch_hold_slack {clock_pin} {
     set worst 1e9
     foreach scene [get_scenes] {
-        foreach path_end [find_timing_paths -from [get_pins $clock_pin] -path_delay min -scenes $scene -group_path_count 1 -endpoint_path_count 1] {
+        foreach path_end [find_timing_paths -from [sta::find_pin $clock_pin] -path_delay min -scenes $scene -group_path_count 1 -endpoint_path_count 1] {
             set worst [expr {min($worst, [$path_end slack] * 1e12)}]
         }
     }
@@ -1341,9 +1341,12 @@ proc unpad_launch {} {
     }
     set report [open $eco_dir/unpad_launch.rpt w]
     # Worst endpoint slack of each launch register, before any change
+    # (the database's names, whose brackets are escaped, find the pins)
     set starts [dict create]
     foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $eco_setup_margin] {
-        set start [get_full_name [get_property $path_end startpoint]]
+        set iterm [sta::sta_to_db_pin [get_property $path_end startpoint]]
+        if {$iterm eq "" || $iterm eq "NULL" || [[$iterm getMTerm] getName] ne "CLK"} continue
+        set start [iterm_name $iterm]
         set slack [expr {[$path_end slack] * 1e12}]
         if {![dict exists $starts $start] || $slack < [dict get $starts $start]} {
             dict set starts $start $slack
@@ -1353,13 +1356,14 @@ proc unpad_launch {} {
     set registers 0
     dict for {start slack} $starts {
         set iterm [sta::sta_to_db_pin [sta::find_pin $start]]
-        if {$iterm eq "" || $iterm eq "NULL" || [[$iterm getMTerm] getName] ne "CLK"} continue
         set inst [$iterm getInst]
         if {![register_cell $inst] || [dict exists $ports [$inst getName]]} continue
         set leaf [[[$iterm getNet] getFirstOutput] getInst]
-        if {[llength [loads_of [$iterm getNet]]] != 1} continue
-        set pads [pads_before $leaf]
-        if {![llength $pads]} continue
+        set pads [expr {[llength [loads_of [$iterm getNet]]] == 1 ? [pads_before $leaf] : {}}]
+        if {![llength $pads]} {
+            puts $report [format "eco: launch %s at %.1f ps of setup: no leaf of its own with pads in front, left" $start $slack]
+            continue
+        }
         set clock [lindex [dict keys [slow_arrivals $start]] 0]
         set setup_in [worst_slack [list $iterm] setup]
         set hold_out [launch_hold_slack $start]
