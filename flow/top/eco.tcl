@@ -1344,8 +1344,11 @@ proc unpad_launch {} {
     # (the database's names, whose brackets are escaped, find the pins)
     set starts [dict create]
     foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $eco_setup_margin] {
+        # The startpoint is the register's output pin
         set iterm [sta::sta_to_db_pin [get_property $path_end startpoint]]
-        if {$iterm eq "" || $iterm eq "NULL" || [[$iterm getMTerm] getName] ne "CLK"} continue
+        if {$iterm eq "" || $iterm eq "NULL"} continue
+        set iterm [[$iterm getInst] findITerm CLK]
+        if {$iterm eq "NULL"} continue
         set start [iterm_name $iterm]
         set slack [expr {[$path_end slack] * 1e12}]
         if {![dict exists $starts $start] || $slack < [dict get $starts $start]} {
