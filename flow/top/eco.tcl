@@ -1020,6 +1020,18 @@ proc centre_of {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
+# Mean of the centres of the instances of some pins, in um
+proc centre_of_loads {iterms} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+        lassign [centre_of [$iterm getInst]] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
 # Distance in um from a point to the segment between two others
 proc segment_distance {x y x0 y0 x1 y1} {
     set dx [expr {$x1 - $x0}]
@@ -1093,15 +1105,7 @@ proc strip_stray_wire_buffers {} {
             error "eco: half-way buffer [$inst getName] has no driver or no loads"
         }
         lassign [centre_of [$driver getInst]] dx dy
-        set sum_x 0.0
-        set sum_y 0.0
-        foreach load $loads {
-            lassign [centre_of [$load getInst]] x y
-            set sum_x [expr {$sum_x + $x}]
-            set sum_y [expr {$sum_y + $y}]
-        }
-        set lx [expr {$sum_x / [llength $loads]}]
-        set ly [expr {$sum_y / [llength $loads]}]
+        lassign [centre_of_loads $loads] lx ly
         lassign [centre_of $inst] x y
         set off [segment_distance $x $y $dx $dy $lx $ly]
         set line [format "eco: half-way buffer %s at %.1f %.1f, %.1f um off the line from %.1f %.1f to %.1f %.1f" \
@@ -1403,6 +1407,18 @@ if {$eco_unpad_launch && [unpad_launch]} {
     sta::worst_slack_cmd max
 }
 
+# Delay buffers of hold repair and of the mend, by name (eco_path_skip)
+proc delay_buffer {inst} {
+    global eco_path_skip
+    set leaf [lindex [split [$inst getName] /] end]
+    foreach pattern $eco_path_skip {
+        if {[string match $pattern $leaf]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Loads at the end of a chain of buffers, moved to the chain's head
 # On top run 27 the engine gate's enable missed setup by 21.3 ps at SS
 # (-31.0 ps on run 28): grant[7] reached the OR5 that makes the enable
@@ -1419,7 +1435,7 @@ if {$eco_unpad_launch && [unpad_launch]} {
 # above the moved endpoint's new slack; buffers that are left without
 # loads go.
 proc chain_head {iterm} {
-    global clock_nets eco_retap_depth eco_path_skip
+    global clock_nets eco_retap_depth
     set net [$iterm getNet]
     set count 0
     set first ""
@@ -1429,14 +1445,7 @@ proc chain_head {iterm} {
         set inst [$driver getInst]
         if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch] || [dict exists $clock_nets [$net getName]]} break
         # Delay buffers of hold repair and of the mend stay in the path
-        set leaf [lindex [split [$inst getName] /] end]
-        set delay 0
-        foreach pattern $eco_path_skip {
-            if {[string match $pattern $leaf]} {
-                set delay 1
-            }
-        }
-        if {$delay} break
+        if {[delay_buffer $inst]} break
         set input [[$inst findITerm A] getNet]
         if {$input eq "NULL" || [dict exists $clock_nets [$input getName]] || [llength [$input getBTerms]]
             || [strobe_net $input] || [$input getFirstOutput] eq "NULL"} break
@@ -1687,14 +1696,7 @@ proc mend_setup_paths {} {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$inst isDoNotTouch] || [dict exists $clock_nets [$net getName]]} continue
             # Delay buffers of hold repair and of the mend keep their cells
-            set leaf [lindex [split [$inst getName] /] end]
-            set skip 0
-            foreach pattern $eco_path_skip {
-                if {[string match $pattern $leaf]} {
-                    set skip 1
-                }
-            }
-            if {$skip} continue
+            if {[delay_buffer $inst]} continue
             set master [[$inst getMaster] getName]
             set slew [get_property [sta::find_pin $name] slew_max]
             set slew [expr {[string is double -strict $slew] ? $slew : 0.0}]
@@ -1763,18 +1765,8 @@ proc mend_setup_paths {} {
         }
         dict for {name loads} $far_nets {
             set net [$block findNet $name]
-            set box [[[$net getFirstOutput] getInst] getBBox]
-            set dx [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-            set dy [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-            set sum_x 0.0
-            set sum_y 0.0
-            foreach load $loads {
-                set box [[$load getInst] getBBox]
-                set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-                set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-            }
-            set lx [expr {$sum_x / [llength $loads]}]
-            set ly [expr {$sum_y / [llength $loads]}]
+            lassign [centre_of [[$net getFirstOutput] getInst]] dx dy
+            lassign [centre_of_loads $loads] lx ly
             set point [free_point $dx $dy $lx $ly]
             if {![llength $point]} {
                 puts $report [format "round %d: %d loads of %s %.0f um from its driver: no free point near half way (%.1f %.1f to %.1f %.1f), left" \
