@@ -954,6 +954,21 @@ therefore closes them in four steps:
    - Port registers are aimed 8 ps inside the limit: with 16 ps, a trial
      on run 28's routed database took a 35.8 ps pad off an engine leaf
      0.7 ps past the aim and put the table write data on it at -30 ps.
+   - A register that launches a failing path and is the only sink of a
+     leaf with pads in front sheds pads, within the setup slack at its
+     inputs and the hold slack of what it launches (the gates' reset
+     copies, behind five pads each).
+   - After the incremental routing of the changed nets, every net is
+     routed globally again with the critical 10% by wire resistance.
+
+   On top run 30 the enables of the engine gate and of gates 4 and 6,
+   armed[7]'s place near the mean and its hold all passed at sign-off
+   (armed[7]'s clock pin then read 75.9 ps of slew at TT, over the 60 ps
+   limit, with its driver's wire straight into it),
+   but the nets that the stray buffers had split came back on M2 to M5:
+   the global routing picks its critical nets by the stage's timing, in
+   which changed nets are placement estimates (about 110 ps short on
+   these), and func setup was -103.6 ps at SS (runs/top_run29.rst).
 
 Hold is repaired in the ECO stage only, because only there each corner and
 mode is timed in a scene of its own (func and shift, slow and fast). Where

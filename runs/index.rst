@@ -360,3 +360,23 @@ extracted ones. Area is the synthesized cell area.
      - 0 router violations
      -
      - top_run27.rst
+   * - top run 29
+     - run 28's fifth round; ECO round 6 (eco6) of 94fe1ff (8 threads)
+     - GDS; not taken to sign-off
+     - -114.5 after round 6 (flow, extracted), +5.2 on its placement estimates
+     -
+     - +11.1 after round 6 (flow, FF), shift +9.6
+     -
+     - 0 router violations
+     -
+     - top_run29.rst
+   * - top run 30
+     - run 28's fifth round; ECO round 6 (eco6) of c5d6477 (8 threads), the fourth attempt (three stopped by hand before routing)
+     - GDS; sign-off subset top30-timing (slack, electrical, clocks)
+     - -103.6 at sign-off (SS, 7 endpoints); -103.6 after round 6 (flow), +5.2 on its placement estimates
+     - -337 at sign-off
+     - +10.9 at sign-off (FF), shift +7.5
+     -
+     - 0 router violations
+     -
+     - top_run29.rst, top30_clock_plan_routed.rst
