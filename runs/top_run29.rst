@@ -100,7 +100,8 @@ incremental routing of the changed nets put them on M2 to M5
 (u_engine/net17563: 70.8 um of M4 and 23.7 um of M2), and the stage's
 estimate of them was 120 ps short. The enables of gates 4 and 6 are
 launched on the falling edge by the gates' reset copies, whose clock
-roots hang behind five BUFx2 pads of about 19 ps each. Run 29 was not
+roots hang behind five BUFx2 pads (21.2 to 25.9 ps each at SS in run
+27's sign-off report for gate 4's copy). Run 29 was not
 taken to sign-off.
 
 Top run 30
