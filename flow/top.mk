@@ -26,8 +26,8 @@ top_SDC := constraints/columnar_agc.func.sdc
 top_DONT_USE := $(FLOW_DONT_USE)
 
 # Stages in flow order
-top_STAGES := floorplan pins pdn tapcell gates scan place stitch repair detail cts fanout scanclk groute route eco eco2 eco3 eco4 eco5 eco6 fill final
-top_CLOCKED_STAGES := fanout scanclk groute route eco eco2 eco3 eco4 eco5 eco6 fill final
+top_STAGES := floorplan pins pdn tapcell gates scan place stitch repair detail cts fanout scanclk groute route eco eco2 eco3 eco4 eco5 eco6 eco7 fill final
+top_CLOCKED_STAGES := fanout scanclk groute route eco eco2 eco3 eco4 eco5 eco6 eco7 fill final
 top_SCRIPT_floorplan := flow/top/floorplan.tcl
 top_SCRIPT_pins := flow/top/pins.tcl
 top_SCRIPT_pdn := flow/top/pdn.tcl
@@ -49,6 +49,7 @@ top_SCRIPT_eco3 := flow/top/eco.tcl
 top_SCRIPT_eco4 := flow/top/eco.tcl
 top_SCRIPT_eco5 := flow/top/eco.tcl
 top_SCRIPT_eco6 := flow/top/eco.tcl
+top_SCRIPT_eco7 := flow/top/eco.tcl
 top_SCRIPT_fill := $(FLOW_COMMON)/fill.tcl
 top_SCRIPT_final := $(FLOW_COMMON)/final.tcl
 top_EXTRA_cts := flow/top/query.tcl flow/top/tree.tcl
@@ -60,6 +61,7 @@ top_EXTRA_eco3 := $(top_EXTRA_eco2) flow/top/settings/eco2.tcl
 top_EXTRA_eco4 := $(top_EXTRA_eco3) flow/top/settings/eco3.tcl
 top_EXTRA_eco5 := $(top_EXTRA_eco4) flow/top/settings/eco4.tcl
 top_EXTRA_eco6 := $(top_EXTRA_eco5) flow/top/settings/eco5.tcl
+top_EXTRA_eco7 := $(top_EXTRA_eco6) flow/top/settings/eco6.tcl
 
 $(eval $(call flow_level,top))
 

@@ -1269,7 +1269,7 @@ proc output_slack {inst} {
 }
 
 proc skew_setup {} {
-    global eco_setup_margin eco_hold_margin eco_skew_pad_gain eco_skew_pad_cost eco_skew_max_pads eco_dir
+    global eco_setup_margin eco_skew_hold_margin eco_skew_pad_gain eco_skew_pad_cost eco_skew_max_pads eco_dir
     set ports [dict create]
     foreach inst [port_registers] {
         dict set ports [$inst getName] 1
@@ -1295,7 +1295,7 @@ proc skew_setup {} {
             set line [format "eco: skew %s setup %.1f ps: port register, left" $name $setup]
         } else {
             set need [expr {int(ceil(($eco_setup_margin - $setup) / $eco_skew_pad_gain))}]
-            set by_hold [expr {int(floor(($hold - $eco_hold_margin) / $eco_skew_pad_cost))}]
+            set by_hold [expr {int(floor(($hold - $eco_skew_hold_margin) / $eco_skew_pad_cost))}]
             set by_launch [expr {int(floor(($out - $eco_setup_margin) / $eco_skew_pad_gain))}]
             set count [expr {max(0, min($need, $by_hold, $by_launch, $eco_skew_max_pads))}]
             if {$count > 0} {
@@ -1405,6 +1405,140 @@ if {$eco_unpad_launch && [unpad_launch]} {
     estimate_parasitics -placement
     read_routed_current $eco_dir/before.spef
     sta::worst_slack_cmd max
+}
+
+# Reset removal into the lanes in shift mode
+# In shift mode scan_clk clocks both roots of every lane, and core_rst_n
+# clears the first stage of the lane's power-meter reset synchronizer
+# (u_power_meter/u_reset_sync/catch_n, an smp_clk flop) under a removal
+# check against that clock. In func mode the clear is asynchronous to
+# smp_clk and has no removal relation (constraints/agc_lane.func.sdc), so
+# the lane's timing views, written in func mode, carry no check for it, and
+# neither this stage's timer nor sign-off sees it. Flat timing of top run
+# 30 with lane run 16 (make check-flat-timing) read it at -97.9 ps at SS
+# and -62.6 ps at FF on lane 0, and on five lanes in all.
+# eco_lane_reset_removal gives the lane's own part of the check by corner:
+# how much later than the clock's late rise at the lane's smp_clk pin the
+# reset's early rise must reach its core_rst_n pin. Each lane's core_rst_n pin
+# takes delay buffers beside the driver of its net until the reset comes
+# that much plus eco_lane_reset_margin later in both shift scenes, as long
+# as the pin's functional setup slack keeps eco_setup_margin and the
+# buffers' delay.
+proc scene_arrival {pin_name scene clock side} {
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "NULL" || $pin eq ""} {
+        error "eco: no pin $pin_name"
+    }
+    set found ""
+    set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        set tag [split [$path tag]]
+        if {[lindex $tag 1] ne $scene || [lindex $tag 3] ne $clock} continue
+        set time [expr {[$path arrival] * 1e12}]
+        set found [expr {$found eq "" ? $time : ($side eq "min" ? min($found, $time) : max($found, $time))}]
+    }
+    $paths finish
+    if {$found eq ""} {
+        error "eco: $pin_name has no $side arrival of $clock in scene $scene"
+    }
+    return $found
+}
+
+# How much later the reset must come at a lane's pin, in ps, by corner
+proc lane_reset_need {lane} {
+    global eco_lane_reset_removal eco_lane_reset_margin
+    set need [dict create]
+    dict for {corner part} $eco_lane_reset_removal {
+        set scene shift_$corner
+        set clock [scene_arrival $lane/smp_clk $scene scan_clk max]
+        set reset [scene_arrival $lane/core_rst_n $scene scan_clk min]
+        dict set need $corner [expr {$clock + $part + $eco_lane_reset_margin - $reset}]
+    }
+    return $need
+}
+
+proc pad_lane_resets {} {
+    global block eco_lane_reset_removal eco_lane_reset_rounds eco_mend_buffer eco_setup_margin eco_dir
+    set report [open $eco_dir/lane_resets.rpt w]
+    set lanes [lsort -dictionary [lmap inst [$block getInsts] {
+        expr {[[$inst getMaster] isBlock] && [$inst findITerm core_rst_n] ne "NULL" ? [$inst getName] : [continue]}
+    }]]
+    if {![llength $lanes]} {
+        error "eco: no lane with a core_rst_n pin"
+    }
+    # Delay of one buffer by corner, in ps: a first guess for BUFx2 beside
+    # its driver, then what the buffers of the rounds so far gave
+    set unit [dict create slow 15.0 fast 8.0]
+    set added 0
+    for {set round 1} {$round <= $eco_lane_reset_rounds} {incr round} {
+        set padded [dict create]
+        foreach lane $lanes {
+            set pin $lane/core_rst_n
+            set need [lane_reset_need $lane]
+            set setup [get_property [sta::find_pin $pin] slack_max]
+            set line [format "eco: lane reset %s round %d: %s, setup slack %.1f ps" $pin $round \
+                [join [lmap {corner time} $need {format "%s %.1f ps short" $corner $time}] ", "] $setup]
+            set count 0
+            dict for {corner time} $need {
+                if {$time > 0} {
+                    set count [expr {max($count, int(ceil($time / [dict get $unit $corner])))}]
+                }
+            }
+            if {!$count} {
+                puts $report "$line: inside"
+                continue
+            }
+            set room [expr {max(0, int(floor(($setup - $eco_setup_margin) / (1.05 * [dict get $unit slow]))))}]
+            if {$room < $count} {
+                set line "$line, room for $room of $count buffers"
+                set count $room
+            }
+            puts $report "$line: $count delay buffers"
+            puts "$line: $count delay buffers"
+            if {!$count} continue
+            set iterm [sta::sta_to_db_pin [sta::find_pin $pin]]
+            lassign [centre_of [[[$iterm getNet] getFirstOutput] getInst]] x y
+            for {set k 0} {$k < $count} {incr k} {
+                insert_buffer -buffer_cell $eco_mend_buffer -load_pins [sta::find_pin $pin] -location [list $x $y] \
+                    -buffer_name eco_lane_reset
+            }
+            dict set padded $lane [list $count $need]
+            incr added $count
+        }
+        if {![dict size $padded]} break
+        # Time the new buffers and measure their delay
+        estimate_parasitics -placement
+        read_routed_current $eco_dir/before.spef
+        sta::worst_slack_cmd max
+        set gains [dict create]
+        set count 0
+        dict for {lane entry} $padded {
+            lassign $entry number before
+            incr count $number
+            dict for {corner time} [lane_reset_need $lane] {
+                set sum [expr {[dict exists $gains $corner] ? [dict get $gains $corner] : 0.0}]
+                dict set gains $corner [expr {$sum + [dict get $before $corner] - $time}]
+            }
+        }
+        dict for {corner gain} $gains {
+            dict set unit $corner [expr {max(1.0, $gain / $count)}]
+        }
+        puts "eco: lane resets round $round: $count delay buffers before [dict size $padded] lanes, [join [lmap {corner time} $unit {format "%s %.1f ps" $corner $time}] ", "] a buffer"
+    }
+    foreach lane $lanes {
+        set line [format "eco: lane reset %s/core_rst_n: %s, setup slack %.1f ps" $lane \
+            [join [lmap {corner time} [lane_reset_need $lane] {format "%s %.1f ps short" $corner $time}] ", "] \
+            [get_property [sta::find_pin $lane/core_rst_n] slack_max]]
+        puts $line
+        puts $report $line
+    }
+    close $report
+    puts "eco: $added delay buffers in front of the lanes' core_rst_n pins"
+    return $added
+}
+if {[dict size $eco_lane_reset_removal]} {
+    pad_lane_resets
 }
 
 # Delay buffers of hold repair and of the mend, by name (eco_path_skip)
@@ -1539,6 +1673,78 @@ proc retap_chain_loads {} {
     puts $report $line
     close $report
 }
+
+# Loads that an earlier round moved to a chain's head, moved back
+# The retap step judges a move on placement estimates, which read the
+# changed nets far better than routed: on top run 31's sixth round, the
+# move of eco_pin_mend_9/A to the head of mt_rsp_level[3]'s chain read
+# +415.2 ps at lane 0's pin on the estimate and -128.9 ps routed, and the
+# moves of two of the engine's capture selects onto grant[6]'s net to lane
+# 6 left capture_im[4] at -73.4 ps routed, through the chain that the
+# move had relieved (-11.6 ps before). The round named by eco_unretap
+# reports its moves (retap.rpt in its report folder). On the routed
+# timing that this stage starts from, each kept move whose moved pin, or
+# the chain's first buffer, is short of eco_setup_margin and worse than
+# before the move goes back to the net that it came from.
+proc unretap_loads {} {
+    global block report_dir eco_unretap eco_setup_margin eco_dir
+    set file $report_dir/$eco_unretap/retap.rpt
+    if {![file exists $file]} {
+        error "eco: no retap report $file from round $eco_unretap"
+    }
+    set channel [open $file]
+    set lines [split [read $channel] \n]
+    close $channel
+    set report [open $eco_dir/unretap.rpt w]
+    set moves 0
+    set undone 0
+    foreach line $lines {
+        if {$line eq "" || [string match "eco: retap: *" $line]} continue
+        if {![regexp {^eco: retap (\S+) below \d+ buffers from (\S+) to (\S+): endpoint (\S+) (\S+) to \S+ ps, paths on (\S+) (\S+) to \S+ ps: (kept|undone)$} \
+                  $line -> pin_name old_name head_name end end_before first_name first_before verdict]} {
+            error "eco: unparsed line in $file: $line"
+        }
+        if {$verdict ne "kept"} continue
+        incr moves
+        set iterm [$block findITerm $pin_name]
+        set old [$block findNet $old_name]
+        set head [$block findNet $head_name]
+        if {$iterm eq "NULL" || $old eq "NULL" || $head eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $head_name} {
+            set text "eco: unretap $pin_name: no longer on $head_name below $old_name, left"
+            puts $text
+            puts $report $text
+            continue
+        }
+        set pin_slack [get_property [sta::find_pin $pin_name] slack_max]
+        set first_pin [sta::find_pin $first_name/Y]
+        set first_slack [expr {$first_pin eq "" || $first_pin eq "NULL" ? 1e9 : [get_property $first_pin slack_max]}]
+        if {![string is double -strict $first_slack]} {
+            set first_slack 1e9
+        }
+        set text [format "eco: unretap %s from %s back to %s: pin %.1f ps (endpoint %s %.1f ps before the move), chain %s %.1f ps (%.1f ps before)" \
+            $pin_name $head_name $old_name $pin_slack $end $end_before $first_name $first_slack $first_before]
+        if {($pin_slack < $eco_setup_margin && $pin_slack < $end_before) || ($first_slack < $eco_setup_margin && $first_slack < $first_before)} {
+            move_pins [list $iterm] $old
+            incr undone
+            set text "$text: moved back"
+        } else {
+            set text "$text: kept"
+        }
+        puts $text
+        puts $report $text
+    }
+    set text "eco: unretap: $undone of the $moves moves of round $eco_unretap moved back"
+    puts $text
+    puts $report $text
+    close $report
+    return $undone
+}
+if {$eco_unretap ne "" && [unretap_loads]} {
+    estimate_parasitics -placement
+    read_routed_current $eco_dir/before.spef
+    sta::worst_slack_cmd max
+}
+
 if {$eco_retap_chain > 0} {
     retap_chain_loads
 }

@@ -168,3 +168,16 @@ set eco_final_groute 0
 # Registers that launch paths short of setup and are the only sink of a
 # leaf with pad buffers in front shed pads (1) or not (0)
 set eco_unpad_launch 0
+# How much later than the late rise of the clock at a lane's smp_clk pin
+# the early rise of the reset must reach its core_rst_n pin in shift mode,
+# by corner, in ps (empty for no padding); the margin on top, in ps, and
+# the rounds of delay buffers
+set eco_lane_reset_removal {}
+set eco_lane_reset_margin 10
+set eco_lane_reset_rounds 3
+# The hold slack that a register must keep after skew pads at its clock
+# pin, in ps
+set eco_skew_hold_margin 10
+# The earlier round whose retap moves are checked on the routed timing and
+# moved back where they lost ("" for none)
+set eco_unretap ""
