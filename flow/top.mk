@@ -26,8 +26,8 @@ top_SDC := constraints/columnar_agc.func.sdc
 top_DONT_USE := $(FLOW_DONT_USE)
 
 # Stages in flow order
-top_STAGES := floorplan pins pdn tapcell gates scan place stitch repair detail cts fanout scanclk groute route eco eco2 eco3 eco4 eco5 eco6 eco7 fill final
-top_CLOCKED_STAGES := fanout scanclk groute route eco eco2 eco3 eco4 eco5 eco6 eco7 fill final
+top_STAGES := floorplan pins pdn tapcell gates scan place stitch repair detail cts fanout scanclk groute route eco eco2 eco3 eco4 eco5 eco6 eco7 eco8 fill final
+top_CLOCKED_STAGES := fanout scanclk groute route eco eco2 eco3 eco4 eco5 eco6 eco7 eco8 fill final
 top_SCRIPT_floorplan := flow/top/floorplan.tcl
 top_SCRIPT_pins := flow/top/pins.tcl
 top_SCRIPT_pdn := flow/top/pdn.tcl
@@ -50,6 +50,7 @@ top_SCRIPT_eco4 := flow/top/eco.tcl
 top_SCRIPT_eco5 := flow/top/eco.tcl
 top_SCRIPT_eco6 := flow/top/eco.tcl
 top_SCRIPT_eco7 := flow/top/eco.tcl
+top_SCRIPT_eco8 := flow/top/eco.tcl
 top_SCRIPT_fill := $(FLOW_COMMON)/fill.tcl
 top_SCRIPT_final := $(FLOW_COMMON)/final.tcl
 top_EXTRA_cts := flow/top/query.tcl flow/top/tree.tcl
@@ -62,6 +63,7 @@ top_EXTRA_eco4 := $(top_EXTRA_eco3) flow/top/settings/eco3.tcl
 top_EXTRA_eco5 := $(top_EXTRA_eco4) flow/top/settings/eco4.tcl
 top_EXTRA_eco6 := $(top_EXTRA_eco5) flow/top/settings/eco5.tcl
 top_EXTRA_eco7 := $(top_EXTRA_eco6) flow/top/settings/eco6.tcl
+top_EXTRA_eco8 := $(top_EXTRA_eco7) flow/top/settings/eco7.tcl
 
 $(eval $(call flow_level,top))
 

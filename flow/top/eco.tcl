@@ -1709,7 +1709,21 @@ proc unretap_loads {} {
         set iterm [$block findITerm $pin_name]
         set old [$block findNet $old_name]
         set head [$block findNet $head_name]
-        if {$iterm eq "NULL" || $old eq "NULL" || $head eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $head_name} {
+        # A later step may have put a buffer between the head and the pin
+        # (top run 31's seventh round: a slew mend buffer on grant[0]'s
+        # net to lane 0, in front of the moved rebuffer33423)
+        set between ""
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getName] ne $head_name} {
+            set driver [[$iterm getNet] getFirstOutput]
+            if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+                set input [[[$driver getInst] findITerm A] getNet]
+                if {$input ne "NULL" && [$input getName] eq $head_name} {
+                    set between [$iterm getNet]
+                }
+            }
+        }
+        if {$iterm eq "NULL" || $old eq "NULL" || $head eq "NULL" || [$iterm getNet] eq "NULL" ||
+            ([[$iterm getNet] getName] ne $head_name && $between eq "")} {
             set text "eco: unretap $pin_name: no longer on $head_name below $old_name, left"
             puts $text
             puts $report $text
@@ -1727,6 +1741,9 @@ proc unretap_loads {} {
             move_pins [list $iterm] $old
             incr undone
             set text "$text: moved back"
+            if {$between ne ""} {
+                set text "$text, [prune_unloaded $between] buffers between left without loads removed"
+            }
         } else {
             set text "$text: kept"
         }
@@ -2125,7 +2142,7 @@ proc slew_violators {} {
 
 
 proc mend_slew {label} {
-    global eco_slew_rounds eco_slew_buffer clock_nets block dbu report_dir eco_dir
+    global eco_slew_rounds eco_slew_buffer eco_slew_strong_buffer clock_nets block dbu report_dir eco_dir
     set sized 0
     set buffered 0
     for {set round 1} {$round <= $eco_slew_rounds} {incr round} {
@@ -2178,8 +2195,16 @@ proc mend_slew {label} {
             # the centre of the loads (top run 22's ECO) each round added a
             # buffer to the same two nets without clearing them; at the
             # driver (top run 24's ECO) it did the same, which is open.
+            # A buffer or inverter at its largest size gets a side buffer
+            # of eco_slew_strong_buffer where that is set: on top run 31's
+            # seventh round a BUFx4f beside grant[0]'s INVx13 drove the
+            # long wire to lane 0, and the path read -45.3 ps.
+            set side $eco_slew_buffer
+            if {$eco_slew_strong_buffer ne "" && [regexp {^(BUF|INV)x} [[$inst getMaster] getName]]} {
+                set side $eco_slew_strong_buffer
+            }
             set box [$driver getBBox]
-            buffer_loads $net [lmap load $loads {lindex $load 0}] $eco_slew_buffer eco_slew_mend \
+            buffer_loads $net [lmap load $loads {lindex $load 0}] $side eco_slew_mend \
                 [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
             incr buffered
             incr changed

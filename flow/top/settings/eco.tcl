@@ -181,3 +181,6 @@ set eco_skew_hold_margin 10
 # The earlier round whose retap moves are checked on the routed timing and
 # moved back where they lost ("" for none)
 set eco_unretap ""
+# The slew mend's side buffer beside a buffer or inverter at its largest
+# size ("" for eco_slew_buffer there too)
+set eco_slew_strong_buffer ""
