@@ -1741,8 +1741,11 @@ proc unretap_loads {} {
             move_pins [list $iterm] $old
             incr undone
             set text "$text: moved back"
+            # The buffer between stays, without loads: with it removed
+            # here, top run 32's eighth round stopped in the incremental
+            # global routing (vector::_M_range_check, an empty vector)
             if {$between ne ""} {
-                set text "$text, [prune_unloaded $between] buffers between left without loads removed"
+                set text "$text, the buffer between left in place without loads"
             }
         } else {
             set text "$text: kept"
