@@ -969,6 +969,31 @@ therefore closes them in four steps:
    the global routing picks its critical nets by the stage's timing, in
    which changed nets are placement estimates (about 110 ps short on
    these), and func setup was -103.6 ps at SS (runs/top_run29.rst).
+#. A seventh ECO round (``eco7``, ``flow/top/settings/eco7.tcl``) starts
+   from the sixth round's routed layout:
+
+   - Each chain move that the sixth round kept goes back to its old net
+     where the moved pin, or the chain's first buffer, is now short of
+     the margin and worse than before the move (``unretap_loads``, on the
+     routed timing that the stage starts from); no new moves are made.
+     On top run 31 the sixth round's moves had read up to +415.2 ps on
+     placement estimates and -128.9 ps routed.
+   - Skew pads at capture registers may leave 5 ps of hold, not 10.
+   - Each lane's core_rst_n pin takes delay buffers until the reset
+     reaches it 52 ps (SS) and 43 ps (FF), plus a 10 ps margin, after the
+     late clock at the lane's smp_clk pin. This is the shift-mode removal
+     check at the power meter's reset synchronizer, which the lane's
+     functional views do not carry; the lane's own part of it is taken
+     from run 30's flat timing.
+
+   On top run 31 the round took func setup at sign-off to -60.4 ps at SS
+   on 4 endpoints, with hold and every clock check passing, and flat
+   shift hold at SS from -97.9 to +16.4 ps (runs/top_run31.rst).
+#. An eighth ECO round (``eco8``) checks the sixth round's moves again on
+   the seventh round's routed timing, following a buffer that a later
+   step put between the chain's head and the moved pin, and gives the
+   slew mend's side buffer beside a buffer or inverter at its largest
+   size a BUFx16f in place of a BUFx4f.
 
 Hold is repaired in the ECO stage only, because only there each corner and
 mode is timed in a scene of its own (func and shift, slow and fast). Where

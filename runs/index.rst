@@ -380,3 +380,13 @@ extracted ones. Area is the synthesized cell area.
      - 0 router violations
      -
      - top_run29.rst, top30_clock_plan_routed.rst
+   * - top run 31
+     - run 27's fourth round; ECO round 5 (eco5) rebuilt at c5d6477 (6 threads), round 6 at ab2edcc and round 7 (eco7) at 7793bb5 (8 threads)
+     - GDS; sign-off subset top31-timing (slack, electrical, clocks)
+     - -60.4 at sign-off (SS, 4 endpoints); -28.2 after round 5, -128.9 after round 6, -60.4 after round 7 (flow)
+     - -119 at sign-off
+     - +11.2 at sign-off (FF), shift +10.5
+     -
+     - 0 router violations in each round
+     -
+     - top_run31.rst, top31_routed.png

@@ -7,7 +7,7 @@ filter before data arrives. It is built in ASAP7 at 1228.8 MHz as eight
 identical lane partitions (`agc_lane`, hardened once) and a top
 (`columnar_agc`) with eight 256x128 TRS stores and two 256x256 filter tables.
 
-![Routed top, top run 27](runs/top27_routed.png)
+![Routed top, top run 31](runs/top31_routed.png)
 
 The design is **not signed off**. The lane partition is routed to GDS at
 its new outline (76.68 x 121.50 um, 58%) and passes every sign-off check
@@ -62,6 +62,16 @@ M6 and M7, and the engine's captures behind grant[6] miss. The table
 gives every target against its latest measured figure, each from the run
 it names.
 
+Top run 31 rebuilds the fifth round on run 27's database with half-way
+points kept clear of the blocks, then runs the sixth round and a seventh
+(runs/top_run31.rst). The sixth round's chain moves, judged on placement
+estimates, lost up to 128.9 ps routed; the seventh round moves the losing
+ones back on the routed timing and pads each lane's core_rst_n for the
+shift-mode removal check that the lane's views do not carry. At sign-off
+on run 31 hold passes in both modes at every corner, every clock check
+passes, and func setup is -60.4 ps at SS on 4 endpoints. Flat timing
+passes shift hold at SS (+16.4 ps, from -97.9 ps on run 30).
+
 ## Targets and results
 
 | Target | Limit | Measured | Run |
@@ -76,8 +86,8 @@ it names.
 | Lane setup / hold slack, sign-off | 0 / 0 | +5.0 / +3.8 ps | lane run 16, whole sign-off run `build/signoff/lane16b` (SIGNOFF PASS); lane run 9: +9.5 / +4.9 ps |
 | Top setup slack at placement | -41 ps (5% of the period) | +3.6 ps, TNS 0 | top run 3 ([runs/top_place.rst](runs/top_place.rst)) |
 | Top setup / hold slack after the tree and at global routing | 0 / 0 | top runs 22 and 24 (one tree): -174.5 ps after the tree (TNS -68.2 ns, table data enables); run 24: -289.1 ps at global routing before its setup repair and -197.3 ps after it (TNS -25.5 ns) (open) | top runs 22 (tree) and 24 (global routes), flow logs ([runs/top_run20_24.rst](runs/top_run20_24.rst)); run 18: -62.4, -266.2 and -108.5 ps |
-| Top setup / hold slack, routed | 0 / 0 | top run 30, sign-off: func setup -103.6 ps at SS (7 endpoints, TNS -0.34 ns: the engine's captures behind grant[6], whose restored nets were routed on M2 to M5), passes at TT and FF; hold passes in func and shift at every corner (+10.9 and +7.5 ps at FF); top run 29, the flow's routed timing (not taken to sign-off): -114.5 ps at SS, hold passes (open); top run 28, sign-off: func setup -52.6 ps at SS (15 endpoints, TNS -0.29 ns: the engine's captures behind grant[6], the engine gate's enable -31.0 ps), passes at TT (+67.0 ps) and FF; func hold passes at every corner (+11.1 ps at FF); shift hold -1.5 ps at FF on armed[7] (open); top run 27, sign-off: func setup -22.1 ps at SS (15 endpoints, TNS -0.093 ns: the table data enables from tbl_done, the engine gate's enable at -21.3 ps, gates 4 and 6's enables, grant[0] into lane 0), hold misses only on re_sos7 into armed[7] (func -22.6 ps at FF, shift -9.2 ps at TT and -37.8 ps at FF) and two table-write hops in shift at FF (-1.0 ps) (open); top run 26, sign-off: func setup -41.4 ps at SS (8 endpoints, TNS -0.114 ns: the engine gate's enable from the grant, lane 7's request into a capture register, two captures behind the grant, gate 4's enable from its reset copy, a table data enable), passes at TT (+55.3 ps) and FF; func hold passes at every corner (+10.0 ps at FF); shift hold passes at every corner (+4.3 ps at FF) (open); run 25: func setup -88.9 ps at SS (29 endpoints, TNS -0.74 ns: the engine's captures behind the arbiter's grant, lane 0's response levels, the table data enables, two gate enables from their reset copies; apart from those, the axi_phase output misses output setup by 3.0 ps), passes at TT (+44.1 ps) and FF; func hold passes at SS, TT and FF (+7.2 ps); shift hold passes at SS and TT, -6.9 ps at FF (1 endpoint, re_sos7 into armed[7]) (open); run 24: -185.7 ps (TNS -1.56 ns), -21.2 ps and -27.6 ps (FF); run 22: -144.9 ps, -30.8 ps and -38.4 ps | top run 30, `build/signoff/top30-timing`, and run 29, `build/top29/reports/eco6_after.setup.rpt` ([runs/top_run29.rst](runs/top_run29.rst)); top runs 28 and 27, `build/signoff/top28-timing`, `top27-timing` ([runs/top_run27.rst](runs/top_run27.rst)); top run 26, `build/signoff/top26-timing` ([runs/top_run26.rst](runs/top_run26.rst)); top run 25, slack check of `build/signoff/top25-timing` ([runs/top_run25.rst](runs/top_run25.rst)); runs 24 and 22: `top24-timing`, `top22-timing` ([runs/top_run20_24.rst](runs/top_run20_24.rst)) |
-| Strobe to gate slack | 30 ps | top run 30: worst +29.5 ps (lane 1, 0.5 ps short), lanes 0, 2 and 3 +31.6 to +35.7 ps, lanes 4 to 7 +61.0 ps and above (open); top run 27: worst +30.4 ps (lane 1), lanes 0 to 3 +30.4 to +36.8 ps, lanes 4 to 7 +62.1 ps and above; top run 26: worst +46.9 ps (lane 2), lanes 0 to 4 +46.9 to +74.5 ps, lanes 5 to 7 above that; top run 25: +46.9 ps (lane 2) to +85.0 ps (lane 7), every lane over 30 ps; top run 24: -6.8 ps (lane 1) to +54.6 ps | sign-off's func setup at SS, `build/signoff/top30-timing`, `top27-timing`, `top26-timing`, `top25-timing`; run 24: `top24-timing` |
+| Top setup / hold slack, routed | 0 / 0 | top run 31, sign-off: func setup -60.4 ps at SS (4 endpoints, TNS -0.119 ns: grant[6] into capture_im[4] behind two hold mend buffers, grant[0] into lane 0 -45.3 ps, capture_re[3] -12.9 ps), passes at TT and FF; hold passes in func and shift at every corner (+11.2 and +10.5 ps at FF) (open); top run 30, sign-off: func setup -103.6 ps at SS (7 endpoints, TNS -0.34 ns: the engine's captures behind grant[6], whose restored nets were routed on M2 to M5), passes at TT and FF; hold passes in func and shift at every corner (+10.9 and +7.5 ps at FF); top run 29, the flow's routed timing (not taken to sign-off): -114.5 ps at SS, hold passes (open); top run 28, sign-off: func setup -52.6 ps at SS (15 endpoints, TNS -0.29 ns: the engine's captures behind grant[6], the engine gate's enable -31.0 ps), passes at TT (+67.0 ps) and FF; func hold passes at every corner (+11.1 ps at FF); shift hold -1.5 ps at FF on armed[7] (open); top run 27, sign-off: func setup -22.1 ps at SS (15 endpoints, TNS -0.093 ns: the table data enables from tbl_done, the engine gate's enable at -21.3 ps, gates 4 and 6's enables, grant[0] into lane 0), hold misses only on re_sos7 into armed[7] (func -22.6 ps at FF, shift -9.2 ps at TT and -37.8 ps at FF) and two table-write hops in shift at FF (-1.0 ps) (open); top run 26, sign-off: func setup -41.4 ps at SS (8 endpoints, TNS -0.114 ns: the engine gate's enable from the grant, lane 7's request into a capture register, two captures behind the grant, gate 4's enable from its reset copy, a table data enable), passes at TT (+55.3 ps) and FF; func hold passes at every corner (+10.0 ps at FF); shift hold passes at every corner (+4.3 ps at FF) (open); run 25: func setup -88.9 ps at SS (29 endpoints, TNS -0.74 ns: the engine's captures behind the arbiter's grant, lane 0's response levels, the table data enables, two gate enables from their reset copies; apart from those, the axi_phase output misses output setup by 3.0 ps), passes at TT (+44.1 ps) and FF; func hold passes at SS, TT and FF (+7.2 ps); shift hold passes at SS and TT, -6.9 ps at FF (1 endpoint, re_sos7 into armed[7]) (open); run 24: -185.7 ps (TNS -1.56 ns), -21.2 ps and -27.6 ps (FF); run 22: -144.9 ps, -30.8 ps and -38.4 ps | top run 31, `build/signoff/top31-timing` ([runs/top_run31.rst](runs/top_run31.rst)); top run 30, `build/signoff/top30-timing`, and run 29, `build/top29/reports/eco6_after.setup.rpt` ([runs/top_run29.rst](runs/top_run29.rst)); top runs 28 and 27, `build/signoff/top28-timing`, `top27-timing` ([runs/top_run27.rst](runs/top_run27.rst)); top run 26, `build/signoff/top26-timing` ([runs/top_run26.rst](runs/top_run26.rst)); top run 25, slack check of `build/signoff/top25-timing` ([runs/top_run25.rst](runs/top_run25.rst)); runs 24 and 22: `top24-timing`, `top22-timing` ([runs/top_run20_24.rst](runs/top_run20_24.rst)) |
+| Strobe to gate slack | 30 ps | top run 31: worst +29.8 ps (lane 1, 0.2 ps short), lanes 0, 2 and 3 +32.0 to +36.2 ps, lanes 4 to 7 +61.1 ps and above (open); top run 30: worst +29.5 ps (lane 1, 0.5 ps short), lanes 0, 2 and 3 +31.6 to +35.7 ps, lanes 4 to 7 +61.0 ps and above (open); top run 27: worst +30.4 ps (lane 1), lanes 0 to 3 +30.4 to +36.8 ps, lanes 4 to 7 +62.1 ps and above; top run 26: worst +46.9 ps (lane 2), lanes 0 to 4 +46.9 to +74.5 ps, lanes 5 to 7 above that; top run 25: +46.9 ps (lane 2) to +85.0 ps (lane 7), every lane over 30 ps; top run 24: -6.8 ps (lane 1) to +54.6 ps | sign-off's func setup at SS, `build/signoff/top31-timing`, `top30-timing`, `top27-timing`, `top26-timing`, `top25-timing`; run 24: `top24-timing` |
 | Lane clock tree insertion | 121 ps (plan), 150 ps limit | core_clk 128.9 ps mean from its pin, skew 19.9 ps; smp_clk 56.9 ps | lane run 16 after its check stage, `scripts/check_insertion.tcl` (lane level) |
 | Clock slew at registers (lane) | 60 ps | 35.8 ps | lane run 9 |
 | Lane outline | 58%, 9,000 to 9,400 um2 | 57.9% expected, 9,316.6 um2 (76.68 x 121.50 um) | lane run 16, sign-off goals in `lane16b` |
@@ -89,7 +99,7 @@ it names.
 | SLVT share | 35% of cells | 24.0% (lane), 19.5% (top), 23.2% (block), without fill, taps and decap | lane run 9, top run 9, `make check-slvt` |
 | No control output unknown after reset | none | none | `make check-four-state` |
 | Insertion 595 ps, axi_clk 714 ps, skew | see doc/plan.rst | top run 30: core_clk 586.7 ps, axi_clk 726.4 ps (pass); the top's own registers 607.6 ps (miss), skew core_clk 128.8 ps and axi_clk 128.2 ps (miss), smp_clk4 628.8 ps (miss) (open); top run 27: core_clk 586.8 ps, axi_clk 725.8 ps (pass); the top's own registers 607.5 ps (miss, 595 +- 10), skew core_clk 127.6 ps and axi_clk 128.1 ps (miss, 100), smp_clk4 625.6 ps (miss) (open); top run 26: core_clk 585.4 ps, the top's own registers 594.1 ps, axi_clk 726.9 ps (pass); skew core_clk 122.1 ps and axi_clk 130.6 ps (miss, 100), smp_clk4 626.2 ps (miss, 595 +- 30), the other sample clocks pass (open); top run 25: skew 121.7 and 128.6 ps, smp_clk4 626.0 ps; top run 18, routed, mean of early and late arrivals: core_clk 600.0 ps, the top's own registers 602.5 ps, axi_clk 740.3 ps (pass); skew core_clk 121.0 ps and axi_clk 138.2 ps (miss, 100), smp_clk4 631.1 ps (miss, 595 +- 30), the other sample clocks pass (open) | top runs 30, 27 (with the falling-edge reset copies read), 26 and 25, `make check-insertion`; top run 18, `scripts/check_insertion.tcl` (`build/checks_top18`); run 17: core_clk 596.5 ps, skew 180.0 ps; run 15 (late arrivals): axi_clk 876.6 ps |
-| Routed arrival within 25 ps of the clock plan | 25 ps | top run 30: 341 misses: 204 coefficient, 101 AXI, 14 DFE, 13 smp_clk4 sample and 2 re_ready port registers, table pin 1, coef_ready, the AXI reset and axi_phase flops, lane pin 0 and delay-line ends 4 and 5; top run 27: 320 misses; every gate inside (gate 8 at 360.9 ps with its new pad), lane pin 0 0.6 ps early, table pin 1 at 578.5 ps and 204 coefficient port registers late behind gate 8, and the misses of run 26 on the AXI, DFE and re_ready registers, the axi_phase and AXI reset flops and delay-line ends 4 to 6; top run 26: every gate (416.7 to 452.4 ps), lane pin (450.0 to 486.2 ps), store pin (544.4 to 562.9 ps) and table pin inside; 127 misses: 92 AXI, 27 DFE, 2 re_ready and 1 coefficient port registers, the AXI reset catch flop, the axi_phase flop, delay-line ends 4 to 6; top run 25: every gate (417.8 to 453.3 ps), lane pin (451.2 to 487.0 ps), store pin (545.5 to 563.7 ps) and table pin inside; 218 misses: 114 DFE, 92 AXI, 6 coefficient and 2 re_ready port registers, the AXI reset catch flop, the axi_phase flop, delay-line ends 4 and 5; top run 24: 495 misses; top run 22: 290 misses, gates 0 to 3 at 513.3 to 516.8 ps behind the M2 trunk (open) | [runs/top30_clock_plan_routed.rst](runs/top30_clock_plan_routed.rst), [runs/top27_clock_plan_routed.rst](runs/top27_clock_plan_routed.rst), [runs/top26_clock_plan_routed.rst](runs/top26_clock_plan_routed.rst), [runs/top25_clock_plan_routed.rst](runs/top25_clock_plan_routed.rst), [runs/top24_clock_plan_routed.rst](runs/top24_clock_plan_routed.rst), [runs/top22_clock_plan_routed.rst](runs/top22_clock_plan_routed.rst) (generated by `flow/top/check_clock_plan.tcl`) |
+| Routed arrival within 25 ps of the clock plan | 25 ps | top run 31 (make top's last step, build/top31/logs/check_plan_routed.log): 343 misses: 338 port registers, delay-line ends 4 to 6, lane pin 0 and table pin 1; top run 30: 341 misses: 204 coefficient, 101 AXI, 14 DFE, 13 smp_clk4 sample and 2 re_ready port registers, table pin 1, coef_ready, the AXI reset and axi_phase flops, lane pin 0 and delay-line ends 4 and 5; top run 27: 320 misses; every gate inside (gate 8 at 360.9 ps with its new pad), lane pin 0 0.6 ps early, table pin 1 at 578.5 ps and 204 coefficient port registers late behind gate 8, and the misses of run 26 on the AXI, DFE and re_ready registers, the axi_phase and AXI reset flops and delay-line ends 4 to 6; top run 26: every gate (416.7 to 452.4 ps), lane pin (450.0 to 486.2 ps), store pin (544.4 to 562.9 ps) and table pin inside; 127 misses: 92 AXI, 27 DFE, 2 re_ready and 1 coefficient port registers, the AXI reset catch flop, the axi_phase flop, delay-line ends 4 to 6; top run 25: every gate (417.8 to 453.3 ps), lane pin (451.2 to 487.0 ps), store pin (545.5 to 563.7 ps) and table pin inside; 218 misses: 114 DFE, 92 AXI, 6 coefficient and 2 re_ready port registers, the AXI reset catch flop, the axi_phase flop, delay-line ends 4 and 5; top run 24: 495 misses; top run 22: 290 misses, gates 0 to 3 at 513.3 to 516.8 ps behind the M2 trunk (open) | [runs/top30_clock_plan_routed.rst](runs/top30_clock_plan_routed.rst), [runs/top27_clock_plan_routed.rst](runs/top27_clock_plan_routed.rst), [runs/top26_clock_plan_routed.rst](runs/top26_clock_plan_routed.rst), [runs/top25_clock_plan_routed.rst](runs/top25_clock_plan_routed.rst), [runs/top24_clock_plan_routed.rst](runs/top24_clock_plan_routed.rst), [runs/top22_clock_plan_routed.rst](runs/top22_clock_plan_routed.rst) (generated by `flow/top/check_clock_plan.tcl`) |
 | Idle power at most 15% of full load | 15% | top run 25: 14.27% (standard cells 24.648 of 172.725 mW; routed lane run 16 and routed top run 25 with their extracted SPEF, typical corner, bench workload's load window 24,230.8 to 27,092.1 ns and idle window 29,998.0 to 33,254.0 ns, SRAMs left out, zero-delay activity); top run 9: 12.12% (20.44 of 168.66 mW) | top run 25, `make check-idle-power` on `build/top25` (1,724 s); top run 9 |
 | Top static IR drop | 2% | top run 25: VDD 1.854% (13.0 mV, at a leaf buffer of gate 5's free tree), VSS 1.869% (13.1 mV, gate 7's free tree); top run 10: VDD 1.71%, VSS 1.997%, both worst at axi_clk's first branch point | top run 25, sign-off ir in `build/signoff/top25-ir`; top run 10, `top-full10` |
 | Scan shift through every chain | all chains | 18 of 18 chains of the routed top, 38,898 scan flops; lane 2 of 2 | top run 9, `make check-scan-shift` |
@@ -117,8 +127,16 @@ pass. Routing's items all pass (the check failed only on a pending row
 that had nothing left under it, since removed), and levels passes once
 the lane's whole run is current (top-levels).
 
+Sign-off's clock checks pass on top run 31 (build/signoff/top31-timing):
+every port register inside its limit at every corner (core_clk worst
+29.6 ps at SS and 34.5 ps at FF against 40.7 ps) and clock-pin slew
+inside at every corner (armed[7] at 51.3 ps at TT against 60; run 30 read
+75.9 ps there).
+
 Open, each with a row in [signoff/pending](signoff/pending): the top's
-timing (top run 30 at sign-off: func setup -103.6 ps at SS on 7
+timing (top run 31 at sign-off: func setup -60.4 ps at SS on 4
+endpoints, hold passes in both modes at every corner, slew over the limit
+on 2 pins at SS and 1 at TT and FF; top run 30 at sign-off: func setup -103.6 ps at SS on 7
 endpoints behind grant[6], hold passes in both modes, slew over the
 limit on 1 pin at SS and 8 at FF; top run 28 at sign-off: func setup -52.6 ps at SS on 15
 endpoints, hold -1.5 ps in shift at FF on armed[7], one pin over the slew
@@ -126,15 +144,14 @@ limit; top run 27: func setup -22.1 ps at SS on 15 endpoints, hold -37.8
 ps in shift at FF on armed[7], electrical passes; top run 26: func
 setup -41.4 ps at SS on 8 endpoints, hold passes; run 25: func setup -88.9 ps at SS on 29
 endpoints, the axi_phase output by 3.0 ps, shift hold -6.9 ps at FF on one
-endpoint), the clocks at the port
-registers (top run 30: every port register inside at every corner, worst 29.5 ps at SS, but armed[7]'s clock pin at 75.9 ps of slew at TT against 60; top run 28: armed[7] alone, 45.2 ps at SS against 40.7; top run 27: armed[7] alone, 60.4 ps at SS, with 186.1 ps of clock-pin slew at TT; top run 26: 14 of 606 over at SS, worst armed[7] at 74.8 ps; run 25: 15 of 606 core_clk port registers over the 40.7 ps limit at SS, 12 DFE words up to 45.9 ps late, 2 re_ready registers and armed[7] at 74.4 ps; run 24: 93; clock-pin slew passes), the top's clock tree against
+endpoint), the top's clock tree against
 the clock plan (top run 30: 341 misses; top run 27: 320 misses, with table pin 1 and 204
 coefficient port registers late behind the engine gate's new pad; top
 run 26: every gate, lane, store and table pin inside, 127 misses on the
 AXI, DFE, re_ready and coefficient port registers and three delay-line
 ends) and the
 insertion skews (top run 30: core_clk 128.8 ps, axi_clk 128.2 ps, the top's own registers at 607.6 ps; top run 27: core_clk 127.6 ps, axi_clk 128.1 ps against 100, and the top's own registers at 607.5 ps against 595 +- 10; top run 26: core_clk 122.1 ps, axi_clk 130.6 ps), the flat
-timing of the top with its lanes (top run 30, with the lanes' own reset
+timing of the top with its lanes (top run 31: func setup -82.6 ps on grant[0] into lane 0, which the lane's view reads at -45.3 ps, func hold passes, shift hold +16.4 ps at SS and -8.7 ps at FF on re_data into lane 6's input registers; top run 30, with the lanes' own reset
 exceptions stated for each lane in func mode: setup -103.6 ps as at
 sign-off and -45.4 ps on rsp_level into lane 0, which the lane's view
 passes (see [Known weaknesses](#known-weaknesses)), func hold passes, and
@@ -236,8 +253,9 @@ committed files. Stages rebuild when the content of their inputs changes.
 - Mutants 99 and 100 survive. Inverting `bin_done` at reset moves some of carrier 4's DFE words one cycle later with the same values, and the specification bounds a DFE word's latency only by 2,500 cycles. A `busy` flag that reset does not clear is cleared four edges into the next burst, before anything reads it.
 - The late-strobe section of `+test=abandon` catches a port that ignores outstanding metric responses only while the lane's request pipeline and the bench's AXI write latency stay within about 2 to 4 cycles of their present values. An earlier strobe passes silently, and a later one fails on correct RTL.
 - The lane's Liberty views carry scalar setup and hold constraints on its inputs, taken at the 30 ps input transition of the lane's view constraints. At the top the lane input pins see far more: on top run 28, 1,797 of 5,510 were over 60 ps and 49 over 200 ps, up to 528 ps on lane 0's response levels. Sign-off, timing the lanes by their views, therefore reads some paths into the lanes better than flat timing does: rsp_level[9] into lane 0 had +28.3 ps at its lane pin on the view (a query of run 28's final database with its extracted wires) and -43.1 ps flat (run 27; -45.4 ps on run 30).
-- The lane views are written from the lane's functional constraints, so the top's shift-mode sign-off does not time core_rst_n against smp_clk inside a lane. Flat timing in shift mode shows removal misses from lane_rst_n into the power meters' reset synchronizers (-97.9 ps at SS on top run 30). In func mode the lane's own constraints declare that crossing asynchronous, and flat timing states the same exceptions for each lane.
-- The ECO times the nets that a round changes on placement estimates. Long nets across the lane row come back on M2 to M5 unless the global routing sees them as critical, and it picks those by the same estimates. On top runs 29 and 30 the nets that the sixth round restored read about 110 ps better on the estimate than routed.
+- The lane views are written from the lane's functional constraints, so the top's shift-mode sign-off does not time core_rst_n against smp_clk inside a lane. Flat timing in shift mode showed removal misses from lane_rst_n into the power meters' reset synchronizers (-97.9 ps at SS on top run 30). The seventh ECO round pads each lane's core_rst_n pin to a lead over the lane's smp_clk pin that is a setting (`eco_lane_reset_removal`, derived from run 30's flat report), since the stage cannot see the check itself; on top run 31 flat shift hold passes at SS (+16.4 ps) and the removal misses are gone at FF too. A change in the lane's reset path or clock tree needs that setting measured again. In func mode the lane's own constraints declare that crossing asynchronous, and flat timing states the same exceptions for each lane.
+- The ECO times the nets that a round changes on placement estimates. Long nets across the lane row come back on M2 to M5 unless the global routing sees them as critical, and it picks those by the same estimates. On top runs 29 and 30 the nets that the sixth round restored read about 110 ps better on the estimate than routed. The sixth round's retap step judged its moves on those estimates too: on top run 31 a move that read +415.2 ps on the estimate read -128.9 ps routed, and one undone move read -6301.1 ps, a figure outside any possible timing. The seventh and eighth rounds check the moves on the routed timing and move the losing ones back, and make no new ones.
+- A skew pad at a capture register can leave its hold under the hold mend's margin (25 ps), and the mend then puts delay buffers at the register's D pin wherever the estimate reads its setup inside: on top run 31's seventh round two such buffers (78 ps routed) put grant[6] into capture_im[4] at -60.4 ps. The unmend of the next round takes them off; the two steps do not yet see each other within one round.
 - In `lane_loops`, `phase` is not cleared when `op` advances, so every loop step after the first takes 8 cycles instead of 5. The update latency stays within its budget (166 of 2,500 cycles), and the RTL is frozen.
 
 ## Documents
