@@ -129,6 +129,17 @@ Project checks on run 31
 - func setup out of the lanes: +14.0 ps (lane 7's mt_req_im[14] into the
   engine).
 
-Not run on run 31: ``check-insertion``, the physical sign-off checks and
-the whole sign-off run. The flow's routed clock plan check
-(``make top``'s last step) reported 343 misses.
+``make check-insertion CHECKS_THREADS=3`` fails on the same 4 misses as
+runs 27 and 30: core_clk's mean 586.5 ps and axi_clk's 726.0 ps are
+inside, the top's own data registers are at 607.3 ps (595 +- 10), the
+skews are 128.7 ps (core_clk) and 127.9 ps (axi_clk) against 100, and
+smp_clk4's mean is 630.6 ps (595 +- 30).
+
+The flow's routed clock plan check (``make top``'s last step,
+``build/top31/logs/check_plan_routed.log``) reports 343 misses: 338 port
+registers, delay-line ends 4 to 6 (584.3, 577.3 and 565.0 ps against 515
+to 565), lane pin 0 (449.5 ps against 450 to 500) and table pin 1 (579.1
+ps against 530 to 570).
+
+Not run on run 31: the physical sign-off checks, the whole sign-off run
+and idle power.
