@@ -13,3 +13,9 @@ source [file join [file dirname [info script]] eco7.tcl]
 # A buffer or inverter at its largest size gets a BUFx16f beside it from
 # the slew mend, not a BUFx4f.
 set eco_slew_strong_buffer BUFx16f_ASAP7_75t_SL
+# No global routing of every net after the incremental one: on top run 32
+# this round stopped twice inside it (vector::_M_range_check on an empty
+# vector; neither the unretap move nor the unmend alone reproduced it on
+# the seventh round's database), and on top run 30 it had not given the
+# restored nets their upper layers back.
+set eco_final_groute 0
