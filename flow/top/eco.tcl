@@ -1741,9 +1741,10 @@ proc unretap_loads {} {
             move_pins [list $iterm] $old
             incr undone
             set text "$text: moved back"
-            # The buffer between stays, without loads: with it removed
-            # here, top run 32's eighth round stopped in the incremental
-            # global routing (vector::_M_range_check, an empty vector)
+            # The buffer between stays, without loads. (Top run 32's first
+            # eighth-round attempt pruned it and stopped in the final
+            # global routing; the second left it and stopped there too, so
+            # the prune was not the cause.)
             if {$between ne ""} {
                 set text "$text, the buffer between left in place without loads"
             }
