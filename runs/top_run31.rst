@@ -143,3 +143,33 @@ ps against 530 to 570).
 
 Not run on run 31: the physical sign-off checks, the whole sign-off run
 and idle power.
+
+Top run 32: an eighth round
+---------------------------
+
+The eighth round (``flow/top/settings/eco8.tcl``) on run 31's
+``eco7.odb``:
+
+- the unretap checks the sixth round's moves again, now also where a
+  buffer that a later step put in stands between the chain's head and
+  the moved pin (grant[0]'s move at lane 0, behind the seventh round's
+  slew mend BUFx4f);
+- the slew mend gives a buffer or inverter at its largest size a
+  BUFx16f beside it, not a BUFx4f.
+
+From ``build/top32/logs/eco8_attempt1.log`` (d256567) and
+``eco8_attempt2.log`` (3ed584f): the unmend took the two hold mend
+buffers off capture_im[4] (setup -60.4 ps, hold 39.1 ps before); the
+skew step put one pad each at capture_re[3], capture_re[23] and
+capture_im[24]; the unretap moved rebuffer33423/A back (pin -45.3 ps,
+-3.5 ps before the move) and, in the first attempt, removed the slew
+mend buffer left without loads; the estimate read -21.6 ps after the
+path mend. Both attempts then stopped in the final global routing of
+every net (``eco_final_groute``) with ``vector::_M_range_check: __n
+(which is 0) >= this->size() (which is 0)``, the second one with the
+buffer left in place. On run 31's ``eco7.odb``, in sessions of their own
+without the stage's timing, neither the unretap's move nor the unmend of
+the two chained buffers, each followed by the incremental and then the
+final global routing, stopped; the cause is not known. The third attempt
+(55cfbcb) leaves the final global routing out, since on run 30 it had
+not given the restored nets their upper layers either.
