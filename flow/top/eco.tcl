@@ -1203,7 +1203,7 @@ if {$eco_port_mend} {
 # nearest the pin first, while its hold slack keeps one buffer's worth
 # over the margin.
 proc unmend_setup {} {
-    global eco_setup_margin eco_hold_margin eco_mend_setup_gain eco_mend_hold_cost
+    global eco_setup_margin eco_hold_margin eco_mend_setup_gain eco_mend_hold_cost unmended
     set removed 0
     set endpoints 0
     # The endpoints are taken before any change: a path end read after
@@ -1234,6 +1234,7 @@ proc unmend_setup {} {
             incr taken
         }
         if {$taken} {
+            dict set unmended [get_full_name $pin] 1
             incr endpoints
             incr removed $taken
             puts [format "eco: %s: %d delay buffers taken off, setup %.1f ps and hold %.1f ps before" \
@@ -1242,6 +1243,13 @@ proc unmend_setup {} {
     }
     puts "eco: $removed delay buffers taken off $endpoints endpoints short of setup"
 }
+# Endpoints whose delay buffers the unmend took off; with
+# eco_mend_spare_unmended the hold mend below puts none back there while
+# their hold keeps eco_hold_margin (top run
+# 32's eighth round: the unmend took two off capture_im[4] at -60.4 ps of
+# setup, and the mend, on an estimate that read its setup well inside,
+# put two back, -64.7 ps routed)
+set unmended [dict create]
 if {$eco_unmend} {
     unmend_setup
 }
@@ -2261,6 +2269,10 @@ for {set round 1} {$round <= $eco_mend_rounds} {incr round} {
         # Ports are left to the report
         if {[string first / $name] < 0} {
             incr ports
+            continue
+        }
+        if {$eco_mend_spare_unmended && [dict exists $unmended $name] && [get_property $pin slack_min] >= $eco_hold_margin} {
+            incr tight
             continue
         }
         set setup [get_property $pin slack_max]

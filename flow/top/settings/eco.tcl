@@ -184,3 +184,6 @@ set eco_unretap ""
 # The slew mend's side buffer beside a buffer or inverter at its largest
 # size ("" for eco_slew_buffer there too)
 set eco_slew_strong_buffer ""
+# The hold mend leaves endpoints that the unmend cleared in the same round
+# while their hold keeps eco_hold_margin (1) or not (0)
+set eco_mend_spare_unmended 0
