@@ -993,7 +993,11 @@ therefore closes them in four steps:
    the seventh round's routed timing, following a buffer that a later
    step put between the chain's head and the moved pin, and gives the
    slew mend's side buffer beside a buffer or inverter at its largest
-   size a BUFx16f in place of a BUFx4f.
+   size a BUFx16f in place of a BUFx4f. It leaves out the final global
+   routing of every net, which stopped it twice on top run 32 for a
+   reason not yet found. On run 32 it read -64.7 ps in the flow's timing:
+   its hold mend put back the delay buffers that its unmend had taken off
+   capture_im[4] (runs/top_run31.rst).
 
 Hold is repaired in the ECO stage only, because only there each corner and
 mode is timed in a scene of its own (func and shift, slow and fast). Where

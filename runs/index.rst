@@ -390,3 +390,13 @@ extracted ones. Area is the synthesized cell area.
      - 0 router violations in each round
      -
      - top_run31.rst, top31_routed.png
+   * - top run 32
+     - run 31's seventh round; ECO round 8 (eco8) of 55cfbcb (8 threads), the third attempt (two at d256567 and 3ed584f stopped in the final global routing)
+     - GDS; not taken to sign-off
+     - -64.7 after round 8 (flow, extracted), -30.4 on its placement estimates
+     -
+     - +11.4 after round 8 (flow, FF), shift +10.2
+     -
+     - 0 router violations
+     -
+     - top_run31.rst

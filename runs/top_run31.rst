@@ -173,3 +173,27 @@ the two chained buffers, each followed by the incremental and then the
 final global routing, stopped; the cause is not known. The third attempt
 (55cfbcb) leaves the final global routing out, since on run 30 it had
 not given the restored nets their upper layers either.
+
+From ``build/top32/logs/eco8.log`` (the third attempt, 55cfbcb): the same
+steps as before up to routing (unmend at capture_im[4], three skew pads,
+rebuffer33423/A moved back with the slew mend buffer left in place
+without loads); the estimate read -30.4 ps after the path mend. Routed
+with 0 violations and extracted, the stage ends at **slow setup -64.7
+ps**, hold +11.4 ps (func FF) and +10.2 ps (shift FF), and 1 pin over the
+slew limit in the flow's own report (u_regs/_38651_/A1, 330.9 ps):
+
+- grant[6] into capture_im[4], -64.7 ps: the hold mend put two delay
+  buffers back at its D pin (48.8 and 29.4 ps), where the unmend had just
+  taken two off. After the unmend its hold was under the mend margin of
+  25 ps, and the estimate read its setup well inside the mend's setup
+  cost. ``eco_mend_spare_unmended`` (e600e51, off in every round so far,
+  not yet run in a stage) keeps the mend off such endpoints while their
+  hold keeps the hold margin;
+- grant[0] into lane 0's mt_req_ready, -29.0 ps, back on its old chain
+  (run 31's fifth round read -3.5 ps there): place19758 and place19757,
+  two BUFx12f, take 119.5 and 85.4 ps on the way to the lane;
+- grant[6] into capture_im[24], -20.4 ps; capture_re[3] and
+  capture_re[23] pass with their skew pads.
+
+Run 32 was not taken to sign-off, flat timing or the other project checks.
+
