@@ -72,7 +72,8 @@ on run 31 hold passes in both modes at every corner, every clock check
 passes, and func setup is -60.4 ps at SS on 4 endpoints. Flat timing
 passes shift hold at SS (+16.4 ps, from -97.9 ps on run 30). The eighth
 round stopped twice in its final global routing, for a reason not yet
-found; without that routing it reads -64.7 ps in the flow's timing.
+found; without that routing it reads -64.7 ps at SS at sign-off, with hold
+passing and one pin over the slew limit.
 
 ## Targets and results
 
@@ -88,7 +89,7 @@ found; without that routing it reads -64.7 ps in the flow's timing.
 | Lane setup / hold slack, sign-off | 0 / 0 | +5.0 / +3.8 ps | lane run 16, whole sign-off run `build/signoff/lane16b` (SIGNOFF PASS); lane run 9: +9.5 / +4.9 ps |
 | Top setup slack at placement | -41 ps (5% of the period) | +3.6 ps, TNS 0 | top run 3 ([runs/top_place.rst](runs/top_place.rst)) |
 | Top setup / hold slack after the tree and at global routing | 0 / 0 | top runs 22 and 24 (one tree): -174.5 ps after the tree (TNS -68.2 ns, table data enables); run 24: -289.1 ps at global routing before its setup repair and -197.3 ps after it (TNS -25.5 ns) (open) | top runs 22 (tree) and 24 (global routes), flow logs ([runs/top_run20_24.rst](runs/top_run20_24.rst)); run 18: -62.4, -266.2 and -108.5 ps |
-| Top setup / hold slack, routed | 0 / 0 | top run 32, the flow's routed timing after an eighth ECO round (not taken to sign-off): -64.7 ps at SS, hold passes (+11.4 ps FF, shift +10.2 ps) (open); top run 31, sign-off: func setup -60.4 ps at SS (4 endpoints, TNS -0.119 ns: grant[6] into capture_im[4] behind two hold mend buffers, grant[0] into lane 0 -45.3 ps, capture_re[3] -12.9 ps), passes at TT and FF; hold passes in func and shift at every corner (+11.2 and +10.5 ps at FF) (open); top run 30, sign-off: func setup -103.6 ps at SS (7 endpoints, TNS -0.34 ns: the engine's captures behind grant[6], whose restored nets were routed on M2 to M5), passes at TT and FF; hold passes in func and shift at every corner (+10.9 and +7.5 ps at FF); top run 29, the flow's routed timing (not taken to sign-off): -114.5 ps at SS, hold passes (open); top run 28, sign-off: func setup -52.6 ps at SS (15 endpoints, TNS -0.29 ns: the engine's captures behind grant[6], the engine gate's enable -31.0 ps), passes at TT (+67.0 ps) and FF; func hold passes at every corner (+11.1 ps at FF); shift hold -1.5 ps at FF on armed[7] (open); top run 27, sign-off: func setup -22.1 ps at SS (15 endpoints, TNS -0.093 ns: the table data enables from tbl_done, the engine gate's enable at -21.3 ps, gates 4 and 6's enables, grant[0] into lane 0), hold misses only on re_sos7 into armed[7] (func -22.6 ps at FF, shift -9.2 ps at TT and -37.8 ps at FF) and two table-write hops in shift at FF (-1.0 ps) (open); top run 26, sign-off: func setup -41.4 ps at SS (8 endpoints, TNS -0.114 ns: the engine gate's enable from the grant, lane 7's request into a capture register, two captures behind the grant, gate 4's enable from its reset copy, a table data enable), passes at TT (+55.3 ps) and FF; func hold passes at every corner (+10.0 ps at FF); shift hold passes at every corner (+4.3 ps at FF) (open); run 25: func setup -88.9 ps at SS (29 endpoints, TNS -0.74 ns: the engine's captures behind the arbiter's grant, lane 0's response levels, the table data enables, two gate enables from their reset copies; apart from those, the axi_phase output misses output setup by 3.0 ps), passes at TT (+44.1 ps) and FF; func hold passes at SS, TT and FF (+7.2 ps); shift hold passes at SS and TT, -6.9 ps at FF (1 endpoint, re_sos7 into armed[7]) (open); run 24: -185.7 ps (TNS -1.56 ns), -21.2 ps and -27.6 ps (FF); run 22: -144.9 ps, -30.8 ps and -38.4 ps | top run 31, `build/signoff/top31-timing` ([runs/top_run31.rst](runs/top_run31.rst)); top run 30, `build/signoff/top30-timing`, and run 29, `build/top29/reports/eco6_after.setup.rpt` ([runs/top_run29.rst](runs/top_run29.rst)); top runs 28 and 27, `build/signoff/top28-timing`, `top27-timing` ([runs/top_run27.rst](runs/top_run27.rst)); top run 26, `build/signoff/top26-timing` ([runs/top_run26.rst](runs/top_run26.rst)); top run 25, slack check of `build/signoff/top25-timing` ([runs/top_run25.rst](runs/top_run25.rst)); runs 24 and 22: `top24-timing`, `top22-timing` ([runs/top_run20_24.rst](runs/top_run20_24.rst)) |
+| Top setup / hold slack, routed | 0 / 0 | top run 32, sign-off after an eighth ECO round: func setup -64.7 ps at SS (3 endpoints, TNS -0.114 ns), passes at TT and FF; hold passes in func and shift at every corner (open); top run 31, sign-off: func setup -60.4 ps at SS (4 endpoints, TNS -0.119 ns: grant[6] into capture_im[4] behind two hold mend buffers, grant[0] into lane 0 -45.3 ps, capture_re[3] -12.9 ps), passes at TT and FF; hold passes in func and shift at every corner (+11.2 and +10.5 ps at FF) (open); top run 30, sign-off: func setup -103.6 ps at SS (7 endpoints, TNS -0.34 ns: the engine's captures behind grant[6], whose restored nets were routed on M2 to M5), passes at TT and FF; hold passes in func and shift at every corner (+10.9 and +7.5 ps at FF); top run 29, the flow's routed timing (not taken to sign-off): -114.5 ps at SS, hold passes (open); top run 28, sign-off: func setup -52.6 ps at SS (15 endpoints, TNS -0.29 ns: the engine's captures behind grant[6], the engine gate's enable -31.0 ps), passes at TT (+67.0 ps) and FF; func hold passes at every corner (+11.1 ps at FF); shift hold -1.5 ps at FF on armed[7] (open); top run 27, sign-off: func setup -22.1 ps at SS (15 endpoints, TNS -0.093 ns: the table data enables from tbl_done, the engine gate's enable at -21.3 ps, gates 4 and 6's enables, grant[0] into lane 0), hold misses only on re_sos7 into armed[7] (func -22.6 ps at FF, shift -9.2 ps at TT and -37.8 ps at FF) and two table-write hops in shift at FF (-1.0 ps) (open); top run 26, sign-off: func setup -41.4 ps at SS (8 endpoints, TNS -0.114 ns: the engine gate's enable from the grant, lane 7's request into a capture register, two captures behind the grant, gate 4's enable from its reset copy, a table data enable), passes at TT (+55.3 ps) and FF; func hold passes at every corner (+10.0 ps at FF); shift hold passes at every corner (+4.3 ps at FF) (open); run 25: func setup -88.9 ps at SS (29 endpoints, TNS -0.74 ns: the engine's captures behind the arbiter's grant, lane 0's response levels, the table data enables, two gate enables from their reset copies; apart from those, the axi_phase output misses output setup by 3.0 ps), passes at TT (+44.1 ps) and FF; func hold passes at SS, TT and FF (+7.2 ps); shift hold passes at SS and TT, -6.9 ps at FF (1 endpoint, re_sos7 into armed[7]) (open); run 24: -185.7 ps (TNS -1.56 ns), -21.2 ps and -27.6 ps (FF); run 22: -144.9 ps, -30.8 ps and -38.4 ps | top runs 32 and 31, `build/signoff/top32-timing`, `top31-timing` ([runs/top_run31.rst](runs/top_run31.rst)); top run 30, `build/signoff/top30-timing`, and run 29, `build/top29/reports/eco6_after.setup.rpt` ([runs/top_run29.rst](runs/top_run29.rst)); top runs 28 and 27, `build/signoff/top28-timing`, `top27-timing` ([runs/top_run27.rst](runs/top_run27.rst)); top run 26, `build/signoff/top26-timing` ([runs/top_run26.rst](runs/top_run26.rst)); top run 25, slack check of `build/signoff/top25-timing` ([runs/top_run25.rst](runs/top_run25.rst)); runs 24 and 22: `top24-timing`, `top22-timing` ([runs/top_run20_24.rst](runs/top_run20_24.rst)) |
 | Strobe to gate slack | 30 ps | top run 31: worst +29.8 ps (lane 1, 0.2 ps short), lanes 0, 2 and 3 +32.0 to +36.2 ps, lanes 4 to 7 +61.1 ps and above (open); top run 30: worst +29.5 ps (lane 1, 0.5 ps short), lanes 0, 2 and 3 +31.6 to +35.7 ps, lanes 4 to 7 +61.0 ps and above (open); top run 27: worst +30.4 ps (lane 1), lanes 0 to 3 +30.4 to +36.8 ps, lanes 4 to 7 +62.1 ps and above; top run 26: worst +46.9 ps (lane 2), lanes 0 to 4 +46.9 to +74.5 ps, lanes 5 to 7 above that; top run 25: +46.9 ps (lane 2) to +85.0 ps (lane 7), every lane over 30 ps; top run 24: -6.8 ps (lane 1) to +54.6 ps | sign-off's func setup at SS, `build/signoff/top31-timing`, `top30-timing`, `top27-timing`, `top26-timing`, `top25-timing`; run 24: `top24-timing` |
 | Lane clock tree insertion | 121 ps (plan), 150 ps limit | core_clk 128.9 ps mean from its pin, skew 19.9 ps; smp_clk 56.9 ps | lane run 16 after its check stage, `scripts/check_insertion.tcl` (lane level) |
 | Clock slew at registers (lane) | 60 ps | 35.8 ps | lane run 9 |
