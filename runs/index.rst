@@ -392,7 +392,7 @@ extracted ones. Area is the synthesized cell area.
      - top_run31.rst, top31_routed.png
    * - top run 32
      - run 31's seventh round; ECO round 8 (eco8) of 55cfbcb (8 threads), the third attempt (two at d256567 and 3ed584f stopped in the final global routing)
-     - GDS; sign-off subset top32-timing (slack, electrical)
+     - GDS; sign-off subset top32-timing (slack, electrical, clocks)
      - -64.7 at sign-off (SS, 3 endpoints); -64.7 after round 8 (flow, extracted), -30.4 on its placement estimates
      - -114 at sign-off
      - passes at sign-off; +11.4 after round 8 (flow, FF), shift +10.2

@@ -196,17 +196,19 @@ slew limit in the flow's own report (u_regs/_38651_/A1, 330.9 ps):
   capture_re[23] pass with their skew pads.
 
 ``signoff run signoff/columnar_agc.toml --only slack,clocks,electrical -j 6
---out build/signoff/top32-timing`` (at 5f228c7; the slack and electrical
-groups had reported when this was written):
+--out build/signoff/top32-timing`` (at 5f228c7):
 
 - **func setup at SS: -64.7 ps on 3 of 21,720 endpoints, TNS -0.114 ns**
   (capture_im[4], grant[0] into lane 0 -29.0 ps, capture_im[24] -20.4
   ps); setup passes at TT and FF, and hold passes in both modes at every
-  corner (38 of the slack check's 39 items pass);
+  corner (38 of the slack check's 39 items pass; the least hold slack is
+  +10.2 ps);
 - **slew over 0.32 ns on 1 pin at SS** in func and shift
   (u_regs/_38651_/A1, 0.3309 ns); rebuffer33423/A is inside again, and TT
   and FF pass;
-- strobes: lane 1 +29.8 ps, lanes 0, 2 and 3 +32.1 to +36.2 ps.
+- strobes: lane 1 +29.8 ps, lanes 0, 2 and 3 +32.1 to +36.2 ps;
+- **clocks pass** (37 of 37 items): every port register inside its
+  limit at every corner and clock-pin slew inside.
 
 Run 32 was not taken to flat timing or the other project checks.
 

@@ -73,7 +73,7 @@ passes, and func setup is -60.4 ps at SS on 4 endpoints. Flat timing
 passes shift hold at SS (+16.4 ps, from -97.9 ps on run 30). The eighth
 round stopped twice in its final global routing, for a reason not yet
 found; without that routing it reads -64.7 ps at SS at sign-off, with hold
-passing and one pin over the slew limit.
+and the clock checks passing and one pin over the slew limit.
 
 ## Targets and results
 
