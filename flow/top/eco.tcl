@@ -2265,6 +2265,7 @@ for {set round 1} {$round <= $eco_mend_rounds} {incr round} {
     set inserted 0
     set ports 0
     set tight 0
+    set spared 0
     dict for {name pin} $failing {
         # Ports are left to the report
         if {[string first / $name] < 0} {
@@ -2272,7 +2273,7 @@ for {set round 1} {$round <= $eco_mend_rounds} {incr round} {
             continue
         }
         if {$eco_mend_spare_unmended && [dict exists $unmended $name] && [get_property $pin slack_min] >= $eco_hold_margin} {
-            incr tight
+            incr spared
             continue
         }
         set setup [get_property $pin slack_max]
@@ -2298,7 +2299,7 @@ for {set round 1} {$round <= $eco_mend_rounds} {incr round} {
         incr inserted
     }
     incr mended $inserted
-    puts "eco: hold mend round $round, [dict size $failing] endpoints under the margin, $inserted delay buffers, $ports port and macro pins and $tight endpoints short of setup left"
+    puts "eco: hold mend round $round, [dict size $failing] endpoints under the margin, $inserted delay buffers, $ports port and macro pins, $tight endpoints short of setup and $spared cleared by the unmend left"
     if {$inserted == 0} break
     estimate_parasitics -placement
     read_routed_current $eco_dir/before.spef
