@@ -130,14 +130,17 @@ pass. Routing's items all pass (the check failed only on a pending row
 that had nothing left under it, since removed), and levels passes once
 the lane's whole run is current (top-levels).
 
-Sign-off's clock checks pass on top run 31 (build/signoff/top31-timing):
+Sign-off's clock checks pass on top runs 31 and 32
+(build/signoff/top31-timing, top32-timing). On run 31:
 every port register inside its limit at every corner (core_clk worst
 29.6 ps at SS and 34.5 ps at FF against 40.7 ps) and clock-pin slew
 inside at every corner (armed[7] at 51.3 ps at TT against 60; run 30 read
 75.9 ps there).
 
 Open, each with a row in [signoff/pending](signoff/pending): the top's
-timing (top run 31 at sign-off: func setup -60.4 ps at SS on 4
+timing (top run 32 at sign-off: func setup -64.7 ps at SS on 3
+endpoints, hold passes in both modes at every corner, slew over the limit
+on 1 pin at SS; top run 31 at sign-off: func setup -60.4 ps at SS on 4
 endpoints, hold passes in both modes at every corner, slew over the limit
 on 2 pins at SS and 1 at TT and FF; top run 30 at sign-off: func setup -103.6 ps at SS on 7
 endpoints behind grant[6], hold passes in both modes, slew over the
