@@ -861,8 +861,20 @@ the cycle. The others are closed by the flow.
 In top run 15 the placement stage met them on its wire estimate (32 ohm and
 0.17 fF per um), but its repeaters stood 120 to 175 um apart, and on the
 global routes a 174 um segment into the output bank took 229 ps. The flow
-therefore closes them in four steps:
+therefore closes them in these steps:
 
+#. The select stage (``pick``, ``flow/top/pick.tcl``), right after global
+   placement, moves every cell of the engine's request select (the AND-OR
+   between the lanes' 68 request pins each and the 68 capture registers)
+   onto the capture registers that it feeds. Global placement put each
+   lane's gating cells beside that lane's pins, so the grant crossed the
+   lane row to them and the selected bit crossed it back: grant[6] into the
+   captures (about 450 um) was the worst path at sign-off on top runs 30
+   to 32, and no ECO round closed it. After the move the
+   grant's wires stay at the engine and each request wire runs from its
+   lane pin to its capture register as one net, which placement repair
+   buffers like any long wire. The stage checks that the select reaches
+   only the 68 capture registers and no other cell.
 #. Placement repair buffers every signal wire longer than 100 um
    (``max_wire_length`` in ``flow/top/settings.tcl``). At the estimate, a
    100 um segment costs about 0.65 ps per um, so a 650 um crossing takes

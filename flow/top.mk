@@ -26,7 +26,7 @@ top_SDC := constraints/columnar_agc.func.sdc
 top_DONT_USE := $(FLOW_DONT_USE)
 
 # Stages in flow order
-top_STAGES := floorplan pins pdn tapcell gates scan place stitch repair detail cts fanout scanclk groute route eco eco2 eco3 eco4 eco5 eco6 eco7 eco8 fill final
+top_STAGES := floorplan pins pdn tapcell gates scan place pick stitch repair detail cts fanout scanclk groute route eco eco2 eco3 eco4 eco5 eco6 eco7 eco8 fill final
 top_CLOCKED_STAGES := fanout scanclk groute route eco eco2 eco3 eco4 eco5 eco6 eco7 eco8 fill final
 top_SCRIPT_floorplan := flow/top/floorplan.tcl
 top_SCRIPT_pins := flow/top/pins.tcl
@@ -35,6 +35,7 @@ top_SCRIPT_tapcell := $(FLOW_COMMON)/tapcell.tcl
 top_SCRIPT_gates := flow/top/gates.tcl
 top_SCRIPT_scan := flow/top/scan_swap.tcl
 top_SCRIPT_place := flow/top/place.tcl
+top_SCRIPT_pick := flow/top/pick.tcl
 top_SCRIPT_stitch := flow/top/scan_stitch.tcl
 top_SCRIPT_repair := flow/top/repair.tcl
 top_SCRIPT_detail := $(FLOW_COMMON)/detail_place.tcl
