@@ -18,6 +18,15 @@
 # lane pin to the capture register in one net, which the repair stage
 # buffers like any other long wire. Legalization follows in the detail
 # stage.
+#
+# Timing-driven global placement keeps the buffers that its own repair put
+# in, and on the select's nets they stand where the select stood. With
+# them left in place the grant still ran to the lane and back: on the
+# first trial (top run 33) grant[1] reached the captures through ten
+# buffers by way of lane 1, 36.2 ps of setup slack on the placement
+# estimate. So the stage first takes out every buffer on the request
+# wires, inside the select and between the select and the grant's last
+# logic cell, and the repair stage buffers those nets again.
 
 source [file join [file dirname [info script]] .. common open.tcl]
 
@@ -45,43 +54,103 @@ if {[llength $lane_pins] != 8 * 68} {
     error "pick: found [llength $lane_pins] connected request pins on the lanes, expected [expr {8 * 68}]"
 }
 
+# A buffer taken out, its loads back on its input net
+# A buffer that drives a port stays.
+proc is_buffer {inst} {
+    return [string match BUF* [[$inst getMaster] getName]]
+}
+proc remove_buffer {buffer} {
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    if {$input eq "NULL" || $output eq "NULL" || [llength [$output getBTerms]]} {
+        return 0
+    }
+    set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm Y] disconnect
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    return 1
+}
+
 # Forward through combinational cells to the registers
 # Every cell reached is part of the select; every register reached must
-# be one of the engine's capture registers.
-set max_depth 8
-set cone [dict create]
-set frontier {}
-foreach iterm $lane_pins {
-    lappend frontier [$iterm getNet]
-}
-set seen_nets [dict create]
-for {set depth 0} {[llength $frontier] > 0} {incr depth} {
-    if {$depth > $max_depth} {
-        error "pick: the select is deeper than $max_depth cells"
+# be one of the engine's capture registers. Buffers on the way are taken
+# out, so the walk starts again until it meets none.
+proc select_cone {} {
+    global lane_pins
+    set max_depth 64
+    set cone [dict create]
+    set frontier {}
+    foreach iterm $lane_pins {
+        lappend frontier [$iterm getNet]
     }
-    set next {}
-    foreach net $frontier {
-        if {[dict exists $seen_nets [$net getId]]} continue
-        dict set seen_nets [$net getId] 1
-        foreach load [$net getITerms] {
-            if {![$load isInputSignal]} continue
-            set inst [$load getInst]
-            set master [$inst getMaster]
-            if {[$master isBlock]} {
-                error "pick: request net [$net getName] reaches block [$inst getName]"
-            }
-            if {[$master isSequential]} continue
-            if {[dict exists $cone [$inst getName]]} continue
-            dict set cone [$inst getName] $inst
-            foreach out [$inst getITerms] {
-                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-                    lappend next [$out getNet]
+    set seen_nets [dict create]
+    set removed 0
+    for {set depth 0} {[llength $frontier] > 0} {incr depth} {
+        if {$depth > $max_depth} {
+            error "pick: the select is deeper than $max_depth cells"
+        }
+        set next {}
+        foreach net $frontier {
+            if {[dict exists $seen_nets [$net getId]]} continue
+            set again 0
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal]} continue
+                set inst [$load getInst]
+                set master [$inst getMaster]
+                if {[$master isBlock]} {
+                    error "pick: request net [$net getName] reaches block [$inst getName]"
+                }
+                if {[$master isSequential]} continue
+                if {[is_buffer $inst]} {
+                    if {![remove_buffer $inst]} {
+                        error "pick: buffer [$inst getName] on the select drives a port"
+                    }
+                    incr removed
+                    set again 1
+                    continue
+                }
+                if {[dict exists $cone [$inst getName]]} continue
+                dict set cone [$inst getName] $inst
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend next [$out getNet]
+                    }
                 }
             }
+            if {$again} {
+                # The buffer's loads joined this net: walk it once more
+                lappend next $net
+            } else {
+                dict set seen_nets [$net getId] 1
+            }
+        }
+        set frontier $next
+    }
+    return [list $cone $removed]
+}
+
+lassign [select_cone] cone removed_request
+
+# Buffers between the grant's last logic cell and the select
+set removed_grant 0
+dict for {name inst} $cone {
+    foreach term [$inst getITerms] {
+        if {![$term isInputSignal] || [$term getNet] eq "NULL"} continue
+        for {set step 0} {$step < 64} {incr step} {
+            set driver [[$term getNet] getFirstOutput]
+            if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} break
+            if {![remove_buffer [$driver getInst]]} break
+            incr removed_grant
         }
     }
-    set frontier $next
 }
+puts "pick: took out $removed_request buffers on the request wires and in the select, $removed_grant between the grant and the select"
 
 # Registers that each cell of the select feeds, memoized
 set feeds [dict create]
