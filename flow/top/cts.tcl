@@ -674,7 +674,8 @@ foreach net [$block getNets] {
 set_max_fanout $max_fanout [current_design]
 repair_design -max_wire_length $max_wire_length
 hold_strobe_nets 0
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+# Without buffer removal, as in the repair stage (flow/top/repair.tcl)
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 puts "cts: [hold_strobe_nets 1] strobe nets held again"
 detailed_placement

@@ -91,7 +91,12 @@ global_route -end_incremental -allow_congestion -congestion_iterations $groute_i
 if {$groute_repair_timing} {
     estimate_parasitics -global_routing
     hold_strobe_nets 0
-    repair_timing -setup -setup_margin $setup_margin -repair_tns $groute_repair_tns -max_passes $groute_max_passes
+    # Without buffer removal, as in the repair stage (flow/top/repair.tcl):
+    # in top run 33 the tree stage took 14 buffers out and this step 125,
+    # and lane 0's response level pins, 100 um from their last buffer
+    # after repair_design, lay 182 to 365 um from it on the global routes
+    repair_timing -setup -setup_margin $setup_margin -repair_tns $groute_repair_tns -max_passes $groute_max_passes \
+        -skip_buffer_removal
     hold_strobe_nets 1
     global_route -start_incremental
     detailed_placement

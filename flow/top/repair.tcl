@@ -39,7 +39,14 @@ estimate_parasitics -placement
 set gate_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "name == CLK"]
 set_clock_latency [expr {435 - 70}] $gate_clock_pins
 sta::arrivals_invalid
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+# Without buffer removal: on placement estimates an unbuffered long wire
+# reads faster than the repeaters that repair_design put on it. On top
+# run 33's stitch.odb, repair_design left grant[0] and grant[6] 95 um from
+# their last buffer to lanes 0 and 6's ready pins, and buffer removal
+# alone then made that 169 and 177 um (a trial in a session of its own);
+# in run 33 itself grant[0] into lane 0 read -109.8 ps on the global
+# routes behind a 187 um last segment.
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
 set_clock_latency 435 $gate_clock_pins
 set_clock_latency 355 [get_pins u_gate_ctrl/u_engine_gate/u_icg/CLK]
 sta::arrivals_invalid
