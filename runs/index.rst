@@ -400,3 +400,23 @@ extracted ones. Area is the synthesized cell area.
      - 0 router violations
      -
      - top_run31.rst
+   * - lane run 17
+     - lane, rebuild of run 16 from committed files (58d80c1, 6 threads)
+     - GDS and views; whole sign-off run lane17 passes
+     - +5.0 sign-off
+     - 0
+     - +3.8 sign-off
+     - none
+     - 0 router violations
+     - 4,719
+     - top_run33.rst
+   * - top run 33
+     - top from synthesis in one pass on lane run 17, with the select stage (5c33e3a, restarted at d38eea2 from the select stage on; 8 threads)
+     - global routes; detailed routing running at this record
+     - +270.6 worst capture register after repair (placement, query); -127.6 global route (flow)
+     -
+     - -87.7 global route (flow, fast)
+     - 2,198 in the first pass, congestion allowed
+     -
+     - 63,598 (synthesis report)
+     - top_run33.rst

@@ -75,6 +75,15 @@ round stopped twice in its final global routing, for a reason not yet
 found; without that routing it reads -64.7 ps at SS at sign-off, with hold
 and the clock checks passing and one pin over the slew limit.
 
+Top run 33 rebuilds every level from committed files (the build folder of
+the earlier runs was not on this machine): lane run 17 reproduces lane run
+16 figure for figure and passes its whole sign-off run again (SIGNOFF
+PASS, build/signoff/lane17), and the top is built in one pass from
+synthesis on, with a new select stage after global placement that moves
+the engine's request select onto its capture registers
+(runs/top_run33.rst). On placement estimates after repair it took the
+worst capture register from +14.8 ps to +270.6 ps of setup slack.
+
 ## Targets and results
 
 | Target | Limit | Measured | Run |
@@ -86,7 +95,7 @@ and the clock checks passing and one pin over the slew limit.
 | Mutants | 26 of 30, 14 of 20 control | top 30 of 30 and 18 of 20, lane 27 of 30 and 17 of 20 | sign-off mutants, `build/signoff/mutants-try` (top, with the boundary and late-strobe cases) and `lane-full5` (lane, all ten bench runs, its mutants drawn in lane 0); six lane survivors have no better test yet; survivors 99 and 100 only move a DFE word by a cycle or write state that a burst start clears, which no specified behaviour shows |
 | Lane cells | 52,000 (plan 26,000) | 36,810 | lane run 9 ([runs/lane_size.rst](runs/lane_size.rst)) |
 | Top cells, own logic | 48,000 (1.5 x 32,000) | 47,067 | top run 10 synthesis (commit 42bd30f) |
-| Lane setup / hold slack, sign-off | 0 / 0 | +5.0 / +3.8 ps | lane run 16, whole sign-off run `build/signoff/lane16b` (SIGNOFF PASS); lane run 9: +9.5 / +4.9 ps |
+| Lane setup / hold slack, sign-off | 0 / 0 | +5.0 / +3.8 ps | lane run 16, whole sign-off run `build/signoff/lane16b` (SIGNOFF PASS), and its rebuild, lane run 17, `build/signoff/lane17` (SIGNOFF PASS, the same figures); lane run 9: +9.5 / +4.9 ps |
 | Top setup slack at placement | -41 ps (5% of the period) | +3.6 ps, TNS 0 | top run 3 ([runs/top_place.rst](runs/top_place.rst)) |
 | Top setup / hold slack after the tree and at global routing | 0 / 0 | top runs 22 and 24 (one tree): -174.5 ps after the tree (TNS -68.2 ns, table data enables); run 24: -289.1 ps at global routing before its setup repair and -197.3 ps after it (TNS -25.5 ns) (open) | top runs 22 (tree) and 24 (global routes), flow logs ([runs/top_run20_24.rst](runs/top_run20_24.rst)); run 18: -62.4, -266.2 and -108.5 ps |
 | Top setup / hold slack, routed | 0 / 0 | top run 32, sign-off after an eighth ECO round: func setup -64.7 ps at SS (3 endpoints, TNS -0.114 ns), passes at TT and FF; hold passes in func and shift at every corner (open); top run 31, sign-off: func setup -60.4 ps at SS (4 endpoints, TNS -0.119 ns: grant[6] into capture_im[4] behind two hold mend buffers, grant[0] into lane 0 -45.3 ps, capture_re[3] -12.9 ps), passes at TT and FF; hold passes in func and shift at every corner (+11.2 and +10.5 ps at FF) (open); top run 30, sign-off: func setup -103.6 ps at SS (7 endpoints, TNS -0.34 ns: the engine's captures behind grant[6], whose restored nets were routed on M2 to M5), passes at TT and FF; hold passes in func and shift at every corner (+10.9 and +7.5 ps at FF); top run 29, the flow's routed timing (not taken to sign-off): -114.5 ps at SS, hold passes (open); top run 28, sign-off: func setup -52.6 ps at SS (15 endpoints, TNS -0.29 ns: the engine's captures behind grant[6], the engine gate's enable -31.0 ps), passes at TT (+67.0 ps) and FF; func hold passes at every corner (+11.1 ps at FF); shift hold -1.5 ps at FF on armed[7] (open); top run 27, sign-off: func setup -22.1 ps at SS (15 endpoints, TNS -0.093 ns: the table data enables from tbl_done, the engine gate's enable at -21.3 ps, gates 4 and 6's enables, grant[0] into lane 0), hold misses only on re_sos7 into armed[7] (func -22.6 ps at FF, shift -9.2 ps at TT and -37.8 ps at FF) and two table-write hops in shift at FF (-1.0 ps) (open); top run 26, sign-off: func setup -41.4 ps at SS (8 endpoints, TNS -0.114 ns: the engine gate's enable from the grant, lane 7's request into a capture register, two captures behind the grant, gate 4's enable from its reset copy, a table data enable), passes at TT (+55.3 ps) and FF; func hold passes at every corner (+10.0 ps at FF); shift hold passes at every corner (+4.3 ps at FF) (open); run 25: func setup -88.9 ps at SS (29 endpoints, TNS -0.74 ns: the engine's captures behind the arbiter's grant, lane 0's response levels, the table data enables, two gate enables from their reset copies; apart from those, the axi_phase output misses output setup by 3.0 ps), passes at TT (+44.1 ps) and FF; func hold passes at SS, TT and FF (+7.2 ps); shift hold passes at SS and TT, -6.9 ps at FF (1 endpoint, re_sos7 into armed[7]) (open); run 24: -185.7 ps (TNS -1.56 ns), -21.2 ps and -27.6 ps (FF); run 22: -144.9 ps, -30.8 ps and -38.4 ps | top runs 32 and 31, `build/signoff/top32-timing`, `top31-timing` ([runs/top_run31.rst](runs/top_run31.rst)); top run 30, `build/signoff/top30-timing`, and run 29, `build/top29/reports/eco6_after.setup.rpt` ([runs/top_run29.rst](runs/top_run29.rst)); top runs 28 and 27, `build/signoff/top28-timing`, `top27-timing` ([runs/top_run27.rst](runs/top_run27.rst)); top run 26, `build/signoff/top26-timing` ([runs/top_run26.rst](runs/top_run26.rst)); top run 25, slack check of `build/signoff/top25-timing` ([runs/top_run25.rst](runs/top_run25.rst)); runs 24 and 22: `top24-timing`, `top22-timing` ([runs/top_run20_24.rst](runs/top_run20_24.rst)) |
