@@ -420,3 +420,13 @@ extracted ones. Area is the synthesized cell area.
      -
      - 63,598 (synthesis report)
      - top_run33.rst
+   * - top run 33b
+     - run 33's databases to the scan stitch; repair stage onward at 05294f0 (setup repair without buffer removal; 8 threads)
+     - global routing running at this record
+     - -112.3 after the tree, -259.8 global route before repair (flow)
+     -
+     - -94.9 after the tree (flow, fast)
+     - 2,241 in the first pass, congestion allowed
+     -
+     -
+     - top_run33.rst

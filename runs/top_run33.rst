@@ -139,6 +139,37 @@ congestion report names the lanes' request wires (mt_req) in 805 of its
 entries. The select stage sends each lane's 68 request wires along that
 channel to the capture registers.
 
+Detailed routing (07:47 to 08:30 UTC) left 0 violations despite the
+global routing's overflow. The first ECO round's timing of the routed and
+extracted layout before its changes (``reports/eco_before.setup.rpt``,
+``eco_before.hold.rpt``):
+
+- **slow setup -86.0 ps**; the earlier top runs whose figure before the
+  ECO runs/index.rst records read -143.0 to -323.6 ps. Every path under -40 ps starts at the
+  arbiter's grant: grant[4] into the engine gate's enable (-86.0 ps,
+  through the grant's fan-out buffers, one of them a BUFx2 of 75.6 ps, to
+  the engine's OR5 of the grants), grant[6] into lane 6's ready pin
+  (-77.9 ps) and grant[0] into lane 0's (-49.5 ps). Then the table writes
+  from tbl_req (-35.6 ps) and the AXI read data from read_addr (-26.1 ps).
+  No capture register is among the worst paths.
+- Strobes: lane 1 +7.6 ps, lane 4 +18.8 ps, lanes 0, 6 and 7 +42.3 to
+  +52.3 ps (the flow's figure, before the ECO's strobe steps).
+- Hold before repair: -32.3 ps (func SS), -56.5 ps (func FF), -99.5 ps
+  (shift FF, lane 7 into the power_sync registers).
+
+The first ECO round (``eco``, 08:30 UTC) was stopped at 09:19 in its
+detailed routing, to give its cores to run 33b; run 33's databases after
+``route.odb`` are not kept as results. Up to there, from
+``logs/eco.log``: hold repair found 2,545 endpoints with hold
+violations and inserted 1,177 buffers (func SS -113.0 to -75.3 ps in its
+own table, RSZ-0064); the hold mend then ran six rounds without
+converging (2,055, 1,494, 1,472 and then about 1,490 endpoints under its
+25 ps margin each round, 1,971, 1,252, 1,159 and about 1,100 delay buffers
+a round), 7,696 delay buffers in all, and the round left 53,404 signal
+nets to route again. Top run 24's first round took 570 mend buffers and
+converged (runs/top_run20_24.rst). Why the mend does not converge here
+was not found.
+
 Buffer removal in front of the lane pins
 ----------------------------------------
 
@@ -160,3 +191,32 @@ took 14 buffers out and the global routing stage's 125.
 stages without buffer removal (the ECO's repair already ran without it).
 Top run 33b, in ``build/top33b``, takes run 33's databases up to the scan
 stitch and runs from the repair stage on at 05294f0 (8 threads).
+
+Run 33b to its global routes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run 33
+     - Run 33b
+   * - repair (placement)
+     - -4.8 ps / -4.8 ps; lane 0 ready +18.7 ps
+     - -4.8 ps / -4.8 ps; lane 0 ready +15.3 ps
+   * - cts
+     - -174.5 ps / -67.96 ns
+     - -112.3 ps / -45.62 ns
+   * - groute before repair
+     - -305.3 ps / -134.86 ns
+     - -259.8 ps / -94.47 ns
+   * - first global routing pass, overflow
+     - 2,198
+     - 2,241
+
+Run 33b's figures are from its logs (``build/top33b/logs``) and, for the
+ready pin, ``scripts/query_select.tcl``; on the placement estimate the
+ready pin reads slightly worse without buffer removal, as expected from
+the cause above. Its worst path before repair on the global routes is
+lane_rst_n[7] into carrier 0's power_sync registers (-259.8 ps); the
+report lists five paths a group, and the grant's paths are not among
+them.

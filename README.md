@@ -82,7 +82,12 @@ PASS, build/signoff/lane17), and the top is built in one pass from
 synthesis on, with a new select stage after global placement that moves
 the engine's request select onto its capture registers
 (runs/top_run33.rst). On placement estimates after repair it took the
-worst capture register from +14.8 ps to +270.6 ps of setup slack.
+worst capture register from +14.8 ps to +270.6 ps of setup slack. Routed
+and extracted before its first ECO round, run 33 reads -86.0 ps at the
+slow corner in the flow's timing, with no capture register among the
+worst paths; its ECO rounds were not run to the end, and it has no
+sign-off figures. Run 33b rebuilds it from the repair stage on without
+buffer removal in setup repair.
 
 ## Targets and results
 
@@ -271,6 +276,9 @@ committed files. Stages rebuild when the content of their inputs changes.
 - The lane views are written from the lane's functional constraints, so the top's shift-mode sign-off does not time core_rst_n against smp_clk inside a lane. Flat timing in shift mode showed removal misses from lane_rst_n into the power meters' reset synchronizers (-97.9 ps at SS on top run 30). The seventh ECO round pads each lane's core_rst_n pin to a lead over the lane's smp_clk pin that is a setting (`eco_lane_reset_removal`, derived from run 30's flat report), since the stage cannot see the check itself; on top run 31 flat shift hold passes at SS (+16.4 ps) and the removal misses are gone at FF too. A change in the lane's reset path or clock tree needs that setting measured again. In func mode the lane's own constraints declare that crossing asynchronous, and flat timing states the same exceptions for each lane.
 - The ECO times the nets that a round changes on placement estimates. Long nets across the lane row come back on M2 to M5 unless the global routing sees them as critical, and it picks those by the same estimates. On top runs 29 and 30 the nets that the sixth round restored read about 110 ps better on the estimate than routed. The sixth round's retap step judged its moves on those estimates too: on top run 31 a move that read +415.2 ps on the estimate read -128.9 ps routed, and one undone move read -6301.1 ps, a figure outside any possible timing. The seventh and eighth rounds check the moves on the routed timing and move the losing ones back, and make no new ones.
 - A skew pad at a capture register can leave its hold under the hold mend's margin (25 ps), and the mend then puts delay buffers at the register's D pin wherever the estimate reads its setup inside: on top run 31's seventh round two such buffers (78 ps routed) put grant[6] into capture_im[4] at -60.4 ps. The unmend of the next round takes them off, but on top run 32's eighth round the mend of the same round put two back (-64.7 ps routed). A setting that keeps the mend off endpoints that the unmend cleared (`eco_mend_spare_unmended`) is written but off in every round and has not run in a stage.
+- The select stage (top run 33) sends each lane's 68 request wires along the channel under the lanes to the capture registers. Global routing then ended with 2,198 overflow in its first pass, mostly in that channel under lanes 3 to 6; detailed routing still finished with 0 violations. The arbiter's grant is both the lanes' ready and the select's gate, and with the select at the registers the grant's paths to the far lanes' ready pins and to the engine gate's enable are the worst on run 33 routed before its ECO (-49.5 to -86.0 ps).
+- Setup repair before routing took out the repeaters in front of lane pins wherever the placement estimate read the bare wire faster; on top run 33 that left lane input pins up to 365 um from their last buffer. 05294f0 repairs without buffer removal; top run 33b, built on it, has not yet been routed at this record.
+- On top run 33 the first ECO round's hold mend did not converge: about 1,490 endpoints stayed under its margin through six rounds, and it put in 7,696 delay buffers before the round was stopped. The cause is not known.
 - In `lane_loops`, `phase` is not cleared when `op` advances, so every loop step after the first takes 8 cycles instead of 5. The update latency stays within its budget (166 of 2,500 cycles), and the RTL is frozen.
 
 ## Documents
