@@ -419,7 +419,7 @@ extracted ones. Area is the synthesized cell area.
      - 2,198 in the first pass, congestion allowed
      -
      - 63,598 (synthesis report)
-     - top_run33.rst
+     - top_run33.rst, top33_routed.png
    * - top run 33b
      - run 33's databases to the scan stitch; repair stage onward at 05294f0 (setup repair without buffer removal; 8 threads)
      - global routing running at this record

@@ -140,7 +140,8 @@ entries. The select stage sends each lane's 68 request wires along that
 channel to the capture registers.
 
 Detailed routing (07:47 to 08:30 UTC) left 0 violations despite the
-global routing's overflow. The first ECO round's timing of the routed and
+global routing's overflow (``runs/top33_routed.png``, made by
+``flow/top/image.tcl`` from ``route.odb``). The first ECO round's timing of the routed and
 extracted layout before its changes (``reports/eco_before.setup.rpt``,
 ``eco_before.hold.rpt``):
 
