@@ -422,10 +422,10 @@ extracted ones. Area is the synthesized cell area.
      - top_run33.rst, top33_routed.png
    * - top run 33b
      - run 33's databases to the scan stitch; repair stage onward at 05294f0 (setup repair without buffer removal; 8 threads)
-     - global routing running at this record
-     - -112.3 after the tree, -259.8 global route before repair (flow)
-     -
-     - -94.9 after the tree (flow, fast)
+     - global routes; detailed routing running at this record
+     - -112.3 after the tree, -259.8 global route before repair, -142.0 after it (flow)
+     - -31,194.4 global route (flow)
+     - -94.9 after the tree, -95.9 global route (flow, fast)
      - 2,241 in the first pass, congestion allowed
      -
      -

@@ -193,7 +193,8 @@ stages without buffer removal (the ECO's repair already ran without it).
 Top run 33b, in ``build/top33b``, takes run 33's databases up to the scan
 stitch and runs from the repair stage on at 05294f0 (8 threads).
 
-Run 33b to its global routes:
+Run 33b to its global routes (its detailed routing started at 09:45 UTC
+and was running at this record):
 
 .. list-table::
    :header-rows: 1
@@ -210,6 +211,9 @@ Run 33b to its global routes:
    * - groute before repair
      - -305.3 ps / -134.86 ns
      - -259.8 ps / -94.47 ns
+   * - groute after repair
+     - -127.6 ps / -30.28 ns; grant[0] into lane 0 -109.8 ps
+     - -142.0 ps / -31.19 ns; grant[0] into lane 0 -70.2 ps
    * - first global routing pass, overflow
      - 2,198
      - 2,241
@@ -221,3 +225,7 @@ the cause above. Its worst path before repair on the global routes is
 lane_rst_n[7] into carrier 0's power_sync registers (-259.8 ps); the
 report lists five paths a group, and the grant's paths are not among
 them.
+After repair on the global routes run 33b's worst paths are the table data
+enables from tbl_done (-142.0 ps), coef_valid into the engine gate's
+enable (-85.1 ps) and grant[0] into lane 0's ready pin (-70.2 ps, from
+-109.8 ps on run 33).
