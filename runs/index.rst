@@ -412,12 +412,12 @@ extracted ones. Area is the synthesized cell area.
      - top_run33.rst
    * - top run 33
      - top from synthesis in one pass on lane run 17, with the select stage (5c33e3a, restarted at d38eea2 from the select stage on; 8 threads)
-     - global routes; detailed routing running at this record
-     - +270.6 worst capture register after repair (placement, query); -127.6 global route (flow)
-     -
-     - -87.7 global route (flow, fast)
+     - routed; first ECO round stopped in its detailed routing
+     - +270.6 worst capture register after repair (placement, query); -127.6 global route, -86.0 routed before the ECO (flow)
+     - -30,278.8 global route (flow)
+     - -87.7 global route (flow, fast); -56.5 routed before the ECO (func FF), -99.5 (shift FF)
      - 2,198 in the first pass, congestion allowed
-     -
+     - 0 router violations
      - 63,598 (synthesis report)
      - top_run33.rst, top33_routed.png
    * - top run 33b

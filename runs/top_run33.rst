@@ -225,6 +225,7 @@ the cause above. Its worst path before repair on the global routes is
 lane_rst_n[7] into carrier 0's power_sync registers (-259.8 ps); the
 report lists five paths a group, and the grant's paths are not among
 them.
+
 After repair on the global routes run 33b's worst paths are the table data
 enables from tbl_done (-142.0 ps), coef_valid into the engine gate's
 enable (-85.1 ps) and grant[0] into lane 0's ready pin (-70.2 ps, from
