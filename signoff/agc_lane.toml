@@ -75,9 +75,9 @@ load_ff = 10
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_power_meter.u_reset_sync.catch_n"]
+to = ["u_power_meter.u_reset_sync.catch_n", "u_power_meter.u_reset_sync.settle_n", "u_power_meter.u_reset_sync.rst_sync_n"]
 modes = ["func"]
-reason = "the lane's core reset enters the smp_clk domain through an asynchronously cleared catch flop and two plain flops"
+reason = "the lane's core reset clears the three flops of the smp_clk reset synchronizer asynchronously and is released through them on smp_clk, the catch flop first"
 
 [[crossing]]
 scheme = "other"

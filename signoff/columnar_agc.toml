@@ -73,7 +73,7 @@ reason = "the power word is copied into held on core_clk only when the synchroni
 scheme = "other"
 from = ["u_clock_reset.lane_rst_n"]
 to = ["u_lane*.core_rst_n"]
-reason = "each lane's core reset, registered on core_clk at the top, also clears the lane's smp_clk reset synchronizer asynchronously and is released there through its two flops (the lane's own reset crossing entry)"
+reason = "each lane's core reset, registered on core_clk at the top, also clears the three flops of the lane's smp_clk reset synchronizer asynchronously and is released through them on smp_clk (the lane's own reset crossing entry)"
 
 [[crossing]]
 scheme = "static"

@@ -93,7 +93,12 @@ module lane_power_meter
   endfunction
 
   // Bring the lane's core reset into the sample clock
-  reset_sync u_reset_sync (
+  // The reset asserts at once, without waiting for sample clock edges, so the
+  // meter publishes no window after the lane's reset falls; its release takes
+  // the third smp_clk edge.
+  reset_sync #(
+    .ASSERT_ASYNC (1'b1)
+  ) u_reset_sync (
     .clk         (smp_clk),
     .rst_async_n (core_rst_n),
     .rst_sync_n  (rst_n)

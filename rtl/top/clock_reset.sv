@@ -62,10 +62,13 @@ module clock_reset (
 
   // Divide core_clk by two
   // The divider has no reset, so axi_clk keeps running through a core reset.
-  // It is cleared once at each release, which fixes its phase.
+  // It is set once at each release, which fixes its phase: where it is low
+  // in the cycle before release edge 4, axi_clk rises at that edge as
+  // axi_phase announced; where it is high, its high phase lasts one core_clk
+  // cycle longer. A set never suppresses a rising edge.
   always_ff @(posedge core_clk_root) begin
     if (core_release) begin
-      divider <= 1'b0;
+      divider <= 1'b1;
     end else begin
       divider <= !divider;
     end
@@ -76,7 +79,7 @@ module clock_reset (
   // flow can buffer and place like any other port register.
   always_ff @(posedge core_clk_root) begin
     if (core_release) begin
-      phase_copy <= 1'b0;
+      phase_copy <= 1'b1;
     end else begin
       phase_copy <= !phase_copy;
     end

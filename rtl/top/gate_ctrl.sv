@@ -30,11 +30,15 @@ module gate_ctrl (
   logic [8:0] reset_open;
 
   // Register the controls beside the gates
+  // window_open takes the window from window_q, one register later than EN:
+  // the lane registers it once more beside the RE, so an RE meets the new
+  // window in the cycle in which re_ready and the arming follow the write,
+  // while the lane still sees EN fall one cycle before re_ready falls.
   always_ff @(posedge clk) begin
     carrier_en <= ctrl_en;
     window_q <= ctrl_window;
     window_prev <= window_q;
-    window_open <= ctrl_en & ctrl_window;
+    window_open <= ctrl_en & window_q;
     force_q <= gate_force;
   end
 
