@@ -26,7 +26,12 @@ top_SDC := constraints/columnar_agc.func.sdc
 top_DONT_USE := $(FLOW_DONT_USE)
 
 # Stages in flow order
-top_STAGES := floorplan pins pdn tapcell gates scan place pick stitch repair detail cts fanout scanclk groute route eco eco2 eco3 eco4 eco5 eco6 eco7 eco8 fill final
+# TOP_ECO_ROUNDS takes fill from an earlier ECO round, or from the routed
+# database at 0, where a run stops short of the eight rounds.
+TOP_ECO_ROUNDS ?= 8
+top_ECO_STAGES := $(wordlist 1,$(TOP_ECO_ROUNDS),eco eco2 eco3 eco4 eco5 eco6 eco7 eco8)
+top_STAGES := floorplan pins pdn tapcell gates scan place pick stitch repair detail cts fanout scanclk groute route $(top_ECO_STAGES) fill final
+top_NOTE_fill := $(if $(filter-out 8,$(TOP_ECO_ROUNDS)),after $(TOP_ECO_ROUNDS) ECO rounds)
 top_CLOCKED_STAGES := fanout scanclk groute route eco eco2 eco3 eco4 eco5 eco6 eco7 eco8 fill final
 top_SCRIPT_floorplan := flow/top/floorplan.tcl
 top_SCRIPT_pins := flow/top/pins.tcl

@@ -32,7 +32,7 @@ $(1)_STAGE_SETTINGS_$(2) := $$(wildcard $$(dir $$($(1)_SETTINGS))settings/$(2).t
 $(1)_INPUTS_$(2) := $$($(1)_SCRIPT_$(2)) $$($(1)_SETTINGS) $$($(1)_STAGE_SETTINGS_$(2)) $$($(1)_SDC) \
   $(FLOW_COMMON)/open.tcl $(FLOW_COMMON)/asap7.tcl $$($(1)_EXTRA_$(2))
 $(1)_CLOCKED_$(2) := $$(if $$(filter $(2),$$($(1)_CLOCKED_STAGES)),1,0)
-$$(eval $$(call content_stamp,$$($(1)_BUILD)/stamps/$(2).sha1,$$($(1)_INPUTS_$(2)),$(2) $$($(1)_DESIGN) $$($(1)_CLOCKED_$(2))))
+$$(eval $$(call content_stamp,$$($(1)_BUILD)/stamps/$(2).sha1,$$($(1)_INPUTS_$(2)),$(2) $$($(1)_DESIGN) $$($(1)_CLOCKED_$(2)) $$($(1)_NOTE_$(2))))
 
 $$($(1)_BUILD)/$(2).odb: $$($(1)_BUILD)/$(3).odb $$($(1)_BUILD)/stamps/$(2).sha1
 	@mkdir -p $$($(1)_BUILD)/logs $$($(1)_BUILD)/reports
@@ -53,7 +53,8 @@ endef
 # Needs $(1)_DESIGN, _BUILD, _CONFIG, _SETTINGS, _SDC, _RTL, _THREADS,
 # _DONT_USE, _STAGES (in flow order), _CLOCKED_STAGES and _SCRIPT_<stage>.
 # A stage also reads settings/<stage>.tcl beside _SETTINGS where it exists,
-# and _EXTRA_<stage> lists other files that its script reads.
+# and _EXTRA_<stage> lists other files that its script reads. _NOTE_<stage>,
+# where set, joins the stage's stamp, for a choice that changes its input.
 define flow_level
 $(1)_ORFS_WORK = $$(abspath $$($(1)_BUILD))/orfs
 $(1)_ORFS_RESULTS = $$($(1)_ORFS_WORK)/results/asap7/$$($(1)_DESIGN)/base
