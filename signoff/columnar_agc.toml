@@ -77,7 +77,7 @@ reason = "each lane's core reset, registered on core_clk at the top, also clears
 
 [[crossing]]
 scheme = "static"
-from = ["u_lane*.sts_saturated"]
+from = ["u_lane*.sts_saturated[12]", "u_lane*.sts_saturated[13]", "u_lane*.sts_saturated[14]", "u_lane*.sts_saturated[15]"]
 to = ["u_regs.stat_sat_pick"]
 reason = "bits 12 to 15 of each lane's saturation count are constant 0 (a burst has at most 3,276 REs), so the status picks take no changing value from them"
 
