@@ -281,10 +281,11 @@ path from the block's AXI outputs to them has 119 ps less than 650 ps.
 
 ``axi_phase`` itself is an output on core_clk with a budget of 650 ps, the
 same as the AXI outputs, because your AXI registers need it only as an
-enable one cycle ahead of the axi_clk edge. After
-every core reset it is 0 in the first cycle after the release
-(``doc/interface.rst``, Clocks). Before the first core reset its phase is
-arbitrary, and in a four-state simulation it is unknown.
+enable one cycle ahead of the axi_clk edge. It announces every rising edge
+of axi_clk, also across the release of a core reset, so the enable needs no
+special case there. ``doc/interface.rst`` (Clocks) gives the phase after a
+release. Before the first core reset its phase is arbitrary, and in a
+four-state simulation it is unknown.
 
 Resets at power-up
 ------------------

@@ -41,19 +41,23 @@ Clocks
      - 100 MHz
      - shift mode only
 
-``axi_clk`` rises on a ``core_clk`` rising edge that ends a cycle in which
-``axi_phase`` is 0, and falls on the next. ``axi_phase`` is the divider's
-state. A bus master on ``core_clk`` therefore updates its AXI outputs, and
-samples the block's, only at ``core_clk`` edges that end a cycle in which
-``axi_phase`` is 0. Those are the rising edges of ``axi_clk``.
+``axi_phase`` is the state of the ``axi_clk`` divider. It is 0 in a
+``core_clk`` cycle exactly when the edge that ends the cycle raises
+``axi_clk``, also across the release of a core reset. A bus master on
+``core_clk`` therefore updates its AXI outputs, and samples the block's, only
+at ``core_clk`` edges that end a cycle in which ``axi_phase`` is 0. Those are
+the rising edges of ``axi_clk``.
 
-The divider runs at all times, also during a core reset. At the release of a
-core reset it is cleared for exactly one ``core_clk`` cycle, so ``axi_phase``
-is 0 in the cycle after edge 4 of the release (see `Resets`_) and a low phase
-of ``axi_clk`` can be stretched to two ``core_clk`` cycles at that point. A
-high phase is never shortened. The phase is unknown from power-up until the
-first core reset has ended, so at power-up you must release ``core_rst_n``
-first and ``axi_rst_n`` at least 4 ``axi_clk`` cycles later.
+The divider runs at all times, also during a core reset, and toggles at every
+``core_clk`` edge except edge 4 of a core reset's release (see `Resets`_), at
+which it is set to 1. ``axi_phase`` is therefore 1 in the cycle after edge 4,
+and ``axi_clk`` falls at edge 5 and rises at edge 6 and every second edge
+after it. Where ``axi_phase`` is 0 in the cycle before edge 4, ``axi_clk``
+rises at edge 4. Where it is 1, the high phase that began at edge 3 lasts one
+``core_clk`` cycle longer. A low phase is never stretched and a high phase
+never shortened. The phase is unknown from power-up until the first core
+reset has ended, so at power-up you must release ``core_rst_n`` first and
+``axi_rst_n`` at least 4 ``axi_clk`` cycles later.
 
 Top ports
 ---------
@@ -180,13 +184,14 @@ RE stream
 A transfer takes place in a ``core_clk`` cycle in which ``re_valid<k>`` and
 ``re_ready<k>`` are both high. ``re_ready<k>`` is high whenever carrier ``k``
 is enabled (``EN``) and the core side is out of reset, so the stream never
-stalls in normal operation. An RE transferred outside a burst is discarded.
+stalls in normal operation.
 
 ``re_sos<k>`` is high for one cycle, one cycle before the transfer of the
 first RE of a TRS symbol. It is sampled whether or not ``re_valid<k>`` is
 high. A TRS symbol is exactly 819 REs, in subcarrier order, transferred with or
 without idle cycles between them. The RE index ``n`` counts 0 to 818 within a
-symbol.
+symbol. An RE transferred outside a burst, or after a symbol's 819th RE and up
+to the next strobe, is discarded.
 
 Bursts
 ~~~~~~
@@ -215,8 +220,11 @@ closes it by clearing the bit.
    results dropped.
    A strobe in the same cycle as a symbol's 819th RE does not abandon it, and
    an RE transferred in the cycle of a strobe belongs to the previous symbol.
-   A strobe on an armed carrier while the lane is still finishing its previous
-   burst (``lane_active`` high) starts nothing and disarms the carrier.
+   A strobe on an armed carrier starts a burst from the cycle before
+   ``dfe_valid<k>`` of the previous burst, and from at most 38 ``core_clk``
+   cycles after the event that abandoned the previous burst (the cycle of the
+   strobe, or the cycle in which ``CTRL<k>`` takes effect). Before that it
+   starts nothing and disarms the carrier.
 5. Once its symbols are received, a burst completes whatever the window does,
    also when the window closes in the cycle of the last RE.
    It sends its metric operations, its binning request, then its DFE word, and
@@ -382,9 +390,11 @@ once its table 0 read has been issued. A new index for a carrier replaces a
 pending index whose reads have not started, and is kept as a new pending index if the reads of the old one
 have started. ``coef_valid`` follows AXI-Stream rules: once high it stays high
 with stable data until ``coef_ready`` is high at a rising edge. Every beat
-leaves exactly once, and each carrier's two beats leave in order, table 0
-first. With ``coef_ready`` held high, each carrier's beats leave within 2,500
-cycles of its last RE, with all eight carriers ending a burst together.
+leaves exactly once, and each carrier's two beats leave one after the other,
+table 0 first, with no other beat between them. A carrier's beats can leave
+before or after its DFE word. With ``coef_ready`` held high, each carrier's
+beats leave within 2,500 cycles of its last RE, with all eight carriers
+ending a burst together.
 
 A table word is 16 taps of signed 16 bits. A beat always carries a whole word
 as it stood at one moment, either before or after any AXI write to it, never
@@ -432,12 +442,15 @@ Power meter
 
 Each lane's meter runs on its ``smp_clk``. It adds ``a0_i^2 + a0_q^2 + a1_i^2 +
 a1_q^2`` over windows of 2,048 consecutive samples, publishes ``sum >> 12`` as
-the 24-bit power word at the end of each window, and toggles a flag. The top
-takes the word into ``core_clk`` through a toggle synchronizer on the ungated
-clock, so the held copy is at most one window plus 6 ``core_clk`` cycles old,
-even when the lane's clock has been gated for a long time. The first window
-starts at the release of the core reset in the ``smp_clk`` domain. The held
-word reads 0 until the first window has ended. ``STAT_POWER<k>`` shows it.
+the 24-bit power word two ``smp_clk`` cycles after the edge that takes the
+window's last sample, and toggles a flag. The top takes the word into
+``core_clk`` through a toggle synchronizer on the ungated clock, and the held
+copy follows within 6 ``core_clk`` cycles, even when the lane's clock has been
+gated for a long time. A core reset stops the meter without waiting for an
+``smp_clk`` edge (see `Resets`_), so no window is published after it. The
+first window starts with the sample taken at the third ``smp_clk<k>`` edge
+after edge 5 of the release (the second or third after edge 6). The held word
+reads 0 until the first window has ended. ``STAT_POWER<k>`` shows it.
 
 Registers
 ---------
@@ -555,37 +568,48 @@ write of ``CTRL<k>`` that sets ``EN`` and ``WINDOW`` together arms the
 carrier. A read of a shadow register returns the shadow value. The active group, which
 the lane latches at a burst's first strobe, changes only at a write of 1 to
 ``COMMIT<k>`` bit 0, and then all of ``BURST``, ``AGC``, ``LOOPS`` and
-``CINIT`` change together in one ``axi_clk`` cycle. A commit in the middle of a
-burst therefore takes effect from the next burst. ``CTRL<k>`` takes effect two
-``core_clk`` cycles after the write's ``axi_clk`` edge. The reset values of
-the active group equal those of the shadow group.
+``CINIT`` change together at one ``axi_clk`` edge. A strobe in a ``core_clk``
+cycle that begins at or after that edge latches the new group, so a commit in
+the middle of a burst takes effect from the next burst. ``CTRL<k>`` takes
+effect in the ``core_clk`` cycle that begins two ``core_clk`` edges after the
+``axi_clk`` edge at which the register changes. From that cycle
+``re_ready<k>`` follows ``EN``, a strobe meets the new arming state and an RE
+meets the new window. A write that clears ``EN`` closes the window for the
+REs one cycle earlier, in the last cycle in which ``re_ready<k>`` is high.
+The reset values of the active group equal those of the shadow group.
 
 AXI4-Lite behaviour
 ~~~~~~~~~~~~~~~~~~~
 
 The slave handles one write and one read at a time. A write address and its
-data may arrive in either order or together, and the write is performed once
-both have been accepted. ``s_axi_awready`` and ``s_axi_wready`` are low from
-the acceptance of one until the write response has been accepted.
+data may arrive in either order or together. Each of ``s_axi_awready`` and
+``s_axi_wready`` is low from the acceptance on its own channel until the
+write response has been accepted.
 ``s_axi_arready`` is low from the acceptance of a read address until the read
 data have been accepted. If a read and a write to the same register are
 performed in the same cycle, the read returns the value from before the write.
 
-A write is performed in the ``axi_clk`` cycle after both its address and its
-data are held. A read samples its register in the second ``axi_clk`` cycle
+A write is performed in the first ``axi_clk`` cycle in which both its address
+and its data are held, so the register holds the new value from the next
+``axi_clk`` edge. A read samples its register in the second ``axi_clk`` cycle
 after its address is accepted, and ``s_axi_rvalid`` rises in the next cycle.
 
 Address bits 1:0 are ignored. An address that maps to no register is answered
 with DECERR (reads return 0). Otherwise a write with ``s_axi_wstrb`` other
-than 0xF changes nothing and is answered with SLVERR. A write to a read-only
-register is ignored and answered with OKAY, and ``COMMIT<k>`` reads 0. The
-responses are OKAY (0), SLVERR (2) and DECERR (3).
+than 0xF changes nothing and is answered with SLVERR, also at a read-only
+register. A write with all four strobes to a read-only register is ignored
+and answered with OKAY, and ``COMMIT<k>`` reads 0. The responses are OKAY
+(0), SLVERR (2) and DECERR (3).
 
 ``STATUS.CORE_RESET`` is set from the second ``core_clk`` cycle before the core
-logic enters reset until the core logic has left it (see `Resets`_). While it
-is set, a read of a core-side status register, and a write to ``TBL_CTRL``
-with ``START`` set, are answered with SLVERR and have no effect (reads return
-0). All other registers work as usual during a core reset.
+logic enters reset until the core logic has left it (see `Resets`_). A read
+of a core-side status register takes its value in the first ``axi_clk`` cycle
+after its address is accepted, and is refused when ``STATUS``, read in the
+second, shows ``CORE_RESET`` set. A write to ``TBL_CTRL`` with ``START`` set
+is refused when ``STATUS``, read in the cycle in which the write is
+performed, shows it. A refused access is answered with SLVERR and has no
+effect (reads return 0). All other registers work as usual during a core
+reset.
 
 Table access
 ~~~~~~~~~~~~
@@ -594,7 +618,8 @@ Software stages a whole 256-bit word in ``TBL_DATA0`` to ``TBL_DATA7`` and
 writes ``TBL_CTRL`` with ``START``, ``WRITE``, ``TABLE`` and ``INDEX``. The
 word is written to the SRAM in a single write. For a read, ``WRITE`` is 0 and
 the word read is placed in ``TBL_DATA0`` to ``TBL_DATA7``. ``STATUS.TBL_BUSY``
-is set from the write to ``TBL_CTRL`` until the access is complete, at most 40
+is set from the ``axi_clk`` cycle after the one in which the write to
+``TBL_CTRL`` is performed until the access is complete, at most 40
 ``axi_clk`` cycles later, whatever the coefficient stream and the gates do. A
 ``START`` while ``TBL_BUSY`` is set is answered with SLVERR and ignored. A
 write of ``TBL_CTRL`` without ``START`` only updates its fields, also while
@@ -605,8 +630,10 @@ most 16 ``core_clk`` cycles.
 
 The core side copies ``TBL_CTRL`` and, for a write, the whole staged word when
 it accepts a ``START``, so an AXI reset during the access does not change what
-is written, and the access completes. A core reset during an access writes the
-word whole or not at all, clears ``TBL_BUSY`` within 3 ``axi_clk`` cycles,
+is written, and the access completes. The AXI reset still sets ``TBL_DATA`` to
+its reset value, and a read access that it meets places no word there.
+``TBL_BUSY`` can read either value until 40 ``axi_clk`` cycles after the
+``START``. A core reset during an access writes the word whole or not at all, clears ``TBL_BUSY`` within 3 ``axi_clk`` cycles,
 and leaves ``TBL_DATA`` unchanged.
 
 Resets
@@ -625,12 +652,12 @@ its clock, and the logic behind it sees only that synchronized reset.
      - Does not clear
    * - ``core_rst_n``
      - 4 ``core_clk`` cycles
-     - the lanes (their ``smp_clk`` logic too), metric engine, coefficient stream and slots, gate control, power-word receivers, output bank, the ``CORE_RESET`` side of ``STATUS``
-     - registers, ``TBL_DATA``, SRAM contents, the ``axi_clk`` divider (cleared for one cycle at the release)
+     - the lanes (their ``smp_clk`` logic too), metric engine, coefficient stream and slots, gate control, power-word receivers, output bank, the ``CORE_RESET`` side of ``STATUS``, so the core-side status registers read 0
+     - the other registers, ``TBL_DATA``, SRAM contents, the ``axi_clk`` divider (set once at the release, see `Clocks`_)
    * - ``axi_rst_n``
      - 4 ``axi_clk`` cycles
-     - every register to its reset value (so ``EN`` and ``WINDOW`` are cleared), the AXI state
-     - the core side, which sees ``EN`` fall and abandons open bursts
+     - the registers to their reset values (so ``EN`` and ``WINDOW`` are cleared), the AXI state
+     - the core side, which sees ``EN`` fall and abandons open bursts, and the core-side status registers
 
 Latencies are counted in rising edges of the reset's clock after the reset
 input falls (or rises), taking the first edge at least 100 ps after the change.
@@ -653,18 +680,21 @@ latencies count from power-up and can be one edge longer.
    * - ``re_ready<k>``, ``dfe_valid<k>``, ``coef_valid`` low, ``dfe_word<k>``, ``coef_carrier`` and ``coef_set`` 0
      - edge 5
      - can rise from edge 6
-   * - ``axi_phase`` 0 for one cycle
+   * - ``axi_clk`` divider set, ``axi_phase`` 1
      -
      - edge 4
-   * - ``STATUS.CORE_RESET`` (read in the ``axi_clk`` cycle that contains the edge)
+   * - ``STATUS.CORE_RESET``, as read in an ``axi_clk`` cycle that ends after the edge (a cycle that ends at the edge can see either value)
      - edge 3
      - edge 6
    * - lane ``smp_clk`` logic in reset
-     - within 3 ``smp_clk`` edges of edge 5
-     - 3 ``smp_clk`` edges after edge 6
+     - edge 4, without an ``smp_clk`` edge (its registers clear at the next ``smp_clk<k>`` edge)
+     - the third ``smp_clk<k>`` edge after edge 5
    * - synchronized AXI reset, AXI ready and valid outputs low (``axi_clk`` edges)
      - edge 2
      - edge 3, outputs can rise from edge 4
+   * - registers at their reset values (``axi_clk`` edges)
+     - edge 3, the shadow groups edge 4, the active groups edge 5
+     -
 
 ``re_ready<k>`` is therefore never high in a cycle in which the lane is in
 reset, and the AXI slave accepts nothing while it is in reset. A transfer
