@@ -76,7 +76,9 @@
       "+test=config",
       "+test=frequency",
       "+test=power",
-      "+test=axi"
+      "+test=axi",
+      "+test=window_close",
+      "+test=power_reset"
     ]
   },
   "spec": "doc/interface.rst",

@@ -23,6 +23,7 @@ OP_COEF = 0x20
 OP_SAMPLE = 0x21
 OP_MARK = 0x22
 OP_SKIPS_MIN = 0x23
+OP_RELEASE_MIN = 0x24
 OP_SYMBOL = 0x30
 OP_STROBE = 0x31
 OP_DFE = 0x40
@@ -34,16 +35,22 @@ AXI_START_PHASE0 = 0x02
 AXI_AW_FIRST = 0x04
 AXI_W_FIRST = 0x08
 AXI_FROM_LAST_WRITE = 0x10
+AXI_ALT_IF_DROPPED = 0x20
 
 # Symbol flags
 SYM_LAST = 0x01
 SYM_VALID_AT_STROBE = 0x02
 SYM_NO_STROBE = 0x04
+SYM_CTRL_LAST = 0x08
+SYM_CTRL_STROBE = 0x10
+SYM_GIVE_UP = 0x20
+SYM_IF_TAKEN = 0x40
 
 # Expectation flags
 EXP_LATENCY = 0x01
 EXP_MAY_SKIP = 0x02
 EXP_ALT = 0x04
+EXP_IF_TAKEN = 0x08
 
 # Coefficient ready modes
 COEF_HIGH = 0
@@ -116,6 +123,7 @@ class Case:
         self.init_axi_ps = 32 * CORE_PS
         self.axi_time = 0
         self.misc_events = []
+        self.smp_ps = list(SMP_PS)
 
     # AXI thread
     def axi_wait(self, cycle):
@@ -177,11 +185,16 @@ class Case:
     def skips_min(self, count):
         self.misc(0, [word(OP_SKIPS_MIN, 0, 0, count)])
 
+    def release_min(self, count):
+        self.misc(0, [word(OP_RELEASE_MIN, 0, 0, count)])
+
     # Stream threads
-    def symbol(self, carrier, strobe, burst_id, address, n_re=m.SYMBOL_RES, gap=0, flags=0):
+    def symbol(self, carrier, strobe, burst_id, address, n_re=m.SYMBOL_RES, gap=0, flags=0, offset=0):
+        # With SYM_CTRL_LAST or SYM_CTRL_STROBE, strobe is the AXI wait cycle of the CTRL write and
+        # offset places the last RE or the strobe relative to the edge at which CTRL changes
         self.threads[THREAD_STREAM + carrier] += [
             word(OP_SYMBOL, flags, burst_id, strobe),
-            ((n_re & 0xFFFF) << 48) | ((gap & 0xFF) << 40) | (address & 0xFFFFFFFF),
+            ((n_re & 0xFFFF) << 48) | ((gap & 0xFF) << 40) | ((offset & 0xFF) << 32) | (address & 0xFFFFFFFF),
         ]
 
     def strobe(self, carrier, cycle):
@@ -208,7 +221,7 @@ class Case:
         header[4] = m.CORR_LAGS
         header[5] = SCAN_PS
         for k in range(8):
-            header[8 + k] = SMP_PS[k]
+            header[8 + k] = self.smp_ps[k]
         for cycle, _, words in sorted(self.misc_events, key=lambda event: event[:2]):
             self.threads[THREAD_MISC] += [word(OP_WAIT, a32=cycle)] + words
         self.misc_events = []

@@ -1353,6 +1353,271 @@ def case_axi(library):
     case.note("axi: every register after the core resets")
     for address, mask, _ in registers:
         case.read(address, values[address])
+
+    # Core resets of 4 to 6 cycles swept across back-to-back AXI reads and writes, so that the
+    # master's handshakes meet release edge 4 in both axi_clk phases
+    case.note("axi: reads and writes across core resets of 4 to 6 cycles")
+    # The divider's phase after each release follows from the previous one, so the spacing of the
+    # resets and their place in the traffic are both drawn
+    for length in (4, 5, 6):
+        for d in range(RELEASE_SWEEP):
+            t = case.axi_time + 40 + int(rng.integers(0, 2))
+            case.axi_wait(t)
+            case.reset(t + int(rng.integers(0, 20)), core_ps=int(length * c.CORE_PS) + 2, offset_ps=150 + 70 * (d % 8))
+            for n in range(4):
+                case.read(m.REG_GATE_FORCE, values[m.REG_GATE_FORCE])
+                if n == 1:
+                    value = int(rng.integers(0, 1 << 16))
+                    case.write(m.REG_TH_SNR, value, flags=c.AXI_START_PHASE0 if d % 2 else 0)
+                    values[m.REG_TH_SNR] = value
+            case.axi_wait(t + 90)
+    case.read(m.REG_TH_SNR, values[m.REG_TH_SNR])
+    case.release_min(RELEASE_HANDSHAKES)
+    case.max_cycles = case.axi_time + 3000
+    return case
+
+
+# Offsets of the core reset across the AXI traffic, and the handshakes at release edge 4 that
+# the sweep must show
+RELEASE_SWEEP = 16
+RELEASE_HANDSHAKES = 10
+
+
+# Bursts that meet a CTRL write at their last RE or their strobe
+
+def with_symbols(cfg, count):
+    new = cfg.copy()
+    new.burst = (new.burst & ~7) | count
+    return new
+
+
+def aligned_setup(case, library, seed, note):
+    """Carriers at zero sample power, with thresholds that keep every index at 0."""
+    plan = p.Plan(case, library, seed)
+    sets = [zero_power_set(library, k) for k in range(8)]
+    case.note(note)
+    plan.set_thresholds([0xFFFF] * 7, [0xFFFF] * 7, [0xFFFF] * 3)
+    plan.fill_tables([0])
+    for k in range(8):
+        plan.configure(k, sets[k][0])
+        plan.set_ctrl(k, True, False)
+    return plan, sets
+
+
+def set_symbol_counts(plan, counts):
+    for k, count in enumerate(counts):
+        plan.write(m.carrier_reg(k, m.OFS_BURST), with_symbols(plan.shadow[k], count).burst)
+        plan.shadow[k] = with_symbols(plan.shadow[k], count)
+        plan.commit(k)
+
+
+def expect_burst(plan, k, burst_id, symbols, complete, flags=0):
+    """Queues the outcome of a burst that the stream drives with its own flags."""
+    if not complete:
+        plan.lanes[k].abandon()
+        return
+    cfg = plan.active[k]
+    result = plan.lanes[k].process(symbols, cfg, 0, plan.thresholds())
+    if result["index"] != 0:
+        raise p.ScheduleError("carrier %d reaches table word %d" % (k, result["index"]))
+    plan.case.expect_dfe(k, burst_id, result["dfe"], c.EXP_LATENCY | flags)
+    plan.case.expect_pair(k, burst_id, 0, (plan.tables[(0, 0)], plan.tables[(1, 0)]), c.EXP_LATENCY | flags)
+
+
+def closing_round(plan, sets, title, record, start, steps):
+    """steps: per carrier (symbols, CTRL value written, last RE offset from E, completes)."""
+    case = plan.case
+    set_symbol_counts(plan, [count for count, _, _, _ in steps])
+    open_windows(plan, range(8), start - 400)
+    case.note(title)
+    writes = []
+    for k, (count, value, offset, complete) in enumerate(steps):
+        key, symbols = sets[k][1][record]
+        addresses = plan.record(key, symbols)[:count]
+        symbols = symbols[:count]
+        burst_id = plan.burst_ids[k]
+        plan.burst_ids[k] += 1
+        write_at = start + 3800 + 40 * k
+        for s in range(count - 1):
+            case.symbol(k, write_at - 1730 - 900 * (count - 2 - s), burst_id, addresses[s])
+        flags = c.SYM_LAST | c.SYM_CTRL_LAST | (c.SYM_GIVE_UP if not value & 1 else 0)
+        case.symbol(k, write_at, burst_id, addresses[count - 1], flags=flags, offset=offset)
+        expect_burst(plan, k, burst_id, symbols, complete)
+        writes.append((write_at, k, value))
+    check_axi_before(plan, writes[0][0] - 20)
+    for write_at, k, value in writes:
+        case.axi_wait(write_at)
+        plan.write(m.carrier_reg(k, m.OFS_CTRL), value, flags=c.AXI_START_PHASE0)
+        plan.ctrl[k] = value
+    case.axi_wait(writes[-1][0] + SETTLE)
+    for k in range(8):
+        plan.set_ctrl(k, True, False)
+    for k, (count, value, offset, complete) in enumerate(steps):
+        case.note("window_close: carrier %d, CTRL %d, %d symbols, last RE at E%+d, %s" %
+                  (k, value, count, offset, "completes" if complete else "abandoned"))
+        plan.read_status(k)
+    return case.axi_time + 600
+
+
+def case_window_close(library):
+    case = c.Case("window_close", 0)
+    plan, sets = aligned_setup(case, library, 111, "window_close: configuration")
+    start = case.axi_time + 600
+
+    # WINDOW cleared with EN kept: the last RE in the cycle in which CTRL takes effect (E+2)
+    # still completes the burst, one cycle later it is abandoned
+    start = closing_round(plan, sets, "window_close: WINDOW cleared, last RE from E-2 to E+3", 0, start, [
+        (1, 1, -2, True), (2, 1, -1, True), (3, 1, 0, True), (4, 1, 1, True),
+        (1, 1, 2, True), (2, 1, 2, True), (4, 1, 2, True), (3, 1, 3, False)])
+    start = closing_round(plan, sets, "window_close: WINDOW cleared, last RE at E+2 and E+3", 1, start, [
+        (3, 1, 2, True), (4, 1, 3, False), (1, 1, 3, False), (2, 1, 2, True),
+        (4, 1, 2, True), (3, 1, 2, True), (1, 1, 2, True), (2, 1, 3, False)])
+
+    # EN cleared: re_ready falls in the cycle that begins at E+2, so a last RE there is refused
+    start = closing_round(plan, sets, "window_close: EN cleared, last RE from E-1 to E+3", 2, start, [
+        (1, 0, -1, True), (2, 0, 0, True), (3, 0, 1, True), (4, 0, 2, False),
+        (1, 2, 0, True), (2, 2, 1, True), (3, 2, 2, False), (4, 0, 3, False)])
+
+    # Window opened: a strobe in the cycle that begins at E+2 starts a burst, one at E or E+1
+    # finds the carrier unarmed, and the carrier stays armed for a later strobe
+    case.note("window_close: window opened, strobe from E to E+3")
+    counts = [1, 2, 3, 4, 2, 3, 4, 1]
+    offsets = [0, 1, 2, 3, 1, 2, 2, 0]
+    set_symbol_counts(plan, counts)
+    writes = []
+    ends = []
+    for k in range(8):
+        key, symbols = sets[k][1][3]
+        addresses = plan.record(key, symbols)[:counts[k]]
+        symbols = symbols[:counts[k]]
+        write_at = start + 40 * k
+        burst_id = plan.burst_ids[k]
+        plan.burst_ids[k] += 1
+        case.symbol(k, write_at, burst_id, addresses[0], flags=c.SYM_CTRL_STROBE | (c.SYM_LAST if counts[k] == 1 else 0),
+                    offset=offsets[k])
+        if offsets[k] >= 2:
+            strobes = [write_at + 20 + 900 * s for s in range(1, counts[k])]
+            for s, strobe in enumerate(strobes):
+                flags = c.SYM_LAST if s == len(strobes) - 1 else 0
+                case.symbol(k, strobe, burst_id, addresses[s + 1], flags=flags)
+            expect_burst(plan, k, burst_id, symbols, True)
+            ends.append(write_at + 900 * counts[k] + 20)
+        else:
+            burst_id = plan.burst_ids[k]
+            plan.burst_ids[k] += 1
+            strobes = p.strobe_times(write_at + 1000, SYMBOL_CYCLES, counts[k])
+            for s, strobe in enumerate(strobes):
+                flags = c.SYM_LAST if s == len(strobes) - 1 else 0
+                case.symbol(k, strobe, burst_id, addresses[s], flags=flags)
+            expect_burst(plan, k, burst_id, symbols, True)
+            ends.append(c.symbol_last_cycle(strobes[-1]))
+        writes.append((write_at, k))
+    check_axi_before(plan, start - 20)
+    for write_at, k in writes:
+        case.axi_wait(write_at)
+        plan.write(m.carrier_reg(k, m.OFS_CTRL), 3, flags=c.AXI_START_PHASE0)
+        plan.ctrl[k] = 3
+    close_windows(plan, range(8), max(ends) + SETTLE)
+    for k in range(8):
+        plan.read_status(k)
+
+    # axi_rst_n swept across the last REs: a last RE that the port takes completes the burst,
+    # one that it refuses leaves it abandoned
+    start = case.axi_time + 600
+    case.note("window_close: axi_rst_n across the last REs of eight bursts")
+    set_symbol_counts(plan, [1, 2, 1, 2, 1, 2, 1, 2])
+    open_windows(plan, range(8), start - 400)
+    cut = start + 2000
+    before = []
+    for k in range(8):
+        count = plan.active[k].symbols
+        key, symbols = sets[k][1][4]
+        addresses = plan.record(key, symbols)[:count]
+        symbols = symbols[:count]
+        burst_id = plan.burst_ids[k]
+        plan.burst_ids[k] += 1
+        last = cut + AXI_RESET_FIRST + k
+        strobes = [last - m.SYMBOL_RES - 900 * (count - 1 - s) for s in range(count)]
+        for s, strobe in enumerate(strobes):
+            flags = c.SYM_LAST | c.SYM_GIVE_UP | c.SYM_IF_TAKEN if s == count - 1 else 0
+            case.symbol(k, strobe, burst_id, addresses[s], flags=flags)
+        lane = plan.lanes[k]
+        before.append((lane.abandoned, lane.completed))
+        expect_burst(plan, k, burst_id, symbols, True, flags=c.EXP_IF_TAKEN)
+    check_axi_before(plan, cut - 20)
+    case.reset(cut, axi_ps=int(8 * c.CORE_PS) + 2, offset_ps=300)
+    case.axi_wait(cut + SETTLE)
+    for k in range(8):
+        abandoned, completed = before[k]
+        case.read(m.carrier_reg(k, m.OFS_STAT_BURSTS), (abandoned << 16) | (completed + 1),
+                  flags=c.AXI_ALT_IF_DROPPED, alternative=((abandoned + 1) << 16) | completed)
+    case.max_cycles = case.axi_time + 3000
+    return case
+
+
+# The AXI reset's EN clear reaches re_ready some cycles after axi_rst_n falls; the sweep of last REs
+# starts this many cycles after the reset's cycle and must see both outcomes
+AXI_RESET_FIRST = 4
+
+
+# Core resets of minimum length just after a power window ends
+
+POWER_RADII = [150, 200, 250, 120, 180, 90, 300, 60]
+POWER_CUTS = [-5, 5, 15]
+
+
+def case_power_reset(library):
+    case = c.Case("power_reset", 0)
+    # Sample clocks 1 ps apart, so the second window of carrier k ends about 5 k cycles after carrier 0's
+    case.smp_ps = [8138 + k for k in range(8)]
+    windows = [m.POWER_WINDOW * period / c.CORE_PS for period in case.smp_ps]
+    release = 20
+    plan, sets = aligned_setup(case, library, 121, "power_reset: configuration")
+    for k in range(8):
+        plan.sample_radius(k, 0, POWER_RADII[k])
+    words = [m.constant_power_word(50 * r * r) for r in POWER_RADII]
+
+    for attempt, shift in enumerate(POWER_CUTS):
+        # Cut so that edge 5 of the reset lands between the last sample of a second window and its
+        # publication for some carriers, and just after the publication for others
+        end = release + p.POWER_START + 2 * windows[0]
+        cut = int(end + shift)
+        check_axi_before(plan, cut - 40)
+        case.axi_wait(cut - 40)
+        case.read(m.carrier_reg(attempt, m.OFS_STAT_POWER), words[attempt])
+        case.note("power_reset: core reset of 4 cycles %d cycles after the second window of carrier 0" % shift)
+        case.reset(cut, core_ps=int(4 * c.CORE_PS) + 2, offset_ps=150 + 200 * attempt)
+        release = cut + 4
+        for k in range(8):
+            plan.lanes[k].reset()
+
+        # The held words read 0 from the release until the first new window has ended
+        case.axi_wait(cut + 8)
+        case.poll(m.REG_STATUS, 0, 1, 200)
+        for k in range(8):
+            case.read(m.carrier_reg(k, m.OFS_STAT_POWER), 0)
+
+        # Bursts right after the release latch a held word of 0
+        start = case.axi_time + 400
+        open_windows(plan, range(8), case.axi_time)
+        ends = []
+        for k in range(8):
+            key, symbols = sets[k][1][attempt]
+            end_burst, _ = plan.burst(k, p.strobe_times(start + 23 * k, SYMBOL_CYCLES, 4), key, symbols, power=0)
+            ends.append(end_burst)
+        close_windows(plan, range(8), max(ends) + SETTLE)
+        for k in range(8):
+            plan.read_status(k)
+
+        # Still 0 just before the first new window ends, then the new words
+        first = release + p.POWER_START + windows[0]
+        check_axi_before(plan, first - 300)
+        case.axi_wait(int(first - 300))
+        for k in range(8):
+            case.read(m.carrier_reg(k, m.OFS_STAT_POWER), 0)
+        case.axi_wait(int(release + p.POWER_START + windows[7] + 300))
+        for k in range(8):
+            case.read(m.carrier_reg(k, m.OFS_STAT_POWER), words[k])
     case.max_cycles = case.axi_time + 3000
     return case
 
@@ -1367,6 +1632,8 @@ CASES = {
     "frequency": case_frequency,
     "power": case_power,
     "axi": case_axi,
+    "window_close": case_window_close,
+    "power_reset": case_power_reset,
 }
 
 

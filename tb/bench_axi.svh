@@ -26,6 +26,7 @@
   bit  w_pending = 1'b0;
   bit  ar_pending = 1'b0;
   int unsigned axi_rises = 0;
+  int unsigned release_handshakes = 0;
 
   bit  axi_power_up = 1'b1;
 
@@ -87,21 +88,33 @@
     mid_rdata = s_axi_rdata;
     mid_rresp = s_axi_rresp;
 
-    // Check the divider: it alternates, except for the clear at a core reset release
+    // Check the divider: it alternates, except for the set at a core reset release
     if (phase_known && core_acted) begin
       if ($isunknown(axi_phase)) begin
         fail("axi_phase unknown after reset");
       end
       if (phase_clear) begin
-        if (axi_phase !== 1'b0) begin
-          fail("axi_phase is not 0 in the cycle after core reset release edge 4");
+        if (axi_phase !== 1'b1) begin
+          fail("axi_phase is not 1 in the cycle after core reset release edge 4");
         end
       end else if (axi_phase === prev_phase) begin
         fail("axi_phase did not toggle");
       end
     end
 
-    if (prev_phase === 1'b0 && mid_phase === 1'b1) begin
+    // Count the AXI handshakes that a master counts at release edge 4
+    if (phase_clear && prev_phase === 1'b0 &&
+        ((prev_awvalid === 1'b1 && prev_awready === 1'b1) || (prev_wvalid === 1'b1 && prev_wready === 1'b1) ||
+         (prev_arvalid === 1'b1 && prev_arready === 1'b1) || (prev_bvalid === 1'b1 && prev_bready === 1'b1) ||
+         (prev_rvalid === 1'b1 && prev_rready === 1'b1))) begin
+      release_handshakes = release_handshakes + 1;
+      $display("[%0d] AXI handshake at core reset release edge 4 (aw %b%b w %b%b ar %b%b b %b%b r %b%b)", cycle,
+               prev_awvalid, prev_awready, prev_wvalid, prev_wready, prev_arvalid, prev_arready, prev_bvalid,
+               prev_bready, prev_rvalid, prev_rready);
+    end
+
+    // Take every core_clk edge that ends a cycle with axi_phase 0 as an axi_clk edge
+    if (prev_phase === 1'b0) begin
       axi_rises = axi_rises + 1;
       edge_time = $realtime - core_period / 2.0;
 
@@ -197,8 +210,10 @@
   int          write_behind;
   bit          axi_lost_flag;
 
+  // Update and sample at the edges that end a cycle with axi_phase 0, as a
+  // master with the enable axi_phase == 0 does
   function automatic bit axi_rise();
-    return axi_phase === 1'b1 && mid_phase === 1'b0;
+    return mid_phase === 1'b0;
   endfunction
 
   function automatic int ctrl_carrier(input logic [15:0] address);
@@ -304,6 +319,13 @@
         write_rise = rises;
         write_cycle = cycle;
         last_write_cycle = cycle;
+        if (carrier >= 0 && ctrl_plan_valid[carrier]) begin
+          if (write_cycle != ctrl_planned[carrier]) begin
+            fail($sformatf("CTRL%0d write accepted at %0d, its stream planned %0d", carrier, write_cycle,
+                           ctrl_planned[carrier]));
+          end
+          ctrl_plan_valid[carrier] = 1'b0;
+        end
       end
       if (!ar_done && mid_arvalid && mid_arready) begin
         ar_done = 1'b1;
@@ -378,6 +400,7 @@
     logic [63:0] extra;
     logic [63:0] third;
     int unsigned reference;
+    int          carrier_index;
     bit          matched;
 
     wait (loaded);
@@ -405,7 +428,17 @@
         end
         OP_READ: begin
           axi_transfer(1'b0, 1'b1, op[55:48], 16'h0, 32'h0, 4'h0, 0, 0, op[47:32], third[47:40], 0);
-          if (!axi_lost_flag) begin
+          if (axi_lost_flag) begin
+            // nothing to check
+          end else if (op[55:48] & AXI_ALT_IF_DROPPED) begin
+            // Expect the alternative exactly when the carrier's last RE was refused
+            carrier_index = ctrl_carrier({op[47:38], 6'h00});
+            if (carrier_index < 0) begin
+              fail($sformatf("read of %h marked for a refused RE is not a carrier register", op[47:32]));
+            end
+            check_read(op[47:32], last_dropped[carrier_index] ? third[31:0] : op[31:0], extra[31:0], extra[63:56],
+                       1'b0, 32'h0);
+          end else begin
             check_read(op[47:32], op[31:0], extra[31:0], extra[63:56], third[32], third[31:0]);
           end
           pc = pc + 3;

@@ -22,7 +22,26 @@
     end
   end
 
+  // Pass over the expectations of bursts whose last RE the port refused
+  function automatic void skip_dropped(input int k);
+    logic [63:0] op;
+    op = program_words[dfe_pc[k]];
+    while (op[63:56] == OP_DFE && (op[55:48] & EXP_IF_TAKEN) != 0 && burst_dropped[k][op[47:32] % BURST_SLOTS]) begin
+      $display("[%0d] carrier %0d burst %0d: no DFE word expected, its last RE was refused", cycle, k, op[47:32]);
+      dfe_pc[k] = dfe_pc[k] + 2;
+      op = program_words[dfe_pc[k]];
+    end
+    op = program_words[beat_pc[k]];
+    while (op[63:56] == OP_PAIR && (op[55:48] & EXP_IF_TAKEN) != 0 && burst_dropped[k][op[47:32] % BURST_SLOTS]) begin
+      beat_pc[k] = beat_pc[k] + entry_length(beat_pc[k]);
+      op = program_words[beat_pc[k]];
+    end
+  endfunction
+
   function automatic bit expectations_done();
+    for (int k = 0; k < 8; k++) begin
+      skip_dropped(k);
+    end
     for (int k = 0; k < 8; k++) begin
       if (program_words[dfe_pc[k]][63:56] != OP_END || program_words[beat_pc[k]][63:56] != OP_END) begin
         return 1'b0;
@@ -146,6 +165,7 @@
   always @(negedge core_clk) begin
     if (loaded && core_acted) begin
       for (int k = 0; k < 8; k++) begin
+        skip_dropped(k);
         if (lane_rst) begin
           if (re_ready[k] !== 1'b0) begin
             fail($sformatf("re_ready%0d high while the lane is in reset", k));

@@ -20,6 +20,7 @@ localparam logic [7:0] OP_COEF = 8'h20;
 localparam logic [7:0] OP_SAMPLE = 8'h21;
 localparam logic [7:0] OP_MARK = 8'h22;
 localparam logic [7:0] OP_SKIPS_MIN = 8'h23;
+localparam logic [7:0] OP_RELEASE_MIN = 8'h24;
 localparam logic [7:0] OP_SYMBOL = 8'h30;
 localparam logic [7:0] OP_STROBE = 8'h31;
 localparam logic [7:0] OP_DFE = 8'h40;
@@ -30,14 +31,20 @@ localparam logic [7:0] AXI_START_PHASE0 = 8'h02;
 localparam logic [7:0] AXI_AW_FIRST = 8'h04;
 localparam logic [7:0] AXI_W_FIRST = 8'h08;
 localparam logic [7:0] AXI_FROM_LAST_WRITE = 8'h10;
+localparam logic [7:0] AXI_ALT_IF_DROPPED = 8'h20;
 
 localparam logic [7:0] SYM_LAST = 8'h01;
 localparam logic [7:0] SYM_VALID_AT_STROBE = 8'h02;
 localparam logic [7:0] SYM_NO_STROBE = 8'h04;
+localparam logic [7:0] SYM_CTRL_LAST = 8'h08;
+localparam logic [7:0] SYM_CTRL_STROBE = 8'h10;
+localparam logic [7:0] SYM_GIVE_UP = 8'h20;
+localparam logic [7:0] SYM_IF_TAKEN = 8'h40;
 
 localparam logic [7:0] EXP_LATENCY = 8'h01;
 localparam logic [7:0] EXP_MAY_SKIP = 8'h02;
 localparam logic [7:0] EXP_ALT = 8'h04;
+localparam logic [7:0] EXP_IF_TAKEN = 8'h08;
 
 localparam int COEF_HIGH = 0;
 localparam int COEF_LOW = 1;

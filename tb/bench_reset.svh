@@ -156,6 +156,10 @@
           skips_min = op[31:0];
           pc = pc + 1;
         end
+        OP_RELEASE_MIN: begin
+          release_min = op[31:0];
+          pc = pc + 1;
+        end
         OP_NOTE: begin
           $display("[%0d] %s", cycle, note_text(pc + 1, op[47:32]));
           pc = pc + 1 + op[47:32];

@@ -12,6 +12,11 @@
       int unsigned run;
       int unsigned last;
       int unsigned burst_slot;
+      int unsigned launch;
+      int unsigned begin_cycle;
+      int unsigned lead;
+      int          offset;
+      bit          refused;
       string       who;
 
       who = $sformatf("carrier %0d stream", k);
@@ -37,7 +42,33 @@
             gap = extra[47:40];
             address = extra[31:0];
             burst_slot = op[47:32] % BURST_SLOTS;
-            wait_cycle(op[31:0], who);
+            offset = int'($signed(extra[39:32]));
+            begin_cycle = op[31:0];
+
+            // Time the strobe or the last RE from the next CTRL write of this carrier. The write
+            // is launched in the first cycle from op[31:0] on with axi_phase 0, accepted at the
+            // edge that ends it and performed at the next axi_clk edge E.
+            if (op[55:48] & (SYM_CTRL_LAST | SYM_CTRL_STROBE)) begin
+              lead = (op[55:48] & SYM_CTRL_LAST) ? n_re + 24 : 24;
+              wait_cycle(op[31:0] - lead, who);
+              if ($isunknown(axi_phase)) begin
+                fail($sformatf("%s: axi_phase unknown where a CTRL write is planned", who));
+              end
+              launch = op[31:0];
+              if ((axi_phase ^ 1'((launch - cycle) & 1)) !== 1'b0) begin
+                launch = launch + 1;
+              end
+              ctrl_planned[k] = launch + 1;
+              ctrl_plan_valid[k] = 1'b1;
+              begin_cycle = launch + 3 + offset;
+              if (op[55:48] & SYM_CTRL_LAST) begin
+                begin_cycle = begin_cycle - n_re;
+              end
+              $display("[%0d] carrier %0d burst %0d: %s planned in cycle E%s%0d, E = %0d", cycle, k, op[47:32],
+                       (op[55:48] & SYM_CTRL_LAST) ? "last RE" : "strobe", offset < 0 ? "-" : "+",
+                       offset < 0 ? -offset : offset, launch + 3);
+            end
+            wait_cycle(begin_cycle, who);
 
             // Strobe one cycle ahead of the first RE
             if (!(op[55:48] & SYM_NO_STROBE)) begin
@@ -52,6 +83,7 @@
             j = 0;
             run = 0;
             last = cycle;
+            refused = 1'b0;
             while (j < n_re) begin
               if (gap != 0 && run == gap) begin
                 re_valid[k] = 1'b0;
@@ -65,10 +97,34 @@
                 last = cycle;
                 j = j + 1;
                 run = run + 1;
+              end else if (op[55:48] & SYM_GIVE_UP) begin
+                refused = 1'b1;
               end
               step();
+              if (refused) begin
+                break;
+              end
             end
             re_valid[k] = 1'b0;
+
+            // Report where the symbol ended and whether the port took it whole
+            if (op[55:48] & (SYM_CTRL_LAST | SYM_GIVE_UP)) begin
+              if (refused) begin
+                $display("[%0d] carrier %0d burst %0d: RE %0d refused in cycle %0d, rest of the symbol dropped", cycle,
+                         k, op[47:32], j, cycle - 1);
+              end else begin
+                $display("[%0d] carrier %0d burst %0d: last RE taken in cycle %0d", cycle, k, op[47:32], last);
+              end
+            end
+            if (op[55:48] & SYM_IF_TAKEN) begin
+              burst_dropped[k][burst_slot] = refused;
+              last_dropped[k] = refused;
+              if (refused) begin
+                dropped_count = dropped_count + 1;
+              end else begin
+                taken_count = taken_count + 1;
+              end
+            end
             if (op[55:48] & SYM_LAST) begin
               end_cycle[k][burst_slot] = last;
               end_known[k][burst_slot] = 1'b1;

@@ -82,10 +82,19 @@ module columnar_agc_tb;
   int unsigned beat_count = 0;
   int unsigned skip_count = 0;
   int unsigned skips_min = 0;
+  int unsigned release_min = 0;
   int unsigned end_cycle [8][BURST_SLOTS];
   bit          end_known [8][BURST_SLOTS];
   real         mark_ns [4];
   bit [3:0]    mark_seen = '0;
+
+  // Symbols timed from a CTRL write, and last REs that the port refused
+  int unsigned ctrl_planned [8];
+  bit [7:0]    ctrl_plan_valid = '0;
+  bit          burst_dropped [8][BURST_SLOTS];
+  bit [7:0]    last_dropped = '0;
+  int unsigned taken_count = 0;
+  int unsigned dropped_count = 0;
 
   // Carrier enable as written over AXI
   bit [7:0]    en_state = '0;
@@ -234,6 +243,14 @@ module columnar_agc_tb;
     end
     if (skip_count < skips_min) begin
       fail($sformatf("%0d coefficient pairs overwritten, at least %0d expected", skip_count, skips_min));
+    end
+    if (release_handshakes < release_min) begin
+      fail($sformatf("%0d AXI handshakes at core reset release edge 4, at least %0d expected", release_handshakes,
+                     release_min));
+    end
+    if (taken_count + dropped_count > 0 && (taken_count == 0 || dropped_count == 0)) begin
+      fail($sformatf("last REs under an AXI reset: %0d taken and %0d refused, both outcomes expected", taken_count,
+                     dropped_count));
     end
     $display("[%0d] %0d DFE words and %0d coefficient beats checked, %0d pairs overwritten", cycle, dfe_count,
              beat_count, skip_count);
