@@ -178,12 +178,14 @@ marked *not yet run*, and a lane figure names the lane run that made it.
        asserted while axi_clk was high cut that high phase short at every
        axi_clk flop, and axi_clk then stopped for the whole reset.
      - serious
-     - The divider toggles freely, also during a core reset, and is cleared
-       synchronously for exactly one core_clk cycle at the release of the
-       synchronized core reset. It has no asynchronous clear and is not
-       scanned. Only a low phase can stretch, to two core_clk cycles.
+     - The divider toggles freely, also during a core reset, and is set
+       synchronously at edge 4 of the release of the synchronized core
+       reset. It has no asynchronous clear and is not scanned. Only a high
+       phase can stretch, to two core_clk cycles, and ``axi_phase``
+       announces every rising edge of axi_clk, also at the release.
      - ``+test=resets`` and ``+test=axi``, core resets started and ended in
-       each axi_clk phase (passes)
+       each axi_clk phase, with a master that takes its edges from
+       ``axi_phase`` and at least 10 handshakes at release edge 4 (passes)
    * - S2
      - With axi_clk stopped by a core reset, the AXI outputs froze. A ready
        that was high stayed high, so a master completed a handshake that the

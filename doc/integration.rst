@@ -298,9 +298,10 @@ Follow this order:
    The release sets the divider's phase.
 3. Keep ``axi_rst_n`` low for at least 11 core_clk cycles after that
    release, then release it. The divider has no reset of its own, and its
-   phase is set 3 cycles after the core reset's release. The AXI reset then
-   still covers 4 axi_clk cycles of a known phase, which a four-state
-   simulation of the chip needs, and in silicon the order does no harm.
+   phase is set at edge 4 of the core reset's release. The AXI reset then
+   still covers the axi_clk rising edges 6, 8 and 10 of a known phase, which
+   a four-state simulation of the chip needs, and in silicon the order does
+   no harm.
 4. Start AXI traffic once the AXI ready outputs can rise, from the fourth
    axi_clk edge after the AXI reset's release.
 5. Write every filter-table word that the coefficient stream will use before
