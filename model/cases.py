@@ -24,6 +24,7 @@ OP_SAMPLE = 0x21
 OP_MARK = 0x22
 OP_SKIPS_MIN = 0x23
 OP_RELEASE_MIN = 0x24
+OP_SAMPLE_LEAD = 0x25
 OP_SYMBOL = 0x30
 OP_STROBE = 0x31
 OP_DFE = 0x40
@@ -178,6 +179,11 @@ class Case:
 
     def sample(self, cycle, carrier, radius):
         self.misc(cycle, [word(OP_SAMPLE, 0, carrier, radius)])
+
+    # Radius of the samples that a core reset leaves out of the first window, from the reset input's
+    # fall to the second smp_clk edge after release edge 5
+    def sample_lead(self, cycle, carrier, radius):
+        self.misc(cycle, [word(OP_SAMPLE_LEAD, 0, carrier, radius)])
 
     def mark(self, cycle, which):
         self.misc(cycle, [word(OP_MARK, 0, which, 0)])

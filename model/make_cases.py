@@ -1564,6 +1564,8 @@ AXI_RESET_FIRST = 4
 
 POWER_RADII = [150, 200, 250, 120, 180, 90, 300, 60]
 POWER_CUTS = [-5, 5, 15]
+# Above every window radius and within 12 bits (5 * 400 = 2000)
+POWER_LEAD_RADIUS = 400
 
 
 def case_power_reset(library):
@@ -1575,6 +1577,7 @@ def case_power_reset(library):
     plan, sets = aligned_setup(case, library, 121, "power_reset: configuration")
     for k in range(8):
         plan.sample_radius(k, 0, POWER_RADII[k])
+        case.sample_lead(0, k, POWER_LEAD_RADIUS)
     words = [m.constant_power_word(50 * r * r) for r in POWER_RADII]
 
     for attempt, shift in enumerate(POWER_CUTS):

@@ -27,6 +27,7 @@
   bit  ar_pending = 1'b0;
   int unsigned axi_rises = 0;
   int unsigned release_handshakes = 0;
+  bit          phase_sampled = 1'b0;
 
   bit  axi_power_up = 1'b1;
 
@@ -114,7 +115,8 @@
     end
 
     // Take every core_clk edge that ends a cycle with axi_phase 0 as an axi_clk edge
-    if (prev_phase === 1'b0) begin
+    // The first edge has no sampled cycle before it, so it is not counted.
+    if (phase_sampled && prev_phase === 1'b0) begin
       axi_rises = axi_rises + 1;
       edge_time = $realtime - core_period / 2.0;
 
@@ -198,6 +200,7 @@
     if (axi_fall_edges >= 2 && $isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid})) begin
       fail("AXI control output unknown after reset");
     end
+    phase_sampled = 1'b1;
   end
 
   // Master

@@ -21,6 +21,7 @@ localparam logic [7:0] OP_SAMPLE = 8'h21;
 localparam logic [7:0] OP_MARK = 8'h22;
 localparam logic [7:0] OP_SKIPS_MIN = 8'h23;
 localparam logic [7:0] OP_RELEASE_MIN = 8'h24;
+localparam logic [7:0] OP_SAMPLE_LEAD = 8'h25;
 localparam logic [7:0] OP_SYMBOL = 8'h30;
 localparam logic [7:0] OP_STROBE = 8'h31;
 localparam logic [7:0] OP_DFE = 8'h40;

@@ -10,6 +10,10 @@
   bit  phase_clear = 1'b0;
   bit  phase_known = 1'b0;
   bit  power_up = 1'b1;
+  real release_edge5_time = -1.0;
+  real smp_edge_time [8] = '{default: -1.0};
+  int unsigned lead_radius [8];
+  bit [7:0]    lead_armed = '0;
 
   always @(negedge core_rst_n) begin
     core_fall_time = $realtime;
@@ -39,11 +43,27 @@
     if (core_rise_time > core_fall_time && core_rise_edges == 6) begin
       lane_rst <= 1'b0;
     end
+    if (core_rise_time > core_fall_time && core_rise_edges == 5) begin
+      release_edge5_time = $realtime;
+      for (int k = 0; k < 8; k++) begin
+        check_edge_apart(k, smp_edge_time[k]);
+      end
+    end
     phase_clear <= core_rise_time > core_fall_time && core_rise_edges == 4;
     if (core_rise_time > core_fall_time && core_rise_edges == 4) begin
       phase_known <= 1'b1;
     end
   end
+
+  // Fail on an smp_clk edge too close to release edge 5 to say which side it falls on
+  localparam real EDGE_APART_NS = 0.02;
+
+  task automatic check_edge_apart(input int k, input real edge_time);
+    if (lead_armed[k] && edge_time >= 0.0 && $realtime - edge_time < EDGE_APART_NS) begin
+      fail($sformatf("smp_clk%0d edge %0.3f ns from release edge 5, too close to place the first power window", k,
+                     $realtime - edge_time));
+    end
+  endtask
 
   // The core side is out of reset from the cycle after release edge 6
   function automatic bit core_quiet();
@@ -121,6 +141,7 @@
     logic [63:0] op;
     for (int k = 0; k < 8; k++) begin
       radius[k] = 0;
+      lead_radius[k] = 0;
     end
     wait (loaded);
     pc = program_words[16 + THREAD_MISC][31:0];
@@ -144,6 +165,13 @@
         OP_SAMPLE: begin
           radius[op[34:32]] = op[31:0];
           $display("[%0d] samples of carrier %0d at radius %0d", cycle, op[34:32], op[31:0]);
+          pc = pc + 1;
+        end
+        OP_SAMPLE_LEAD: begin
+          lead_radius[op[34:32]] = op[31:0];
+          lead_armed[op[34:32]] = 1'b1;
+          $display("[%0d] samples of carrier %0d at radius %0d before each first power window", cycle, op[34:32],
+                   op[31:0]);
           pc = pc + 1;
         end
         OP_MARK: begin
@@ -226,13 +254,32 @@
 
   for (genvar k = 0; k < 8; k++) begin : g_samples
     int unsigned count = 0;
+    int unsigned release_edges = 0;
+
+    // Count smp_clk edges after release edge 5, the third taking the first window's first sample
+    always @(negedge core_rst_n) begin
+      release_edges = 0;
+    end
+
+    always @(posedge smp_clk[k]) begin
+      smp_edge_time[k] = $realtime;
+      if (core_rst_n === 1'b1 && core_rise_time > core_fall_time && core_rise_edges >= 5 && release_edges < 3) begin
+        check_edge_apart(k, release_edge5_time);
+        release_edges = release_edges + 1;
+      end
+    end
+
+    // Give the samples before the first window their own radius once the case asks for it, so a
+    // window that starts early reads a different word
     always @(negedge smp_clk[k]) begin
       int first;
       int second;
+      int level;
       first = count % 12;
       second = (5 * count + 3) % 12;
-      smp_data[k] <= {12'(POINT_Q[second] * int'(radius[k])), 12'(POINT_I[second] * int'(radius[k])),
-                      12'(POINT_Q[first] * int'(radius[k])), 12'(POINT_I[first] * int'(radius[k]))};
+      level = (lead_armed[k] && release_edges < 2) ? int'(lead_radius[k]) : int'(radius[k]);
+      smp_data[k] <= {12'(POINT_Q[second] * level), 12'(POINT_I[second] * level),
+                      12'(POINT_Q[first] * level), 12'(POINT_I[first] * level)};
       count <= count + 1;
     end
   end
