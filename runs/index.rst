@@ -422,11 +422,31 @@ extracted ones. Area is the synthesized cell area.
      - top_run33.rst, top33_routed.png
    * - top run 33b
      - run 33's databases to the scan stitch; repair stage onward at 05294f0 (setup repair without buffer removal; 8 threads)
-     - global routes; detailed routing running at this record
-     - -112.3 after the tree, -259.8 global route before repair, -142.0 after it (flow)
+     - first ECO round; the second round stopped on a segmentation fault in OpenSTA
+     - -112.3 after the tree, -259.8 global route before repair, -142.0 after it; -73.6 routed before the ECO, -47.6 after its first round (flow)
      - -31,194.4 global route (flow)
-     - -94.9 after the tree, -95.9 global route (flow, fast)
+     - -94.9 after the tree, -95.9 global route (flow, fast); -45.3 after the first round (func FF), -64.3 (shift FF)
      - 2,241 in the first pass, congestion allowed
+     - 0 router violations in routing and in the first round
      -
-     -
-     - top_run33.rst
+     - top_run33.rst, top_run34.rst
+   * - lane run 18
+     - lane on the RTL of ba63143 (the power meter's reset asserted asynchronously; 4 threads)
+     - GDS and views; whole sign-off run lane18 passes
+     - +14.9 sign-off
+     - 0
+     - +4.4 sign-off
+     - none
+     - 0 router violations
+     - 4,719
+     - top_run34.rst
+   * - top run 34
+     - top from synthesis in one pass on the RTL of ba63143, placed and routed on lane run 17's views, through the first ECO round (8 threads); fill, final and GDS at 928e020 with TOP_ECO_ROUNDS=1 and lane run 18's layout
+     - GDS; sign-off subset top34-timing (slack, electrical, clocks, placement, goals, record)
+     - -33.3 at sign-off (SS, 87 endpoints); -21.8 after the tree, -103.8 global route, -34.6 routed before the ECO, -33.3 after its first round (flow)
+     - -1,295 at sign-off
+     - func passes at sign-off at every corner; shift -35.7 (FF); -86.7 before the ECO and +7.9 after it (flow, func FF)
+     - 2,641 in the first pass, congestion allowed
+     - 0 router violations in routing, 1 after the ECO round (M2 spacing at lane 2's pin lane_cfg[545])
+     - 63,598 (synthesis report)
+     - top_run34.rst, top34_routed.png
