@@ -13,17 +13,19 @@ The design is **not signed off**. The lane partition, lane run 18 on the
 RTL of ba63143, is routed to GDS at its outline (76.68 x 121.50 um, 58%)
 and passes its whole sign-off run (SIGNOFF PASS, `build/signoff/lane18`,
 recorded in runs/signoff.csv). The top, top run 34, is built on the same
-RTL from synthesis to GDS in one pass of `make top TOP_ECO_ROUNDS=1`, that
-is with the first of the flow's eight routed ECO rounds
-([runs/top_run34.rst](runs/top_run34.rst)). At sign-off its func setup misses by 33.3 ps at the slow corner, shift hold by 35.7 ps
-at the fast corner, 69 of 606 core_clk port registers lie outside the
-port-skew limit (armed[7] 82.0 ps from their mean, against 40.7 ps), and
-eight clock-tree pins are over the slew limit,
-while func hold passes at every corner and every strobe keeps its 30 ps;
-its ECO round left one metal spacing violation, which sign-off's routing
-check finds. What is left
-at sign-off stands in [signoff/pending](signoff/pending), a row for each
-item that misses, with its figure and run.
+RTL from synthesis to GDS: `make top` through the first of the flow's
+eight routed ECO rounds, then `make top TOP_ECO_ROUNDS=1` for fill, the
+final stage and the GDS ([runs/top_run34.rst](runs/top_run34.rst)).
+
+At sign-off on top run 34, func hold passes at every corner and every
+strobe keeps its 30 ps. Func setup misses by 33.3 ps at the slow corner
+and shift hold by 35.7 ps at the fast corner. 69 of 606 core_clk port
+registers lie outside the port-skew limit (armed[7] is 82.0 ps from their
+mean, against 40.7 ps), and eight clock-tree pins are over the slew
+limit. The ECO round left one metal spacing violation, which sign-off's
+routing check finds. What is left at sign-off stands in
+[signoff/pending](signoff/pending), a row for each item that misses, with
+its figure and run.
 
 Top run 34 was placed, routed and repaired against lane run 17's timing
 views, since the top and the lane were built side by side; the lane's
@@ -60,7 +62,7 @@ run 34 were taken on earlier RTL and layouts; the run records in
 | Lane static IR drop | 1% | passes | sign-off ir, `build/signoff/lane18` |
 | core_clk flops behind the nine gates | 95% | 98.1% (synthesized netlists) | `make check-gated-share` |
 | SLVT share | 35% of cells | 24.0% (lane), 19.5% (top), 23.2% (block), without fill, taps and decap | lane run 9, top run 9, `make check-slvt` |
-| No control output unknown after reset | none | none | `make check-four-state` |
+| No control output unknown after reset | none | none | `make check-four-state`, last run on the RTL before ba63143 |
 | Insertion 595 ps, axi_clk 714 ps, skew | see doc/plan.rst | core_clk mean 589.2 ps and the top's own data registers 596.7 ps (pass); core_clk skew 114.7 ps (miss, 100), axi_clk mean 775.4 ps (miss, 714 +- 30) with skew 97.5 ps (pass), smp_clk4 637.1 ps and smp_clk6 629.8 ps (miss, 595 +- 30) | top run 34, `make check-insertion` |
 | Routed arrival within 25 ps of the clock plan | 25 ps | 344 misses: 321 DFE, 8 re_ready, 4 sample and 3 AXI port registers, the AXI reset flop, store pins 4 to 7 (573.5 to 582.0 ps against 530 to 570), table pin 1 (579.0 ps) and delay-line ends 4 and 6 (596.8 and 584.7 ps against 515 to 565) | top run 34, `make top`'s last step (`flow/top/check_clock_plan.tcl`) |
 | Idle power at most 15% of full load | 15% | 14.27% (standard cells 24.648 of 172.725 mW, typical corner, SRAMs left out, zero-delay activity) | top run 25, `make check-idle-power` |
@@ -115,8 +117,11 @@ The three faults above were mended in one change (ba63143). Each of their
 tests fails on the RTL before it and passes on it (the commit of the tests
 gives the failing lines). On that RTL the bench, coverage, mutants,
 gate-level simulation, equivalence and the rest of the lane's logic checks
-pass in the lane's whole sign-off run; at the top, synthesis and the early sign-off of its constraints run in `make ci`, and the top's own gate-level simulation, equivalence and crossings checks have not run on it, since no whole top sign-off run has been made. The
-four-state check has not run on it.
+pass in the lane's whole sign-off run. At the top, synthesis and the early
+sign-off of its constraints run in `make ci`, and crossings passes on top
+run 34 (`build/signoff/top34-crossings`); the top's own gate-level
+simulation and equivalence have not run on it, since no whole top sign-off
+run has been made. The four-state check has not run on it.
 
 ## Building and testing
 
