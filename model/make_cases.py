@@ -1406,8 +1406,8 @@ def aligned_setup(case, library, seed, note):
 
 def set_symbol_counts(plan, counts):
     for k, count in enumerate(counts):
-        plan.write(m.carrier_reg(k, m.OFS_BURST), with_symbols(plan.shadow[k], count).burst)
         plan.shadow[k] = with_symbols(plan.shadow[k], count)
+        plan.write(m.carrier_reg(k, m.OFS_BURST), plan.shadow[k].burst)
         plan.commit(k)
 
 
