@@ -157,8 +157,7 @@ layout has not been through them.
 - The select stage sends each lane's 68 request wires along the channel under the lanes, and global routing then overflows in that channel in its first pass (2,641 on top run 34); detailed routing still finishes with 0 violations.
 - The ECO times the nets that a round changes on placement estimates, and long nets across the lane row can come back on M2 to M5, which read about 110 ps better on the estimate than routed (top runs 29 and 30).
 - The power_reset test catches a first power window that starts early, not one that starts late, since the sample after the first window has the window's level. The brief stale word that a meter's own reset would bring back to 0 is not checked on its own.
-- The window_close test takes the cycle in which a `CTRL<k>` write takes effect from the accepting edge of the write, and checks that prediction against the write's acceptance; the AXI-reset part only checks whether each burst completed or was abandoned, since the specification gives no exact cycle at which EN falls after `axi_rst_n`.
-- A START performed after an AXI reset that met a table access, while the core side is still finishing that access, may be reported complete without being carried out (read from the RTL, not simulated). The specification says that TBL_BUSY can read either value until 40 axi_clk cycles after the interrupted START, but not what a START in that time does.
+- The window_close test takes the cycle in which a `CTRL<k>` write takes effect from the accepting edge of the write, and checks that prediction against the write's acceptance; its AXI-reset part checks only whether each burst completed or was abandoned, not the cycle in which EN falls after `axi_rst_n`.
 - Mutants 99 and 100 survive. Inverting `bin_done` at reset moves some of carrier 4's DFE words one cycle later with the same values, and the specification bounds a DFE word's latency only by 2,500 cycles. A `busy` flag that reset does not clear is cleared four edges into the next burst, before anything reads it.
 - The late-strobe section of `+test=abandon` catches a port that ignores outstanding metric responses only while the lane's request pipeline and the bench's AXI write latency stay within about 2 to 4 cycles of their present values.
 - In `lane_loops`, `phase` is not cleared when `op` advances, so every loop step after the first takes 8 cycles instead of 5. The update latency stays within its budget (166 of 2,500 cycles).
