@@ -27,12 +27,12 @@ top_DONT_USE := $(FLOW_DONT_USE)
 
 # Stages in flow order
 # TOP_ECO_ROUNDS takes fill from an earlier ECO round, or from the routed
-# database at 0, where a run stops short of the eight rounds.
-TOP_ECO_ROUNDS ?= 8
-top_ECO_STAGES := $(wordlist 1,$(TOP_ECO_ROUNDS),eco eco2 eco3 eco4 eco5 eco6 eco7 eco8)
+# database at 0, where a run stops short of the three rounds.
+TOP_ECO_ROUNDS ?= 3
+top_ECO_STAGES := $(wordlist 1,$(TOP_ECO_ROUNDS),eco eco2 eco3)
 top_STAGES := floorplan pins pdn tapcell gates scan place pick stitch repair detail cts fanout scanclk groute route $(top_ECO_STAGES) fill final
-top_NOTE_fill := $(if $(filter-out 8,$(TOP_ECO_ROUNDS)),after $(TOP_ECO_ROUNDS) ECO rounds)
-top_CLOCKED_STAGES := fanout scanclk groute route eco eco2 eco3 eco4 eco5 eco6 eco7 eco8 fill final
+top_NOTE_fill := $(if $(filter-out 3,$(TOP_ECO_ROUNDS)),after $(TOP_ECO_ROUNDS) ECO rounds)
+top_CLOCKED_STAGES := fanout scanclk groute route eco eco2 eco3 fill final
 top_SCRIPT_floorplan := flow/top/floorplan.tcl
 top_SCRIPT_pins := flow/top/pins.tcl
 top_SCRIPT_pdn := flow/top/pdn.tcl
@@ -52,11 +52,6 @@ top_SCRIPT_route := flow/top/detail_route.tcl
 top_SCRIPT_eco := flow/top/eco.tcl
 top_SCRIPT_eco2 := flow/top/eco.tcl
 top_SCRIPT_eco3 := flow/top/eco.tcl
-top_SCRIPT_eco4 := flow/top/eco.tcl
-top_SCRIPT_eco5 := flow/top/eco.tcl
-top_SCRIPT_eco6 := flow/top/eco.tcl
-top_SCRIPT_eco7 := flow/top/eco.tcl
-top_SCRIPT_eco8 := flow/top/eco.tcl
 top_SCRIPT_fill := $(FLOW_COMMON)/fill.tcl
 top_SCRIPT_final := $(FLOW_COMMON)/final.tcl
 top_EXTRA_cts := flow/top/query.tcl flow/top/tree.tcl
@@ -65,11 +60,6 @@ top_EXTRA_repair := flow/top/query.tcl flow/top/strobe.tcl
 top_EXTRA_eco := flow/top/tree.tcl flow/top/query.tcl flow/top/strobe.tcl flow/top/settings/groute.tcl flow/top/settings/route.tcl constraints/columnar_agc.shift.sdc
 top_EXTRA_eco2 := $(top_EXTRA_eco) flow/top/settings/eco.tcl
 top_EXTRA_eco3 := $(top_EXTRA_eco2) flow/top/settings/eco2.tcl
-top_EXTRA_eco4 := $(top_EXTRA_eco3) flow/top/settings/eco3.tcl
-top_EXTRA_eco5 := $(top_EXTRA_eco4) flow/top/settings/eco4.tcl
-top_EXTRA_eco6 := $(top_EXTRA_eco5) flow/top/settings/eco5.tcl
-top_EXTRA_eco7 := $(top_EXTRA_eco6) flow/top/settings/eco6.tcl
-top_EXTRA_eco8 := $(top_EXTRA_eco7) flow/top/settings/eco7.tcl
 
 $(eval $(call flow_level,top))
 

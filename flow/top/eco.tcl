@@ -1182,6 +1182,84 @@ proc pad_gates_to_plan {} {
     }
     close $report
 }
+# Pins over the slew limit in any scene
+proc slew_violators {} {
+    global report_dir eco_dir
+    set file $eco_dir/slew_violators.rpt
+    report_check_types -max_slew -violators -no_line_splits > $file
+    set channel [open $file]
+    set lines [split [read $channel] \n]
+    close $channel
+    set pins [dict create]
+    foreach line $lines {
+        set line [string trim $line]
+        if {$line eq "" || [string match "max slew*" $line] || [string match "Pin *" $line] || [string match "-*" $line]
+            || [string match "Scene*" $line] || [string match "Corner*" $line] || [string match "Mode*" $line]} continue
+        if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)$} $line -> pin limit slew slack]} {
+            error "eco: cannot read the slew report line '$line' ($file)"
+        }
+        dict set pins $pin 1
+    }
+    return [dict keys $pins]
+}
+
+# Mend clock nets over the slew limit
+# The tree stage hangs each sink far from its leaf buffer on a path of its
+# own from the leaf's net, so a leaf whose sinks lie in two far groups
+# drives all their paths as one star: on top run 34 a BUFx16f drove 22
+# far buffers, 8 of them about 130 um away, whose inputs read up to
+# 0.369 ns of slew at sign-off, and the 8 registers behind them came 0.14
+# ns late at FF and missed shift hold by up to 35.7 ps. The loads over the
+# limit on such a net move to a buffer of the driver's master half way
+# between the driver and their centre; the other loads keep the net. The
+# new net joins the clock network, so that repair leaves its buffer alone.
+proc mend_clock_slew {} {
+    global clock_nets block eco_dir
+    set nets [dict create]
+    foreach name [slew_violators] {
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL" || $pin eq ""} {
+            error "eco: no pin $name in the slew report"
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || $iterm eq "" || ![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![dict exists $clock_nets [$net getName]]} continue
+        dict lappend nets [$net getName] $iterm
+    }
+    set added 0
+    dict for {name loads} $nets {
+        set loads [lsort -unique $loads]
+        set net [$block findNet $name]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            puts "eco: clock net $name over the slew limit has no driver, left"
+            continue
+        }
+        lassign [centre_of [$driver getInst]] dx dy
+        lassign [centre_of_loads $loads] lx ly
+        set master [[[$driver getInst] getMaster] getName]
+        set k 1
+        while {[$block findInst eco_clock_slew_$k] ne "NULL" || [$block findNet eco_clock_slew_${k}_out] ne "NULL"} {
+            incr k
+        }
+        set buffer [add_buffer $master eco_clock_slew_$k $net [expr {($dx + $lx) / 2.0}] [expr {($dy + $ly) / 2.0}]]
+        set output [[$buffer findITerm Y] getNet]
+        move_pins $loads $output
+        dict set clock_nets [$output getName] 1
+        incr added
+        puts [format "eco: clock net %s: %d of its %d loads over the slew limit moved to %s (%s) at %.1f, %.1f um" \
+            $name [llength $loads] [expr {[llength [loads_of $net]] + [llength $loads]}] [$buffer getName] $master \
+            [expr {($dx + $lx) / 2.0}] [expr {($dy + $ly) / 2.0}]]
+    }
+    puts "eco: $added clock buffers for slew"
+    return $added
+}
+if {$eco_clock_slew && [mend_clock_slew]} {
+    estimate_parasitics -placement
+    read_routed_current $eco_dir/before.spef
+}
+
 if {[llength $eco_gate_aims]} {
     pad_gates_to_plan
     puts "eco: after the gate pads, [llength [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $eco_setup_margin]] endpoints within the setup margin, slow setup WNS [format %.1f [sta::worst_slack -max -scene slow]] ps"
@@ -2131,28 +2209,8 @@ if {$eco_repair_design} {
 # up, at least twice its drive, where the driver is a buffer or inverter
 # that is not a clock cell. Other drivers get a buffer beside them that
 # drives their failing loads. The extracted parasitics of the unchanged wires
-# stay, and new nets are estimated from placement.
-proc slew_violators {} {
-    global report_dir eco_dir
-    set file $eco_dir/slew_violators.rpt
-    report_check_types -max_slew -violators -no_line_splits > $file
-    set channel [open $file]
-    set lines [split [read $channel] \n]
-    close $channel
-    set pins [dict create]
-    foreach line $lines {
-        set line [string trim $line]
-        if {$line eq "" || [string match "max slew*" $line] || [string match "Pin *" $line] || [string match "-*" $line]
-            || [string match "Scene*" $line] || [string match "Corner*" $line] || [string match "Mode*" $line]} continue
-        if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)$} $line -> pin limit slew slack]} {
-            error "eco: cannot read the slew report line '$line' ($file)"
-        }
-        dict set pins $pin 1
-    }
-    return [dict keys $pins]
-}
-
-
+# stay, and new nets are estimated from placement. The nets of the
+# clock network are left to the clock slew mend before the port mend.
 proc mend_slew {label} {
     global eco_slew_rounds eco_slew_buffer eco_slew_strong_buffer clock_nets block dbu report_dir eco_dir
     set sized 0
@@ -2246,6 +2304,45 @@ if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco
 strip_strobe_buffers $states_before
 hold_strobe_nets 1
 
+# A delay buffer between an output port and its driver
+# The hold mend's buffer goes after the driver, which then drives the
+# buffer alone, where the port is the net's only load and the port's setup
+# slack keeps the buffer's cost. On top run 34 the axi_phase output missed
+# hold in shift mode at FF by 6.0 ps at sign-off.
+proc buffer_output_port {name pin round} {
+    global block eco_mend_buffer eco_setup_margin eco_mend_setup_cost
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL" || [$bterm getIoType] ne "OUTPUT"} {
+        return 0
+    }
+    set net [$bterm getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    set setup [get_property $pin slack_max]
+    if {$driver eq "NULL" || [llength [loads_of $net]] || ![string is double -strict $setup]
+        || $setup < $eco_setup_margin + $eco_mend_setup_cost} {
+        if {$round == 1} {
+            puts "eco: hold mend leaves the output $name, setup slack $setup ps, hold slack [get_property $pin slack_min] ps"
+        }
+        return 0
+    }
+    set k 1
+    while {[$block findInst eco_hold_port_$k] ne "NULL" || [$block findNet eco_hold_port_${k}_in] ne "NULL"} {
+        incr k
+    }
+    lassign [centre_of [$driver getInst]] x y
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $eco_mend_buffer] eco_hold_port_$k]
+    set input [odb::dbNet_create $block eco_hold_port_${k}_in]
+    $driver disconnect
+    $driver connect $input
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $net
+    $inst setLocation [expr {round($x * [$block getDbUnitsPerMicron])}] [expr {round($y * [$block getDbUnitsPerMicron])}]
+    $inst setPlacementStatus PLACED
+    puts [format "eco: hold mend round %d: %s after the driver of the output %s, setup slack %.1f ps, hold slack %.1f ps" \
+        $round [$inst getName] $name $setup [get_property $pin slack_min]]
+    return 1
+}
+
 # Mend the hold endpoints that repair leaves
 # Hold repair stops on a few scan hops and port inputs (RSZ-0064): in a
 # trial on top run 15's routed database it left 54 ps on register-file
@@ -2267,9 +2364,15 @@ for {set round 1} {$round <= $eco_mend_rounds} {incr round} {
     set tight 0
     set spared 0
     dict for {name pin} $failing {
-        # Ports are left to the report
+        # Output ports whose net drives the port alone take a delay buffer
+        # after their driver (eco_mend_outputs); other ports are left to the
+        # report
         if {[string first / $name] < 0} {
-            incr ports
+            if {$eco_mend_outputs && [buffer_output_port $name $pin $round]} {
+                incr inserted
+            } else {
+                incr ports
+            }
             continue
         }
         if {$eco_mend_spare_unmended && [dict exists $unmended $name] && [get_property $pin slack_min] >= $eco_hold_margin} {
@@ -2284,18 +2387,23 @@ for {set round 1} {$round <= $eco_mend_rounds} {incr round} {
             }
             continue
         }
-        # Macro pins are left to the report too
+        # Macro pins are left to the report too, or with eco_mend_block_pins
+        # a lane's input takes its buffer at the pin's own shapes
         # A buffer at a lane's input took its location from the lane's
         # corner, far from the pin, and cost setup 245.7 ps on top run 18.
         set iterm [sta::sta_to_db_pin $pin]
         if {[[[$iterm getInst] getMaster] isBlock]} {
-            incr ports
-            continue
+            lassign [$iterm getAvgXY] found x y
+            if {!$eco_mend_block_pins || !$found} {
+                incr ports
+                continue
+            }
+            set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        } else {
+            set box [$iterm getBBox]
+            set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
         }
-        set box [$iterm getBBox]
-        insert_buffer -buffer_cell $eco_mend_buffer -load_pins $pin \
-            -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
-            -buffer_name eco_hold_mend
+        insert_buffer -buffer_cell $eco_mend_buffer -load_pins $pin -location $location -buffer_name eco_hold_mend
         incr inserted
     }
     incr mended $inserted

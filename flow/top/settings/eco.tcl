@@ -184,6 +184,13 @@ set eco_unretap ""
 # The slew mend's side buffer beside a buffer or inverter at its largest
 # size ("" for eco_slew_buffer there too)
 set eco_slew_strong_buffer ""
+# Clock nets over the slew limit get a buffer for their failing loads (1)
+# or not (0)
+set eco_clock_slew 0
+# The hold mend puts delay buffers after the drivers of output ports (1)
+# or not (0), and at lanes' input pins (1) or not (0)
+set eco_mend_outputs 0
+set eco_mend_block_pins 0
 # The hold mend leaves endpoints that the unmend cleared in the same round
 # while their hold keeps eco_hold_margin (1) or not (0)
 set eco_mend_spare_unmended 0
