@@ -1260,6 +1260,40 @@ if {$eco_clock_slew && [mend_clock_slew]} {
     read_routed_current $eco_dir/before.spef
 }
 
+# Take pad buffers off a clock's shared path
+# The tree stage pads a clock's root ahead of a whole tree; where the tree
+# below came out later than planned, taking pads off moves every sink of
+# the tree by the same amount. eco_clock_unpad lists pairs of a pad name
+# prefix and the number of pads to take off, the highest numbers first.
+proc unpad_clock_roots {} {
+    global block eco_clock_unpad
+    set removed 0
+    foreach {prefix count} $eco_clock_unpad {
+        set pads {}
+        foreach inst [$block getInsts] {
+            if {[regexp "^[string map {. \\.} $prefix](\\d+)\$" [$inst getName] -> number]} {
+                lappend pads [list $number $inst]
+            }
+        }
+        if {[llength $pads] < $count} {
+            error "eco: [llength $pads] pad buffers named ${prefix}N, fewer than the $count to take off"
+        }
+        set names {}
+        foreach entry [lrange [lsort -integer -decreasing -index 0 $pads] 0 [expr {$count - 1}]] {
+            set inst [lindex $entry 1]
+            lappend names [$inst getName]
+            remove_buffer $inst
+            incr removed
+        }
+        puts "eco: [llength $pads] pad buffers named ${prefix}N, $count taken off: [join $names {, }]"
+    }
+    return $removed
+}
+if {[llength $eco_clock_unpad] && [unpad_clock_roots]} {
+    estimate_parasitics -placement
+    read_routed_current $eco_dir/before.spef
+}
+
 if {[llength $eco_gate_aims]} {
     pad_gates_to_plan
     puts "eco: after the gate pads, [llength [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $eco_setup_margin]] endpoints within the setup margin, slow setup WNS [format %.1f [sta::worst_slack -max -scene slow]] ps"

@@ -187,6 +187,8 @@ set eco_slew_strong_buffer ""
 # Clock nets over the slew limit get a buffer for their failing loads (1)
 # or not (0)
 set eco_clock_slew 0
+# Pad buffers taken off clock roots: pairs of a pad name prefix and a count
+set eco_clock_unpad {}
 # The hold mend puts delay buffers after the drivers of output ports (1)
 # or not (0), and at lanes' input pins (1) or not (0)
 set eco_mend_outputs 0
