@@ -843,8 +843,8 @@ period, 407 ps, except where the table gives a reason.
      - in
      - smp_clk
      - 813.8, no hold
-     - clears the first stage only, and two smp_clk flops resample the
-       release
+     - clears all three flops of the synchronizer at once, and the release
+       passes through them on smp_clk
 
 Hold at the boundary is repaired on the top's side, so every minimum delay at
 a lane pin is 0 ps.
@@ -885,131 +885,63 @@ therefore closes them in these steps:
    2.6 ns from setup TNS on the global routes.
 #. Setup is repaired once more on the global routes' parasitics, in at
    most ten passes. Hold is left to the ECO stage.
-#. The ECO stage repairs setup and then hold on the extracted routed
-   layout, with the clock's cells and wires held, and routes every signal
-   net again with the same layer assignment as global routing.
-#. A second ECO round (``eco2``) starts from the first round's routed and
-   extracted layout. It locks the registers and clock cells while it
-   legalizes, times the nets that it changes from placement, brings
-   core_clk's port registers towards the clock's mean by pad buffers, takes
-   the first round's delay buffers off endpoints short of setup, and
-   repairs hold again within a smaller mend margin (15 ps against 25 ps).
-   On top run 25 it took the flow's hold at FF from -30.5 ps (func) and
-   -48.8 ps (shift) to +7.7 ps and -6.9 ps (runs/top_run25.rst).
-#. A third ECO round (``eco3``) starts from the second round's routed
-   layout with its settings, and works on the setup misses that are left:
+#. The first ECO round (``eco``, ``flow/top/settings/eco.tcl``) repairs
+   setup and then hold on the extracted routed layout, with the clock's
+   cells and wires held, puts a delay buffer at every hold endpoint still
+   within 25 ps in any scene where its setup slack allows, and routes
+   every signal net again with the same layer assignment as global
+   routing.
+#. The second ECO round (``eco2``, ``flow/top/settings/eco2.tcl``) starts
+   from the first round's routed and extracted layout. It locks the
+   registers and clock cells while it legalizes, and times the nets that
+   it changes from placement. In order:
 
+   - Clock nets over the slew limit: the loads over the limit move to a
+     new buffer of the driver's master, half way between the driver and
+     their centre. The tree stage gives each sink far from its leaf a
+     path of its own from the leaf's net, and a leaf whose sinks lie in
+     two far groups then drives a long star.
+   - Pad buffers come off the roots of trees that routed later than the
+     clock plan: three of the divider's (axi_clk) and two of those ahead
+     of lanes 4 and 6 (smp_clk4 and smp_clk6).
+   - core_clk's port registers are brought to 8 ps inside sign-off's
+     limit around the clock's mean: pads come off late leaves and go in
+     front of early ones, and a late register whose leaf has no pad to
+     give up hangs higher up its own chain of clock buffers, with a
+     driver at the tap where it lies far from it. The mend runs twice,
+     the second time on the wires estimated after the first.
    - Useful skew: a register that misses setup takes pad buffers at its
-     own clock pin, as many as its hold slack at FF (to the hold margin)
-     and the setup slack of the paths that it launches allow, at most
-     three. Port registers are left alone.
+     own clock pin, as many as its hold slack at FF (down to 5 ps) and the
+     setup slack of the paths that it launches allow, at most three; a
+     register that launches a failing path and is the only sink of a leaf
+     with pads in front sheds pads. Port registers are left alone.
+   - Each lane's core_rst_n pin takes delay buffers until the reset
+     reaches it 73 ps (SS) and 57 ps (FF), plus a 10 ps margin, after the
+     late clock at the lane's smp_clk pin. This is the shift-mode removal
+     check at the power meter's reset synchronizer, which the lane's
+     functional views do not carry; the lane's own part of it comes from
+     flat timing (``make check-flat-timing``).
    - A path mend walks the worst path of every endpoint short of setup.
      Each cell on it takes the SL flavour, and a stronger drive of its
      function where its output slew is over 45 ps; a change stays only
      where the worst of its endpoints gains and the hold slack through
-     the cell keeps the margin. A gate at its strongest drive with over
-     90 ps of output slew gets a buffer beside it, and lane input pins
-     that end such paths with over 90 ps of slew get a buffer at their
-     centre. Hold repair's delay buffers are left alone.
-   - core_clk's port registers are aimed 16 ps inside the limit.
+     the cell keeps the margin. A load at the far end of a long wire with
+     over 90 ps of slew gets a buffer half way, clear of blocks by 2 um,
+     and half-way buffers that legalization moved more than 8 um off
+     their line are taken out again. Hold repair's delay buffers and the
+     lanes' reset buffers are left alone.
+   - Setup repair by sizing, the slew mend on the extracted wires (a
+     buffer or inverter at its largest size gets a BUFx16f beside it),
+     hold repair with a 10 ps margin, and delay buffers at the endpoints
+     still within 15 ps, also after the driver of an output port that is
+     its net's only load and at a lane's input pin.
 
-   On top run 26 it took func setup at sign-off (SS) from -88.9 ps on 29
-   endpoints to -41.4 ps on 8, and shift hold at FF from -6.9 to +4.3 ps
-   (runs/top_run26.rst).
-#. A fourth ECO round (``eco4``) starts from the third round's routed
-   layout with its settings, and works on what sign-off still read on run
-   26 (``flow/top/settings/eco4.tcl``):
-
-   - A late port register whose leaf has no pad to give up (armed[7],
-     74.8 ps after core_clk's mean) hangs higher up its own chain of clock
-     buffers, never past a gate or the clock's source, on the first net
-     that reaches it in time; pads at its clock pin bring it back towards
-     the aim, and the setup that it pays is taken back by the unmend and
-     the path mend. Buffers left without loads are removed. A late leaf
-     whose pads cannot be removed may instead take faster pads.
-   - The port mend runs twice, the second time on the wires estimated
-     after the first.
-   - The engine's gate (gate 8) takes one pad buffer towards its planned
-     355 ps where the routed tree had it at 339.5 ps and its enable
-     missed setup.
-   - The slew mend also reads drivers over the limit on their own output
-     pins, which the earlier rounds skipped.
-
-   The gate pad goes in first: with it after the unmend, and in one
-   attempt without it, the stage stopped with signal 11 in the timer
-   (runs/top_run27.rst). On top run 27 the round took func setup at
-   sign-off from -41.4 to -22.1 ps, brought 13 of the 14 late port
-   registers inside and cleared the slew miss. armed[7], hung 141 um from
-   its tap on a bare wire, was left late with 186 ps of clock-pin slew and
-   a hold miss, and the gate pad launches tbl_done, behind the engine
-   gate, 19 ps later, which put the table data enables short of setup.
-#. A fifth ECO round (``eco5``) gives a register hung far from its tap a
-   driver at the tap, and gives loads at the far end of long wires on
-   failing paths a buffer half way along. On top run 28 the estimate read
-   -5.6 ps after the path mend; routed, the engine's captures read -52.6
-   ps, with several half-way buffers moved 15 to 30 um off their line by
-   legalization (runs/top_run27.rst).
-#. A sixth ECO round (``eco6``, ``flow/top/settings/eco6.tcl``) starts
-   from the fifth round's routed layout:
-
-   - Half-way buffers more than 8 um off the line between their driver
-     and their loads are taken out (on run 28 seven of the eleven, 14 to
-     30 um off), and a new half-way point must be clear of every block
-     by 2 um, or the load is left alone.
-   - A load on a failing path that hangs below a chain of two or more
-     buffers moves to the chain's head, where that net's driver is no
-     clock cell or block and has fewer than 24 loads; the move stays
-     where its endpoint gains at least 10 ps on placement estimates and
-     the paths left on the chain keep the margin. On run 28 the engine
-     gate's enable reached its OR5 through four buffers of grant[7]'s
-     fan-out tree, zigzagging 210 ps across the engine.
-   - Port registers are aimed 8 ps inside the limit: with 16 ps, a trial
-     on run 28's routed database took a 35.8 ps pad off an engine leaf
-     0.7 ps past the aim and put the table write data on it at -30 ps.
-   - A register that launches a failing path and is the only sink of a
-     leaf with pads in front sheds pads, within the setup slack at its
-     inputs and the hold slack of what it launches (the gates' reset
-     copies, behind five pads each).
-   - After the incremental routing of the changed nets, every net is
-     routed globally again with the critical 10% by wire resistance.
-
-   On top run 30 the enables of the engine gate and of gates 4 and 6,
-   armed[7]'s place near the mean and its hold all passed at sign-off
-   (armed[7]'s clock pin then read 75.9 ps of slew at TT, over the 60 ps
-   limit, with its driver's wire straight into it),
-   but the nets that the stray buffers had split came back on M2 to M5:
-   the global routing picks its critical nets by the stage's timing, in
-   which changed nets are placement estimates (about 110 ps short on
-   these), and func setup was -103.6 ps at SS (runs/top_run29.rst).
-#. A seventh ECO round (``eco7``, ``flow/top/settings/eco7.tcl``) starts
-   from the sixth round's routed layout:
-
-   - Each chain move that the sixth round kept goes back to its old net
-     where the moved pin, or the chain's first buffer, is now short of
-     the margin and worse than before the move (``unretap_loads``, on the
-     routed timing that the stage starts from); no new moves are made.
-     On top run 31 the sixth round's moves had read up to +415.2 ps on
-     placement estimates and -128.9 ps routed.
-   - Skew pads at capture registers may leave 5 ps of hold, not 10.
-   - Each lane's core_rst_n pin takes delay buffers until the reset
-     reaches it 52 ps (SS) and 43 ps (FF), plus a 10 ps margin, after the
-     late clock at the lane's smp_clk pin. This is the shift-mode removal
-     check at the power meter's reset synchronizer, which the lane's
-     functional views do not carry; the lane's own part of it is taken
-     from run 30's flat timing.
-
-   On top run 31 the round took func setup at sign-off to -60.4 ps at SS
-   on 4 endpoints, with hold and every clock check passing, and flat
-   shift hold at SS from -97.9 to +16.4 ps (runs/top_run31.rst).
-#. An eighth ECO round (``eco8``) checks the sixth round's moves again on
-   the seventh round's routed timing, following a buffer that a later
-   step put between the chain's head and the moved pin, and gives the
-   slew mend's side buffer beside a buffer or inverter at its largest
-   size a BUFx16f in place of a BUFx4f. It leaves out the final global
-   routing of every net, which stopped it twice on top run 32 for a
-   reason not yet found. On run 32 it read -64.7 ps in the flow's timing:
-   its hold mend put back the delay buffers that its unmend had taken off
-   capture_im[4] (runs/top_run31.rst).
+   The first round's delay buffers stay where they are: on top run 33b,
+   taking them off endpoints short of setup was followed by a crash in
+   the timer.
+#. The third ECO round (``eco3``) starts from the second round's routed
+   layout with its settings, takes no more pads off the clock roots, and
+   mends what the second round's routing left.
 
 Hold is repaired in the ECO stage only, because only there each corner and
 mode is timed in a scene of its own (func and shift, slow and fast). Where
@@ -1020,7 +952,7 @@ axi_clk 142 ps late at the fast corner, and the flow's fast hold read
 sign-off's hold figures on run 15 (func -41.8 and -56.6 ps, shift -122.9
 ps at SS). Hold repair stops on a few endpoints (RSZ-0064), so the stage
 then puts delay buffers at each one's pin, round by round, where its setup
-slack allows. Output ports are reported, not mended.
+slack allows.
 
 Power
 -----

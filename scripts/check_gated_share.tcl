@@ -20,7 +20,7 @@ proc setting {name default} {
 
 set top_netlist [setting GATED_TOP_NETLIST build/top/synth.v]
 set lane_netlist [setting GATED_LANE_NETLIST build/lane/synth.v]
-set gate_pattern [setting GATED_GATE_PATTERN {u_gate_ctrl.gen_lane_gate?[0-7]?.u_gate.u_icg u_gate_ctrl.u_engine_gate.u_icg}]
+set gate_pattern [setting GATED_GATE_PATTERN {u_gate_ctrl?gen_lane_gate?[0-7]?.u_gate?u_icg u_gate_ctrl?u_engine_gate?u_icg}]
 set gate_count 9
 if {![info exists ::env(FLOW_HOME)]} {
     fail "FLOW_HOME is not set"
@@ -92,17 +92,30 @@ proc push_net {net gate} {
     lappend work [list $net $gate]
 }
 
+# Every pin on a net, through the hierarchy: in a hierarchical netlist the
+# pins of a net inside a module (the clock multiplexer's output) do not
+# include the module's port, so the trace has to cross it this way
+proc connected_pins {net} {
+    set pins {}
+    set iterator [$net connected_pin_iterator]
+    while {[$iterator has_next]} {
+        lappend pins [$iterator next]
+    }
+    $iterator finish
+    return $pins
+}
+
 push_net [get_nets core_clk] none
 while {[llength $work]} {
     lassign [lindex $work 0] net gate
     set work [lrange $work 1 end]
-    foreach pin [get_pins -quiet -of_objects $net] {
+    foreach pin [connected_pins $net] {
         set pin_name [get_full_name $pin]
 
-        # Cross a hierarchy boundary either way
-        if {[get_property $pin is_hierarchical]} {
-            push_net [get_nets -quiet -of_objects $pin] $gate
-            push_net [get_nets -quiet $pin_name] $gate
+        # The list holds the leaf pins of the whole net, through the
+        # hierarchy, so its hierarchical pins lead nowhere new; the top's
+        # own ports are no sinks
+        if {[get_property $pin is_hierarchical] || [string first / $pin_name] < 0} {
             continue
         }
         if {[get_property $pin direction] ne "input"} {
