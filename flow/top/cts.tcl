@@ -142,23 +142,35 @@ proc split_parts {iterms axis count} {
 # that the leaf balancing sees them as a leaf. Hung on the same net as the
 # far paths, they were never padded: 373 axi_clk registers of top run 12's
 # first tree arrived at 575 to 744 ps, the other 3,476 at 790 to 901 ps.
+# A leaf whose far paths add up to a long wire on its net (top run 34: 22
+# far paths from one leaf of free tree 3, 8 of them about 130 um away, at
+# 0.369 ns of slew at sign-off) starts each long far path with a buffer
+# beside the leaf, as a long branch does.
 proc attach_sinks {net here iterms prefix} {
-    global leaf_reach clock_buffer
+    global leaf_reach clock_buffer repeater_spacing tree_stub_reach leaf_star_length
     lassign $here x y
     set near {}
     set far {}
+    set star 0.0
     foreach iterm $iterms {
         set point [location_of [$iterm getInst]]
-        if {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) <= $leaf_reach} {
+        set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+        if {$distance <= $leaf_reach} {
             lappend near $iterm
         } else {
-            lappend far [list $iterm $point]
+            lappend far [list $iterm $point $distance]
+            set star [expr {$star + $distance / max(1, int(ceil($distance / $repeater_spacing)))}]
         }
     }
     set index 0
     foreach entry $far {
-        lassign $entry iterm point
-        move_pins [list $iterm] [buffer_path $net $here [list $point] $clock_buffer ${prefix}_far[incr index]]
+        lassign $entry iterm point distance
+        set start $net
+        incr index
+        if {$star > $leaf_star_length && $distance > $tree_stub_reach} {
+            set start [[[add_buffer $clock_buffer ${prefix}_far${index}_0 $net $x $y] findITerm Y] getNet]
+        }
+        move_pins [list $iterm] [buffer_path $start $here [list $point] $clock_buffer ${prefix}_far$index]
     }
     if {[llength $far] && [llength $near]} {
         set net [[[add_buffer $clock_buffer ${prefix}_near $net $x $y] findITerm Y] getNet]

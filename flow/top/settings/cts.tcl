@@ -55,6 +55,10 @@ set tree_split 4
 set leaf_reach 40
 # A branch longer than this, in um, starts with a buffer at its parent
 set tree_stub_reach 80
+# Where a leaf's far paths add up to more than this, in um, of wire to
+# their first buffers, each far path longer than tree_stub_reach starts with
+# a buffer beside the leaf, so that the leaf's net is no long star
+set leaf_star_length 400
 
 # Clock wire estimate, kOhm and fF per um
 # The inner clock nets route on M6 and M7 at three times the minimum
