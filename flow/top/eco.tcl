@@ -1203,6 +1203,19 @@ proc slew_violators {} {
     return [dict keys $pins]
 }
 
+# The same pins as timer pins and database pins, in pairs
+proc slew_violator_pins {} {
+    set pairs {}
+    foreach name [slew_violators] {
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL" || $pin eq ""} {
+            error "eco: no pin $name in the slew report"
+        }
+        lappend pairs $pin [sta::sta_to_db_pin $pin]
+    }
+    return $pairs
+}
+
 # Mend clock nets over the slew limit
 # The tree stage hangs each sink far from its leaf buffer on a path of its
 # own from the leaf's net, so a leaf whose sinks lie in two far groups
@@ -1216,12 +1229,7 @@ proc slew_violators {} {
 proc mend_clock_slew {} {
     global clock_nets block eco_dir
     set nets [dict create]
-    foreach name [slew_violators] {
-        set pin [sta::find_pin $name]
-        if {$pin eq "NULL" || $pin eq ""} {
-            error "eco: no pin $name in the slew report"
-        }
-        set iterm [sta::sta_to_db_pin $pin]
+    foreach {pin iterm} [slew_violator_pins] {
         if {$iterm eq "NULL" || $iterm eq "" || ![$iterm isInputSignal]} continue
         set net [$iterm getNet]
         if {$net eq "NULL" || ![dict exists $clock_nets [$net getName]]} continue
@@ -2251,12 +2259,7 @@ proc mend_slew {label} {
     set buffered 0
     for {set round 1} {$round <= $eco_slew_rounds} {incr round} {
         set nets [dict create]
-        foreach name [slew_violators] {
-            set pin [sta::find_pin $name]
-            if {$pin eq "NULL" || $pin eq ""} {
-                error "eco: no pin $name in the slew report"
-            }
-            set iterm [sta::sta_to_db_pin $pin]
+        foreach {pin iterm} [slew_violator_pins] {
             # Ports and pins on no net are left to the report
             if {$iterm eq "NULL" || $iterm eq ""} continue
             set net [$iterm getNet]
