@@ -450,3 +450,15 @@ extracted ones. Area is the synthesized cell area.
      - 0 router violations in routing, 1 after the ECO round (M2 spacing at lane 2's pin lane_cfg[545])
      - 63,598 (synthesis report)
      - top_run34.rst, top34_routed.png
+   * - top run 35
+     - top: run 34's first ECO round through rounds 2 and 3 on
+       lane run 18's views
+     - GDS; sign-off subset top35-timing, routing, crossings
+     - -17.5 at sign-off (SS, 19 endpoints)
+     - -135 at sign-off
+     - func passes at sign-off at every corner; shift passes but for
+       the axi_phase output (-6.5)
+     - none (from run 34)
+     - 1 M2 spacing, 1 M1 VDD-VSS short (sign-off routing)
+     - as run 34
+     - top_run35.rst, top35_routed.png

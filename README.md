@@ -7,32 +7,30 @@ filter before data arrives. It is built in ASAP7 at 1228.8 MHz as eight
 identical lane partitions (`agc_lane`, hardened once) and a top
 (`columnar_agc`) with eight 256x128 TRS stores and two 256x256 filter tables.
 
-![Routed top, top run 34](runs/top34_routed.png)
+![Routed top, top run 35](runs/top35_routed.png)
 
 The design is **not signed off**. The lane partition, lane run 18 on the
 RTL of ba63143, is routed to GDS at its outline (76.68 x 121.50 um, 58%)
 and passes its whole sign-off run (SIGNOFF PASS, `build/signoff/lane18`,
-recorded in runs/signoff.csv). The top, top run 34, is built on the same
-RTL from synthesis to GDS: `make top` through the first of the flow's
-eight routed ECO rounds, then `make top TOP_ECO_ROUNDS=1` for fill, the
-final stage and the GDS ([runs/top_run34.rst](runs/top_run34.rst)).
+recorded in runs/signoff.csv). The top, top run 35, is built on the same
+RTL: top run 34 from synthesis through the first ECO round
+([runs/top_run34.rst](runs/top_run34.rst)), placed and repaired against
+lane run 17's views, then the second and third ECO rounds, fill, the final
+stage and the GDS timed with lane run 18's views, by `make top` at 47b935d
+([runs/top_run35.rst](runs/top_run35.rst)).
 
-At sign-off on top run 34, func hold passes at every corner and every
-strobe keeps its 30 ps. Func setup misses by 33.3 ps at the slow corner
-and shift hold by 35.7 ps at the fast corner. 69 of 606 core_clk port
-registers lie outside the port-skew limit (armed[7] is 82.0 ps from their
-mean, against 40.7 ps), and eight clock-tree pins are over the slew
-limit. The ECO round left one metal spacing violation, which sign-off's
-routing check finds. What is left at sign-off stands in
+At sign-off on top run 35, func hold passes at every corner, shift hold
+passes at every corner but for the axi_phase output (-6.5 ps at FF), the
+signal and clock-tree slew limits hold, and every strobe keeps its 30 ps.
+Func setup misses by 17.5 ps at the slow corner on 19 endpoints, carrier
+0's power-word receivers behind lane_rst_n[7]. 14 of 606 core_clk port
+registers lie outside the port-skew limit at SS, and two register clock
+pins are over the 60 ps clock slew limit at TT; the worst of both is
+re_ready[7], which the second round hung on a clock net far from it.
+Sign-off's routing check finds one M2 spacing violation at lane 2's pins
+and one VDD to VSS short on M1. What is left at sign-off stands in
 [signoff/pending](signoff/pending), a row for each item that misses, with
 its figure and run.
-
-Top run 34 was placed, routed and repaired against lane run 17's timing
-views, since the top and the lane were built side by side; the lane's
-ports, pins and outline are the same in both runs, and its arcs differ by
-up to 38.2 ps at the slow corner and 27.9 ps at the fast corner (a
-comparison of the two runs' Liberty views). Its GDS holds lane run 18's
-layout, and sign-off times it with lane run 18's views.
 
 ## Targets and results
 
@@ -50,9 +48,9 @@ run 34 were taken on earlier RTL and layouts; the run records in
 | Lane cells | 52,000 (plan 26,000) | 36,810 | lane run 18 synthesis |
 | Top cells, own logic | 48,000 (1.5 x 32,000) | 47,067 | top run 10 synthesis (commit 42bd30f) |
 | Lane setup / hold slack, sign-off | 0 / 0 | +14.9 / +4.4 ps | lane run 18, `build/signoff/lane18` |
-| Top setup / hold slack, sign-off | 0 / 0 | func setup -33.3 ps at SS (87 endpoints, TNS -1.295 ns: carrier 1's power-word receivers behind lane_rst_n[7], gate 6's enable from its reset copy), passes at TT and FF; func hold passes at every corner; shift hold -35.7 ps at FF (18 endpoints, lane 3's power word into its receivers), passes at SS and TT; axi_phase output hold -6.0 ps in shift at FF | top run 34, `build/signoff/top34-timing` (slack, electrical, clocks, placement, goals and record) |
-| Port register skew, sign-off | 5% of the period (40.7 ps) from the mean | core_clk: 69 of 606 port registers over at SS, worst armed[7] at 82.0 ps (49 at TT, 57 at FF); the other clocks pass | top run 34, sign-off clocks, `build/signoff/top34-timing` |
-| Strobe to gate slack | 30 ps | worst +38.9 ps (lane 2), then +60.5 ps (lanes 6 and 7) and more; the report lists five of the eight strobes | top run 34, sign-off's func setup at SS |
+| Top setup / hold slack, sign-off | 0 / 0 | func setup -17.5 ps at SS (19 endpoints, TNS -0.135 ns: carrier 0's power-word receivers behind lane_rst_n[7]), passes at TT and FF; func hold passes at every corner; shift hold passes at every corner; axi_phase output hold -6.5 ps in shift at FF | top run 35, `build/signoff/top35-timing` (slack, electrical, clocks, placement, goals and record) |
+| Port register skew, sign-off | 5% of the period (40.7 ps) from the mean | core_clk: 14 of 606 port registers over at SS, worst re_ready[7] at 96.6 ps (2 at TT, 6 at FF); the other clocks pass | top run 35, sign-off clocks, `build/signoff/top35-timing` |
+| Strobe to gate slack | 30 ps | worst +42.3 ps (lane 6) in the flow's report; sign-off's func setup at SS lists no strobe among its failing paths | top run 35, `build/top35/reports/report.strobe.rpt` and `build/signoff/top35-timing` |
 | Lane clock tree insertion | 121 ps (plan), 150 ps limit | core_clk 128.9 ps mean from its pin, skew 19.9 ps; smp_clk 56.9 ps | lane run 16 after its check stage, `scripts/check_insertion.tcl` (lane level) |
 | Clock slew at registers (lane) | 60 ps | 35.8 ps | lane run 9 |
 | Lane outline | 58%, 9,000 to 9,400 um2 | 9,316.6 um2 (76.68 x 121.50 um) | lane run 18, sign-off goals in `build/signoff/lane18` |
@@ -60,11 +58,11 @@ run 34 were taken on earlier RTL and layouts; the run records in
 | Top outline | 2.5:1, at most 213,000 um2 | 2.501:1, 727.92 x 291.06 um, 211,868 um2 | top run 15 floorplan; top run 34's die is 727.92 x 291.06 um in sign-off's placement survey (`build/signoff/top34-timing`) |
 | Channels | at most 12 um | 10.80 to 11.88 um | top run 15 floorplan |
 | Lane static IR drop | 1% | passes | sign-off ir, `build/signoff/lane18` |
-| core_clk flops behind the nine gates | 95% | 98.1% (synthesized netlists) | `make check-gated-share` |
+| core_clk flops behind the nine gates | 95% | 96.34% (32,980 of 34,233, synthesized netlists of top run 34 and lane run 18) | `make check-gated-share` |
 | SLVT share | 35% of cells | 24.0% (lane), 19.5% (top), 23.2% (block), without fill, taps and decap | lane run 9, top run 9, `make check-slvt` |
-| No control output unknown after reset | none | none | `make check-four-state`, last run on the RTL before ba63143 |
-| Insertion 595 ps, axi_clk 714 ps, skew | see doc/plan.rst | core_clk mean 589.2 ps and the top's own data registers 596.7 ps (pass); core_clk skew 114.7 ps (miss, 100), axi_clk mean 775.4 ps (miss, 714 +- 30) with skew 97.5 ps (pass), smp_clk4 637.1 ps and smp_clk6 629.8 ps (miss, 595 +- 30) | top run 34, `make check-insertion` |
-| Routed arrival within 25 ps of the clock plan | 25 ps | 344 misses: 321 DFE, 8 re_ready, 4 sample and 3 AXI port registers, the AXI reset flop, store pins 4 to 7 (573.5 to 582.0 ps against 530 to 570), table pin 1 (579.0 ps) and delay-line ends 4 and 6 (596.8 and 584.7 ps against 515 to 565) | top run 34, `make top`'s last step (`flow/top/check_clock_plan.tcl`) |
+| No control output unknown after reset | none | none | `make check-four-state` at 47b935d (RTL of ba63143) |
+| Insertion 595 ps, axi_clk 714 ps, skew | see doc/plan.rst | every mean passes: core_clk 588.3 ps, the top's own data registers 594.6 ps, axi_clk 737.6 ps, smp_clk0 to 7 572.8 to 617.1 ps; core_clk skew 127.7 ps and axi_clk skew 125.2 ps (miss, 100) | top run 35, `make check-insertion` |
+| Routed arrival within 25 ps of the clock plan | 25 ps | 166 misses: 86 AXI port registers, 39 smp_clk5 sample registers (up to 627.8 ps against 565 to 625), 37 DFE port registers, re_ready, store pins 6 and 7 and table pin 1 | top run 35, `make top`'s last step (`flow/top/check_clock_plan.tcl`) |
 | Idle power at most 15% of full load | 15% | 14.27% (standard cells 24.648 of 172.725 mW, typical corner, SRAMs left out, zero-delay activity) | top run 25, `make check-idle-power` |
 | Top static IR drop | 2% | VDD 1.854%, VSS 1.869% | top run 25, sign-off ir |
 | Scan shift through every chain | all chains | 18 of 18 chains of the routed top, 38,898 scan flops; lane 2 of 2 | top run 9, `make check-scan-shift` |
@@ -80,15 +78,13 @@ tree, the scan clock's tree, routing, a routed timing ECO and GDS. The
 project's own checks are all written (`make checks`); each has run on a
 routed top, most of them last on earlier runs, as the table above says.
 
-Open, each with a row in [signoff/pending](signoff/pending): the top's slack, slew, routing and
-port-skew items at sign-off on top run 34 as above, the flat timing of the
-top with its lanes (func setup -38.8 ps at SS into lane 0; shift hold
--95.7 ps at SS on the removal from lane_rst_n into the power meters'
-reset synchronizers, which the lanes' views do not carry), the routed
-clock arrivals against the clock plan and the insertion targets (see the
-table), and the top's record, which needs a passing whole run. No whole
-top sign-off run has been made on top run 34; DRC, LVS, grid, power and
-IR drop last ran on top run 25.
+Open, each with a row in [signoff/pending](signoff/pending): the top's slack,
+clock slew, routing and port-skew items at sign-off on top run 35 as above,
+the flat timing of the top with its lanes (func setup -45.9 ps at SS; shift
+hold -22.9 ps at FF), the routed clock arrivals against the clock plan and
+the clock skew at insertion (see the table), and the top's record, which
+needs a passing whole run. No whole top sign-off run has been made on top
+run 35; DRC, LVS, grid, power and IR drop last ran on top run 25.
 
 ## RTL changes since the freeze
 
@@ -119,9 +115,10 @@ gives the failing lines). On that RTL the bench, coverage, mutants,
 gate-level simulation, equivalence and the rest of the lane's logic checks
 pass in the lane's whole sign-off run. At the top, synthesis and the early
 sign-off of its constraints run in `make ci`, and crossings passes on top
-run 34 (`build/signoff/top34-crossings`); the top's own gate-level
+run 35 (`build/signoff/top35-crossings`); the top's own gate-level
 simulation and equivalence have not run on it, since no whole top sign-off
-run has been made. The four-state check has not run on it.
+run has been made. The four-state check passes on it (`make
+check-four-state` at 47b935d).
 
 ## Building and testing
 
@@ -134,7 +131,7 @@ Verilog, Python 3 with NumPy, and Tcl.
 |---|---|
 | `make -j3 ci` | the test command (what `.ci/run` calls): the order of procedures in the flow's ECO script (`scripts/check_proc_order.py`); bench, coverage and mutants on RTL; the lane through its clock tree, with its floorplan check and early sign-off on the placed lane; the top synthesized on those lane views, with its early sign-off |
 | `make lane` | the lane through GDS and its views |
-| `make top` | the top through scan, its clock tree, the scan clock's tree, routing and the eight routed timing ECO rounds to GDS, with its reports, checks and picture; `TOP_ECO_ROUNDS=N` takes fill from round N (0 for the routed database) |
+| `make top` | the top through scan, its clock tree, the scan clock's tree, routing and the three routed timing ECO rounds to GDS, with its reports, checks and picture; `TOP_ECO_ROUNDS=N` takes fill from round N (0 for the routed database) |
 | `make signoff` | every level from its sources, sign-off of both levels and the project's own checks |
 | `make checks` | the project's own checks of targets that sign-off does not measure |
 | `make cases` | regenerates `tests/cases` from the reference model |
@@ -142,18 +139,20 @@ Verilog, Python 3 with NumPy, and Tcl.
 `build/` is a link to a folder outside the checkout, so a rebuild starts from
 committed files. Stages rebuild when the content of their inputs changes.
 
-The ECO rounds two to eight (`flow/top/settings/eco2.tcl` to `eco8.tcl`)
-were written for top runs 25 to 32 and last ran on them, round eight at
-55cfbcb on top run 32. They are part of `make top`, but top run 34's
-layout has not been through them.
+The flow's ECO has three rounds. The settings of the eight rounds that
+top runs 25 to 32 went through, whose work the second and third rounds now
+do, are kept in `flow/top/retired/settings` (rounds two to eight); they
+run with the flow at 40553a0, where they sit in `flow/top/settings` beside
+the first round's settings, and are not part of the build.
 
 ## Known weaknesses
 
-- Top run 34 was placed, routed and repaired against lane run 17's timing views, and is signed off with lane run 18's (see above). Its flow figures and its sign-off figures therefore differ by more than extraction alone.
-- Top run 34 went through the first ECO round only. Rounds two to eight were not run on it, since together they take about seven hours. On top run 33b, built on the same flow from the repair stage on, the second round stopped with a segmentation fault in OpenSTA's required-time search (`sta::SearchThru::searchThru`), right after the round had taken three delay buffers off endpoints short of setup; the cause is not known.
+- Top run 35 was placed, routed and repaired in its first ECO round (top run 34) against lane run 17's timing views, and in its second and third rounds and at sign-off with lane run 18's. The tree stage's change for long leaf stars came after it and has run on top run 34's detailed placement only (`build/cts36`, 26 stub buffers on three leaves).
+- On top run 33b the second ECO round of the former eight stopped with a segmentation fault in OpenSTA (`sta::SearchThru::searchThru`) soon after it took delay buffers off endpoints short of setup; the cause is not known, and the second round now leaves them in place.
 - The first ECO round's hold mend puts a delay buffer at about a thousand endpoints in each of its six rounds (6,856 on top run 34), because thousands of scan hops lie within its 25 ps margin, and the count under the margin does not fall much after the second round. The buffers cost area and wire; setup keeps its margin, since the mend leaves endpoints short of setup alone.
-- The seventh ECO round pads each lane's core_rst_n pin for the shift-mode removal check from the top into the lanes' power-meter synchronizers, which the lane's functional views do not carry. Its setting (`eco_lane_reset_removal`) was derived from top run 30's flat report, before the synchronizer's other two flops were also cleared by the reset; it needs to be measured again on the new lane.
+- The second ECO round pads each lane's core_rst_n pin for the shift-mode removal check into the lanes' power-meter synchronizers, which the lane's functional views do not carry, from figures of top run 34's flat timing (73 ps at SS, 57 ps at FF); with one buffer's delay per corner it overshoots at SS (up to 83 ps over on top run 35).
 - The lane's Liberty views carry scalar setup and hold constraints on its inputs, taken at the 30 ps input transition of the lane's view constraints, while the lane pins at the top see far more (up to 528 ps on top run 28). Sign-off, timing the lanes by their views, can read paths into the lanes better than flat timing does.
+- The second ECO round's port mend hangs a late port register on a higher clock net with a driver at the tap; on top run 35 re_ready[7] came out 96.6 ps after the mean with 183.8 ps of clock slew at TT at sign-off, where the estimate had read it inside.
 - The select stage sends each lane's 68 request wires along the channel under the lanes, and global routing then overflows in that channel in its first pass (2,641 on top run 34); detailed routing still finishes with 0 violations.
 - The ECO times the nets that a round changes on placement estimates, and long nets across the lane row can come back on M2 to M5, which read about 110 ps better on the estimate than routed (top runs 29 and 30).
 - The power_reset test catches a first power window that starts early, not one that starts late, since the sample after the first window has the window's level. The brief stale word that a meter's own reset would bring back to 0 is not checked on its own.
