@@ -50,7 +50,7 @@ run 34 were taken on earlier RTL and layouts; the run records in
 | Lane setup / hold slack, sign-off | 0 / 0 | +14.9 / +4.4 ps | lane run 18, `build/signoff/lane18` |
 | Top setup / hold slack, sign-off | 0 / 0 | func setup -17.5 ps at SS (19 endpoints, TNS -0.135 ns: carrier 0's power-word receivers behind lane_rst_n[7]), passes at TT and FF; func hold passes at every corner; shift hold passes at every corner; axi_phase output hold -6.5 ps in shift at FF | top run 35, `build/signoff/top35-timing` (slack, electrical, clocks, placement, goals and record) |
 | Port register skew, sign-off | 5% of the period (40.7 ps) from the mean | core_clk: 14 of 606 port registers over at SS, worst re_ready[7] at 96.6 ps (2 at TT, 6 at FF); the other clocks pass | top run 35, sign-off clocks, `build/signoff/top35-timing` |
-| Strobe to gate slack | 30 ps | worst +42.3 ps (lane 6) in the flow's report; sign-off's func setup at SS lists no strobe among its failing paths | top run 35, `build/top35/reports/report.strobe.rpt` and `build/signoff/top35-timing` |
+| Strobe to gate slack | 30 ps | worst +39.6 ps (lane 2), then +61.5 ps (lane 6) and more; the report lists five of the eight strobes | top run 35, sign-off's func setup at SS, `build/signoff/top35-timing` |
 | Lane clock tree insertion | 121 ps (plan), 150 ps limit | core_clk 128.9 ps mean from its pin, skew 19.9 ps; smp_clk 56.9 ps | lane run 16 after its check stage, `scripts/check_insertion.tcl` (lane level) |
 | Clock slew at registers (lane) | 60 ps | 35.8 ps | lane run 9 |
 | Lane outline | 58%, 9,000 to 9,400 um2 | 9,316.6 um2 (76.68 x 121.50 um) | lane run 18, sign-off goals in `build/signoff/lane18` |
@@ -59,13 +59,13 @@ run 34 were taken on earlier RTL and layouts; the run records in
 | Channels | at most 12 um | 10.80 to 11.88 um | top run 15 floorplan |
 | Lane static IR drop | 1% | passes | sign-off ir, `build/signoff/lane18` |
 | core_clk flops behind the nine gates | 95% | 96.34% (32,980 of 34,233, synthesized netlists of top run 34 and lane run 18) | `make check-gated-share` |
-| SLVT share | 35% of cells | 24.0% (lane), 19.5% (top), 23.2% (block), without fill, taps and decap | lane run 9, top run 9, `make check-slvt` |
+| SLVT share | 35% of cells | 24.15% (lane), 17.99% (top), 22.86% (block), without fill, taps and decap | lane run 18, top run 35, `make check-slvt` |
 | No control output unknown after reset | none | none | `make check-four-state` at 47b935d (RTL of ba63143) |
 | Insertion 595 ps, axi_clk 714 ps, skew | see doc/plan.rst | every mean passes: core_clk 588.3 ps, the top's own data registers 594.6 ps, axi_clk 737.6 ps, smp_clk0 to 7 572.8 to 617.1 ps; core_clk skew 127.7 ps and axi_clk skew 125.2 ps (miss, 100) | top run 35, `make check-insertion` |
 | Routed arrival within 25 ps of the clock plan | 25 ps | 166 misses: 86 AXI port registers, 39 smp_clk5 sample registers (up to 627.8 ps against 565 to 625), 37 DFE port registers, re_ready, store pins 6 and 7 and table pin 1 | top run 35, `make top`'s last step (`flow/top/check_clock_plan.tcl`) |
-| Idle power at most 15% of full load | 15% | 14.27% (standard cells 24.648 of 172.725 mW, typical corner, SRAMs left out, zero-delay activity) | top run 25, `make check-idle-power` |
+| Idle power at most 15% of full load | 15% | 14.28% (standard cells 24.672 of 172.736 mW, typical corner, SRAMs left out, zero-delay activity) | top run 35, `make check-idle-power` |
 | Top static IR drop | 2% | VDD 1.854%, VSS 1.869% | top run 25, sign-off ir |
-| Scan shift through every chain | all chains | 18 of 18 chains of the routed top, 38,898 scan flops; lane 2 of 2 | top run 9, `make check-scan-shift` |
+| Scan shift through every chain | all chains | 18 of 18 chains of the routed top, 39,233 scan flops; lane 2 of 2 | top run 35, `make check-scan-shift` |
 
 ## What is closed and what is open
 
