@@ -55,12 +55,13 @@ crossings`` in folders of their own:
 .. code-block:: text
 
    PASS  placement    4 of 4 items passed
-   PASS  electrical   (slew, capacitance and fanout items pass; the run flags the
-                       run 34 slew rows, which no longer fail)
+   FAIL  electrical   13 of 19 items passed: every slew, capacitance and fanout item passes;
+                      the six failing items are run 34's slew rows in signoff/pending, under
+                      which nothing fails (removed since)
    FAIL  slack        fail setup/func/SS: -0.017487 ns, u_clock_reset/lane_rst_n[7]$_DFF_P_/QN to
                            gen_carrier[0].u_power_sync/held[14]$_SDFFE_PN0P_/D; 19 of 21720 endpoints miss, 0.1348 ns in all
                       fail output_hold/shift/FF: -0.006543 ns, u_clock_reset/axi_phase$_SDFF_PP1_/QN to axi_phase
-                      (hold/shift/FF passes)
+                      (hold/shift/FF passes; its run 34 pending row was flagged and is removed)
    FAIL  clocks       fail slew/func/TT, slew/shift/TT: 183.79 ps (at most 60), u_out_bank/re_ready[7]$_SDFF_PN0_/CLK; 2 of 8137 pins
                       fail port_skew/func/SS/core_clk: 0.096568 ns (at most 0.04069), re_ready[7] at 0.6923, mean 0.5957;
                            14 of 606 port registers over (2 at TT, 6 at FF)
