@@ -109,6 +109,10 @@ module clock_reset (
     end
   end
 
+  // The core logic's reset flop is kept apart from the lanes' flops too:
+  // merged into lane_rst_n[7], it drove the core logic's reset from lane
+  // 7's port, across the die from carrier 0's receivers.
+  (* keep *)
   always_ff @(posedge core_clk_root) begin
     core_logic_rst_n <= core_stage_rst_n;
   end
