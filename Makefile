@@ -49,7 +49,7 @@ ci-top: top-synth lane-views
 # Flow scripts: each step's procedures defined before the step calls them
 .PHONY: ci-scripts
 ci-scripts:
-	$(PYTHON) scripts/check_proc_order.py flow/top/eco.tcl flow/top/tree.tcl flow/top/query.tcl flow/top/strobe.tcl
+	$(PYTHON) scripts/check_proc_order.py flow/top/eco.tcl flow/top/tree.tcl flow/top/query.tcl flow/top/strobe.tcl flow/top/route_mend.tcl
 
 .PHONY: ci
 ci: ci-scripts ci-function ci-lane ci-top

@@ -57,7 +57,7 @@ top_SCRIPT_final := $(FLOW_COMMON)/final.tcl
 top_EXTRA_cts := flow/top/query.tcl flow/top/tree.tcl
 top_EXTRA_scanclk := flow/top/query.tcl flow/top/tree.tcl flow/top/settings/cts.tcl
 top_EXTRA_repair := flow/top/query.tcl flow/top/strobe.tcl
-top_EXTRA_eco := flow/top/tree.tcl flow/top/query.tcl flow/top/strobe.tcl flow/top/settings/groute.tcl flow/top/settings/route.tcl constraints/columnar_agc.shift.sdc
+top_EXTRA_eco := flow/top/tree.tcl flow/top/query.tcl flow/top/strobe.tcl flow/top/route_mend.tcl flow/top/settings/groute.tcl flow/top/settings/route.tcl constraints/columnar_agc.shift.sdc
 top_EXTRA_eco2 := $(top_EXTRA_eco) flow/top/settings/eco.tcl
 top_EXTRA_eco3 := $(top_EXTRA_eco2) flow/top/settings/eco2.tcl
 

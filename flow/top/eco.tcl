@@ -73,6 +73,7 @@ source [file join [file dirname [info script]] settings route.tcl]
 source [file join [file dirname [info script]] tree.tcl]
 source [file join [file dirname [info script]] query.tcl]
 source [file join [file dirname [info script]] strobe.tcl]
+source [file join [file dirname [info script]] route_mend.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -774,11 +775,16 @@ proc prune_unloaded {net} {
 # it back towards the aim, each reckoned at eco_port_pad_delay. A register
 # more than eco_port_rehang_near from the buffer that it hangs beside gets
 # a driver there: on top run 27 armed[7] hung 141 um from it on a bare
-# wire, which read 61.5 ps and 185 ps of slew at its clock pin at FF. The
-# register's setup slack pays for the move; the unmend and the path mend
-# after this step take it back where hold allows.
+# wire, which read 61.5 ps and 185 ps of slew at its clock pin at FF.
+# Where the register lies further than eco_port_rehang_span from the tap,
+# drivers of the same master stand at equal steps along the line between
+# them, no step longer than the span: on top run 35 re_ready[7] hung 138 um
+# from its tap behind one driver read 183.8 ps of slew at its clock pin at
+# TT. The register's setup slack pays for the move; the unmend and the path
+# mend after this step take it back where hold allows.
 proc rehang_register {clock inst excess upper lower report} {
-    global eco_port_wire eco_port_pad_delay eco_port_rehang_depth eco_port_rehang_near eco_port_driver eco_port_driver_delay dbu
+    global eco_port_wire eco_port_pad_delay eco_port_rehang_depth eco_port_rehang_near eco_port_rehang_span \
+        eco_port_driver eco_port_driver_delay dbu
     set pin [$inst findITerm CLK]
     set name [$inst getName]
     set now [arrival "$name/CLK" $clock]
@@ -809,8 +815,13 @@ proc rehang_register {clock inst excess upper lower report} {
     lassign [location_of $inst] x y
     lassign [location_of $buffer] bx by
     # A register far from the tap gets a driver there for the wire to it
-    set far [expr {abs($x - $bx) + abs($y - $by) > $eco_port_rehang_near}]
-    set base [expr {$at + $eco_port_wire + ($far ? $eco_port_driver_delay : 0.0)}]
+    set distance [expr {abs($x - $bx) + abs($y - $by)}]
+    set far [expr {$distance > $eco_port_rehang_near}]
+    set repeaters 0
+    if {$far && $eco_port_rehang_span > 0} {
+        set repeaters [expr {max(0, int(ceil($distance / $eco_port_rehang_span)) - 1)}]
+    }
+    set base [expr {$at + $eco_port_wire + ($far ? $eco_port_driver_delay * (1 + $repeaters) : 0.0)}]
     set count [expr {max(0, int(($upper - $base) / $eco_port_pad_delay))}]
     if {$base + $count * $eco_port_pad_delay < $lower} {
         incr count
@@ -824,13 +835,18 @@ proc rehang_register {clock inst excess upper lower report} {
     set tag [string map {/ _ \\ {} [ {} ] {} $ _ . _} $name]
     if {$far} {
         pad_pin $pin 1 eco_clk_rehang_driver_$tag $bx $by $eco_port_driver
+        # Each later pad goes between the last one and the clock pin
+        for {set step 1} {$step <= $repeaters} {incr step} {
+            set share [expr {double($step) / ($repeaters + 1)}]
+            pad_pin $pin 1 eco_clk_rehang_driver_$tag [expr {$bx + $share * ($x - $bx)}] [expr {$by + $share * ($y - $by)}] $eco_port_driver
+        }
     }
     if {$count} {
         pad_pin $pin $count eco_clk_rehang_$tag $x $y
     }
     set line [format "eco: %s register %s %.1f ps late at %.1f ps, setup slack %.1f ps: hung on %s (%.1f ps at %s/A, %.0f um away) with %s%d pads, reckoned %.1f ps; %d buffers left without loads removed" \
-        $clock $name $excess $now $setup [$up getName] $at $buffer_name [expr {abs($x - $bx) + abs($y - $by)}] \
-        [expr {$far ? "a driver at the tap and " : ""}] $count [expr {$base + $count * $eco_port_pad_delay}] $pruned]
+        $clock $name $excess $now $setup [$up getName] $at $buffer_name $distance \
+        [expr {$far ? "a driver at the tap, $repeaters on the way and " : ""}] $count [expr {$base + $count * $eco_port_pad_delay}] $pruned]
     puts $line
     puts $report $line
     return 1
@@ -2593,6 +2609,10 @@ if {[file exists $report_dir/$eco_stage.drc.rpt]} {
     close $channel
 }
 puts "eco: $markers violations left"
+if {$markers && $eco_route_mend_passes} {
+    set markers [mend_route_markers $report_dir/$eco_stage.drc.rpt $eco_route_mend_passes $route_end_iteration eco]
+    puts "eco: $markers violations left after the route mend"
+}
 
 # Write the database before extraction, which drops the router's patches,
 # then time the result

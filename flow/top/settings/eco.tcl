@@ -138,6 +138,9 @@ set eco_port_pad_delay 24
 set eco_port_rehang_near 30
 set eco_port_driver BUFx6f_ASAP7_75t_SL
 set eco_port_driver_delay 18
+# Drivers of that master at equal steps between the tap and a far register,
+# no step longer than this, in um (0: the driver at the tap alone)
+set eco_port_rehang_span 0
 
 # Gates that take a pad buffer towards their planned arrival where their
 # enable misses setup: instance and planned arrival at SS in ps, pairs in a
@@ -189,6 +192,9 @@ set eco_slew_strong_buffer ""
 set eco_clock_slew 0
 # Pad buffers taken off clock roots: pairs of a pad name prefix and a count
 set eco_clock_unpad {}
+# Passes of the router that route again the signal nets named by the
+# violations it left (0 for none; flow/top/route_mend.tcl)
+set eco_route_mend_passes 2
 # The hold mend puts delay buffers after the drivers of output ports (1)
 # or not (0), and at lanes' input pins (1) or not (0)
 set eco_mend_outputs 0

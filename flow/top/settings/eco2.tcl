@@ -41,6 +41,11 @@ set eco_port_mend 1
 set eco_port_guard 8
 set eco_port_passes 2
 set eco_port_rehang 1
+# A register hung far from its tap gets drivers at most 50 um apart: one
+# driver before 138 um of wire gave re_ready[7] 183.8 ps of slew at TT on
+# top run 35; the wire's slew grows with the square of its length, so a
+# third of it should give about a ninth of that.
+set eco_port_rehang_span 50
 # Delay buffers of the first round stay: on top run 33b the timer stopped
 # with signal 11 (sta::SearchThru::searchThru) soon after they were taken
 # off endpoints short of setup, for a cause not known.
