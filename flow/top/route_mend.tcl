@@ -6,6 +6,9 @@
 # violation names lose their wires and are routed again from their global
 # routes, in a pass of the router of their own, as often as the passes
 # allow. Power nets and nets with no global route are left to the report.
+# The router keeps the other nets' wires: on lane run 18's routed database
+# two nets named in a written report were routed again, with no violation
+# left, and a report with a line of an unknown kind stopped the parser.
 
 # Nets named by the violations of a router report, by name, with the
 # number of violations that name each; a line that the parser does not

@@ -193,8 +193,10 @@ set eco_clock_slew 0
 # Pad buffers taken off clock roots: pairs of a pad name prefix and a count
 set eco_clock_unpad {}
 # Passes of the router that route again the signal nets named by the
-# violations it left (0 for none; flow/top/route_mend.tcl)
-set eco_route_mend_passes 2
+# violations it left (0 for none; flow/top/route_mend.tcl). A pass reruns
+# the router's first two full iterations: on lane run 18's routed
+# database, two nets routed again took 20 minutes at 2 threads.
+set eco_route_mend_passes 1
 # The hold mend puts delay buffers after the drivers of output ports (1)
 # or not (0), and at lanes' input pins (1) or not (0)
 set eco_mend_outputs 0
