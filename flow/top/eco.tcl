@@ -2357,13 +2357,80 @@ if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco
 strip_strobe_buffers $states_before
 hold_strobe_nets 1
 
+# A pad buffer at the clock pin of the register that launches an output
+# short of hold
+# Where the port's setup slack cannot keep a delay buffer after its driver
+# but keeps a clock pad's delay, the register that launches the port's
+# worst hold path takes one pad at its clock pin (eco_port_pad_delay at
+# SS), so that it launches later. It must be a register whose launched
+# paths keep that setup slack and its margin, whose inputs keep the pad's
+# delay of hold slack over the hold margin, and whose clock arrival stays
+# within the port register limit of the mean, eco_port_guard inside. On
+# top run 35 axi_phase missed output hold in shift mode at FF by 6.5 ps at
+# sign-off with 34 ps of func setup at SS; its register (phase_copy) has
+# no other load than its own input.
+proc launch_setup_slack {clock_pin} {
+    set worst 1e9
+    foreach scene [get_scenes] {
+        foreach path_end [find_timing_paths -from [sta::find_pin $clock_pin] -path_delay max -scenes $scene -group_path_count 1 -endpoint_path_count 1] {
+            set worst [expr {min($worst, [$path_end slack] * 1e12)}]
+        }
+    }
+    return $worst
+}
+
+proc pad_output_launch {name pin setup round} {
+    global eco_setup_margin eco_hold_margin eco_port_pad_delay eco_port_clock eco_port_guard
+    set worst ""
+    foreach scene [get_scenes] {
+        foreach path_end [find_timing_paths -to $pin -path_delay min -scenes $scene -group_path_count 1 -endpoint_path_count 1] {
+            if {$worst eq "" || [$path_end slack] < [$worst slack]} {
+                set worst $path_end
+            }
+        }
+    }
+    if {$worst eq ""} {
+        return 0
+    }
+    # The startpoint is the register's output pin
+    set iterm [sta::sta_to_db_pin [get_property $worst startpoint]]
+    if {$iterm eq "" || $iterm eq "NULL" || ![register_cell [$iterm getInst]]} {
+        puts "eco: hold mend round $round: the output $name starts at no register, left"
+        return 0
+    }
+    set inst [$iterm getInst]
+    set clock_pin [$inst findITerm CLK]
+    set start [iterm_name $clock_pin]
+    set launched [launch_setup_slack $start]
+    set held [worst_slack [list $clock_pin] hold]
+    set times [slow_arrivals $start]
+    set clock [lindex [dict keys $times] 0]
+    set offset 0.0
+    if {[dict exists $times $eco_port_clock]} {
+        set clock $eco_port_clock
+        set period [get_property [get_clocks $clock] period]
+        lassign [clock_mean $clock] mean count
+        set offset [expr {[dict get $times $clock] + $eco_port_pad_delay - $mean - (0.05 * $period - $eco_port_guard)}]
+    }
+    set line [format "eco: hold mend round %d: output %s, hold slack %.1f ps, setup slack %.1f ps; launch %s: launched setup %.1f ps, input hold %.1f ps, %.1f ps inside the port limit after a pad" \
+        $round $name [expr {[$worst slack] * 1e12}] $setup $start $launched $held [expr {-$offset}]]
+    if {$setup < $eco_setup_margin + $eco_port_pad_delay || $launched < $eco_setup_margin + $eco_port_pad_delay
+        || $held < $eco_hold_margin + $eco_port_pad_delay || $offset > 0} {
+        puts "$line: left"
+        return 0
+    }
+    pad_pin $clock_pin 1 eco_clk_launch_[string map {/ _ \\ {} [ {} ] {} $ _ . _} [$inst getName]] {*}[location_of $inst]
+    puts "$line: one pad at its clock pin"
+    return 1
+}
+
 # A delay buffer between an output port and its driver
 # The hold mend's buffer goes after the driver, which then drives the
 # buffer alone, where the port is the net's only load and the port's setup
 # slack keeps the buffer's cost. On top run 34 the axi_phase output missed
 # hold in shift mode at FF by 6.0 ps at sign-off.
 proc buffer_output_port {name pin round} {
-    global block eco_mend_buffer eco_setup_margin eco_mend_setup_cost
+    global block eco_mend_buffer eco_setup_margin eco_mend_setup_cost eco_mend_output_launch
     set bterm [$block findBTerm $name]
     if {$bterm eq "NULL" || [$bterm getIoType] ne "OUTPUT"} {
         return 0
@@ -2373,6 +2440,9 @@ proc buffer_output_port {name pin round} {
     set setup [get_property $pin slack_max]
     if {$driver eq "NULL" || [llength [loads_of $net]] || ![string is double -strict $setup]
         || $setup < $eco_setup_margin + $eco_mend_setup_cost} {
+        if {$eco_mend_output_launch && [string is double -strict $setup] && [pad_output_launch $name $pin $setup $round]} {
+            return 1
+        }
         if {$round == 1} {
             puts "eco: hold mend leaves the output $name, setup slack $setup ps, hold slack [get_property $pin slack_min] ps"
         }

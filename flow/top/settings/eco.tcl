@@ -200,6 +200,10 @@ set eco_route_mend_passes 1
 # The hold mend puts delay buffers after the drivers of output ports (1)
 # or not (0), and at lanes' input pins (1) or not (0)
 set eco_mend_outputs 0
+# An output whose setup slack cannot keep that buffer takes a clock pad at
+# its launch register instead, where the register's slacks and clock
+# arrival allow (1), or not (0)
+set eco_mend_output_launch 0
 set eco_mend_block_pins 0
 # The hold mend leaves endpoints that the unmend cleared in the same round
 # while their hold keeps eco_hold_margin (1) or not (0)
