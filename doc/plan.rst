@@ -890,7 +890,10 @@ therefore closes them in these steps:
    cells and wires held, puts a delay buffer at every hold endpoint still
    within 25 ps in any scene where its setup slack allows, and routes
    every signal net again with the same layer assignment as global
-   routing.
+   routing. Where the router ends its iterations with violations left,
+   the nets that they name lose their wires and are routed again in one
+   more pass of the router (``flow/top/route_mend.tcl``); every round
+   does this.
 #. The second ECO round (``eco2``, ``flow/top/settings/eco2.tcl``) starts
    from the first round's routed and extracted layout. It locks the
    registers and clock cells while it legalizes, and times the nets that
@@ -908,7 +911,8 @@ therefore closes them in these steps:
      limit around the clock's mean: pads come off late leaves and go in
      front of early ones, and a late register whose leaf has no pad to
      give up hangs higher up its own chain of clock buffers, with a
-     driver at the tap where it lies far from it. The mend runs twice,
+     driver at the tap where it lies more than 30 um from it and further
+     drivers at most 50 um apart on the line to it. The mend runs twice,
      the second time on the wires estimated after the first.
    - Useful skew: a register that misses setup takes pad buffers at its
      own clock pin, as many as its hold slack at FF (down to 5 ps) and the
@@ -934,7 +938,10 @@ therefore closes them in these steps:
      buffer or inverter at its largest size gets a BUFx16f beside it),
      hold repair with a 10 ps margin, and delay buffers at the endpoints
      still within 15 ps, also after the driver of an output port that is
-     its net's only load and at a lane's input pin.
+     its net's only load and at a lane's input pin. An output whose setup
+     slack cannot keep that buffer takes one clock pad at the register
+     that launches it instead, where that register's launched setup, input
+     hold and clock arrival within the port register limit allow.
 
    The first round's delay buffers stay where they are: on top run 33b,
    taking them off endpoints short of setup was followed by a crash in
