@@ -12,7 +12,7 @@
 
 # Nets named by the violations of a router report, by name, with the
 # number of violations that name each; a line that the parser does not
-# know stops the stage
+# know is an error
 proc route_report_nets {file} {
     set nets [dict create]
     set count 0
@@ -58,7 +58,16 @@ proc mend_route_markers {file passes end_iteration label} {
         if {![file exists $file]} {
             return 0
         }
-        lassign [route_report_nets $file] count nets
+        # A report that the parser cannot read leaves the violations to
+        # sign-off, counted as the stage counts them
+        if {[catch {route_report_nets $file} parsed]} {
+            puts "$label: route mend pass $pass: $parsed; no net routed again"
+            set channel [open $file]
+            set count [regexp -all -line {^\s*violation type:} [read $channel]]
+            close $channel
+            return $count
+        }
+        lassign $parsed count nets
         if {$count == 0} {
             return 0
         }
