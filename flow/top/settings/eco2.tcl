@@ -14,13 +14,15 @@ set eco_slew_strong_buffer BUFx16f_ASAP7_75t_SL
 # balanced.
 set eco_clock_slew 1
 # Pads come off the roots of trees that came out later than the clock plan
-# (top run 34 routed, make check-insertion and the clock plan check, with
-# BUFx2 pads of 18 to 19 ps at SS): three of the divider's five, for
-# axi_clk's mean of 775.4 ps against 714 +- 30; two of the 28 ahead of
-# lanes 4 and 6, for smp_clk4 at 637.1 ps and smp_clk6 at 629.8 ps
-# against 595 +- 30, whose delay-line ends came at 596.8 and 584.7 ps
-# against the plan's 515 to 565 ps.
-set eco_clock_unpad {clk_pad_divider_ 3 clk_pad_smp4_lane_ 2 clk_pad_smp6_lane_ 2}
+# (top run 36 routed, before the ECO: make check-insertion and the clock
+# plan check on the first round's extraction, with BUFx2 pads of 18 to 19
+# ps at SS): two of the divider's five, for axi_clk's mean of 762.0 ps
+# against 714 +- 30, which leaves the AXI port registers (658.5 to 728.8
+# ps, mean 696.0 ps) about 37 ps earlier, below their plan of 684 to 744
+# ps; one of the 28 ahead of lane 4, whose delay-line end came at 574.9
+# ps against 515 to 565 ps (smp_clk4's mean 621.2 ps). Lane 6's end
+# (557.8 ps) and smp_clk6 (605.0 ps) lie inside.
+set eco_clock_unpad {clk_pad_divider_ 2 clk_pad_smp4_lane_ 1}
 # The registers and clock cells stay in place, so that their clock nets
 # keep their wires, and nets that the repair changes take placement
 # estimates.
