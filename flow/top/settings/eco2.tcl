@@ -16,7 +16,7 @@ set eco_clock_slew 1
 # Pads come off the roots of trees that came out later than the clock plan
 # (top run 36 routed, before the ECO: make check-insertion and the clock
 # plan check on the first round's extraction, with BUFx2 pads of 18 to 19
-# ps at SS): two of the divider's five, for axi_clk's mean of 762.0 ps
+# ps at SS): two of the divider's six, for axi_clk's mean of 762.0 ps
 # against 714 +- 30, which leaves the AXI port registers (658.5 to 728.8
 # ps, mean 696.0 ps) about 37 ps earlier, below their plan of 684 to 744
 # ps; one of the 28 ahead of lane 4, whose delay-line end came at 574.9
