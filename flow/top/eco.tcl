@@ -1551,6 +1551,88 @@ if {$eco_unpad_launch && [unpad_launch]} {
     sta::worst_slack_cmd max
 }
 
+# Launch registers that start many paths short of setup, hung earlier
+# A register that launches at least eco_launch_rehang_endpoints endpoints
+# short of setup, and is no port register, hangs higher up its own chain
+# of clock buffers (rehang_register) by what its worst path lacks to the
+# setup margin, or less: its own inputs keep the setup margin, and the
+# paths that it launches lose at most eco_launch_rehang_hold_debt of hold
+# below zero, which the round's hold repair and mend, later in the round,
+# take back on paths whose setup the move has eased. The move must gain
+# at least 10 ps. On top run 36 the core logic's reset flop
+# (core_logic_rst_n), clocked at 637.0 ps at SS where core_clk's mean over
+# its sinks was 573.3 ps before the ECO (make check-insertion), launched
+# the worst paths after the first ECO round: -80.9 ps at SS into carrier
+# 7's power-word receivers.
+proc rehang_launch {} {
+    global eco_setup_margin eco_hold_margin eco_dir eco_port_pad_delay eco_launch_rehang_endpoints eco_launch_rehang_count \
+        eco_launch_rehang_hold_debt
+    set ports [dict create]
+    foreach inst [port_registers] {
+        dict set ports [$inst getName] 1
+    }
+    set report [open $eco_dir/rehang_launch.rpt w]
+    set starts [dict create]
+    set counts [dict create]
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max $eco_setup_margin] {
+        # The startpoint is the register's output pin
+        set iterm [sta::sta_to_db_pin [get_property $path_end startpoint]]
+        if {$iterm eq "" || $iterm eq "NULL"} continue
+        set iterm [[$iterm getInst] findITerm CLK]
+        if {$iterm eq "NULL"} continue
+        set start [iterm_name $iterm]
+        set slack [expr {[$path_end slack] * 1e12}]
+        dict incr counts $start
+        if {![dict exists $starts $start] || $slack < [dict get $starts $start]} {
+            dict set starts $start $slack
+        }
+    }
+    set hung 0
+    foreach entry [lsort -real -index 1 [lmap {start slack} $starts {list $start $slack}]] {
+        if {$hung >= $eco_launch_rehang_count} break
+        lassign $entry start slack
+        if {[dict get $counts $start] < $eco_launch_rehang_endpoints} continue
+        set iterm [sta::sta_to_db_pin [sta::find_pin $start]]
+        set inst [$iterm getInst]
+        if {![register_cell $inst] || [dict exists $ports [$inst getName]]} continue
+        set clock [lindex [dict keys [slow_arrivals $start]] 0]
+        set now [arrival $start $clock]
+        set need [expr {$eco_setup_margin - $slack}]
+        set setup_in [worst_slack [list $iterm] setup]
+        set hold_out [launch_hold_slack $start]
+        set line [format "eco: launch %s: %d endpoints short of setup, worst %.1f ps, clock at %.1f ps; input setup %.1f ps, launched hold %.1f ps" \
+            $start [dict get $counts $start] $slack $now $setup_in $hold_out]
+        set gain [expr {min($need, $setup_in - $eco_setup_margin, $hold_out + $eco_launch_rehang_hold_debt)}]
+        if {$gain < 10} {
+            puts "$line: left"
+            puts $report "$line: left"
+            continue
+        }
+        set line [format "%s: hung earlier by %.1f ps" $line $gain]
+        puts $line
+        puts $report $line
+        if {[rehang_register $clock $inst $gain [expr {$now - $gain}] [expr {$now - $gain - $eco_port_pad_delay}] $report]} {
+            incr hung
+        }
+    }
+    close $report
+    puts "eco: launch rehang: $hung registers hung earlier"
+    return $hung
+}
+# The step is new to the flow: an error in it is reported, and the round
+# goes on from what the step changed before the error.
+if {$eco_launch_rehang_count} {
+    if {[catch {rehang_launch} hung]} {
+        puts "eco: launch rehang stopped with an error: $hung"
+        set hung 1
+    }
+    if {$hung} {
+        estimate_parasitics -placement
+        read_routed_current $eco_dir/before.spef
+        sta::worst_slack_cmd max
+    }
+}
+
 # Reset removal into the lanes in shift mode
 # In shift mode scan_clk clocks both roots of every lane, and core_rst_n
 # clears the first stage of the lane's power-meter reset synchronizer

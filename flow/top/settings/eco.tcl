@@ -171,6 +171,13 @@ set eco_final_groute 0
 # Registers that launch paths short of setup and are the only sink of a
 # leaf with pad buffers in front shed pads (1) or not (0)
 set eco_unpad_launch 0
+# Registers that launch at least so many endpoints short of setup hang
+# earlier on their clock tree, at most so many registers (0 for none)
+set eco_launch_rehang_endpoints 5
+set eco_launch_rehang_count 0
+# Hold slack below zero, in ps, that such a move may leave on the paths
+# that the register launches
+set eco_launch_rehang_hold_debt 40
 # How much later than the late rise of the clock at a lane's smp_clk pin
 # the early rise of the reset must reach its core_rst_n pin in shift mode,
 # by corner, in ps (empty for no padding); the margin on top, in ps, and
