@@ -60,6 +60,11 @@ set eco_unmend 0
 set eco_skew 1
 set eco_skew_hold_margin 5
 set eco_unpad_launch 1
+# Up to two registers that launch five or more endpoints short of setup
+# hang earlier on their clock tree (rehang_launch in eco.tcl): on top run
+# 36 the core logic's reset flop launched the worst paths after the first
+# round (-80.9 ps at SS), clocked at 637.0 ps at SS.
+set eco_launch_rehang_count 2
 set eco_path_rounds 3
 set eco_path_wire_slew 90
 # Half-way buffers that legalization moved off their line go.
