@@ -462,3 +462,15 @@ extracted ones. Area is the synthesized cell area.
      - 1 M2 spacing, 1 M1 VDD-VSS short (sign-off routing)
      - as run 34
      - top_run35.rst, top35_routed.png
+   * - top run 36
+     - top from synthesis on the RTL of 08637e2 and lane run 18's
+       views (12 threads)
+     - first ECO round
+     - -80.9 after the first round (flow, SS); -47.2 routed before
+       the ECO; -40.3 global route after repair
+     - -638 global route (flow)
+     - func -12.4, shift -47.7 after the first round (flow, FF)
+     - 2,035 in the first pass, congestion allowed
+     - 0 router violations in routing and in the first round
+     - 63,547 (synthesis report)
+     - top_run36.rst

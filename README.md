@@ -17,7 +17,13 @@ RTL: top run 34 from synthesis through the first ECO round
 ([runs/top_run34.rst](runs/top_run34.rst)), placed and repaired against
 lane run 17's views, then the second and third ECO rounds, fill, the final
 stage and the GDS timed with lane run 18's views, by `make top` at 47b935d
-([runs/top_run35.rst](runs/top_run35.rst)).
+([runs/top_run35.rst](runs/top_run35.rst)). Since then the top RTL keeps
+the core logic's reset flop apart from lane 7's (08637e2). Top run 36
+lays the top out anew on that RTL, placed, repaired and timed against
+lane run 18's views; it is routed through the first of its three ECO
+rounds ([runs/top_run36.rst](runs/top_run36.rst)) and neither signed off
+nor checked. The figures below are top run 35's unless a row says
+otherwise.
 
 At sign-off on top run 35, func hold passes at every corner, shift hold
 passes at every corner but for the axi_phase output (-6.5 ps at FF), the
@@ -60,7 +66,7 @@ run 34 were taken on earlier RTL and layouts; the run records in
 | Lane static IR drop | 1% | passes | sign-off ir, `build/signoff/lane18` |
 | core_clk flops behind the nine gates | 95% | 96.34% (32,980 of 34,233, synthesized netlists of top run 34 and lane run 18) | `make check-gated-share` |
 | SLVT share | 35% of cells | 24.15% (lane), 17.99% (top), 22.86% (block), without fill, taps and decap | lane run 18, top run 35, `make check-slvt` |
-| No control output unknown after reset | none | none | `make check-four-state` at 47b935d (RTL of ba63143) |
+| No control output unknown after reset | none | none | `make check-four-state` at 08637e2 |
 | Insertion 595 ps, axi_clk 714 ps, skew | see doc/plan.rst | every mean passes: core_clk 588.3 ps, the top's own data registers 594.6 ps, axi_clk 737.6 ps, smp_clk0 to 7 572.8 to 617.1 ps; core_clk skew 127.7 ps and axi_clk skew 125.2 ps (miss, 100) | top run 35, `make check-insertion` |
 | Routed arrival within 25 ps of the clock plan | 25 ps | 166 misses: 86 AXI port registers, 39 smp_clk5 sample registers (up to 627.8 ps against 565 to 625), 37 DFE port registers, re_ready, store pins 6 and 7 and table pin 1 | top run 35, `make top`'s last step (`flow/top/check_clock_plan.tcl`) |
 | Idle power at most 15% of full load | 15% | 14.28% (standard cells 24.672 of 172.736 mW, typical corner, SRAMs left out, zero-delay activity) | top run 35, `make check-idle-power` |
@@ -117,8 +123,10 @@ pass in the lane's whole sign-off run. At the top, synthesis and the early
 sign-off of its constraints run in `make ci`, and crossings passes on top
 run 35 (`build/signoff/top35-crossings`); the top's own gate-level
 simulation and equivalence have not run on it, since no whole top sign-off
-run has been made. The four-state check passes on it (`make
-check-four-state` at 47b935d).
+run has been made. The RTL of 08637e2 differs from it only by the keep
+attribute on the core logic's reset flop; the four-state check passes on
+it (`make check-four-state` at 08637e2), and `make ci` runs the bench,
+coverage and mutants on it.
 
 ## Building and testing
 
@@ -147,12 +155,15 @@ the first round's settings, and are not part of the build.
 
 ## Known weaknesses
 
-- Top run 35 was placed, routed and repaired in its first ECO round (top run 34) against lane run 17's timing views, and in its second and third rounds and at sign-off with lane run 18's. The tree stage's change for long leaf stars came after it and has run on top run 34's detailed placement only (`build/cts36`, 26 stub buffers on three leaves).
+- Top run 35 was placed, routed and repaired in its first ECO round (top run 34) against lane run 17's timing views, and in its second and third rounds and at sign-off with lane run 18's, on the RTL of ba63143. The tree stage's change for long leaf stars and the core logic's own reset flop came after it; top run 36 has both.
+- The tree stage repairs hold with both corners in one mode, where OpenSTA gives the generated axi_clk the slow corner's latency at the fast corner too. On top run 36 it put delay buffers on core_clk to axi_clk paths for a hold miss that the ECO's scenes, one a corner, do not show (u_regs/tbl_req, -127.4 ps in the stage's own figures); they cost setup on those paths.
+- The core logic's reset comes from one flop for the whole die. On top run 36 its buffer chain to carrier 7's power-word receivers gave the worst setup paths after the first ECO round (-80.9 ps at SS). From the second round on, the ECO hangs such a launch register earlier on its clock tree (`rehang_launch`), within 40 ps of hold debt on the paths that it launches; this has run in a trial on the first round's database only (held[21] to +6.5 ps).
+- Three ECO steps have not yet run through a routed round: drivers at most 50 um apart on the way to a far hung port register, the clock pad at the register that launches an output short of hold (meant for axi_phase), and the launch rehang. The route mend ran in a trial on lane run 18's routed database; the first round of top run 36 left no violation for it.
 - On top run 33b the second ECO round of the former eight stopped with a segmentation fault in OpenSTA (`sta::SearchThru::searchThru`) soon after it took delay buffers off endpoints short of setup; the cause is not known, and the second round now leaves them in place.
 - The first ECO round's hold mend puts a delay buffer at about a thousand endpoints in each of its six rounds (6,856 on top run 34), because thousands of scan hops lie within its 25 ps margin, and the count under the margin does not fall much after the second round. The buffers cost area and wire; setup keeps its margin, since the mend leaves endpoints short of setup alone.
 - The second ECO round pads each lane's core_rst_n pin for the shift-mode removal check into the lanes' power-meter synchronizers, which the lane's functional views do not carry, from figures of top run 34's flat timing (73 ps at SS, 57 ps at FF); with one buffer's delay per corner it overshoots at SS (up to 83 ps over on top run 35).
 - The lane's Liberty views carry scalar setup and hold constraints on its inputs, taken at the 30 ps input transition of the lane's view constraints, while the lane pins at the top see far more (up to 528 ps on top run 28). Sign-off, timing the lanes by their views, can read paths into the lanes better than flat timing does.
-- The second ECO round's port mend hangs a late port register on a higher clock net with a driver at the tap; on top run 35 re_ready[7] came out 96.6 ps after the mean with 183.8 ps of clock slew at TT at sign-off, where the estimate had read it inside.
+- The second ECO round's port mend hangs a late port register on a higher clock net with a driver at the tap; on top run 35 re_ready[7] came out 96.6 ps after the mean with 183.8 ps of clock slew at TT at sign-off, where the estimate had read it inside. Drivers now stand at most 50 um apart on the way to it.
 - The select stage sends each lane's 68 request wires along the channel under the lanes, and global routing then overflows in that channel in its first pass (2,641 on top run 34); detailed routing still finishes with 0 violations.
 - The ECO times the nets that a round changes on placement estimates, and long nets across the lane row can come back on M2 to M5, which read about 110 ps better on the estimate than routed (top runs 29 and 30).
 - The power_reset test catches a first power window that starts early, not one that starts late, since the sample after the first window has the window's level. The brief stale word that a meter's own reset would bring back to 0 is not checked on its own.
