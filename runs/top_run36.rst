@@ -12,8 +12,12 @@ TOP_THREADS=12`` then ran from a clone at 716af62 (04:07 UTC on), with
 the later commits' ECO changes pulled into the clone before the stage
 that reads them: the launch pad for outputs short of hold (9f45f1f) and
 the route mend's handling of an unreadable report (8e7529c) before the
-first ECO round, and the second round's root pads (4b46d1d) before the
-second round.
+first ECO round, and the second round's root pads (4b46d1d, 4b88c5a) and
+the launch rehang (a50a6d3, adac4d8) before the second round. The second
+round first started at 06:59 without the launch rehang; it was stopped
+at 07:14 and started again with ``make top TOP_BUILD=build/top36
+TOP_THREADS=12 -o build/top36/eco.odb``, so that the first round's
+database stands although eco.tcl changed after it.
 
 Flow
 ----
