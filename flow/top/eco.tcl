@@ -2451,6 +2451,28 @@ hold_strobe_nets 1
 # top run 35 axi_phase missed output hold in shift mode at FF by 6.5 ps at
 # sign-off with 34 ps of func setup at SS; its register (phase_copy) has
 # no other load than its own input.
+# The worst hold path end at a pin over every scene, or "" for none
+# A path end lives only until the timer's next search (a path end kept
+# from an earlier scene's search stopped a trial with signal 11), so the
+# worst scene is found first and searched again.
+proc worst_hold_path_end {pin} {
+    set worst_scene ""
+    set worst_slack 0
+    foreach scene [get_scenes] {
+        foreach path_end [find_timing_paths -to $pin -path_delay min -scenes $scene -group_path_count 1 -endpoint_path_count 1] {
+            set slack [$path_end slack]
+            if {$worst_scene eq "" || $slack < $worst_slack} {
+                set worst_scene $scene
+                set worst_slack $slack
+            }
+        }
+    }
+    if {$worst_scene eq ""} {
+        return ""
+    }
+    return [lindex [find_timing_paths -to $pin -path_delay min -scenes $worst_scene -group_path_count 1 -endpoint_path_count 1] 0]
+}
+
 proc launch_setup_slack {clock_pin} {
     set worst 1e9
     foreach scene [get_scenes] {
@@ -2463,17 +2485,12 @@ proc launch_setup_slack {clock_pin} {
 
 proc pad_output_launch {name pin setup round} {
     global eco_setup_margin eco_hold_margin eco_port_pad_delay eco_port_clock eco_port_guard
-    set worst ""
-    foreach scene [get_scenes] {
-        foreach path_end [find_timing_paths -to $pin -path_delay min -scenes $scene -group_path_count 1 -endpoint_path_count 1] {
-            if {$worst eq "" || [$path_end slack] < [$worst slack]} {
-                set worst $path_end
-            }
-        }
-    }
+    set worst [worst_hold_path_end $pin]
     if {$worst eq ""} {
         return 0
     }
+    # Read before the searches below end the path
+    set hold [expr {[$worst slack] * 1e12}]
     # The startpoint is the register's output pin
     set iterm [sta::sta_to_db_pin [get_property $worst startpoint]]
     if {$iterm eq "" || $iterm eq "NULL" || ![register_cell [$iterm getInst]]} {
@@ -2495,7 +2512,7 @@ proc pad_output_launch {name pin setup round} {
         set offset [expr {[dict get $times $clock] + $eco_port_pad_delay - $mean - (0.05 * $period - $eco_port_guard)}]
     }
     set line [format "eco: hold mend round %d: output %s, hold slack %.1f ps, setup slack %.1f ps; launch %s: launched setup %.1f ps, input hold %.1f ps, %.1f ps inside the port limit after a pad" \
-        $round $name [expr {[$worst slack] * 1e12}] $setup $start $launched $held [expr {-$offset}]]
+        $round $name $hold $setup $start $launched $held [expr {-$offset}]]
     if {$setup < $eco_setup_margin + $eco_port_pad_delay || $launched < $eco_setup_margin + $eco_port_pad_delay
         || $held < $eco_hold_margin + $eco_port_pad_delay || $offset > 0} {
         puts "$line: left"
@@ -2548,6 +2565,38 @@ proc buffer_output_port {name pin round} {
     return 1
 }
 
+# The input pin nearest an endpoint on its worst hold path whose setup
+# slack keeps a delay buffer, or "" for none
+# An endpoint short of setup can still take its hold delay further up its
+# worst hold path, where the setup-critical paths do not pass: on top run
+# 36, carrier 7's power-word receivers (held[14] and more) missed hold in
+# shift mode at FF by 47.7 ps on the lane's power word and setup by 80.9
+# ps at SS on the core logic's reset, which meet in the gate before the
+# data pin. The walk stops at a lane's pin or a register.
+proc upstream_mend_pin {pin} {
+    global eco_setup_margin eco_mend_setup_cost
+    set worst [worst_hold_path_end $pin]
+    if {$worst eq ""} {
+        return ""
+    }
+    set name [get_full_name $pin]
+    # The path's pins run from the endpoint back to the startpoint
+    foreach step [[$worst path] pins] {
+        if {[get_property $step is_port]} break
+        if {[get_full_name $step] eq $name} continue
+        set iterm [sta::sta_to_db_pin $step]
+        if {$iterm eq "" || $iterm eq "NULL"} break
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock] || [register_cell $inst]} break
+        if {![$iterm isInputSignal]} continue
+        set setup [get_property $step slack_max]
+        if {[string is double -strict $setup] && $setup >= $eco_setup_margin + $eco_mend_setup_cost} {
+            return $step
+        }
+    }
+    return ""
+}
+
 # Mend the hold endpoints that repair leaves
 # Hold repair stops on a few scan hops and port inputs (RSZ-0064): in a
 # trial on top run 15's routed database it left 54 ps on register-file
@@ -2565,6 +2614,7 @@ for {set round 1} {$round <= $eco_mend_rounds} {incr round} {
         }
     }
     set inserted 0
+    set upstream 0
     set ports 0
     set tight 0
     set spared 0
@@ -2586,6 +2636,18 @@ for {set round 1} {$round <= $eco_mend_rounds} {incr round} {
         }
         set setup [get_property $pin slack_max]
         if {![string is double -strict $setup] || $setup < $eco_setup_margin + $eco_mend_setup_cost} {
+            # Further up the worst hold path where its setup allows
+            if {$eco_mend_upstream} {
+                set step [upstream_mend_pin $pin]
+                if {$step ne ""} {
+                    set box [[sta::sta_to_db_pin $step] getBBox]
+                    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+                    insert_buffer -buffer_cell $eco_mend_buffer -load_pins $step -location $location -buffer_name eco_hold_mend
+                    incr inserted
+                    incr upstream
+                    continue
+                }
+            }
             incr tight
             if {$round == 1 && $tight <= 10} {
                 puts "eco: hold mend leaves $name, setup slack $setup ps, hold slack [get_property $pin slack_min] ps"
@@ -2612,7 +2674,7 @@ for {set round 1} {$round <= $eco_mend_rounds} {incr round} {
         incr inserted
     }
     incr mended $inserted
-    puts "eco: hold mend round $round, [dict size $failing] endpoints under the margin, $inserted delay buffers, $ports port and macro pins, $tight endpoints short of setup and $spared cleared by the unmend left"
+    puts "eco: hold mend round $round, [dict size $failing] endpoints under the margin, $inserted delay buffers ($upstream up the path), $ports port and macro pins, $tight endpoints short of setup and $spared cleared by the unmend left"
     if {$inserted == 0} break
     estimate_parasitics -placement
     read_routed_current $eco_dir/before.spef

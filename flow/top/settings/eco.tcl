@@ -207,6 +207,10 @@ set eco_route_mend_passes 1
 # The hold mend puts delay buffers after the drivers of output ports (1)
 # or not (0), and at lanes' input pins (1) or not (0)
 set eco_mend_outputs 0
+# An endpoint whose setup slack cannot keep the buffer takes it at the
+# nearest input pin up its worst hold path whose setup can (1), or is left
+# (0)
+set eco_mend_upstream 0
 # An output whose setup slack cannot keep that buffer takes a clock pad at
 # its launch register instead, where the register's slacks and clock
 # arrival allow (1), or not (0)

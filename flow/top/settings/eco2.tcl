@@ -35,6 +35,8 @@ set eco_hold_margin 10
 set eco_mend_margin 15
 set eco_mend_outputs 1
 set eco_mend_output_launch 1
+# Endpoints short of setup take their delay buffer up their worst hold path
+set eco_mend_upstream 1
 set eco_mend_block_pins 1
 # core_clk's port registers are brought within reach of its mean, 8 ps
 # inside the limit, in two passes that read the arrivals again on the
