@@ -905,8 +905,8 @@ therefore closes them in these steps:
      path of its own from the leaf's net, and a leaf whose sinks lie in
      two far groups then drives a long star.
    - Pad buffers come off the roots of trees that routed later than the
-     clock plan: three of the divider's (axi_clk) and two of those ahead
-     of lanes 4 and 6 (smp_clk4 and smp_clk6).
+     clock plan: two of the divider's (axi_clk) and one of those ahead
+     of lane 4 (smp_clk4).
    - core_clk's port registers are brought to 8 ps inside sign-off's
      limit around the clock's mean: pads come off late leaves and go in
      front of early ones, and a late register whose leaf has no pad to
@@ -919,6 +919,10 @@ therefore closes them in these steps:
      setup slack of the paths that it launches allow, at most three; a
      register that launches a failing path and is the only sink of a leaf
      with pads in front sheds pads. Port registers are left alone.
+   - Up to two registers that launch five or more endpoints short of
+     setup hang earlier on their own chain of clock buffers, by what the
+     worst path lacks, as far as their input setup and 40 ps of hold
+     debt on the paths that they launch allow.
    - Each lane's core_rst_n pin takes delay buffers until the reset
      reaches it 73 ps (SS) and 57 ps (FF), plus a 10 ps margin, after the
      late clock at the lane's smp_clk pin. This is the shift-mode removal
@@ -938,7 +942,9 @@ therefore closes them in these steps:
      buffer or inverter at its largest size gets a BUFx16f beside it),
      hold repair with a 10 ps margin, and delay buffers at the endpoints
      still within 15 ps, also after the driver of an output port that is
-     its net's only load and at a lane's input pin. An output whose setup
+     its net's only load and at a lane's input pin. An endpoint whose
+     setup slack cannot keep the buffer takes it at the nearest input pin
+     up its worst hold path whose setup slack can. An output whose setup
      slack cannot keep that buffer takes one clock pad at the register
      that launches it instead, where that register's launched setup, input
      hold and clock arrival within the port register limit allow.

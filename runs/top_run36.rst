@@ -13,9 +13,13 @@ the later commits' ECO changes pulled into the clone before the stage
 that reads them: the launch pad for outputs short of hold (9f45f1f) and
 the route mend's handling of an unreadable report (8e7529c) before the
 first ECO round, and the second round's root pads (4b46d1d, 4b88c5a) and
-the launch rehang (a50a6d3, adac4d8) before the second round. The second
-round first started at 06:59 without the launch rehang; it was stopped
-at 07:14 and started again with ``make top TOP_BUILD=build/top36
+the launch rehang (a50a6d3, adac4d8), the upstream hold mend and the
+path-end fix (4e6c292) before the second round. The second round first
+started at 06:59 without the launch rehang and was stopped at 07:14; it
+started again and was stopped at 07:25, since a trial showed that a path
+end kept across the timer's searches stopped the session with signal 11,
+which the output launch pad in that round's code would have met. It
+started a third time at 07:25 with ``make top TOP_BUILD=build/top36
 TOP_THREADS=12 -o build/top36/eco.odb``, so that the first round's
 database stands although eco.tcl changed after it.
 

@@ -158,7 +158,7 @@ the first round's settings, and are not part of the build.
 - Top run 35 was placed, routed and repaired in its first ECO round (top run 34) against lane run 17's timing views, and in its second and third rounds and at sign-off with lane run 18's, on the RTL of ba63143. The tree stage's change for long leaf stars and the core logic's own reset flop came after it; top run 36 has both.
 - The tree stage repairs hold with both corners in one mode, where OpenSTA gives the generated axi_clk the slow corner's latency at the fast corner too. On top run 36 it put delay buffers on core_clk to axi_clk paths for a hold miss that the ECO's scenes, one a corner, do not show (u_regs/tbl_req, -127.4 ps in the stage's own figures); they cost setup on those paths.
 - The core logic's reset comes from one flop for the whole die. On top run 36 its buffer chain to carrier 7's power-word receivers gave the worst setup paths after the first ECO round (-80.9 ps at SS). From the second round on, the ECO hangs such a launch register earlier on its clock tree (`rehang_launch`), within 40 ps of hold debt on the paths that it launches; this has run in a trial on the first round's database only (held[21] to +6.5 ps).
-- Three ECO steps have not yet run through a routed round: drivers at most 50 um apart on the way to a far hung port register, the clock pad at the register that launches an output short of hold (meant for axi_phase), and the launch rehang. The route mend ran in a trial on lane run 18's routed database; the first round of top run 36 left no violation for it.
+- Four ECO steps have not yet run through a routed round: drivers at most 50 um apart on the way to a far hung port register, the clock pad at the register that launches an output short of hold (meant for axi_phase), the launch rehang, and the hold buffer put up the worst hold path of an endpoint short of setup. The last three ran in trials on top run 36's first-round database (axi_phase took one pad; carrier 7's held[14] and held[21] found gate inputs with over 450 ps of setup slack). The route mend ran in a trial on lane run 18's routed database; the first round of top run 36 left no violation for it.
 - On top run 33b the second ECO round of the former eight stopped with a segmentation fault in OpenSTA (`sta::SearchThru::searchThru`) soon after it took delay buffers off endpoints short of setup; the cause is not known, and the second round now leaves them in place.
 - The first ECO round's hold mend puts a delay buffer at about a thousand endpoints in each of its six rounds (6,856 on top run 34), because thousands of scan hops lie within its 25 ps margin, and the count under the margin does not fall much after the second round. The buffers cost area and wire; setup keeps its margin, since the mend leaves endpoints short of setup alone.
 - The second ECO round pads each lane's core_rst_n pin for the shift-mode removal check into the lanes' power-meter synchronizers, which the lane's functional views do not carry, from figures of top run 34's flat timing (73 ps at SS, 57 ps at FF); with one buffer's delay per corner it overshoots at SS (up to 83 ps over on top run 35).
