@@ -1471,14 +1471,40 @@ if {$eco_skew} {
 # leaf first, until the path keeps the margin; the gain stays within the
 # setup slack at the register's own inputs and the hold slack of the
 # paths that it launches, each less its margin.
-proc launch_hold_slack {clock_pin} {
+# Worst slack in ps over every scene of the paths that a register launches,
+# min (hold) or max (setup)
+proc launch_slack {clock_pin delay} {
     set worst 1e9
     foreach scene [get_scenes] {
-        foreach path_end [find_timing_paths -from [sta::find_pin $clock_pin] -path_delay min -scenes $scene -group_path_count 1 -endpoint_path_count 1] {
+        foreach path_end [find_timing_paths -from [sta::find_pin $clock_pin] -path_delay $delay -scenes $scene -group_path_count 1 -endpoint_path_count 1] {
             set worst [expr {min($worst, [$path_end slack] * 1e12)}]
         }
     }
     return $worst
+}
+
+# Launch registers of the endpoints short of setup margin, among the worst
+# so many: clock pin name to its worst endpoint slack in ps and the number
+# of those endpoints that it launches
+proc short_launches {limit} {
+    global eco_setup_margin
+    set found [dict create]
+    foreach path_end [find_timing_paths -path_delay max -group_path_count $limit -endpoint_path_count 1 -slack_max $eco_setup_margin] {
+        # The startpoint is the register's output pin
+        set iterm [sta::sta_to_db_pin [get_property $path_end startpoint]]
+        if {$iterm eq "" || $iterm eq "NULL"} continue
+        set iterm [[$iterm getInst] findITerm CLK]
+        if {$iterm eq "NULL"} continue
+        set start [iterm_name $iterm]
+        set slack [expr {[$path_end slack] * 1e12}]
+        if {[dict exists $found $start]} {
+            lassign [dict get $found $start] worst count
+            dict set found $start [list [expr {min($worst, $slack)}] [incr count]]
+        } else {
+            dict set found $start [list $slack 1]
+        }
+    }
+    return $found
 }
 
 proc unpad_launch {} {
@@ -1490,19 +1516,7 @@ proc unpad_launch {} {
     set report [open $eco_dir/unpad_launch.rpt w]
     # Worst endpoint slack of each launch register, before any change
     # (the database's names, whose brackets are escaped, find the pins)
-    set starts [dict create]
-    foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $eco_setup_margin] {
-        # The startpoint is the register's output pin
-        set iterm [sta::sta_to_db_pin [get_property $path_end startpoint]]
-        if {$iterm eq "" || $iterm eq "NULL"} continue
-        set iterm [[$iterm getInst] findITerm CLK]
-        if {$iterm eq "NULL"} continue
-        set start [iterm_name $iterm]
-        set slack [expr {[$path_end slack] * 1e12}]
-        if {![dict exists $starts $start] || $slack < [dict get $starts $start]} {
-            dict set starts $start $slack
-        }
-    }
+    set starts [dict map {start entry} [short_launches 2000] {lindex $entry 0}]
     set removed 0
     set registers 0
     dict for {start slack} $starts {
@@ -1517,7 +1531,7 @@ proc unpad_launch {} {
         }
         set clock [lindex [dict keys [slow_arrivals $start]] 0]
         set setup_in [worst_slack [list $iterm] setup]
-        set hold_out [launch_hold_slack $start]
+        set hold_out [launch_slack $start min]
         set need [expr {$eco_setup_margin - $slack}]
         set room [expr {min($setup_in - $eco_setup_margin, $hold_out - $eco_hold_margin)}]
         set gain 0.0
@@ -1574,18 +1588,9 @@ proc rehang_launch {} {
     set report [open $eco_dir/rehang_launch.rpt w]
     set starts [dict create]
     set counts [dict create]
-    foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max $eco_setup_margin] {
-        # The startpoint is the register's output pin
-        set iterm [sta::sta_to_db_pin [get_property $path_end startpoint]]
-        if {$iterm eq "" || $iterm eq "NULL"} continue
-        set iterm [[$iterm getInst] findITerm CLK]
-        if {$iterm eq "NULL"} continue
-        set start [iterm_name $iterm]
-        set slack [expr {[$path_end slack] * 1e12}]
-        dict incr counts $start
-        if {![dict exists $starts $start] || $slack < [dict get $starts $start]} {
-            dict set starts $start $slack
-        }
+    dict for {start entry} [short_launches 5000] {
+        dict set starts $start [lindex $entry 0]
+        dict set counts $start [lindex $entry 1]
     }
     set hung 0
     foreach entry [lsort -real -index 1 [lmap {start slack} $starts {list $start $slack}]] {
@@ -1599,7 +1604,7 @@ proc rehang_launch {} {
         set now [arrival $start $clock]
         set need [expr {$eco_setup_margin - $slack}]
         set setup_in [worst_slack [list $iterm] setup]
-        set hold_out [launch_hold_slack $start]
+        set hold_out [launch_slack $start min]
         set line [format "eco: launch %s: %d endpoints short of setup, worst %.1f ps, clock at %.1f ps; input setup %.1f ps, launched hold %.1f ps" \
             $start [dict get $counts $start] $slack $now $setup_in $hold_out]
         set gain [expr {min($need, $setup_in - $eco_setup_margin, $hold_out + $eco_launch_rehang_hold_debt)}]
@@ -2473,16 +2478,6 @@ proc worst_hold_path_end {pin} {
     return [lindex [find_timing_paths -to $pin -path_delay min -scenes $worst_scene -group_path_count 1 -endpoint_path_count 1] 0]
 }
 
-proc launch_setup_slack {clock_pin} {
-    set worst 1e9
-    foreach scene [get_scenes] {
-        foreach path_end [find_timing_paths -from [sta::find_pin $clock_pin] -path_delay max -scenes $scene -group_path_count 1 -endpoint_path_count 1] {
-            set worst [expr {min($worst, [$path_end slack] * 1e12)}]
-        }
-    }
-    return $worst
-}
-
 proc pad_output_launch {name pin setup round} {
     global eco_setup_margin eco_hold_margin eco_port_pad_delay eco_port_clock eco_port_guard
     set worst [worst_hold_path_end $pin]
@@ -2500,7 +2495,7 @@ proc pad_output_launch {name pin setup round} {
     set inst [$iterm getInst]
     set clock_pin [$inst findITerm CLK]
     set start [iterm_name $clock_pin]
-    set launched [launch_setup_slack $start]
+    set launched [launch_slack $start max]
     set held [worst_slack [list $clock_pin] hold]
     set times [slow_arrivals $start]
     set clock [lindex [dict keys $times] 0]
