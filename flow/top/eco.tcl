@@ -647,8 +647,11 @@ proc worst_slack {iterms kind} {
 # in the database itself. The resizer's replace_cell and insert_buffer
 # stopped on EST-0104 (inconsistent parasitics state) once a placement
 # estimate had been made in the session, in trials on top run 25's second
-# round; the database's own calls reach the timer as well, and the round
-# estimates the changed nets afterwards.
+# round, and insert_buffer again at the first lane reset pad of top run
+# 37's third round (the cause inside the resizer was not traced); the
+# database's own calls reach the timer as well, and the round estimates
+# the changed nets afterwards. Every buffer of the round goes in by
+# buffer_loads.
 proc swap_master {inst master} {
     set found [[ord::get_db] findMaster $master]
     if {$found eq "NULL" || ![$inst swapMaster $found]} {
@@ -1731,8 +1734,7 @@ proc pad_lane_resets {} {
             set iterm [sta::sta_to_db_pin [sta::find_pin $pin]]
             lassign [centre_of [[[$iterm getNet] getFirstOutput] getInst]] x y
             for {set k 0} {$k < $count} {incr k} {
-                insert_buffer -buffer_cell $eco_mend_buffer -load_pins [sta::find_pin $pin] -location [list $x $y] \
-                    -buffer_name eco_lane_reset
+                buffer_loads [$iterm getNet] [list $iterm] $eco_mend_buffer eco_lane_reset $x $y
             }
             dict set padded $lane [list $count $need]
             incr added $count
@@ -2637,7 +2639,8 @@ for {set round 1} {$round <= $eco_mend_rounds} {incr round} {
                 if {$step ne ""} {
                     set box [[sta::sta_to_db_pin $step] getBBox]
                     set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-                    insert_buffer -buffer_cell $eco_mend_buffer -load_pins $step -location $location -buffer_name eco_hold_mend
+                    set iterm [sta::sta_to_db_pin $step]
+                    buffer_loads [$iterm getNet] [list $iterm] $eco_mend_buffer eco_hold_mend {*}$location
                     incr inserted
                     incr upstream
                     continue
@@ -2665,7 +2668,7 @@ for {set round 1} {$round <= $eco_mend_rounds} {incr round} {
             set box [$iterm getBBox]
             set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
         }
-        insert_buffer -buffer_cell $eco_mend_buffer -load_pins $pin -location $location -buffer_name eco_hold_mend
+        buffer_loads [$iterm getNet] [list $iterm] $eco_mend_buffer eco_hold_mend {*}$location
         incr inserted
     }
     incr mended $inserted
