@@ -474,3 +474,19 @@ extracted ones. Area is the synthesized cell area.
      - 0 router violations in routing and in the first round
      - 63,547 (synthesis report)
      - top_run36.rst
+   * - top run 37
+     - top from synthesis on the RTL of 08637e2 and lane run 18's
+       views (12 threads), as run 36 with the flow of 360e4f1
+     - second ECO round; the third stopped (EST-0104); first round's
+       layout to GDS with sign-off subset (routing; slack, clocks,
+       electrical)
+     - -41.7 after the second round (flow, SS); -83.2 at sign-off on
+       the first round's layout (59 endpoints)
+     - not recorded
+     - func +6.3, shift +6.3 after the second round (flow, FF);
+       func -14.1, shift -47.6 at sign-off on the first round's layout
+     - 2,035 in the first pass, congestion allowed
+     - 0 router violations in routing and both rounds; no short or
+       spacing violation at sign-off on the first round's layout
+     - 63,547 (synthesis report)
+     - top_run37.rst
