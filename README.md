@@ -18,12 +18,15 @@ RTL: top run 34 from synthesis through the first ECO round
 lane run 17's views, then the second and third ECO rounds, fill, the final
 stage and the GDS timed with lane run 18's views, by `make top` at 47b935d
 ([runs/top_run35.rst](runs/top_run35.rst)). Since then the top RTL keeps
-the core logic's reset flop apart from lane 7's (08637e2). Top run 36
-lays the top out anew on that RTL, placed, repaired and timed against
-lane run 18's views; it is routed through the first of its three ECO
-rounds ([runs/top_run36.rst](runs/top_run36.rst)) and neither signed off
-nor checked. The figures below are top run 35's unless a row says
-otherwise.
+the core logic's reset flop apart from lane 7's (08637e2). No layout of
+that RTL is finished: top runs 36 and 37 lay it out on lane run 18's
+views and stop in their ECO rounds (run 37 after its second of three;
+[runs/top_run36.rst](runs/top_run36.rst),
+[runs/top_run37.rst](runs/top_run37.rst)), and top run 38, the same flow
+with the ECO of 2f0df65, is under way
+([runs/top_run38.rst](runs/top_run38.rst)). Neither has had a whole
+sign-off run or the project's checks. The figures below are top run 35's
+unless a row says otherwise.
 
 At sign-off on top run 35, func hold passes at every corner, shift hold
 passes at every corner but for the axi_phase output (-6.5 ps at FF), the
@@ -155,10 +158,12 @@ the first round's settings, and are not part of the build.
 
 ## Known weaknesses
 
-- Top run 35 was placed, routed and repaired in its first ECO round (top run 34) against lane run 17's timing views, and in its second and third rounds and at sign-off with lane run 18's, on the RTL of ba63143. The tree stage's change for long leaf stars and the core logic's own reset flop came after it; top run 36 has both.
+- Top run 35 was placed, routed and repaired in its first ECO round (top run 34) against lane run 17's timing views, and in its second and third rounds and at sign-off with lane run 18's, on the RTL of ba63143. The tree stage's change for long leaf stars and the core logic's own reset flop came after it; top runs 36 to 38 have both.
 - The tree stage repairs hold with both corners in one mode, where OpenSTA gives the generated axi_clk the slow corner's latency at the fast corner too. On top run 36 it put delay buffers on core_clk to axi_clk paths for a hold miss that the ECO's scenes, one a corner, do not show (u_regs/tbl_req, -127.4 ps in the stage's own figures); they cost setup on those paths.
-- The core logic's reset comes from one flop for the whole die. On top run 36 its buffer chain to carrier 7's power-word receivers gave the worst setup paths after the first ECO round (-80.9 ps at SS). From the second round on, the ECO hangs such a launch register earlier on its clock tree (`rehang_launch`), within 40 ps of hold debt on the paths that it launches; this has run in a trial on the first round's database only (held[21] to +6.5 ps).
-- Four ECO steps have not yet run through a routed round: drivers at most 50 um apart on the way to a far hung port register, the clock pad at the register that launches an output short of hold (meant for axi_phase), the launch rehang, and the hold buffer put up the worst hold path of an endpoint short of setup. The last three ran in trials on top run 36's first-round database (axi_phase took one pad; carrier 7's held[14] and held[21] found gate inputs with over 450 ps of setup slack). The route mend ran in a trial on lane run 18's routed database; the first round of top run 36 left no violation for it.
+- The core logic's reset comes from one flop for the whole die. On top run 36 its buffer chain to carrier 7's power-word receivers gave the worst setup paths after the first ECO round (-80.9 ps at SS). From the second round on, the ECO hangs such a launch register earlier on its clock tree (`rehang_launch`), within 40 ps of hold debt on the paths that it launches; in top run 37's second round it hung the reset flop 62.4 ps earlier, and func setup at SS came to -41.7 ps on the round's extraction. No sign-off has read a layout with it.
+- Four ECO steps ran through a routed round for the first time in top run 37's second round, whose layout was not finished and not signed off: drivers at most 50 um apart on the way to a far hung port register (re_ready[7], hung 143 um and then 95 um from its tap), the clock pad at the register that launches an output short of hold (axi_phase took one pad, -13.9 to -5.1 ps of output hold at FF on estimates, and is left short), the launch rehang, and the hold buffer put up the worst hold path of an endpoint short of setup (2 of 434). The route mend has run only in a trial on lane run 18's routed database; no routed round of runs 36 and 37 left a violation for it.
+- The resizer's insert_buffer stopped top run 37's third ECO round with EST-0104 (inconsistent parasitics state), for a cause inside the resizer that was not traced; the lane reset pads and the hold mend now put their buffers in by the database's own calls, as the path mend does, and have not yet run through a round that way.
+- Top run 37's first ECO round ended 2.3 ps of setup and 1.7 ps of hold away from top run 36's on the same routed database, and the difference was not traced.
 - On top run 33b the second ECO round of the former eight stopped with a segmentation fault in OpenSTA (`sta::SearchThru::searchThru`) soon after it took delay buffers off endpoints short of setup; the cause is not known, and the second round now leaves them in place.
 - The first ECO round's hold mend puts a delay buffer at about a thousand endpoints in each of its six rounds (6,856 on top run 34), because thousands of scan hops lie within its 25 ps margin, and the count under the margin does not fall much after the second round. The buffers cost area and wire; setup keeps its margin, since the mend leaves endpoints short of setup alone.
 - The second ECO round pads each lane's core_rst_n pin for the shift-mode removal check into the lanes' power-meter synchronizers, which the lane's functional views do not carry, from figures of top run 34's flat timing (73 ps at SS, 57 ps at FF); with one buffer's delay per corner it overshoots at SS (up to 83 ps over on top run 35).
