@@ -490,3 +490,14 @@ extracted ones. Area is the synthesized cell area.
        spacing violation at sign-off on the first round's layout
      - 63,547 (synthesis report)
      - top_run37.rst
+   * - top run 38
+     - top from synthesis on the RTL of 08637e2 and lane run 18's
+       views (12 threads), the ECO of 2f0df65
+     - clock tree (under way)
+     - -42.0 detailed placement (flow, SS)
+     - -192 detailed placement (flow)
+     - not yet timed
+     - not yet routed
+     - not yet routed
+     - 63,547 (synthesis report)
+     - top_run38.rst

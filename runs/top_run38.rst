@@ -16,3 +16,16 @@ for lane run 18. ``make top TOP_BUILD=build/top TOP_THREADS=12`` then ran
 from a clone at 2259d52 (19:54 UTC on), and the lane's whole sign-off run
 ``signoff run signoff/agc_lane.toml -j 3 --out build/signoff/lane18`` beside
 it.
+
+The lane's whole sign-off run (19:56 to 20:51) gives SIGNOFF PASS again:
+28 checks passed, setup +14.9 ps and hold +4.4 ps, and its record check
+finds the figures of runs/signoff.csv.
+
+Flow so far
+-----------
+
+From ``build/top/logs``: synthesis 63,547 um2 and detailed placement
+-42.0 ps of slow setup, both as top runs 36 and 37. The tree stage
+started at 20:21 UTC and had not ended at 21:23, when this record was
+written; the run goes on after it, and nothing later than the tree is
+recorded here.
