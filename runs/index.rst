@@ -493,10 +493,10 @@ extracted ones. Area is the synthesized cell area.
    * - top run 38
      - top from synthesis on the RTL of 08637e2 and lane run 18's
        views (12 threads), the ECO of 2f0df65
-     - clock tree (under way)
-     - -42.0 detailed placement (flow, SS)
-     - -192 detailed placement (flow)
-     - not yet timed
+     - clock tree; stopped in the fan-out stage
+     - -29.3 after the tree; -42.0 detailed placement (flow, SS)
+     - -232 after the tree (flow)
+     - -127.4 after the tree (flow, fast)
      - not yet routed
      - not yet routed
      - 63,547 (synthesis report)

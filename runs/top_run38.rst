@@ -24,8 +24,8 @@ finds the figures of runs/signoff.csv.
 Flow so far
 -----------
 
-From ``build/top/logs``: synthesis 63,547 um2 and detailed placement
--42.0 ps of slow setup, both as top runs 36 and 37. The tree stage
-started at 20:21 UTC and had not ended at 21:23, when this record was
-written; the run goes on after it, and nothing later than the tree is
-recorded here.
+From ``build/top/logs``: synthesis 63,547 um2, detailed placement
+-42.0 ps of slow setup, and after the tree (20:21 to 21:24 UTC, beside a
+CI trial) -29.3 ps of slow setup and -127.4 ps of fast hold, all as top
+runs 36 and 37. The fan-out stage started at 21:24, and nothing later is
+recorded here: the run stopped with the session.
