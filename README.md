@@ -24,7 +24,7 @@ views and stop in their ECO rounds (run 37 after its second of three;
 [runs/top_run36.rst](runs/top_run36.rst),
 [runs/top_run37.rst](runs/top_run37.rst)), and top run 38, the same flow
 with the ECO of 2f0df65, stopped after its clock tree
-([runs/top_run38.rst](runs/top_run38.rst)). Neither has had a whole
+([runs/top_run38.rst](runs/top_run38.rst)). None of them has had a whole
 sign-off run or the project's checks. The figures below are top run 35's
 unless a row says otherwise.
 
