@@ -493,7 +493,7 @@ extracted ones. Area is the synthesized cell area.
    * - top run 38
      - top from synthesis on the RTL of 08637e2 and lane run 18's
        views (12 threads), the ECO of 2f0df65
-     - clock tree; stopped in the fan-out stage
+     - clock tree; stopped in the scan clock stage
      - -29.3 after the tree; -42.0 detailed placement (flow, SS)
      - -232 after the tree (flow)
      - -127.4 after the tree (flow, fast)

@@ -650,8 +650,8 @@ proc worst_slack {iterms kind} {
 # round, and insert_buffer again at the first lane reset pad of top run
 # 37's third round (the cause inside the resizer was not traced); the
 # database's own calls reach the timer as well, and the round estimates
-# the changed nets afterwards. Every buffer of the round goes in by
-# buffer_loads.
+# the changed nets afterwards. No buffer of the script goes in by
+# insert_buffer.
 proc swap_master {inst master} {
     set found [[ord::get_db] findMaster $master]
     if {$found eq "NULL" || ![$inst swapMaster $found]} {
@@ -2637,9 +2637,9 @@ for {set round 1} {$round <= $eco_mend_rounds} {incr round} {
             if {$eco_mend_upstream} {
                 set step [upstream_mend_pin $pin]
                 if {$step ne ""} {
-                    set box [[sta::sta_to_db_pin $step] getBBox]
-                    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
                     set iterm [sta::sta_to_db_pin $step]
+                    set box [$iterm getBBox]
+                    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
                     buffer_loads [$iterm getNet] [list $iterm] $eco_mend_buffer eco_hold_mend {*}$location
                     incr inserted
                     incr upstream
